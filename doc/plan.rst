@@ -1,0 +1,574 @@
+Transmit encryption engine plan
+===============================
+
+The engine encrypts the transmit side of SMB 3.1.1 for one pair of 10 GbE ports of the storage NIC.
+It takes messages from host DMA, one descriptor and one payload per TCP segment, builds the 52-byte transform header, encrypts with AES-128-GCM or AES-256-GCM and sends the segments on to the transmit buffer.
+The tag belongs in a header that has already left, so at the end of every message the engine sends a patch record with the tag and keeps a copy for retransmissions.
+
+Four identical lanes do the cryptography and a shared top does everything else.
+Connections are spread over the lanes, and a connection's state (counter, length and GHASH accumulator) passes from one segment's lane to the next through SRAM in the top.
+What is seen at the ports and registers is specified in the interface document, which is the reference for verification.
+
+The design is built in ASAP7 at 1.1 GHz.
+Timing is closed at SS (0.63 V, 100 C) with hold also at FF, and IR drop is analysed at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 22 22
+
+   * - Level
+     - Design
+     - Instances
+     - Cells
+     - Macros
+   * - Lane partition
+     - ``gcm_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000 each (first cut)
+     - 4 ``fakeregfile_64x64``
+   * - Top
+     - ``gcm_engine``
+     -
+     - 13,600 own, about 102,000 with the lanes (first cut)
+     - 7 ``fakeram_256x128``
+
+The lane is hardened once and placed four times, so ``gcm_engine`` instantiates it without parameter overrides.
+The sizing parameter ``AES_COLUMNS`` (AES state columns per round pass, in ``gcm_pkg``) is 4 in the plan and may be 2.
+The value 3 does not divide the four columns and is rejected at elaboration.
+At 2 every cycle count of the AES datapath doubles.
+The value is set after the first synthesis to bring the lane nearest 22,000 cells.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (1.1 GHz) runs the top and the lanes.
+``axil_clk`` (550 MHz) runs only the AXI4-Lite slave and its registers.
+The chip's clock controller makes ``axil_clk`` by dividing ``clk`` by two, so the engine holds no divider and forwards no clock.
+The two clocks are timed together without clock groups, and the skew allowed between their ports is given in the interface document.
+
+Only levels cross between the two clocks, never single-cycle pulses, because a pulse of one clock is seen once or twice by the other.
+Counters and sticky error bits are kept in the ``clk`` domain and read as held values.
+Commands from ``axil_clk`` (key commit, counter clear) use a four-phase request and acknowledge pair, and the AXI4-Lite response waits for the acknowledge.
+
+Each domain has its own reset, asserted asynchronously.
+The wrapper ``reset_sync`` holds two flops with an asynchronous clear followed by two plain flops, so both edges of the reset reach the logic on a clock edge.
+Every other flop has a synchronous reset from the last stage, or none, since no ASAP7 scan flop has an asynchronous reset.
+Only the two clearing flops of each synchronizer stay out of the scan chains.
+A lane receives the core reset from a flop in the top and captures it in one more flop of its own.
+Reset timing and minimum lengths are given in the interface document.
+
+There are two modes.
+In ``func`` the scan enable and the test enable are held at 0.
+In ``shift`` both clock ports carry the 100 MHz shift clock and ``scan_en`` is 1.
+Clock gates are ICG cells behind the wrapper ``clock_gate`` with their test enable on ``test_mode``.
+They gate register banks of 64 bits or more that share an enable (job registers, H, key and round-key-0 registers, the staging buffer), and other registers use plain enables.
+
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1.
+The flow's own constraints therefore leave ``scan_en`` and ``test_mode`` free, which keeps the shift paths into gated registers timed and repaired.
+The sign-off shift mode sets only ``scan_en`` by case analysis and also leaves ``test_mode`` free, so the final layout's gated scan paths are checked too.
+
+Scan uses ten chains.
+Each lane has two (lane n on ``scan_in`` bits 2n+1:2n), chain 8 holds the top's ``clk`` flops and chain 9 its ``axil_clk`` flops.
+The scan ports are declared in the RTL with their outputs tied low, and the chains are stitched by location after placement.
+
+
+Data flow
+---------
+
+The host sends one descriptor per segment on ``desc_`` and that segment's plaintext on ``s_axis_pay_``, in descriptor order.
+It is expected to interleave connections so that several lanes can work at once.
+
+#. The segment dispatcher takes a descriptor, picks a lane with a free job place, and routes the payload beats into that lane's staging buffer. A lane holds at most two jobs, the running one and the next.
+#. The scoreboard decides whether the segment may use its connection's state now, later, or not at all (see segment ordering).
+#. The lane loads what the job needs through the top. A miss in its key cache loads the key and H from the key store, and a middle or last segment loads the connection state.
+#. The lane encrypts in counter mode, hashes the ciphertext with GHASH and sends the ciphertext beats on ``ct_``. A first or middle segment then saves the connection state on ``sv_``. A last or single segment computes the tag (the length block through GHASH, then XOR with E(K, J0)) and sends it with the message slot on ``tag_``.
+#. The header builder puts the transform header in front of a first or single segment, and the byte aligner shifts the rest of that segment by 4 bytes (52 mod 16), keeping one residue for each lane. The output merge interleaves the four lanes beat by beat on ``m_axis_seg_``, with ``tid`` naming the lane and ``tuser`` identifying the segment.
+#. The tag store is indexed by message slot. A tag is written there and sent as a patch record on ``patch_`` once the ``tlast`` of its message's first segment has been accepted. It stays until the host starts a new message in that slot.
+
+A retransmitted segment is rebuilt from its message offset.
+Its counter is 2 + offset/16 and its keystream starts at byte offset mod 16 of that block.
+It uses no GHASH, reads and writes no state and makes no patch record.
+When it starts at offset 0 it carries a header whose Signature comes from the tag store entry of its slot, because the host retransmits a first segment only after its patch record has gone out.
+
+The host writes a connection's key and H through AXI4-Lite, as offload engines usually take them in their context record, and commits them with CMD.
+A commit is refused with SLVERR while any segment of the connection is in flight, retransmissions included.
+An accepted commit writes the key store and invalidates the connection in all four lanes' key caches over ``kinv_`` before it is answered, and the dispatcher holds descriptors of that connection until then.
+
+
+Segment ordering
+----------------
+
+A connection has one state word, so its segments must run strictly one after another.
+The scoreboard in ``seg_dispatch`` keeps one entry for each of the 256 connections:
+
+* the owner, the lane of the segment that holds or is about to load the state,
+* whether the owner has taken the state,
+* the waiter, the lane of the one further segment allowed to wait for it.
+
+A segment that is not retransmitted becomes the owner of a free connection, or its waiter when the connection has an owner but no waiter.
+If both are taken, the dispatcher holds it, and every later descriptor waits behind it.
+The state unit answers a state request only from the owner lane, only once, and for a middle or last segment only after the save that released the connection has been written.
+The owner releases the connection when its save is accepted on ``sv_`` (first and middle segments) or its tag on ``tag_`` (last and single segments).
+At the release the waiter becomes the owner and the waiter place is free again.
+A first or single segment waits for the release like any other and then loads an all-zero state, so a new message never overtakes the previous one.
+Retransmitted segments take no part.
+
+A lane prepares its next job (key, then state) only once the running job holds both its key and its state, and it keeps at most one load request outstanding.
+The owner and the waiter may sit in the same lane, and the state still passes through the macros, because no bypass is provided inside a lane.
+
+The busy check for key commits is taken from the jobs in flight (the dispatcher's held descriptor and every job queued or running in a lane), not from the scoreboard, because retransmitted segments never appear in the scoreboard.
+
+These rules are model-checked in Murphi before the dispatcher and the state unit are written (``make model``, outside CI).
+The ordering model has two connections, three lanes, three segments on each connection, one retransmission and one key commit, enough for a waiter, a held descriptor and a commit to meet.
+It checks that a connection has one state holder at a time, that every middle or last segment loads the state its predecessor saved, that states are taken in descriptor order, that no segment runs under a stale key and that all traffic finishes.
+Three rules above came from its counterexamples and can be switched back to show them:
+
+* the owner lane and its taken flag in the scoreboard, in place of a bare owner bit,
+* the busy check from the jobs in flight rather than from the scoreboard,
+* no dispatch of a connection while its commit's invalidates run.
+
+The model leaves out payload data, arbitration cycles, the tag store and patch records, and the capacity of the key caches.
+
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 45 15
+
+   * - Unit
+     - Module
+     - Content
+     - Cells (first cut)
+   * - AES round datapath
+     - ``aes_round``
+     - 4 x AES_COLUMNS composite-field S-boxes, ShiftRows, MixColumns, AddRoundKey
+     - 6,000
+   * - S-box
+     - ``aes_sbox``
+     - Map into GF((2^4)^2), inversion there, inverse map folded into the affine matrix
+     - (inside)
+   * - Key expander
+     - ``aes_key_expand``
+     - 4 S-boxes, one round key every two cycles, AES-128 and AES-256
+     - 1,800
+   * - Round-key store
+     - ``round_key_store``
+     - Two ``fakeregfile_64x64`` side by side, 64 words of 128 bits, 4 key slots of 16 words, round key 0 of each slot in flops
+     - 300
+   * - GHASH
+     - ``ghash_mul``
+     - 16-bit digit-serial multiply by H, 8 cycles a block
+     - 4,500
+   * - Counter, XOR, masking
+     - ``ctr_xor``
+     - Counter blocks, keystream XOR, byte masks for partial blocks and segment offsets
+     - 2,500
+   * - Payload staging
+     - ``payload_stage``
+     - Two ``fakeregfile_64x64`` side by side as a 64-entry ring of 128-bit beats, behind an 8-beat flop buffer
+     - 1,800
+   * - Lane control
+     - ``lane_ctrl``
+     - Job sequencing, loads, saves, key-slot tags, tag computation
+     - 2,500
+   * - Clock gates, scan, buffers
+     -
+     -
+     - 2,600
+
+``aes_cipher`` joins the round datapath, the key expander and the round-key store behind one block interface.
+
+AES pipeline
+~~~~~~~~~~~~
+
+A composite-field round with MixColumns does not fit one cycle.
+The S-box alone is 16 to 20 gate levels and MixColumns with AddRoundKey adds 4 XOR levels, against 22 to 25 levels a cycle at SS.
+A round pass is therefore split into two pipeline stages, cut inside the S-box after the GF(2^4) inversion, and two independent counter blocks are interleaved.
+Each block takes 2 cycles a round, so two blocks finish every 20 cycles at AES-128 (10 a block) and every 28 at AES-256 (14 a block).
+If placed timing shows that two stages are not enough, the round becomes three stages with three interleaved blocks at the same rate.
+The two slots may hold blocks of different segments and keys, so a new segment starts without draining the pipeline.
+
+The S-box follows the composite-field construction of "An area-optimized hardware architecture of the ZUC algorithm", Journal of Fudan University (Natural Science), 2021, no. 4, section 1.
+The byte is mapped from GF(2^8) into GF((2^4)^2), inverted there with GF(2^4) multiplications, a squaring and a GF(2^4) inversion, and mapped back.
+The inverse map is merged with the affine matrix into one 8x8 matrix, as that section does.
+The paper builds the ZUC S1 box, so the isomorphism is recomputed for the AES field polynomial x^8 + x^4 + x^3 + x + 1, and the affine constant is 0x63.
+
+Round keys and key cache
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round-key store has one read port, which is exactly enough for rounds 1 to 10 (or 14) of two interleaved blocks.
+Round key 0 of each of the four key slots is therefore kept in flops (512) and applied to the counter block as it enters the pipeline, and the H of each slot is kept in flops beside it.
+Round keys are read one cycle ahead into a flop, so the macro's clock-to-output time (about 0.22 ns) never sits in a round path.
+
+The store holds four expanded keys, tagged by connection and key length.
+On a miss the lane loads the key and H from the top and expands into a free slot while the datapath works on other jobs.
+The expander's S-box feeds its own next step, so it takes two cycles a round key with a register inside the S-box path (22 cycles for an AES-128 key, 30 for AES-256).
+This keeps the expander out of the SLVT budget.
+A slot is never reloaded while queued or running blocks use it.
+
+GHASH
+~~~~~
+
+The accumulate Y <- (Y xor C) * H is a one-cycle loop.
+Each cycle computes Z <- Z * x^16 mod P xor d * H, where d is the next 16-bit digit.
+The multiples of H are a linear function of the H register, so the loop is one AND level and a 17-input XOR tree.
+GHASH needs 8 cycles a block against 10 at AES-128, so it keeps up, and the 2 spare cycles cover loads at segment boundaries.
+A small FIFO of ciphertext blocks sits in front of it.
+
+Segment offsets and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload beats arrive packed from the segment's first byte.
+The message offset sets the block index (counter) and the byte phase inside the block.
+A segment that starts or ends inside a block encrypts that counter block again, and the ciphertext bytes of the unfinished block travel in the connection state so that GHASH only sees whole blocks.
+
+The staging ring holds 64 beats (1 KB) in two ``fakeregfile_64x64``, with an 8-beat flop buffer ahead of it.
+Its size is derived under throughput below.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Unit
+     - Module
+     - Content
+   * - Segment dispatcher
+     - ``seg_dispatch``
+     - Descriptor intake, lane choice, connection scoreboard, payload routing
+   * - Connection state
+     - ``conn_state``
+     - Three ``fakeram_256x128``, lane save and load ports, arbitration with saves first
+   * - Key store
+     - ``key_store``
+     - Three ``fakeram_256x128`` (key bytes 0 to 15, key bytes 16 to 31, H), commits, lane key loads, invalidates
+   * - Tag store
+     - ``tag_store``
+     - One ``fakeram_256x128`` indexed by slot, slot flags, patch records, tags for retransmitted headers
+   * - Header builder, aligner
+     - ``hdr_build``, ``byte_align``
+     - 52-byte header, 128-bit byte aligner with a residue for each lane
+   * - Output merge
+     - ``out_merge``
+     - Four-to-one, beat interleaved, ``tid`` = lane
+   * - Registers
+     - ``axil_regs``
+     - AXI4-Lite slave in ``axil_clk``, counters and command handshake in ``clk``
+   * - Reset synchronizers
+     - ``reset_sync``
+     - One for each domain
+
+The lane is chosen round-robin among lanes with a free job place.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 22 10 26 20 22
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Area (um2)
+   * - ``fakeregfile_64x64``
+     - 16
+     - Round keys and staging, 4 in each lane
+     - 8.36 x 28
+     - 234 each, 936 a lane
+   * - ``fakeram_256x128``
+     - 7
+     - State 3, keys 3, tags 1
+     - 16.72 x 84
+     - 1,404 each, 9,831 in all
+
+Both kinds sit behind wrappers (``sram_2p_64x64``, ``sram_1p_256x128``), and read data always passes a flop before logic.
+The 64x64 register file has one read and one write port with registered read data.
+The 256x128 RAM has one port and gives read data the cycle after the access.
+The kit's 64x64 model has the wrong ports and its 256x128 model ORs each write into the old word, so the project keeps its own models of both with the LEF's pins and a plain write.
+Both kinds have only a typical Liberty view, so their timing is derated by 10% and every figure that rests on them is an estimate.
+
+
+Throughput
+----------
+
+One lane encrypts a 128-bit block every 10 cycles at AES-128 and every 14 at AES-256.
+At 1.1 GHz that is 14.1 and 10.1 Gb/s a lane, and 56.3 and 40.2 Gb/s for the engine, which covers two 10 GbE ports with room for headers and retransmissions.
+With AES_COLUMNS = 2 the rates halve.
+
+The goal counts AES block encryptions, so the payload rate is lower by the blocks that carry no new payload:
+
+* J0, one encryption for every message.
+* Shared counter blocks. A segment boundary inside a block makes both segments encrypt it.
+
+A 1,448-byte segment holds 90.5 blocks of payload and touches 91 blocks wherever it starts, because 1,448 is 8 bytes more than a multiple of 16.
+Messages cut into 1,448-byte segments then give these payload rates when no lane starves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Segments
+     - Bytes
+     - Encryptions
+     - AES-128 (Gb/s)
+     - AES-256 (Gb/s)
+   * - 1
+     - 1,448
+     - 92
+     - 55.4
+     - 39.6
+   * - 4
+     - 5,792
+     - 365
+     - 55.9
+     - 39.9
+   * - 45
+     - 65,160
+     - 4,096
+     - 56.0
+     - 40.0
+
+Short messages are limited by GHASH.
+A single-segment message of n blocks needs 8(n + 3) GHASH cycles (n ciphertext blocks, two blocks of additional data and the length block) against 10(n + 1) AES cycles (n blocks and J0) at AES-128.
+GHASH is the slower one for n < 7, so messages under 112 bytes run at GHASH's pace, and at 7 blocks the two are equal.
+At AES-256 the AES time is 14(n + 1) and only one-block messages are GHASH-bound.
+At AES_COLUMNS = 2 GHASH never limits.
+
+One in-order payload stream feeds four lanes, so a lane must take a whole segment while the others work.
+For a segment of B beats and a lane with D beats of free buffer, the first D beats enter at full speed and the remaining B - D enter only as the lane consumes them, one every 10 (or 14) cycles.
+Meanwhile the stream serves no other lane.
+Over one round of four segments the stream is held for 4(B - D) beat times, and each lane needs B beat times to run its segment, so all four lanes stay busy only while
+
+    4(B - D) <= B, that is B <= 4D/3.
+
+The 64-entry ring alone (D = 64) gives full rate up to 85 beats (1,365 bytes), which would starve the lanes on 1,448-byte segments (91 beats) at 87% of the rate.
+The 8-beat flop buffer raises D to 72 and full rate to 96 beats (1,536 bytes), which covers 1,448- and 1,460-byte segments.
+Longer segments run at B/(4(B - D)) of the rate, for example 29% for 9,000-byte jumbo segments.
+
+
+State hand-off
+--------------
+
+The hand-off runs from the cycle in which lane A's save is accepted on ``sv_`` to the cycle in which lane B accepts the state on ``ld_``.
+It must take at most 8 cycles without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Save accepted into the top's capture flop
+   * - 1
+     - State macros written
+   * - 2
+     - State macros read for the waiting lane
+   * - 3
+     - Read data captured in a flop
+   * - 4
+     - State in the top's ``ld_`` output flop
+   * - 5
+     - Lane B accepts the state
+
+That is 5 cycles.
+The 3 spare cycles cover the saves of the other three lanes, which go first at the 1RW state macros.
+A first segment writes no initial state, since it loads nothing and saves its own state at its end.
+The three state macros are accessed together, one word each, so a save or a load takes one cycle for all 384 bits.
+The testbench measures every hand-off in ``+test=handoff`` and reports the largest.
+
+
+Floorplan
+---------
+
+The figures below are first-cut estimates from the planned cell counts.
+Runs after the first synthesis replace them.
+
+Lane
+~~~~
+
+We take an average cell area of 0.17 um2 (scan flops are 0.36 um2, two-input gates about 0.06 to 0.13 um2).
+Utilization counts cells and macros over the core, so at 53% the lane needs
+
+    A = (22,000 x 0.17 + 4 x 234) / 0.53 = 8,820 um2.
+
+A rectangle at 1.2:1 with its long side on the port edge is then sqrt(1.2 A) = 103 um wide and 86 um tall.
+
+The port edge faces the spine and carries all 1,510 lane pins.
+At two M5 tracks apart (96 nm) the 103 um edge would hold only about 1,070, so the pins alternate between M5 and M3, which gives room for about 2,500.
+The clock pin sits in the middle of the edge.
+
+The AES round datapath forms one S-box array in the middle of the lane.
+The staging macros sit next to the payload pins and the round-key macros next to the datapath, with GHASH and control between the datapath and the port edge.
+Every macro has its pin edge toward the logic it serves and a 2 um keep-out around it.
+
+The lane routes on M1 to M6.
+M6 runs horizontally at a 64 nm pitch, so the lane's 86 um height has about 1,340 M6 tracks.
+A third of them (about 450) stay free for the top's merge and state buses that cross the lane, and the lane's own M6 straps come out of the remaining two thirds.
+
+Engine
+~~~~~~
+
+Lanes 0 and 1 sit above the spine in orientation R0 with their port edge at the bottom.
+Lanes 2 and 3 sit below it, mirrored (MX), with their port edge at the top.
+Channels between the two lanes of a row and between a lane and the spine are 12 um, the largest the requirements allow.
+
+The spine holds two interface bands and a macro row between them.
+Each band runs along one pair of lanes and holds the top side of their ports (about 2,200 flops a lane with the skid buffers).
+At about 60% density a band needs 218 x 13 um.
+The seven 256x128 macros stand upright (84 um tall) in one row, with the connection-state macros in the middle, nearest all four lanes, the key store toward the west and the tag store toward the east.
+Each macro has its pin edge, on its long side, toward a strip of its own wrapper logic.
+The spine is therefore 84 + 2 x 13 = 110 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Size
+     - Derivation
+   * - Width 218 um
+     - 2 x 103 + 12
+   * - Height 306 um
+     - 2 x 86 + 2 x 12 + 110
+   * - Area 0.067 mm2
+     - 218 x 306
+   * - Spine utilization 51%
+     - (13,600 x 0.17 + 9,831) / (218 x 110)
+
+Payload, descriptors, AXI4-Lite, clocks, resets and scan enter on the west edge of the spine (about 540 pins, on M4 and M6).
+Segments and patch records leave on its east edge (about 350 pins).
+The top routes signals on M1 to M7 and keeps M8 and M9 for power.
+
+
+Clock tree
+----------
+
+Skew is held to 80 ps within a lane and to 100 ps through the hierarchy.
+``clk`` enters on the west edge of the spine and runs along it to the centre, from where a balanced tree reaches the four lane clock pins and the top's registers.
+By symmetry the four lane pins are at equal distance from the centre.
+The top's tree is balanced to the lane's insertion delay, read from the lane's timing view, and SRAM clock pins sit on the register tree.
+
+``axil_clk`` serves only the west end of the spine.
+It is built to the same insertion delay as ``clk`` at the crossing registers, so that the paths between the two clocks see only the skew of the two trees and the port skew that the constraints already add.
+
+Flops and clock gates come from LVT, and SLVT is used only by timing repair, so that it stays under 25% of instances.
+
+
+Power and IR drop
+-----------------
+
+The power virus runs all four lanes at AES-256 back to back on random payload, with a key load for every message and every SRAM accessed each cycle.
+The first-cut estimate at virus power is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Part
+     - Basis
+     - Power (mW)
+   * - 256x128 macros
+     - 7 x 6 mW, as the requirements count them
+     - 42
+   * - 64x64 macros
+     - 16 x 2.5 mW
+     - 40
+   * - Flops
+     - 23,000 x 1.1 fJ a clock x 1.1 GHz
+     - 28
+   * - Gates
+     - 80,000 x 0.3 transitions a cycle x 0.65 to 1.2 fJ x 1.1 GHz
+     - 17 to 32
+   * - Total
+     -
+     - 127 to 142
+
+On 0.067 mm2 that is 1.9 to 2.1 W/mm2, or 2.4 to 2.7 W/mm2 at 1.25 times virus power, with the macro row and the S-box arrays well above the average.
+The IR analysis is fed by signoff's power run on the netlist with the activity of ``+test=virus``, and these figures are replaced by its results.
+
+Bumps stand at 50 um pitch over the whole engine on M9, VDD and VSS alternating in a checkerboard, with 16 um pads.
+The first-cut die holds 4 x 6 bump sites, 12 of each rail.
+At 1.25 times virus power and 0.7 V each VDD bump carries about 20 mA.
+The bump map is generated by a script from the die outline and committed with it.
+IR analysis at the top feeds each bump as a group of points on the M9 straps under its pad, which is how a bump feeds the grid, because a single point concentrates the current and overstates the drop.
+
+The grids are designed as follows:
+
+* Top: a dense mesh of wide M9 and M8 straps aligned with the bump rows over the whole die, M7 straps over the macro row, short M7 via stacks down to the lanes' M6 pins elsewhere, M5 and M6 straps over the spine, and M1 and M2 rails. Macro grids reach the SRAMs' M4 supply pins.
+* Lane: M1 and M2 rails and M5 and M6 straps, with the M6 straps as the lane's supply pins. The S-box array gets a denser strap pitch than the rest, since the worst drop falls there while M6 has already given a third of its tracks to the top.
+
+Before placement, signoff's IR check runs on the first-cut floorplan and grid with the locked macro power and the estimated cell power, and the strap pitches are set until the design targets below are met.
+
+The limit is 3% static drop per rail at 1.25 times virus power, and 2% at any clock buffer or clock gate, where drop turns into skew.
+The drops of the two levels add, so the limit is shared between them.
+signoff computes drop at virus power, so its limits are these shares divided by 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Share
+     - At 1.25 x virus
+     - At virus
+   * - Lane, every rail (locked limit)
+     - 1.0%
+     - 0.8%
+   * - Top, every rail (locked limit)
+     - 2.0%
+     - 1.6%
+   * - Top, everywhere (design target)
+     - 1.4%
+     - 1.12%
+   * - Lane, at its clock buffers and clock gates (design target)
+     - 0.6%
+     - 0.48%
+   * - Clock cells through both levels
+     - 2.0%
+     - 1.6%
+
+Clock cells sit everywhere, so the top must meet its 1.4% over the whole die, not only under the lanes' clock gates.
+The project's clock-cell script checks the last row on the final grid as the lane's drop at each clock cell plus the top's drop at the lane supply pins above it.
+
+
+Verification
+------------
+
+A Python reference model (``model/``) takes descriptors and payload and gives segments and patch records.
+It is checked against typed-in NIST GCM vectors and an independent AES-GCM implementation.
+The self-checking testbench drives the top and checks every output against it, and tests each lane where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``+test=virus``
+     - Power workload and AES-256 throughput, all lanes, random payload, a key load for every message, at least eight connections
+   * - ``+test=stream128``
+     - AES-128 throughput with 1,448-byte segments of multi-segment messages on at least eight connections
+   * - ``+test=handoff``
+     - Uncontended state hand-offs, HANDOFF_MAX
+   * - ``+test=order``
+     - Scoreboard cases, back-to-back single messages, shared lanes, forced key misses, ERR_ORDER
+   * - ``+test=retx``
+     - Retransmissions during messages, out-of-order retransmissions on two lanes, first-segment retransmissions with and without a held tag
+   * - ``+test=patch``
+     - Patch records held behind their header under back-pressure, slot rules
+   * - ``+test=keys``
+     - Key rewrites between messages, commits to busy connections (retransmissions included), invalidates
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic and in each cycle of the command handshake, an access in the first cycle after each reset
+   * - ``+test=reset_len``
+     - Both resets at their minimum length, alone and together, from a random start state
+   * - ``+test=regs``
+     - Register map, reset values, responses, counters against back-to-back events
+   * - ``+test=short``
+     - Messages of 1 to 7 blocks at both key lengths, framing and length-0 errors
+   * - ``+test=random``
+     - Random mix of all of the above, seed 1

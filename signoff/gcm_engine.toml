@@ -1,0 +1,46 @@
+include = "signoff/gcm_engine.limits.toml"
+design = "designs/gcm_engine.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/gcm_engine/synth/gcm_engine.v"
+odb = "build/gcm_engine/final.odb"
+gds = "build/gcm_engine/final.gds"
+
+[[macro]]
+name = "gcm_lane"
+lef = "build/gcm_lane/views/gcm_lane.lef"
+gds = "build/gcm_lane/final.gds"
+lib = { slow = "build/gcm_lane/views/gcm_lane_SS.lib", typical = "build/gcm_lane/views/gcm_lane_TT.lib", fast = "build/gcm_lane/views/gcm_lane_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gcm_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gcm_engine.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement"
