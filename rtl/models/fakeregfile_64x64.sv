@@ -1,0 +1,30 @@
+// Simulation model of the fakeregfile_64x64 register-file macro with a plain masked write.
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,   // 1 writes the bit
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
