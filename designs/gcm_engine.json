@@ -16,6 +16,8 @@
     "rtl/payload_stage.sv",
     "rtl/lane_ctrl.sv",
     "rtl/gcm_lane.sv",
+    "rtl/load_port.sv",
+    "rtl/lane_arbiter.sv",
     "rtl/seg_dispatch.sv",
     "rtl/conn_state.sv",
     "rtl/key_store.sv",

@@ -33,6 +33,8 @@
     "files": [
       "rtl/reset_sync.sv",
       "rtl/sram_1p_256x128.sv",
+      "rtl/load_port.sv",
+      "rtl/lane_arbiter.sv",
       "rtl/seg_dispatch.sv",
       "rtl/conn_state.sv",
       "rtl/key_store.sv",

@@ -1,0 +1,202 @@
+// Key and hash subkey store with host commits and lane key loads.
+module key_store (
+  input  logic            clk,
+  input  logic            srst_n,
+  input  logic            test_mode,
+
+  // HOST COMMIT
+  input  logic            commit_start,
+  input  logic [7:0]      key_conn,
+  input  logic [255:0]    key,
+  input  logic [127:0]    hash_key,
+  output logic            commit_done,
+  output logic            commit_refused,
+
+  // DISPATCH LOCK
+  output logic            lock_request,
+  input  logic            lock_granted,
+  input  logic            lock_refused,
+  output logic            lock_release,
+
+  // LANE KEY LOADS
+  input  logic [3:0]      request_valid,
+  input  logic [3:0][7:0] request_conn,
+  output logic [3:0]      request_grant,
+  output logic [3:0]      answer_valid,
+  output logic [383:0]    answer_data,
+
+  // KEY CACHE INVALIDATES
+  output logic [3:0]      kinv_valid,
+  input  logic [3:0]      kinv_ready,
+  output logic [7:0]      kinv_data
+);
+
+  typedef enum logic [1:0] {
+    COMMIT_IDLE,
+    COMMIT_LOCK,
+    COMMIT_WRITE,
+    COMMIT_INVALIDATE
+  } commit_state_t;
+
+  commit_state_t commit_state;
+  logic          write_now;
+
+  // COMMIT SEQUENCE
+  assign write_now = (commit_state == COMMIT_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      commit_state <= COMMIT_IDLE;
+      commit_done <= 1'b0;
+      commit_refused <= 1'b0;
+      lock_request <= 1'b0;
+      lock_release <= 1'b0;
+      kinv_valid <= '0;
+    end else begin
+      commit_done <= 1'b0;
+      lock_request <= 1'b0;
+      lock_release <= 1'b0;
+      kinv_valid <= kinv_valid & ~kinv_ready;
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_start) begin
+            lock_request <= 1'b1;
+            commit_state <= COMMIT_LOCK;
+          end
+        end
+        COMMIT_LOCK: begin
+          if (lock_refused) begin
+            commit_done <= 1'b1;
+            commit_refused <= 1'b1;
+            commit_state <= COMMIT_IDLE;
+          end else if (lock_granted) begin
+            commit_state <= COMMIT_WRITE;
+          end
+        end
+        COMMIT_WRITE: begin
+          kinv_valid <= '1;
+          commit_state <= COMMIT_INVALIDATE;
+        end
+        default: begin
+          if ((kinv_valid & ~kinv_ready) == '0) begin
+            lock_release <= 1'b1;
+            commit_done <= 1'b1;
+            commit_refused <= 1'b0;
+            commit_state <= COMMIT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      kinv_data <= key_conn;
+    end
+  end
+
+  // READ ARBITRATION
+  logic [1:0] grant_index;
+  logic [3:0] grant;
+
+  lane_arbiter u_arbiter (
+    .clk         (clk),
+    .srst_n      (srst_n),
+    .request     (request_valid),
+    .advance     (!write_now),
+    .grant       (grant),
+    .grant_index (grant_index)
+  );
+
+  assign request_grant = write_now ? 4'd0 : grant;
+
+  // MACRO INPUTS
+  logic       macro_enable;
+  logic       macro_write;
+  logic [7:0] macro_address;
+  logic       read_issued;
+  logic       read_returned;
+  logic       data_valid;
+  logic [1:0] issued_lane;
+  logic [1:0] returned_lane;
+  logic [1:0] data_lane;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      macro_enable <= 1'b0;
+      macro_write <= 1'b0;
+      read_issued <= 1'b0;
+      read_returned <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      macro_enable <= write_now | (request_grant != '0);
+      macro_write <= write_now;
+      read_issued <= request_grant != '0;
+      read_returned <= read_issued;
+      data_valid <= read_returned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      macro_address <= key_conn;
+    end else begin
+      macro_address <= request_conn[grant_index];
+    end
+    issued_lane <= grant_index;
+    returned_lane <= issued_lane;
+    data_lane <= returned_lane;
+  end
+
+  // MACROS
+  logic [383:0] macro_read;
+
+  // The write data come straight from the host-side key registers, which hold
+  // still from the command request until its acknowledge.
+  sram_1p_256x128 u_key_low (
+    .clk   (clk),
+    .ce    (macro_enable),
+    .we    (macro_write),
+    .addr  (macro_address),
+    .wdata (key[127:0]),
+    .rdata (macro_read[127:0])
+  );
+
+  sram_1p_256x128 u_key_high (
+    .clk   (clk),
+    .ce    (macro_enable),
+    .we    (macro_write),
+    .addr  (macro_address),
+    .wdata (key[255:128]),
+    .rdata (macro_read[255:128])
+  );
+
+  sram_1p_256x128 u_hash (
+    .clk   (clk),
+    .ce    (macro_enable),
+    .we    (macro_write),
+    .addr  (macro_address),
+    .wdata (hash_key),
+    .rdata (macro_read[383:256])
+  );
+
+  // READ DATA
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (read_returned),
+    .test_en (test_mode),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    answer_data <= macro_read;
+  end
+
+  always_comb begin
+    answer_valid = '0;
+    answer_valid[data_lane] = data_valid;
+  end
+
+endmodule
