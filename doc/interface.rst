@@ -838,8 +838,8 @@ Valid/ready pairs carry skid buffers.
      - Save handshake
    * - ``sv_data``
      - out
-     - 392
-     - {connection (391:384), state (383:0)} at the end of a first or middle segment that is not retransmitted
+     - 296
+     - {connection (295:288), state bits 287:0} at the end of a first or middle segment that is not retransmitted. State bits 383:288 are always zero, so they are not sent and the top writes zeros.
    * - ``ct_valid``, ``ct_ready``
      - out, in
      - 1
@@ -885,4 +885,4 @@ Retransmitted jobs request no state, save nothing and send no tag.
    * - 287:256
      - done, the message bytes processed so far (the saving segment's offset plus its length)
    * - 383:288
-     - 0
+     - 0 (not carried on ``sv_data``)

@@ -141,7 +141,7 @@ module conn_state
   );
 
   always_ff @(posedge write_clock) begin
-    macro_write_data <= capture[save_index][STATE_W-1:0];
+    macro_write_data <= {{(STATE_W - SAVED_W){1'b0}}, capture[save_index][SAVED_W-1:0]};
   end
 
   for (genvar word = 0; word < 3; word++) begin : g_macro

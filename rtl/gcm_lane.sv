@@ -154,7 +154,6 @@ module gcm_lane
     .gclk    (sv_clk)
   );
 
-  // Bits 383:288 of a saved state are always zero and are tied off, not registered.
   logic [7:0]   sv_conn_q;
   logic [287:0] sv_state_q;
 
@@ -163,7 +162,7 @@ module gcm_lane
     sv_state_q <= sv_next_state;
   end
 
-  assign sv_data = {sv_conn_q, 96'd0, sv_state_q};
+  assign sv_data = {sv_conn_q, sv_state_q};
 
   clock_gate u_tag_gate (
     .clk     (clk),

@@ -27,7 +27,8 @@ package gcm_pkg;
   // LANE PORT WIDTHS
   localparam int LDREQ_W = 41;
   localparam int LD_W = 384;
-  localparam int SV_W = 392;
+  localparam int SAVED_W = 288;
+  localparam int SV_W = 296;
   localparam int TAG_W = 144;
   localparam int STATE_W = 384;
 
