@@ -340,7 +340,14 @@ module ctr_xor
 
   always_ff @(posedge hold_clk) begin
     ct_data <= j0_fire ? head_block : cipher_beat;
-    ct_last <= beat_is_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ct_last <= 1'b0;
+    end else if (beat_fire | j0_fire) begin
+      ct_last <= beat_is_last;
+    end
   end
 
   // Counter blocks carry a J0 flag through the cipher, which checks that

@@ -111,8 +111,22 @@ module out_merge
     .gclk    (spare_clock)
   );
 
+  logic [BEAT_W-1:0] outgoing;
+
+  assign outgoing = spare_valid ? spare : incoming;
+
   always_ff @(posedge main_clock) begin
-    {m_axis_seg_tuser, m_axis_seg_tid, m_axis_seg_tlast, m_axis_seg_tkeep, m_axis_seg_tdata} <= spare_valid ? spare : incoming;
+    {m_axis_seg_tuser, m_axis_seg_tid} <= outgoing[BEAT_W-1 -: TUSER_W + 2];
+    {m_axis_seg_tkeep, m_axis_seg_tdata} <= outgoing[143:0];
+  end
+
+  // Last flag is reset so the output is known from reset on
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      m_axis_seg_tlast <= 1'b0;
+    end else if (main_load) begin
+      m_axis_seg_tlast <= outgoing[144];
+    end
   end
 
   always_ff @(posedge spare_clock) begin
