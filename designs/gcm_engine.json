@@ -83,6 +83,7 @@
   "spec": "doc/interface.rst",
   "model": "model/gcm_engine_model.py",
   "macros": [
+    "gcm_lane",
     "fakeregfile_64x64",
     "fakeram_256x128"
   ],
