@@ -75,6 +75,29 @@ module gcm_engine
     .srst_n (axil_srst_n)
   );
 
+  // PORT HANDSHAKES IN RESET
+  // Each handshake output is forced low while its domain's synchronized reset is asserted, so no transfer
+  // is accepted in the cycle in which the logic behind the port takes the reset.
+  logic desc_ready_held;
+  logic s_axis_pay_tready_held;
+  logic patch_valid_held;
+  logic m_axis_seg_tvalid_held;
+  logic s_axil_awready_held;
+  logic s_axil_wready_held;
+  logic s_axil_bvalid_held;
+  logic s_axil_arready_held;
+  logic s_axil_rvalid_held;
+
+  assign desc_ready = desc_ready_held & core_srst_n;
+  assign s_axis_pay_tready = s_axis_pay_tready_held & core_srst_n;
+  assign patch_valid = patch_valid_held & core_srst_n;
+  assign m_axis_seg_tvalid = m_axis_seg_tvalid_held & core_srst_n;
+  assign s_axil_awready = s_axil_awready_held & axil_srst_n;
+  assign s_axil_wready = s_axil_wready_held & axil_srst_n;
+  assign s_axil_bvalid = s_axil_bvalid_held & axil_srst_n;
+  assign s_axil_arready = s_axil_arready_held & axil_srst_n;
+  assign s_axil_rvalid = s_axil_rvalid_held & axil_srst_n;
+
   always_ff @(posedge clk) begin
     lane_rst_n <= core_srst_n;
   end
@@ -164,10 +187,10 @@ module gcm_engine
     .srst_n              (core_srst_n),
     .test_mode           (test_mode),
     .desc_valid          (desc_valid),
-    .desc_ready          (desc_ready),
+    .desc_ready          (desc_ready_held),
     .desc_data           (desc_data),
     .s_axis_pay_tvalid   (s_axis_pay_tvalid),
-    .s_axis_pay_tready   (s_axis_pay_tready),
+    .s_axis_pay_tready   (s_axis_pay_tready_held),
     .s_axis_pay_tdata    (s_axis_pay_tdata),
     .s_axis_pay_tkeep    (s_axis_pay_tkeep),
     .s_axis_pay_tlast    (s_axis_pay_tlast),
@@ -346,7 +369,7 @@ module gcm_engine
     .signature_valid   (signature_valid),
     .signature_data    (signature_data),
     .retx_tag_error    (event_retx_tag_error),
-    .patch_valid       (patch_valid),
+    .patch_valid       (patch_valid_held),
     .patch_ready       (patch_ready),
     .patch_data        (patch_data)
   );
@@ -443,7 +466,7 @@ module gcm_engine
     .header_slot       (header_slot),
     .header_conn       (header_conn),
     .segment_sent      (event_segment_out),
-    .m_axis_seg_tvalid (m_axis_seg_tvalid),
+    .m_axis_seg_tvalid (m_axis_seg_tvalid_held),
     .m_axis_seg_tready (m_axis_seg_tready),
     .m_axis_seg_tdata  (m_axis_seg_tdata),
     .m_axis_seg_tkeep  (m_axis_seg_tkeep),
@@ -458,25 +481,25 @@ module gcm_engine
 
   logic event_patch;
 
-  assign event_patch = patch_valid & patch_ready;
+  assign event_patch = patch_valid_held & patch_ready;
 
   axil_regs u_regs (
     .axil_clk             (axil_clk),
     .axil_srst_n          (axil_srst_n),
     .s_axil_awvalid       (s_axil_awvalid),
-    .s_axil_awready       (s_axil_awready),
+    .s_axil_awready       (s_axil_awready_held),
     .s_axil_awaddr        (s_axil_awaddr),
     .s_axil_wvalid        (s_axil_wvalid),
-    .s_axil_wready        (s_axil_wready),
+    .s_axil_wready        (s_axil_wready_held),
     .s_axil_wdata         (s_axil_wdata),
     .s_axil_wstrb         (s_axil_wstrb),
-    .s_axil_bvalid        (s_axil_bvalid),
+    .s_axil_bvalid        (s_axil_bvalid_held),
     .s_axil_bready        (s_axil_bready),
     .s_axil_bresp         (s_axil_bresp),
     .s_axil_arvalid       (s_axil_arvalid),
-    .s_axil_arready       (s_axil_arready),
+    .s_axil_arready       (s_axil_arready_held),
     .s_axil_araddr        (s_axil_araddr),
-    .s_axil_rvalid        (s_axil_rvalid),
+    .s_axil_rvalid        (s_axil_rvalid_held),
     .s_axil_rready        (s_axil_rready),
     .s_axil_rdata         (s_axil_rdata),
     .s_axil_rresp         (s_axil_rresp),
