@@ -264,7 +264,8 @@ Top
      - ``reset_sync``
      - One for each domain
 
-The lane is chosen round-robin among lanes with a free job place.
+A descriptor goes to the lane with a free job place that has the fewest payload beats left to encrypt, and only once that lane is within 16 beats of running dry.
+The payload is one in-order stream, so a segment given to a lane that still holds most of its running job would block the stream for every other lane while the staging fills.
 
 .. list-table:: Macros
    :header-rows: 1

@@ -200,6 +200,7 @@ module gcm_engine
     .pay_valid           (pay_valid),
     .pay_ready           (pay_ready),
     .pay_data            (pay_data),
+    .ct_beat             (ct_valid & ct_ready),
     .load_allow          (load_allow),
     .load_first          (load_first),
     .load_grant          (state_grant),

@@ -23,6 +23,7 @@ module seg_dispatch
   output logic [3:0]                pay_valid,
   input  logic [3:0]                pay_ready,
   output logic [3:0][127:0]         pay_data,
+  input  logic [3:0]                ct_beat,
 
   // STATE LOADS
   output logic [3:0]                load_allow,
@@ -240,26 +241,61 @@ module seg_dispatch
   // LANE CHOICE AND DISPATCH
   // ===========================================================================
 
-  logic [3:0] lane_open;
-  logic [3:0] lane_idle;
-  logic [3:0] candidates;
-  logic [1:0] choice;
-  logic [1:0] last_choice;
-  logic       route_full;
-  logic       dispatch;
-  logic       lock_active;
-  logic [7:0] locked_conn;
+  // Payload reaches the lanes in descriptor order, so a segment given to a
+  // lane whose staging is still full holds the payload path until that lane
+  // drains, while the others starve. A descriptor therefore goes to the open
+  // lane with the fewest beats left to encrypt, and only once that lane is
+  // within BACKLOG_LIMIT beats of running dry. The limit leaves the lane time
+  // to fetch and expand the next key.
+  localparam int BACKLOG_LIMIT = 16;
+
+  logic [3:0]       lane_open;
+  logic [3:0][13:0] backlog;      // beats dispatched and not yet returned as ciphertext
+  logic [3:0][3:0]  lighter;      // lighter[a][b]: lane a runs dry before lane b
+  logic [3:0]       hungry;
+  logic [12:0]      held_beats;
+  logic [1:0]       choice;
+  logic             route_full;
+  logic             dispatch;
+  logic             lock_active;
+  logic [7:0]       locked_conn;
+
+  assign held_beats = 13'(({1'b0, held_length} + 17'd15) >> 4);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_open[lane] = (lane_count[lane] != 2'd2) && !job_valid[lane];
-      lane_idle[lane] = lane_open[lane] && (lane_count[lane] == 2'd0);
     end
-    candidates = (lane_idle != '0) ? lane_idle : lane_open;
-    choice = last_choice;
-    for (int step = 4; step >= 1; step--) begin
-      if (candidates[2'(last_choice + 2'(step))]) begin
-        choice = 2'(last_choice + 2'(step));
+    choice = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      logic first;
+      first = lane_open[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && lane_open[other] && !lighter[lane][other]) begin
+          first = 1'b0;
+        end
+      end
+      if (first) begin
+        choice = 2'(lane);
+      end
+    end
+  end
+
+  // The comparisons run a cycle behind the counts. That is safe because two
+  // dispatches are at least three cycles apart. Ties go to the lower lane.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      backlog <= '0;
+      lighter <= '0;
+      hungry <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        backlog[lane] <= backlog[lane] + ((dispatch && choice == 2'(lane)) ? 14'(held_beats) : 14'd0)
+                         - 14'(ct_beat[lane]);
+        hungry[lane] <= (backlog[lane] <= 14'(BACKLOG_LIMIT));
+        for (int other = 0; other < 4; other++) begin
+          lighter[lane][other] <= (backlog[lane] < backlog[other]) || (backlog[lane] == backlog[other] && lane < other);
+        end
       end
     end
   end
@@ -267,19 +303,15 @@ module seg_dispatch
   // A descriptor waits one cycle in the intake, for its connection lookup.
   assign conn_locked = lock_active && locked_conn == held_conn;
   assign dispatch = held_valid && !held_fresh && !held_empty && !conn_locked && !route_full
-                    && (lane_open != '0) && (held_retx || !conn_has_waiter);
+                    && lane_open[choice] && hungry[choice] && (held_retx || !conn_has_waiter);
   assign held_take = dispatch || (held_valid && held_empty);
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      last_choice <= 2'd3;
       event_segment_in <= 1'b0;
       event_desc_error <= 1'b0;
       slot_clear <= 1'b0;
     end else begin
-      if (dispatch) begin
-        last_choice <= choice;
-      end
       event_segment_in <= held_fresh && !held_empty;
       event_desc_error <= held_valid && held_empty;
       slot_clear <= dispatch && held_first;
