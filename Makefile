@@ -1,0 +1,151 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+export THREADS ?= 4
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+LIB := $(BUILD)/lib
+
+.PHONY: all synth lane lane-views engine bumps cts eco ir ci-flow check-floorplan clean-flow
+all: lane engine
+
+# LIBERTY
+# The kit ships most of its Liberty gzipped. Plain run-time copies under build/ serve Yosys, ABC and OpenROAD alike.
+VT_NAMES := LVT RVT SLVT
+
+$(LIB)/.unpacked:
+	mkdir -p $(LIB)
+	for vt in $(VT_NAMES); do for corner in SS TT FF; do \
+	  for group in AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120; do \
+	    name=$${group%%:*}; stamp=$${group##*:}; \
+	    zcat $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${name}_$${vt}_$${corner}_nldm_$${stamp}.lib.gz \
+	      > $(LIB)/$${name}_$${vt}_$${corner}.lib; \
+	  done; \
+	  cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib $(LIB)/SEQ_$${vt}_$${corner}.lib; \
+	done; done
+	touch $@
+
+libs_for = $(foreach vt,$(2),$(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB)/$(group)_$(vt)_$(1).lib))
+
+# SYNTHESIS
+# LVT first, so flops and clock gates are LVT. SLVT is left to timing repair.
+SYNTH_VT := LVT RVT
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*
+MACRO_LIB_64 := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_LIB_256 := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+synth_env = TOP=$(1) OUT=$(BUILD)/$(1)/synth/$(1).v WORK=$(BUILD)/$(1)/synth \
+  SYNTH_LIBS="$(call libs_for,SS,$(SYNTH_VT))" DFF_LIB=$(LIB)/SEQ_LVT_SS.lib \
+  DONT_USE="$(DONT_USE)" CLOCK_PS=909 ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script
+
+RTL := $(wildcard rtl/*.sv) flow/synth/clock_gate.v flow/synth/synth.tcl
+
+$(BUILD)/gcm_lane/synth/gcm_lane.v: $(LIB)/.unpacked $(RTL) designs/gcm_lane.json
+	mkdir -p $(@D)
+	$(call synth_env,gcm_lane) MACRO_LIBS="$(MACRO_LIB_64)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+
+$(BUILD)/gcm_engine/synth/gcm_engine.v: $(LIB)/.unpacked $(RTL) designs/gcm_engine.json
+	mkdir -p $(@D)
+	$(call synth_env,gcm_engine) MACRO_LIBS="$(MACRO_LIB_64) $(MACRO_LIB_256)" BLACKBOX=gcm_lane \
+	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+
+synth: $(BUILD)/gcm_lane/synth/gcm_lane.v $(BUILD)/gcm_engine/synth/gcm_engine.v
+
+clean-flow:
+	rm -rf $(BUILD)/gcm_lane $(BUILD)/gcm_engine
+
+# LANE PHYSICAL FLOW
+# Each stage saves a database, and a stage reruns only when its script or its input changed.
+LANE := $(BUILD)/gcm_lane
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+FLOW_LIB := flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/reports.tcl
+
+$(LANE)/floorplan.odb: $(LANE)/synth/gcm_lane.v flow/gcm_lane/floorplan.tcl flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc $(FLOW_LIB)
+	$(OPENROAD) flow/gcm_lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (tail -20 $(LANE)/floorplan.log; false)
+
+$(LANE)/pdn.odb: $(LANE)/floorplan.odb flow/gcm_lane/pdn.tcl
+	$(OPENROAD) flow/gcm_lane/pdn.tcl > $(LANE)/pdn.log 2>&1 || (tail -20 $(LANE)/pdn.log; false)
+
+$(LANE)/global.odb: $(LANE)/pdn.odb flow/gcm_lane/place.tcl
+	$(OPENROAD) flow/gcm_lane/place.tcl > $(LANE)/place.log 2>&1 || (tail -20 $(LANE)/place.log; false)
+
+$(LANE)/placed.odb: $(LANE)/global.odb flow/gcm_lane/place_detail.tcl
+	$(OPENROAD) flow/gcm_lane/place_detail.tcl > $(LANE)/place_detail.log 2>&1 || (tail -20 $(LANE)/place_detail.log; false)
+
+lane: $(LANE)/placed.odb
+
+# LANE VIEWS
+# Abstract and timing views of the placed lane for the top. Each corner is written in a session of its
+# own, because with several corners loaded the fast view takes the slow clock-to-output.
+LANE_VIEW_STAGE ?= placed
+LANE_VIEWS := $(LANE)/views/gcm_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/gcm_lane_$(corner).lib)
+
+$(LANE)/views/gcm_lane.lef: $(LANE)/$(LANE_VIEW_STAGE).odb flow/gcm_lane/abstract.tcl
+	STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/gcm_lane/abstract.tcl > $(LANE)/abstract.log 2>&1 || (tail -20 $(LANE)/abstract.log; false)
+
+$(LANE)/views/gcm_lane_%.lib: $(LANE)/$(LANE_VIEW_STAGE).odb flow/gcm_lane/views.tcl constraints/gcm_lane.flow.sdc
+	CORNER=$$(echo $* | tr A-Z a-z) STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/gcm_lane/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -20 $(LANE)/views_$*.log; false)
+
+lane-views: $(LANE_VIEWS)
+
+# ENGINE PHYSICAL FLOW
+ENGINE := $(BUILD)/gcm_engine
+
+$(ENGINE)/floorplan.odb: $(ENGINE)/synth/gcm_engine.v $(LANE_VIEWS) flow/gcm_engine/floorplan.tcl flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc $(FLOW_LIB)
+	$(OPENROAD) flow/gcm_engine/floorplan.tcl > $(ENGINE)/floorplan.log 2>&1 || (tail -20 $(ENGINE)/floorplan.log; false)
+
+# The bump map is committed with its generator. It follows the die outline of the floorplan.
+flow/gcm_engine/bumps.csv: $(ENGINE)/floorplan.odb scripts/bump_map.tcl
+	ODB=$< OUT=$@ $(OPENROAD) scripts/bump_map.tcl > $(ENGINE)/bump_map.log 2>&1 || (tail -20 $(ENGINE)/bump_map.log; false)
+
+bumps: flow/gcm_engine/bumps.csv
+
+$(ENGINE)/pdn.odb: $(ENGINE)/floorplan.odb flow/gcm_engine/bumps.csv flow/gcm_engine/pdn.tcl
+	$(OPENROAD) flow/gcm_engine/pdn.tcl > $(ENGINE)/pdn.log 2>&1 || (tail -20 $(ENGINE)/pdn.log; false)
+
+$(ENGINE)/global.odb: $(ENGINE)/pdn.odb flow/gcm_engine/place.tcl
+	$(OPENROAD) flow/gcm_engine/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; false)
+
+$(ENGINE)/placed.odb: $(ENGINE)/global.odb flow/gcm_engine/place_detail.tcl
+	$(OPENROAD) flow/gcm_engine/place_detail.tcl > $(ENGINE)/place_detail.log 2>&1 || (tail -20 $(ENGINE)/place_detail.log; false)
+
+engine: $(ENGINE)/placed.odb
+
+# CLOCK TREES
+# First cut, after placement. Routing and the final trees follow.
+$(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl
+	$(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
+
+$(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl
+	$(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
+
+cts: $(LANE)/cts.odb $(ENGINE)/cts.odb
+
+# A timing ECO round on the named stage of either level, for example make eco BLOCK=gcm_lane STAGE=cts.
+eco:
+	STAGE=$(STAGE) $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(BUILD)/$(BLOCK)/$(STAGE)_eco.log 2>&1 || (tail -20 $(BUILD)/$(BLOCK)/$(STAGE)_eco.log; false)
+
+# IR ESTIMATES
+ir: $(LANE)/placed.odb $(ENGINE)/placed.odb
+	$(OPENROAD) flow/gcm_lane/ir.tcl > $(LANE)/ir.log 2>&1 || (tail -20 $(LANE)/ir.log; false)
+	$(OPENROAD) flow/gcm_engine/ir.tcl > $(ENGINE)/ir.log 2>&1 || (tail -20 $(ENGINE)/ir.log; false)
+
+# CHECKS
+# ci-flow takes the lane from RTL through global placement. Its database is the one that
+# 'signoff run signoff/gcm_lane.toml --early' reads.
+ci-flow: $(LANE)/global.odb
+	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(OPENROAD) scripts/check_flow.tcl | tee $(LANE)/check_flow.log | tail -8
+	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
+
+check-floorplan: $(LANE)/placed.odb $(ENGINE)/placed.odb
+	BLOCK=gcm_lane ODB=$(LANE)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
+	BLOCK=gcm_engine ODB=$(ENGINE)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(ENGINE)/check_floorplan.log | tail -8
+
+# CI, MODEL CHECKING AND OWN CHECKS
+include mk/ci.mk
+include mk/checks.mk

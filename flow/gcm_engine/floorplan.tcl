@@ -1,0 +1,83 @@
+source flow/lib/kit.tcl
+source flow/gcm_engine/setup.tcl
+
+read_kit_lefs [list $lane_lef]
+read_kit_libs {ss} [dict create ss [dict get $lane_libs ss]]
+read_verilog $netlist
+link_design $block
+read_constraints $flow_sdc
+
+# OUTLINE
+# Two lanes side by side above the spine and two mirrored below it, each with its port edge on the spine.
+set lane_master [[ord::get_db] findMaster gcm_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set die_width [expr {2 * $die_margin + 2 * $lane_width + $lane_channel}]
+set die_height [expr {2 * $die_margin + 2 * $lane_height + 2 * $spine_channel + $spine_height}]
+puts [format "engine outline: %.3f x %.3f um, lane %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# LANES
+set west $die_margin
+set east [expr {$die_margin + $lane_width + $lane_channel}]
+set lower $die_margin
+set upper [expr {$die_margin + $lane_height + 2 * $spine_channel + $spine_height}]
+place_macro -macro_name u_lane0 -location [list $west $upper] -orientation R0
+place_macro -macro_name u_lane1 -location [list $east $upper] -orientation R0
+place_macro -macro_name u_lane2 -location [list $west $lower] -orientation MX
+place_macro -macro_name u_lane3 -location [list $east $lower] -orientation MX
+
+# SPINE MACROS
+# Seven state, key and tag macros in one row through the middle of the spine: key store to the west,
+# connection state in the middle, nearest all four lanes, and the tag store to the east by the patch
+# outputs. Pins are on a macro's left edge in R0. Macros stand back to back in pairs, the west one in
+# R0 and the east one mirrored, so every pin edge faces a channel of logic wide enough for rows and taps.
+set spine_bottom [expr {$lower + $lane_height + $spine_channel}]
+set macro_width 16.72
+set macro_height 84.0
+set pairs {
+  {u_keys.u_key_low u_keys.u_key_high}
+  {u_keys.u_hash u_state.g_macro\[0\]}
+  {u_state.g_macro\[1\] u_state.g_macro\[2\]}
+  {u_tags}
+}
+set core_width [expr {$die_width - 2 * $die_margin}]
+set gap [expr {($core_width - 7 * $macro_width) / ([llength $pairs] + 1)}]
+set gap [expr {floor($gap / 0.054) * 0.054}]
+set y [expr {$spine_bottom + round(($spine_height - $macro_height) / 2 / 0.27) * 0.27}]
+set x [expr {$die_margin + $gap}]
+foreach pair $pairs {
+  foreach prefix $pair orient [expr {[llength $pair] == 2 ? {R0 MY} : {MY}}] {
+    set found [get_cells -filter "ref_name == fakeram_256x128" $prefix.*]
+    if {[llength $found] != 1} {
+      error "expected one fakeram_256x128 under $prefix"
+    }
+    place_macro -macro_name [[sta::sta_to_db_inst $found] getName] -location [list $x $y] -orientation $orient
+    set x [expr {$x + $macro_width}]
+  }
+  set x [expr {$x + $gap}]
+}
+
+# ROWS AND TAPS
+# Rows stay only in the spine. The lane channels are too narrow for taps and hold no logic.
+cut_rows -halo_width_x 1.08 -halo_width_y $spine_channel -row_min_width 14
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y $spine_channel -row_min_width 14
+
+# PINS
+# Payload, descriptors, AXI4-Lite, clocks, resets and scan inputs enter on the west edge of the spine;
+# segments, patch records and scan outputs leave on the east edge.
+set spine_top [expr {$spine_bottom + $spine_height}]
+set spine_span "[format %.3f [expr {$spine_bottom + 1.0}]]-[format %.3f [expr {$spine_top - 1.0}]]"
+set west_ports [get_ports {s_axis_pay_* desc_* s_axil_* clk rst_n axil_clk axil_rst_n scan_en test_mode scan_in*}]
+set east_ports [get_ports {m_axis_seg_* patch_* scan_out*}]
+set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:$spine_span
+set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:$spine_span
+puts "engine pins: [llength $west_ports] west, [llength $east_ports] east, over [format %.1f [expr {$spine_height - 2}]] um each"
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+save_stage $block floorplan

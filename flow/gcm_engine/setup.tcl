@@ -1,0 +1,25 @@
+set block gcm_engine
+set netlist build/gcm_engine/synth/gcm_engine.v
+set flow_sdc constraints/gcm_engine.flow.sdc
+set lane_lef build/gcm_lane/views/gcm_lane.lef
+set lane_libs {ss build/gcm_lane/views/gcm_lane_SS.lib tt build/gcm_lane/views/gcm_lane_TT.lib ff build/gcm_lane/views/gcm_lane_FF.lib}
+
+# OUTLINE
+set die_margin 1.08
+set lane_channel 5.4      ;# between the two lanes of a row
+set spine_channel 2.16    ;# between a lane's port edge and the spine rows
+set spine_height 120.96   ;# macro row of 84 um plus an interface band of 18.5 um on each side
+
+# LAYERS
+# Signals route on M2 to M7. M8 and M9 carry only the bump mesh.
+set min_layer M2
+set max_layer M7
+
+# BUMPS
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# SCAN
+# Lane chains pass through the lanes' own scan ports, wired in the RTL. The top stitches its own flops.
+set scan_chains {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
+set scan_clocks {clk axil_clk}

@@ -1,0 +1,36 @@
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/lib/clock.tcl
+source flow/gcm_lane/setup.tcl
+
+read_db build/gcm_lane/placed.odb
+read_kit_libs {ss ff}
+read_constraints $flow_sdc
+set_kit_rc
+set_kit_dont_use
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# CLOCK TREE
+# BUFx12 root and BUFx4 to BUFx12 leaves on M5, for the 80 ps skew limit of the lane.
+build_clock_tree {fakeregfile_64x64 {wclk rclk}}
+
+# TIMING REPAIR WITH THE TREE
+# Port budgets now count from the mean arrival, so the constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50
+
+# Hold takes many buffers: the register file inputs need about 80 ps behind their flops, and every
+# scan link runs from QN straight to SI.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+detailed_placement
+global_connect
+
+save_stage $block cts
+
+estimate_parasitics -placement
+report_clock_skew >> build/gcm_lane/cts.skew
+report_stage build/gcm_lane/cts

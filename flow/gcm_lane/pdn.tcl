@@ -1,0 +1,54 @@
+source flow/lib/kit.tcl
+source flow/gcm_lane/setup.tcl
+
+read_db build/gcm_lane/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M6 straps are the lane's supply pins. Each used band of an M6 period holds one pair in its middle,
+# one below and one above the free stripe that the top keeps for its buses.
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+set period [m6_period $die_height]
+set pair 0.672
+set lower_pair [expr {$m6_free_start * $period / 2 - $pair / 2 - $core_margin}]
+set free_end [expr {($m6_free_start + $m6_free_share) * $period}]
+set upper_pair [expr {($free_end + $period) / 2 - $pair / 2 - $core_margin}]
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $lower_pair
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $upper_pair
+
+# S-box array straps
+# The S-box columns get an M5 pair halfway between the regular ones, which halves the strap pitch
+# where the drop is worst.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+lassign $sbox_region fx1 fy1 fx2 fy2
+set first [expr {ceil(($fx1 * $core_width - 0.3) / 2.7) * 2.7 + 0.3 + 1.35}]
+set count [expr {int(($fx2 - $fx1) * $core_width / 2.7)}]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset $first -number_of_straps $count
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# REGISTER FILES
+# Their supply pins are horizontal M4 bars. A dense M5 grid over each one carries its 2.5 mW up to M6,
+# where the core straps alone left it the worst drop in the lane.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $block pdn

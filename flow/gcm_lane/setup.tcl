@@ -1,0 +1,31 @@
+set block gcm_lane
+set netlist build/gcm_lane/synth/gcm_lane.v
+set flow_sdc constraints/gcm_lane.flow.sdc
+
+# OUTLINE
+set utilization 0.53
+set aspect 1.2
+set core_margin 1.08   ;# four rows, twenty sites
+
+# LAYERS
+# The lane routes on M2 to M6 and leaves M7 and up to the top.
+set min_layer M2
+set max_layer M6
+set pin_layers {M3 M5}
+
+# M6 KEEP-OUT FOR THE TOP
+# The lane height is cut into whole periods of about 10.8 um. The middle third of each is blocked to
+# the lane and left free for the top's merge and state buses. The lane's own M6 straps and wires use
+# the outer thirds, so both die edges lie in a used band.
+set m6_free_share [expr {1.0 / 3}]
+set m6_free_start [expr {1.0 / 3}]   ;# start of the free band within its period
+proc m6_period {die_height} {
+  return [expr {$die_height / max(1, round($die_height / 10.8))}]
+}
+
+# S-BOX ARRAY
+# Fractions of the core that hold the AES round, in the middle of the lane. The grid is denser there.
+set sbox_region {0.30 0.42 0.78 0.96}
+
+# SCAN
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
