@@ -6,7 +6,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-model ci-function ci-early
 
-ci: ci-model ci-function ci-flow ci-early
+CI_STEPS := ci-model ci-function ci-flow ci-early
+
+# Every step runs even after a failure, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-model:
 	/usr/bin/python3 -m pytest model -q
