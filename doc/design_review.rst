@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it.
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
-Rows 13 to 18 come from a second review of the plan.
+Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -108,3 +108,8 @@ Bench runs are named by their plusarg.
      - Serious
      - The busy check covers every accepted descriptor and lane job, retransmissions included, and no descriptor of the connection is dispatched until the invalidates finish.
      - ``make model``, ``+test=keys``
+   * - 19
+     - The staging condition holds only for segments of one size. In the virus run (1,024 to 1,448-byte segments) two lanes run dry together while the payload stream is held by a third lane's segment, and the worst lane read 15.23 cycles a block against 14.
+     - Serious
+     - The dispatcher gives each segment to the lane that runs dry first, just before it does, and the cipher's output queue holds 20 keystream blocks so the AES datapath keeps working through a wait for payload.
+     - ``+test=virus``

@@ -351,6 +351,12 @@ The 64-entry ring alone (D = 64) gives full rate up to 85 beats (1,365 bytes), w
 The 8-beat flop buffer raises D to 72 and full rate to 96 beats (1,536 bytes), which covers 1,448- and 1,460-byte segments.
 Longer segments run at B/(4(B - D)) of the rate, for example 29% for 9,000-byte jumbo segments.
 
+The condition holds for segments of one size that the lanes take in turn.
+With sizes that vary from segment to segment (the virus run draws 1,024 to 1,448 bytes), two lanes can run dry at nearly the same time while the stream is held by a third lane's segment, and a lane then waits 50 to 220 cycles for payload.
+Counter mode lets the AES datapath work ahead of the payload, so the cipher's output queue holds 20 keystream blocks (about 250 cycles at AES-256, measured at 19 blocks in the worst virus window) and the datapath keeps issuing through such a wait.
+With the 4-block queue of the first cut the virus run read 14.12 to 14.40 cycles a block over six seeds, and with 20 blocks it reads 14.00 to 14.01.
+The figure is taken between segment completions, so a lane that issues a block every 14 cycles reads 14 x (N +/- 1)/N for N blocks in the window, which is 14.00 +/- 0.013 for about 1,100 blocks.
+
 
 State hand-off
 --------------

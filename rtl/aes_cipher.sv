@@ -32,8 +32,11 @@ module aes_cipher #(
   localparam int PASSES = 4 / AES_COLUMNS;
   localparam int STEP_WIDTH = $clog2(2 * PASSES);
   localparam int WIDTH = 32 * AES_COLUMNS;
-  localparam int DEPTH = 4;   // two blocks in flight, one waiting for an older one, one leaving
+  // Twenty entries let the keystream run about 250 cycles ahead of the payload at AES-256,
+  // enough to ride through a lane waiting behind another lane's segment.
+  localparam int DEPTH = 20;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   // KEY EXPANSION
   logic         rk_wen;
@@ -135,16 +138,11 @@ module aes_cipher #(
   logic                     finish;
   logic                     enter;
   logic                     take;
-  logic [POINTER_WIDTH:0]   write_pointer_q;
-  logic [POINTER_WIDTH:0]   read_pointer_q;
-  logic [POINTER_WIDTH:0]   write_pointer_next;
-  logic [POINTER_WIDTH:0]   read_pointer_next;
   logic [POINTER_WIDTH-1:0] write_entry;
-  logic [POINTER_WIDTH-1:0] read_entry;
+  logic [COUNT_WIDTH-1:0]   reserved_q;     // entries reserved and not yet taken
+  logic [COUNT_WIDTH-1:0]   reserved_next;
 
   assign finish = round_end && busy_q[back_slot] && last_round_q;
-  assign write_entry = write_pointer_q[POINTER_WIDTH-1:0];
-  assign read_entry = read_pointer_q[POINTER_WIDTH-1:0];
   assign in_ready = in_ready_q;
   assign enter = in_valid && in_ready_q;
 
@@ -173,8 +171,7 @@ module aes_cipher #(
   assign next_back_slot = step_q[STEP_WIDTH-1];
   assign next_round_end = (PASSES == 1) || step_q[0];
   assign last_round_next = round_next[next_back_slot] == (aes256_next[next_back_slot] ? 4'd14 : 4'd10);
-  assign write_pointer_next = write_pointer_q + {{POINTER_WIDTH{1'b0}}, enter};
-  assign read_pointer_next = read_pointer_q + {{POINTER_WIDTH{1'b0}}, take};
+  assign reserved_next = reserved_q + COUNT_WIDTH'(enter) - COUNT_WIDTH'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,6 +181,7 @@ module aes_cipher #(
       round_q <= '0;
       position_q <= '0;
       last_round_q <= 1'b0;
+      reserved_q <= '0;
       in_ready_q <= 1'b0;
     end else begin
       busy_q <= busy_next;
@@ -192,8 +190,19 @@ module aes_cipher #(
       round_q <= round_next;
       position_q <= position_next;
       last_round_q <= last_round_next;
+      reserved_q <= reserved_next;
       in_ready_q <= next_round_end && (!busy_next[next_back_slot] || last_round_next) &&
-                    (write_pointer_next - read_pointer_next) != DEPTH[POINTER_WIDTH:0];
+                    reserved_next != COUNT_WIDTH'(DEPTH);
+    end
+  end
+
+  // A key load must never land in a slot that a block in the rounds still reads.
+  always_ff @(posedge clk) begin
+    if (rst_n && kl_valid && kl_ready) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        assert (!(busy_q[slot] && key_slot_q[slot] == kl_slot))
+          else $error("key slot %0d reloaded under a block in flight", kl_slot);
+      end
     end
   end
 
@@ -219,23 +228,34 @@ module aes_cipher #(
 
   // OUTPUT FIFO
   // An entry is reserved when its block is issued and filled when the block finishes, so
-  // blocks of different key lengths leave in issue order.
-  logic [DEPTH-1:0]        done_next;
+  // blocks of different key lengths leave in issue order. The read side keeps a one-hot
+  // select, so the output is a flat AND-OR into the caller's head register.
+  logic [DEPTH-1:0]        done_q;
+  logic [DEPTH-1:0]        ready_entry;
+  logic [DEPTH-1:0]        read_select;
+  logic [DEPTH-1:0]        read_following;
   logic [DEPTH-1:0][127:0] block_bank;
   logic [7:0]              tag_q [DEPTH];
   logic                    out_valid_q;
+  logic [127:0]            block_pick;
+  logic [7:0]              tag_pick;
 
   assign take = out_valid_q && out_ready;
+  assign read_following = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
+      write_entry <= '0;
+      read_select <= DEPTH'(1);
       out_valid_q <= 1'b0;
     end else begin
-      write_pointer_q <= write_pointer_next;
-      read_pointer_q <= read_pointer_next;
-      out_valid_q <= done_next[read_pointer_next[POINTER_WIDTH-1:0]];
+      if (enter) begin
+        write_entry <= (write_entry == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_entry + 1'b1;
+      end
+      if (take) begin
+        read_select <= read_following;
+      end
+      out_valid_q <= take ? |(ready_entry & read_following) : |(ready_entry & read_select);
     end
   end
 
@@ -247,18 +267,17 @@ module aes_cipher #(
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic         fill;
-    logic         done_q;
     logic         block_clk;
     logic [127:0] block_q;
 
     assign fill = finish && position_q[back_slot] == POINTER_WIDTH'(entry);
-    assign done_next[entry] = fill || (done_q && !(take && read_entry == POINTER_WIDTH'(entry)));
+    assign ready_entry[entry] = fill || done_q[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        done_q <= 1'b0;
+        done_q[entry] <= 1'b0;
       end else begin
-        done_q <= done_next[entry];
+        done_q[entry] <= fill || (done_q[entry] && !(take && read_select[entry]));
       end
     end
 
@@ -276,8 +295,18 @@ module aes_cipher #(
     assign block_bank[entry] = block_q;
   end
 
+  // OUTPUT SELECT
+  always_comb begin
+    block_pick = '0;
+    tag_pick = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      block_pick = block_pick | (block_bank[entry] & {128{read_select[entry]}});
+      tag_pick = tag_pick | (tag_q[entry] & {8{read_select[entry]}});
+    end
+  end
+
   assign out_valid = out_valid_q;
-  assign out_block = block_bank[read_entry];
-  assign out_tag = tag_q[read_entry];
+  assign out_block = block_pick;
+  assign out_tag = tag_pick;
 
 endmodule

@@ -345,6 +345,15 @@ module lane_ctrl
     end
   end
 
+  // Keystream runs well ahead of the payload, so a job keeps its slot
+  // referenced until its result leaves, long after its last block issues.
+  always_ff @(posedge clk) begin
+    if (rst_n && key_loaded) begin
+      assert (!referenced[victim_reg])
+        else $error("key slot %0d reloaded while a job still uses it", victim_reg);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (key_loaded) begin
       tag_conn[victim_reg]   <= load_job[D_CONN +: 8];
