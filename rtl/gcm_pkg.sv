@@ -21,7 +21,6 @@ package gcm_pkg;
   // SEGMENT KINDS
   localparam logic [1:0] KIND_SINGLE = 2'd0;
   localparam logic [1:0] KIND_FIRST = 2'd1;
-  localparam logic [1:0] KIND_MIDDLE = 2'd2;
   localparam logic [1:0] KIND_LAST = 2'd3;
 
   // LANE PORT WIDTHS
