@@ -406,7 +406,7 @@ Ordering
 The engine takes descriptors strictly in order.
 What leaves it follows these rules:
 
-* The beats of one segment are contiguous on their ``tid`` and end with ``tlast``. Beats of different ``tid`` values interleave in any order.
+* The beats of one segment are contiguous on their ``tid`` and end with ``tlast``. Beats of different ``tid`` values interleave in the turns of the output merge (see shared resources).
 * The segments of one lane leave in the order in which that lane took them. Which lane takes a segment is not specified.
 * The segments of one connection that are not retransmitted are encrypted and hashed in descriptor order, each continuing the state that its predecessor saved. When they run on different lanes they can leave in any order.
 * A retransmitted segment neither waits for nor delays the other segments of its connection. It can leave before or after them.
@@ -605,7 +605,7 @@ The table gives, for every place where requests can meet on one address or resou
      - Writes are served first. Per slot the effects follow the slot rules below.
    * - Output merge
      - Beats of the four lanes
-     - Lanes with a beat ready take turns. The interleaving is free.
+     - Lanes with a beat waiting are served one beat at a time in the order of ``tid`` 0, 1, 2, 3 and round again, starting after the lane served last, so no lane sends two beats in a row while another has a beat waiting. The last beat of a first or single segment is passed over while the queue of patch records held by ``patch_ready`` is nearly full.
    * - Counters
      - Event and clear in one ``clk`` cycle
      - The clear wins and the event is lost.
@@ -684,7 +684,7 @@ Counted in rising edges of the domain's own clock, a reset input asserted for at
 
 * The internal reset is asserted after edge 2, and every flop of the domain takes it at edge 3. A transfer accepted at edge 1 or 2 can be lost in the reset.
 * No port of the domain accepts a transfer from edge 3 through edge 4'. Every ready and valid output of the domain is 0 in every cycle in which its internal reset is asserted, so no transfer is ever accepted at an edge where the logic behind the port takes its reset.
-* The internal reset is released after edge 4'. The first transfer can be accepted at edge 5'. A transfer offered from the first cycle after release is accepted then or later and is handled correctly.
+* The internal reset is released after edge 4', and the domain's flops leave it at edge 5'. No transfer is accepted before edge 6'. A descriptor or an AXI4-Lite request offered from the first cycle after release is accepted at edge 6' and is handled correctly.
 
 In silicon a synchronizer flop can resolve late on either edge, which moves the events of that edge one clock edge later.
 
@@ -866,6 +866,7 @@ Valid/ready pairs carry skid buffers.
      - Connection whose cached key is dropped
 
 A lane has at most one load request outstanding, and the answer on ``ld_`` belongs to it.
+The lane requests the key and state of its second job as soon as the loads of its first job are answered, without waiting for the first job to finish.
 The lane holds ``ld_ready`` high while its request is outstanding.
 A state request of a first or single job is answered with an all-zero state once the job owns the connection.
 For a middle or last job the top compares the loaded state's done count with the request's offset and adds one to ERR_ORDER when they differ.

@@ -28,6 +28,15 @@ module gcm_engine_tb;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
+  // MERGE ORDER
+  localparam int MERGE_ROUNDS = 2;        // turns checked after a held output, each lane holding beats
+
+  // SEGMENT KINDS
+  localparam logic [1:0] KIND_SINGLE = 2'd0;
+  localparam logic [1:0] KIND_FIRST = 2'd1;
+  localparam logic [1:0] KIND_MIDDLE = 2'd2;
+  localparam logic [1:0] KIND_LAST = 2'd3;
+
   // FRAMING FAULTS
   localparam int FRAME_GOOD = 0;
   localparam int FRAME_KEEP = 1;
@@ -156,6 +165,7 @@ module gcm_engine_tb;
     byte_q alt_cipher;
     block_t alt_tag;
     int key_choice = -1;              // 0 first key, 1 alternative, as seen at the outputs
+    int base = 0;                     // message offset of plain[0]
   endclass
 
   class Expected;
@@ -248,6 +258,8 @@ module gcm_engine_tb;
   int core_since_release /*verilator public*/ = 100;
   int axil_low_count /*verilator public*/ = 0;
   int axil_since_release /*verilator public*/ = 100;
+  int core_accept_edge /*verilator public*/ = -1;     // edge after release of the first descriptor taken
+  int axil_accept_edge /*verilator public*/ = -1;
   bit axil_busy /*verilator public*/ = 1'b0;
   bit core_reset_level /*verilator public*/ = 1'b1;
   bit axil_reset_level /*verilator public*/ = 1'b1;
@@ -401,6 +413,8 @@ module gcm_engine_tb;
   byte_q open_bytes [4];
   logic [TUSER_W-1:0] open_user [4];
   bit open_segment [4];
+  bit trace_beats /*verilator public*/ = 1'b0;
+  int beat_tids[$];
 
   function automatic void clear_open_segments();
     for (int tid = 0; tid < 4; tid++) begin
@@ -510,6 +524,8 @@ module gcm_engine_tb;
           fail($sformatf("tid %0d: partial beat (tkeep %04h) before tlast", tid, m_axis_seg_tkeep));
         for (int i = 0; i < count; i++)
           open_bytes[tid].push_back(m_axis_seg_tdata[8*i +: 8]);
+        if (trace_beats)
+          beat_tids.push_back(tid);
         if (m_axis_seg_tlast) begin
           complete_segment(tid);
           open_segment[tid] = 1'b0;
@@ -677,7 +693,14 @@ module gcm_engine_tb;
         core_low_count = 0;
         if (last_low < 4)
           core_since_release = 100;
+        if (core_since_release == 0)
+          core_accept_edge = -1;
       end
+      if (core_since_release < 5 && ((desc_valid && desc_ready) || (s_axis_pay_tvalid && s_axis_pay_tready)))
+        fail($sformatf("a transfer was accepted at edge %0d after the core reset, the first allowed is edge 6",
+                       core_since_release + 1));
+      if (core_since_release < 100 && core_accept_edge < 0 && desc_valid && desc_ready)
+        core_accept_edge = core_since_release + 1;
       if (core_surely_reset() && cycle > 2) begin
         if (desc_ready !== 1'b0)
           fail("desc_ready is not low while the core is in reset");
@@ -709,6 +732,16 @@ module gcm_engine_tb;
         axil_low_count = 0;
         if (last_low < 4)
           axil_since_release = 100;
+        if (axil_since_release == 0)
+          axil_accept_edge = -1;
+      end
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready))
+      begin
+        if (axil_since_release < 5)
+          fail($sformatf("an AXI4-Lite transfer was accepted at edge %0d after the axil reset, the first allowed is edge 6",
+                         axil_since_release + 1));
+        if (axil_since_release < 100 && axil_accept_edge < 0)
+          axil_accept_edge = axil_since_release + 1;
       end
       if (axil_surely_reset() && cycle > 2) begin
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
@@ -856,16 +889,23 @@ module gcm_engine_tb;
     endtask
 
     // KEY PROGRAMMING
-    static task commit_key(input int conn, input logic [255:0] key, input bit aes256, output logic [1:0] response);
+    // Writes the key, hash subkey and KEY_CONN registers. The caller holds the AXI4-Lite lock.
+    static task stage_key(input int conn, input logic [255:0] key, input bit aes256);
       block_t hash_key;
+      logic [1:0] response;
       bit done;
       hash_key = aes_encrypt(key, aes256, '0);
-      axil_lock();
       for (int word = 0; word < (aes256 ? 8 : 4); word++)
         axil_write(REG_KEY0 + 12'(4*word), key[32*word +: 32], 4'hf, response, done);
       for (int word = 0; word < 4; word++)
         axil_write(REG_HASH0 + 12'(4*word), hash_key[32*word +: 32], 4'hf, response, done);
       axil_write(REG_KEY_CONN, 32'(conn), 4'hf, response, done);
+    endtask
+
+    static task commit_key(input int conn, input logic [255:0] key, input bit aes256, output logic [1:0] response);
+      bit done;
+      axil_lock();
+      stage_key(conn, key, aes256);
       axil_write(REG_CMD, 32'h1, 4'hf, response, done);
       axil_unlock();
       if (!done) begin
@@ -937,6 +977,17 @@ module gcm_engine_tb;
                message.tag);
     endfunction
 
+    // A message known from byte base on, for retransmissions far into it. Its earlier bytes are never sent.
+    static function Message far_message(int conn, int base, int size);
+      Message message;
+      message = new_message(conn, size);
+      message.base = base;
+      message.cipher = ctr_crypt(expand_key(message.key, message.aes256), message.aes256, message.nonce, message.plain,
+                                 base);
+      message.tag_known = 1'b0;
+      return message;
+    endfunction
+
     // Moves a message under a key that is committed later, as the power workload does.
     static function void rekey_message(Message message, logic [255:0] key, bit aes256);
       message.key = key;
@@ -964,7 +1015,7 @@ module gcm_engine_tb;
     static function logic [1:0] kind_of(Message message, int offset, int length);
       if (offset == 0)
         return (length >= message.plain.size()) ? KIND_SINGLE : KIND_FIRST;
-      return (offset + length >= message.plain.size()) ? KIND_LAST : KIND_MIDDLE;
+      return (offset + length >= message.base + message.plain.size()) ? KIND_LAST : KIND_MIDDLE;
     endfunction
 
     // Queues one segment: descriptor, payload beats and the expected output. A retransmission at offset 0 must
@@ -988,7 +1039,7 @@ module gcm_engine_tb;
       data[D_AES256] = message.aes256;
       data[D_OFFSET +: 32] = 32'((field_offset >= 0) ? field_offset : offset);
       data[D_LENGTH +: 16] = 16'(length);
-      data[D_MSG_LEN +: 32] = 32'(message.plain.size());
+      data[D_MSG_LEN +: 32] = 32'(message.base + message.plain.size());
       data[D_NONCE +: 96] = message.nonce;
       data[D_SESSION +: 64] = message.session_id;
       item = new();
@@ -1001,7 +1052,7 @@ module gcm_engine_tb;
 
       // payload beats
       for (int i = 0; i < length; i++)
-        segment_plain.push_back(message.plain[offset + i]);
+        segment_plain.push_back(message.plain[offset - message.base + i]);
       beats = (length + 15) / 16;
       for (int beat = 0; beat < beats; beat++) begin
         PayItem pay;
@@ -1049,7 +1100,7 @@ module gcm_engine_tb;
         fail($sformatf("bench: retransmission on connection %0d under a key other than its message's", message.conn));
       expected.alt_data = expected.data;
       for (int i = 0; i < length; i++)
-        expected.data.push_back(message.cipher[offset + i]);
+        expected.data.push_back(message.cipher[offset - message.base + i]);
       if (message.has_alternative)
         for (int i = 0; i < length; i++)
           expected.alt_data.push_back(message.alt_cipher[offset + i]);
@@ -1197,6 +1248,9 @@ module gcm_engine_tb;
       axil_unlock();
       if (!request.done || request.response !== OKAY || request.data !== ID_VALUE)
         fail($sformatf("ID read in the first cycle after an axil reset gave 0x%08h", request.data));
+      if (axil_accept_edge != 6)
+        fail($sformatf("ID read offered from the first cycle after an axil reset was accepted at edge %0d, not 6",
+                       axil_accept_edge));
     endtask
 
     static task axil_reset(int cycles);
@@ -1572,6 +1626,24 @@ module gcm_engine_tb;
       $display("FIGURE handoff_cycles %0d", handoff);
       if (handoff == 0 || handoff > 64)
         fail($sformatf("HANDOFF_MAX reads %0d after hand-offs", handoff));
+
+      // one hand-off with the waiter queued behind its owner in the same lane, after a counter clear
+      for (int other = 4; other < 7; other++)
+        load_key(conn_of(other), key_for(1'b0), 1'b0);
+      reg_write_okay(REG_CMD, 32'h2);
+      forget_counts();
+      begin
+        Message message;
+        message = new_message(conn, 1448 + 200);
+        void'(queue_segment(message, 0, 1448));
+        for (int other = 4; other < 7; other++)
+          queue_message(new_message(conn_of(other), 1448), 1448);
+        void'(queue_segment(message, 1448, 200));
+        drain();
+      end
+      reg_read(REG_HANDOFF_MAX, handoff);
+      if (handoff == 0 || handoff > 8)
+        fail($sformatf("HANDOFF_MAX reads %0d after one uncontended hand-off", handoff));
       close_run();
     endtask
 
@@ -1730,6 +1802,17 @@ module gcm_engine_tb;
       void'(queue_segment(older, 1003, 61, 1'b1, FRAME_GOOD, -1, KIND_MIDDLE));
       void'(queue_segment(pending, 500, 1000));
       drain();
+
+      // retransmissions at 16 MiB and beyond, where the block counter passes bit 20
+      begin
+        Message far;
+        far = far_message(conn, 32'h00ff_ffd8, 512);
+        void'(queue_segment(far, 32'h00ff_ffd8, 200, 1'b1));
+        void'(queue_segment(far, 32'h0100_00d2, 262, 1'b1));
+        far = far_message(conn_of(1), 32'h05a5_a5a3, 100);
+        void'(queue_segment(far, 32'h05a5_a5a3, 100, 1'b1));
+        drain();
+      end
       close_run();
     endtask
 
@@ -1942,25 +2025,37 @@ module gcm_engine_tb;
       setup_keys_after_reset(0, 8);
       checked_traffic(0, 8, 12, 500);
 
-      // key commit offered during a core reset waits for its end
-      core_reset_begin();
-      helper_done = 1'b0;
-      fork
-        begin
-          logic [1:0] response;
-          repeat (5)
-            @(posedge clk);
-          commit_key(conn_of(1), key_for(1'b0), 1'b0, response);
-          if (response !== OKAY)
-            fail($sformatf("key commit offered during a core reset answered %0d", response));
-          helper_done = 1'b1;
-        end
-      join_none
-      repeat (40)
-        @(negedge clk);
-      core_reset_end();
-      while (!helper_done)
-        @(posedge clk);
+      // CMD write offered during a core reset waits for its end, the key registers written before it
+      begin
+        logic [255:0] key;
+        key = key_for(1'b0);
+        axil_lock();
+        stage_key(conn_of(1), key, 1'b0);
+        axil_unlock();
+        core_reset_begin();
+        helper_done = 1'b0;
+        fork
+          begin
+            logic [1:0] response;
+            repeat (5)
+              @(posedge clk);
+            reg_write(REG_CMD, 32'h1, response);
+            if (core_reset_active)
+              fail("CMD write offered during a core reset was answered before the reset ended");
+            if (response !== OKAY)
+              fail($sformatf("key commit offered during a core reset answered %0d", response));
+            conn_key[conn_of(1)] = key;
+            conn_aes256[conn_of(1)] = 1'b0;
+            conn_key_valid[conn_of(1)] = 1'b1;
+            helper_done = 1'b1;
+          end
+        join_none
+        repeat (40)
+          @(negedge clk);
+        core_reset_end();
+        while (!helper_done)
+          @(posedge clk);
+      end
 
       // descriptor offered in the first cycle after a core reset
       core_reset_begin();
@@ -1968,6 +2063,9 @@ module gcm_engine_tb;
         @(negedge clk);
       core_reset_end(1'b1);
       drain();
+      if (core_accept_edge != 6)
+        fail($sformatf("descriptor offered from the first cycle after a core reset was accepted at edge %0d, not 6",
+                       core_accept_edge));
       setup_keys_after_reset(0, 8);
       checked_traffic(0, 8, 12, 500);
 
@@ -2169,6 +2267,32 @@ module gcm_engine_tb;
         drain();
       end
 
+      // merge order with beats waiting in every lane
+      seg_ready_hold = 1'b1;
+      for (int i = 0; i < 4; i++)
+        queue_message(new_message(conn_of(i), 1448), 1448);
+      while (desc_q.size() > 0 || desc_current != null)
+        @(posedge clk);
+      repeat (400)
+        @(posedge clk);
+      beat_tids.delete();
+      trace_beats = 1'b1;
+      seg_ready_hold = 1'b0;
+      repeat (MERGE_ROUNDS * 4 + 12)
+        @(posedge clk);
+      trace_beats = 1'b0;
+      if (beat_tids.size() < MERGE_ROUNDS * 4 + 2)
+        fail($sformatf("merge order: only %0d beats left in the first cycles after the hold", beat_tids.size()));
+
+      // The first two beats filled the output register before the other lanes had any.
+      for (int i = 3; i < beat_tids.size() && i < MERGE_ROUNDS * 4 + 2; i++)
+        if (beat_tids[i] != next_turn(beat_tids[i-1])) begin
+          fail($sformatf("merge order: beat %0d after the hold came from lane %0d, after lane %0d", i, beat_tids[i],
+                         beat_tids[i-1]));
+          break;
+        end
+      drain();
+
       // error counters
       void'(queue_segment(new_message(conn_of(0), 40), 0, 0));
       message = new_message(conn_of(1), 37);
@@ -2253,6 +2377,19 @@ module gcm_engine_tb;
       seg_ready_hold = 1'b0;
       close_run();
     endtask
+
+    // Lane after the given one, in turn among the lanes seen after a held output
+    static function int next_turn(int tid);
+      bit seen [4];
+      for (int lane = 0; lane < 4; lane++)
+        seen[lane] = 1'b0;
+      for (int i = 2; i < beat_tids.size(); i++)
+        seen[beat_tids[i]] = 1'b1;
+      for (int step = 1; step <= 4; step++)
+        if (seen[(tid + step) % 4])
+          return (tid + step) % 4;
+      return tid;
+    endfunction
 
     static function void forget_counts();
       exp_seg_in = 0;
