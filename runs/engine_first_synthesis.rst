@@ -24,7 +24,23 @@ After placement, 384 endpoints were unconstrained:
      u_state.capture[1072]$_DFF_P_/D
      ...
 
-They are bits 383:288 of each lane's ``sv_data``, which the lane drives with a constant 0. The
-lane's timing view has no arc to a constant output, so the flops that ``conn_state`` keeps for those
-bits have no constraint. Both the cure and 384 flops lie in ``conn_state``, which should write
-those bits as 0 rather than capture them.
+They are bits 383:288 of each lane's ``sv_data``, which the lane drove with a constant 0. The
+lane's timing view has no arc to a constant output, so the flops that ``conn_state`` kept for those
+bits had no constraint. The RTL now carries only the 288 live state bits and the connection on
+``sv_data`` (296 bits), and the next placement had no unconstrained endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top RTL
+     - Cells at synthesis
+     - Unconstrained endpoints after placement
+   * - ``sv_data`` of 392 bits
+     - 44,294
+     - 384
+   * - ``sv_data`` of 296 bits
+     - 44,409
+     - 0
+
+The top stays at about 1.6 times the locked limit of 27,200 cells. About 12,800 of its cells are
+flops, most of them lane interface registers.

@@ -34,9 +34,31 @@ rows and columns.
      - 1.92%
      - 2.11%
      - 0.6 to 1.0%
+   * - the same on the 35,448-cell lane and a 249.48 x 330.48 um die
+     - 2.61%
+     - 4.38%
+     - median 0.59%, 99th percentile 0.88%
+   * - and no halo on the macro grid of the spine macros
+     - 2.61%
+     - 2.56%
+     - median 0.49%, 99th percentile 0.67%
 
-The worst node is now the clock gate ``u_state.u_read_gate``, which drives the read capture flops of
-the connection state directly, before the clock tree exists. The next worst are the lane instances,
-whose whole current OpenROAD places on one node in the middle of each lane, which overstates the drop
-there. The top's limit is 1.6% at virus power and its design target at clock cells 1.12%; neither is
-met yet. Open: a run after the clock tree, and sign-off's own IR check once the virus activity exists.
+On the larger die the worst VSS node (4.38%) lay on the row just below the macro row:
+
+.. code-block:: text
+
+   u_dispatch.g_job\[2\].u_job_gate.u_icg 42.2550 120.9600 4.38
+   place11664 41.2560 120.9600 4.24
+   place11964 38.0430 120.9600 3.75
+
+The spine macros' grid had a halo of 2.16 um, and pdngen strips the core straps inside a macro
+grid's halo, so that row reached its straps only through its M1 and M2 rails. Both levels now give
+their macro grids no halo.
+
+The worst nodes are now the lane instances (2.6%), whose whole current OpenROAD places on one node in
+the middle of each lane, which overstates the drop there, and then clock gates that drive their
+registers directly before the clock tree exists (1.18% VDD at ``g_load[3].u_load``, 1.33% VSS at
+``u_state.g_capture[1]``). Among the other cells the drop is at most 0.77% for 99% of them. The top's
+limit is 1.6% at virus power and its design target at clock cells 1.12%. Open: a run after the clock
+tree, a lane current spread over its M6 pins, and sign-off's own IR check once the virus activity
+exists.

@@ -61,5 +61,23 @@ We keep ``AES_COLUMNS = 4``. The rule was to take the value nearest 22,000 cells
 both values are 68% over and differ by 184 cells, so the throughput decides. The excess lies in
 ``ghash_mul``, ``lane_ctrl`` and ``ctr_xor``, and its cure is in their RTL.
 
-After the first RTL revisions the lane synthesized to 31,282 cells, and the outline followed it
-from 118.80 x 99.36 um to 113.40 x 94.50 um. The lane stays under the locked limit of 44,000 cells.
+The floorplan sizes the outline from each synthesis, so it followed the RTL revisions that came
+after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells at synthesis
+     - Lane outline (um)
+   * - first
+     - 37,171
+     - 118.80 x 99.36
+   * - first revision
+     - 31,282
+     - 113.40 x 94.50
+   * - ``sv_data`` of 296 bits and later revisions
+     - 35,485
+     - 120.96 x 101.52
+
+The lane stays under the locked limit of 44,000 cells.

@@ -58,6 +58,10 @@ Fixes, in the order applied:
      - 0.62%
      - 0.47%
      - 0.62%
+   * - the same grid on the 35,448-cell RTL (32.3 mW of cells)
+     - 0.52%
+     - 0.66%
+     - 0.49%
 
 The M6 keep-out was then cut into whole periods of the lane height, so that exactly a third stays
 free at any outline. With the free stripe at the bottom of each period the lowest rows lost their
@@ -65,8 +69,8 @@ straps (0.88% at the bottom left corner). With it in the middle third, both die 
 band.
 
 The lane limit at virus power is 0.8%, and the design target at clock cells is 0.48%. The last grid
-meets the first with 0.18 points to spare. The worst cell is now the clock gate of one
-``lane_ctrl`` job table entry, which drives 260 flops directly before the clock tree exists, at
-0.62%. The tree will spread that current over its buffers, so we re-measure after clock tree
+meets the first with 0.14 points to spare on the latest RTL. The worst clock gate, which drives a
+``lane_ctrl`` job table entry directly before the clock tree exists, reads 0.49%, just over the
+target. The tree will spread that current over its buffers, so we re-measure after clock tree
 synthesis before changing the grid again. These figures rest on a toggle rate, not on the virus
 activity, and the run is repeated on every placement (``make ir``).

@@ -9,3 +9,10 @@ engine-1,gcm_engine,global,,,,,,,engine_spine_rows.rst,GPL-0301 utilization 119%
 engine-2,gcm_engine,placed,0.8,0,-29.2,0.099,,48018,engine_first_synthesis.rst,ideal clock; lane-1 views; 384 unconstrained endpoints
 lane-3,gcm_lane,placed,0.1,0,-9.5,0.100,5090,31685,lane_ir_grid.rst,ideal clock; M6 in whole periods; check_floorplan passes
 engine-3,gcm_engine,placed,0.0,0,-28.5,0.100,8035,48026,engine_ir_grid.rst,ideal clock; lane-3 views; die 234.36 x 316.44 um; 384 unconstrained endpoints
+lane-4,gcm_lane,synthesis,,,,,6302,35448,,RTL revised; sv_data 296 bits; 1414 pins
+lane-4,gcm_lane,cts,-299.3,-4977,-13.7,,7030,45114,lane_clock_first_cut.rst,first-cut tree; 8465 hold buffers
+lane-5,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,ideal clock; outline 120.96 x 101.52 um
+engine-4,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,ideal clock; lane-5 views; die 249.48 x 330.48 um; 0 unconstrained endpoints
+lane-6,gcm_lane,global,,,,0.100,,,check_floorplan.rst,clean make ci-flow in 4 min 30 s; both checks pass
+lane-6,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,clean rebuild; -25 ps on 55 endpoints before repair
+engine-5,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,clean rebuild; -134 ps on 616 endpoints before repair; macro grids without halo

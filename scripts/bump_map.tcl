@@ -1,5 +1,3 @@
-# Usage: openroad -exit -no_init scripts/bump_map.tcl, with ODB (the engine floorplan) and OUT (the
-# bump map, CSV) in the environment.
 source flow/gcm_engine/setup.tcl
 read_db $::env(ODB)
 

@@ -1,5 +1,3 @@
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with BLOCK (gcm_lane or gcm_engine) and
-# ODB (a placed database) in the environment. Prints each miss and exits 1 if there is any.
 set block_name $::env(BLOCK)
 set odb $::env(ODB)
 

@@ -1,6 +1,3 @@
-# Usage: openroad -exit -no_init scripts/check_flow.tcl, with BLOCK and ODB in the environment.
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply.
 source flow/lib/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
 

@@ -27,7 +27,10 @@ repair_timing -setup -repair_tns 50
 # Hold takes many buffers: the register file inputs need about 80 ps behind their flops, and every
 # scan link runs from QN straight to SI.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-detailed_placement
+
+# The hold buffers crowd around the register files and the payload buffer. Legalization is allowed
+# to move cells further than its default to find them room.
+detailed_placement -max_displacement {200 40}
 global_connect
 
 save_stage $block cts

@@ -45,9 +45,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SPINE MACROS
 # The macro row draws 42 mW on a sixth of the die. Each macro gets its own M5 grid on its M4 supply
-# bars and M7 straps at a third of the core pitch above it.
+# bars and M7 straps at a third of the core pitch above it. The grid has no halo, because a halo also
+# strips the core straps from the rows beside the macro (4.4% on one VSS rail below the row).
 define_pdn_grid -name spine_macros -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {0 0 0 0}
 add_pdn_stripe -grid spine_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid spine_macros -layer M7 -width 0.544 -spacing 0.48 -pitch 3.6 -offset 0.5
 add_pdn_connect -grid spine_macros -layers {M4 M5}

@@ -40,9 +40,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
 # Their supply pins are horizontal M4 bars. A dense M5 grid over each one carries its 2.5 mW up to M6,
-# where the core straps alone left it the worst drop in the lane.
+# where the core straps alone left it the worst drop in the lane. The grid has no halo, because a
+# halo also strips the core straps from the rows beside the macro.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0 0 0 0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
