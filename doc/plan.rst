@@ -452,6 +452,42 @@ Segments and patch records leave on its east edge (about 350 pins).
 The top routes signals on M1 to M7 and keeps M8 and M9 for power.
 
 
+Measured after the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave far more cells than the plan, and the floorplans were sized again from the synthesized netlists at the same 53% and 1.2:1.
+The runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First cut
+     - Placed (run lane-6, engine-5)
+   * - Lane cells
+     - 22,000
+     - 35,456
+   * - Lane outline
+     - 103 x 86 um
+     - 120.96 x 101.52 um (1.19:1)
+   * - Top cells (lanes and macros apart)
+     - 13,600
+     - 48,663
+   * - Engine die
+     - 218 x 306 um
+     - 249.48 x 330.48 um
+   * - Channels between lanes, lane to spine
+     - 12 um
+     - 5.33 um, 2.16 um
+   * - Bump sites
+     - 4 x 6
+     - 5 x 7
+
+Most of the lane's excess is in GHASH, lane control, the counter unit and the staging buffer, whose registers the plan counted low, and in the 20-block keystream queue that the virus run needs.
+Most of the top's excess is the top side of the lane ports, which are registered on both sides (about 5,900 flops), and the job records of the dispatcher.
+``AES_COLUMNS`` = 2 saves only about 200 cells a lane, because the extra pass muxing takes back most of the eight S-boxes, so it stays at 4.
+
 Clock tree
 ----------
 
