@@ -74,3 +74,16 @@ meets the first with 0.14 points to spare on the latest RTL. The worst clock gat
 target. The tree will spread that current over its buffers, so we re-measure after clock tree
 synthesis before changing the grid again. These figures rest on a toggle rate, not on the virus
 activity, and the run is repeated on every placement (``make ir``).
+
+signoff's own IR check was tried on the placed lane as well, through a scratch configuration that
+names ``build/gcm_lane/placed.odb``. It cannot judge a database without wires, because its power run
+extracts parasitics first:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 240 s
+           error run: extraction found no routed net; see .../probe_lane_ir/parasitics/SS.log
+   ERROR ir           0 of 1 items passed, 240 s
+
+So the early grid sizing rests on the OpenROAD estimate above, and signoff's IR at virus power is
+first measured on the routed lane.
