@@ -79,6 +79,42 @@ $(LANE)/placed.odb: $(LANE)/global.odb flow/gcm_lane/place_detail.tcl
 
 lane: $(LANE)/placed.odb
 
+# LANE CLOCK TREE, ROUTING AND FINISH
+# Routing and the stages after it run on eight threads.
+ROUTE_THREADS ?= 8
+LANE_RC := $(FLOW_LIB) flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc
+
+$(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl $(LANE_RC)
+	$(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
+
+$(LANE)/groute.odb: $(LANE)/cts.odb flow/gcm_lane/global_route.tcl $(LANE_RC)
+	$(OPENROAD) flow/gcm_lane/global_route.tcl > $(LANE)/groute.log 2>&1 || (tail -20 $(LANE)/groute.log; false)
+
+$(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
+
+# The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
+$(LANE)/final.odb: $(LANE)/route.odb flow/gcm_lane/finish.tcl $(LANE_RC)
+	$(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
+
+# GDS from the final DEF, with the platform's layer map and the cells kept as instances. The register
+# files have no layout in the kit, so their cells stay empty.
+LANE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LANE_GDS_CELLS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(LANE)/final.gds: $(LANE)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(LANE)/klayout.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=gcm_lane -rd in_def=$(LANE)/final.def \
+	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LANE)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/gds.log 2>&1 || (tail -20 $(LANE)/gds.log; false)
+
+.PHONY: lane-cts lane-route lane-final
+lane-cts: $(LANE)/cts.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds
+
 # LANE VIEWS
 # Abstract and timing views of the placed lane for the top. Each corner is written in a session of its
 # own, because with several corners loaded the fast view takes the slow clock-to-output.
@@ -117,14 +153,10 @@ $(ENGINE)/placed.odb: $(ENGINE)/global.odb flow/gcm_engine/place_detail.tcl
 engine: $(ENGINE)/placed.odb
 
 # CLOCK TREES
-# First cut, after placement. Routing and the final trees follow.
-$(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl
-	$(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
-
 $(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl
 	$(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
 
-cts: $(LANE)/cts.odb $(ENGINE)/cts.odb
+cts: lane-cts $(ENGINE)/cts.odb
 
 # A timing ECO round on the named stage of either level, for example make eco BLOCK=gcm_lane STAGE=cts.
 eco:
@@ -149,3 +181,4 @@ check-floorplan: $(LANE)/placed.odb $(ENGINE)/placed.odb
 # CI, MODEL CHECKING AND OWN CHECKS
 include mk/ci.mk
 include mk/checks.mk
+include mk/signoff.mk
