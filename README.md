@@ -1,0 +1,87 @@
+# SMB 3.1.1 transmit encryption engine
+
+This repository holds the transmit encryption engine of a storage NIC: it takes SMB 3.1.1 messages from host DMA,
+builds the 52-byte transform header, encrypts with AES-128-GCM or AES-256-GCM and emits TCP segments, with a patch
+record that carries each message's tag to the transmit buffer. It is built in ASAP7 at 1.1 GHz as four identical lane
+partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and staging) under a top (`gcm_engine`:
+dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
+One engine serves a pair of 10 GbE ports.
+
+![Engine placed with its four lanes and the spine of seven macros](runs/gcm_engine_placed.png)
+
+The design is **not signed off**. Both levels are placed; clock trees, routing and the full sign-off run are the next
+stage, and the open items are listed in `signoff/pending`.
+
+## Targets and results
+
+Figures are from the runs named in `runs/runs.csv`; the commit is the one that produced them. Placed timing is
+with ideal clocks and placement parasitics, so it is an estimate until the routed sign-off run.
+
+| target (requirements) | limit | measured | run, commit |
+|---|---|---|---|
+| Throughput, AES-128, cycles per block per lane | at most 10 | 10.00 | `+test=stream128`, 11d28dc |
+| Throughput, AES-256, cycles per block per lane | at most 14 | 14.00 (14.00 to 14.01 over six seeds) | `+test=virus`, 11d28dc |
+| Payload rate per engine, AES-128 / AES-256 | 56 / 40 Gb/s | 55.5 / 39.3 Gb/s | same runs |
+| State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
+| Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
+| Core clock at SS, setup | 909 ps | lane +0.0 ps, engine +0.1 ps placed | lane-6, engine-5, b11d716 |
+| Hold at FF, skew 80 / 100 ps | met | not yet measured on a final tree | |
+| Lane cells | about 22,000 | 35,456 placed | lane-6, b11d716 |
+| Top cells (lanes and macros apart) | about 13,600 | 48,663 placed | engine-5, b11d716 |
+| SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
+| Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 56.8% placed | lane-6, b11d716 |
+| Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
+| Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
+| SLVT share | at most 25% | lane 0%, engine 0.4% | lane-6, engine-5, b11d716 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | 0.52-0.66% / 0.78% (99th percentile of cells), OpenROAD estimate | lane_ir_grid, engine_ir_grid, b11d716 |
+| Sign-off | SIGNOFF PASS at both levels | not run yet on a routed database | |
+
+## Status
+
+Closed so far: the specification, interface and review table (`doc/`), the reference model checked against
+typed-in NIST vectors and an independent AES-GCM, the Murphi models of segment ordering (no error, hand-off 6 cycles),
+the full RTL at full size with 23 macros, the testbench with twelve runs, coverage and mutants, constraints by mode,
+and both levels placed at 909 ps within 5% of the period at SS.
+
+Open:
+
+- Clock trees, routing, GDS, hand-off views and the full sign-off run at both levels.
+- Cell counts are well above the requirements' figures (lane 35,456 against about 22,000, top 48,663 against about
+  13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream queue that
+  the virus throughput needs account for most of it; `runs/lane_first_synthesis.rst` and
+  `runs/engine_first_synthesis.rst` give the breakdown.
+- The IR figures so far are OpenROAD estimates on placed databases; signoff's IR check needs a routed database.
+- Five mutants survive that no port can show (`runs/function_mutants.rst`).
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the macro models |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model; `model/murphi/` the Murphi models of segment ordering |
+| `tests/cases/` | typed-in AES and GCM vectors and model traffic |
+| `constraints/` | SDC by level and mode (`func`, `shift`) and for the flow |
+| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, clock tree and ECO for each level |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification (`plan.rst`), interface, integration notes and the design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
+Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, the ORFS asap7 platform in
+`$FLOW_HOME`, Python 3 with pytest and cryptography, and rumur for `make model`.
+
+## Test command
+
+`.ci/run` installs what it uses and runs
+
+    make ci THREADS=8
+
+which runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+lane from RTL through global placement with the floorplan and scan check, and `signoff run --early` on both levels.
+`make model` runs the Murphi models (outside CI, about seven minutes). `make signoff` rebuilds every level and runs the
+full sign-off with the project's own checks.
