@@ -21,7 +21,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 |---|---|---|---|
 | Throughput, AES-128, cycles per block per lane | at most 10 | 10.00 | `+test=stream128`, 11d28dc |
 | Throughput, AES-256, cycles per block per lane | at most 14 | 14.00 (14.00 to 14.01 over six seeds) | `+test=virus`, 11d28dc |
-| Payload rate per engine, AES-128 / AES-256 | 56 / 40 Gb/s | 55.5 / 39.3 Gb/s | same runs |
+| Payload rate per engine, AES-128 / AES-256 (for information) | 56 / 40 Gb/s of blocks | 55.5 / 39.3 Gb/s of payload (J0 and shared counter blocks make the gap) | same runs |
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
