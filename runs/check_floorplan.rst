@@ -31,5 +31,14 @@ The command exited with 1. On the unchanged database the same script reports:
    M6 kept free for the top: 33.3% of the height
    FLOORPLAN CHECK PASSED
 
-Each fault was caught. Utilization, routing layers and the engine's rules (lane orientations,
-channels, macro row, pin sides, lane chains) were not faulted in this run.
+Each fault was caught. The keep-out rule, added later (no cell within 1 um of a macro or lane), was
+shown the same way on a copy of the placed lane with one scan flop moved 0.2 um beside a staging
+register file:
+
+.. code-block:: text
+
+   MISS beat_data\[0\]$_DFF_P_ stands inside the keep-out of u_payload.u_ring_low.u_macro
+   FLOORPLAN CHECK FAILED: 1 misses
+
+Utilization, routing layers and the engine's rules (lane orientations, channels, macro row, pin
+sides, lane chains) were not faulted.

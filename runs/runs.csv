@@ -16,3 +16,4 @@ engine-4,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,ideal
 lane-6,gcm_lane,global,,,,0.100,,,check_floorplan.rst,clean make ci-flow in 4 min 30 s; both checks pass
 lane-6,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,clean rebuild; -25 ps on 55 endpoints before repair
 engine-5,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,clean rebuild; -134 ps on 616 endpoints before repair; macro grids without halo
+engine-5,gcm_engine,cts,-1347.7,-403896,,,,,engine_clock_first_cut.rst,stopped in setup repair; 341 delay buffers against the placed lane view's 462 ps clock insertion

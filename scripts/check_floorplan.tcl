@@ -4,8 +4,8 @@ set odb $::env(ODB)
 # TARGETS
 # From the requirements and the plan, kept here apart from the flow's own settings, which are checked against them.
 set targets [dict create \
-  gcm_lane {aspect 1.2 utilization 0.53 max_utilization 0.65 layer_limit M6 supply_limit M6 m6_free 0.333 chains 2} \
-  gcm_engine {layer_limit M7 supply_limit M9 max_utilization 0.65 max_channel 12.0 chains 2}]
+  gcm_lane {aspect 1.2 utilization 0.53 max_utilization 0.65 layer_limit M6 supply_limit M6 m6_free 0.333 chains 2 keep_out 1.0} \
+  gcm_engine {layer_limit M7 supply_limit M9 max_utilization 0.65 max_channel 12.0 chains 2 keep_out 1.0}]
 proc target {key} {
   global targets block_name
   return [dict get $targets $block_name $key]
@@ -61,6 +61,60 @@ puts [format "utilization %.1f%% of the free core (limit %.0f%%), %.1f%% with ma
   [expr {100 * [target max_utilization]}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 if {$placed_utilization > [target max_utilization]} {
   miss [format "utilization %.1f%% over %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * [target max_utilization]}]]
+}
+
+# KEEP-OUTS
+# No cell stands within the keep-out of a macro or a lane, where the pins' buffers and the macro grids
+# need room. Global placement ignores the cut rows, so a database whose cells are mostly off the site
+# grid is legalized first, in this session only. A placed database is judged as it stands.
+set row [lindex [$block_db getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+lassign [$row getOrigin] grid_x grid_y
+set off_grid 0
+set cells 0
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr cells
+  lassign [$inst getLocation] x y
+  if {($x - $grid_x) % $site_width || ($y - $grid_y) % $row_height} {
+    incr off_grid
+  }
+}
+if {$off_grid > 0.01 * $cells} {
+  puts "$off_grid of $cells cells off the site grid: legalized before the keep-out check"
+  detailed_placement
+}
+set halo [expr {round([target keep_out] * $dbu)}]
+set blocks {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]]
+  }
+}
+set intruders 0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_ENDCAP} || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach block $blocks {
+    lassign $block x1 y1 x2 y2 name
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        miss "[$inst getName] stands inside the keep-out of $name"
+      }
+      break
+    }
+  }
+}
+if {$intruders > 5} {
+  miss "$intruders cells inside macro keep-outs in all"
 }
 
 # ROUTING LAYERS
