@@ -3,6 +3,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 export THREADS ?= 4
+
+# Stages rerun on changed content, not on the dates of a new checkout
+KEEP_DATES := $(shell python3 scripts/keep_dates.py)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
