@@ -1,4 +1,4 @@
-// Connection state store: lane saves and state loads through three macros.
+// Connection state store and the load answer register shared with the key store.
 module conn_state
   import gcm_pkg::*;
 (
@@ -23,9 +23,16 @@ module conn_state
   input  logic [3:0]              load_allow,
   input  logic [3:0]              load_first,
   output logic [3:0]              request_grant,
+  output logic                    state_read,
   output logic [3:0]              answer_valid,
-  output logic [STATE_W-1:0]      answer_data,
-  output logic                    order_error
+  output logic                    order_error,
+
+  // KEY LOADS
+  input  logic                    key_returned,
+  input  logic [LD_W-1:0]         key_read,
+
+  // LOAD ANSWERS
+  output logic [LD_W-1:0]         answer_data
 );
 
   // SAVE CAPTURE
@@ -106,6 +113,7 @@ module conn_state
   assign read_now = !write_now && (load_candidates != '0);
   assign capture_take = write_now ? save_grant : 4'd0;
   assign request_grant = read_now ? load_grant : 4'd0;
+  assign state_read = read_now;
 
   // MACRO INPUTS
   logic               macro_enable;
@@ -113,7 +121,6 @@ module conn_state
   logic [7:0]         macro_address;
   logic [STATE_W-1:0] macro_write_data;
   logic [STATE_W-1:0] macro_read;
-  logic               write_clock;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -133,16 +140,10 @@ module conn_state
     release_conn <= capture[save_index][SV_W-1 -: 8];
   end
 
-  clock_gate u_write_gate (
-    .clk     (clk),
-    .en      (write_now),
-    .test_en (test_mode),
-    .gclk    (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    macro_write_data <= {{(STATE_W - SAVED_W){1'b0}}, capture[save_index][SAVED_W-1:0]};
-  end
+  // The macro writes straight from the capture register of the granted
+  // lane. That register cannot take a new save before the write edge, since
+  // its ready returns only in the write cycle.
+  assign macro_write_data = {{(STATE_W - SAVED_W){1'b0}}, capture[release_lane][SAVED_W-1:0]};
 
   for (genvar word = 0; word < 3; word++) begin : g_macro
     sram_1p_256x128 u_state (
@@ -200,15 +201,31 @@ module conn_state
     data_offset <= returned_offset;
   end
 
+  // LOAD ANSWER
+  // State and key reads share one answer register. The key store issues no
+  // read in a cycle with a state read, so their data never return together.
+  logic [LD_W-1:0] state_answer;
+  logic            answer_load;
+
+  assign state_answer = returned_zero ? '0 : macro_read;
+  assign answer_load = returned_valid | key_returned;
+
   clock_gate u_read_gate (
     .clk     (clk),
-    .en      (returned_valid),
+    .en      (answer_load),
     .test_en (test_mode),
     .gclk    (read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    answer_data <= returned_zero ? '0 : macro_read;
+    answer_data <= returned_valid ? state_answer : key_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      assert (!(returned_valid && key_returned))
+        else $error("state and key answers returned in the same cycle");
+    end
   end
 
   always_comb begin

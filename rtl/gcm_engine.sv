@@ -249,8 +249,10 @@ module gcm_engine
   logic [3:0]               key_grant;
   logic [3:0]               state_answer;
   logic [3:0]               key_answer;
-  logic [STATE_W-1:0]       state_data;
-  logic [LD_W-1:0]          key_data;
+  logic                     state_read;
+  logic                     key_returned;
+  logic [LD_W-1:0]          key_read;
+  logic [LD_W-1:0]          answer_data;
   logic                     event_order_error;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_load
@@ -272,8 +274,7 @@ module gcm_engine
       .key_grant      (key_grant[lane]),
       .state_answer   (state_answer[lane]),
       .key_answer     (key_answer[lane]),
-      .state_data     (state_data),
-      .key_data       (key_data),
+      .answer_data    (answer_data),
       .state_loaded   (state_loaded[lane])
     );
   end
@@ -296,9 +297,12 @@ module gcm_engine
     .load_allow     (load_allow),
     .load_first     (load_first),
     .request_grant  (state_grant),
+    .state_read     (state_read),
     .answer_valid   (state_answer),
-    .answer_data    (state_data),
-    .order_error    (event_order_error)
+    .order_error    (event_order_error),
+    .key_returned   (key_returned),
+    .key_read       (key_read),
+    .answer_data    (answer_data)
   );
 
   logic [255:0]             key;
@@ -310,7 +314,6 @@ module gcm_engine
   key_store u_keys (
     .clk            (clk),
     .srst_n         (core_srst_n),
-    .test_mode      (test_mode),
     .commit_start   (commit_start),
     .key_conn       (key_conn),
     .key            (key),
@@ -323,9 +326,11 @@ module gcm_engine
     .lock_release   (lock_release),
     .request_valid  (key_request),
     .request_conn   (request_conn),
+    .state_read     (state_read),
     .request_grant  (key_grant),
+    .read_returned  (key_returned),
+    .macro_read     (key_read),
     .answer_valid   (key_answer),
-    .answer_data    (key_data),
     .kinv_valid     (kinv_valid),
     .kinv_ready     (kinv_ready),
     .kinv_data      (kinv_data)

@@ -2,7 +2,6 @@
 module key_store (
   input  logic            clk,
   input  logic            srst_n,
-  input  logic            test_mode,
 
   // HOST COMMIT
   input  logic            commit_start,
@@ -21,9 +20,11 @@ module key_store (
   // LANE KEY LOADS
   input  logic [3:0]      request_valid,
   input  logic [3:0][7:0] request_conn,
+  input  logic            state_read,
   output logic [3:0]      request_grant,
+  output logic            read_returned,
+  output logic [383:0]    macro_read,
   output logic [3:0]      answer_valid,
-  output logic [383:0]    answer_data,
 
   // KEY CACHE INVALIDATES
   output logic [3:0]      kinv_valid,
@@ -96,26 +97,30 @@ module key_store (
   end
 
   // READ ARBITRATION
+  // A key read waits for a cycle without a state read, because both return
+  // through one answer register.
   logic [1:0] grant_index;
   logic [3:0] grant;
+  logic       read_open;
+
+  assign read_open = !write_now && !state_read;
 
   lane_arbiter u_arbiter (
     .clk         (clk),
     .srst_n      (srst_n),
     .request     (request_valid),
-    .advance     (!write_now),
+    .advance     (read_open),
     .grant       (grant),
     .grant_index (grant_index)
   );
 
-  assign request_grant = write_now ? 4'd0 : grant;
+  assign request_grant = read_open ? grant : 4'd0;
 
   // MACRO INPUTS
   logic       macro_enable;
   logic       macro_write;
   logic [7:0] macro_address;
   logic       read_issued;
-  logic       read_returned;
   logic       data_valid;
   logic [1:0] issued_lane;
   logic [1:0] returned_lane;
@@ -149,8 +154,6 @@ module key_store (
   end
 
   // MACROS
-  logic [383:0] macro_read;
-
   // The write data come straight from the host-side key registers, which hold
   // still from the command request until its acknowledge.
   sram_1p_256x128 u_key_low (
@@ -180,20 +183,7 @@ module key_store (
     .rdata (macro_read[383:256])
   );
 
-  // READ DATA
-  logic data_clock;
-
-  clock_gate u_data_gate (
-    .clk     (clk),
-    .en      (read_returned),
-    .test_en (test_mode),
-    .gclk    (data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
-    answer_data <= macro_read;
-  end
-
+  // ANSWER VALID
   always_comb begin
     answer_valid = '0;
     answer_valid[data_lane] = data_valid;

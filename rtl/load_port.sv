@@ -23,8 +23,7 @@ module load_port (
   input  logic         key_grant,
   input  logic         state_answer,
   input  logic         key_answer,
-  input  logic [383:0] state_data,
-  input  logic [383:0] key_data,
+  input  logic [383:0] answer_data,
   output logic         state_loaded
 );
 
@@ -85,7 +84,7 @@ module load_port (
   );
 
   always_ff @(posedge answer_clock) begin
-    ld_data <= state_answer ? state_data : key_data;
+    ld_data <= answer_data;
   end
 
   assign state_loaded = ld_valid & ld_ready & answer_is_state;

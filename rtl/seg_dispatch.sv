@@ -71,8 +71,14 @@ module seg_dispatch
   output logic [15:0]               handoff_cycles
 );
 
-  localparam int RECORD_W = 8 + 8 + 2 + 1 + 32 + 4 + 96 + 32 + 64 + 2;
+  localparam int RECORD_W = 8 + 8 + 2 + 1 + 32 + 4 + 96 + 32 + 64;
   localparam int ROUTE_DEPTH = 4;
+
+  // Output fields of a job word, conn in the low byte
+  function automatic logic [RECORD_W-1:0] record_of(input logic [DESC_W-1:0] job);
+    return {job[D_SESSION +: 64], job[D_MSG_LEN +: 32], job[D_NONCE +: 96], job[D_LENGTH +: 4],
+            job[D_OFFSET +: 32], job[D_RETX], job[D_KIND +: 2], job[D_SLOT +: 8], job[D_CONN +: 8]};
+  endfunction
 
   function automatic logic [15:0] keep_mask(input logic [3:0] tail);
     logic [15:0] mask;
@@ -152,10 +158,13 @@ module seg_dispatch
   logic [3:0][1:0]        entry_retx;
   logic [3:0][1:0]        entry_first;
   logic [3:0][1:0]        entry_timing;
+  logic [3:0][1:0]        entry_header;
+  logic [3:0][1:0]        entry_signature;
   logic [3:0][1:0][15:0]  entry_handoff;
   logic [3:0][1:0][7:0]   entry_conn;
   logic [3:0][1:0][RECORD_W-1:0] entry_record;
   logic [3:0]             oldest;          // older entry of the lane when both are valid
+  logic [3:0]             newest;          // entry last allocated, held in the job register
   logic [3:0]             granted_entry;   // entry whose state answer is pending
 
   // Current output, load and release entry of each lane, kept in flops
@@ -386,6 +395,7 @@ module seg_dispatch
       entry_first <= '0;
       entry_timing <= '0;
       oldest <= '0;
+      newest <= '0;
       granted_entry <= '0;
       out_index <= '0;
       load_index <= '0;
@@ -408,6 +418,7 @@ module seg_dispatch
             entry_owner[lane][entry] <= !held_retx && !conn_has_owner;
             entry_first[lane][entry] <= held_first;
             entry_timing[lane][entry] <= 1'b0;
+            newest[lane] <= 1'(entry);
           end else begin
             entry_owner[lane][entry] <= entry_owner[lane][entry] || promote_now[lane][entry];
             entry_timing[lane][entry] <= (entry_timing[lane][entry] && !done_mark[lane][entry])
@@ -447,35 +458,24 @@ module seg_dispatch
     end
   end
 
-  // Entry fields
-  logic [RECORD_W-1:0] new_record;
-  logic                new_signature;
-  logic                new_header;
+  // ENTRY FIELDS
+  // The newest entry of a lane is read from its job register. The other one
+  // is copied out of the job register when the next job replaces it, unless
+  // it was already the older entry.
+  logic new_signature;
+  logic new_header;
 
   assign new_signature = held_retx && held_offset == 32'd0;
   assign new_header = held_first || new_signature;
-  assign new_record = {new_header, new_signature, held[D_SESSION +: 64], held[D_MSG_LEN +: 32],
-                       held[D_NONCE +: 96], held_length[3:0], held_offset, held_retx, held_kind,
-                       held_slot, held_conn};
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic                record_clock;
-      logic [RECORD_W-1:0] record;
-
-      clock_gate u_record_gate (
-        .clk     (clk),
-        .en      (allocate[lane][entry]),
-        .test_en (test_mode),
-        .gclk    (record_clock)
-      );
-
-      always_ff @(posedge record_clock) begin
-        record <= new_record;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (allocate[lane][entry]) begin
+          entry_header[lane][entry] <= new_header;
+          entry_signature[lane][entry] <= new_signature;
+        end
       end
-
-      assign entry_record[lane][entry] = record;
-      assign entry_conn[lane][entry] = record[7:0];
     end
   end
 
@@ -489,8 +489,8 @@ module seg_dispatch
       out_nonce[lane] = record[150:55];
       out_msg_len[lane] = record[182:151];
       out_session[lane] = record[246:183];
-      out_signature[lane] = record[247];
-      out_header[lane] = record[248];
+      out_signature[lane] = entry_signature[lane][out_index[lane]];
+      out_header[lane] = entry_header[lane][out_index[lane]];
     end
   end
 
@@ -589,6 +589,28 @@ module seg_dispatch
     end
 
     assign job_data[lane] = job_hold;
+
+    logic                earlier_load;
+    logic                earlier_clock;
+    logic [RECORD_W-1:0] earlier;
+
+    assign earlier_load = job_load && entry_valid[lane][newest[lane]];
+
+    clock_gate u_earlier_gate (
+      .clk     (clk),
+      .en      (earlier_load),
+      .test_en (test_mode),
+      .gclk    (earlier_clock)
+    );
+
+    always_ff @(posedge earlier_clock) begin
+      earlier <= record_of(job_hold);
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      assign entry_record[lane][entry] = (newest[lane] == 1'(entry)) ? record_of(job_hold) : earlier;
+      assign entry_conn[lane][entry] = entry_record[lane][entry][7:0];
+    end
   end
 
   // ===========================================================================

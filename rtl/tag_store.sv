@@ -227,9 +227,7 @@ module tag_store
   logic         macro_enable;
   logic         macro_write;
   logic [7:0]   macro_address;
-  logic [127:0] macro_write_data;
   logic [127:0] macro_read;
-  logic         write_clock;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -245,23 +243,14 @@ module tag_store
     macro_address <= write_now ? write_slot : read_slot;
   end
 
-  clock_gate u_write_gate (
-    .clk     (clk),
-    .en      (write_now),
-    .test_en (test_mode),
-    .gclk    (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    macro_write_data <= capture[tag_index][127:0];
-  end
-
+  // The macro writes straight from the granted lane's capture register,
+  // whose ready returns only in the write cycle.
   sram_1p_256x128 u_tag (
     .clk   (clk),
     .ce    (macro_enable),
     .we    (macro_write),
     .addr  (macro_address),
-    .wdata (macro_write_data),
+    .wdata (capture[release_lane][127:0]),
     .rdata (macro_read)
   );
 
