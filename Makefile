@@ -47,7 +47,11 @@ synth_env = TOP=$(1) OUT=$(BUILD)/$(1)/synth/$(1).v WORK=$(BUILD)/$(1)/synth \
 
 RTL := $(wildcard rtl/*.sv) flow/synth/clock_gate.v flow/synth/synth.tcl
 
-$(BUILD)/gcm_lane/synth/gcm_lane.v: $(LIB)/.unpacked $(RTL) designs/gcm_lane.json
+# The lane is synthesized from its own files alone, so a change in the top's RTL leaves it as it is.
+LANE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/gcm_lane.json'))['files']))") \
+  flow/synth/clock_gate.v flow/synth/synth.tcl
+
+$(BUILD)/gcm_lane/synth/gcm_lane.v: $(LIB)/.unpacked $(LANE_RTL) designs/gcm_lane.json
 	mkdir -p $(@D)
 	$(call synth_env,gcm_lane) MACRO_LIBS="$(MACRO_LIB_64)" \
 	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
@@ -96,8 +100,19 @@ $(LANE)/groute.odb: $(LANE)/cts.odb flow/gcm_lane/global_route.tcl $(LANE_RC)
 $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
 	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
 
+# SIGN-OFF ECO
+# The routed lane is extracted in a session of its own, because extraction drops the router's patches
+# from the database in memory. The ECO round repairs timing on those parasitics and routes the
+# changed nets again.
+$(LANE)/route.spef: $(LANE)/route.odb flow/gcm_lane/extract.tcl
+	STAGE=route $(OPENROAD) flow/gcm_lane/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
+
+$(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl $(LANE_RC)
+	STAGE=route THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
+	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
+
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
-$(LANE)/final.odb: $(LANE)/route.odb flow/gcm_lane/finish.tcl $(LANE_RC)
+$(LANE)/final.odb: $(LANE)/route_eco.odb flow/gcm_lane/finish.tcl $(LANE_RC)
 	$(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
 
 # GDS from the final DEF, with the platform's layer map and the cells kept as instances. The register
@@ -155,11 +170,48 @@ $(ENGINE)/placed.odb: $(ENGINE)/global.odb flow/gcm_engine/place_detail.tcl
 
 engine: $(ENGINE)/placed.odb
 
-# CLOCK TREES
-$(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl
+# ENGINE CLOCK TREE, ROUTING AND FINISH
+ENGINE_RC := $(FLOW_LIB) flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc
+
+$(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl $(ENGINE_RC)
 	$(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
 
 cts: lane-cts $(ENGINE)/cts.odb
+
+$(ENGINE)/groute.odb: $(ENGINE)/cts.odb flow/gcm_engine/global_route.tcl $(ENGINE_RC)
+	$(OPENROAD) flow/gcm_engine/global_route.tcl > $(ENGINE)/groute.log 2>&1 || (tail -20 $(ENGINE)/groute.log; false)
+
+$(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
+
+$(ENGINE)/final.odb: $(ENGINE)/route.odb flow/gcm_engine/finish.tcl $(ENGINE_RC)
+	$(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
+
+# The engine's GDS takes the lanes from the lane's own GDS. The state, key and tag macros have no
+# layout in the kit, so their cells stay empty.
+ENGINE_LEFS := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE)/views/gcm_lane.lef
+
+$(ENGINE)/final.gds: $(ENGINE)/final.odb $(LANE)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ENGINE)/klayout.lyt --lef-files $(ENGINE_LEFS) --reference-dir $(ENGINE)
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=gcm_engine -rd in_def=$(ENGINE)/final.def \
+	  -rd in_files="$(LANE_GDS_CELLS) $(LANE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 || (tail -20 $(ENGINE)/gds.log; false)
+
+# ENGINE VIEWS
+# As for the lane, one corner a session.
+ENGINE_VIEWS := $(ENGINE)/views/gcm_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/gcm_engine_$(corner).lib)
+
+$(ENGINE)/views/gcm_engine.lef: $(ENGINE)/final.odb flow/gcm_engine/abstract.tcl
+	$(OPENROAD) flow/gcm_engine/abstract.tcl > $(ENGINE)/abstract.log 2>&1 || (tail -20 $(ENGINE)/abstract.log; false)
+
+$(ENGINE)/views/gcm_engine_%.lib: $(ENGINE)/final.odb flow/gcm_engine/views.tcl $(ENGINE_RC)
+	CORNER=$$(echo $* | tr A-Z a-z) $(OPENROAD) flow/gcm_engine/views.tcl > $(ENGINE)/views_$*.log 2>&1 || (tail -20 $(ENGINE)/views_$*.log; false)
+
+.PHONY: engine-cts engine-route engine-final
+engine-cts: $(ENGINE)/cts.odb
+engine-route: $(ENGINE)/route.odb
+engine-final: $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_VIEWS)
 
 # A timing ECO round on the named stage of either level, for example make eco BLOCK=gcm_lane STAGE=cts.
 eco:

@@ -17,3 +17,7 @@ lane-6,gcm_lane,global,,,,0.100,,,check_floorplan.rst,clean make ci-flow in 4 mi
 lane-6,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,clean rebuild; -25 ps on 55 endpoints before repair
 engine-5,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,clean rebuild; -134 ps on 616 endpoints before repair; macro grids without halo
 engine-5,gcm_engine,cts,-1347.7,-403896,,,,,engine_clock_first_cut.rst,stopped in setup repair; 341 delay buffers against the placed lane view's 462 ps clock insertion
+lane-7,gcm_lane,cts,2.9,0,-10.9,,6554,38057,lane_clock_tree.rst,leaf-group chains; register files on BUFx4 feeds; 1227 hold buffers; skew SS 130 FF 71
+lane-7,gcm_lane,cts,2.7,0,5.0,,6584,38346,lane_clock_tree.rst,legalized tree; register files at the flop mean; 1516 hold buffers; skew SS 96.0 FF 65.5
+lane-7,gcm_lane,global route,,,,110,,,lane_route.rst,25% layer adjustment; overflow in the pin fan-out; stopped
+lane-7,gcm_lane,global route,-4.4,-4.4,5.0,0,6593,38425,lane_route.rst,10% layer adjustment; 57 more hold buffers

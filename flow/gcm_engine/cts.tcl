@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 source flow/gcm_engine/setup.tcl
 
 read_db build/gcm_engine/placed.odb
@@ -12,11 +13,96 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # CLOCK TREE
-# The lanes are sinks of the tree through their clock pins. The state, key and tag macros are held
-# off and hung on the register tree.
+# The lanes are macro sinks whose timing views carry their own insertion delay, so the tree builder
+# delays the top's register tree to meet them. The state, key and tag macros are held off and hung
+# on the register tree, or they would share the lanes' early macro tree.
 build_clock_tree {fakeram_256x128 {clk}}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# TIMING REPAIR WITH THE TREE
+# MACRO CLOCKS
+# Every fakeram input needs 50 ps of hold. Each macro gets a buffer of its own fed from a net of the
+# same tree that arrives about 40 ps ahead of the flops, which covers most of it without hold buffers.
+advance_macro_clocks {fakeram_256x128 {clk}} BUFx12_ASAP7_75t_L 25 40 30
+estimate_parasitics -placement
+
+# BRANCH BALANCE
+# The tree builder puts the clock gates on the lanes' macro tree and leaves their branches up to
+# 120 ps apart. Each clock gate and each lane clock pin is moved to the tree net whose arrival brings
+# its flops nearest the mean of the ungated flops. A lane counts the middle of its insertion delay range
+# at the slow corner.
+set channel [open [dict get $lane_libs ss]]
+set lane_lib [read $channel]
+close $channel
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $lane_lib -> lane_min
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $lane_lib -> lane_max
+puts "lane insertion delay: $lane_min to $lane_max ps"
+foreach pass {1 2} {
+  set means [branch_arrivals]
+  set target [dict get $means clk]
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [clock_source [$inst findITerm CLK]] eq "clk"} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      dict set sinks [$inst findITerm CLK] [expr {[dict get $means [$inst getName]] - $arrival}]
+    } elseif {$master eq "gcm_lane"} {
+      dict set sinks [$inst findITerm clk] [expr {($lane_min + $lane_max) / 2}]
+    }
+  }
+  retap_clock_sinks $sinks $target 60
+  estimate_parasitics -placement
+}
+
+# AXIL_CLK DELAY
+# The AXI4-Lite tree is three levels deep against the core's twenty, and the two clocks are timed
+# together. A chain of root buffers brings its flops to the mean of the core's ungated flops.
+set means [branch_arrivals]
+delay_clock_port axil_clk BUFx12_ASAP7_75t_L 8
+estimate_parasitics -placement
+set step [expr {([dict get [branch_arrivals] axil_clk] - [dict get $means axil_clk]) / 8}]
+set more [expr {round(([dict get $means clk] - [dict get [branch_arrivals] axil_clk]) / $step)}]
+if {$more > 0} {
+  delay_clock_port axil_clk BUFx12_ASAP7_75t_L $more
+  estimate_parasitics -placement
+}
+set means [branch_arrivals]
+puts [format "branch means: clk %.1f, axil_clk %.1f, all branches %.1f to %.1f ps" [dict get $means clk] \
+  [dict get $means axil_clk] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
+# SCAN CHAINS BY LEAF
+# Chains 8 and 9 are stitched again by leaf buffer, so only the links between leaf groups see skew.
+set block_db [ord::get_db_block]
+foreach chain $scan_chains {
+  [$block_db findBTerm [lindex $chain 1]] disconnect
+}
+foreach chain $scan_chains clock $scan_clocks {
+  stitch_chain [leaf_scan_order $clock 5.4] {*}$chain
+}
+
+# Buffers that placement repair put ahead of the old scan inputs may now drive nothing.
+set removed 0
+foreach inst [$block_db getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "scan: $removed buffers without loads removed"
+
+# DESIGN REPAIR
+# The new scan links and the tie cells, one of which drives over a hundred pins, are buffered.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR WITH THE TREE
 # Port budgets now count from the mean arrival, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -24,17 +110,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50
 
-# Hold takes many buffers: the register file inputs need about 80 ps behind their flops, and every
-# scan link runs from QN straight to SI.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+# HOLD REPAIR
+# The kit's delay cells give several buffers' delay in one site, so they are allowed for hold.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $delay_cells
+detailed_placement
 
-# The hold buffers crowd around the register files and the payload buffer. Legalization is allowed
-# to move cells further than its default to find them room.
-detailed_placement -max_displacement {200 40}
+# SETUP AFTER LEGALIZATION
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50
+detailed_placement
+check_placement -verbose
 global_connect
 
 save_stage $block cts
 
 estimate_parasitics -placement
-report_clock_skew >> build/gcm_engine/cts.skew
+report_clock_skew > build/gcm_engine/cts.skew
+report_clock_latency -include_internal_latency > build/gcm_engine/cts.latency
 report_stage build/gcm_engine/cts
+save_picture build/gcm_engine/cts.png

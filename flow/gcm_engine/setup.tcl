@@ -1,8 +1,15 @@
 set block gcm_engine
 set netlist build/gcm_engine/synth/gcm_engine.v
 set flow_sdc constraints/gcm_engine.flow.sdc
-set lane_lef build/gcm_lane/views/gcm_lane.lef
-set lane_libs {ss build/gcm_lane/views/gcm_lane_SS.lib tt build/gcm_lane/views/gcm_lane_TT.lib ff build/gcm_lane/views/gcm_lane_FF.lib}
+
+# LANE VIEWS
+# LANE_VIEWS can point at views of an earlier lane stage while the lane is still being finished.
+set lane_views build/gcm_lane/views
+if {[info exists ::env(LANE_VIEWS)]} {
+  set lane_views $::env(LANE_VIEWS)
+}
+set lane_lef $lane_views/gcm_lane.lef
+set lane_libs [dict create ss $lane_views/gcm_lane_SS.lib tt $lane_views/gcm_lane_TT.lib ff $lane_views/gcm_lane_FF.lib]
 
 # OUTLINE
 set die_margin 1.08

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan.tcl
 source flow/gcm_lane/setup.tcl
 
 read_db build/gcm_lane/placed.odb
@@ -12,10 +13,50 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # CLOCK TREE
-# BUFx12 root and BUFx4 to BUFx12 leaves on M5, for the 80 ps skew limit of the lane.
+# BUFx12 root and BUFx4 to BUFx12 leaves on M5, for the 80 ps skew limit of the lane. The tree is
+# legalized at once, so that the register file feeds below are chosen on the buffers' real places.
 build_clock_tree {fakeregfile_64x64 {wclk rclk}}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# TIMING REPAIR WITH THE TREE
+# REGISTER FILE CLOCKS
+# Hung on a leaf, a register file's two clock pins (50 fF) sat at the end of a long leaf wire and were
+# clocked up to 75 ps after the flops that write it, against a 50 ps hold requirement. Each register
+# file gets a clock buffer of its own instead, fed from a net of the same tree so that its clock
+# arrives with the flops. Its write inputs then need at most a delay cell each.
+advance_macro_clocks {fakeregfile_64x64 {wclk rclk}} BUFx12_ASAP7_75t_L 30 0 60
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree. They are stitched again by leaf buffer, so
+# only the links between groups can see skew. The output ports are taken off first, so the old
+# chain ends are left alone.
+set flops [leaf_scan_order clk 5.4]
+set half [expr {[llength $flops] / 2}]
+foreach chain $scan_chains {
+  [[ord::get_db_block] findBTerm [lindex $chain 1]] disconnect
+}
+stitch_chain [lrange $flops 0 [expr {$half - 1}]] {scan_in[0]} {scan_out[0]}
+stitch_chain [lrange $flops $half end] {scan_in[1]} {scan_out[1]}
+
+# Buffers that placement repair put ahead of the old scan inputs may now drive nothing.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "scan: $removed buffers without loads removed"
+
+# SETUP REPAIR WITH THE TREE
 # Port budgets now count from the mean arrival, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -23,17 +64,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50
 
-# Hold takes many buffers: the register file inputs need about 80 ps behind their flops, and every
-# scan link runs from QN straight to SI.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+# HOLD REPAIR
+# The kit's delay cells are barred with the other narrow cells. They give several buffers' delay in
+# one site row, so they are allowed here.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $delay_cells
+detailed_placement
 
-# The hold buffers crowd around the register files and the payload buffer. Legalization is allowed
-# to move cells further than its default to find them room.
-detailed_placement -max_displacement {200 40}
+# SETUP AFTER LEGALIZATION
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50
+detailed_placement
+check_placement -verbose
 global_connect
 
 save_stage $block cts
 
 estimate_parasitics -placement
-report_clock_skew >> build/gcm_lane/cts.skew
+report_clock_skew > build/gcm_lane/cts.skew
 report_stage build/gcm_lane/cts
+save_picture build/gcm_lane/cts.png

@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/gcm_lane/setup.tcl
 
-# A timing ECO round on a database with a built tree, slow corner for setup and fast for hold.
+# A timing ECO round on a routed database, on the parasitics extracted from it.
 set stage $::env(STAGE)
 read_db build/gcm_lane/$stage.odb
 read_kit_libs {ss ff}
@@ -11,13 +11,87 @@ read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
-estimate_parasitics -placement
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gcm_lane/$stage.spef
+}
 
-repair_timing -hold -hold_margin 10
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 8
+set_dont_use $delay_cells
+
+# LEGALIZATION OF THE CHANGED CELLS
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# REROUTE
+# Wires of every net whose pins changed, or that reaches a moved cell, are removed and routed again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc build/gcm_lane/${stage}_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
 save_stage $block ${stage}_eco
-estimate_parasitics -placement
-report_stage build/gcm_lane/${stage}_eco

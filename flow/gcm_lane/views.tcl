@@ -9,9 +9,21 @@ file mkdir build/gcm_lane/views
 
 read_db build/gcm_lane/$stage.odb
 read_kit_libs [list $corner]
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_constraints $flow_sdc
 set_kit_rc
-estimate_parasitics -placement
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
+
+# The routed lane has extracted parasitics, one set for every corner. Earlier stages use the estimate.
+if {$stage eq "final"} {
+  read_spef build/gcm_lane/views/gcm_lane.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -library_name gcm_lane_$code -cell_name gcm_lane build/gcm_lane/views/gcm_lane_$code.lib
