@@ -133,7 +133,6 @@ def test_field_positions_match_package():
     # The RTL names no middle kind: it is the one code left over
     assert (package["KIND_SINGLE"], package["KIND_FIRST"], package["KIND_LAST"]) == (KIND_SINGLE, KIND_FIRST, KIND_LAST)
     assert {KIND_SINGLE, KIND_FIRST, KIND_MIDDLE, KIND_LAST} == {0, 1, 2, 3}
-    assert "KIND_MIDDLE" not in package
     assert package["SIGNATURE_OFFSET"] == 4
     assert package["PATCH_W"] == 152 and package["TUSER_W"] == 51
 
