@@ -28,7 +28,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Core clock at SS, setup | 909 ps | lane +0.0 ps, engine +0.1 ps placed | lane-6, engine-5, b11d716 |
 | Hold at FF, skew 80 / 100 ps | met | not yet measured on a final tree | |
 | Lane cells | about 22,000 | 35,456 placed | lane-6, b11d716 |
-| Top cells (lanes and macros apart) | about 13,600 | 48,663 placed | engine-5, b11d716 |
+| Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
 | Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 56.8% placed | lane-6, b11d716 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
@@ -53,6 +53,11 @@ Open:
   `runs/engine_first_synthesis.rst` give the breakdown.
 - The IR figures so far are OpenROAD estimates on placed databases; signoff's IR check needs a routed database.
 - Five mutants survive that no port can show (`runs/function_mutants.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit 4ddcde2. A later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
 
 ## Layout of the repository
 
