@@ -24,7 +24,7 @@ ci-function:
 	signoff run signoff/gcm_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_lane_function
 	signoff run signoff/gcm_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_engine_function
 
-ci-early: ci-flow $(ENGINE)/synth/gcm_engine.v
+ci-early: $(LANE)/global.odb $(ENGINE)/synth/gcm_engine.v
 	signoff run signoff/gcm_lane.toml --early $(LANE)/global.odb -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_lane_early
 	signoff run signoff/gcm_engine.toml --early $(ENGINE)/synth/gcm_engine.v -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_engine_early
 
