@@ -312,7 +312,7 @@ proc delay_clock_port {port buffer_cell count} {
     set buffer [odb::dbInst_create $block $master ${port}_delay_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${port}_delay_$index]
+    set output [odb::dbNet_create $block ${port}_delayed_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

@@ -9,8 +9,8 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine placed with its four lanes and the spine of seven macros](runs/gcm_engine_placed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing and the full sign-off run are the next
-stage, and the open items are listed in `signoff/pending`.
+The design is **not signed off**. Both levels are placed and have clock trees; routing, GDS and the full sign-off run
+are not finished, and the open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,18 +39,28 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 
 ## Status
 
-Closed so far: the specification, interface and review table (`doc/`), the reference model checked against
-typed-in NIST vectors and an independent AES-GCM, the Murphi models of segment ordering (no error, hand-off 6 cycles),
-the full RTL at full size with 23 macros, the testbench with twelve runs, coverage and mutants, constraints by mode,
-and both levels placed at 909 ps within 5% of the period at SS.
+Closed: the specification, interface and review table (`doc/`), the reference model checked against typed-in NIST
+vectors and an independent AES-GCM, the Murphi models of segment ordering (no error, hand-off 6 cycles), the full RTL
+at full size with 23 macros, the testbench with twelve runs, coverage and mutants in CI, constraints by mode, and both
+levels placed at 909 ps within 5% of the period at SS.
+
+In progress (first full pass to GDS):
+
+- Lane: the clock tree holds SS setup at +2.7 ps and FF hold at +5.0 ps with 1,516 hold buffers; global routing has no
+  overflow at a 10% layer adjustment (`runs/lane_clock_tree.rst`, `runs/lane_route.rst`). Detailed routing, GDS, views
+  and the full sign-off run are not finished. Skew inside the lane reads 96 ps at SS on the tree database against 80 ps.
+- Engine: the tree is balanced to the lanes' insertion delay (`runs/engine_clock_tree.rst`), but global routing
+  overflows over the connection-state macros, where the four lanes' load and save buses cross the spine; the spine
+  floorplan needs rework before detailed routing.
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off run at both levels.
-- Cell counts are well above the requirements' figures (lane 35,456 against about 22,000, top 48,663 against about
-  13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream queue that
-  the virus throughput needs account for most of it; `runs/lane_first_synthesis.rst` and
-  `runs/engine_first_synthesis.rst` give the breakdown.
+- No level has a routed database or a sign-off run yet, so the design is not signed off; `signoff/pending` lists the
+  open items of the project's own checks.
+- Cell counts are well above the requirements' figures (lane 35,485 against about 22,000, top 37,186 logic cells
+  against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
+  queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
+  `runs/engine_first_synthesis.rst`).
 - The IR figures so far are OpenROAD estimates on placed databases; signoff's IR check needs a routed database.
 - Five mutants survive that no port can show (`runs/function_mutants.rst`).
 
