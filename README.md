@@ -26,7 +26,8 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
 | Core clock at SS, setup | 909 ps | lane +0.0 ps, engine +0.1 ps placed | lane-6, engine-5, b11d716 |
-| Hold at FF, skew 80 / 100 ps | met | not yet measured on a final tree | |
+| Hold at FF, skew within the lane | met, 80 ps | lane after its tree: hold +5.0 ps, skew 65.5 ps at FF and 96.0 ps at SS (placement parasitics) | lane_clock_tree, ffac899 |
+| Skew through the hierarchy | 100 ps | not measured yet (no routed engine) | |
 | Lane cells | about 22,000 | 35,456 placed | lane-6, b11d716 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
