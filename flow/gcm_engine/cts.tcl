@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 # BRANCH BALANCE
 # The tree builder puts the clock gates on the lanes' macro tree and leaves their branches up to
-# 120 ps apart. Each clock gate and each lane clock pin is moved to the tree net whose arrival brings
+# 130 ps apart. Each clock gate and each lane clock pin is moved to the tree net whose arrival brings
 # its flops nearest the mean of the ungated flops. A lane counts the middle of its insertion delay range
 # at the slow corner.
 set channel [open [dict get $lane_libs ss]]
@@ -55,7 +55,7 @@ foreach pass {1 2} {
 }
 
 # AXIL_CLK DELAY
-# The AXI4-Lite tree is three levels deep against the core's twenty, and the two clocks are timed
+# The AXI4-Lite tree is three levels deep against about sixteen for clk, and the two clocks are timed
 # together. A chain of root buffers brings its flops to the mean of the core's ungated flops.
 set means [branch_arrivals]
 delay_clock_port axil_clk BUFx12_ASAP7_75t_L 8

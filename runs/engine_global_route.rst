@@ -1,0 +1,61 @@
+Engine global route: congestion over the connection-state macros
+================================================================
+
+The first global route of the engine, on the clock-tree database of ``runs/engine_clock_tree.rst``,
+ran its overflow iterations for a quarter of an hour without converging. Between rounds the router
+dropped the tree's double-spacing rules a few nets at a time and started again:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+
+It was stopped. The rules are now taken off every net before routing, the layer adjustment is 10%
+(from 25%), and the overflow rounds are limited to ten. The route then finished in ten minutes with
+overflow left:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              735221        287888           39.16%             4 /  0 / 1816
+   M3              963050        478337           49.67%             1 /  5 / 56
+   M4              723278        291768           40.34%             8 /  0 / 3216
+   M5              731185        285562           39.05%             1 /  3 / 71
+   M6              810535        361250           44.57%             6 /  0 / 7202
+   M7             1123515        116700           10.39%             1 /  2 / 967
+   Total          5086784       1821505           35.81%            21 / 10 / 13328
+
+Usage is 36% over the die, so the overflow is local. Binned from the congestion report, 92% of it is
+horizontal and it lies in two columns of the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Overflow
+     - What stands there
+   * - 100 to 120
+     - 1,783
+     - ``u_keys.u_hash`` and ``u_state.g_macro[0]``
+   * - 140 to 180
+     - 11,066
+     - ``u_state.g_macro[1]`` and ``u_state.g_macro[2]``, back to back
+   * - elsewhere
+     - 440
+     -
+
+It spans the whole spine height (y 90 to 230 um) and the lanes' port edges. The nets named in the
+report are the lanes' load and request buses (``g_load[n].u_load.ld_data``, ``ldreq_data``) and
+``job_data``. The three state macros feed all four lanes' 384-bit load ports, and their pins are on
+M4 on the side edges. Over a macro only M6 runs east to west, so these buses must cross the state
+pair on M6 alone, while the two interface bands carry them on M2 and M4.
+
+Cause: the spine arrangement puts every lane's load path through one column. Not fixed in this pass.
+The next floorplan should spread the three state macros over the spine (one between each key and tag
+group), or turn the state pair so that both pin edges face the same channel, and give the bands more
+height over the state macros.
+
+At global route, after repair on the routed parasitics, setup reads -190.9 ps (TNS -1,380 ps on 31
+endpoints), again on the lanes' ``scan_out`` paths, and hold -118 ps on 3,340 endpoints before hold
+repair.
