@@ -57,5 +57,13 @@ group), or turn the state pair so that both pin edges face the same channel, and
 height over the state macros.
 
 At global route, after repair on the routed parasitics, setup reads -190.9 ps (TNS -1,380 ps on 31
-endpoints), again on the lanes' ``scan_out`` paths, and hold -118 ps on 3,340 endpoints before hold
-repair.
+endpoints), again on the lanes' ``scan_out`` paths. Hold then reads -118 ps on 3,340 endpoints, against
+-13 ps at the clock-tree stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3340 endpoints with hold violations.
+       0 |  0 |  0 |  0 | +0.0% | -118.408 | -108403.852 | m_axis_seg_tuser[20]$_DFF_P_/D
+
+Hold repair on the routed parasitics made no recorded progress in 25 minutes and was stopped, so no
+``groute.odb`` was written by the flow script.

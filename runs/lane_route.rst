@@ -67,3 +67,30 @@ on this database.
      - -4.4
      - +5.0
      - 38,425
+
+Detailed route
+--------------
+
+Detailed routing ran on eight threads beside the engine's own runs (load average about 10). The
+first iterations took 14 to 18 minutes each and up to 14.7 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time (min)
+   * - 0
+     - 35,517
+     - 14
+   * - 1
+     - 13,699
+     - 18
+   * - 2
+     - 12,114
+     - 18
+   * - 3
+     - 4,194
+     - 14
+
+The router's own DRC report is ``build/gcm_lane/route_drc.rpt``.

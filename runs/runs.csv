@@ -22,3 +22,4 @@ lane-7,gcm_lane,cts,2.7,0,5.0,,6584,38346,lane_clock_tree.rst,legalized tree; re
 lane-7,gcm_lane,global route,,,,110,,,lane_route.rst,25% layer adjustment; overflow in the pin fan-out; stopped
 lane-7,gcm_lane,global route,-4.4,-4.4,5.0,0,6593,38425,lane_route.rst,10% layer adjustment; 57 more hold buffers
 engine-6,gcm_engine,cts,-97.0,-268.0,-13.1,,8721,52762,engine_clock_tree.rst,lane views from the lane clock-tree stage; clock gates and lane pins moved to balance branches; axil_clk delay chain
+engine-6,gcm_engine,global,-190.9,-1379.9,-118.4,13328,,,engine_global_route.rst,overflow over the state macros; hold repair stopped after 25 min; no groute.odb
