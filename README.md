@@ -48,8 +48,8 @@ levels placed at 909 ps within 5% of the period at SS.
 In progress (first full pass to GDS):
 
 - Lane: the clock tree holds SS setup at +2.7 ps and FF hold at +5.0 ps with 1,516 hold buffers; global routing has no
-  overflow at a 10% layer adjustment (`runs/lane_clock_tree.rst`, `runs/lane_route.rst`). Detailed routing, GDS, views
-  and the full sign-off run are not finished. Skew inside the lane reads 96 ps at SS on the tree database against 80 ps.
+  overflow at a 10% layer adjustment, and detailed routing came down to 2,839 violations after five iterations
+  (`runs/lane_clock_tree.rst`, `runs/lane_route.rst`). GDS, views and the full sign-off run are not finished. Skew inside the lane reads 96 ps at SS on the tree database against 80 ps.
 - Engine: the tree is balanced to the lanes' insertion delay (`runs/engine_clock_tree.rst`), but global routing
   overflows over the connection-state macros, where the four lanes' load and save buses cross the spine; the spine
   floorplan needs rework before detailed routing.
