@@ -67,3 +67,22 @@ endpoints), again on the lanes' ``scan_out`` paths. Hold then reads -118 ps on 3
 
 Hold repair on the routed parasitics made no recorded progress in 25 minutes and was stopped, so no
 ``groute.odb`` was written by the flow script.
+
+A second run of the same steps without hold repair (scratch database) gave the same figures and shows
+the cause. At FF on the routed parasitics, the top of the tree that carries the lanes and the clock
+gates is far slower than the placement estimate, so every gated branch now lands about 220 ps after
+the ungated flops:
+
+.. code-block:: text
+
+   126.1  126.1 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    81.8  208.0 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_L)
+   100.5  432.6 ^ clkbuf_leaf_7_clk/Y (BUFx8_ASAP7_75t_L)
+    23.8  540.1 ^ m_axis_seg_tuser[20]$_DFF_P_/CLK        (capture, gated branch)
+    13.9  316.7 ^ u_merge.spare_valid$_SDFF_PN0_/CLK       (launch, ungated tree)
+  -118.4   slack (VIOLATED)
+
+The branch balance was made on the placement estimate, which takes every clock wire on M5. The long
+trunk nets of that tree were routed without their spacing rules, through the congested spine. Next:
+route the clock trunks on M6 and M7 ahead of the signals, and balance the branches again on
+global-route parasitics before timing repair.
