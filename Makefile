@@ -162,6 +162,10 @@ bumps: flow/gcm_engine/bumps.csv
 $(ENGINE)/pdn.odb: $(ENGINE)/floorplan.odb flow/gcm_engine/bumps.csv flow/gcm_engine/pdn.tcl
 	$(OPENROAD) flow/gcm_engine/pdn.tcl > $(ENGINE)/pdn.log 2>&1 || (tail -20 $(ENGINE)/pdn.log; false)
 
+# signoff's IR sources are committed with their generator. They follow the bump map and the grid.
+signoff/gcm_engine.power.toml: $(ENGINE)/pdn.odb flow/gcm_engine/bumps.csv flow/gcm_engine/bump_sources.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/gcm_engine/bump_sources.tcl > $(ENGINE)/bump_sources.log 2>&1 || (tail -20 $(ENGINE)/bump_sources.log; false)
+
 $(ENGINE)/global.odb: $(ENGINE)/pdn.odb flow/gcm_engine/place.tcl
 	$(OPENROAD) flow/gcm_engine/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; false)
 
@@ -211,7 +215,7 @@ $(ENGINE)/views/gcm_engine_%.lib: $(ENGINE)/final.odb flow/gcm_engine/views.tcl 
 .PHONY: engine-cts engine-route engine-final
 engine-cts: $(ENGINE)/cts.odb
 engine-route: $(ENGINE)/route.odb
-engine-final: $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_VIEWS)
+engine-final: $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_VIEWS) signoff/gcm_engine.power.toml
 
 # A timing ECO round on the named stage of either level, for example make eco BLOCK=gcm_lane STAGE=cts.
 eco:

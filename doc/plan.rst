@@ -447,8 +447,9 @@ The spine is therefore 84 + 2 x 13 = 110 um tall.
    * - Spine utilization 51%
      - (13,600 x 0.17 + 9,831) / (218 x 110)
 
-Payload, descriptors, AXI4-Lite, clocks, resets and scan enter on the west edge of the spine (about 540 pins, on M4 and M6).
-Segments and patch records leave on its east edge (about 350 pins).
+Payload, descriptors, AXI4-Lite, clocks, resets and the top's own scan chains enter on the west edge of the spine (about 540 pins, on M4 and M6).
+Segments, patch records and the top's scan outputs leave on its east edge (about 350 pins).
+Each lane's two chains have their ports on the edge nearer that lane, lanes 0 and 2 west and lanes 1 and 3 east, so that no scan wire crosses the spine.
 The top routes signals on M1 to M7 and keeps M8 and M9 for power.
 
 

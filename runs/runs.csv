@@ -23,3 +23,6 @@ lane-7,gcm_lane,global route,,,,110,,,lane_route.rst,25% layer adjustment; overf
 lane-7,gcm_lane,global route,-4.4,-4.4,5.0,0,6593,38425,lane_route.rst,10% layer adjustment; 57 more hold buffers
 engine-6,gcm_engine,cts,-97.0,-268.0,-13.1,,8721,52762,engine_clock_tree.rst,lane views from the lane clock-tree stage; clock gates and lane pins moved to balance branches; axil_clk delay chain
 engine-6,gcm_engine,global,-190.9,-1379.9,-118.4,13328,,,engine_global_route.rst,overflow over the state macros; hold repair stopped after 25 min; no groute.odb
+engine-7a,gcm_engine,global route,,,,8038,8133,48663,engine_spine_height.rst,spine 120.96 um; placed database routed without a tree
+engine-7b,gcm_engine,global route,,,,97,8108,48710,engine_spine_height.rst,spine 140.40 um; placed database routed without a tree
+engine-7c,gcm_engine,global route,,,,50,8043,48646,engine_spine_height.rst,spine 154.44 um; placed database routed without a tree

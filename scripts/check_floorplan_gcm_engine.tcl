@@ -83,9 +83,11 @@ for {set index 0} {$index < [llength $row_macros]} {incr index} {
 }
 
 # PINS
+# A lane's chain ports are on the edge nearer the lane, lanes 0 and 2 west and lanes 1 and 3 east.
 set sides {
-  left {s_axis_pay_* desc_* s_axil_* clk rst_n axil_clk axil_rst_n scan_en test_mode scan_in*}
-  right {m_axis_seg_* patch_* scan_out*}
+  left {s_axis_pay_* desc_* s_axil_* clk rst_n axil_clk axil_rst_n scan_en test_mode
+    {scan_in\[[014589]\]} {scan_out\[[0145]\]}}
+  right {m_axis_seg_* patch_* {scan_in\[[2367]\]} {scan_out\[[236789]\]}}
 }
 foreach bterm [$block_db getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -69,12 +69,26 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y $spine_channel -row_min_width 14
 
 # PINS
-# Payload, descriptors, AXI4-Lite, clocks, resets and scan inputs enter on the west edge of the spine;
-# segments, patch records and scan outputs leave on the east edge.
+# Payload, descriptors, AXI4-Lite, clocks, resets and the top's scan inputs enter on the west edge of
+# the spine. Segments, patch records and the top's scan outputs leave on the east edge. A lane's chain
+# ports sit on the edge nearer that lane (lanes 0 and 2 west, 1 and 3 east), because a scan wire
+# across the whole spine missed the 450 ps port budget in func mode by up to 103 ps.
 set spine_top [expr {$spine_bottom + $spine_height}]
 set spine_span "[format %.3f [expr {$spine_bottom + 1.0}]]-[format %.3f [expr {$spine_top - 1.0}]]"
-set west_ports [get_ports {s_axis_pay_* desc_* s_axil_* clk rst_n axil_clk axil_rst_n scan_en test_mode scan_in*}]
-set east_ports [get_ports {m_axis_seg_* patch_* scan_out*}]
+set west_ports [get_ports {s_axis_pay_* desc_* s_axil_* clk rst_n axil_clk axil_rst_n scan_en test_mode}]
+set east_ports [get_ports {m_axis_seg_* patch_*}]
+foreach bit {0 1 4 5 8 9} {
+  lappend west_ports {*}[get_ports scan_in\[$bit\]]
+}
+foreach bit {2 3 6 7} {
+  lappend east_ports {*}[get_ports scan_in\[$bit\]]
+}
+foreach bit {0 1 4 5} {
+  lappend west_ports {*}[get_ports scan_out\[$bit\]]
+}
+foreach bit {2 3 6 7 8 9} {
+  lappend east_ports {*}[get_ports scan_out\[$bit\]]
+}
 set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:$spine_span
 set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:$spine_span
 puts "engine pins: [llength $west_ports] west, [llength $east_ports] east, over [format %.1f [expr {$spine_height - 2}]] um each"
