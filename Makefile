@@ -134,9 +134,9 @@ lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
 # LANE VIEWS
-# Abstract and timing views of the placed lane for the top. Each corner is written in a session of its
+# Abstract and timing views of the finished lane for the top. Each corner is written in a session of its
 # own, because with several corners loaded the fast view takes the slow clock-to-output.
-LANE_VIEW_STAGE ?= placed
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS := $(LANE)/views/gcm_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/gcm_lane_$(corner).lib)
 
 $(LANE)/views/gcm_lane.lef: $(LANE)/$(LANE_VIEW_STAGE).odb flow/gcm_lane/abstract.tcl
