@@ -109,7 +109,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc build/gcm_lane/${stage}_eco_drc.rpt -droute_end_iter 6 -verbose 1
+detailed_route -output_drc build/gcm_lane/${stage}_eco_drc.rpt -droute_end_iter 4 -verbose 1
 global_connect
 
 save_stage $block ${stage}_eco
