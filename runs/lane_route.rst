@@ -71,8 +71,9 @@ on this database.
 Detailed route
 --------------
 
-Detailed routing ran on eight threads beside the engine's own runs (load average about 10). The
-first iterations took 14 to 18 minutes each and up to 14.7 GB:
+The first detailed route ran on eight threads beside the engine's own runs and was cut off at the
+end of a session after six iterations. The second ran on ten threads from the same global-route
+database and repeated the first one's counts exactly:
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +89,66 @@ first iterations took 14 to 18 minutes each and up to 14.7 GB:
      - 18
    * - 2
      - 12,114
-     - 18
+     - 16
    * - 3
      - 4,194
-     - 14
+     - 13
+   * - 4
+     - 2,839
+     - 8
+   * - 5
+     - 2,162
+     - 5
+   * - 6
+     - 1,896
+     - 5
+   * - 7
+     - 1,753
+     - 3
+   * - 8 to 11
+     - 1,637, 1,469, 1,071, 783
+     - 4 to 7 each
+   * - 12 to 16
+     - 760, 739, 695, 680, 660
+     - 6 to 9 each
 
-The router's own DRC report is ``build/gcm_lane/route_drc.rpt``.
+After the eleventh iteration the count fell by 2 to 5% an iteration. The last table of the
+router's own count, after iteration 13, puts most of what is left on M2 to M4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+   CutSpcTbl            0      0      0      0     34      0     19      0      0
+   EOL                  0     20      0     24      0     12      0      6      0
+   Metal Spacing        2     14      0    169      0     12      0      3      0
+   Recheck              0     13      0     13      0      2      0      0      0
+   Short                0     31      5     40      1     39      2      9      2
+   eolKeepOut           0     69      0     66      0    105      0     27      0
+
+At that pace the router's limit of 64 iterations would have taken about four more hours, so the run
+was stopped, and the flow now stops the router after eight iterations and writes its DRC report
+every other iteration, which shows where the violations lie. The routed lane of this pass therefore
+carries the violations that the router leaves. The ECO round's route is bounded at four iterations.
+
+The DRC report after iteration 6 (1,896 violations) places them. Binned by position, 92% lie within
+10 um of the bottom edge, nearly all of them between x = 40 and 100 um, where the ``ld_data`` pins stand 72 nm apart and
+the ``sv_data`` pins 48 nm apart, against 86 nm over the whole edge. Most of the rest lie at the top
+edge above the same columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Violations
+   * - y < 10 um, x 40 to 100 um (``ld_data``, ``sv_data`` fan-out)
+     - 1,715
+   * - y < 10 um, elsewhere
+     - 27
+   * - y > 95 um
+     - 73
+   * - elsewhere
+     - 81
+
+The commonest are M3 spacing (293), M4 end-of-line keep-out (271) and M3 shorts (192). The fix is in
+the lane's pin placement: spread the load and save buses over the edge at the average pitch and keep
+the capture registers back from the pins, then route again. Not done in this pass.

@@ -26,3 +26,7 @@ engine-6,gcm_engine,global,-190.9,-1379.9,-118.4,13328,,,engine_global_route.rst
 engine-7a,gcm_engine,global route,,,,8038,8133,48663,engine_spine_height.rst,spine 120.96 um; placed database routed without a tree
 engine-7b,gcm_engine,global route,,,,97,8108,48710,engine_spine_height.rst,spine 140.40 um; placed database routed without a tree
 engine-7c,gcm_engine,global route,,,,50,8043,48646,engine_spine_height.rst,spine 154.44 um; placed database routed without a tree
+lane-7,gcm_lane,detailed route,,,,,,,lane_route.rst,stopped after iteration 16 at 660 violations (10 threads)
+engine-8,gcm_engine,placed,0.2,,-34.0,,,44410,engine_trial_tree.rst,trial; spine 154.44 um; frozen-RTL netlist; ideal clock
+engine-8,gcm_engine,cts,-78.7,-365.1,-42.2,,7707,48762,engine_trial_tree.rst,trial; lane views from the lane's first tree; ct_beat into the backlog count
+engine-8,gcm_engine,global route,-157.5,,-87.3,275,,,engine_trial_tree.rst,trial; before repair; gated dispatcher branches slow on the routes
