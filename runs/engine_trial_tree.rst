@@ -4,7 +4,9 @@ Engine trial tree on the raised spine
 After the spine was raised to 154.44 um (``runs/engine_spine_height.rst``) we ran the engine from its
 floorplan through global route once more, on the synthesized netlist of the frozen RTL (the earlier
 engine runs were on the netlist before the freeze) and on the lane views of the lane's first clock
-tree. This was a trial: the lane's routed views did not exist yet, so nothing of it is kept.
+tree. This was a trial: the lane's routed views did not exist yet, so nothing of it is kept but the
+picture of its clock-tree database (``runs/gcm_engine_trial_tree.png``, written by
+``scripts/layout_picture.tcl`` with the supply nets hidden).
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,27 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc build/gcm_lane/${stage}_eco_drc.rpt -droute_end_iter 4 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
+# touch. That net's wires are removed too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc build/gcm_lane/${stage}_eco_drc.rpt -droute_end_iter 4 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco route: $message"
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  puts "eco: no access point on $pin, wires of [$net getName] removed"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_connect
 
 save_stage $block ${stage}_eco

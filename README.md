@@ -9,8 +9,9 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine placed with its four lanes and the spine of seven macros](runs/gcm_engine_placed.png)
 
-The design is **not signed off**. Both levels are placed and have clock trees; routing, GDS and the full sign-off run
-are not finished, and the open items are listed in `signoff/pending`.
+The design is **not signed off**. The lane is routed with the router's violations left in its pin fan-out and has
+a first full sign-off report; the engine is placed on a raised spine but not routed. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -47,22 +48,25 @@ levels placed at 909 ps within 5% of the period at SS.
 
 In progress (first full pass to GDS):
 
-- Lane: the clock tree holds SS setup at +2.7 ps and FF hold at +5.0 ps with 1,516 hold buffers; global routing has no
-  overflow at a 10% layer adjustment, and detailed routing came down to 2,839 violations after five iterations
-  (`runs/lane_clock_tree.rst`, `runs/lane_route.rst`). GDS, views and the full sign-off run are not finished. Skew inside the lane reads 96 ps at SS on the tree database against 80 ps.
-- Engine: the tree is balanced to the lanes' insertion delay (`runs/engine_clock_tree.rst`), but global routing
-  overflows over the connection-state macros, where the four lanes' load and save buses cross the spine; the spine
-  floorplan needs rework before detailed routing.
+- Lane: routed, with an ECO round on the extracted parasitics, GDS and hand-off views written from the routed
+  database. Detailed routing does not converge: after eight iterations 1,637 violations remain, 92% of them within
+  10 um of the port edge where the `ld_data` and `sv_data` pins stand 72 and 48 nm apart (`runs/lane_route.rst`).
+  The pins of those buses must be spread over the edge and the capture registers kept back from it. Skew inside the
+  lane reads 96 ps at SS on the tree database against 80 ps.
+- Engine: the spine is raised to 154.44 um, which cut global-route overflow from 8,038 to 50
+  (`runs/engine_spine_height.rst`), and each lane's chain ports are on the nearer edge. A trial on the lane's
+  tree-stage views (`runs/engine_trial_tree.rst`) shows two faults to fix before routing: each lane's `ct_beat`
+  enters the dispatcher's backlog count without a register (-78.7 ps), and the gated dispatcher branches are up to
+  170 ps slower on the global routes than on the placement estimate, so hold repair cannot converge there.
 
 Open:
 
-- No level has a routed database or a sign-off run yet, so the design is not signed off; `signoff/pending` lists the
-  open items of the project's own checks.
+- No level passes sign-off; `signoff/pending` lists every failing item of the lane's run and the open items of the
+  project's own checks. The engine has no routed database or sign-off run yet.
 - Cell counts are well above the requirements' figures (lane 35,485 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
   `runs/engine_first_synthesis.rst`).
-- The IR figures so far are OpenROAD estimates on placed databases; signoff's IR check needs a routed database.
 - Five mutants survive that no port can show (`runs/function_mutants.rst`).
 
 ## RTL freeze
