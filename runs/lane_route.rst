@@ -152,3 +152,31 @@ edge above the same columns:
 The commonest are M3 spacing (293), M4 end-of-line keep-out (271) and M3 shorts (192). The fix is in
 the lane's pin placement: spread the load and save buses over the edge at the average pitch and keep
 the capture registers back from the pins, then route again. Not done in this pass.
+
+Routed database and ECO round
+-----------------------------
+
+The bounded route (run lane-8, twelve threads) ended after iteration 8 with 1,637 violations, 96%
+of them within 10 um of the bottom edge. On the parasitics extracted from it, setup at SS read
+-33.7 ps on 56 endpoints (``u_payload.u_ring_low.u_macro/wdata_in[14]`` again) and hold at FF
++0.6 ps. The ECO round repaired both in memory:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -33.744 |     -120.1 |     -387.7 |     56 | u_payload.u_ring_low.u_macro/wdata_in[14]
+    final |       0 |      17 |        1 |      0 |     0 |    +0.0% |    1.665 |        0.0 |        0.0 |      0 | result_hash\[45\]$_DFF_P_/D
+    final |       0 |     109 |            0 |    +0.1% |   8.009 |   0.000 | u_cipher.block_bank[608]$_DFF_P_/SI
+   eco: 134 new or resized cells
+   eco: 282 nets routed again
+
+Its route then stopped on a pin without an access point, on a net that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin ld_hold\[258\]$_DFF_P_/SE does not have access point
+
+With that net's wires removed the route ran again and stopped on another untouched pin
+(``u_cipher.block_bank[2276]$_DFF_P_/D``). Each attempt cost about five minutes, so the round was
+stopped, and the lane of this pass is finished from the routed database without it
+(``LANE_FINAL_SOURCE = route`` in the Makefile). Its timing is therefore the routed figure above,
+not the repaired one, and the ``scan_out`` drivers that the round adds are not in this lane.

@@ -12,8 +12,10 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 
 # FILL
-# Plain fillers only. Decap cells put in after routing can break the spacing to wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, of every Vt, since a gap takes the implant of the cells beside it. Decap cells
+# put in after routing can break the spacing to wires already there.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
