@@ -32,3 +32,4 @@ engine-8,gcm_engine,cts,-78.7,-365.1,-42.2,,7707,48762,engine_trial_tree.rst,tri
 engine-8,gcm_engine,global route,-157.5,,-87.3,275,,,engine_trial_tree.rst,trial; before repair; gated dispatcher branches slow on the routes
 lane-8,gcm_lane,detailed route,-33.7,-120.1,0.6,,,,lane_route.rst,stopped after iteration 8 with 1637 violations (12 threads); figures on extracted parasitics at SS and FF
 lane-8,gcm_lane,eco,1.7,0,8.0,,,,lane_route.rst,repair in memory only; route stopped on DRT-1231 twice; not kept
+lane-8,gcm_lane,sign-off,-33.7,-1077,-0.3,,6593,38425,lane_signoff.rst,SIGNOFF FAIL: gatesim routing drc lvs slack electrical; finished from route.odb; 1609 router violations; IR 0.56%

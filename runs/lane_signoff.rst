@@ -1,0 +1,72 @@
+Lane sign-off, first full run
+=============================
+
+We ran ``signoff run signoff/gcm_lane.toml -j 12 --record`` on the lane of run lane-8: routed for eight
+iterations, finished from the routed database without the ECO round, GDS from the final DEF
+(``runs/lane_route.rst``). Both modes, func and shift, were timed at SS, TT and FF with parasitics
+extracted from the final layout. The run took 14 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gcm_lane (not signed off): 21 passed; failed: gatesim, routing, drc, lvs, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement,
+macros, grid, power, ir, corners, parasitics, clocks, sdc, constrained and exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Figure
+     - Cause
+   * - Routing
+     - routing, lvs, drc
+     - 1,609 router violations, 390 shorts, 82 shorts traced in the GDS, 18 DRC markers beyond a stock block's
+     - the route stopped after eight iterations; 96% of its violations lie in the ``ld_data`` and ``sv_data`` fan-out at the port edge
+   * - Timing
+     - slack
+     - setup -33.7 ps on 104 endpoints (func, SS); hold -0.3 ps on one endpoint (func and shift, FF)
+     - the ECO round that repaired both could not route
+   * - Electrical
+     - electrical
+     - 55 pins over the 320 ps slew limit (worst 381 ps); six inputs reach logic without a buffer
+     - no repair on the extracted parasitics; no port buffers in the flow
+   * - Function
+     - gatesim
+     - every run fails from the all-ones start, on both netlists; the random starts pass
+     - the check at ``conn_state.sv:227`` fires at the first edge, while ``srst_n`` is still high from the synchronizer's plain stages
+
+The figures that passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, TT and FF
+     - +130.9 ps, +200.5 ps
+   * - Hold slack, func, SS and TT
+     - +10.6 ps, +4.5 ps
+   * - Shift mode setup at SS
+     - +8,947 ps
+   * - Clock latency at SS, clock skew, port skew
+     - 294 ps, 54 ps, 15 ps (``clock_skew_ns``, ``port_skew_ns``)
+   * - Power on the virus workload
+     - 44.1 mW, of which the register files 34.3 mW
+   * - Static IR drop
+     - 0.56% (limit 0.8%), fed over the 18 M6 pin shapes of each rail
+   * - Utilization
+     - 64.1%
+   * - Coverage, mutants
+     - 100% lines and 99.2% branches; 90% and 95% of mutants
+
+The project's own skew script on the same layout and parasitics reads 95.1 ps at SS (limit 80 ps) and
+65.9 ps at FF. It takes the latest against the earliest flop clock pin, without removing common path
+pessimism. signoff's own skew figure is 54 ps.
+The SLVT share is 0.4%.
+
+Every failing item is listed in ``signoff/pending`` with its figure. Not run: the scan shift
+simulation, flat timing and the clock-cell drop on this lane, because they need the engine's final
+database as well.

@@ -7,7 +7,7 @@ partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and sta
 dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
 One engine serves a pair of 10 GbE ports.
 
-![Engine placed with its four lanes and the spine of seven macros](runs/gcm_engine_placed.png)
+![Lane routed in run lane-8, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. The lane is routed with the router's violations left in its pin fan-out and has
 a first full sign-off report; the engine is placed on a raised spine but not routed. The open items are listed in
@@ -26,18 +26,18 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane +0.0 ps, engine +0.1 ps placed | lane-6, engine-5, b11d716 |
-| Hold at FF, skew within the lane | met, 80 ps | lane after its tree: hold +5.0 ps, skew 65.5 ps at FF and 96.0 ps at SS (placement parasitics) | lane_clock_tree, ffac899 |
+| Core clock at SS, setup | 909 ps | lane -33.7 ps routed (sign-off, func), engine +0.2 ps placed (trial, ideal clock) | lane-8, 975046c; engine-8, 90b6dcf |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.3 ps (sign-off); skew 95.1 ps at SS and 65.9 ps at FF on the routed lane (own script) | lane-8, 975046c |
 | Skew through the hierarchy | 100 ps | not measured yet (no routed engine) | |
-| Lane cells | about 22,000 | 35,456 placed | lane-6, b11d716 |
+| Lane cells | about 22,000 | 35,481 at synthesis, 38,425 routed | lane-8, 975046c |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
-| Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 56.8% placed | lane-6, b11d716 |
+| Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.1% routed | lane-8, 975046c |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0%, engine 0.4% | lane-6, engine-5, b11d716 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | 0.52-0.66% / 0.78% (99th percentile of cells), OpenROAD estimate | lane_ir_grid, engine_ir_grid, b11d716 |
-| Sign-off | SIGNOFF PASS at both levels | not run yet on a routed database | |
+| SLVT share | at most 25% | lane 0.4% routed, engine 1.5% after the trial tree | lane-8, 975046c; engine-8, 90b6dcf |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 0.78% (99th percentile of cells, OpenROAD estimate on the earlier spine) | lane-8, 975046c; engine_ir_grid, b11d716 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (gatesim, routing, drc, lvs, slack, electrical); engine not run | lane-8, 975046c |
 
 ## Status
 
