@@ -221,8 +221,15 @@ module conn_state
     answer_data <= returned_valid ? state_answer : key_read;
   end
 
+  // The check starts at the first reset: before it the flops hold whatever
+  // they powered up with, and srst_n itself may still read high.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (srst_n && reset_seen) begin
       assert (!(returned_valid && key_returned))
         else $error("state and key answers returned in the same cycle");
     end

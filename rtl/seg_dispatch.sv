@@ -260,6 +260,7 @@ module seg_dispatch
 
   logic [3:0]       lane_open;
   logic [3:0][13:0] backlog;      // beats dispatched and not yet returned as ciphertext
+  logic [3:0]       ct_beat_q;    // ct_beat registered at the lane edge
   logic [3:0][3:0]  lighter;      // lighter[a][b]: lane a runs dry before lane b
   logic [3:0]       hungry;
   logic [12:0]      held_beats;
@@ -292,15 +293,21 @@ module seg_dispatch
 
   // The comparisons run a cycle behind the counts. That is safe because two
   // dispatches are at least three cycles apart. Ties go to the lower lane.
+  // A returned beat is counted a cycle after it leaves the lane: the lanes sit
+  // far from the dispatcher, and the count then starts from a register. The
+  // count is a beat high for that cycle, which only delays a choice, and it
+  // cannot wrap, since a beat returns long after its descriptor was counted.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
+      ct_beat_q <= '0;
       backlog <= '0;
       lighter <= '0;
       hungry <= '0;
     end else begin
+      ct_beat_q <= ct_beat;
       for (int lane = 0; lane < 4; lane++) begin
         backlog[lane] <= backlog[lane] + ((dispatch && choice == 2'(lane)) ? 14'(held_beats) : 14'd0)
-                         - 14'(ct_beat[lane]);
+                         - 14'(ct_beat_q[lane]);
         hungry[lane] <= (backlog[lane] <= 14'(BACKLOG_LIMIT));
         for (int other = 0; other < 4; other++) begin
           lighter[lane][other] <= (backlog[lane] < backlog[other]) || (backlog[lane] == backlog[other] && lane < other);
