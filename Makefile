@@ -181,12 +181,12 @@ engine: $(ENGINE)/placed.odb
 # ENGINE CLOCK TREE, ROUTING AND FINISH
 ENGINE_RC := $(FLOW_LIB) flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc
 
-$(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl $(ENGINE_RC)
+$(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl flow/lib/balance.tcl $(ENGINE_RC)
 	$(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
 
 cts: lane-cts $(ENGINE)/cts.odb
 
-$(ENGINE)/groute.odb: $(ENGINE)/cts.odb flow/gcm_engine/global_route.tcl $(ENGINE_RC)
+$(ENGINE)/groute.odb: $(ENGINE)/cts.odb flow/gcm_engine/global_route.tcl flow/lib/clock.tcl flow/lib/balance.tcl $(ENGINE_RC)
 	$(OPENROAD) flow/gcm_engine/global_route.tcl > $(ENGINE)/groute.log 2>&1 || (tail -20 $(ENGINE)/groute.log; false)
 
 $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
+source flow/lib/balance.tcl
 source flow/lib/scan.tcl
 source flow/gcm_engine/setup.tcl
 
@@ -31,28 +32,7 @@ estimate_parasitics -placement
 # 130 ps apart. Each clock gate and each lane clock pin is moved to the tree net whose arrival brings
 # its flops nearest the mean of the ungated flops. A lane counts the middle of its insertion delay range
 # at the slow corner.
-set channel [open [dict get $lane_libs ss]]
-set lane_lib [read $channel]
-close $channel
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $lane_lib -> lane_min
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $lane_lib -> lane_max
-puts "lane insertion delay: $lane_min to $lane_max ps"
-foreach pass {1 2} {
-  set means [branch_arrivals]
-  set target [dict get $means clk]
-  set sinks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [clock_source [$inst findITerm CLK]] eq "clk"} {
-      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-      dict set sinks [$inst findITerm CLK] [expr {[dict get $means [$inst getName]] - $arrival}]
-    } elseif {$master eq "gcm_lane"} {
-      dict set sinks [$inst findITerm clk] [expr {($lane_min + $lane_max) / 2}]
-    }
-  }
-  retap_clock_sinks $sinks $target 60
-  estimate_parasitics -placement
-}
+balance_branches -placement $lane_libs
 
 # AXIL_CLK DELAY
 # The AXI4-Lite tree is three levels deep against about sixteen for clk, and the two clocks are timed

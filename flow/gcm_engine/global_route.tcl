@@ -1,5 +1,8 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
+source flow/lib/clock.tcl
+source flow/lib/balance.tcl
+source flow/lib/scan.tcl
 source flow/gcm_engine/setup.tcl
 
 read_db build/gcm_engine/cts.odb
@@ -24,6 +27,16 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.1
 pin_access
 global_route -congestion_report_file build/gcm_engine/groute_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+
+# BRANCH BALANCE ON THE ROUTES
+# The tree was balanced on placement estimates, but a gated branch runs from its clock gate over a
+# long wire to its first buffer, and on the routes such branches came up to 170 ps later than
+# estimated, far beyond what hold repair can absorb. The clock gates and lane clock pins are balanced
+# again on the global routes, and the moved clock nets routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_branches -global_routing $lane_libs
+global_route -end_incremental -allow_congestion
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
