@@ -34,11 +34,12 @@ global_route -congestion_report_file build/gcm_engine/groute_congestion.rpt -con
 # estimated, far beyond what hold repair can absorb. The clock gates and lane clock pins are balanced
 # again on the global routes, and the moved clock nets routed again.
 estimate_parasitics -global_routing
-global_route -start_incremental
 balance_branches -global_routing $lane_libs
-global_route -end_incremental -allow_congestion
 
 # REPAIR ON ROUTED PARASITICS
+# After nets changed inside an incremental route, repair stops on EST-0104 (inconsistent parasitics
+# state) until the parasitics are estimated once from placement and then from the routes again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -47,10 +48,9 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 50
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_dont_use $delay_cells
+# Hold is not repaired here: on the global routes hold repair made no progress in 25 minutes in an
+# earlier run, and again in 10 minutes on 2,649 endpoints after the branch balance in this one.
+# Hold is left to a repair on the extracted parasitics of the routed database.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/gcm_engine/groute_congestion.rpt

@@ -1,8 +1,9 @@
 # Branch balance of a clock tree, used after the tree is built and again on the global routes.
 # Moves each clock gate of clk, and each lane clock pin at the top, to the tree net whose arrival brings
 # its flops nearest the mean of the ungated flops, in two passes, with parasitics estimated by ESTIMATE
-# (-placement or -global_routing). A lane counts the middle of its insertion delay range at the slow
-# corner, read from its Liberty view in LANE_LIBS; without lane views there are no lanes to move.
+# (-placement or -global_routing). On the global routes the moved nets are routed incrementally before
+# each estimate, which needs every net routed. A lane counts the middle of its insertion delay range at
+# the slow corner, read from its Liberty view in LANE_LIBS; without lane views there are no lanes.
 proc balance_branches {estimate {lane_libs {}}} {
   set lane_delay 0.0
   if {$lane_libs ne {}} {
@@ -29,7 +30,13 @@ proc balance_branches {estimate {lane_libs {}}} {
         dict set sinks [$inst findITerm clk] $lane_delay
       }
     }
-    retap_clock_sinks $sinks $target 60
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+      retap_clock_sinks $sinks $target 60
+      global_route -end_incremental -allow_congestion
+    } else {
+      retap_clock_sinks $sinks $target 60
+    }
     estimate_parasitics $estimate
   }
 }
