@@ -70,7 +70,7 @@ clean-flow:
 # Each stage saves a database, and a stage reruns only when its script or its input changed.
 LANE := $(BUILD)/gcm_lane
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-FLOW_LIB := flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/reports.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/lib/ports.tcl
 
 $(LANE)/floorplan.odb: $(LANE)/synth/gcm_lane.v flow/gcm_lane/floorplan.tcl flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc $(FLOW_LIB)
 	$(OPENROAD) flow/gcm_lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (tail -20 $(LANE)/floorplan.log; false)

@@ -35,23 +35,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# SCAN OUTPUT DRIVERS
-# The last flop of each chain lies deep in the lane, so the top saw its scan_out ports at 467 ps of
-# slew. A strong buffer beside each port drives the top's wire instead.
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if {![string match scan_out* $port]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [ord::dbu_to_microns [$box xMin]]
-  set y [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]
-  set driver [lindex [[$bterm getNet] getITerms] 0]
-  set name "scan_out_driver_[string index $port end-1]"
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$driver getNet] getName] -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_in
-}
-
 # REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
@@ -132,4 +115,4 @@ for {set attempt 1} {1} {incr attempt} {
 }
 global_connect
 
-save_stage $block ${stage}_eco
+save_stage [$block getName] ${stage}_eco

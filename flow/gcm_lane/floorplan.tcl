@@ -125,10 +125,12 @@ foreach names $groups {
 }
 set x [expr {$core_margin + $macro_width + 1.0}]
 set span [expr {$die_width - $x - 1.0}]
+set regions {}
 foreach names $groups {
   set ports [get_ports $names]
   set width [expr {$span * [llength $ports] / $total}]
   set_io_pin_constraint -pin_names [lmap port $ports {get_full_name $port}] -region bottom:[format %.3f $x]-[format %.3f [expr {$x + $width}]]
+  lappend regions $names $x [expr {$x + $width}]
   set x [expr {$x + $width}]
 }
 # With two tracks between neighbours, M3 (0.036 um pitch) and M5 (0.048 um) must hold every pin.
@@ -138,5 +140,57 @@ if {$slots < $total} {
   error "the bottom edge has $slots pin slots for $total pins"
 }
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# EVEN PIN PITCH
+# The pin placer packs each group at its minimum distance next to the cells it serves: ld_data came
+# 72 nm apart and sv_data 49 nm apart, against 77 nm over the edge, and the detailed router could not
+# reach the packed pins (runs/lane_route.rst). Each group is spread evenly over its region in the
+# order the placer chose, alternating M3 and M5, so that each layer carries a pin every second slot.
+set pin_size {}
+foreach bterm [$block_db getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set pin_size [[$box getTechLayer] getName] \
+        [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+    }
+  }
+}
+set tracks {}
+foreach layer $pin_layers {
+  set grid [$block_db findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  dict set tracks $layer [lsort -integer -unique [$grid getGridX]]
+}
+proc nearest_track {grid x} {
+  set index [lsearch -sorted -integer -bisect $grid $x]
+  set best [lindex $grid [expr {max($index, 0)}]]
+  set next [lindex $grid [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $x) < abs($best - $x)} {
+    set best $next
+  }
+  return $best
+}
+set spread 0
+foreach {names low high} $regions {
+  set placed {}
+  foreach port [get_ports $names] {
+    set bterm [$block_db findBTerm [get_full_name $port]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [llength $placed]
+  set step [expr {($high - $low) / $count}]
+  set index 0
+  foreach entry $placed {
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+    set x [nearest_track [dict get $tracks $layer] [expr {round(($low + ($index + 0.5) * $step) * $dbu)}]]
+    lassign [dict get $pin_size $layer] width height
+    place_pin -pin_name [lindex $entry 1] -layer $layer -location [list [expr {double($x) / $dbu}] [expr {$height / 2}]] \
+      -pin_size [list $width $height] -force_to_die_boundary
+    incr index
+    incr spread
+  }
+}
+puts "lane pins: $spread spread evenly over their groups"
 
 save_stage $block floorplan

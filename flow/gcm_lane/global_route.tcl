@@ -11,6 +11,26 @@ set_kit_rc
 set_kit_dont_use
 set_thread_count $::env(THREADS)
 
+# SCAN OUTPUT DRIVERS
+# The last flop of each chain lies deep in the lane, so the top saw its scan_out ports at 467 ps of
+# slew. A strong buffer beside each port drives the top's wire instead. They are placed before the
+# global route, so the routed lane has them without an ECO round.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port [$bterm getName]
+  if {![string match scan_out* $port]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]
+  set driver [lindex [[$bterm getNet] getITerms] 0]
+  set name "scan_out_driver_[string index $port end-1]"
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$driver getNet] getName] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_in
+}
+
+detailed_placement
+
 # GLOBAL ROUTE
 # M6 carries the obstructions of the free stripes, so the router already sees two thirds of it. The
 # platform's 25% adjustment left 110 overflows in the pin fan-out along the bottom edge, so 10% is
