@@ -157,9 +157,14 @@ ENGINE := $(BUILD)/gcm_engine
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth/gcm_engine.v $(LANE_VIEWS) flow/gcm_engine/floorplan.tcl flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc $(FLOW_LIB)
 	$(OPENROAD) flow/gcm_engine/floorplan.tcl > $(ENGINE)/floorplan.log 2>&1 || (tail -20 $(ENGINE)/floorplan.log; false)
 
+# A committed file that the flow writes is replaced only when its content changed. Otherwise it keeps
+# the date of its content (scripts/keep_dates.py), and the stages after it do not run again.
+replace_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
 # The bump map is committed with its generator. It follows the die outline of the floorplan.
 flow/gcm_engine/bumps.csv: $(ENGINE)/floorplan.odb scripts/bump_map.tcl
-	ODB=$< OUT=$@ $(OPENROAD) scripts/bump_map.tcl > $(ENGINE)/bump_map.log 2>&1 || (tail -20 $(ENGINE)/bump_map.log; false)
+	ODB=$< OUT=$@.new $(OPENROAD) scripts/bump_map.tcl > $(ENGINE)/bump_map.log 2>&1 || (tail -20 $(ENGINE)/bump_map.log; false)
+	$(call replace_if_changed,$@)
 
 bumps: flow/gcm_engine/bumps.csv
 
@@ -168,7 +173,8 @@ $(ENGINE)/pdn.odb: $(ENGINE)/floorplan.odb flow/gcm_engine/bumps.csv flow/gcm_en
 
 # signoff's IR sources are committed with their generator. They follow the bump map and the grid.
 signoff/gcm_engine.power.toml: $(ENGINE)/pdn.odb flow/gcm_engine/bumps.csv flow/gcm_engine/bump_sources.tcl
-	ODB=$< OUT=$@ $(OPENROAD) flow/gcm_engine/bump_sources.tcl > $(ENGINE)/bump_sources.log 2>&1 || (tail -20 $(ENGINE)/bump_sources.log; false)
+	ODB=$< OUT=$@.new $(OPENROAD) flow/gcm_engine/bump_sources.tcl > $(ENGINE)/bump_sources.log 2>&1 || (tail -20 $(ENGINE)/bump_sources.log; false)
+	$(call replace_if_changed,$@)
 
 $(ENGINE)/global.odb: $(ENGINE)/pdn.odb flow/gcm_engine/place.tcl
 	$(OPENROAD) flow/gcm_engine/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; false)
