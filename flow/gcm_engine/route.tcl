@@ -5,10 +5,11 @@ read_db build/gcm_engine/groute.odb
 set_thread_count $::env(THREADS)
 
 # DETAILED ROUTE
-# The kit has no antenna rules, so no repair round follows. The route is bounded at ten iterations,
-# with the router's violation report every second one, so that the first pass reaches a database in a
-# known time; whatever is left is reported by signoff.
-detailed_route -output_drc build/gcm_engine/route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 10 -verbose 1
+# The kit has no antenna rules, so no repair round follows. The global route leaves 408 overflows, and
+# on six threads the router's first iteration took 50 minutes and still held 53,845 violations at 90%
+# of the die. The first pass is bounded at that one iteration, so that it reaches a routed database and
+# a sign-off report; whatever is left is reported by signoff, and the overflow is for the next pass.
+detailed_route -output_drc build/gcm_engine/route_drc.rpt -droute_end_iter 1 -verbose 1
 check_antennas
 
 save_stage $block route
