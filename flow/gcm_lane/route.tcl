@@ -7,9 +7,11 @@ set_thread_count $::env(THREADS)
 # DETAILED ROUTE
 # The kit has no antenna rules, so no repair round follows. In an earlier layout the router's count fell
 # by only 2 to 10% an iteration after the eighth (1,637 to 660 by the sixteenth, five minutes each). With
-# the pins spread evenly it stops after the twelfth, and the violations left are reported every other
-# iteration to show where they lie.
-detailed_route -output_drc build/gcm_lane/route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 12 -verbose 1
+# the pins spread evenly, on eight threads beside the top's route, the first iterations took 39, 48 and
+# more than 35 minutes, with 34,393 violations after the first, 12,312 after the second and 10,958 at 70%
+# of the third. The first pass stops after the second iteration, which takes most of the gain; the
+# violations left are reported by signoff.
+detailed_route -output_drc build/gcm_lane/route_drc.rpt -droute_end_iter 2 -verbose 1
 check_antennas
 
 save_stage $block route
