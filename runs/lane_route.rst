@@ -180,3 +180,49 @@ With that net's wires removed the route ran again and stopped on another untouch
 stopped, and the lane of this pass is finished from the routed database without it
 (``LANE_FINAL_SOURCE = route`` in the Makefile). Its timing is therefore the routed figure above,
 not the repaired one, and the ``scan_out`` drivers that the round adds are not in this lane.
+
+Run lane-9: pins spread evenly
+------------------------------
+
+Run lane-9 took in the even pin pitch and the input port buffers of the trial in
+``runs/lane_pin_spread.rst``, and places the two ``scan_out`` drivers before the global route
+(``flow/gcm_lane/global_route.tcl``), so that the routed lane has them without the ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Overflow
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+   * - Placed (ideal clock)
+     -
+     - +2.3
+     - 0
+     - -9.5
+     - 35,475
+   * - Clock tree
+     -
+     - +0.7
+     - 0
+     - +5.0
+     - 38,366
+   * - Global route, 10% adjustment
+     - 0
+     - -13.0
+     - -13.0
+     - +5.0
+     - 38,428
+
+Hold repair at the tree stage inserted 1,508 buffers, and 55 more on the global routes. The setup
+miss left at global route is the ring write-data path again, from ``u_payload.buffer_read[6]`` to
+``u_payload.u_ring_high.u_macro``. Skew at SS on the tree database, from placement parasitics, reads
+108.6 ps in ``scripts/clock_skew.tcl`` (``u_ctrl.g_slot_hash[0].hash_q[55]`` at 260.3 ps against
+``u_cipher.block_bank[726]`` at 369.3 ps), against 96.0 ps in run lane-7.
+
+A first detailed route with a limit of twelve iterations, on eight threads beside the engine's route,
+took 39 minutes for iteration 0 (34,393 violations) and 48 for iteration 1 (12,312), and had 10,958
+at 70% of iteration 2 after 25 minutes. It was stopped there together with the engine's route, which
+ran in the same job. The route of this pass is bounded at iterations 0 to 2.

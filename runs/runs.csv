@@ -33,3 +33,10 @@ engine-8,gcm_engine,global route,-157.5,,-87.3,275,,,engine_trial_tree.rst,trial
 lane-8,gcm_lane,detailed route,-33.7,-120.1,0.6,,,,lane_route.rst,stopped after iteration 8 with 1637 violations (12 threads); figures on extracted parasitics at SS and FF
 lane-8,gcm_lane,eco,1.7,0,8.0,,,,lane_route.rst,repair in memory only; route stopped on DRT-1231 twice; not kept
 lane-8,gcm_lane,sign-off,-33.7,-1077,-0.3,,6593,38425,lane_signoff.rst,SIGNOFF FAIL: gatesim routing drc lvs slack electrical; finished from route.odb; 1609 router violations; IR 0.56%
+lane-9p,gcm_lane,global route,-41.7,,5.0,0,,,lane_pin_spread.rst,trial; pins spread evenly; port buffers; branch balance on the lane tree; skew 113.3 ps SS
+lane-9,gcm_lane,placed,2.3,0,-9.5,,6131,35475,lane_route.rst,pins spread evenly; 17 input port buffers
+lane-9,gcm_lane,cts,0.7,0,5.0,,6588,38366,lane_route.rst,1508 hold buffers; skew 108.6 ps SS (own script; placement parasitics)
+lane-9,gcm_lane,global route,-13.0,-13.0,5.0,0,6595,38428,lane_route.rst,scan_out drivers; 55 hold buffers; ring write data path
+engine-9,gcm_engine,placed,0.5,0,-30.7,,7114,43926,engine_route.rst,lane views from the lane-9 tree stage
+engine-9,gcm_engine,cts,0.2,0,-7.8,,7667,47873,engine_route.rst,branch balance 36 then 19 of 44 sinks; 42 hold buffers
+engine-9,gcm_engine,global route,-21.7,-43.9,-79.3,408,7697,48021,engine_route.rst,balance on the routes 25 then 18 sinks; hold not repaired; -140.6 ps before repair
