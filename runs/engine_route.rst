@@ -97,6 +97,17 @@ Detailed route
 --------------
 
 With a limit of ten iterations on six threads, beside the lane's route on eight, the router's first
-iteration had 53,845 violations at 90% of the die after 49 minutes. That run was stopped, and the
-route of this pass is bounded at two iterations, 0 and 1 (``flow/gcm_engine/route.tcl``), on seven
-threads.
+iteration had 53,845 violations at 90% of the die after 49 minutes. That run was stopped. A second run,
+bounded at iterations 0 and 1 on seven threads, ended iteration 0 with 71,754 violations and
+iteration 1 with 37,994, in 113 minutes. It saved its database, but its script had been edited while
+it ran, and OpenROAD reads a script as it goes: the command after the save was read from the new
+text at the old offset and failed, and make deleted the database of the failed step. The route of
+this pass is bounded at iteration 0 (``flow/gcm_engine/route.tcl``), on seven threads.
+
+The lost run's violation report (32,563 markers after iteration 1, kept outside the repository) puts
+77% of them at x 100 to 150 um and almost all of those in the spine's two interface bands, y 100 to
+140 um below the macro row and y 220 to 260 um above it, around the die's centre line (x 124.7 um)
+between the first and second connection-state macros. The kinds are end-of-line keep-out (10,000),
+shorts (9,359), metal spacing (6,393), end-of-line spacing (3,474) and cut spacing (2,574). The
+global route's overflow lies in the same place, so the fix is in the floorplan: wider interface bands
+or a wider gap between the state macros at the centre, before the next route.

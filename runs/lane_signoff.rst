@@ -70,3 +70,47 @@ The SLVT share is 0.4%.
 Every failing item is listed in ``signoff/pending`` with its figure. Not run: the scan shift
 simulation, flat timing and the clock-cell drop on this lane, because they need the engine's final
 database as well.
+
+Run lane-9
+----------
+
+We ran ``signoff run signoff/gcm_lane.toml -j 8 --record`` on the lane of run lane-9: pins spread
+evenly, input port buffers, ``scan_out`` drivers placed before the global route, routed for three
+iterations (0 to 2), finished from the routed database without an ECO round
+(``runs/lane_route.rst``). Both modes were timed at SS, TT and FF with parasitics extracted from the
+final layout. The run took 21 minutes beside the engine's route.
+
+.. code-block:: text
+
+   SIGNOFF OPEN gcm_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every failing item is listed in ``signoff/pending``, so the verdict is OPEN rather than FAIL. Gatesim
+now passes (24 of 24 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Check
+     - Figure
+     - Cause
+   * - Routing
+     - routing, lvs, drc
+     - 9,117 router violations, 1,264 shorts, 432 shorts traced in the GDS, 414 DRC markers in 13 rules
+     - the route stopped after three iterations; the markers are spread over the lane, a quarter of
+       them within 10 um of the port edge (against 96% in lane-8)
+   * - Timing
+     - slack
+     - setup -77.9 ps on 142 of 17,784 endpoints (func, SS); hold -0.4 ps on one endpoint (func and
+       shift, FF)
+     - the ring write-data path (``u_payload.buffer_read[6]`` to ``u_ring_high`` ``wdata_in[41]``),
+       13.0 ps short at global route, lost more on the detours of an unfinished route; no ECO round
+   * - Electrical
+     - electrical
+     - 10 pins over the 320 ps slew limit (worst 356 ps); ``pay_data[19]`` meets a hold delay cell
+     - no repair on the extracted parasitics; hold repair put an HB4 cell on the port net after the
+       port buffers were placed
+
+The project's own checks on the same lane: skew 108.8 ps at SS and 70.8 ps at FF on the sign-off
+parasitics (``scripts/clock_skew.tcl``, limit 80 ps), SLVT 88 of 38,428 instances (0.2%).

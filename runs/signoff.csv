@@ -5,15 +5,15 @@ gcm_lane,bench_cycles_per_block_aes256,14
 gcm_lane,bench_handoff_cycles,6
 gcm_lane,bench_payload_gbps_aes128,55.51
 gcm_lane,bench_payload_gbps_aes256,39.34
-gcm_lane,cell_area_um2,6592.62
+gcm_lane,cell_area_um2,6594.84
 gcm_lane,core_area_um2,11804
 gcm_lane,die_area_um2,12279.9
 gcm_lane,excepted_endpoints,0
 gcm_lane,exceptions,3
-gcm_lane,hold_slack_ns,-0.000339
+gcm_lane,hold_slack_ns,-0.000399
 gcm_lane,period_ns,0.909
-gcm_lane,power_mw,44.0914
-gcm_lane,setup_slack_ns,-0.033744
+gcm_lane,power_mw,44.0902
+gcm_lane,setup_slack_ns,-0.077865
 gcm_lane,synth_cells,35481
 gcm_lane,timed_endpoints,36862
-gcm_lane,wire_length_um,342242
+gcm_lane,wire_length_um,341226
