@@ -226,3 +226,10 @@ A first detailed route with a limit of twelve iterations, on eight threads besid
 took 39 minutes for iteration 0 (34,393 violations) and 48 for iteration 1 (12,312), and had 10,958
 at 70% of iteration 2 after 25 minutes. It was stopped there together with the engine's route, which
 ran in the same job. The route of this pass is bounded at iterations 0 to 2.
+
+The bounded route ended with 9,741 markers in its violation report (``route_drc.rpt``): metal spacing
+3,334, end-of-line keep-out 3,114, shorts 1,500, end-of-line spacing 739 and cut spacing 590. A
+quarter of them (2,446) lie within 10 um of the port edge, most at x 60 to 80 um, and the rest are
+spread over the lane. Its log was overwritten when a later make call started the route again, which
+was stopped at once. The counts after iterations 0 and 1 (34,393 and 12,312, the same as in the
+stopped twelve-iteration run) were read from its log before that.
