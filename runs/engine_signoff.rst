@@ -1,0 +1,69 @@
+Engine sign-off, first full run
+===============================
+
+We ran ``signoff run signoff/gcm_engine.toml -j 14 --record`` on the engine of run engine-9, routed for
+one iteration and finished from the routed database (``runs/engine_route.rst``), with the GDS of the
+finished lane of run lane-9 and its views. Both modes, func and shift, were timed at SS, TT and FF
+with parasitics extracted from the final layout.
+
+After 42 minutes the kernel stopped the run for memory: its process held 44 GB while the routing and
+lvs checks were reading the 71,754 router violations of the one-iteration route. By then 25 checks had
+ended. The run's report was not written, so the items below are from its console output, and the
+three checks that had not ended (routing, lvs, levels) were run again on their own:
+``signoff run signoff/gcm_engine.toml --only routing,lvs,levels -j 2 --out build/signoff_engine_rest``.
+
+Checks that ended in the full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, design, bench (16 of 16), size, coverage, placement, crossings, equiv, gatesim (24 of 24),
+       mutants, grid, parasitics, corners, power, rtl, constrained, exceptions, sdc
+   * - N/A
+     - rebuilt, frozen, antenna
+   * - FAIL
+     - structure, electrical, slack, macros, ir, clocks, drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Item
+     - Figure
+     - Cause
+   * - Structure
+     - constant_output, unread_input
+     - 11 constant outputs (``patch_data[23:16]`` and three more); ``s_axil_araddr[1:0]`` and
+       ``s_axil_awaddr[1:0]`` unread
+     - by design (the patch record's constant signature offset; the byte offset within 32-bit
+       registers), not yet listed under ``[[allow]]``
+   * - Timing
+     - slack
+     - setup -133.2 ps on 800 of 26,126 endpoints (func, SS); hold -77.9 ps on 1,427 endpoints at FF,
+       -73.0 ps at SS, -68.1 ps at TT, in both modes
+     - the route bounded at one iteration; hold not repaired after the tree stage
+   * - Clocks
+     - port_skew, slew
+     - port-register skew 73.6 ps at SS against 45.5 ps (52 of 909 port registers); clock slew
+       121.2 ps at TT against 60 ps (57 pins)
+     - the dispatcher's gated branches arrive late; no clock repair on the routes
+   * - Electrical
+     - slew, port_buffers
+     - 667 pins over 320 ps at SS (worst 475 ps); 73 inputs meet logic without a buffer
+     - no repair on the extracted parasitics; no port buffers in the top's flow
+   * - Power
+     - ir
+     - VDD 2.85%, VSS 2.92% against 1.6%, worst inside ``u_lane0`` and ``u_lane2``
+     - the drop through the lanes' grid adds to the top's; not yet analysed
+   * - Views
+     - macros
+     - 11 differences between the finished lane LEF and the tree-stage LEF the top was built with
+     - the implant-layer obstructions of the lane abstract; the pins are the same
+   * - Routing
+     - drc
+     - 22 of 25 rules fail; 67,888 markers of the M4 width, spacing and bend rules, 73% of them in the
+       spine's two interface bands
+     - the route bounded at one iteration over 408 global-route overflows
