@@ -43,4 +43,4 @@ engine-9,gcm_engine,global route,-21.7,-43.9,-79.3,408,7697,48021,engine_route.r
 lane-9,gcm_lane,detailed route,,,,,,,lane_route.rst,iterations 0 to 2 (8 threads); 9741 router markers; 34393 and 12312 after iterations 0 and 1
 lane-9,gcm_lane,sign-off,-77.9,,-0.4,,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 9117 router violations; 432 LVS shorts; skew 108.8 ps SS
 engine-9,gcm_engine,detailed route,,,,,,,engine_route.rst,iteration 0 only (7 threads); 71754 violations
-engine-9,gcm_engine,sign-off,-133.2,-36040,-77.9,,,48021,engine_signoff.rst,SIGNOFF FAIL: structure electrical slack macros ir clocks drc; run stopped for memory in routing and lvs
+engine-9,gcm_engine,sign-off,-133.2,-36040,-77.9,,,48021,engine_signoff.rst,no verdict: run stopped for memory in routing and lvs; failed structure electrical slack macros ir clocks drc

@@ -7,11 +7,10 @@ partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and sta
 dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
 One engine serves a pair of 10 GbE ports.
 
-![Lane routed in run lane-8, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
+![Lane routed in run lane-9, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
-The design is **not signed off**. The lane is routed with the router's violations left in its pin fan-out and has
-a first full sign-off report; the engine is placed on a raised spine but not routed. The open items are listed in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
+in, and both have a full sign-off report in both modes; every failing item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,18 +25,18 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane -33.7 ps routed (sign-off, func), engine +0.2 ps placed (trial, ideal clock) | lane-8, 975046c; engine-8, 90b6dcf |
-| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.3 ps (sign-off); skew 95.1 ps at SS and 65.9 ps at FF on the routed lane (own script) | lane-8, 975046c |
-| Skew through the hierarchy | 100 ps | not measured yet (no routed engine) | |
-| Lane cells | about 22,000 | 35,481 at synthesis, 38,425 routed | lane-8, 975046c |
+| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -133.2 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-9, f79960e |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -77.9 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-9, f79960e |
+| Skew through the hierarchy | 100 ps | clk 260.0 ps at SS, 178.9 ps at FF; axil_clk 108.5 ps at SS (own flat timing) | lane-9, 9c856c0; engine-9, f79960e |
+| Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-9, 9c856c0 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
-| Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.1% routed | lane-8, 975046c |
+| Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.2% routed | lane-9, 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.4% routed, engine 1.5% after the trial tree | lane-8, 975046c; engine-8, 90b6dcf |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 0.78% (99th percentile of cells, OpenROAD estimate on the earlier spine) | lane-8, 975046c; engine_ir_grid, b11d716 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (gatesim, routing, drc, lvs, slack, electrical); engine not run | lane-8, 975046c |
+| SLVT share | at most 25% | lane 0.2% routed (own script), engine 1.0% routed (flow report) | lane-9, 9c856c0; engine-9, f79960e |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.92% (sign-off, VSS at u_lane2) | lane-9, 9c856c0; engine-9, f79960e |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory in its routing and lvs checks; structure, electrical, slack, macros, ir, clocks and drc fail | lane-9, 9c856c0; engine-9, f79960e |
 
 ## Status
 
@@ -46,24 +45,27 @@ vectors and an independent AES-GCM, the Murphi models of segment ordering (no er
 at full size with 23 macros, the testbench with twelve runs, coverage and mutants in CI, constraints by mode, and both
 levels placed at 909 ps within 5% of the period at SS.
 
-In progress (first full pass to GDS):
+First full pass to GDS (runs lane-9 and engine-9):
 
-- Lane: routed, with an ECO round on the extracted parasitics, GDS and hand-off views written from the routed
-  database. Detailed routing does not converge: after eight iterations 1,637 violations remain, 92% of them within
-  10 um of the port edge where the `ld_data` and `sv_data` pins stand 72 and 48 nm apart (`runs/lane_route.rst`).
-  The pins of those buses must be spread over the edge and the capture registers kept back from it. Skew inside the
-  lane reads 96 ps at SS on the tree database against 80 ps.
-- Engine: the spine is raised to 154.44 um, which cut global-route overflow from 8,038 to 50
-  (`runs/engine_spine_height.rst`), and each lane's chain ports are on the nearer edge. A trial on the lane's
-  tree-stage views (`runs/engine_trial_tree.rst`) shows two faults to fix before routing: each lane's `ct_beat`
-  enters the dispatcher's backlog count without a register (-78.7 ps), and the gated dispatcher branches are up to
-  170 ps slower on the global routes than on the placement estimate, so hold repair cannot converge there.
+- Lane: pins spread evenly over the port edge, a buffer on each input that reaches logic, `scan_out` drivers placed
+  before the global route (`runs/lane_pin_spread.rst`). Global route without overflow at -13.0 ps; the detailed
+  route is bounded at three iterations and leaves 9,117 violations, a quarter of them at the port edge
+  (`runs/lane_route.rst`). Sign-off is OPEN on routing, drc, lvs, slack and electrical (`runs/lane_signoff.rst`).
+- Engine: placed, given its tree and routed on the lane views of the lane's tree stage, finished and signed off
+  with the views of the finished lane (`runs/engine_route.rst`). The global route leaves 408 overflows in the
+  spine's interface bands at the die's centre line, and the detailed route, bounded at one iteration, leaves its
+  violations there. Hold is not repaired after the tree stage, so it misses on the routes.
+- Own checks on the final databases: the scan shift runs through every chain of both levels (lane 2, top 10); skew
+  inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup
+  -133.2 ps and hold -77.9 ps; drop at the clock cells through both levels up to 4.02% at 1.25 times virus power
+  (limit 2.0%, maps in `runs/ir_maps/`); `scan_out` is unknown after reset on the final netlists.
 
 Open:
 
-- No level passes sign-off; `signoff/pending` lists every failing item of the lane's run and the open items of the
-  project's own checks. The engine has no routed database or sign-off run yet.
-- Cell counts are well above the requirements' figures (lane 35,485 against about 22,000, top 37,186 logic cells
+- No level passes sign-off; `signoff/pending` lists every failing item of both levels' runs and the open items of
+  the project's own checks. Closure needs the lane route run to its end, an ECO round on both levels, hold repair
+  on the engine's routes, and a wider centre in the engine's interface bands.
+- Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
   `runs/engine_first_synthesis.rst`).
