@@ -492,6 +492,38 @@ Most of the lane's excess is in GHASH, lane control, the counter unit and the st
 Most of the top's excess is the top side of the lane ports, which are registered on both sides (about 5,900 flops), and the job records of the dispatcher.
 ``AES_COLUMNS`` = 2 saves only about 200 cells a lane, because the extra pass muxing takes back most of the eight S-boxes, so it stays at 4.
 
+Measured after the first routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass to GDS (runs lane-9 and engine-9, ``runs/lane_route.rst``, ``runs/engine_route.rst``)
+bounded both detailed routes, so these figures show what closure must fix rather than the plan's outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - First routing
+   * - Lane cells, routed
+     - 22,000
+     - 38,428
+   * - Lane global-route overflow
+     - none
+     - 0
+   * - Engine global-route overflow
+     - none
+     - 408, in the spine's interface bands
+   * - Skew within the lane, at SS
+     - 80 ps
+     - 108.8 ps
+   * - Skew through the hierarchy, at SS
+     - 100 ps
+     - 260.0 ps
+   * - Static IR at virus power, top
+     - 1.6%
+     - 2.92%
+
 Clock tree
 ----------
 

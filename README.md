@@ -74,7 +74,9 @@ Open:
 ## RTL freeze
 
 The RTL is frozen at commit 4ddcde2. A later RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit message.
+test, named in its commit message. Changed since: e6b6aa3, each lane's `ct_beat` registered before the dispatcher's
+backlog count (reason: `runs/engine_trial_tree.rst`, -78.7 ps) and the state and key answer check started at the
+first reset (reason: the lane's gate-level simulation, `runs/lane_signoff.rst`).
 
 ## Layout of the repository
 
