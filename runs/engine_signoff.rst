@@ -11,6 +11,11 @@ lvs checks were reading the 71,754 router violations of the one-iteration route.
 ended. The run's report was not written, so the items below are from its console output, and the
 three checks that had not ended (routing, lvs, levels) were run again on their own:
 ``signoff run signoff/gcm_engine.toml --only routing,lvs,levels -j 2 --out build/signoff_engine_rest``.
+That run was stopped for memory too, after 46 minutes at 49 GB, with nothing else running. Routing,
+lvs and levels therefore have no report in this pass and are listed as failed in ``signoff/pending``.
+The router's own report of the final route holds 48,612 markers, with metal spacing, end-of-line
+keep-out and shorts each at its cap of 10,000; a sign-off run of the top needs a cleaner route than
+this before its routing check fits in memory.
 
 Checks that ended in the full run:
 

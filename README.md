@@ -36,7 +36,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed (own script), engine 1.0% routed (flow report) | lane-9, 9c856c0; engine-9, f79960e |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.92% (sign-off, VSS at u_lane2) | lane-9, 9c856c0; engine-9, f79960e |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory in its routing and lvs checks; structure, electrical, slack, macros, ir, clocks and drc fail | lane-9, 9c856c0; engine-9, f79960e |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: two runs were stopped for memory in the routing and lvs checks; structure, electrical, slack, macros, ir, clocks and drc fail | lane-9, 9c856c0; engine-9, f79960e |
 
 ## Status
 
