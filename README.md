@@ -54,7 +54,9 @@ First full pass to GDS (runs lane-9 and engine-9):
 - Engine: placed, given its tree and routed on the lane views of the lane's tree stage, finished and signed off
   with the views of the finished lane (`runs/engine_route.rst`). The global route leaves 408 overflows in the
   spine's interface bands at the die's centre line, and the detailed route, bounded at one iteration, leaves its
-  violations there. Hold is not repaired after the tree stage, so it misses on the routes.
+  violations there. Hold is not repaired after the tree stage, so it misses on the routes. Sign-off: 18 checks pass;
+  structure, electrical, slack, macros, ir, clocks and drc fail; routing, lvs and levels have no report, because
+  both runs that reached them ran out of memory on the one-iteration route (`runs/engine_signoff.rst`).
 - Own checks on the final databases: the scan shift runs through every chain of both levels (lane 2, top 10); skew
   inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup
   -133.2 ps and hold -77.9 ps; drop at the clock cells through both levels up to 4.02% at 1.25 times virus power
