@@ -111,3 +111,20 @@ between the first and second connection-state macros. The kinds are end-of-line 
 shorts (9,359), metal spacing (6,393), end-of-line spacing (3,474) and cut spacing (2,574). The
 global route's overflow lies in the same place, so the fix is in the floorplan: wider interface bands
 or a wider gap between the state macros at the centre, before the next route.
+
+Build notes
+-----------
+
+The engine depends on the lane views by date, so once the finished lane's views were written, every
+make call that reached the engine's databases would start it again from its floorplan. The routed
+engine was therefore finished with the lane views held back (``make -o`` on each of them). One make
+call for the project's own checks did not hold them back, started the engine again, and was stopped
+at its global route: the placement and tree databases of run engine-9 were overwritten then. The
+figures above were read from their logs before that; the routed and final databases, from which the
+GDS, views and sign-off come, were not touched. ``make signoff`` builds the lane to its final views
+before the engine, so a clean build does not meet this.
+
+The final route ended iteration 0 with 71,754 violations (``flow/gcm_engine/route.tcl``); the
+router's report holds 48,612 markers, with metal spacing, end-of-line keep-out and shorts each at its
+cap of 10,000. After filling and extraction the flow's own report reads setup +56.2 ps and hold
+-86.6 ps on its extracted parasitics; sign-off's figures are in ``runs/engine_signoff.rst``.
