@@ -25,6 +25,22 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["rtl/models/fakeram_256x128.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["patch_data[16]", "patch_data[17]", "patch_data[18]", "patch_data[19]",
+         "patch_data[20]", "patch_data[21]", "patch_data[22]", "patch_data[23]"]
+reason = "the patch record's byte offset field is the fixed offset of the Signature in the transform header (4)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "every read answers OKAY, and a write answers OKAY or SLVERR, so these response bits never rise"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32 bits wide and word-addressed, so the byte offset within a word is not decoded"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gcm_engine.func.sdc"]
