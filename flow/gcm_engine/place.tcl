@@ -17,7 +17,10 @@ swap_to_scan scan_en
 set slvt [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+# The spine's rows are only a quarter full. At a target density of 0.62 the placer packed the bands
+# around the die's centre line, where the lanes' buses meet, and the router's first pass left tens of
+# thousands of violations there. A lower target with routability-driven inflation spreads the cells.
+global_placement -timing_driven -density 0.45 -routability_driven -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # Chain 8 holds the flops on clk and chain 9 those on axil_clk, so no chain crosses a clock.

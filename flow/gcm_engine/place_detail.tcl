@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
+source flow/lib/ports.tcl
 source flow/gcm_engine/setup.tcl
 
 read_db build/gcm_engine/global.odb
@@ -9,6 +10,10 @@ set_kit_rc
 set_kit_dont_use
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# INPUT PORT BUFFERS
+# Inputs that fan out into logic get a buffer beside their pin, so each port sees one buffer's load.
+buffer_logic_inputs BUFx4_ASAP7_75t_R {clk axil_clk}
 
 # DESIGN REPAIR
 set slvt [get_lib_cells *_ASAP7_75t_SL]

@@ -15,7 +15,7 @@ set lane_libs [dict create ss $lane_views/gcm_lane_SS.lib tt $lane_views/gcm_lan
 set die_margin 1.08
 set lane_channel 5.4      ;# between the two lanes of a row
 set spine_channel 2.16    ;# between a lane's port edge and the spine rows
-set spine_height 154.44   ;# macro row of 84 um plus an interface band of 35.2 um on each side
+set spine_height 172.80   ;# macro row of 84 um plus an interface band of 44.4 um on each side
 
 # LAYERS
 # Signals route on M2 to M7. M8 and M9 carry only the bump mesh.
