@@ -195,8 +195,10 @@ cts: lane-cts $(ENGINE)/cts.odb
 $(ENGINE)/groute.odb: $(ENGINE)/cts.odb flow/gcm_engine/global_route.tcl flow/lib/clock.tcl flow/lib/balance.tcl $(ENGINE_RC)
 	$(OPENROAD) flow/gcm_engine/global_route.tcl > $(ENGINE)/groute.log 2>&1 || (tail -20 $(ENGINE)/groute.log; false)
 
+# The engine's detailed route runs on twelve threads, with no other run beside it.
+ENGINE_ROUTE_THREADS ?= 12
 $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
-	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
+	THREADS=$(ENGINE_ROUTE_THREADS) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
 
 $(ENGINE)/final.odb: $(ENGINE)/route.odb flow/gcm_engine/finish.tcl $(ENGINE_RC)
 	$(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)

@@ -3,6 +3,7 @@ source flow/lib/reports.tcl
 source flow/lib/clock.tcl
 source flow/lib/balance.tcl
 source flow/lib/scan.tcl
+source flow/lib/ports.tcl
 source flow/gcm_engine/setup.tcl
 
 read_db build/gcm_engine/cts.odb
@@ -48,10 +49,17 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 50
-# Hold is not repaired here: on the global routes hold repair made no progress in 25 minutes in an
-# earlier run, and again in 10 minutes on 2,649 endpoints after the branch balance in this one.
-# Hold is left to a repair on the extracted parasitics of the routed database.
+
+# HOLD REPAIR
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $delay_cells
+
+# PORT BUFFERS AFTER REPAIR
+# Hold repair can put a delay cell on an input's net beside its flops, so such inputs get a buffer again.
 global_route -start_incremental
+buffer_logic_inputs BUFx4_ASAP7_75t_R {clk axil_clk}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/gcm_engine/groute_congestion.rpt
 check_placement -verbose
