@@ -59,7 +59,7 @@ The key store is not cleared by a reset, so software must commit every connectio
 Placement and routing
 ---------------------
 
-The engine's signal pins are on the west and east edges of its spine, which is the middle 154.44 um of its 363.96 um height.
+The engine's signal pins are on the west and east edges of its spine, which is the middle 172.80 um of its 382.32 um height.
 Payload, descriptors, AXI4-Lite, clocks, resets, ``scan_in[9:8]`` and both scan ports of chains 0, 1, 4 and 5 are on the west edge.
 Segments, patch records, ``scan_out[9:8]`` and both scan ports of chains 2, 3, 6 and 7 are on the east edge.
 Chains 0 to 7 run through the lanes, and each lane's ports are on the edge nearer that lane.

@@ -487,6 +487,8 @@ The runs are recorded in ``runs/``.
 
 At 120.96 um the spine's interface bands were 18.5 um tall, and global routing overflowed by about 8,000 over the macro row, where only M6 runs east to west and the lanes' buses must pass in the bands.
 We raised the spine to 154.44 um (bands of 35.2 um), which left 50 overflows, so the die is now 249.48 x 363.96 um (``runs/engine_spine_height.rst``).
+After the first detailed route the bands were raised again, to 44.4 um (spine 172.80 um), and the top's cells are placed at a target density of 0.45 with routability-driven inflation, because the router had left its violations where the placer had packed the bands at the die's centre line.
+The die is now 249.48 x 382.32 um with 5 x 8 bump sites (``runs/engine_spine_bands.rst``).
 
 Most of the lane's excess is in GHASH, lane control, the counter unit and the staging buffer, whose registers the plan counted low, and in the 20-block keystream queue that the virus run needs.
 Most of the top's excess is the top side of the lane ports, which are registered on both sides (about 5,900 flops), and the job records of the dispatcher.
