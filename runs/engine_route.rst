@@ -128,3 +128,122 @@ The final route ended iteration 0 with 71,754 violations (``flow/gcm_engine/rout
 router's report holds 48,612 markers, with metal spacing, end-of-line keep-out and shorts each at its
 cap of 10,000. After filling and extraction the flow's own report reads setup +56.2 ps and hold
 -86.6 ps on its extracted parasitics; sign-off's figures are in ``runs/engine_signoff.rst``.
+
+Run engine-10: wider interface bands
+------------------------------------
+
+Run engine-10 took the same netlist through the floorplan of ``runs/engine_spine_bands.rst`` (bands
+of 44.4 um, placement at a target density of 0.45, routability-driven), on the views of the finished
+lane of run lane-9. Two more changes came with it: a buffer on each input that reaches logic, placed
+before design repair and again after hold repair on the global routes, and hold repair on the global
+routes, which ran in ten minutes here (801 endpoints, -87.5 ps, 806 buffers) where it made no progress
+on the congested engine-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Cells
+   * - Placed (ideal clock)
+     - +0.2
+     - 0
+     - -38.7
+     -
+     - 44,938
+   * - Clock tree
+     - -2.4
+     - -2.4
+     - +1.9
+     -
+     - 49,049
+   * - Global route, before repair
+     - -465.6
+     - -10,825.2
+     -
+     - 0
+     -
+   * - Global route, after repair
+     - -53.7
+     - -2,522.2
+     - +5.0
+     - 0
+     - 50,329
+   * - Final (flow's extraction)
+     - +27.7
+     - 0
+     - -82.5
+     -
+     -
+
+The tree stage moved 38, then 13 of the 44 clock gates and lane clock pins, and left the branch means
+at 560.1 ps (``clk``) and 565.4 ps (``axil_clk``) at SS. On the global routes setup repair took the
+slow corner from -465.6 ps (``u_lane1/scan_en``, a scan enable wire across the die) to +0.5 ps before
+hold repair. What the stage's report shows after hold repair is an input path through two port
+buffers and two delay cells:
+
+.. code-block:: text
+
+     450.0 1084.3 v input external delay
+       6.6 1090.8 v s_axis_pay_tdata[69] (in)
+      45.9 1136.7 v port_buffer_587/Y (BUFx4_ASAP7_75t_R)
+     122.0 1258.7 v hold18667/Y (HB4xp67_ASAP7_75t_R)
+      62.4 1321.1 v port_buffer_168/Y (BUFx4_ASAP7_75t_R)
+     128.2 1449.4 v hold18668/Y (HB4xp67_ASAP7_75t_R)
+       0.7 1450.1 v u_dispatch.beat_spare[69]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     -53.7   slack (VIOLATED)
+
+The payload port feeds registers on several clock branches. Hold repair delays the port's net for the
+latest of them, and the earliest, ``u_dispatch.beat_spare`` on the dispatcher's spare-beat gate
+(537 ps against a mean of 634 ps at SS), then misses setup. The fix belongs in the tree, which must
+bring the port registers of one port within the port-skew window, not in the repair.
+
+The detailed route ran on twelve threads with nothing beside it and converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time (min)
+   * - 0
+     - 36,004
+     - 28.1
+   * - 1
+     - 9,269
+     - 31.6
+   * - 2
+     - 6,874
+     - 19.4
+   * - 3
+     - 541
+     - 9.9
+   * - 4
+     - 105
+     - 2.9
+
+It took 1 h 32 min with a peak of 27.6 GB. Of the 105 violations left (shorts 39, end-of-line
+keep-out 34, metal spacing 19, others 13, all on M2 to M4), 65 lie at x 125 to 150 um, y 240 to
+280 um, in the upper band at the die's centre. The flow's own report on its extracted parasitics
+reads setup +27.7 ps and hold -82.5 ps at FF, on the crossings from ``clk`` into ``axil_clk``:
+
+.. code-block:: text
+
+     219.1  219.1   clock network delay (propagated)      u_regs.handoff_max[15] (clk)
+     311.1  311.1   clock network delay (propagated)      s_axil_rdata[15] (axil_clk)
+     -62.1   slack (VIOLATED)
+
+The chain of root buffers that delays ``axil_clk`` was sized at SS, where it meets the core's mean,
+and at FF it arrives about 90 ps after the core's registers. The chain is all cell delay, while the
+core tree has long wires, which most likely scale differently between the corners; this was not
+checked further.
+Hold repair on the routed database, or a chain that tracks the core tree at both corners, is for the
+next pass. Sign-off's figures are in ``runs/engine_signoff.rst``.
+
+A trial at the same time continued the routed lane of run lane-9 with a second call of the router on
+its database, on three threads. Its first iteration kept the routes and ended with 9,678 violations
+against 9,741, in 58 minutes, at 14 GB. It was stopped in its second iteration to leave the memory to
+the engine's route, so the lane of this pass is still the one of run lane-9.

@@ -44,3 +44,10 @@ lane-9,gcm_lane,detailed route,,,,,,,lane_route.rst,iterations 0 to 2 (8 threads
 lane-9,gcm_lane,sign-off,-77.9,,-0.4,,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 9117 router violations; 432 LVS shorts; skew 108.8 ps SS
 engine-9,gcm_engine,detailed route,,,,,,,engine_route.rst,iteration 0 only (7 threads); 71754 violations
 engine-9,gcm_engine,sign-off,-133.2,-36040,-77.9,,,48021,engine_signoff.rst,no verdict: run stopped for memory in routing and lvs; failed structure electrical slack macros ir clocks drc
+engine-10A,gcm_engine,placed,0.1,0,-38.4,25,,44608,engine_spine_bands.rst,trial; bands 35.2 um; density 0.45 routability-driven; global route of the placed database
+engine-10B,gcm_engine,placed,0.2,0,-39.2,0,,44488,engine_spine_bands.rst,trial; bands 44.4 um; density 0.62; global route of the placed database
+engine-10C,gcm_engine,placed,0.2,0,-38.7,0,,44717,engine_spine_bands.rst,trial; bands 44.4 um; density 0.45 routability-driven; taken
+engine-10,gcm_engine,placed,0.2,0,-38.7,,7184,44938,engine_route.rst,floorplan of trial C; 221 input port buffers; lane views from the finished lane-9
+engine-10,gcm_engine,cts,-2.4,-2.4,1.9,,7759,49049,engine_route.rst,branch balance 38 then 13 of 44 sinks; 23 hold buffers
+engine-10,gcm_engine,global route,-53.7,-2522.2,5.0,0,7891,50329,engine_route.rst,806 hold buffers on the routes; 422 port buffers after them; -465.6 ps before repair
+engine-10,gcm_engine,detailed route,27.7,0,-82.5,,,,engine_route.rst,iterations 0 to 4 (12 threads); 105 violations; figures from the flow's extraction
