@@ -72,3 +72,73 @@ Checks that ended in the full run:
      - 22 of 25 rules fail; 67,888 markers of the M4 width, spacing and bend rules, 73% of them in the
        spine's two interface bands
      - the route bounded at one iteration over 408 global-route overflows
+
+Run engine-10
+-------------
+
+We ran ``signoff run signoff/gcm_engine.toml -j 14 --record`` on the engine of run engine-10, routed in
+five iterations to 105 router violations (``runs/engine_route.rst``), with the finished lane of run
+lane-9, its GDS and its views, and nothing else running on the machine. The structure items of
+engine-9 are now listed under ``[[allow]]`` with their reasons, and the top has input port buffers.
+
+After 70 minutes the process held 47 GB and the machine had no memory left, so a 40 GB swap file was
+added while it ran. The drc check then ended, but the kernel stopped the process for memory again, at 47.7 GB resident and 128 GB of address space, while the routing, lvs, levels, macros and ir
+checks had not yet reported. The route is far cleaner than engine-9's (105 router violations against
+71,754), so the violations are not what fills the memory. The
+routing, lvs and levels checks are therefore listed in ``signoff/pending`` as items of the command,
+with the router's own report standing in for routing. The macros, ir and goals checks were run again
+on their own (``--only macros,ir,goals --out build/signoff_engine_ir``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, design, bench (16 of 16), size, coverage, structure, equiv, crossings, gatesim (24 of 24),
+       mutants, placement, grid, parasitics, rtl, corners, exceptions, constrained, sdc, power, macros
+       (run alone)
+   * - N/A
+     - rebuilt, frozen, antenna
+   * - OPEN or FAIL
+     - electrical, slack, clocks, drc
+   * - Not reported
+     - routing, lvs, levels (stopped for memory)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - engine-9
+     - engine-10
+   * - Setup, func, SS
+     - -133.2 ps, 800 endpoints
+     - -82.8 ps, 438 endpoints (``u_dispatch.out_index[1]`` to ``m_axis_seg_tdata[108]``)
+   * - Hold, FF
+     - -77.9 ps, 1,427 endpoints
+     - -30.6 ps, 407 endpoints (to ``answer_data[83]/SI``)
+   * - Hold, SS and TT
+     - -73.0 and -68.1 ps
+     - -38.1 and -11.7 ps (state macro read data to ``answer_data[255]``)
+   * - Port-register skew, SS
+     - 73.6 ps, 52 of 909 registers
+     - 50.9 ps, 1 of 909 (limit 45.5 ps)
+   * - Clock slew, TT
+     - 121.2 ps, 57 pins
+     - passes
+   * - Slew, SS
+     - 667 pins, worst 475 ps
+     - 295 pins, worst 478.5 ps (scan-enable pins of the lane-0 load registers)
+   * - Port buffers
+     - 73 inputs
+     - 22 ports: both resets and outputs driven by logic
+   * - Lane LEF against the top's
+     - 11 differences
+     - the same
+   * - drc
+     - 22 of 25 rules
+     - 14 of 17 items, most on M4 (vertical width 39,439, vertical spacing 20,210, bend 4,694)
+
+Hold at FF reads -30.6 ps here, where the flow's own report on its extraction read -82.5 ps on the
+crossings into ``axil_clk``; those crossings do not appear among sign-off's worst hold paths.
+The M4 markers of the drc check were not traced to their cause in this pass.

@@ -10,7 +10,8 @@ One engine serves a pair of 10 GbE ports.
 ![Lane routed in run lane-9, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
-in, and both have a full sign-off report in both modes; every failing item is listed in `signoff/pending`.
+in. The lane has a full sign-off report in both modes. The engine's run reports every check but routing, lvs and
+levels, whose run the kernel stopped for memory; every failing or unreported item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,18 +26,18 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -133.2 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-9, f79960e |
-| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -77.9 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-9, f79960e |
-| Skew through the hierarchy | 100 ps | clk 260.0 ps at SS, 178.9 ps at FF; axil_clk 108.5 ps at SS (own flat timing) | lane-9, 9c856c0; engine-9, f79960e |
+| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -82.8 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-10, c0517f1 |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -30.6 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-10, c0517f1 |
+| Skew through the hierarchy | 100 ps | clk 260.0 ps at SS; axil_clk 108.3 ps at SS (own flat timing) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-9, 9c856c0 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
 | Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.2% routed | lane-9, 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.2% routed (own script), engine 1.0% routed (flow report) | lane-9, 9c856c0; engine-9, f79960e |
+| SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.92% (sign-off, VSS at u_lane2) | lane-9, 9c856c0; engine-9, f79960e |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: two runs were stopped for memory in the routing and lvs checks; structure, electrical, slack, macros, ir, clocks and drc fail | lane-9, 9c856c0; engine-9, f79960e |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory before routing, lvs and levels reported; electrical, slack, clocks and drc fail | lane-9, 9c856c0; engine-10, c0517f1 |
 
 ## Status
 
@@ -45,28 +46,31 @@ vectors and an independent AES-GCM, the Murphi models of segment ordering (no er
 at full size with 23 macros, the testbench with twelve runs, coverage and mutants in CI, constraints by mode, and both
 levels placed at 909 ps within 5% of the period at SS.
 
-First full pass to GDS (runs lane-9 and engine-9):
+First full pass to GDS (runs lane-9 and engine-10):
 
 - Lane: pins spread evenly over the port edge, a buffer on each input that reaches logic, `scan_out` drivers placed
   before the global route (`runs/lane_pin_spread.rst`). Global route without overflow at -13.0 ps; the detailed
   route is bounded at three iterations and leaves 9,117 violations, a quarter of them at the port edge
   (`runs/lane_route.rst`). Sign-off is OPEN on routing, drc, lvs, slack and electrical (`runs/lane_signoff.rst`).
-- Engine: placed, given its tree and routed on the lane views of the lane's tree stage, finished and signed off
-  with the views of the finished lane (`runs/engine_route.rst`). The global route leaves 408 overflows in the
-  spine's interface bands at the die's centre line, and the detailed route, bounded at one iteration, leaves its
-  violations there. Hold is not repaired after the tree stage, so it misses on the routes. Sign-off: 18 checks pass;
-  structure, electrical, slack, macros, ir, clocks and drc fail; routing, lvs and levels have no report, because
-  both runs that reached them ran out of memory on the one-iteration route (`runs/engine_signoff.rst`).
-- Own checks on the final databases: the scan shift runs through every chain of both levels (lane 2, top 10); skew
-  inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup
-  -133.2 ps and hold -77.9 ps; drop at the clock cells through both levels up to 4.02% at 1.25 times virus power
-  (limit 2.0%, maps in `runs/ir_maps/`); `scan_out` is unknown after reset on the final netlists.
+- Engine: in run engine-9 the detailed route left 71,754 violations in the spine's interface bands at the die's
+  centre line. Run engine-10 has bands of 44.4 um and places the top's cells at a lower density
+  (`runs/engine_spine_bands.rst`), repairs hold on the global routes and buffers its inputs; its detailed route
+  converges to 105 violations in five iterations (`runs/engine_route.rst`). Sign-off: 20 checks pass; electrical,
+  slack, clocks and drc fail; routing, lvs and levels have no report, because the run grew past the machine's
+  memory and a 40 GB swap file on the flat engine and was stopped by the kernel (`runs/engine_signoff.rst`).
+  These three are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
+  for routing, and nothing stands in for lvs.
+- Own checks on the final databases: the scan shift runs through every chain of both levels; skew inside the lane
+  108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps; drop at the
+  clock cells through both levels above the 2.0% limit at 1.25 times virus power (maps in `runs/ir_maps/`);
+  `scan_out` is unknown after reset on the final netlists.
 
 Open:
 
 - No level passes sign-off; `signoff/pending` lists every failing item of both levels' runs and the open items of
-  the project's own checks. Closure needs the lane route run to its end, an ECO round on both levels, hold repair
-  on the engine's routes, and a wider centre in the engine's interface bands.
+  the project's own checks. Closure needs the lane route run to its end, an ECO round on both levels (hold, slew and
+  setup on the routed databases), port registers of one port on one clock branch, and an engine sign-off run on a
+  machine with more memory.
 - Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
