@@ -36,7 +36,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.92% (sign-off, VSS at u_lane2) | lane-9, 9c856c0; engine-9, f79960e |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off's ir check run alone, VSS at u_lane0) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory before routing, lvs and levels reported; electrical, slack, clocks and drc fail | lane-9, 9c856c0; engine-10, c0517f1 |
 
 ## Status
@@ -61,9 +61,9 @@ First full pass to GDS (runs lane-9 and engine-10):
   These three are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
   for routing, and nothing stands in for lvs.
 - Own checks on the final databases: the scan shift runs through every chain of both levels; skew inside the lane
-  108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps; drop at the
-  clock cells through both levels above the 2.0% limit at 1.25 times virus power (maps in `runs/ir_maps/`);
-  `scan_out` is unknown after reset on the final netlists.
+  108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps and hold
+  -33.4 ps; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
+  `runs/ir_maps/`); `scan_out` is unknown after reset on the final netlists.
 
 Open:
 
