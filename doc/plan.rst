@@ -497,34 +497,46 @@ Most of the top's excess is the top side of the lane ports, which are registered
 Measured after the first routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first pass to GDS (runs lane-9 and engine-9, ``runs/lane_route.rst``, ``runs/engine_route.rst``)
-bounded both detailed routes, so these figures show what closure must fix rather than the plan's outcome.
+The first pass to GDS (runs lane-9, engine-9 and engine-10, ``runs/lane_route.rst``, ``runs/engine_route.rst``)
+bounded the detailed routes, so these figures show what closure must fix rather than the plan's outcome.
+Run engine-10 repeats engine-9 with the wider bands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
      - Plan
-     - First routing
-   * - Lane cells, routed
+     - engine-9
+     - engine-10
+   * - Lane cells, routed (run lane-9)
      - 22,000
      - 38,428
-   * - Lane global-route overflow
+     - 38,428
+   * - Lane global-route overflow (run lane-9)
      - none
+     - 0
      - 0
    * - Engine global-route overflow
      - none
      - 408, in the spine's interface bands
-   * - Skew within the lane, at SS
+     - 0
+   * - Engine router violations left
+     - none
+     - 71,754 after one iteration
+     - 105 after five
+   * - Skew within the lane, at SS (run lane-9)
      - 80 ps
+     - 108.8 ps
      - 108.8 ps
    * - Skew through the hierarchy, at SS
      - 100 ps
      - 260.0 ps
+     - 260.0 ps
    * - Static IR at virus power, top
      - 1.6%
      - 2.92%
+     - 2.91%
 
 Clock tree
 ----------
