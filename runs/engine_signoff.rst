@@ -103,7 +103,7 @@ on their own (``--only macros,ir,goals --out build/signoff_engine_ir``).
    * - OPEN or FAIL
      - electrical, slack, clocks, drc
    * - Not reported
-     - routing, lvs, levels (stopped for memory)
+     - routing, lvs, levels and the checks after them (goals, faults, record), stopped for memory
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,9 @@ One engine serves a pair of 10 GbE ports.
 ![Lane routed in run lane-9, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
-in. The lane has a full sign-off report in both modes. The engine's run reports every check but routing, lvs and
-levels, whose run the kernel stopped for memory; every failing or unreported item is listed in `signoff/pending`.
+in. The lane has a full sign-off report in both modes. The engine's run reports every check but routing, lvs,
+levels and goals, because the kernel stopped it for memory; every failing or unreported item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off's ir check run alone, VSS at u_lane0) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory before routing, lvs and levels reported; electrical, slack, clocks and drc fail | lane-9, 9c856c0; engine-10, c0517f1 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory before routing, lvs, levels and goals reported; electrical, slack, clocks and drc fail | lane-9, 9c856c0; engine-10, c0517f1 |
 
 ## Status
 
@@ -56,9 +57,9 @@ First full pass to GDS (runs lane-9 and engine-10):
   centre line. Run engine-10 has bands of 44.4 um and places the top's cells at a lower density
   (`runs/engine_spine_bands.rst`), repairs hold on the global routes and buffers its inputs; its detailed route
   converges to 105 violations in five iterations (`runs/engine_route.rst`). Sign-off: 20 checks pass; electrical,
-  slack, clocks and drc fail; routing, lvs and levels have no report, because the run grew past the machine's
+  slack, clocks and drc fail; routing, lvs, levels and goals have no report, because the run grew past the machine's
   memory and a 40 GB swap file on the flat engine and was stopped by the kernel (`runs/engine_signoff.rst`).
-  These three are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
+  These are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
   for routing, and nothing stands in for lvs.
 - Own checks on the final databases: the scan shift runs through every chain of both levels; skew inside the lane
   108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps and hold
