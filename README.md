@@ -34,7 +34,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
 | Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.2% routed | lane-9, 9c856c0 |
-| Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine | engine-5, b11d716 |
+| Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own script) | engine-10, c0517f1 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off's ir check run alone, VSS at u_lane0) | lane-9, 9c856c0; engine-10, c0517f1 |
