@@ -102,5 +102,7 @@ overflow rounds:
 We take C. The bands grow by 9.2 um each, and the die by 18.36 um in height to 249.48 x 382.32 um,
 which fits 5 x 8 bumps at the 50 um pitch. The placed timing of the three trials was the same
 (setup +0.1 to +0.2 ps at SS with an ideal clock). A second set of global routes at a 30% adjustment
-was stopped before it ended, to free the cores for the next run, so the trials are compared at 10%
-only. Whether C routes clean in detail is for run engine-10 to show.
+was stopped for A and B, to free the cores for the next run, so the trials are compared at 10%
+only. Of that set, C alone ended, with 782 overflows at 30% (213 on M4 and 314 on M6), most of them at
+the ends of the macro row next to the centre gap (x 100 to 150 um). Run engine-10 on this floorplan then
+routed in detail to 105 violations in five iterations (``runs/engine_route.rst``).
