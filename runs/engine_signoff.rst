@@ -142,3 +142,32 @@ on their own (``--only macros,ir,goals --out build/signoff_engine_ir``).
 Hold at FF reads -30.6 ps here, where the flow's own report on its extraction read -82.5 ps on the
 crossings into ``axil_clk``; those crossings do not appear among sign-off's worst hold paths.
 The M4 markers of the drc check were not traced to their cause in this pass.
+
+Retries of the unreported checks with signoff 1.6d
+--------------------------------------------------
+
+The routing, lvs, levels and goals checks of run engine-10 were run again on the same database, each
+time with no other sign-off run beside it and with swap files of 60 GB and then 85 GB added under
+``/var/cache`` (removed afterwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (``signoff run signoff/gcm_engine.toml``)
+     - Outcome
+   * - ``--only routing,lvs,levels,goals,bench -j 4``
+     - bench passed (16 of 16). The routing check ran its tile trials (tiles of 17, 21 and 13.1 um, in
+       strips); their reports hold a few dozen markers each. From 21:47 no further tile started for
+       22 minutes while the command's own Python process grew from 17 GB to 48 GB (21 GB resident and
+       30 GB in swap), about 0.9 GB a minute. It was stopped then, since the engine's ECO route beside
+       it (below) was being pushed into swap.
+   * - ``--only levels,goals,bench -j 2``
+     - ended in 2 minutes: bench and goals pass; levels is open, since the lane's own report says OPEN.
+   * - ``--only lvs -j 2``
+     - the command's process read the layout's shapes at about 4 GB for 15 minutes, then grew to
+       19.6 GB in 7 minutes; stopped to leave the memory to the ECO route.
+
+So levels and goals now have figures, and the goals row is gone from ``signoff/pending``. Routing and
+lvs stay as rows of the command: in every attempt the memory was held by the command's own process,
+not by the router or the tools it starts, and it grew to many times the size of the files it reads
+(a database of 296 MB, a DEF of 155 MB and a shape list of 78 MB).
