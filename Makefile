@@ -104,10 +104,10 @@ $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
 # The routed lane is extracted in a session of its own, because extraction drops the router's patches
 # from the database in memory. The ECO round repairs timing on those parasitics and routes the
 # changed nets again.
-$(LANE)/route.spef: $(LANE)/route.odb flow/gcm_lane/extract.tcl
-	STAGE=route $(OPENROAD) flow/gcm_lane/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
+$(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
+	BLOCK=gcm_lane STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
 
-$(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl $(LANE_RC)
+$(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
 	STAGE=route THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
 
@@ -200,8 +200,20 @@ ENGINE_ROUTE_THREADS ?= 12
 $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
 	THREADS=$(ENGINE_ROUTE_THREADS) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
 
-$(ENGINE)/final.odb: $(ENGINE)/route.odb flow/gcm_engine/finish.tcl $(ENGINE_RC)
-	$(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
+# SIGN-OFF ECO
+# As for the lane: the routed engine is extracted in a session of its own, and the ECO round repairs
+# slew, setup, hold and port buffers on those parasitics and routes the changed nets again.
+ENGINE_ECO_THREADS ?= 8
+$(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
+	BLOCK=gcm_engine STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
+
+$(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef flow/gcm_engine/eco.tcl flow/lib/eco.tcl $(ENGINE_RC)
+	STAGE=route THREADS=$(ENGINE_ECO_THREADS) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl \
+	  > $(ENGINE)/route_eco.log 2>&1 || (tail -20 $(ENGINE)/route_eco.log; false)
+
+ENGINE_FINAL_SOURCE ?= route_eco
+$(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb flow/gcm_engine/finish.tcl $(ENGINE_RC)
+	SOURCE_STAGE=$(ENGINE_FINAL_SOURCE) $(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
 
 # The engine's GDS takes the lanes from the lane's own GDS. The state, key and tag macros have no
 # layout in the kit, so their cells stay empty.
@@ -229,7 +241,8 @@ engine-cts: $(ENGINE)/cts.odb
 engine-route: $(ENGINE)/route.odb
 engine-final: $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_VIEWS) signoff/gcm_engine.power.toml
 
-# A timing ECO round on the named stage of either level, for example make eco BLOCK=gcm_lane STAGE=cts.
+# A timing ECO round on the named routed stage of either level, for example make eco BLOCK=gcm_lane
+# STAGE=route, with its extracted parasitics in build/BLOCK/STAGE.spef.
 eco:
 	STAGE=$(STAGE) $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(BUILD)/$(BLOCK)/$(STAGE)_eco.log 2>&1 || (tail -20 $(BUILD)/$(BLOCK)/$(STAGE)_eco.log; false)
 

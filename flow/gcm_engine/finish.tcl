@@ -2,7 +2,10 @@ source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/gcm_engine/setup.tcl
 
-read_db build/gcm_engine/route.odb
+# The finish starts from the ECO round on the routed database, or from the route itself where
+# SOURCE_STAGE says so.
+set source [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "route_eco"}]
+read_db build/gcm_engine/$source.odb
 read_kit_libs {ss ff} $lane_libs
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -29,5 +32,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/gcm_engine/views/gcm_engine.spef
 write_sdc -no_timestamp build/gcm_engine/views/gcm_engine.sdc
 
+# The stage report reads the written parasitics once for each corner. On the in-memory extraction
+# the report of run engine-10 read hold at FF as -82.5 ps, where the ECO round's session, with the
+# parasitics read for each corner, read -19.8 ps on the same routes and sign-off -30.6 ps.
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gcm_engine/views/gcm_engine.spef
+}
 report_stage build/gcm_engine/final
 save_picture build/gcm_engine/final.png

@@ -1,0 +1,189 @@
+# Steps of a timing ECO round on a routed database, shared by both levels: a record of the cells and
+# net pins before the edits, port buffers, legalization of the changed cells alone, and a route of the
+# nets whose pins changed. The sequence is global_route -start_incremental, eco_record, the edits,
+# eco_legalize, eco_reroute.
+
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# STATE BEFORE THE EDITS
+proc eco_record {} {
+  global eco_masters eco_pins
+  set block [ord::get_db_block]
+  set eco_masters {}
+  foreach inst [$block getInsts] {
+    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set eco_pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set eco_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# PORT BUFFERS
+# A port that meets logic gets a buffer of its own beside its pin. An input counts as meeting logic where
+# a load is anything other than a buffer, an inverter, a macro or the data and scan pins of a flop; an
+# output where its driver is anything other than a flop, a buffer, an inverter or a macro. Sign-off took
+# the inverters that drive the engine's registered outputs (the scan flops have only QN) as buffers. The port keeps its net, and the buffer
+# takes the other side. Ports in SKIP are left alone.
+proc eco_is_flop {master} {
+  expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
+}
+
+proc eco_place_beside {inst bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc eco_new_name {block prefix} {
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
+proc eco_buffer_ports {buffer_cell skip} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set inputs 0
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $skip} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set logic 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      set name [$cell getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[$cell getType] eq "BLOCK" || [string match BUF* $name] || [string match INV* $name]} {
+        continue
+      }
+      if {[eco_is_flop $name] && $pin in {D SI SE QN Q}} {
+        continue
+      }
+      set logic 1
+    }
+    if {!$logic} {
+      continue
+    }
+    set type [$bterm getIoType]
+    if {$type ni {INPUT OUTPUT} || ($type eq "OUTPUT" && $driver eq "")} {
+      continue
+    }
+    # Every other pin moves to a new net on the buffer's far side: the loads behind an input's
+    # buffer, the driver and any loads ahead of an output's.
+    set name [eco_new_name $block eco_port_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {$type eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+      incr inputs
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+      incr outputs
+    }
+    eco_place_beside $buffer $bterm
+  }
+  puts "eco: port buffers on $inputs inputs and $outputs outputs ($buffer_cell)"
+}
+
+# LEGALIZATION OF THE CHANGED CELLS
+# Cells that the round left alone are locked, so that only new and resized cells move. Returns the
+# changed cells.
+proc eco_legalize {} {
+  global eco_masters
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells"
+  return $changed
+}
+
+# REROUTE
+# Wires of every net whose pins changed, or that reaches a changed cell, are removed and routed again.
+# The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
+# touch. That net's wires are removed too, and the route runs again, up to five times.
+proc eco_reroute {changed drc_report end_iter} {
+  global eco_pins
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco route: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: no access point on $pin, wires of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}

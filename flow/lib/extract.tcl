@@ -1,0 +1,9 @@
+source flow/lib/kit.tcl
+
+# Parasitics of a routed stage of either level. Extraction drops the router's patches from the
+# database in memory, so it runs in a session of its own that writes no database.
+set block $::env(BLOCK)
+set stage $::env(STAGE)
+read_db build/$block/$stage.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$block/$stage.spef
