@@ -203,7 +203,7 @@ $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
 # SIGN-OFF ECO
 # As for the lane: the routed engine is extracted in a session of its own, and the ECO round repairs
 # slew, setup, hold and port buffers on those parasitics and routes the changed nets again.
-ENGINE_ECO_THREADS ?= 8
+ENGINE_ECO_THREADS ?= 12
 $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_engine STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
 

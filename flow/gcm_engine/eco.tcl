@@ -41,7 +41,9 @@ eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
 
 set changed [eco_legalize]
 eco_reroute $changed build/gcm_engine/${stage}_eco_drc.rpt 4
-check_placement -verbose
+# The routed database is kept before the checks, so that a failing check does not lose the route.
 global_connect
+write_db build/gcm_engine/${stage}_eco_unchecked.odb
+check_placement -verbose
 
 save_stage $block ${stage}_eco

@@ -108,28 +108,30 @@ proc eco_buffer_ports {buffer_cell skip} {
 }
 
 # LEGALIZATION OF THE CHANGED CELLS
-# Cells that the round left alone are locked, so that only new and resized cells move. Returns the
-# changed cells.
+# Cells that the round left alone are locked, so that only new and resized cells move, and afterwards
+# only the cells locked here are set free again. Blocks keep their own status: the engine's lanes are
+# LOCKED, and set to PLACED, the mirrored lanes failed the placement check (DPL-0033, padding) after
+# the first round's route. Returns the changed cells.
 proc eco_legalize {} {
   global eco_masters
   set block [ord::get_db_block]
   set changed {}
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
       continue
     }
     if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     } else {
       lappend changed $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   puts "eco: [llength $changed] new or resized cells"
   return $changed
