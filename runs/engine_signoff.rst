@@ -171,3 +171,36 @@ So levels and goals now have figures, and the goals row is gone from ``signoff/p
 lvs stay as rows of the command: in every attempt the memory was held by the command's own process,
 not by the router or the tools it starts, and it grew to many times the size of the files it reads
 (a database of 296 MB, a DEF of 155 MB and a shape list of 78 MB).
+
+The M4 markers of the drc check
+-------------------------------
+
+The M4 width markers of engine-10 line up on the supply rails: the first ones named, at
+(4.02, 200.88), (4.14, 200.88) and (1.44, 200.88) um, lie on the rail at y = 200.88 um (372 rail
+pitches of 0.54 um), at the two edges of a VSS via stack from M2 to M5. Listing the supply vias of
+the final databases (a scratch session on each ``final.odb``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - M5 core straps
+     - Via from M4 to M5
+     - Its box (height x width, um)
+     - Count
+   * - Engine
+     - 0.12 um
+     - ``VIA45_1_2_58_58``
+     - 0.046 x 0.12
+     - 67,695
+   * - Lane
+     - 0.216 um
+     - ``via4_5_216_32_1_1_250_58``
+     - 0.024 x 0.216
+     - 22,424
+
+The top's stacks thus carry M4 pads 46 nm tall, close to twice the 24 nm minimum that rule M4.W.3
+forbids, and the lane's grid, whose stacks are single-cut with 24 nm pads, has no M4.W.3 marker. The
+vertical spacing markers start at the same stacks (for example at (9.67, 201.10), next to the VDD
+stack at 201.13 um). This traces the markers to the grid rather than to the router; it was not
+proven by a rebuild. The next build of the top takes M5 straps of the lane's width.

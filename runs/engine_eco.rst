@@ -1,0 +1,87 @@
+Engine ECO round on the routed database
+=======================================
+
+The engine of run engine-10 left sign-off with setup, hold, slew and port-buffer misses on a route
+that the router had taken to 105 violations (``runs/engine_signoff.rst``). The ECO stage
+(``flow/gcm_engine/eco.tcl``, with the steps shared with the lane in ``flow/lib/eco.tcl``) repairs
+them on that route: the routed database is extracted in a session of its own
+(``flow/lib/extract.tcl``), the round reads those parasitics for SS and FF, and only the nets whose
+pins changed are routed again. Run engine-11 is this round on engine-10's route.
+
+Repair
+------
+
+The session read the extracted routes at -64.9 ps of setup at SS and -19.8 ps of hold at FF, where
+sign-off had read -82.8 ps and -30.6 ps on the same layout, so setup is repaired with a margin of
+20 ps. Hold repair itself starts from the worst of both corners (-36.8 ps at
+``u_dispatch.held[3]``, close to sign-off's -38.1 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - ``repair_design``
+     - 88 slew violations; 12 cells resized, 33 buffers in 80 nets
+   * - Port buffers
+     - 2 inputs (``rst_n``, ``axil_rst_n``, whose loads are the reset pins of the synchronizers) and
+       36 outputs driven by gates
+   * - ``repair_timing -setup -setup_margin 20``
+     - 468 endpoints under the margin; 369 cells resized (315 of them by Vt), 129 pin swaps,
+       5 clones; one endpoint left under the margin, ``scan_out[5]``, by 12.6 ps
+   * - ``repair_timing -hold -hold_margin 8``
+     - 406 endpoints; 381 delay cells; one endpoint left at -14.3 ps, ``u_lane2/scan_in[1]``
+   * - Port buffers again
+     - 19 inputs whose nets had taken a delay cell
+   * - Legalization
+     - 836 new or resized cells, the others locked; 2,107 nets routed again
+
+A first version buffered every output that a gate drives, 366 of them, since the registered outputs
+come out of the scan flops' QN through an inverter. Sign-off had listed 20 outputs, each driven by a
+gate other than an inverter (``s_axil_arready`` by a NOR2, for one), and none of the inverter-driven
+ones, so inverters count as buffers in ``eco_buffer_ports`` too. That version was stopped before its
+route. The corrected one buffers 36 outputs, more than the 20 listed, since it also counts an output
+whose net reaches logic inside the top; the list of the next sign-off run will show whether that
+matches the check.
+
+Route
+-----
+
+The route of the changed nets is a call of the detailed router on the routed database, bounded at
+iterations 0 to 4 like the full route. Its first iteration passes over the whole die again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Violations after each iteration
+     - Time
+   * - 1 (8 threads)
+     - 11,506; 984; stopped in iteration 2 on a pin without an access point (DRT-1231,
+       ``u_dispatch.beat_spare[50]/SI``), whose net's wires were then removed
+     - 36 min for iteration 0
+   * - 2 (8 threads, same session)
+     - 12,167; 1,644; 1,229; 730; 697
+     - 1 h 18 min
+
+The second attempt's route was complete, but the session then stopped in the placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (2).
+    u_lane2
+    u_lane3
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The round had saved nothing before the check, so the route was lost. The cause was in the round's
+legalization: it locked every unchanged cell and afterwards set every LOCKED instance to PLACED,
+which included the four lanes, placed LOCKED by the floorplan; the check then failed on the two
+mirrored ones. The routed database checks clean with the lanes LOCKED, and a test session that added
+one buffer beside a lane and ran the corrected legalization passed the check. The legalization now
+sets free only the cells that it locked, and the round writes its routed database
+(``route_eco_unchecked.odb``) before the checks.
+
+Both attempts left more router violations than the full route did (697 against 105), since the
+bounded route starts again from a pass over the whole die. The round was started again with the
+correction, on twelve threads with nothing beside it; its outcome is below where it finished before
+the end of this pass.
