@@ -203,4 +203,4 @@ The top's stacks thus carry M4 pads 46 nm tall, close to twice the 24 nm minimum
 forbids, and the lane's grid, whose stacks are single-cut with 24 nm pads, has no M4.W.3 marker. The
 vertical spacing markers start at the same stacks (for example at (9.67, 201.10), next to the VDD
 stack at 201.13 um). This traces the markers to the grid rather than to the router; it was not
-proven by a rebuild. The next build of the top takes M5 straps of the lane's width.
+proven by a rebuild; M5 straps of the lane's width are the change proposed for the next build of the top.

@@ -10,9 +10,10 @@ One engine serves a pair of 10 GbE ports.
 ![Lane routed in run lane-9, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
-in. The lane has a full sign-off report in both modes. The engine's run reports every check but routing, lvs,
-levels and goals, because the kernel stopped it for memory; every failing or unreported item is listed in
-`signoff/pending`.
+in. The lane has a full sign-off report in both modes. The engine has a report for every check but routing and lvs:
+its full run was stopped by the kernel for memory, levels and goals were then reported by a run of their own, and
+runs of routing alone and of lvs alone outgrew the memory again with signoff 1.6d. Every failing or unreported item
+is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off's ir check run alone, VSS at u_lane0) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the run was stopped for memory before routing, lvs, levels and goals reported; electrical, slack, clocks and drc fail | lane-9, 9c856c0; engine-10, c0517f1 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the full run was stopped for memory before routing and lvs reported (runs of those alone outgrew the memory too); electrical, slack, clocks, drc and levels fail, goals pass (run of its own) | lane-9, 9c856c0; engine-10, c0517f1 and 85b69a7 |
 
 ## Status
 
@@ -60,7 +61,19 @@ First full pass to GDS (runs lane-9 and engine-10):
   slack, clocks and drc fail; routing, lvs, levels and goals have no report, because the run grew past the machine's
   memory and a 40 GB swap file on the flat engine and was stopped by the kernel (`runs/engine_signoff.rst`).
   These are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
-  for routing, and nothing stands in for lvs.
+  for routing, and nothing stands in for lvs. With signoff 1.6d, levels and goals were reported by a run of their
+  own (levels open, since the lane is OPEN; goals pass); a run of routing alone grew to 48 GB in 50 minutes
+  before its tile trials ended, and a run of lvs alone to 19.6 GB in 22 minutes, both stopped to leave the memory to
+  the ECO round below (`runs/engine_signoff.rst`). The M4 markers of the drc check lie at the top grid's via stacks
+  from M2 to M5, under M5 straps of 0.12 um whose vias carry 46 nm pads on M4; the lane's wider straps have none.
+- Engine ECO round on the routed database (`flow/gcm_engine/eco.tcl`, `runs/engine_eco.rst`): slew repair, buffers on
+  the resets and on outputs driven by gates, setup repair with a 20 ps margin and hold repair with delay cells, then
+  a route of the changed nets. On engine-10's extracted routes its repair took setup from -64.9 to -12.6 ps and hold
+  from -36.8 to -14.3 ps, one endpoint each. Its first route (697 violations after five iterations) was lost when
+  the session stopped in a placement check after the route: the legalization had set the LOCKED lanes to PLACED.
+  The legalization is corrected and the round runs again. The make flow now finishes the engine from the ECO round;
+  the engine of this pass, engine-10, was finished from its route, as `make engine-final ENGINE_FINAL_SOURCE=route`
+  still does.
 - Own checks on the final databases: the scan shift runs through every chain of both levels; skew inside the lane
   108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps and hold
   -33.4 ps; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
@@ -69,9 +82,10 @@ First full pass to GDS (runs lane-9 and engine-10):
 Open:
 
 - No level passes sign-off; `signoff/pending` lists every failing item of both levels' runs and the open items of
-  the project's own checks. Closure needs the lane route run to its end, an ECO round on both levels (hold, slew and
-  setup on the routed databases), port registers of one port on one clock branch, and an engine sign-off run on a
-  machine with more memory.
+  the project's own checks. Closure needs the lane route run to its end, the ECO round carried through on both
+  levels and signed off, port registers of one port on one clock branch, M5 straps of the lane's width in the top's
+  grid, and an engine sign-off run of routing and lvs on a machine with more memory than this one's 47 GB and
+  85 GB of swap.
 - Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
