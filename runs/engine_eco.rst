@@ -82,6 +82,12 @@ sets free only the cells that it locked, and the round writes its routed databas
 (``route_eco_unchecked.odb``) before the checks.
 
 Both attempts left more router violations than the full route did (697 against 105), since the
-bounded route starts again from a pass over the whole die. The round was started again with the
-correction, on twelve threads with nothing beside it; its outcome is below where it finished before
-the end of this pass.
+bounded route starts again from a pass over the whole die.
+
+The round was started again with the correction, on twelve threads with nothing beside it. Its repair
+repeated the first round's figures exactly (the same 836 changed cells and 2,107 nets), and its route
+went as before: 11,506 violations after iteration 0 (25 minutes), then the same stop on
+``u_dispatch.beat_spare[50]/SI`` in iteration 2, 45 minutes in, after which the route started again from
+iteration 0. An access-point failure thus costs a whole bounded route each time. Checking the pins of
+the touched nets for access points before the route, and removing the wires of the nets that lack
+them, is the change for the next round.
