@@ -91,3 +91,30 @@ went as before: 11,506 violations after iteration 0 (25 minutes), then the same 
 iteration 0. An access-point failure thus costs a whole bounded route each time. Checking the pins of
 the touched nets for access points before the route, and removing the wires of the nets that lack
 them, is the change for the next round.
+
+The route of the third attempt completed in 58 minutes on twelve threads, peak 30.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 12,167
+     - 1,644
+     - 1,229
+     - 730
+     - 697
+
+Of the 697 left (shorts 230, end-of-line keep-out 214, metal spacing 155, end-of-line spacing 55,
+cut spacing 43; M2 303, M3 263, M4 69), 693 lie in the spine and 541 between x = 100 and 150 um, at
+the die's centre, most of them in the two interface bands (y 104 to 160 um and 240 to 278 um). The
+placement check passed. The session then stopped on its last line, which saved the database under
+the name of the block object rather than the block's name (``save_stage $block`` after the script
+had set ``block`` to the database handle); the database it had written before the check,
+``route_eco_unchecked.odb``, is the routed result, and was copied to ``route_eco.odb`` for the finish.
+The script no longer sets ``block``.

@@ -20,7 +20,6 @@ foreach corner {ss ff} {
 }
 report_stage build/gcm_engine/${stage}_eco_before
 
-set block [ord::get_db_block]
 eco_record
 global_route -start_incremental
 
