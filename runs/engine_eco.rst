@@ -118,3 +118,80 @@ the name of the block object rather than the block's name (``save_stage $block``
 had set ``block`` to the database handle); the database it had written before the check,
 ``route_eco_unchecked.odb``, is the routed result, and was copied to ``route_eco.odb`` for the finish.
 The script no longer sets ``block``.
+
+Finish of run engine-11
+-----------------------
+
+The finish (``make engine-final``, fill, GDS, abstract and the three timing views) ran on the ECO
+round's database. Its stage report, which now reads the written parasitics for each corner, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - engine-10, routes before the round
+     - engine-11, after the round
+   * - Setup WNS / TNS at SS
+     - -64.9 / -4,216.1 ps
+     - -89.2 / -5,267.2 ps
+   * - Hold WNS at FF
+     - -19.8 ps
+     - -14.3 ps (``scan_in[5]`` to ``u_lane2``)
+   * - Cells (taps and fill apart)
+     - 50,329
+     - 50,805
+   * - Router violations
+     - 105
+     - 697
+
+Setup is worse after the round than before it. The worst path, ``job_data[260]`` to
+``u_state.issued_offset[24]``, passes a buffer that setup repair cloned (``clone17970``, BUFx6f) with
+156.1 ps of delay for 5.9 fF of pin load, so the clone drives a long wire; whether legalization moved
+it away from its loads or the loads lie far apart was not looked at. While the round repaired, the
+parasitics of new nets were only estimated (EST-0027, wire-load models). The rerouted die (697
+violations left in the spine's centre) changes the wiring of nets the round did not touch too. The
+next round should repair on parasitics estimated from the global routes for new nets, forbid clones
+in the top, and run a setup repair again after the route.
+
+Sign-off of the timing checks
+-----------------------------
+
+``signoff run signoff/gcm_engine.toml --only slack,electrical,clocks -j 12 --out
+build/signoff_engine11_timing`` on the finished engine-11 (23 minutes), against the full run of
+engine-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - engine-10
+     - engine-11
+   * - Setup, func, SS
+     - -82.8 ps, 438 endpoints, -9.3 ns
+     - -113.6 ps, 348 endpoints, -9.9 ns (``s_axis_pay_tdata[22]`` to ``u_dispatch.beat_head[22]``)
+   * - Hold, FF (func and shift)
+     - -30.6 ps, 407 endpoints
+     - -11.5 ps, 142 endpoints (``key[78]`` to the key macro's ``wd_in[78]``)
+   * - Hold, SS and TT
+     - -38.1 and -11.7 ps
+     - pass
+   * - Slew
+     - 295 pins at SS, 104 at TT, 92 at FF; worst 478.5 ps
+     - 74 pins at SS, 2 at TT, none at FF; worst 604.5 ps (``_44541_/B1``)
+   * - Capacitance
+     - pass
+     - 1 pin (the delay cell ``hold21228/Y``, 24.9 fF against 23.04)
+   * - Port buffers
+     - 22 ports (resets, gate-driven outputs)
+     - 16 ports (``scan_in[0]`` to ``scan_in[4]`` and 11 more)
+   * - Port-register skew, SS
+     - 50.9 ps, 1 of 909
+     - 51.2 ps, 1 of 909
+   * - Clock slew
+     - pass
+     - pass
+
+The round cut the hold misses to a third and the slew misses to a quarter, and cleared the resets and
+outputs from the port-buffer list, but setup is 30.8 ps worse and the route carries 697 violations
+against 105. Its outcome is a mixed one. The other checks (drc, ir, routing, lvs and the rest) were not run on
+engine-11, so their rows in ``signoff/pending`` still give engine-10's figures and name that run.

@@ -52,4 +52,5 @@ engine-10,gcm_engine,cts,-2.4,-2.4,1.9,,7759,49049,engine_route.rst,branch balan
 engine-10,gcm_engine,global route,-53.7,-2522.2,5.0,0,7891,50329,engine_route.rst,806 hold buffers on the routes; 422 port buffers after them; -465.6 ps before repair
 engine-10,gcm_engine,detailed route,27.7,0,-82.5,,,,engine_route.rst,iterations 0 to 4 (12 threads); 105 violations; figures from the flow's extraction
 engine-10,gcm_engine,sign-off,-82.8,-9304,-30.6,,7891,50329,engine_signoff.rst,no verdict: run stopped for memory (47 GB and 40 GB swap) before routing lvs levels; open electrical slack clocks drc; IR 2.91% run alone
-engine-11,gcm_engine,route eco,,,,,,,engine_eco.rst,repair on the extracted routes of engine-10: setup -64.9 to -12.6 ps under a 20 ps margin and hold -36.8 to -14.3 ps with 381 delay cells and 57 port buffers; first route lost to the placement check; second stopped on DRT-1231 and began again; no routed database in this pass
+engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,,50805,engine_eco.rst,repair on the extracted routes of engine-10 (setup -64.9 to -12.6 ps under a 20 ps margin; hold -36.8 to -14.3 ps; 381 delay cells; 57 port buffers); route of the changed nets 697 violations after iterations 0 to 4 (12 threads); figures from the finish report
+engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,,50805,engine_eco.rst,slack electrical and clocks only; slew 74 pins at SS; 1 capacitance pin; 16 port-buffer items; port skew 51.2 ps; other checks not run

@@ -69,11 +69,14 @@ First full pass to GDS (runs lane-9 and engine-10):
 - Engine ECO round on the routed database (`flow/gcm_engine/eco.tcl`, `runs/engine_eco.rst`): slew repair, buffers on
   the resets and on outputs driven by gates, setup repair with a 20 ps margin and hold repair with delay cells, then
   a route of the changed nets. On engine-10's extracted routes its repair took setup from -64.9 to -12.6 ps and hold
-  from -36.8 to -14.3 ps, one endpoint each. Its first route (697 violations after five iterations) was lost when
-  the session stopped in a placement check after the route: the legalization had set the LOCKED lanes to PLACED.
-  The legalization is corrected and the round runs again. The make flow now finishes the engine from the ECO round;
-  the engine of this pass, engine-10, was finished from its route, as `make engine-final ENGINE_FINAL_SOURCE=route`
-  still does.
+  from -36.8 to -14.3 ps, one endpoint each. Its first route was lost to a placement check that failed after it
+  (the legalization had set the LOCKED lanes to PLACED; corrected). The corrected round, run engine-11, routed the
+  changed nets to 697 violations (against 105) and was finished to GDS. Sign-off of its timing checks alone
+  (`--only slack,electrical,clocks`): hold at FF -11.5 ps on 142 endpoints (engine-10: -30.6 ps on 407; SS and TT
+  now pass), slew 74 pins at SS (295), port buffers 16 items (22), but setup -113.6 ps (-82.8 ps), the round's
+  repair having come before a route that rerouted the die. The make flow now finishes the engine from the ECO round;
+  `make engine-final ENGINE_FINAL_SOURCE=route` finishes it from the route, as for engine-10, whose full sign-off
+  figures stand for every check that engine-11 has not run.
 - Own checks on the final databases: the scan shift runs through every chain of both levels; skew inside the lane
   108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps and hold
   -33.4 ps; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
