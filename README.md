@@ -77,10 +77,11 @@ First full pass to GDS (runs lane-9 and engine-10):
   repair having come before a route that rerouted the die. The make flow now finishes the engine from the ECO round;
   `make engine-final ENGINE_FINAL_SOURCE=route` finishes it from the route, as for engine-10, whose full sign-off
   figures stand for every check that engine-11 has not run.
-- Own checks on the final databases of runs lane-9 and engine-10 (not yet run on engine-11): the scan shift runs through every chain of both levels; skew inside the lane
-  108.8 ps at SS (limit 80 ps) and through the hierarchy 260.0 ps (limit 100 ps); flat setup -82.8 ps and hold
-  -33.4 ps; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
-  `runs/ir_maps/`); `scan_out` is unknown after reset on the final netlists.
+- Own checks on the final databases of runs lane-9 and engine-10 (not yet run on engine-11): the scan shift runs
+  through every chain of both levels; skew inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy
+  260.0 ps (limit 100 ps); flat setup -82.8 ps and hold -33.4 ps; drop at the clock cells through both levels up to
+  4.00% at 1.25 times virus power (limit 2.0%, maps in `runs/ir_maps/`); `scan_out` is unknown after reset on the
+  final netlists.
 
 Open:
 
