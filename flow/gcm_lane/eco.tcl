@@ -18,20 +18,28 @@ foreach corner {ss ff} {
   read_spef -corner $corner build/gcm_lane/$stage.spef
 }
 
+report_stage build/gcm_lane/${stage}_eco_before
+
 set block [ord::get_db_block]
 eco_record
 global_route -start_incremental
 
 # REPAIR
+# Hold repair can put a delay cell on a port's net beside its flops (pay_data[19] in run lane-9), so the
+# ports that meet logic get a buffer after it. Setup is repaired with the engine round's margin of 20 ps,
+# since the flow has read setup better than sign-off on every routed database so far.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $delay_cells
+eco_buffer_ports BUFx4_ASAP7_75t_R {clk}
 
 set changed [eco_legalize]
 eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 4
 global_connect
+write_db build/gcm_lane/${stage}_eco_unchecked.odb
+check_placement -verbose
 
 save_stage [$block getName] ${stage}_eco

@@ -31,5 +31,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/gcm_lane/views/gcm_lane.spef
 write_sdc -no_timestamp build/gcm_lane/views/gcm_lane.sdc
 
+# As at the top, the stage report reads the written parasitics once for each corner.
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gcm_lane/views/gcm_lane.spef
+}
 report_stage build/gcm_lane/final
 save_picture build/gcm_lane/final.png

@@ -9,9 +9,10 @@ set_thread_count $::env(THREADS)
 # by only 2 to 10% an iteration after the eighth (1,637 to 660 by the sixteenth, five minutes each). With
 # the pins spread evenly, on eight threads beside the top's route, the first iterations took 39, 48 and
 # more than 35 minutes, with 34,393 violations after the first, 12,312 after the second and 10,958 at 70%
-# of the third. The first pass stops after the third (the router counts from zero, so an end of 2 runs
-# iterations 0 to 2); the violations left are reported by signoff.
-detailed_route -output_drc build/gcm_lane/route_drc.rpt -droute_end_iter 2 -verbose 1
+# of the third (run lane-9 stopped after the third). The route now runs twenty iterations (the router
+# counts from zero, so an end of 19 runs iterations 0 to 19) on the threads of ROUTE_THREADS, with no
+# other route beside it; the violations left are reported by signoff.
+detailed_route -output_drc build/gcm_lane/route_drc.rpt -droute_end_iter 19 -verbose 1
 check_antennas
 
 save_stage $block route
