@@ -37,7 +37,7 @@ set_dont_use $delay_cells
 eco_buffer_ports BUFx4_ASAP7_75t_R {clk}
 
 set changed [eco_legalize]
-eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 4
+eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 4 10
 global_connect
 write_db build/gcm_lane/${stage}_eco_unchecked.odb
 check_placement -verbose

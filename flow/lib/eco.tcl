@@ -139,9 +139,10 @@ proc eco_legalize {} {
 
 # REROUTE
 # Wires of every net whose pins changed, or that reaches a changed cell, are removed and routed again.
-# The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
-# touch. That net's wires are removed too, and the route runs again, up to five times.
-proc eco_reroute {changed drc_report end_iter} {
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
+# touch. The wires of every net on that cell but its clock are removed too, and the route runs again,
+# up to ATTEMPTS times in all.
+proc eco_reroute {changed drc_report end_iter {attempts 5}} {
   global eco_pins
   set block [ord::get_db_block]
   set touched {}
@@ -177,15 +178,25 @@ proc eco_reroute {changed drc_report end_iter} {
     if {!$failed} {
       break
     }
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error "eco route: $message"
     }
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: no access point on $pin, wires of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
+    set removed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+          [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      puts "eco: no access point on $pin, wires of [$net getName] removed"
       odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    # A pin whose nets have no wires left would stop the next attempt the same way.
+    if {!$removed} {
+      error "eco route: $message"
     }
   }
 }
