@@ -195,3 +195,57 @@ The round cut the hold misses to a third and the slew misses to a quarter, and c
 outputs from the port-buffer list, but setup is 30.8 ps worse and the route carries 697 violations
 against 105. Its outcome is a mixed one. The other checks (drc, ir, routing, lvs and the rest) were not run on
 engine-11, so their rows in ``signoff/pending`` still give engine-10's figures and name that run.
+
+Setup misses by path group
+--------------------------
+
+To find what the next round must change, the finished engine-11 was timed in an OpenROAD session of
+its own (``constraints/gcm_engine.func.sdc``, sign-off's SS and FF parasitics, one worst path per
+endpoint). It reads 282 setup misses at SS where sign-off reads 348, and the same hold figure at FF
+(-11.5 ps). Grouped by start and end register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ps)
+     - Delay cells on the path
+   * - ``u_dispatch.out_index``
+     - ``m_axis_seg_tdata``
+     - 120
+     - -97.1
+     - none
+   * - ``u_dispatch.out_index``
+     - ``u_merge.spare``
+     - 55
+     - -69.0
+     - none
+   * - ``job_data``
+     - ``u_state.issued_offset``
+     - 32
+     - -89.2
+     - one, 112.4 ps
+   * - ``u_dispatch.out_index``
+     - ``m_axis_seg_tuser``
+     - 22
+     - -10.2
+     - none
+   * - ``s_axis_pay_tdata``
+     - ``u_dispatch.beat_spare`` and ``beat_head``
+     - 23
+     - -82.4
+     - two, up to 259.1 ps
+
+The output merge's select path loses on two counts. Its launch register is clocked at 720.0 ps and the
+output registers at 653.4 ps, so the path starts with 66.6 ps of negative skew, and a setup clone on
+it (``clone21219``, BUFx4) takes 156.5 ps to drive a long wire. The payload input paths carry two
+delay cells each, one from the tree stage and one from this round. At FF the worst of them still has
++59.7 ps of hold slack to ``u_dispatch.beat_spare[22]``, so one delay cell would do. The payload
+registers of the dispatcher sit on three clock gates whose branches reach 666 ps (``head_clock``),
+746 ps (``pay_clock``) and, at FF, 86 ps after the mean arrival (``spare_clock``), which is why the
+same port needs hold delay toward one branch and loses setup toward another. The fixes are in the
+clock tree (gated branches of one port balanced, the merge's select register with its output
+registers) and in the round (no clones, delay cells removed where hold allows it), not in more
+repair.

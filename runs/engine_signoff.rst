@@ -204,3 +204,39 @@ forbids, and the lane's grid, whose stacks are single-cut with 24 nm pads, has n
 vertical spacing markers start at the same stacks (for example at (9.67, 201.10), next to the VDD
 stack at 201.13 um). This traces the markers to the grid rather than to the router; it was not
 proven by a rebuild; M5 straps of the lane's width are the change proposed for the next build of the top.
+
+Routing check on engine-11
+--------------------------
+
+``signoff run signoff/gcm_engine.toml --only routing --out build/signoff_engine11_routing`` on the
+finished engine of run engine-11 (the ECO round, ``runs/engine_eco.rst``), with an 80 GB swap file
+added under ``/var/cache`` and a lane route running beside it, ended in 34 minutes. Its Python process
+stayed at 2.2 GB and the OpenROAD sessions that it starts at 11 GB at most, so this time the check
+ran its tile trials to the end and wrote its report:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 15 items passed, 2021 s
+         fail shorts: 17 shorts: _24240_ to net11810 on M2 at 120.321 148.887 um, ...
+   figures: wire_length_um=1.1042e+06
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Opens
+     - 0 of 54,671 signal nets
+   * - Router rules (``violations.txt``)
+     - 36 markers: shorts on M2 (6), M3 (11) and M4 (2), end-of-line keep-out on M2 and M3 (9),
+       end-of-line spacing (3), metal spacing (4), cut spacing on V3 (1)
+   * - Shorts
+     - 17
+   * - Layers
+     - no signal net above M7, no supply net above M9
+
+Most markers lie within 2 um of (120.5, 148.8) um, at the read-data pins of the state macro
+``u_state.g_macro[0]`` and the key macro ``u_keys.u_key_high``, where rdata bits short to each other
+on M3 and M4. The others lie in the spine at x 121 to 139 um, y 116 to 132 um and y 253 to 255 um.
+The router's own report had counted 697 violations after the round's last iteration. The routing row
+of ``signoff/pending`` is no longer an item of the command and gives these figures.
