@@ -240,3 +240,76 @@ Most markers lie within 2 um of (120.5, 148.8) um, at the read-data pins of the 
 on M3 and M4. The others lie in the spine at x 121 to 139 um, y 116 to 132 um and y 253 to 255 um.
 The router's own report had counted 697 violations after the round's last iteration. The routing row
 of ``signoff/pending`` is no longer an item of the command and gives these figures.
+
+Full run of engine-11
+---------------------
+
+With the routing check now ending, the finished engine-11 was given every check but lvs in one run,
+``signoff run signoff/gcm_engine.toml --only`` with every other check ``-j 4`` (2 h 13 min, beside the
+lane's route on twelve threads), with the lane of run lane-9. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gcm_engine (not signed off): 20 passed; failed: gatesim, record; open: routing, ir,
+   drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - engine-11
+     - engine-10
+   * - routing
+     - 36 markers, 17 shorts, no opens (above)
+     - no report
+   * - drc
+     - 14 of 17 items fail, M4.W.3 39,244 and M4.S.1 20,382 at the grid's via stacks
+     - 14 of 17, M4.W.3 39,439 and M4.S.1 20,210
+   * - slack, electrical, clocks
+     - as in the run of those checks above
+     - see the first table
+   * - ir
+     - VDD 2.69%, VSS 2.91% (limit 1.6%)
+     - the same, in a run of its own
+   * - gatesim
+     - fails: every test of the final netlist with seed 3
+     - pass
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the engine
+     - no report
+   * - levels
+     - open, the lane's report says OPEN
+     - the same
+   * - lvs
+     - not run here; a run of its own was stopped (below)
+     - no report
+
+The gate-level failure is a checker of the lane's RTL, not the design. With Verilator's random start
+state of seed 3, the keystream-order assertion of ``ctr_xor`` fires at 3.0 ns, at the third rising
+edge of the lane's clock:
+
+.. code-block:: text
+
+   [3000] %Error: ctr_xor.sv:358: Assertion failed in gcm_engine_tb.dut.u_u_lane3.u_ctr: keystream block taken out of order
+
+The reset reaches the lane only at the fourth edge, after the two retiming stages of the top's
+synchronizer, the top's ``lane_rst_n`` register and the lane's own, so the lane's ``rst_n`` still
+holds its random start value when the assertion samples it. Engine-10 passed with the same RTL, its
+netlist giving another random start state. The assertion must start at the first reset, as the one
+in ``conn_state`` does. A trial synthesis of the lane with that guard gave 35,406 cells against
+35,481, with the guard inside or outside ``SYNTHESIS``: ABC's mapping follows the elaborated netlist
+even where the change adds no logic. The guard therefore waits for the next build of the lane, and
+the item stands in ``signoff/pending``.
+
+The record check fails because the only run made with ``--record`` (engine-9) was stopped before it
+wrote the engine's rows; the next full run of the top takes ``--record``.
+
+Lvs on engine-11
+----------------
+
+``signoff run signoff/gcm_engine.toml --only lvs --out build/signoff_engine11_lvs``, started after
+the routing run and beside the lane's route, showed the pattern of engine-10 again: the command's
+Python process held about 4 GB while it read the layout's shapes, then grew by about 1 GB a minute.
+It reached 113 GB of virtual size (18 GB resident, the rest in the 80 GB swap file) after 68 minutes
+and was stopped then, since it was pushing the lane's route into swap. The lvs row stays an item of
+the command.

@@ -1,56 +1,56 @@
-run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,cell_area_um2,cells,record,note
-calibration,aes_cipher,placed,153.3,0,,,2001,11796,calibration_aes_round.rst,scratch top; ideal clock; no scan
-lane-1,gcm_lane,synthesis,,,,,5982,37171,lane_first_synthesis.rst,AES_COLUMNS=4; 36987 cells at AES_COLUMNS=2
-lane-1,gcm_lane,placed,3.2,0,-9.5,,,36905,lane_scan_enable.rst,ideal clock; -2244 ps before the scan_en multicycle
-lane-2,gcm_lane,synthesis,,,,,5421,31282,lane_first_synthesis.rst,RTL revised
-lane-2,gcm_lane,placed,5.2,0,-9.8,,,31750,,ideal clock; outline 113.40 x 94.50 um
-engine-1,gcm_engine,synthesis,,,,,6571,44283,engine_first_synthesis.rst,standard cells only; 7 fakeram and 4 lanes apart
-engine-1,gcm_engine,global,,,,,,,engine_spine_rows.rst,GPL-0301 utilization 119%; no rows between the spine macros
-engine-2,gcm_engine,placed,0.8,0,-29.2,0.099,,48018,engine_first_synthesis.rst,ideal clock; lane-1 views; 384 unconstrained endpoints
-lane-3,gcm_lane,placed,0.1,0,-9.5,0.100,5090,31685,lane_ir_grid.rst,ideal clock; M6 in whole periods; check_floorplan passes
-engine-3,gcm_engine,placed,0.0,0,-28.5,0.100,8035,48026,engine_ir_grid.rst,ideal clock; lane-3 views; die 234.36 x 316.44 um; 384 unconstrained endpoints
-lane-4,gcm_lane,synthesis,,,,,6302,35448,,RTL revised; sv_data 296 bits; 1414 pins
-lane-4,gcm_lane,cts,-299.3,-4977,-13.7,,7030,45114,lane_clock_first_cut.rst,first-cut tree; 8465 hold buffers
-lane-5,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,ideal clock; outline 120.96 x 101.52 um
-engine-4,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,ideal clock; lane-5 views; die 249.48 x 330.48 um; 0 unconstrained endpoints
-lane-6,gcm_lane,global,,,,0.100,,,check_floorplan.rst,clean make ci-flow in 4 min 30 s; both checks pass
-lane-6,gcm_lane,placed,0.0,0,-9.5,0.100,6128,35456,,clean rebuild; -25 ps on 55 endpoints before repair
-engine-5,gcm_engine,placed,0.1,0,-28.5,0.100,8133,48663,engine_ir_grid.rst,clean rebuild; -134 ps on 616 endpoints before repair; macro grids without halo
-engine-5,gcm_engine,cts,-1347.7,-403896,,,,,engine_clock_first_cut.rst,stopped in setup repair; 341 delay buffers against the placed lane view's 462 ps clock insertion
-lane-7,gcm_lane,cts,2.9,0,-10.9,,6554,38057,lane_clock_tree.rst,leaf-group chains; register files on BUFx4 feeds; 1227 hold buffers; skew SS 130 FF 71
-lane-7,gcm_lane,cts,2.7,0,5.0,,6584,38346,lane_clock_tree.rst,legalized tree; register files at the flop mean; 1516 hold buffers; skew SS 96.0 FF 65.5
-lane-7,gcm_lane,global route,,,,110,,,lane_route.rst,25% layer adjustment; overflow in the pin fan-out; stopped
-lane-7,gcm_lane,global route,-4.4,-4.4,5.0,0,6593,38425,lane_route.rst,10% layer adjustment; 57 more hold buffers
-engine-6,gcm_engine,cts,-97.0,-268.0,-13.1,,8721,52762,engine_clock_tree.rst,lane views from the lane clock-tree stage; clock gates and lane pins moved to balance branches; axil_clk delay chain
-engine-6,gcm_engine,global,-190.9,-1379.9,-118.4,13328,,,engine_global_route.rst,overflow over the state macros; hold repair stopped after 25 min; no groute.odb
-engine-7a,gcm_engine,global route,,,,8038,8133,48663,engine_spine_height.rst,spine 120.96 um; placed database routed without a tree
-engine-7b,gcm_engine,global route,,,,97,8108,48710,engine_spine_height.rst,spine 140.40 um; placed database routed without a tree
-engine-7c,gcm_engine,global route,,,,50,8043,48646,engine_spine_height.rst,spine 154.44 um; placed database routed without a tree
-lane-7,gcm_lane,detailed route,,,,,,,lane_route.rst,stopped after iteration 16 at 660 violations (10 threads)
-engine-8,gcm_engine,placed,0.2,,-34.0,,,44410,engine_trial_tree.rst,trial; spine 154.44 um; frozen-RTL netlist; ideal clock
-engine-8,gcm_engine,cts,-78.7,-365.1,-42.2,,7707,48762,engine_trial_tree.rst,trial; lane views from the lane's first tree; ct_beat into the backlog count
-engine-8,gcm_engine,global route,-157.5,,-87.3,275,,,engine_trial_tree.rst,trial; before repair; gated dispatcher branches slow on the routes
-lane-8,gcm_lane,detailed route,-33.7,-120.1,0.6,,,,lane_route.rst,stopped after iteration 8 with 1637 violations (12 threads); figures on extracted parasitics at SS and FF
-lane-8,gcm_lane,eco,1.7,0,8.0,,,,lane_route.rst,repair in memory only; route stopped on DRT-1231 twice; not kept
-lane-8,gcm_lane,sign-off,-33.7,-1077,-0.3,,6593,38425,lane_signoff.rst,SIGNOFF FAIL: gatesim routing drc lvs slack electrical; finished from route.odb; 1609 router violations; IR 0.56%
-lane-9p,gcm_lane,global route,-41.7,,5.0,0,,,lane_pin_spread.rst,trial; pins spread evenly; port buffers; branch balance on the lane tree; skew 113.3 ps SS
-lane-9,gcm_lane,placed,2.3,0,-9.5,,6131,35475,lane_route.rst,pins spread evenly; 17 input port buffers
-lane-9,gcm_lane,cts,0.7,0,5.0,,6588,38366,lane_route.rst,1508 hold buffers; skew 108.6 ps SS (own script; placement parasitics)
-lane-9,gcm_lane,global route,-13.0,-13.0,5.0,0,6595,38428,lane_route.rst,scan_out drivers; 55 hold buffers; ring write data path
-engine-9,gcm_engine,placed,0.5,0,-30.7,,7114,43926,engine_route.rst,lane views from the lane-9 tree stage
-engine-9,gcm_engine,cts,0.2,0,-7.8,,7667,47873,engine_route.rst,branch balance 36 then 19 of 44 sinks; 42 hold buffers
-engine-9,gcm_engine,global route,-21.7,-43.9,-79.3,408,7697,48021,engine_route.rst,balance on the routes 25 then 18 sinks; hold not repaired; -140.6 ps before repair
-lane-9,gcm_lane,detailed route,,,,,,,lane_route.rst,iterations 0 to 2 (8 threads); 9741 router markers; 34393 and 12312 after iterations 0 and 1
-lane-9,gcm_lane,sign-off,-77.9,,-0.4,,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 9117 router violations; 432 LVS shorts; skew 108.8 ps SS
-engine-9,gcm_engine,detailed route,,,,,,,engine_route.rst,iteration 0 only (7 threads); 71754 violations
-engine-9,gcm_engine,sign-off,-133.2,-36040,-77.9,,,48021,engine_signoff.rst,no verdict: run stopped for memory in routing and lvs; failed structure electrical slack macros ir clocks drc
-engine-10A,gcm_engine,placed,0.1,0,-38.4,25,,44608,engine_spine_bands.rst,trial; bands 35.2 um; density 0.45 routability-driven; global route of the placed database
-engine-10B,gcm_engine,placed,0.2,0,-39.2,0,,44488,engine_spine_bands.rst,trial; bands 44.4 um; density 0.62; global route of the placed database
-engine-10C,gcm_engine,placed,0.2,0,-38.7,0,,44717,engine_spine_bands.rst,trial; bands 44.4 um; density 0.45 routability-driven; taken
-engine-10,gcm_engine,placed,0.2,0,-38.7,,7184,44938,engine_route.rst,floorplan of trial C; 221 input port buffers; lane views from the finished lane-9
-engine-10,gcm_engine,cts,-2.4,-2.4,1.9,,7759,49049,engine_route.rst,branch balance 38 then 13 of 44 sinks; 23 hold buffers
-engine-10,gcm_engine,global route,-53.7,-2522.2,5.0,0,7891,50329,engine_route.rst,806 hold buffers on the routes; 422 port buffers after them; -465.6 ps before repair
-engine-10,gcm_engine,detailed route,27.7,0,-82.5,,,,engine_route.rst,iterations 0 to 4 (12 threads); 105 violations; figures from the flow's extraction
-engine-10,gcm_engine,sign-off,-82.8,-9304,-30.6,,7891,50329,engine_signoff.rst,no verdict: run stopped for memory (47 GB and 40 GB swap) before routing lvs levels; open electrical slack clocks drc; IR 2.91% run alone
-engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,,50805,engine_eco.rst,repair on the extracted routes of engine-10 (setup -64.9 to -12.6 ps under a 20 ps margin; hold -36.8 to -14.3 ps; 381 delay cells; 57 port buffers); route of the changed nets 697 violations after iterations 0 to 4 (12 threads); figures from the finish report
-engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,,50805,engine_eco.rst,slack electrical and clocks only; slew 74 pins at SS; 1 capacitance pin; 16 port-buffer items; port skew 51.2 ps; other checks not run
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_violations,cell_area_um2,cells,record,note
+calibration,aes_cipher,placed,153.3,0,,,,2001,11796,calibration_aes_round.rst,scratch top; ideal clock; no scan
+lane-1,gcm_lane,synthesis,,,,,,5982,37171,lane_first_synthesis.rst,AES_COLUMNS=4; 36987 cells at AES_COLUMNS=2
+lane-1,gcm_lane,placed,3.2,0,-9.5,,,,36905,lane_scan_enable.rst,ideal clock; -2244 ps before the scan_en multicycle
+lane-2,gcm_lane,synthesis,,,,,,5421,31282,lane_first_synthesis.rst,RTL revised
+lane-2,gcm_lane,placed,5.2,0,-9.8,,,,31750,,ideal clock; outline 113.40 x 94.50 um
+engine-1,gcm_engine,synthesis,,,,,,6571,44283,engine_first_synthesis.rst,standard cells only; 7 fakeram and 4 lanes apart
+engine-1,gcm_engine,global,,,,,,,,engine_spine_rows.rst,GPL-0301 utilization 119%; no rows between the spine macros
+engine-2,gcm_engine,placed,0.8,0,-29.2,0.099,,,48018,engine_first_synthesis.rst,ideal clock; lane-1 views; 384 unconstrained endpoints
+lane-3,gcm_lane,placed,0.1,0,-9.5,0.100,,5090,31685,lane_ir_grid.rst,ideal clock; M6 in whole periods; check_floorplan passes
+engine-3,gcm_engine,placed,0.0,0,-28.5,0.100,,8035,48026,engine_ir_grid.rst,ideal clock; lane-3 views; die 234.36 x 316.44 um; 384 unconstrained endpoints
+lane-4,gcm_lane,synthesis,,,,,,6302,35448,,RTL revised; sv_data 296 bits; 1414 pins
+lane-4,gcm_lane,cts,-299.3,-4977,-13.7,,,7030,45114,lane_clock_first_cut.rst,first-cut tree; 8465 hold buffers
+lane-5,gcm_lane,placed,0.0,0,-9.5,0.100,,6128,35456,,ideal clock; outline 120.96 x 101.52 um
+engine-4,gcm_engine,placed,0.1,0,-28.5,0.100,,8133,48663,engine_ir_grid.rst,ideal clock; lane-5 views; die 249.48 x 330.48 um; 0 unconstrained endpoints
+lane-6,gcm_lane,global,,,,0.100,,,,check_floorplan.rst,clean make ci-flow in 4 min 30 s; both checks pass
+lane-6,gcm_lane,placed,0.0,0,-9.5,0.100,,6128,35456,,clean rebuild; -25 ps on 55 endpoints before repair
+engine-5,gcm_engine,placed,0.1,0,-28.5,0.100,,8133,48663,engine_ir_grid.rst,clean rebuild; -134 ps on 616 endpoints before repair; macro grids without halo
+engine-5,gcm_engine,cts,-1347.7,-403896,,,,,,engine_clock_first_cut.rst,stopped in setup repair; 341 delay buffers against the placed lane view's 462 ps clock insertion
+lane-7,gcm_lane,cts,2.9,0,-10.9,,,6554,38057,lane_clock_tree.rst,leaf-group chains; register files on BUFx4 feeds; 1227 hold buffers; skew SS 130 FF 71
+lane-7,gcm_lane,cts,2.7,0,5.0,,,6584,38346,lane_clock_tree.rst,legalized tree; register files at the flop mean; 1516 hold buffers; skew SS 96.0 FF 65.5
+lane-7,gcm_lane,global route,,,,110,,,,lane_route.rst,25% layer adjustment; overflow in the pin fan-out; stopped
+lane-7,gcm_lane,global route,-4.4,-4.4,5.0,0,,6593,38425,lane_route.rst,10% layer adjustment; 57 more hold buffers
+engine-6,gcm_engine,cts,-97.0,-268.0,-13.1,,,8721,52762,engine_clock_tree.rst,lane views from the lane clock-tree stage; clock gates and lane pins moved to balance branches; axil_clk delay chain
+engine-6,gcm_engine,global,-190.9,-1379.9,-118.4,13328,,,,engine_global_route.rst,overflow over the state macros; hold repair stopped after 25 min; no groute.odb
+engine-7a,gcm_engine,global route,,,,8038,,8133,48663,engine_spine_height.rst,spine 120.96 um; placed database routed without a tree
+engine-7b,gcm_engine,global route,,,,97,,8108,48710,engine_spine_height.rst,spine 140.40 um; placed database routed without a tree
+engine-7c,gcm_engine,global route,,,,50,,8043,48646,engine_spine_height.rst,spine 154.44 um; placed database routed without a tree
+lane-7,gcm_lane,detailed route,,,,,660,,,lane_route.rst,stopped after iteration 16 at 660 violations (10 threads)
+engine-8,gcm_engine,placed,0.2,,-34.0,,,,44410,engine_trial_tree.rst,trial; spine 154.44 um; frozen-RTL netlist; ideal clock
+engine-8,gcm_engine,cts,-78.7,-365.1,-42.2,,,7707,48762,engine_trial_tree.rst,trial; lane views from the lane's first tree; ct_beat into the backlog count
+engine-8,gcm_engine,global route,-157.5,,-87.3,275,,,,engine_trial_tree.rst,trial; before repair; gated dispatcher branches slow on the routes
+lane-8,gcm_lane,detailed route,-33.7,-120.1,0.6,,1637,,,lane_route.rst,stopped after iteration 8 with 1637 violations (12 threads); figures on extracted parasitics at SS and FF
+lane-8,gcm_lane,eco,1.7,0,8.0,,,,,lane_route.rst,repair in memory only; route stopped on DRT-1231 twice; not kept
+lane-8,gcm_lane,sign-off,-33.7,-1077,-0.3,,1609,6593,38425,lane_signoff.rst,SIGNOFF FAIL: gatesim routing drc lvs slack electrical; finished from route.odb; 1609 router violations; IR 0.56%
+lane-9p,gcm_lane,global route,-41.7,,5.0,0,,,,lane_pin_spread.rst,trial; pins spread evenly; port buffers; branch balance on the lane tree; skew 113.3 ps SS
+lane-9,gcm_lane,placed,2.3,0,-9.5,,,6131,35475,lane_route.rst,pins spread evenly; 17 input port buffers
+lane-9,gcm_lane,cts,0.7,0,5.0,,,6588,38366,lane_route.rst,1508 hold buffers; skew 108.6 ps SS (own script; placement parasitics)
+lane-9,gcm_lane,global route,-13.0,-13.0,5.0,0,,6595,38428,lane_route.rst,scan_out drivers; 55 hold buffers; ring write data path
+engine-9,gcm_engine,placed,0.5,0,-30.7,,,7114,43926,engine_route.rst,lane views from the lane-9 tree stage
+engine-9,gcm_engine,cts,0.2,0,-7.8,,,7667,47873,engine_route.rst,branch balance 36 then 19 of 44 sinks; 42 hold buffers
+engine-9,gcm_engine,global route,-21.7,-43.9,-79.3,408,,7697,48021,engine_route.rst,balance on the routes 25 then 18 sinks; hold not repaired; -140.6 ps before repair
+lane-9,gcm_lane,detailed route,,,,,9741,,,lane_route.rst,iterations 0 to 2 (8 threads); 9741 router markers; 34393 and 12312 after iterations 0 and 1
+lane-9,gcm_lane,sign-off,-77.9,,-0.4,,9117,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 9117 router violations; 432 LVS shorts; skew 108.8 ps SS
+engine-9,gcm_engine,detailed route,,,,,71754,,,engine_route.rst,iteration 0 only (7 threads); 71754 violations
+engine-9,gcm_engine,sign-off,-133.2,-36040,-77.9,,,,48021,engine_signoff.rst,no verdict: run stopped for memory in routing and lvs; failed structure electrical slack macros ir clocks drc
+engine-10A,gcm_engine,placed,0.1,0,-38.4,25,,,44608,engine_spine_bands.rst,trial; bands 35.2 um; density 0.45 routability-driven; global route of the placed database
+engine-10B,gcm_engine,placed,0.2,0,-39.2,0,,,44488,engine_spine_bands.rst,trial; bands 44.4 um; density 0.62; global route of the placed database
+engine-10C,gcm_engine,placed,0.2,0,-38.7,0,,,44717,engine_spine_bands.rst,trial; bands 44.4 um; density 0.45 routability-driven; taken
+engine-10,gcm_engine,placed,0.2,0,-38.7,,,7184,44938,engine_route.rst,floorplan of trial C; 221 input port buffers; lane views from the finished lane-9
+engine-10,gcm_engine,cts,-2.4,-2.4,1.9,,,7759,49049,engine_route.rst,branch balance 38 then 13 of 44 sinks; 23 hold buffers
+engine-10,gcm_engine,global route,-53.7,-2522.2,5.0,0,,7891,50329,engine_route.rst,806 hold buffers on the routes; 422 port buffers after them; -465.6 ps before repair
+engine-10,gcm_engine,detailed route,27.7,0,-82.5,,105,,,engine_route.rst,iterations 0 to 4 (12 threads); 105 violations; figures from the flow's extraction
+engine-10,gcm_engine,sign-off,-82.8,-9304,-30.6,,,7891,50329,engine_signoff.rst,no verdict: run stopped for memory (47 GB and 40 GB swap) before routing lvs levels; open electrical slack clocks drc; IR 2.91% run alone
+engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,697,,50805,engine_eco.rst,repair on the extracted routes of engine-10 (setup -64.9 to -12.6 ps under a 20 ps margin; hold -36.8 to -14.3 ps; 381 delay cells; 57 port buffers); route of the changed nets 697 violations after iterations 0 to 4 (12 threads); figures from the finish report
+engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,36,,50805,engine_signoff.rst,SIGNOFF FAIL (every check but lvs): gatesim record; open routing ir drc slack clocks electrical levels; 36 routing markers 17 shorts 0 opens; gatesim seed 3 lane checker before reset; lvs alone stopped at 113 GB
