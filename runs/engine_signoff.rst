@@ -275,7 +275,7 @@ lane's route on twelve threads), with the lane of run lane-9. Its last line:
      - fails: every test of the final netlist with seed 3
      - pass
    * - record
-     - error: ``runs/signoff.csv`` has no row for the engine
+     - error: ``runs/signoff.csv`` had no row for the engine (written since, below)
      - no report
    * - levels
      - open, the lane's report says OPEN
@@ -301,8 +301,12 @@ in ``conn_state`` does. A trial synthesis of the lane with that guard gave 35,40
 even where the change adds no logic. The guard therefore waits for the next build of the lane, and
 the item stands in ``signoff/pending``.
 
-The record check fails because the only run made with ``--record`` (engine-9) was stopped before it
-wrote the engine's rows; the next full run of the top takes ``--record``.
+The record check failed because the only run made with ``--record`` (engine-9) was stopped before it
+wrote the engine's rows. A run of the checks that give the main figures, ``--only
+design,bench,size,slack,power,routing,record --record -j 3`` (45 minutes), then wrote the engine's 12
+figures to ``runs/signoff.csv``: power 249.95 mW, wire length 1.104 m, setup -113.6 ps and hold
+-11.5 ps, the bench figures and 39,765 synthesized cells. Its routing and slack items repeated the
+full run's exactly.
 
 Lvs on engine-11
 ----------------
@@ -313,3 +317,6 @@ Python process held about 4 GB while it read the layout's shapes, then grew by a
 It reached 113 GB of virtual size (18 GB resident, the rest in the 80 GB swap file) after 68 minutes
 and was stopped then, since it was pushing the lane's route into swap. The lvs row stays an item of
 the command.
+
+The picture ``runs/gcm_engine_final.png`` shows the finished engine of run engine-11
+(``scripts/layout_picture.tcl``, supply nets hidden).

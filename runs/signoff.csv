@@ -1,4 +1,16 @@
 name,figure,value
+gcm_engine,bench_aes_columns,4
+gcm_engine,bench_cycles_per_block_aes128,10
+gcm_engine,bench_cycles_per_block_aes256,14
+gcm_engine,bench_handoff_cycles,6
+gcm_engine,bench_payload_gbps_aes128,55.51
+gcm_engine,bench_payload_gbps_aes256,39.34
+gcm_engine,hold_slack_ns,-0.011465
+gcm_engine,period_ns,0.909
+gcm_engine,power_mw,249.947
+gcm_engine,setup_slack_ns,-0.113563
+gcm_engine,synth_cells,39765
+gcm_engine,wire_length_um,1.10419e+06
 gcm_lane,bench_aes_columns,4
 gcm_lane,bench_cycles_per_block_aes128,10
 gcm_lane,bench_cycles_per_block_aes256,14
