@@ -233,3 +233,51 @@ quarter of them (2,446) lie within 10 um of the port edge, most at x 60 to 80 um
 spread over the lane. Its log was overwritten when a later make call started the route again, which
 was stopped at once. The counts after iterations 0 and 1 (34,393 and 12,312, the same as in the
 stopped twelve-iteration run) were read from its log before that.
+
+Run lane-10: the route run to its end
+-------------------------------------
+
+Run lane-10 routes the global-route database of run lane-9 with a limit of twenty iterations, on
+twelve threads with no other route beside it (the engine's sign-off runs shared the machine). It
+ended after the twentieth iteration in 4 h 17 min with 55 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time (min)
+   * - 0, 1, 2
+     - 34,393, 12,312, 9,741
+     - 30, 36, 36
+   * - 3, 4
+     - 2,220, 1,140
+     - 30, 15
+   * - 5 to 9
+     - 695, 547, 427, 382, 340
+     - 6 to 7 each
+   * - 10 to 14
+     - 279, 178, 149, 126, 119
+     - 5 to 7 each
+   * - 15 to 19
+     - 96, 73, 81, 66, 55
+     - 6 to 10 each
+
+Of the 55, 53 are between a signal and a supply net: 48 M3 spacing markers, and a few end-of-line
+and short markers on M2 to M4, all at x 54 to 81 um and y 4 to 41 um, where the port fan-out meets the
+grid's via stacks to the M5 straps. The late iterations ran on few threads at a time (14 min of CPU
+for 5.6 min of elapsed time at iteration 10), so more threads would not have shortened them much.
+
+The ECO round was not run on this route before its sign-off, to leave time for it; the lane of this
+pass is finished from the routed database, as before (``LANE_FINAL_SOURCE = route``).
+
+An ECO round was started on this route as a trial, beside its sign-off, and stopped during the
+repair. Its port-buffer step had put buffers on 776 inputs and 83 outputs, where sign-off flags one
+port (``pay_data[19]``): 771 inputs feed only delay cells that the tree stage's hold repair placed,
+which the step took for logic, and the 83 outputs are driven by a buffer that also feeds a gate
+inside the lane. The step (``eco_buffer_ports`` in ``flow/lib/eco.tcl``) now takes delay cells as
+buffers, judges an output by its driver alone, and buffers an input whose net has both buffers and
+flops. Tried on the finished databases, it lists ``pay_data[19]`` alone on the lane, as sign-off does,
+and nothing on the engine, where sign-off lists 16 ports of the flat layout (``scan_in[0]`` to
+``scan_in[4]`` meet the lanes' delay cells inside the lane). Engine-11 was built with the earlier
+step, so a rebuild of the engine's ECO round now differs from that run.

@@ -54,3 +54,4 @@ engine-10,gcm_engine,detailed route,27.7,0,-82.5,,105,,,engine_route.rst,iterati
 engine-10,gcm_engine,sign-off,-82.8,-9304,-30.6,,,7891,50329,engine_signoff.rst,no verdict: run stopped for memory (47 GB and 40 GB swap) before routing lvs levels; open electrical slack clocks drc; IR 2.91% run alone
 engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,697,,50805,engine_eco.rst,repair on the extracted routes of engine-10 (setup -64.9 to -12.6 ps under a 20 ps margin; hold -36.8 to -14.3 ps; 381 delay cells; 57 port buffers); route of the changed nets 697 violations after iterations 0 to 4 (12 threads); figures from the finish report
 engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,36,,50805,engine_signoff.rst,SIGNOFF FAIL (every check but lvs): gatesim record; open routing ir drc slack clocks electrical levels; 36 routing markers 17 shorts 0 opens; gatesim seed 3 lane checker before reset; lvs alone stopped at 113 GB
+lane-10,gcm_lane,detailed route,,,,,55,,38428,lane_route.rst,route of the lane-9 global-route database to iteration 19 (12 threads; 4 h 17 min); 53 of the 55 between signal and supply at the port fan-out; finished from route.odb without the ECO round

@@ -24,11 +24,14 @@ proc eco_record {} {
 }
 
 # PORT BUFFERS
-# A port that meets logic gets a buffer of its own beside its pin. An input counts as meeting logic where
-# a load is anything other than a buffer, an inverter, a macro or the data and scan pins of a flop; an
-# output where its driver is anything other than a flop, a buffer, an inverter or a macro. Sign-off took
-# the inverters that drive the engine's registered outputs (the scan flops have only QN) as buffers. The port keeps its net, and the buffer
-# takes the other side. Ports in SKIP are left alone.
+# A port that meets logic gets a buffer of its own beside its pin. An input's loads, or an output's driver
+# alone, are sorted into buffers (buffers, inverters and delay cells), registers (the data, scan and output
+# pins of a flop, macros and blocks) and logic. A port meets logic where any of them is logic, or where an
+# input's net has both buffers and registers. This follows sign-off's own list: it took the inverters that
+# drive the engine's registered outputs (the scan flops have only QN), the lane's inputs that feed only delay
+# cells and the lane's outputs whose buffer also feeds a gate inside as buffered, and flagged pay_data[19],
+# which feeds a delay cell and a flop. The port keeps its net, and the buffer takes the other side. Ports in
+# SKIP are left alone.
 proc eco_is_flop {master} {
   expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
 }
@@ -60,23 +63,26 @@ proc eco_buffer_ports {buffer_cell skip} {
     if {$net eq "NULL"} {
       continue
     }
-    set logic 0
+    set kinds {}
     set driver ""
     foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getMaster]
-      set name [$cell getName]
-      set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
-      if {[$cell getType] eq "BLOCK" || [string match BUF* $name] || [string match INV* $name]} {
-        continue
-      }
-      if {[eco_is_flop $name] && $pin in {D SI SE QN Q}} {
-        continue
-      }
-      set logic 1
     }
+    foreach iterm [expr {$driver eq "" ? [$net getITerms] : [list $driver]}] {
+      set cell [[$iterm getInst] getMaster]
+      set name [$cell getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]} {
+        dict set kinds buffer 1
+      } elseif {[$cell getType] eq "BLOCK" || ([eco_is_flop $name] && $pin in {D SI SE QN Q})} {
+        dict set kinds register 1
+      } else {
+        dict set kinds logic 1
+      }
+    }
+    set logic [expr {[dict exists $kinds logic] || ([dict exists $kinds buffer] && [dict exists $kinds register])}]
     if {!$logic} {
       continue
     }

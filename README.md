@@ -7,13 +7,12 @@ partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and sta
 dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
 One engine serves a pair of 10 GbE ports.
 
-![Lane routed in run lane-9, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
+![Lane routed in run lane-10, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
-in. The lane has a full sign-off report in both modes. The engine has a report for every check but routing and lvs:
-its full run was stopped by the kernel for memory, levels and goals were then reported by a run of their own, and
-runs of routing alone and of lvs alone outgrew the memory again with signoff 1.6d. Every failing or unreported item
-is listed in `signoff/pending`.
+in. The lane has a full sign-off report in both modes. The engine has a report for every check but lvs from one run
+(engine-11), whose routing check now ends; the lvs check outgrew the machine's memory in every attempt, the last one
+at 113 GB. Every failing or unreported item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +27,8 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -82.8 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -30.6 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-10, c0517f1 |
+| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -113.6 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-11, c5dc6a7 |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -11.5 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-11, c5dc6a7 |
 | Skew through the hierarchy | 100 ps | clk 260.0 ps at SS; axil_clk 108.3 ps at SS (own flat timing) | lane-9, 9c856c0; engine-10, c0517f1 |
 | Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-9, 9c856c0 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
@@ -38,8 +37,8 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own script) | engine-10, c0517f1 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off's ir check run alone, VSS at u_lane0) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine no verdict: the full run was stopped for memory before routing and lvs reported (runs of those alone outgrew the memory too); electrical, slack, clocks, drc and levels fail, goals pass (run of its own) | lane-9, 9c856c0; engine-10, c0517f1 and 85b69a7 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off, VSS at u_lane0) | lane-9, 9c856c0; engine-11, c5dc6a7 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine SIGNOFF FAIL in one run of every check but lvs: gatesim fails (a lane assertion samples the reset one edge before it arrives, seed 3), routing, drc, ir, slack, clocks, electrical and levels open, lvs not reported (the command outgrows the memory) | lane-9, 9c856c0; engine-11, c5dc6a7 |
 
 ## Status
 
@@ -54,29 +53,22 @@ First full pass to GDS (runs lane-9 and engine-10):
   before the global route (`runs/lane_pin_spread.rst`). Global route without overflow at -13.0 ps; the detailed
   route is bounded at three iterations and leaves 9,117 violations, a quarter of them at the port edge
   (`runs/lane_route.rst`). Sign-off is OPEN on routing, drc, lvs, slack and electrical (`runs/lane_signoff.rst`).
-- Engine: in run engine-9 the detailed route left 71,754 violations in the spine's interface bands at the die's
-  centre line. Run engine-10 has bands of 44.4 um and places the top's cells at a lower density
-  (`runs/engine_spine_bands.rst`), repairs hold on the global routes and buffers its inputs; its detailed route
-  converges to 105 violations in five iterations (`runs/engine_route.rst`). Sign-off: 20 checks pass; electrical,
-  slack, clocks and drc fail; routing, lvs, levels and goals have no report, because the run grew past the machine's
-  memory and a 40 GB swap file on the flat engine and was stopped by the kernel (`runs/engine_signoff.rst`).
-  These are listed as items of the command (`tool:` in `signoff/pending`); the router's own report stands in
-  for routing, and nothing stands in for lvs. With signoff 1.6d, levels and goals were reported by a run of their
-  own (levels open, since the lane is OPEN; goals pass); a run of routing alone grew to 48 GB in 50 minutes
-  before its tile trials ended, and a run of lvs alone to 19.6 GB in 22 minutes, both stopped to leave the memory to
-  the ECO round below (`runs/engine_signoff.rst`). The M4 markers of the drc check lie at the top grid's via stacks
+- Engine: run engine-10 has interface bands of 44.4 um and places the top's cells at a lower density
+  (`runs/engine_spine_bands.rst`); its detailed route converges to 105 violations in five iterations
+  (`runs/engine_route.rst`). The ECO round on its routes (`flow/gcm_engine/eco.tcl`, run engine-11) repairs slew,
+  buffers the resets and the gate-driven outputs, repairs setup with a 20 ps margin and hold with delay cells, and
+  routes the changed nets to 697 violations (`runs/engine_eco.rst`). Hold at FF came from -30.6 to -11.5 ps and the
+  slew misses from 295 pins to 74, but setup went from -82.8 to -113.6 ps: the merge's select path starts with
+  66.6 ps of negative skew and a repair clone on a long wire, and the payload inputs carry two delay cells where one
+  would hold. The make flow finishes the engine from the ECO round.
+- Engine sign-off (`runs/engine_signoff.rst`): one run of every check but lvs on engine-11 ends with SIGNOFF FAIL,
+  20 checks passing. The routing check now ends (36 markers and 17 shorts, most at the state and key macros'
+  read-data pins, no opens). Gatesim fails with one random start state, where the lane's keystream-order assertion
+  samples `rst_n` one edge before the reset reaches the lane; the guard it needs changes the lane's synthesized
+  netlist, so it waits for the lane's next build. The M4 markers of the drc check lie at the top grid's via stacks
   from M2 to M5, under M5 straps of 0.12 um whose vias carry 46 nm pads on M4; the lane's wider straps have none.
-- Engine ECO round on the routed database (`flow/gcm_engine/eco.tcl`, `runs/engine_eco.rst`): slew repair, buffers on
-  the resets and on outputs driven by gates, setup repair with a 20 ps margin and hold repair with delay cells, then
-  a route of the changed nets. On engine-10's extracted routes its repair took setup from -64.9 to -12.6 ps and hold
-  from -36.8 to -14.3 ps, one endpoint each. Its first route was lost to a placement check that failed after it
-  (the legalization had set the LOCKED lanes to PLACED; corrected). The corrected round, run engine-11, routed the
-  changed nets to 697 violations (against 105) and was finished to GDS. Sign-off of its timing checks alone
-  (`--only slack,electrical,clocks`): hold at FF -11.5 ps on 142 endpoints (engine-10: -30.6 ps on 407; SS and TT
-  now pass), slew 74 pins at SS (295), port buffers 16 items (22), but setup -113.6 ps (-82.8 ps), the round's
-  repair having come before a route that rerouted the die. The make flow now finishes the engine from the ECO round;
-  `make engine-final ENGINE_FINAL_SOURCE=route` finishes it from the route, as for engine-10, whose full sign-off
-  figures stand for every check that engine-11 has not run.
+  The lvs check's own process grew to 113 GB in 68 minutes and was stopped, as in every earlier attempt; it stays a
+  `tool:` row, and no own check stands in for it.
 - Own checks on the final databases of runs lane-9 and engine-10 (not yet run on engine-11): the scan shift runs
   through every chain of both levels; skew inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy
   260.0 ps (limit 100 ps); flat setup -82.8 ps and hold -33.4 ps; drop at the clock cells through both levels up to
