@@ -279,5 +279,5 @@ inside the lane. The step (``eco_buffer_ports`` in ``flow/lib/eco.tcl``) now tak
 buffers, judges an output by its driver alone, and buffers an input whose net has both buffers and
 flops. Tried on the finished databases, it lists ``pay_data[19]`` alone on the lane, as sign-off does,
 and nothing on the engine, where sign-off lists 16 ports of the flat layout (``scan_in[0]`` to
-``scan_in[4]`` meet the lanes' delay cells inside the lane). Engine-11 was built with the earlier
+``scan_in[4]`` and 11 more, not yet traced). Engine-11 was built with the earlier
 step, so a rebuild of the engine's ECO round now differs from that run.
