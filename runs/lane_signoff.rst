@@ -114,3 +114,55 @@ now passes (24 of 24 items).
 
 The project's own checks on the same lane: skew 108.8 ps at SS and 70.8 ps at FF on the sign-off
 parasitics (``scripts/clock_skew.tcl``, limit 80 ps), SLVT 88 of 38,428 instances (0.2%).
+
+Run lane-10
+-----------
+
+``signoff run signoff/gcm_lane.toml -j 8 --record`` on the lane of run lane-10, the same netlist
+and tree as lane-9 with its route run to the end (``runs/lane_route.rst``), finished from the routed
+database without an ECO round. The run took 25 minutes beside the project's own checks.
+
+.. code-block:: text
+
+   SIGNOFF OPEN gcm_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - lane-9
+     - lane-10
+   * - Router markers, shorts
+     - 9,117, 1,264
+     - 54, 2
+   * - DRC markers (sampled windows)
+     - 414 in 13 rules
+     - 2 in one rule (M4 bend, at the short to VSS)
+   * - LVS shorts
+     - 432
+     - 2
+   * - Setup, func, SS
+     - -77.9 ps, 142 endpoints
+     - -78.2 ps, 141 endpoints (the ring write-data path)
+   * - Hold, FF
+     - -0.4 ps, one endpoint
+     - -0.26 ps, the same endpoint
+   * - Slew over 320 ps
+     - 10 pins, worst 356 ps
+     - 12 pins, worst 357.2 ps
+   * - Port buffers
+     - ``pay_data[19]``
+     - ``pay_data[19]``
+   * - Static IR at virus power
+     - 0.56%
+     - 0.557% (limit 0.8%)
+
+Of the router's markers, 53 of 54 are between a signal and a supply net in the port fan-out at
+x 54 to 81 um, y 4 to 41 um. Timing is where lane-9 left it, since no repair ran on the extracted
+routes. The run's figures were written to ``runs/signoff.csv`` (``--record``): wire length 0.343 m,
+power 44.09 mW, setup -78.2 ps, hold -0.26 ps.
+
+The project's own checks on this lane (``make checks`` targets, sign-off parasitics of this run):
+skew 109.0 ps at SS and 71.7 ps at FF (limit 80 ps), SLVT 88 of 38,428 instances (0.2%), and the scan
+shift through both chains (4,354 and 4,355 flops).

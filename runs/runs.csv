@@ -55,3 +55,4 @@ engine-10,gcm_engine,sign-off,-82.8,-9304,-30.6,,,7891,50329,engine_signoff.rst,
 engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,697,,50805,engine_eco.rst,repair on the extracted routes of engine-10 (setup -64.9 to -12.6 ps under a 20 ps margin; hold -36.8 to -14.3 ps; 381 delay cells; 57 port buffers); route of the changed nets 697 violations after iterations 0 to 4 (12 threads); figures from the finish report
 engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,36,,50805,engine_signoff.rst,SIGNOFF FAIL (every check but lvs): gatesim record; open routing ir drc slack clocks electrical levels; 36 routing markers 17 shorts 0 opens; gatesim seed 3 lane checker before reset; lvs alone stopped at 113 GB
 lane-10,gcm_lane,detailed route,,,,,55,,38428,lane_route.rst,route of the lane-9 global-route database to iteration 19 (12 threads; 4 h 17 min); 53 of the 55 between signal and supply at the port fan-out; finished from route.odb without the ECO round
+lane-10,gcm_lane,sign-off,-78.2,-1597,-0.3,,54,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 54 router markers 2 shorts (9117 in lane-9); 2 DRC markers; 2 LVS shorts; IR 0.557%; no ECO round

@@ -22,10 +22,10 @@ gcm_lane,core_area_um2,11804
 gcm_lane,die_area_um2,12279.9
 gcm_lane,excepted_endpoints,0
 gcm_lane,exceptions,3
-gcm_lane,hold_slack_ns,-0.000399
+gcm_lane,hold_slack_ns,-0.000259
 gcm_lane,period_ns,0.909
-gcm_lane,power_mw,44.0902
-gcm_lane,setup_slack_ns,-0.077865
+gcm_lane,power_mw,44.0938
+gcm_lane,setup_slack_ns,-0.07817
 gcm_lane,synth_cells,35481
 gcm_lane,timed_endpoints,36862
-gcm_lane,wire_length_um,341226
+gcm_lane,wire_length_um,342631

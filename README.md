@@ -27,18 +27,18 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane -77.9 ps, engine -113.6 ps (sign-off, func, routed) | lane-9, 9c856c0; engine-11, c5dc6a7 |
-| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.4 ps, engine -11.5 ps (sign-off); lane skew 108.8 ps at SS and 70.8 ps at FF (own script, sign-off parasitics) | lane-9, 9c856c0; engine-11, c5dc6a7 |
-| Skew through the hierarchy | 100 ps | clk 260.0 ps at SS; axil_clk 108.3 ps at SS (own flat timing) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-9, 9c856c0 |
+| Core clock at SS, setup | 909 ps | lane -78.2 ps, engine -113.6 ps (sign-off, func, routed) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.26 ps, engine -11.5 ps (sign-off); lane skew 109.0 ps at SS and 71.7 ps at FF (own script, sign-off parasitics) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Skew through the hierarchy | 100 ps | clk 260.8 ps at SS; axil_clk 108.2 ps at SS (own flat timing) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-10, d93c742 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
 | Lane outline, utilization | 1.2:1, 53% | 120.96 x 101.52 um (1.19:1), sized at 53%, 64.2% routed | lane-9, 9c856c0 |
-| Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own script) | engine-10, c0517f1 |
+| Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own script) | engine-11, c5dc6a7 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.2% routed, engine 2.0% routed (own script) | lane-9, 9c856c0; engine-10, c0517f1 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.56% (sign-off); top 2.91% (sign-off, VSS at u_lane0) | lane-9, 9c856c0; engine-11, c5dc6a7 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (routing, drc, lvs, slack, electrical); engine SIGNOFF FAIL in one run of every check but lvs: gatesim fails (a lane assertion samples the reset one edge before it arrives, seed 3), routing, drc, ir, slack, clocks, electrical and levels open, lvs not reported (the command outgrows the memory) | lane-9, 9c856c0; engine-11, c5dc6a7 |
+| SLVT share | at most 25% | lane 0.2% routed, engine 2.6% routed (own script) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.557% (sign-off); top 2.91% (sign-off, VSS at u_lane0) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN: 54 router markers and 2 shorts, 2 DRC markers, 2 LVS shorts, setup -78.2 ps, 12 slew pins, one port buffer; engine SIGNOFF FAIL in one run of every check but lvs: gatesim fails (a lane assertion samples the reset one edge before it arrives, seed 3), routing, drc, ir, slack, clocks, electrical and levels open, lvs not reported (the command outgrows the memory) | lane-10, d93c742; engine-11, c5dc6a7 |
 
 ## Status
 
@@ -47,12 +47,15 @@ vectors and an independent AES-GCM, the Murphi models of segment ordering (no er
 at full size with 23 macros, the testbench with twelve runs, coverage and mutants in CI, constraints by mode, and both
 levels placed at 909 ps within 5% of the period at SS.
 
-First full pass to GDS (runs lane-9 and engine-10):
+First full pass to GDS (runs lane-10 and engine-11):
 
 - Lane: pins spread evenly over the port edge, a buffer on each input that reaches logic, `scan_out` drivers placed
-  before the global route (`runs/lane_pin_spread.rst`). Global route without overflow at -13.0 ps; the detailed
-  route is bounded at three iterations and leaves 9,117 violations, a quarter of them at the port edge
-  (`runs/lane_route.rst`). Sign-off is OPEN on routing, drc, lvs, slack and electrical (`runs/lane_signoff.rst`).
+  before the global route (`runs/lane_pin_spread.rst`), global route without overflow at -13.0 ps. Run lane-10 takes
+  the detailed route to its twentieth iteration (4 h 17 min on twelve threads), which leaves 55 violations against
+  the 9,117 of the three-iteration route of lane-9; all but two lie between a signal and a supply net in the port
+  fan-out (`runs/lane_route.rst`). Sign-off is OPEN on routing (54 markers, 2 shorts), drc (2 markers), lvs
+  (2 shorts), slack (setup -78.2 ps on the ring write-data path) and electrical (12 slew pins, one port buffer); no
+  ECO round ran on this lane (`runs/lane_signoff.rst`).
 - Engine: run engine-10 has interface bands of 44.4 um and places the top's cells at a lower density
   (`runs/engine_spine_bands.rst`); its detailed route converges to 105 violations in five iterations
   (`runs/engine_route.rst`). The ECO round on its routes (`flow/gcm_engine/eco.tcl`, run engine-11) repairs slew,
@@ -69,19 +72,22 @@ First full pass to GDS (runs lane-9 and engine-10):
   from M2 to M5, under M5 straps of 0.12 um whose vias carry 46 nm pads on M4; the lane's wider straps have none.
   The lvs check's own process grew to 113 GB in 68 minutes and was stopped, as in every earlier attempt; it stays a
   `tool:` row, and no own check stands in for it.
-- Own checks on the final databases of runs lane-9 and engine-10 (not yet run on engine-11): the scan shift runs
-  through every chain of both levels; skew inside the lane 108.8 ps at SS (limit 80 ps) and through the hierarchy
-  260.0 ps (limit 100 ps); flat setup -82.8 ps and hold -33.4 ps; drop at the clock cells through both levels up to
-  4.00% at 1.25 times virus power (limit 2.0%, maps in `runs/ir_maps/`); `scan_out` is unknown after reset on the
-  final netlists.
+- Own checks on the final databases of runs lane-10 and engine-11, with their sign-off parasitics: the scan shift
+  runs through both lane chains (the top's chains were still running when this was written, see below); skew inside
+  the lane 109.0 ps at SS (limit 80 ps) and through the hierarchy 260.8 ps (limit 100 ps); flat setup -115.6 ps and
+  hold -34.6 ps; SLVT 0.2% and 2.6%; channels 5.33 and 2.16 um. The drop at the clock cells through both levels
+  (4.00% at 1.25 times virus power against 2.0%, maps in `runs/ir_maps/`) and the reset check (`scan_out` unknown
+  after reset on the final netlists) were last run on lane-9 and engine-10. The engine of this pass was built against
+  lane-9's views and carries lane-9's GDS; lane-10 has the same pins.
 
 Open:
 
 - No level passes sign-off; `signoff/pending` lists every failing item of both levels' runs and the open items of
-  the project's own checks. Closure needs the lane route run to its end, the ECO round carried through on both
-  levels and signed off, port registers of one port on one clock branch, M5 straps of the lane's width in the top's
-  grid, and an engine sign-off run of routing and lvs on a machine with more memory than this one's 47 GB and
-  85 GB of swap.
+  the project's own checks. Closure needs the ECO round carried through on both levels and signed off (its port-buffer
+  step now follows sign-off's list), port registers of one port on one clock branch and the merge's select register
+  with its output registers in the top's tree, M5 straps of the lane's width in the top's grid, the lane's assertion
+  guard (next lane build), and the engine rebuilt against lane-10's views with its GDS. The engine's lvs check needs a
+  machine with more memory than this one's 47 GB and 80 GB of swap, or a corrected command.
 - Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
