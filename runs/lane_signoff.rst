@@ -165,4 +165,4 @@ power 44.09 mW, setup -78.2 ps, hold -0.26 ps.
 
 The project's own checks on this lane (``make checks`` targets, sign-off parasitics of this run):
 skew 109.0 ps at SS and 71.7 ps at FF (limit 80 ps), SLVT 88 of 38,428 instances (0.2%), and the scan
-shift through both chains (4,354 and 4,355 flops).
+shift through both chains (4,354 and 4,355 flops) and through the top's ten chains of engine-11.

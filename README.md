@@ -73,11 +73,10 @@ First full pass to GDS (runs lane-10 and engine-11):
   The lvs check's own process grew to 113 GB in 68 minutes and was stopped, as in every earlier attempt; it stays a
   `tool:` row, and no own check stands in for it.
 - Own checks on the final databases of runs lane-10 and engine-11, with their sign-off parasitics and drop analysis:
-  the scan shift runs through both lane chains; skew inside the lane 109.0 ps at SS (limit 80 ps) and through the
+  the scan shift runs through every chain of both levels; skew inside the lane 109.0 ps at SS (limit 80 ps) and through the
   hierarchy 260.8 ps (limit 100 ps); flat setup -115.6 ps and hold -34.6 ps; SLVT 0.2% and 2.6%; channels 5.33 and
   2.16 um; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
-  `runs/ir_maps/`). The top's ten chains passed the scan shift on engine-10's netlist; on engine-11's the run had not
-  ended when this was written. The reset check (`scan_out` unknown after reset on the final netlists) was last run on
+  `runs/ir_maps/`). The reset check (`scan_out` unknown after reset on the final netlists) was last run on
   lane-9 and engine-10. The engine of this pass was built against lane-9's views and carries lane-9's GDS; lane-10 has
   the same pins.
 
