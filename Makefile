@@ -112,9 +112,9 @@ $(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tc
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
-# The ECO round's route stops on a pin without an access point (DRT-1231), a different untouched pin
-# at each retry, on a lane that still carries the router's violations. Until the lane routes clean it
-# is finished from the routed database. LANE_FINAL_SOURCE=route_eco puts the round back.
+# The lane is finished from the routed database until its ECO round, with the access-point retries and
+# the port-buffer step as they now stand, has run to its end on the full route of run lane-10.
+# LANE_FINAL_SOURCE=route_eco puts the round in.
 LANE_FINAL_SOURCE ?= route
 $(LANE)/final.odb: $(LANE)/$(LANE_FINAL_SOURCE).odb flow/gcm_lane/finish.tcl $(LANE_RC)
 	SOURCE_STAGE=$(LANE_FINAL_SOURCE) $(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
