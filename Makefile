@@ -216,14 +216,22 @@ $(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb flow/gcm_engine/finish
 	SOURCE_STAGE=$(ENGINE_FINAL_SOURCE) $(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
 
 # The engine's GDS takes the lanes from the lane's own GDS. The state, key and tag macros have no
-# layout in the kit, so their cells stay empty.
+# layout in the kit, so their cells stay empty. The lane's via cells get a prefix first: the lane and
+# the top name their generated vias alike (VIA45_1_2_58_58 is 120 x 96 nm of M4 in the lane and
+# 104 x 24 nm in the top), and in the merge by cell name the lane's would replace the top's.
 ENGINE_LEFS := $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE)/views/gcm_lane.lef
 
-$(ENGINE)/final.gds: $(ENGINE)/final.odb $(LANE)/final.gds
+$(ENGINE)/lane_merge.gds: $(LANE)/final.gds scripts/gds_prefix.py
+	mkdir -p $(@D)
+	klayout -zz -r scripts/gds_prefix.py -rd in_file=$< -rd out_file=$@ -rd top=gcm_lane -rd prefix=gcm_lane_ \
+	  -rd library="$(LANE_GDS_CELLS)" -rd keep=fakeregfile_64x64 > $(ENGINE)/lane_merge.log 2>&1 || (tail -20 $(ENGINE)/lane_merge.log; false)
+	tail -1 $(ENGINE)/lane_merge.log
+
+$(ENGINE)/final.gds: $(ENGINE)/final.odb $(ENGINE)/lane_merge.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ENGINE)/klayout.lyt --lef-files $(ENGINE_LEFS) --reference-dir $(ENGINE)
 	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=gcm_engine -rd in_def=$(ENGINE)/final.def \
-	  -rd in_files="$(LANE_GDS_CELLS) $(LANE)/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt \
+	  -rd in_files="$(LANE_GDS_CELLS) $(ENGINE)/lane_merge.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(ENGINE)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 || (tail -20 $(ENGINE)/gds.log; false)
 
 # ENGINE VIEWS
