@@ -6,7 +6,7 @@ CHECK_STAGE ?= final
 CHECKS := build/checks
 STA := sta -no_init -exit
 
-.PHONY: checks check-scan check-reset check-targets check-skew check-flat check-clock-ir
+.PHONY: checks check-scan check-reset check-reset-stage-gcm_lane check-reset-stage-gcm_engine check-targets check-skew check-flat check-clock-ir
 checks: check-scan check-reset check-targets check-skew check-flat check-clock-ir
 
 # NETLISTS FROM THE DATABASES
@@ -20,7 +20,8 @@ check-scan: $(LIB)/.unpacked $(CHECKS)/gcm_lane.$(CHECK_STAGE).v $(CHECKS)/gcm_e
 	  --work $(CHECKS)/scan | tee $(CHECKS)/scan_shift.log
 
 # CONTROL OUTPUTS AFTER RESET
-check-reset: check-reset-gcm_lane check-reset-gcm_engine
+# On the synthesized netlists and on the netlists of CHECK_STAGE, which carry the scan chains.
+check-reset: check-reset-gcm_lane check-reset-gcm_engine check-reset-stage-gcm_lane check-reset-stage-gcm_engine
 
 check-reset-gcm_lane: $(LIB)/.unpacked build/gcm_lane/synth/gcm_lane.v
 	mkdir -p $(CHECKS)
@@ -30,6 +31,14 @@ check-reset-gcm_engine: $(LIB)/.unpacked build/gcm_engine/synth/gcm_engine.v bui
 	mkdir -p $(CHECKS)
 	python3 scripts/reset_xcheck.py gcm_engine build/gcm_engine/synth/gcm_engine.v build/gcm_lane/synth/gcm_lane.v \
 	  --work $(CHECKS)/reset | tee $(CHECKS)/reset_gcm_engine.log
+
+check-reset-stage-gcm_lane: $(LIB)/.unpacked $(CHECKS)/gcm_lane.$(CHECK_STAGE).v
+	python3 scripts/reset_xcheck.py gcm_lane $(CHECKS)/gcm_lane.$(CHECK_STAGE).v --work $(CHECKS)/reset_$(CHECK_STAGE) \
+	  | tee $(CHECKS)/reset_$(CHECK_STAGE)_gcm_lane.log
+
+check-reset-stage-gcm_engine: $(LIB)/.unpacked $(CHECKS)/gcm_engine.$(CHECK_STAGE).v $(CHECKS)/gcm_lane.$(CHECK_STAGE).v
+	python3 scripts/reset_xcheck.py gcm_engine $(CHECKS)/gcm_engine.$(CHECK_STAGE).v $(CHECKS)/gcm_lane.$(CHECK_STAGE).v \
+	  --work $(CHECKS)/reset_$(CHECK_STAGE) | tee $(CHECKS)/reset_$(CHECK_STAGE)_gcm_engine.log
 
 # SLVT SHARE AND CHANNELS
 check-targets: check-targets-gcm_lane check-targets-gcm_engine

@@ -320,3 +320,49 @@ the command.
 
 The picture ``runs/gcm_engine_final.png`` shows the finished engine of run engine-11
 (``scripts/layout_picture.tcl``, supply nets hidden).
+
+The lane's via cells in the engine's GDS
+----------------------------------------
+
+The drc check's M4 markers of engine-11 (M4.W.3, 39,244 in the sampled windows) are edges of 96 nm on
+M4, 120 nm apart, at the crossings of the top's M2 rails with its M5 straps. The database has no such
+shape there: its via ``VIA45_1_2_58_58`` carries 104 x 24 nm of M4. The lane defines a via of the same
+name with 120 x 96 nm of M4 (on its register-file bars), and the GDS merge, which reads the lane's GDS
+and then the top's DEF, puts both definitions into one cell of that name. Read back from the GDS of
+engine-11:
+
+.. code-block:: text
+
+   VIA_VIA45_1_2_58_58   M4 104x24 and 120x96, V4 24x24, M5 120x46     (engine-11 as streamed)
+   VIA_VIA45_1_2_58_58   M4 104x24, V4 24x24, M5 120x46                (restreamed, lane's vias prefixed)
+   VIA_VIA45_1_2_58_58   M4 120x96, V4 24x24, M5 120x46                (the lane's GDS)
+
+Every M2-to-M5 stack of the top thus carried a pad that reaches 36 nm beyond the rail on either side,
+onto the neighbouring M4 tracks. The earlier reading of these markers in this record and in the
+README (pads of the 0.12 um straps' vias) was wrong; the straps' width plays no part.
+
+The GDS rule now copies the lane's GDS with the prefix ``gcm_lane_`` on every cell that the lane
+defines (its 16 via cells; the kit's cells, the register-file macro and the lane's top cell keep their
+names, ``scripts/gds_prefix.py``) and merges that copy. On the restreamed GDS of engine-11, with
+lane-10's layout, the via holds only the top's shape, and the lane cell has the same area on every
+layer as the lane's own GDS (a per-layer comparison of the flattened cells, run by hand).
+
+Lvs on the corrected GDS
+------------------------
+
+``signoff run signoff/gcm_engine.toml --only lvs --out build/signoff_engine11b_lvs`` on the restreamed
+GDS ended in 954 s, its process at about 5 GB, where every attempt on the earlier GDS had outgrown the
+machine:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 954 s
+           fail shorts: 13 shorts: VDD to net13396, net11927 to u_keys.u_key_high.rdata[37], _03728_ to net16954,
+                        _19061_ to net13394, _24194_ to net17533 and 8 more
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: gcm_lane
+
+Opens (0 of 54,673 nets), ports, wells, device layers and the GDS against the database pass. The 13
+shorts are the router's (the routing check counts 17 on the database). The lvs row of
+``signoff/pending`` is no longer an item of the command.
