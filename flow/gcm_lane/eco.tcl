@@ -36,8 +36,11 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $delay_cells
 eco_buffer_ports BUFx4_ASAP7_75t_R {clk}
 
+# The route of the changed nets gets the full route's twenty iterations. The round on lane-10, bounded
+# at five, had 4,677 violations after its first iteration and 1,928 after its third, against the 55 of the
+# full route, and was stopped.
 set changed [eco_legalize]
-eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 4 10
+eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 19 10
 global_connect
 write_db build/gcm_lane/${stage}_eco_unchecked.odb
 check_placement -verbose

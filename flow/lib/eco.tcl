@@ -26,12 +26,13 @@ proc eco_record {} {
 # PORT BUFFERS
 # A port that meets logic gets a buffer of its own beside its pin. An input's loads, or an output's driver
 # alone, are sorted into buffers (buffers, inverters and delay cells), registers (the data, scan and output
-# pins of a flop, macros and blocks) and logic. A port meets logic where any of them is logic, or where an
-# input's net has both buffers and registers. This follows sign-off's own list: it took the inverters that
-# drive the engine's registered outputs (the scan flops have only QN), the lane's inputs that feed only delay
-# cells and the lane's outputs whose buffer also feeds a gate inside as buffered, and flagged pay_data[19],
-# which feeds a delay cell and a flop. The port keeps its net, and the buffer takes the other side. Ports in
-# SKIP are left alone.
+# pins of a flop) and logic, where a macro or block pin counts as logic. A port meets logic where any of them
+# is logic, or where an input's net has both buffers and registers. This follows sign-off's own list: it took
+# the inverters that drive the engine's registered outputs (the scan flops have only QN), the lane's inputs
+# that feed only delay cells and the lane's outputs whose buffer also feeds a gate inside as buffered, and
+# flagged pay_data[19], which feeds a delay cell and a flop, and the engine's scan_in and scan_out ports
+# that meet the lanes' scan pins directly (run engine-11). The port keeps its net, and the buffer takes the
+# other side. Ports in SKIP are left alone.
 proc eco_is_flop {master} {
   expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
 }
@@ -76,7 +77,9 @@ proc eco_buffer_ports {buffer_cell skip} {
       set pin [[$iterm getMTerm] getName]
       if {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]} {
         dict set kinds buffer 1
-      } elseif {[$cell getType] eq "BLOCK" || ([eco_is_flop $name] && $pin in {D SI SE QN Q})} {
+      } elseif {[$cell getType] eq "BLOCK"} {
+        dict set kinds logic 1
+      } elseif {[eco_is_flop $name] && $pin in {D SI SE QN Q}} {
         dict set kinds register 1
       } else {
         dict set kinds logic 1
@@ -115,20 +118,60 @@ proc eco_buffer_ports {buffer_cell skip} {
 
 # LEGALIZATION OF THE CHANGED CELLS
 # Cells that the round left alone are locked, so that only new and resized cells move, and afterwards
-# only the cells locked here are set free again. Blocks keep their own status: the engine's lanes are
-# LOCKED, and set to PLACED, the mirrored lanes failed the placement check (DPL-0033, padding) after
-# the first round's route. Returns the changed cells.
+# only the cells locked here are set free again. A cell that only changed its threshold voltage keeps its
+# footprint, its pins and its wires, so it is locked too and not counted as changed: in the stopped round
+# on lane-10, 120 of the 229 changed cells were such swaps, and their nets made half of the 506 that were
+# routed again. Blocks keep their own status: the engine's lanes are LOCKED, and set to PLACED, the
+# mirrored lanes failed the placement check (DPL-0033, padding) after the first round's route. Returns
+# the changed cells.
+proc eco_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  # The implant layers (LVTN, RVTN and the rest) are what a threshold swap changes; routing and cut
+  # layers must match.
+  foreach box [$master getObstructions] {
+    if {![$box isVia] && [[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lsort $shapes
+}
+
+proc eco_same_footprint {old new} {
+  expr {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight] &&
+        [eco_pin_shapes $old] eq [eco_pin_shapes $new]}
+}
+
 proc eco_legalize {} {
   global eco_masters
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set changed {}
   set locked {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+    set master [$inst getMaster]
+    set same 0
+    if {[dict exists $eco_masters $name]} {
+      set old [dict get $eco_masters $name]
+      if {$old eq [$master getName]} {
+        set same 1
+      } elseif {[eco_same_footprint [$db findMaster $old] $master]} {
+        set same 1
+        incr swapped
+      }
+    }
+    if {$same} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
@@ -139,7 +182,7 @@ proc eco_legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $changed] new or resized cells"
+  puts "eco: [llength $changed] new or resized cells; $swapped cells changed only their threshold voltage and stay"
   return $changed
 }
 
