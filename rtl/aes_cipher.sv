@@ -197,8 +197,15 @@ module aes_cipher #(
   end
 
   // A key load must never land in a slot that a block in the rounds still reads.
+  // The check starts at the first reset: before it the flops hold whatever
+  // they powered up with, and rst_n itself may still read high.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n && kl_valid && kl_ready) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && kl_valid && kl_ready) begin
       for (int slot = 0; slot < 2; slot++) begin
         assert (!(busy_q[slot] && key_slot_q[slot] == kl_slot))
           else $error("key slot %0d reloaded under a block in flight", kl_slot);

@@ -351,9 +351,16 @@ module ctr_xor
   end
 
   // Counter blocks carry a J0 flag through the cipher, which checks that
-  // every keystream block is taken by the step that expects it.
+  // every keystream block is taken by the step that expects it. The check
+  // starts at the first reset: before it the flops hold whatever they
+  // powered up with, and rst_n itself may still read high.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n && head_take) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && head_take) begin
       assert (head_j0 == j0_fire)
         else $error("keystream block taken out of order");
     end

@@ -347,8 +347,14 @@ module lane_ctrl
 
   // Keystream runs well ahead of the payload, so a job keeps its slot
   // referenced until its result leaves, long after its last block issues.
+  // The check starts at the first reset, as the others do.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n && key_loaded) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && key_loaded) begin
       assert (!referenced[victim_reg])
         else $error("key slot %0d reloaded while a job still uses it", victim_reg);
     end
