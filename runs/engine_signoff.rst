@@ -366,3 +366,73 @@ machine:
 Opens (0 of 54,673 nets), ports, wells, device layers and the GDS against the database pass. The 13
 shorts are the router's (the routing check counts 17 on the database). The lvs row of
 ``signoff/pending`` is no longer an item of the command.
+
+Sign-off of engine-11 with lane-10
+----------------------------------
+
+The engine of this pass is the database of run engine-11 with the GDS streamed again by the corrected
+rule, which carries lane-10's layout (run engine-11b in ``runs/runs.csv``) (lane-10 has lane-9's pins, checked pin by pin on the abstracts).
+Before its full run the lane's three assertions were started at the first reset (commit f2e26b5, the
+reason above); the lane's own full run repeated lane-10's figures exactly with them
+(``runs/lane_signoff.rst``). A first run of the checks that read the RTL on this engine passed gatesim's
+24 items, seed 3 included, so its pending row was removed. The full run, ``signoff run
+signoff/gcm_engine.toml --record -j 12``, took 57 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gcm_engine (not signed off): 20 passed; open: macros, routing, ir, drc, lvs, slack, clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - engine-11 with lane-10
+     - engine-11 as first streamed, with lane-9
+   * - drc
+     - 350 markers of M4.W.3, all inside the lanes; every other judged rule passes
+     - 14 of 17 items, M4.W.3 39,244, M4.S.1 20,382 and more (the merged via)
+   * - lvs
+     - 13 shorts; opens, ports, wells, devices pass (16 min)
+     - not reported (outgrew the machine)
+   * - routing
+     - 36 markers, 17 shorts, no opens
+     - the same
+   * - macros
+     - open: the lane's abstract differs from the one the layout was made with (below)
+     - pass
+   * - slack
+     - setup -114.3 ps on 348 endpoints, hold -11.5 ps at FF on 165
+     - setup -113.6 ps on 348, hold -11.5 ps on 142
+   * - electrical
+     - 76 slew pins at SS, 2 at TT, 1 capacitance pin, 16 port buffers
+     - 74 slew pins, the rest the same
+   * - clocks
+     - port skew 51.2 ps against 45.5 ps
+     - the same
+   * - ir
+     - VDD 2.69%, VSS 2.91% against 1.6%
+     - the same
+   * - gatesim
+     - pass, 24 of 24
+     - fails with seed 3
+   * - levels
+     - open: the lane's report says OPEN
+     - the same
+
+The timing figures moved by the lane's views alone: lane-10's timing views replace lane-9's, and the
+engine's database is the same.
+
+The 350 markers of M4.W.3 lie inside ``u_lane3`` (x 135 to 137 um, y 47 and 304 to 312 um, the lane's
+register files in two mirrored copies). At lane coordinates (7.80, 55.68) um, over
+``u_payload.u_ring_low``, the lane's grid puts ``VIA45_1_2_58_58`` from a 0.12 um M5 strap onto the
+register file's VSS bar, and that bar is 96 nm of M4 (the macro's LEF), so the via's M4 pad is
+120 x 96 nm, four times the minimum width, which the rule forbids. The lane's own drc sampled 36 of its
+143 windows and none of these. A trial of ``add_pdn_connect -fixed_vias {VIA45}`` on the register-file
+grid, run on lane-10's floorplan in a scratch session, still drew the same generated via, so the fix is
+open for the next build of the lane.
+
+The macros check compares the lane's abstract with the one the engine's layout was made with.
+Engine-11 was placed and routed with lane-9's abstract, whose obstructions on M1 to M5 and on the six
+implant layers end at y = 101.405 um; lane-10's end at 101.507 um. Pins and M6 are the same. The
+engine is to be rebuilt against the final lane's views.

@@ -166,3 +166,24 @@ power 44.09 mW, setup -78.2 ps, hold -0.26 ps.
 The project's own checks on this lane (``make checks`` targets, sign-off parasitics of this run):
 skew 109.0 ps at SS and 71.7 ps at FF (limit 80 ps), SLVT 88 of 38,428 instances (0.2%), and the scan
 shift through both chains (4,354 and 4,355 flops) and through the top's ten chains of engine-11.
+
+Lane-10 with the RTL's assertions from the first reset
+------------------------------------------------------
+
+The lane's three assertions start at the first reset since commit f2e26b5 (the reason is the
+engine's gate-level simulation, ``runs/engine_signoff.rst``); the synthesis ignores them, and the
+lane's layout is that of run lane-10. ``signoff run signoff/gcm_lane.toml --record -j 5`` (about
+30 minutes, beside the engine's drc) gave the same verdict and figures as lane-10's run before it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gcm_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Bench, coverage, equivalence, rtl and gatesim (24 of 24) pass with the changed RTL. The engine's
+drc finds markers inside the lanes that this run's sampled windows miss (``runs/engine_signoff.rst``).
+
+A trial session on lane-10's routed database with its extracted parasitics repaired setup by
+threshold-voltage swaps alone (``repair_timing -setup -setup_margin 20 -sequence vt_swap``): 126 cells
+swapped, none moved or added, -78.2 ps to +20.1 ps at SS, hold at FF unchanged at +2.8 ps by the
+flow's reading. Such swaps need no new route. The session saved nothing.

@@ -56,3 +56,7 @@ engine-11,gcm_engine,route eco,-89.2,-5267.2,-14.3,,697,,50805,engine_eco.rst,re
 engine-11,gcm_engine,sign-off,-113.6,-9856,-11.5,,36,,50805,engine_signoff.rst,SIGNOFF FAIL (every check but lvs): gatesim record; open routing ir drc slack clocks electrical levels; 36 routing markers 17 shorts 0 opens; gatesim seed 3 lane checker before reset; lvs alone stopped at 113 GB
 lane-10,gcm_lane,detailed route,,,,,55,,38428,lane_route.rst,route of the lane-9 global-route database to iteration 19 (12 threads; 4 h 17 min); 53 of the 55 between signal and supply at the port fan-out; finished from route.odb without the ECO round
 lane-10,gcm_lane,sign-off,-78.2,-1597,-0.3,,54,6595,38428,lane_signoff.rst,SIGNOFF OPEN: routing drc lvs slack electrical; 54 router markers 2 shorts (9117 in lane-9); 2 DRC markers; 2 LVS shorts; IR 0.557%; no ECO round
+lane-11,gcm_lane,route eco,20.1,0,2.8,,1928,,,lane_eco.rst,stopped: ECO round on lane-10's route (122 resized of which 120 by Vt; 101 delay cells; 1 port buffer; 506 nets routed again); 4677 2131 1928 violations after iterations 0 to 2; nothing kept; setup and hold are the flow's figures after repair
+lane-10,gcm_lane,vt trial,20.1,0,2.8,,,,38428,lane_signoff.rst,trial: setup repair by threshold-voltage swaps alone on the extracted routes (126 cells; no cell moved or added; no route needed); not saved
+lane-10,gcm_lane,sign-off,-78.2,-1597,-0.3,,54,6595,38428,lane_signoff.rst,SIGNOFF OPEN with the RTL's assertions from the first reset (f2e26b5): the same figures as before
+engine-11b,gcm_engine,sign-off,-114.3,-9925,-11.5,,36,7942,50805,engine_signoff.rst,SIGNOFF OPEN: engine-11 restreamed with lane-10 (lane's vias prefixed); open macros routing ir drc lvs slack clocks electrical levels; drc 350 M4.W.3 inside the lanes; lvs 13 shorts (16 min); gatesim passes

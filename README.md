@@ -10,9 +10,8 @@ One engine serves a pair of 10 GbE ports.
 ![Lane routed in run lane-10, supply nets hidden: register files on the side edges, the top's M6 bands across, the port edge at the bottom](runs/gcm_lane_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS in a first pass with the router's violations left
-in. The lane has a full sign-off report in both modes. The engine has a report for every check but lvs from one run
-(engine-11), whose routing check now ends; the lvs check outgrew the machine's memory in every attempt, the last one
-at 113 GB. Every failing or unreported item is listed in `signoff/pending`.
+in, and each has a full sign-off report of every check in both modes: the lane of run lane-10, and the engine of run
+engine-11 with lane-10's layout in its GDS. Every failing item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,9 +26,9 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | State hand-off without contention | at most 8 cycles | 6 | `+test=handoff`, 11d28dc |
 | Bench, coverage | all runs pass, 90% lines and branches | 12 of 12 pass, 99.9% lines, 98.6% branches | signoff function group, 11d28dc |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | engine 29 / 20, lane 27 / 19 | signoff mutants, 11d28dc |
-| Core clock at SS, setup | 909 ps | lane -78.2 ps, engine -113.6 ps (sign-off, func, routed) | lane-10, d93c742; engine-11, c5dc6a7 |
-| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.26 ps, engine -11.5 ps (sign-off); lane skew 109.0 ps at SS and 71.7 ps at FF (own script, sign-off parasitics) | lane-10, d93c742; engine-11, c5dc6a7 |
-| Skew through the hierarchy | 100 ps | clk 260.8 ps at SS; axil_clk 108.2 ps at SS (own flat timing) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Core clock at SS, setup | 909 ps | lane -78.2 ps, engine -114.3 ps (sign-off, func, routed) | lane-10, d93c742; engine-11 with lane-10, 6d8d5b2 |
+| Hold at FF, skew within the lane | met, 80 ps | lane hold -0.26 ps, engine -11.5 ps (sign-off); lane skew 109.0 ps at SS and 71.7 ps at FF (own script, sign-off parasitics) | lane-10, d93c742; engine-11 with lane-10, 6d8d5b2 |
+| Skew through the hierarchy | 100 ps | clk 260.8 ps at SS; axil_clk 108.2 ps at SS (own flat timing) | lane-10, d93c742; engine-11 with lane-10, 6d8d5b2 |
 | Lane cells | about 22,000 | 35,481 at synthesis, 38,428 routed | lane-10, d93c742 |
 | Top cells (lanes and macros apart) | about 13,600 | 37,186 logic cells at synthesis (48,663 placed before the trim) | signoff size, 4ddcde2; engine-5, b11d716 |
 | SRAM macros | 23 | 23 (16 x 64x64, 7 x 256x128) | |
@@ -37,8 +36,8 @@ with ideal clocks and placement parasitics, so it is an estimate until the route
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own script) | engine-11, c5dc6a7 |
 | Lane M6 kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2% routed, engine 2.6% routed (own script) | lane-10, d93c742; engine-11, c5dc6a7 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.557% (sign-off); top 2.91% (sign-off, VSS at u_lane0) | lane-10, d93c742; engine-11, c5dc6a7 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN: 54 router markers and 2 shorts, 2 DRC markers, 2 LVS shorts, setup -78.2 ps, 12 slew pins, one port buffer; engine SIGNOFF FAIL in one run of every check but lvs: gatesim fails (a lane assertion samples the reset one edge before it arrives, seed 3), routing, drc, ir, slack, clocks, electrical and levels open, lvs not reported (the command outgrows the memory) | lane-10, d93c742; engine-11, c5dc6a7 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.557% (sign-off); top 2.91% (sign-off, VSS at u_lane0) | lane-10, d93c742; engine-11 with lane-10, 6d8d5b2 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN: 54 router markers and 2 shorts, 2 DRC markers, 2 LVS shorts, setup -78.2 ps, 12 slew pins, one port buffer; engine SIGNOFF OPEN: 350 DRC markers inside the lanes, 13 LVS shorts, 36 router markers and 17 shorts, the lane's abstract changed since the layout, setup -114.3 ps, hold -11.5 ps, port skew, 76 slew pins, 16 port buffers, IR, levels | lane-10, d93c742 (sign-off at f2e26b5); engine-11 with lane-10, 6d8d5b2 (sign-off at f2e26b5) |
 
 ## Status
 
@@ -47,15 +46,19 @@ vectors and an independent AES-GCM, the Murphi models of segment ordering (no er
 at full size with 23 macros, the testbench with twelve runs, coverage and mutants in CI, constraints by mode, and both
 levels placed at 909 ps within 5% of the period at SS.
 
-First full pass to GDS (runs lane-10 and engine-11):
+First full pass to GDS (runs lane-10 and engine-11, the engine's GDS carrying lane-10):
 
 - Lane: pins spread evenly over the port edge, a buffer on each input that reaches logic, `scan_out` drivers placed
   before the global route (`runs/lane_pin_spread.rst`), global route without overflow at -13.0 ps. Run lane-10 takes
   the detailed route to its twentieth iteration (4 h 17 min on twelve threads), which leaves 55 violations against
   the 9,117 of the three-iteration route of lane-9; all but two lie between a signal and a supply net in the port
   fan-out (`runs/lane_route.rst`). Sign-off is OPEN on routing (54 markers, 2 shorts), drc (2 markers), lvs
-  (2 shorts), slack (setup -78.2 ps on the ring write-data path) and electrical (12 slew pins, one port buffer); no
-  ECO round ran on this lane (`runs/lane_signoff.rst`).
+  (2 shorts), slack (setup -78.2 ps on the ring write-data path) and electrical (12 slew pins, one port buffer)
+  (`runs/lane_signoff.rst`); a second run with the RTL's assertions from the first reset repeated every figure. The
+  ECO round on this lane (run lane-11) was stopped in its route, bounded at five iterations, at 1,928 violations
+  after the third; nothing of it was kept. Its repair had met setup mostly by threshold-voltage swaps, and a trial
+  of those swaps alone takes setup from -78.2 to +20.1 ps with no cell moved or added and no new route
+  (`runs/lane_eco.rst`).
 - Engine: run engine-10 has interface bands of 44.4 um and places the top's cells at a lower density
   (`runs/engine_spine_bands.rst`); its detailed route converges to 105 violations in five iterations
   (`runs/engine_route.rst`). The ECO round on its routes (`flow/gcm_engine/eco.tcl`, run engine-11) repairs slew,
@@ -64,30 +67,35 @@ First full pass to GDS (runs lane-10 and engine-11):
   slew misses from 295 pins to 74, but setup went from -82.8 to -113.6 ps: the merge's select path starts with
   66.6 ps of negative skew and a repair clone on a long wire, and the payload inputs carry two delay cells where one
   would hold. The make flow finishes the engine from the ECO round.
-- Engine sign-off (`runs/engine_signoff.rst`): one run of every check but lvs on engine-11 ends with SIGNOFF FAIL,
-  20 checks passing. The routing check now ends (36 markers and 17 shorts, most at the state and key macros'
-  read-data pins, no opens). Gatesim fails with one random start state, where the lane's keystream-order assertion
-  samples `rst_n` one edge before the reset reaches the lane; the guard it needs changes the lane's synthesized
-  netlist, so it waits for the lane's next build. The M4 markers of the drc check lie at the top grid's via stacks
-  from M2 to M5, under M5 straps of 0.12 um whose vias carry 46 nm pads on M4; the lane's wider straps have none.
-  The lvs check's own process grew to 113 GB in 68 minutes and was stopped, as in every earlier attempt; it stays a
-  `tool:` row, and no own check stands in for it.
-- Own checks on the final databases of runs lane-10 and engine-11, with their sign-off parasitics and drop analysis:
+- Engine GDS: the lane and the top name a generated via alike (`VIA45_1_2_58_58`, 120 x 96 nm of M4 in the lane,
+  104 x 24 nm in the top), and the merge by cell name gave the top's via the lane's pad too, at every M2-to-M5 stack
+  of the top grid. That made the drc check's 39,244 M4 width markers of engine-11, and under it the lvs check outgrew
+  the machine in every attempt. The merge now takes a copy of the lane's GDS whose own cells carry a prefix
+  (`scripts/gds_prefix.py`); the engine's GDS was streamed again from engine-11's database with lane-10's layout.
+- Engine sign-off (`runs/engine_signoff.rst`): one full run on that GDS ends with SIGNOFF OPEN, 20 checks passing
+  (57 minutes on twelve cores). Lvs reports for the first time: 13 shorts, the router's, with opens, ports and the
+  rest passing. Drc has 350 markers left, all inside the lanes, where the lane's register-file grid puts a 96 nm M4
+  pad on the register files' supply bars (the lane's own run sampled none of those windows). Gatesim passes now that
+  the lane's assertions start at the first reset. Routing (36 markers, 17 shorts, no opens), slack (setup -114.3 ps,
+  hold -11.5 ps), clocks, electrical (76 slew pins, the 16 scan ports without a buffer), ir and levels are open, and
+  macros too: the engine was made with lane-9's abstract, whose obstructions end 0.102 um short of lane-10's.
+- Own checks on the final databases of runs lane-10 and engine-11, with the parasitics and drop analysis of the last
+  sign-off runs:
   the scan shift runs through every chain of both levels; skew inside the lane 109.0 ps at SS (limit 80 ps) and through the
   hierarchy 260.8 ps (limit 100 ps); flat setup -115.6 ps and hold -34.6 ps; SLVT 0.2% and 2.6%; channels 5.33 and
   2.16 um; drop at the clock cells through both levels up to 4.00% at 1.25 times virus power (limit 2.0%, maps in
-  `runs/ir_maps/`). The reset check (`scan_out` unknown after reset on the final netlists) was last run on
-  lane-9 and engine-10. The engine of this pass was built against lane-9's views and carries lane-9's GDS; lane-10 has
-  the same pins.
+  `runs/ir_maps/`). The reset check, which `make check-reset` now also runs on the final netlists, finds `scan_out`
+  unknown after reset at both levels, since the last flop of each chain has no reset. The engine of this pass was
+  placed and routed against lane-9's views; lane-10 has the same pins.
 
 Open:
 
 - No level passes sign-off; `signoff/pending` lists every failing item of both levels' runs and the open items of
-  the project's own checks. Closure needs the ECO round carried through on both levels and signed off (its port-buffer
-  step now follows sign-off's list), port registers of one port on one clock branch and the merge's select register
-  with its output registers in the top's tree, M5 straps of the lane's width in the top's grid, the lane's assertion
-  guard (next lane build), and the engine rebuilt against lane-10's views with its GDS. The engine's lvs check needs a
-  machine with more memory than this one's 47 GB and 80 GB of swap, or a corrected command.
+  the project's own checks. Closure needs the ECO round carried through on both levels and signed off (threshold
+  swaps now keep their wires, and the port-buffer step counts a block pin as logic, as sign-off does), port
+  registers of one port on one clock branch and the merge's select register with its output registers in the top's
+  tree, a register-file via in the lane's grid whose M4 pad is not 96 nm, a lane build from the changed RTL, and the
+  engine rebuilt against the final lane's views.
 - Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
@@ -99,7 +107,11 @@ Open:
 The RTL is frozen at commit 4ddcde2. A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message. Changed since: e6b6aa3, each lane's `ct_beat` registered before the dispatcher's
 backlog count (reason: `runs/engine_trial_tree.rst`, -78.7 ps) and the state and key answer check started at the
-first reset (reason: the lane's gate-level simulation, `runs/lane_signoff.rst`).
+first reset (reason: the lane's gate-level simulation, `runs/lane_signoff.rst`); f2e26b5, the lane's three
+assertions started at the first reset (reason: the engine's gate-level simulation with seed 3,
+`runs/engine_signoff.rst`). The lane of this pass was synthesized from the RTL before f2e26b5; the change touches
+only assertions, which synthesis ignores, and sign-off's equivalence checks pass on it, but a new synthesis gives
+another netlist, so `make` builds the lane afresh.
 
 ## Layout of the repository
 
