@@ -428,9 +428,11 @@ register files in two mirrored copies). At lane coordinates (7.80, 55.68) um, ov
 ``u_payload.u_ring_low``, the lane's grid puts ``VIA45_1_2_58_58`` from a 0.12 um M5 strap onto the
 register file's VSS bar, and that bar is 96 nm of M4 (the macro's LEF), so the via's M4 pad is
 120 x 96 nm, four times the minimum width, which the rule forbids. The lane's own drc sampled 36 of its
-143 windows and none of these. A trial of ``add_pdn_connect -fixed_vias {VIA45}`` on the register-file
-grid, run on lane-10's floorplan in a scratch session, still drew the same generated via, so the fix is
-open for the next build of the lane.
+143 windows and none of these. Trials of the lane's power grid on lane-10's floorplan, in scratch
+sessions: ``add_pdn_connect -fixed_vias {VIA45}`` still drew the generated via, ``-dont_use_vias`` left
+VDD unconnected, and ``-max_rows 1 -max_columns 1`` draws the kit's one-cut ``VIA45`` (M4 46 x 24 nm)
+on each of the 1,184 crossings, with both nets connected. The lane's grid now takes that setting
+(``flow/gcm_lane/pdn.tcl``), for its next build; the lane of this pass has the old via.
 
 The macros check compares the lane's abstract with the one the engine's layout was made with.
 Engine-11 was placed and routed with lane-9's abstract, whose obstructions on M1 to M5 and on the six

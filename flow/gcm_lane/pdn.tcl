@@ -41,11 +41,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # REGISTER FILES
 # Their supply pins are horizontal M4 bars. A dense M5 grid over each one carries its 2.5 mW up to M6,
 # where the core straps alone left it the worst drop in the lane. The grid has no halo, because a
-# halo also strips the core straps from the rows beside the macro.
+# halo also strips the core straps from the rows beside the macro. The bars are 96 nm tall, and a via
+# generated over the whole crossing (VIA45_1_2_58_58) draws a 120 x 96 nm M4 pad, an even multiple of the
+# M4 width that the deck forbids (M4.W.3, 350 markers inside the lanes in the engine's run of engine-11
+# with lane-10). One cut a crossing takes the kit's VIA45, whose M4 is 46 x 24 nm; it halves the cuts
+# on the 1,184 crossings.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M4 M5} -max_rows 1 -max_columns 1
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen

@@ -94,8 +94,8 @@ Open:
   the project's own checks. Closure needs the ECO round carried through on both levels and signed off (threshold
   swaps now keep their wires, and the port-buffer step counts a block pin as logic, as sign-off does), port
   registers of one port on one clock branch and the merge's select register with its output registers in the top's
-  tree, a register-file via in the lane's grid whose M4 pad is not 96 nm, a lane build from the changed RTL, and the
-  engine rebuilt against the final lane's views.
+  tree, a lane build from the changed RTL and grid (the register-file via now has one cut and a 24 nm M4 pad), and
+  the engine rebuilt against the final lane's views.
 - Cell counts are well above the requirements' figures (lane 35,481 against about 22,000, top 37,186 logic cells
   against about 13,600). The registered lane ports, the lane's job, key and state registers and the 20-block keystream
   queue that the virus throughput needs account for most of it (`runs/lane_first_synthesis.rst`,
