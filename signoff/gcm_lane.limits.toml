@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Partition outline, 1.2:1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12300
