@@ -57,7 +57,8 @@ foreach chain $scan_chains {
   [$block_db findBTerm [lindex $chain 1]] disconnect
 }
 foreach chain $scan_chains clock $scan_clocks {
-  stitch_chain [leaf_scan_order $clock 5.4] {*}$chain
+  lassign $chain scan_in scan_out
+  stitch_chain [lindex [end_on_reset [list [leaf_scan_order $clock 5.4]] [list $scan_out]] 0] $scan_in $scan_out
 }
 
 # Buffers that placement repair put ahead of the old scan inputs may now drive nothing.

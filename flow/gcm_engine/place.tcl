@@ -25,7 +25,8 @@ global_placement -timing_driven -density 0.45 -routability_driven -pad_left 1 -p
 # SCAN CHAINS
 # Chain 8 holds the flops on clk and chain 9 those on axil_clk, so no chain crosses a clock.
 foreach chain $scan_chains clock $scan_clocks {
-  stitch_chain [scan_order $clock 5.4] {*}$chain
+  lassign $chain scan_in scan_out
+  stitch_chain [lindex [end_on_reset [list [scan_order $clock 5.4]] [list $scan_out]] 0] $scan_in $scan_out
 }
 
 # New scan flops and placement buffers join the rails.

@@ -38,8 +38,9 @@ set half [expr {[llength $flops] / 2}]
 foreach chain $scan_chains {
   [[ord::get_db_block] findBTerm [lindex $chain 1]] disconnect
 }
-stitch_chain [lrange $flops 0 [expr {$half - 1}]] {scan_in[0]} {scan_out[0]}
-stitch_chain [lrange $flops $half end] {scan_in[1]} {scan_out[1]}
+set chains [end_on_reset [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {scan_out[0] scan_out[1]}]
+stitch_chain [lindex $chains 0] {scan_in[0]} {scan_out[0]}
+stitch_chain [lindex $chains 1] {scan_in[1]} {scan_out[1]}
 
 # Buffers that placement repair put ahead of the old scan inputs may now drive nothing.
 set removed 0

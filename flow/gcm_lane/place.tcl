@@ -22,8 +22,9 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 # SCAN CHAINS
 set flops [scan_order clk 5.4]
 set half [expr {[llength $flops] / 2}]
-stitch_chain [lrange $flops 0 [expr {$half - 1}]] {scan_in[0]} {scan_out[0]}
-stitch_chain [lrange $flops $half end] {scan_in[1]} {scan_out[1]}
+set chains [end_on_reset [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {scan_out[0] scan_out[1]}]
+stitch_chain [lindex $chains 0] {scan_in[0]} {scan_out[0]}
+stitch_chain [lindex $chains 1] {scan_in[1]} {scan_out[1]}
 
 # New scan flops and placement buffers join the rails.
 global_connect

@@ -117,3 +117,86 @@ proc stitch_chain {flops scan_in scan_out} {
   }
   puts "scan chain $scan_in -> $scan_out: [llength $flops] flops"
 }
+
+# Registers behind the control outputs (valid, ready, last, resp), through buffers and inverters.
+# The reset clears them and they stay known while the ports are idle.
+proc reset_registers {} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {(valid|ready|last|resp)(\[[0-9]+\])?$} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers $inst
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# END EACH CHAIN ON A RESET REGISTER
+# The last flop of a chain drives scan_out, and a flop without a reset leaves that port unknown after
+# reset. Each chain takes the reset register of its clock nearest to its output port as its last link.
+proc end_on_reset {chains outputs} {
+  set block [ord::get_db_block]
+  set flops [concat {*}$chains]
+  set candidates {}
+  foreach inst [reset_registers] {
+    if {[lsearch -exact $flops $inst] >= 0} {
+      lappend candidates $inst
+    }
+  }
+  set ends {}
+  foreach output $outputs {
+    set box [[$block findBTerm $output] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst $candidates {
+      if {[lsearch -exact $ends $inst] >= 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no reset register left to end the chain of $output"
+    }
+    lappend ends $best
+  }
+  set result {}
+  foreach chain $chains end $ends output $outputs {
+    set kept {}
+    foreach inst $chain {
+      if {[lsearch -exact $ends $inst] < 0} {
+        lappend kept $inst
+      }
+    }
+    lappend kept $end
+    lappend result $kept
+    puts "scan: $output ends on [$end getName]"
+  }
+  return $result
+}
