@@ -141,11 +141,13 @@ if {$slots < $total} {
 }
 place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 
-# EVEN PIN PITCH
-# The pin placer packs each group at its minimum distance next to the cells it serves: ld_data came
-# 72 nm apart and sv_data 49 nm apart, against 77 nm over the edge, and the detailed router could not
-# reach the packed pins (runs/lane_route.rst). Each group is spread evenly over its region in the
-# order the placer chose, alternating M3 and M5, so that each layer carries a pin every second slot.
+# EVEN PIN PITCH BETWEEN THE STRAPS
+# The pin placer packs each group at its minimum distance next to the cells it serves, and the router
+# could not reach pins 49 to 72 nm apart (runs/lane_route.rst). Under an M5 supply pair the M5 tracks
+# are taken and the M3 tracks carry the pair's via stacks to the rails, so a pin there has to jog at
+# once (run lane-10 left 53 of its last 55 violations there). pdngen centres the first strap of a pair
+# on its offset. Each group is spread evenly over the
+# parts of its region between the pairs, in the order the placer chose, alternating M3 and M5.
 set pin_size {}
 foreach bterm [$block_db getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -160,16 +162,50 @@ foreach layer $pin_layers {
   set grid [$block_db findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   dict set tracks $layer [lsort -integer -unique [$grid getGridX]]
 }
-proc nearest_track {grid x} {
-  set index [lsearch -sorted -integer -bisect $grid $x]
-  set best [lindex $grid [expr {max($index, 0)}]]
-  set next [lindex $grid [expr {$index + 1}]]
-  if {$next ne "" && abs($next - $x) < abs($best - $x)} {
-    set best $next
+
+set strap_keepout 0.05
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+proc free_intervals {low high} {
+  upvar core_margin core_margin m5_strap_offset offset m5_strap_pitch pitch pair_width pair_width \
+    strap_keepout keepout m5_strap_width width
+  set intervals {}
+  set start $low
+  set first [expr {int(floor(($low - $core_margin - $offset - $pair_width - $keepout) / $pitch))}]
+  for {set k $first} {1} {incr k} {
+    set pair_low [expr {$core_margin + $offset + $k * $pitch - $width / 2 - $keepout}]
+    set pair_high [expr {$pair_low + $pair_width + 2 * $keepout}]
+    if {$pair_low >= $high} {
+      break
+    }
+    if {$pair_high <= $start} {
+      continue
+    }
+    if {$pair_low > $start} {
+      lappend intervals [list $start $pair_low]
+    }
+    set start [expr {max($start, $pair_high)}]
+  }
+  if {$start < $high} {
+    lappend intervals [list $start $high]
+  }
+  return $intervals
+}
+
+proc track_in {grid low high target used} {
+  set best ""
+  foreach x $grid {
+    if {$x < $low || $x > $high || [dict exists $used $x]} {
+      continue
+    }
+    if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+      set best $x
+    }
   }
   return $best
 }
+
 set spread 0
+set used {}
 foreach {names low high} $regions {
   set placed {}
   foreach port [get_ports $names] {
@@ -178,12 +214,30 @@ foreach {names low high} $regions {
     lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
   }
   set placed [lsort -integer -index 0 $placed]
-  set count [llength $placed]
-  set step [expr {($high - $low) / $count}]
+  set intervals [free_intervals $low $high]
+  set free 0.0
+  foreach interval $intervals {
+    set free [expr {$free + [lindex $interval 1] - [lindex $interval 0]}]
+  }
+  set step [expr {$free / [llength $placed]}]
   set index 0
   foreach entry $placed {
     set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-    set x [nearest_track [dict get $tracks $layer] [expr {round(($low + ($index + 0.5) * $step) * $dbu)}]]
+    set offset [expr {($index + 0.5) * $step}]
+    foreach interval $intervals {
+      lassign $interval interval_low interval_high
+      if {$offset <= $interval_high - $interval_low} {
+        break
+      }
+      set offset [expr {$offset - ($interval_high - $interval_low)}]
+    }
+    set x [track_in [dict get $tracks $layer] [expr {round($interval_low * $dbu)}] \
+      [expr {round($interval_high * $dbu)}] [expr {round(($interval_low + $offset) * $dbu)}] \
+      [expr {[dict exists $used $layer] ? [dict get $used $layer] : {}}]]
+    if {$x eq ""} {
+      error "lane pins: no free $layer track for [lindex $entry 1] between [format %.3f $interval_low] and [format %.3f $interval_high] um"
+    }
+    dict set used $layer $x 1
     lassign [dict get $pin_size $layer] width height
     place_pin -pin_name [lindex $entry 1] -layer $layer -location [list [expr {double($x) / $dbu}] [expr {$height / 2}]] \
       -pin_size [list $width $height] -force_to_die_boundary

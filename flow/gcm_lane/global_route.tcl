@@ -32,11 +32,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 detailed_placement
 
 # GLOBAL ROUTE
-# M6 carries the obstructions of the free stripes, so the router already sees two thirds of it. The
-# platform's 25% adjustment left 110 overflows in the pin fan-out along the bottom edge, so 10% is
-# reserved here.
+# M6 carries the obstructions of the free stripes, so the router already sees two thirds of it. With
+# 10% on every layer the detailed router met 34,393 violations after its first pass (run lane-10),
+# most of them on M2 and M3, where pin access and the rails' via stacks take tracks that the global
+# router counts as free. Those layers keep more in reserve. The platform's 25% had overflowed only in
+# the pin fan-out, which the pins between the straps now relieve.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.10
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-$max_layer 0.10
 pin_access
 global_route -congestion_report_file build/gcm_lane/groute_congestion.rpt -allow_congestion -verbose
 

@@ -21,21 +21,21 @@ set upper_pair [expr {($free_end + $period) / 2 - $pair / 2 - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $lower_pair
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $upper_pair
 
-# S-box array straps
-# The S-box columns get an M5 pair halfway between the regular ones, which halves the strap pitch
-# where the drop is worst.
-set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
-lassign $sbox_region fx1 fy1 fx2 fy2
-set first [expr {ceil(($fx1 * $core_width - 0.3) / 2.7) * 2.7 + 0.3 + 1.35}]
-set count [expr {int(($fx2 - $fx1) * $core_width / 2.7)}]
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset $first -number_of_straps $count
+# The S-box columns had a second M5 pair halfway between the regular ones. A core grid's straps run
+# its full height, so that set also crossed the port fan-out below the array, where its via stacks
+# took M3 and M4 from the pins' nets (run lane-10 left 53 of its last 55 route violations there). It
+# is left out: the estimated drop rises from 0.634% to 0.661% on VDD, against the lane's 0.8%.
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Two cuts a stack from the rails to M5, where the full strap width took six. The narrower pads leave
+# four more M3 tracks under every pair for signals, at 0.02 points of estimated drop (0.615% to 0.634%).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES

@@ -12,7 +12,7 @@ set_thread_count $::env(THREADS)
 # of the third (run lane-9 stopped after the third). The route now runs twenty iterations (the router
 # counts from zero, so an end of 19 runs iterations 0 to 19) on the threads of ROUTE_THREADS, with no
 # other route beside it; the violations left are reported by signoff.
-detailed_route -output_drc build/gcm_lane/route_drc.rpt -droute_end_iter 19 -verbose 1
+detailed_route -output_drc build/gcm_lane/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 19 -verbose 1
 check_antennas
 
 save_stage $block route

@@ -23,8 +23,15 @@ proc m6_period {die_height} {
   return [expr {$die_height / max(1, round($die_height / 10.8))}]
 }
 
+# M5 STRAPS
+# Supply pairs across the core, offset from its left edge. The bottom edge's pins stand between them.
+set m5_strap_width 0.216
+set m5_strap_spacing 0.096
+set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
+
 # S-BOX ARRAY
-# Fractions of the core that hold the AES round, in the middle of the lane. The grid is denser there.
+# Fractions of the core that hold the AES round, in the middle of the lane.
 set sbox_region {0.30 0.42 0.78 0.96}
 
 # SCAN
