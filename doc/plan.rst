@@ -24,12 +24,12 @@ Timing is closed at SS (0.63 V, 100 C) with hold also at FF, and IR drop is anal
    * - Lane partition
      - ``gcm_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 22,000 each (first cut)
+     - 35,500 each (first estimate 22,000)
      - 4 ``fakeregfile_64x64``
    * - Top
      - ``gcm_engine``
      -
-     - 13,600 own, about 102,000 with the lanes (first cut)
+     - 39,800 own, of which 36,900 logic cells (first estimate 13,600), about 180,000 with the lanes
      - 7 ``fakeram_256x128``
 
 The lane is hardened once and placed four times, so ``gcm_engine`` instantiates it without parameter overrides.
@@ -37,6 +37,15 @@ The sizing parameter ``AES_COLUMNS`` (AES state columns per round pass, in ``gcm
 The value 3 does not divide the four columns and is rejected at elaboration.
 At 2 every cycle count of the AES datapath doubles.
 The value is set after the first synthesis to bring the lane nearest 22,000 cells.
+
+The cell counts are those of synthesis (runs lane-10 and engine-11b, 35,481 and 39,765 cells, of which
+signoff counts 33,099 and 36,936 as logic cells). The requirements' figures were first estimates, and the
+size check's ceilings in the locked limits (44,000 and 27,200 cells) come from the first-cut plan.
+Most of the lane's excess is in GHASH, lane control, the counter unit and the staging buffer, whose
+registers the first cut counted low, and in the 20-block keystream queue that the virus run needs.
+Most of the top's is the top side of the lane ports, registered on both sides (about 5,900 flops),
+and the dispatcher's job records. No logic was added or left out to meet a size (see Measured after the
+first placement).
 
 
 Clocks, resets and modes
