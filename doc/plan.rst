@@ -418,6 +418,26 @@ The lane routes on M1 to M6.
 M6 runs horizontally at a 64 nm pitch, so the lane's 86 um height has about 1,340 M6 tracks.
 A third of them (about 450) stay free for the top's merge and state buses that cross the lane, and the lane's own M6 straps come out of the remaining two thirds.
 
+Lane abstract
+~~~~~~~~~~~~~
+
+The top is built on an abstract of the lane that depends only on the floorplan, so every lane stage from the floorplan on writes the same ``gcm_lane.lef`` and the top can be started on the lane's floorplan.
+``flow/gcm_lane/abstract.tcl`` builds it from three sources:
+
+* the outline, over which M1 to M5 and the six threshold-voltage implant layers are blocked whole, since the lane may place and route anywhere below M6,
+* the signal pins, which are placed and fixed at the floorplan,
+* the M6 rule of ``flow/gcm_lane/setup.tcl`` and ``pdn.tcl``, which gives the supply straps as the VDD and VSS pins and blocks the two used thirds of every M6 period except the straps and 96 nm on either side of them.
+
+The straps are computed from the rule and not read back.
+From the grid stage on, the script stops if the database holds other M6 straps than the rule gives, and a copy of it with a wider strap pair does stop on lane-10's final database.
+
+On lane-10 the floorplan, grid and final databases give the same file (``diff`` is empty).
+Its 1,414 signal pins, 36 supply straps and 36 M6 blockages equal those of the routed abstract that engine-11 was built with.
+Only the M1 to M5 and implant blockages grow, from the routed extent (x 0.421 to 120.659 um, y 0 to 101.507 um) to the full outline of 120.96 x 101.52 um.
+The engine's floorplan stage reads the new file and logs the same outline, lane placement and pins as engine-11.
+
+The supply pins change together with the top grid (see the top grid over the lanes, under power and IR drop).
+
 Engine
 ~~~~~~
 
@@ -542,14 +562,175 @@ Clock tree
 ----------
 
 Skew is held to 80 ps within a lane and to 100 ps through the hierarchy.
-``clk`` enters on the west edge of the spine and runs along it to the centre, from where a balanced tree reaches the four lane clock pins and the top's registers.
-By symmetry the four lane pins are at equal distance from the centre.
-The top's tree is balanced to the lane's insertion delay, read from the lane's timing view, and SRAM clock pins sit on the register tree.
-
-``axil_clk`` serves only the west end of the spine.
-It is built to the same insertion delay as ``clk`` at the crossing registers, so that the paths between the two clocks see only the skew of the two trees and the port skew that the constraints already add.
-
 Flops and clock gates come from LVT, and SLVT is used only by timing repair, so that it stays under 25% of instances.
+
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+The top's ``clk`` tree is a trunk laid out from the floorplan, with local trees from the tree builder below its taps.
+It replaces the stock builder, which on engine-11 gave 1,680 clock buffers and 14 cells from the port to a port register.
+``axil_clk`` gets a tree of its own, matched stage for stage to the ``clk`` trunk, in place of the 18 BUFx12 in series at its port.
+
+The trunk is built on these points of the floorplan, which the script finds by query from the ports and the lane instances (values of engine-11, unchanged by the new lane abstract):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Point
+     - x, y (um)
+     - Note
+   * - ``clk`` port
+     - 0, 276.14
+     - west edge, top of the upper band
+   * - ``axil_clk`` port
+     - 0, 199.73
+     - west edge, level with the macro row
+   * - ``clk`` pins of ``u_lane0``, ``u_lane1``
+     - 76.29 and 202.58, 279.74
+     - R0, port edge at the bottom
+   * - ``clk`` pins of ``u_lane2``, ``u_lane3``
+     - 76.29 and 202.58, 102.58
+     - MX, port edge at the top
+   * - Trunk centre
+     - 139.43, 191.16
+     - logic channel between ``u_state.g_macro[0]`` and ``u_state.g_macro[1]``
+   * - Arm corners
+     - 76.29 and 202.58, 191.16
+     - logic channels between the macro pairs
+   * - Band taps
+     - 76.29 and 202.58, 126.90 and 255.30
+     - middle of each interface band
+   * - Macro clock pins
+     - y 232.62
+     - seven ``fakeram_256x128``
+
+The lane pins mirror each other about the spine's centre line (y 191.16 um), and the trunk centre lies midway between them in x.
+An H from the centre therefore reaches all four with the same wire, 63.14 um along the centre line and 88.58 um along the channel, 151.72 um in all.
+Below the taps sit 11,029 flops (3,671 in the lower band, 3,193 in the macro row's channels and 4,165 in the upper band), 40 clock gates and the seven macros.
+
+Every trunk stage is a BUFx12 (LVT) placed by the script:
+
+#. The root, beside the ``clk`` port.
+#. Three repeaters over the 224.4 um to the trunk centre, east along the top of the upper band and then south in the centre channel.
+#. One buffer at the trunk centre, driving both arms along the centre line.
+#. One buffer at each arm corner, driving two legs.
+#. The lane leg, one buffer driving the 88.58 um up and down the channel to the two lane pins on that side.
+#. The register leg, a delay section of buffers followed by the taps of the two band quadrants on that side and of the macro row's channels.
+
+Below each tap the tree builder makes a local tree for that tap's flops and clock gates only.
+The macros' clock pins are hung on the register tree as before.
+The lanes' insertion delay (about 248 ps at SS) is far longer than a local tree, and the delay section makes up the difference.
+It is built from buffers and not from wire, because ASAP7 has one set of wire parasitics for every corner, so only cell delay changes between SS and FF, as it does inside the lane.
+Both legs share the trunk up to the arm corners.
+Beyond them only the lane leg's 88.58 um and the local trees' wires are unmatched, a few picoseconds that do not change with the corner and fall inside the 10 ps allowed for centring below.
+
+The trunk nets get a non-default rule of double width and double spacing on M6 and M7 and are routed on those two layers before any signal.
+The local trees keep the builder's rules and the lower layers.
+
+``axil_clk`` starts at a root beside its port and runs a trunk with the same stages and the same wire per stage as the ``clk`` path from its root to a band tap, folded into the west channel of the macro row.
+Its tap feeds a local tree over the AXI4-Lite registers (451 flops at the west end of the spine), built like a band quadrant's.
+Matching by stage rather than by a delay chain at one point keeps both clocks together at SS and at FF.
+
+Insertion and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's insertion delay is the minimum and maximum clock tree path at its ``clk`` pin in lane-10's timing views.
+The trunk figures are planning values.
+We take a trunk stage with its short wire as 32 ps at SS, a little under the mean cell delay of engine-11's clock buffers (34.6 ps, flow extraction), and FF figures as the SS figures times 0.62, the ratio of the lane's mean insertion at FF to that at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - SS (ps)
+     - FF (ps)
+   * - Root to the arm corners, 6 stages over 287.5 um
+     - 192
+     - 119
+   * - Lane leg to the lane pin, 1 stage over 88.6 um
+     - 32
+     - 20
+   * - Lane insertion, lane-10 views
+     - 209.3 to 286.1
+     - 126.9 to 180.7
+   * - Lane flops
+     - 433 to 510, mean 472
+     - 266 to 320, mean 293
+   * - Register leg, delay section and local tree
+     - 280
+     - 174
+   * - Top flops, port registers included
+     - 472 +/- 20
+     - 293 +/- 12
+
+The skew through the hierarchy is the spread of all flops' arrivals.
+Most of it is the lane's own spread (76.9 ps at SS and 53.8 ps at FF in lane-10's views, limit 80 ps), so the top keeps its flops inside the lanes' window:
+
+* the four lane pins within 5 ps of each other, by matched lengths and mirrored legs,
+* the mean of the top's flops within 10 ps of the mean of the lanes' flops, at SS and at FF,
+* every top flop within 20 ps of the top's mean at SS and within 12 ps at FF.
+
+With lane-10's views the top's flops then lie at most 30 ps from the lanes' mean at SS (22 ps at FF), inside the lanes' half-window of 38.4 ps (26.9 ps), and the skew through the hierarchy is at most 76.9 + 5 = 81.9 ps at SS and 58.8 ps at FF.
+With any lane tree that meets its 80 ps, the bound is the larger of the lane's spread and 60 ps, plus 5 ps, which is within 100 ps.
+The delay section follows the lane's insertion one stage for about 32 ps, so a shorter lane tree shortens it, and its stage count is set from the lane views that the tree stage reads.
+
+Port skew is judged at the port registers, 909 on ``clk`` and 450 on ``axil_clk`` in engine-11b, each within 5% of its period or 30 ps of their mean, whichever is larger.
+That is 45.5 ps for ``clk`` and 90.9 ps for ``axil_clk``, and the top's window of 40 ps meets both.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Each data port's register is placed next to its pin.
+The script walks the port list of the netlist, follows each input through buffers to its first flop and each output back to the flop that drives it, and moves that flop to the pin's height just inside the edge before legalization.
+On engine-11 many stood far from their pins (flow database, distance from pin to flop):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Registers
+     - Median (um)
+     - Largest (um)
+   * - ``s_axis_pay_tdata``
+     - 125
+     - 5.9
+     - 21.3
+   * - ``desc_data``
+     - 260
+     - 9.9
+     - 85.2
+   * - ``s_axil_rdata``
+     - 32
+     - 17.7
+     - 21.0
+   * - ``patch_data``
+     - 144
+     - 8.4
+     - 23.6
+   * - ``m_axis_seg_tdata``
+     - 128
+     - 72.2
+     - 90.7
+   * - ``m_axis_seg_tuser``
+     - 51
+     - 63.2
+     - 117.4
+
+The registers of the west edge (payload, descriptors, AXI4-Lite) and of the east edge (segments and patch records) form local trees of their own, tapped from the register legs, with their leaves set to the top's mean arrival at SS.
+
+Input hold is sized after the tree from the real arrival at FF.
+An input's minimum delay is counted from the mean arrival of its clock, so each input gets at most one delay cell, chosen to cover its register's arrival at FF less that mean, plus the register's hold time and the 8 ps hold uncertainty, less the path it already has.
+
+The flow changes for this structure are:
+
+* ``flow/gcm_engine/place.tcl`` moves the port registers to their pins after global placement and before the scan chains are stitched.
+* ``flow/gcm_engine/cts.tcl`` places the trunk buffers at the points above, connects the root, the legs and the taps, sorts the flops and clock gates to the taps by location, and runs ``clock_tree_synthesis -clk_nets`` with the tap nets and every gated net below them. It gives the trunk nets ``create_ndr`` and ``assign_ndr`` at double width and spacing, sets the delay section's stage count from the lane's SS view, then adds or removes one stage at a time until the top's mean lies within 10 ps of the lanes' mean at SS on placement parasitics. The same is done for ``axil_clk``, and the chain after its port is no longer built.
+* ``flow/lib/clock.tcl`` gets a procedure that places a buffer between a driver and a set of sinks, for the trunk's repeated stages, and ``flow/lib/balance.tcl`` keeps moving clock gates within their own tap's tree but no longer moves the lanes' ``clk`` pins.
+* ``flow/gcm_engine/global_route.tcl`` keeps the trunk's rule (only the local trees' rules are taken off), routes the trunk nets alone first on M6 and M7, and then the rest.
+* Input hold is sized in ``cts.tcl`` before the general hold repair, one delay cell an input, from the FF arrival.
 
 
 Power and IR drop
@@ -592,7 +773,7 @@ IR analysis at the top feeds each bump as a group of points on the M9 straps und
 
 The grids are designed as follows:
 
-* Top: a dense mesh of wide M9 and M8 straps aligned with the bump rows over the whole die, M7 straps over the macro row, short M7 via stacks down to the lanes' M6 pins elsewhere, M5 and M6 straps over the spine, and M1 and M2 rails. Macro grids reach the SRAMs' M4 supply pins.
+* Top: a dense mesh of 2.0 um M9 and M8 straps aligned with the bump rows over the whole die, M7 straps over the macro row, a dense M7 of the lanes' own grid over each lane, M5 and M6 straps over the spine, and M1 and M2 rails. Macro grids reach the SRAMs' M4 supply pins.
 * Lane: M1 and M2 rails and M5 and M6 straps, with the M6 straps as the lane's supply pins. The S-box array gets a denser strap pitch than the rest, since the worst drop falls there while M6 has already given a third of its tracks to the top.
 
 Before placement, signoff's IR check runs on the first-cut floorplan and grid with the locked macro power and the estimated cell power, and the strap pitches are set until the design targets below are met.
@@ -626,6 +807,142 @@ signoff computes drop at virus power, so its limits are these shares divided by 
 
 Clock cells sit everywhere, so the top must meet its 1.4% over the whole die, not only under the lanes' clock gates.
 The project's clock-cell script checks the last row on the final grid as the lane's drop at each clock cell plus the top's drop at the lane supply pins above it.
+
+
+Top grid over the lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The measured virus power is 250 mW (engine-11b sign-off), 2.6 W/mm2 over the die.
+Each lane counts 44.09 mW from its own run, which is 63.0 mA a rail on 12,280 um2 (3.6 W/mm2), about twice the density of the spine.
+
+On engine-11 the top grid over a lane held the following (``u_lane0``, share of the lane's area):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Layer
+     - Shapes
+     - VDD
+     - VSS
+   * - M9
+     - 2.0 um vertical straps, a pair every 6.25 um
+     - 31.4%
+     - 32.1%
+   * - M8
+     - 2.0 um horizontal straps, a pair every 6.25 um
+     - 31.5%
+     - 31.3%
+   * - M7
+     - 0.544 um straps of the core grid, a pair every 10.8 um
+     - 5.3%
+     - 5.3%
+   * - M6
+     - core grid straps that fell into the lane's free thirds
+     - 1.7%
+     - 2.0%
+   * - V6
+     - 4 x 7 cuts at each crossing of an M7 strap with a lane pin or a top M6 strap
+     - 337
+     - 348
+
+No signal of the top runs over a lane.
+Of the 45,757 um routed on M7 and the 211,258 um on M6 (engine-11b), all lies over the spine and the channels.
+M7 over a lane therefore carries only the core grid's straps, 11 a rail, and V6 stands only where they cross the lane's 18 pins a rail, because the lanes' macro grid adds an M6 to M7 connection and no M7 of its own.
+An M7 strap cannot be wider than 0.544 um, the largest entry of the layer's width table, so more M7 means more straps.
+
+Sign-off feeds a hardened block's current into the middle of each of its supply pin shapes, at x = 60.48 um in the lane.
+Engine-11b's current file shows it on every strap of every lane: the two M6 segments next to that point carry 2 to 4 mA, the two V6 arrays beside it carry most of the lane's current, and the other nine crossings of the strap carry almost none.
+At ``u_lane0`` the nearest VDD and VSS straps of M7 are 4.5 um and 5.2 um from that point, and the 0.288 um pin between them drops up to 13 mV on VDD and 15 mV on VSS.
+
+We split the drop at the lanes along that path with the kit's resistances as sign-off sets them (M6 0.38, M7 to M9 0.401 ohm a square, V6 and V7 8.2 ohm and V8 6.3 ohm a cut).
+Each term is the current of engine-11b's file times the resistance of its segment, averaged over the 18 pin straps of the lane.
+The M8 and M9 term is what remains of the node's drop, and V7 and V8 are inside it because their arrays (182 and 306 cuts) drop less than 0.1 mV.
+The file gives currents and no node voltages, so the split between M8 and M9 is derived, each taking the share of its sheet resistance in its own direction, which is half today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path, at virus power (mV)
+     - engine-11b, VSS at ``u_lane0``
+     - engine-11b, VDD at ``u_lane2``
+     - Redesign, derived
+   * - Into the lane, along the pin to the nearest V6
+     - 12.80
+     - 11.65
+     - 0
+   * - V6
+     - 0.46
+     - 0.50
+     - 0.12
+   * - M7
+     - 0.54
+     - 0.61
+     - 0.46
+   * - M8, with V7
+     - 3.29
+     - 3.05
+     - 3.29
+   * - M9, with V8 and the bump
+     - 3.29
+     - 3.05
+     - 2.02
+   * - At the lane
+     - 20.38 (2.91%)
+     - 18.85 (2.69%)
+     - 5.9 (0.84%)
+
+Over the 18 straps of ``u_lane0`` the M8 and M9 term ranges from 4.07 to 9.03 mV on VSS.
+The top's own cells are not affected by the lanes' grid, and their worst drop is 0.81% (VDD at ``macro_clock_buffer_1``, engine-11b).
+
+The grid over the lanes is redesigned as follows:
+
+* The lanes' macro grid gets M7 of its own, a VDD and a VSS strap of 0.544 um with 0.48 um between them, a pair every 2.7 um from x = 1.35 um in the lane, 44 pairs. Being placed from the lane's origin, they stand at the same place in all four lanes. That is 20% of M7 a rail (5.3% today) and leaves about half of the M7 tracks over a lane free for signals.
+* The core grid's M7 and M6 straps are taken off over the lanes. M7 there belongs to the lanes' grid, and the free third of M6 stays whole for the top's buses.
+* V6 stands at every crossing of these straps with the lane's pins of the same rail, 4 x 7 cuts at the 78 nm pitch that the deck's V6 spacing needs, 792 arrays a rail a lane.
+* V7 stands at every crossing with the M8 straps of the same rail, 26 x 7 cuts, 704 arrays a rail a lane.
+* M8 and M9 stay as they are, aligned with the bump rows and columns of ``flow/gcm_engine/bumps.csv``. Their straps are at the layers' largest width (2.0 um), and the pair pitch of 6.25 um is within 0.25 um of the smallest that the 1.0 um spacing allows. V8 keeps 17 x 18 cuts at the 114 nm pitch that the GDS needs.
+* The lane abstract gives each supply strap as 44 pins of 0.544 x 0.288 um, exactly under the top's M7 straps of its rail, and blocks the rest of the strap on M6. Sign-off then feeds the lane at every crossing, as the lane's cells draw current along the whole strap.
+
+The derived figures in the table follow from these:
+
+* V6: 63.0 mA over 792 arrays is 0.08 mA an array. We allow five times that near the bumps, 0.4 mA through 0.29 ohm.
+* M7: a V6 lies at most 3.1 um and on average 1.6 um from the nearest V7 of its rail, and 1.6 um of the strap is 1.15 ohm at 0.4 mA.
+* Into the lane: each pin lies under its V6. Inside the lane, a strap's 3.5 mA spread over 118.8 um between crossings 2.7 um apart drops 0.04 mV, which neither level's analysis counts.
+* M9 and M8: the new M7 straps run parallel to M9 over the lanes and raise the vertical metal a rail from 32% to 52% of a layer, so the M9 share falls by 32/52. With the same scaling the worst strap of today (9.03 mV) gives 7.3 mV, and the drop at the lane is bounded by 7.9 mV (1.13%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Target
+     - Limit
+     - engine-11b
+     - Redesign, derived
+   * - Engine ``ir`` at virus power
+     - 1.6%
+     - 2.91%
+     - 0.84% (bound 1.13%)
+   * - Lane ``ir`` at virus power (lane-10, unchanged by the top)
+     - 0.8%
+     - 0.557%
+     - 0.557%
+   * - Clock cells through both levels at 1.25 times virus power
+     - 2.0%
+     - 4.00%
+     - 1.41% (bound 1.77%)
+
+The clock-cell figure adds 1.25 times the top's drop at the lanes to the lane's own share at its clock cells, 0.36% at 1.25 times virus power (lane-10, the 4.00% of the clock-cell check less its 3.64% from the top).
+The feed at the middle of each pin shape is read from engine-11b's current file, not from sign-off's documentation.
+The first run of this grid must show it again, as M6 segments over the lanes that carry under 0.1 mA each.
+The bound equals the top's design target of 1.12% at virus power, so the first run is judged against the target as well as the limit.
+
+The flow changes for this grid are:
+
+* ``flow/gcm_lane/setup.tcl`` holds the landing rule of the top's M7 (width 0.544 um, 0.48 um between the rails, pitch 2.7 um, first VDD strap at x = 1.35 um), and ``flow/gcm_lane/abstract.tcl`` writes the supply pins as the pieces of the straps under it and blocks the rest of each strap.
+* ``flow/gcm_engine/pdn.tcl`` gives the ``lanes`` grid ``add_pdn_stripe -layer M7`` at that rule, offset from the lane's origin, and ``add_pdn_connect`` for M6 to M7 (``-cut_pitch 0.078``) and M7 to M8.
+* After ``pdngen`` the same script removes every core M6 strap that crosses a lane, with its vias, checks by query that every M7 shape over a lane is on the lanes' rule and that every supply pin piece of every lane has a V6 array, and only then runs ``check_power_grid``.
 
 
 Verification
