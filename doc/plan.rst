@@ -607,7 +607,7 @@ The trunk is built on these points of the floorplan, which the script finds by q
 
 The lane pins mirror each other about the spine's centre line (y 191.16 um), and the trunk centre lies midway between them in x.
 An H from the centre therefore reaches all four with the same wire, 63.14 um along the centre line and 88.58 um along the channel, 151.72 um in all.
-Below the taps sit 11,029 flops (3,671 in the lower band, 3,193 in the macro row's channels and 4,165 in the upper band), 40 clock gates and the seven macros.
+The top holds 11,029 flops in engine-11 (3,671 in the lower band, 3,193 in the macro row's channels and 4,165 in the upper band), 453 of them on ``axil_clk``, besides 40 clock gates and the seven macros.
 
 Every trunk stage is a BUFx12 (LVT) placed by the script:
 
@@ -629,7 +629,7 @@ The trunk nets get a non-default rule of double width and double spacing on M6 a
 The local trees keep the builder's rules and the lower layers.
 
 ``axil_clk`` starts at a root beside its port and runs a trunk with the same stages and the same wire per stage as the ``clk`` path from its root to a band tap, folded into the west channel of the macro row.
-Its tap feeds a local tree over the AXI4-Lite registers (451 flops at the west end of the spine), built like a band quadrant's.
+Its tap feeds a local tree over the AXI4-Lite registers at the west end of the spine, built like a band quadrant's.
 Matching by stage rather than by a delay chain at one point keeps both clocks together at SS and at FF.
 
 Insertion and skew budget
