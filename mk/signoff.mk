@@ -1,8 +1,9 @@
 # SIGN-OFF
-# Rebuilds every level to GDS and its views, runs signoff on the lane and then the top, and runs the
-# project's own checks on the final databases. Every step runs, and the last line counts them.
+# Rebuilds every level to GDS and its views, runs signoff on the lane and then the top, collects the
+# hand-off views from that build, and runs the project's own checks on the final databases. Every
+# step runs, and the last line counts them.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := signoff-build signoff-lane signoff-engine signoff-checks
+SIGNOFF_STEPS := signoff-build signoff-lane signoff-engine handoff signoff-checks
 
 .PHONY: signoff signoff-build signoff-lane signoff-engine signoff-checks
 signoff:

@@ -1,0 +1,2 @@
+VERSION 5.8 ;
+END LIBRARY
