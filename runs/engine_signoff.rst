@@ -438,3 +438,44 @@ The macros check compares the lane's abstract with the one the engine's layout w
 Engine-11 was placed and routed with lane-9's abstract, whose obstructions on M1 to M5 and on the six
 implant layers end at y = 101.405 um; lane-10's end at 101.507 um. Pins and M6 are the same. The
 engine is to be rebuilt against the final lane's views.
+
+Own checks on lane-10 and engine-11
+-----------------------------------
+
+The project's own checks (``mk/checks.mk``) ran on the final databases of runs lane-10 and engine-11,
+with the netlists, parasitics and drop analysis of their sign-off runs, and again after the last
+sign-off runs of both levels, with the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - Scan shift
+     - passes through both lane chains and the engine's ten chains
+     -
+   * - Skew through the hierarchy, ``clk``
+     - 260.8 ps at SS, 203.9 ps at FF (``u_keys.u_key_low`` macro clock at 573.7 ps against ``answer_data[101]`` at 834.5 ps)
+     - 100 ps
+   * - Skew through the hierarchy, ``axil_clk``
+     - 108.2 ps at SS
+     - 100 ps
+   * - Flat timing, ``func``
+     - setup -115.6 ps at SS (``s_axis_pay_tdata[22]`` to ``u_dispatch.beat_head[22]``), hold -34.6 ps at FF across the lane boundary
+     - 0 ps
+   * - Drop at the clock cells through both levels, 1.25 x virus power
+     - 4.00% (VSS, 3.64% of it the top's at ``u_lane0``'s pins), the engine's own clock cells 1.02%
+     - 2.0%
+   * - SLVT share
+     - lane 0.2%, engine 2.6%
+     - 25%
+   * - Channels
+     - 5.33 um between lanes, 2.16 um to the spine
+     - 12 um
+
+The reset check, which ``make check-reset`` also runs on the final netlists, finds ``scan_out``
+unknown from cycle 3 at both levels (405 samples each), because the last flop of each chain has no
+reset. Every other watched control output is known. Flat timing reads 5,630 nets across a lane
+boundary with the wire of one side only, so its boundary figures are incomplete. The engine of this
+pass was placed and routed against lane-9's views.
