@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--lane", default="build/signoff/gcm_lane", help="the lane's sign-off output")
     parser.add_argument("--engine", default="build/signoff/gcm_engine", help="the engine's sign-off output")
     parser.add_argument("--maps", default="build/checks/ir_maps")
+    parser.add_argument("--cells", help="a CSV of every clock cell's drop, in the engine's coordinates")
     args = parser.parse_args()
     lane_folder = Path(args.lane)
     engine_folder = Path(args.engine)
@@ -134,6 +135,7 @@ def main():
     engine_cells = clock_cells(engine_folder, "gcm_engine")
     print(f"\nclock buffers and gates: {len(lane_cells)} in the lane, {len(engine_cells)} in the engine's own logic")
     worst = {}
+    rows = []
     for cell in lane_cells:
         for rail in RAILS:
             nodes = found["gcm_lane", rail].get(cell.name)
@@ -149,6 +151,7 @@ def main():
                 top_y = origin_y + (lane_height - y if orientation == "FS" else y)
                 above = min(pins, key=lambda pin: (pin[0] - origin_x - x) ** 2 + (pin[1] - top_y) ** 2)
                 total = SCALE * (drop_pct(rail, volts) + drop_pct(rail, above[2]))
+                rows.append((lane, cell.name, rail, origin_x + x, top_y, SCALE * drop_pct(rail, volts), total))
                 if total > worst.get((lane, rail), (-1.0,))[0]:
                     worst[lane, rail] = (total, cell.name, SCALE * drop_pct(rail, volts))
 
@@ -159,9 +162,22 @@ def main():
             if not nodes:
                 failures.append(f"gcm_engine {cell.name} has no {rail} node")
                 continue
-            total = SCALE * max(drop_pct(rail, volts) for _, _, volts in nodes)
+            x, y, volts = max(nodes, key=lambda node: drop_pct(rail, node[2]))
+            total = SCALE * drop_pct(rail, volts)
+            rows.append(("engine", cell.name, rail, x, y, 0.0, total))
             if total > worst.get(("engine", rail), (-1.0,))[0]:
                 worst["engine", rail] = (total, cell.name, 0.0)
+
+    # CELL TABLE
+    # Written whole or not at all, since a picture drawn from part of the cells would look complete.
+    if args.cells:
+        partial = Path(args.cells + ".partial")
+        with open(partial, "w", newline="") as stream:
+            table = csv.writer(stream)
+            table.writerow(["where", "cell", "rail", "x_um", "y_um", "lane_pct", "total_pct"])
+            table.writerows((where, name, rail, f"{x:.3f}", f"{y:.3f}", f"{own:.4f}", f"{total:.4f}")
+                            for where, name, rail, x, y, own, total in rows)
+        partial.replace(args.cells)
 
     print(f"clock cell drop at {SCALE} times virus power (limit {CLOCK_LIMIT}% of {SUPPLY} V)")
     print(f"{'where':8} {'rail':4} {'total %':>8} {'lane %':>7}  cell")
