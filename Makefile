@@ -274,3 +274,4 @@ check-floorplan: $(LANE)/placed.odb $(ENGINE)/placed.odb
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/pictures.mk
