@@ -180,8 +180,8 @@ class Canvas:
     def title(self, heading, caption):
         """A heading and a caption over the die, wrapped to the width of the picture, which grows to hold them."""
         pixels = self.area.width() / self.pixel
-        headings = textwrap.wrap(heading, round(pixels / 12.5))
-        captions = textwrap.wrap(caption, round(pixels / 10))
+        headings = textwrap.wrap(heading, round(pixels / 13))
+        captions = textwrap.wrap(caption, round(pixels / 11))
         self.area.top = self.die_top + (20 + 20 * len(headings) + 18 * len(captions)) * self.pixel
         x, y = self.title_at[0], self.area.top - 8 * self.pixel
         for line in headings:
@@ -411,6 +411,9 @@ def clock_tree(args):
     for name, box in design.cells.items():
         canvas.box(box, 0xe2e2e2)
     draw_macros(canvas, design, 0xf0f0f0, 0x707070)
+    for name, box in design.regions:
+        canvas.outline(box, 0x707070)
+        canvas.text(box[0] + 3 * canvas.pixel, box[1] + 3 * canvas.pixel, f"region {name}", 11, 0x505050)
 
     # Depth of each net from the clock port, through buffers and gates
     input_net = {}
