@@ -275,3 +275,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/pictures.mk
