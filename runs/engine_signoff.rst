@@ -318,8 +318,8 @@ It reached 113 GB of virtual size (18 GB resident, the rest in the 80 GB swap fi
 and was stopped then, since it was pushing the lane's route into swap. The lvs row stays an item of
 the command.
 
-The picture ``runs/gcm_engine_final.png`` shows the finished engine of run engine-11
-(``scripts/layout_picture.tcl``, supply nets hidden).
+The picture that this run first committed as ``runs/gcm_engine_final.png`` showed the lanes as boxes. It is
+now drawn from the GDS of engine-11b by ``scripts/pictures.py`` (``runs/pictures.rst``).
 
 The lane's via cells in the engine's GDS
 ----------------------------------------

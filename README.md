@@ -7,7 +7,7 @@ partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and sta
 dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
 One engine serves a pair of 10 GbE ports.
 
-![Engine of run engine-11, routed: the four lanes as their abstracts in the corners, the top's spine between them](runs/gcm_engine_final.png)
+![Engine of run engine-11b, routed, with the layout of lane-10 in the four lanes and the top's spine between them](runs/gcm_engine_final.png)
 
 **The design is not signed off.** Both levels are routed to GDS and end their full sign-off runs with SIGNOFF OPEN:
 the lane of run lane-10, and the engine of run engine-11b (engine-11 streamed again with lane-10's layout). Every
