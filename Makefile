@@ -54,12 +54,12 @@ LANE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 $(BUILD)/gcm_lane/synth/gcm_lane.v: $(LIB)/.unpacked $(LANE_RTL) designs/gcm_lane.json
 	mkdir -p $(@D)
 	$(call synth_env,gcm_lane) MACRO_LIBS="$(MACRO_LIB_64)" \
-	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+	  $(TIMED) yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
 
 $(BUILD)/gcm_engine/synth/gcm_engine.v: $(LIB)/.unpacked $(RTL) designs/gcm_engine.json
 	mkdir -p $(@D)
 	$(call synth_env,gcm_engine) MACRO_LIBS="$(MACRO_LIB_64) $(MACRO_LIB_256)" BLACKBOX=gcm_lane \
-	  yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+	  $(TIMED) yosys -q -l $(@D)/synth.log -c flow/synth/synth.tcl
 
 synth: $(BUILD)/gcm_lane/synth/gcm_lane.v $(BUILD)/gcm_engine/synth/gcm_engine.v
 
@@ -70,19 +70,21 @@ clean-flow:
 # Each stage saves a database, and a stage reruns only when its script or its input changed.
 LANE := $(BUILD)/gcm_lane
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Each stage's wall time and peak memory are appended to one log, which the run records quote.
+TIMED = /usr/bin/time -a -o $(BUILD)/stage_times.log -f "$@ %e s %M kB"
 FLOW_LIB := flow/lib/kit.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/lib/ports.tcl
 
 $(LANE)/floorplan.odb: $(LANE)/synth/gcm_lane.v flow/gcm_lane/floorplan.tcl flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc $(FLOW_LIB)
-	$(OPENROAD) flow/gcm_lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (tail -20 $(LANE)/floorplan.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/floorplan.tcl > $(LANE)/floorplan.log 2>&1 || (tail -20 $(LANE)/floorplan.log; false)
 
 $(LANE)/pdn.odb: $(LANE)/floorplan.odb flow/gcm_lane/pdn.tcl
-	$(OPENROAD) flow/gcm_lane/pdn.tcl > $(LANE)/pdn.log 2>&1 || (tail -20 $(LANE)/pdn.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/pdn.tcl > $(LANE)/pdn.log 2>&1 || (tail -20 $(LANE)/pdn.log; false)
 
 $(LANE)/global.odb: $(LANE)/pdn.odb flow/gcm_lane/place.tcl
-	$(OPENROAD) flow/gcm_lane/place.tcl > $(LANE)/place.log 2>&1 || (tail -20 $(LANE)/place.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/place.tcl > $(LANE)/place.log 2>&1 || (tail -20 $(LANE)/place.log; false)
 
 $(LANE)/placed.odb: $(LANE)/global.odb flow/gcm_lane/place_detail.tcl
-	$(OPENROAD) flow/gcm_lane/place_detail.tcl > $(LANE)/place_detail.log 2>&1 || (tail -20 $(LANE)/place_detail.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/place_detail.tcl > $(LANE)/place_detail.log 2>&1 || (tail -20 $(LANE)/place_detail.log; false)
 
 lane: $(LANE)/placed.odb
 
@@ -92,23 +94,23 @@ ROUTE_THREADS ?= 8
 LANE_RC := $(FLOW_LIB) flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc
 
 $(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl $(LANE_RC)
-	$(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
 
 $(LANE)/groute.odb: $(LANE)/cts.odb flow/gcm_lane/global_route.tcl $(LANE_RC)
-	$(OPENROAD) flow/gcm_lane/global_route.tcl > $(LANE)/groute.log 2>&1 || (tail -20 $(LANE)/groute.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/global_route.tcl > $(LANE)/groute.log 2>&1 || (tail -20 $(LANE)/groute.log; false)
 
 $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
-	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
+	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
 
 # SIGN-OFF ECO
 # The routed lane is extracted in a session of its own, because extraction drops the router's patches
 # from the database in memory. The ECO round repairs timing on those parasitics and routes the
 # changed nets again.
 $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
-	BLOCK=gcm_lane STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
+	BLOCK=gcm_lane STAGE=route $(TIMED) $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
 
 $(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
-	STAGE=route THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
+	STAGE=route THREADS=$(ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
@@ -117,7 +119,7 @@ $(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tc
 # LANE_FINAL_SOURCE=route_eco puts the round in.
 LANE_FINAL_SOURCE ?= route
 $(LANE)/final.odb: $(LANE)/$(LANE_FINAL_SOURCE).odb flow/gcm_lane/finish.tcl $(LANE_RC)
-	SOURCE_STAGE=$(LANE_FINAL_SOURCE) $(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
+	SOURCE_STAGE=$(LANE_FINAL_SOURCE) $(TIMED) $(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
 
 # GDS from the final DEF, with the platform's layer map and the cells kept as instances. The register
 # files have no layout in the kit, so their cells stay empty.
@@ -138,24 +140,41 @@ lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
 # LANE VIEWS
-# Abstract and timing views of the finished lane for the top. Each corner is written in a session of its
-# own, because with several corners loaded the fast view takes the slow clock-to-output.
+# The abstract follows the outline, the pins and the M6 band rule alone, so it is written once from the
+# grid database and every lane stage would give the same file. Timing views are written from the tree
+# database for the top's placement, tree and routes, and from the finished lane for its ECO round and
+# finish, each corner in a session of its own, because with several corners loaded the fast view takes
+# the slow clock-to-output.
 LANE_VIEW_STAGE ?= final
-LANE_VIEWS := $(LANE)/views/gcm_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/gcm_lane_$(corner).lib)
+LANE_LEF := $(LANE)/views/gcm_lane.lef
+LANE_LIBS := $(foreach corner,SS TT FF,$(LANE)/views/gcm_lane_$(corner).lib)
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIBS)
+LANE_EARLY_VIEWS := $(LANE)/views_cts/gcm_lane.lef $(foreach corner,SS TT FF,$(LANE)/views_cts/gcm_lane_$(corner).lib)
 
-$(LANE)/views/gcm_lane.lef: $(LANE)/$(LANE_VIEW_STAGE).odb flow/gcm_lane/abstract.tcl
-	STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/gcm_lane/abstract.tcl > $(LANE)/abstract.log 2>&1 || (tail -20 $(LANE)/abstract.log; false)
+$(LANE_LEF): $(LANE)/pdn.odb flow/gcm_lane/abstract.tcl flow/gcm_lane/setup.tcl
+	STAGE=pdn $(TIMED) $(OPENROAD) flow/gcm_lane/abstract.tcl > $(LANE)/abstract.log 2>&1 || (tail -20 $(LANE)/abstract.log; false)
 
 $(LANE)/views/gcm_lane_%.lib: $(LANE)/$(LANE_VIEW_STAGE).odb flow/gcm_lane/views.tcl constraints/gcm_lane.flow.sdc
-	CORNER=$$(echo $* | tr A-Z a-z) STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/gcm_lane/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -20 $(LANE)/views_$*.log; false)
+	CORNER=$$(echo $* | tr A-Z a-z) STAGE=$(LANE_VIEW_STAGE) $(TIMED) $(OPENROAD) flow/gcm_lane/views.tcl > $(LANE)/views_$*.log 2>&1 || (tail -20 $(LANE)/views_$*.log; false)
+
+$(LANE)/views_cts/gcm_lane.lef: $(LANE_LEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LANE)/views_cts/gcm_lane_%.lib: $(LANE)/cts.odb flow/gcm_lane/views.tcl constraints/gcm_lane.flow.sdc
+	CORNER=$$(echo $* | tr A-Z a-z) STAGE=cts VIEWS=$(LANE)/views_cts $(TIMED) $(OPENROAD) flow/gcm_lane/views.tcl > $(LANE)/views_cts_$*.log 2>&1 || (tail -20 $(LANE)/views_cts_$*.log; false)
 
 lane-views: $(LANE_VIEWS)
 
 # ENGINE PHYSICAL FLOW
 ENGINE := $(BUILD)/gcm_engine
 
-$(ENGINE)/floorplan.odb: $(ENGINE)/synth/gcm_engine.v $(LANE_VIEWS) flow/gcm_engine/floorplan.tcl flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc $(FLOW_LIB)
-	$(OPENROAD) flow/gcm_engine/floorplan.tcl > $(ENGINE)/floorplan.log 2>&1 || (tail -20 $(ENGINE)/floorplan.log; false)
+# The top is placed, clocked and routed on the lane's tree-stage views, so that it can run while the
+# lane routes. Its ECO round and everything after read the finished lane's views.
+EARLY := LANE_VIEWS=$(LANE)/views_cts
+
+$(ENGINE)/floorplan.odb: $(ENGINE)/synth/gcm_engine.v $(LANE_EARLY_VIEWS) flow/gcm_engine/floorplan.tcl flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc $(FLOW_LIB)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/floorplan.tcl > $(ENGINE)/floorplan.log 2>&1 || (tail -20 $(ENGINE)/floorplan.log; false)
 
 # A committed file that the flow writes is replaced only when its content changed. Otherwise it keeps
 # the date of its content (scripts/keep_dates.py), and the stages after it do not run again.
@@ -163,24 +182,24 @@ replace_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new
 
 # The bump map is committed with its generator. It follows the die outline of the floorplan.
 flow/gcm_engine/bumps.csv: $(ENGINE)/floorplan.odb scripts/bump_map.tcl
-	ODB=$< OUT=$@.new $(OPENROAD) scripts/bump_map.tcl > $(ENGINE)/bump_map.log 2>&1 || (tail -20 $(ENGINE)/bump_map.log; false)
+	ODB=$< OUT=$@.new $(TIMED) $(OPENROAD) scripts/bump_map.tcl > $(ENGINE)/bump_map.log 2>&1 || (tail -20 $(ENGINE)/bump_map.log; false)
 	$(call replace_if_changed,$@)
 
 bumps: flow/gcm_engine/bumps.csv
 
 $(ENGINE)/pdn.odb: $(ENGINE)/floorplan.odb flow/gcm_engine/bumps.csv flow/gcm_engine/pdn.tcl
-	$(OPENROAD) flow/gcm_engine/pdn.tcl > $(ENGINE)/pdn.log 2>&1 || (tail -20 $(ENGINE)/pdn.log; false)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/pdn.tcl > $(ENGINE)/pdn.log 2>&1 || (tail -20 $(ENGINE)/pdn.log; false)
 
 # signoff's IR sources are committed with their generator. They follow the bump map and the grid.
 signoff/gcm_engine.power.toml: $(ENGINE)/pdn.odb flow/gcm_engine/bumps.csv flow/gcm_engine/bump_sources.tcl
-	ODB=$< OUT=$@.new $(OPENROAD) flow/gcm_engine/bump_sources.tcl > $(ENGINE)/bump_sources.log 2>&1 || (tail -20 $(ENGINE)/bump_sources.log; false)
+	ODB=$< OUT=$@.new $(TIMED) $(OPENROAD) flow/gcm_engine/bump_sources.tcl > $(ENGINE)/bump_sources.log 2>&1 || (tail -20 $(ENGINE)/bump_sources.log; false)
 	$(call replace_if_changed,$@)
 
 $(ENGINE)/global.odb: $(ENGINE)/pdn.odb flow/gcm_engine/place.tcl
-	$(OPENROAD) flow/gcm_engine/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; false)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/place.tcl > $(ENGINE)/place.log 2>&1 || (tail -20 $(ENGINE)/place.log; false)
 
 $(ENGINE)/placed.odb: $(ENGINE)/global.odb flow/gcm_engine/place_detail.tcl
-	$(OPENROAD) flow/gcm_engine/place_detail.tcl > $(ENGINE)/place_detail.log 2>&1 || (tail -20 $(ENGINE)/place_detail.log; false)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/place_detail.tcl > $(ENGINE)/place_detail.log 2>&1 || (tail -20 $(ENGINE)/place_detail.log; false)
 
 engine: $(ENGINE)/placed.odb
 
@@ -188,32 +207,32 @@ engine: $(ENGINE)/placed.odb
 ENGINE_RC := $(FLOW_LIB) flow/gcm_engine/setup.tcl constraints/gcm_engine.flow.sdc
 
 $(ENGINE)/cts.odb: $(ENGINE)/placed.odb flow/gcm_engine/cts.tcl flow/lib/clock.tcl flow/lib/balance.tcl $(ENGINE_RC)
-	$(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; false)
 
 cts: lane-cts $(ENGINE)/cts.odb
 
 $(ENGINE)/groute.odb: $(ENGINE)/cts.odb flow/gcm_engine/global_route.tcl flow/lib/clock.tcl flow/lib/balance.tcl $(ENGINE_RC)
-	$(OPENROAD) flow/gcm_engine/global_route.tcl > $(ENGINE)/groute.log 2>&1 || (tail -20 $(ENGINE)/groute.log; false)
+	$(EARLY) $(TIMED) $(OPENROAD) flow/gcm_engine/global_route.tcl > $(ENGINE)/groute.log 2>&1 || (tail -20 $(ENGINE)/groute.log; false)
 
 # The engine's detailed route runs on twelve threads, with no other run beside it.
 ENGINE_ROUTE_THREADS ?= 12
 $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
-	THREADS=$(ENGINE_ROUTE_THREADS) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
+	$(EARLY) THREADS=$(ENGINE_ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
 
 # SIGN-OFF ECO
 # As for the lane: the routed engine is extracted in a session of its own, and the ECO round repairs
 # slew, setup, hold and port buffers on those parasitics and routes the changed nets again.
 ENGINE_ECO_THREADS ?= 12
 $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
-	BLOCK=gcm_engine STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
+	BLOCK=gcm_engine STAGE=route $(TIMED) $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
 
-$(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef flow/gcm_engine/eco.tcl flow/lib/eco.tcl $(ENGINE_RC)
-	STAGE=route THREADS=$(ENGINE_ECO_THREADS) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl \
+$(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef $(LANE_VIEWS) flow/gcm_engine/eco.tcl flow/lib/eco.tcl $(ENGINE_RC)
+	STAGE=route THREADS=$(ENGINE_ECO_THREADS) $(TIMED) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl \
 	  > $(ENGINE)/route_eco.log 2>&1 || (tail -20 $(ENGINE)/route_eco.log; false)
 
 ENGINE_FINAL_SOURCE ?= route_eco
-$(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb flow/gcm_engine/finish.tcl $(ENGINE_RC)
-	SOURCE_STAGE=$(ENGINE_FINAL_SOURCE) $(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
+$(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb $(LANE_VIEWS) flow/gcm_engine/finish.tcl $(ENGINE_RC)
+	SOURCE_STAGE=$(ENGINE_FINAL_SOURCE) $(TIMED) $(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
 
 # The engine's GDS takes the lanes from the lane's own GDS. The state, key and tag macros have no
 # layout in the kit, so their cells stay empty. The lane's via cells get a prefix first: the lane and
@@ -239,10 +258,10 @@ $(ENGINE)/final.gds: $(ENGINE)/final.odb $(ENGINE)/lane_merge.gds
 ENGINE_VIEWS := $(ENGINE)/views/gcm_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/gcm_engine_$(corner).lib)
 
 $(ENGINE)/views/gcm_engine.lef: $(ENGINE)/final.odb flow/gcm_engine/abstract.tcl
-	$(OPENROAD) flow/gcm_engine/abstract.tcl > $(ENGINE)/abstract.log 2>&1 || (tail -20 $(ENGINE)/abstract.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_engine/abstract.tcl > $(ENGINE)/abstract.log 2>&1 || (tail -20 $(ENGINE)/abstract.log; false)
 
 $(ENGINE)/views/gcm_engine_%.lib: $(ENGINE)/final.odb flow/gcm_engine/views.tcl $(ENGINE_RC)
-	CORNER=$$(echo $* | tr A-Z a-z) $(OPENROAD) flow/gcm_engine/views.tcl > $(ENGINE)/views_$*.log 2>&1 || (tail -20 $(ENGINE)/views_$*.log; false)
+	CORNER=$$(echo $* | tr A-Z a-z) $(TIMED) $(OPENROAD) flow/gcm_engine/views.tcl > $(ENGINE)/views_$*.log 2>&1 || (tail -20 $(ENGINE)/views_$*.log; false)
 
 .PHONY: engine-cts engine-route engine-final
 engine-cts: $(ENGINE)/cts.odb
@@ -252,23 +271,23 @@ engine-final: $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_VIEWS) signoff/gc
 # A timing ECO round on the named routed stage of either level, for example make eco BLOCK=gcm_lane
 # STAGE=route, with its extracted parasitics in build/BLOCK/STAGE.spef.
 eco:
-	STAGE=$(STAGE) $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(BUILD)/$(BLOCK)/$(STAGE)_eco.log 2>&1 || (tail -20 $(BUILD)/$(BLOCK)/$(STAGE)_eco.log; false)
+	STAGE=$(STAGE) $(TIMED) $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(BUILD)/$(BLOCK)/$(STAGE)_eco.log 2>&1 || (tail -20 $(BUILD)/$(BLOCK)/$(STAGE)_eco.log; false)
 
 # IR ESTIMATES
 ir: $(LANE)/placed.odb $(ENGINE)/placed.odb
-	$(OPENROAD) flow/gcm_lane/ir.tcl > $(LANE)/ir.log 2>&1 || (tail -20 $(LANE)/ir.log; false)
-	$(OPENROAD) flow/gcm_engine/ir.tcl > $(ENGINE)/ir.log 2>&1 || (tail -20 $(ENGINE)/ir.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_lane/ir.tcl > $(LANE)/ir.log 2>&1 || (tail -20 $(LANE)/ir.log; false)
+	$(TIMED) $(OPENROAD) flow/gcm_engine/ir.tcl > $(ENGINE)/ir.log 2>&1 || (tail -20 $(ENGINE)/ir.log; false)
 
 # CHECKS
 # ci-flow takes the lane from RTL through global placement. Its database is the one that
 # 'signoff run signoff/gcm_lane.toml --early' reads.
 ci-flow: $(LANE)/global.odb
-	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(OPENROAD) scripts/check_flow.tcl | tee $(LANE)/check_flow.log | tail -8
-	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
+	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(TIMED) $(OPENROAD) scripts/check_flow.tcl | tee $(LANE)/check_flow.log | tail -8
+	BLOCK=gcm_lane ODB=$(LANE)/global.odb $(TIMED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
 
 check-floorplan: $(LANE)/placed.odb $(ENGINE)/placed.odb
-	BLOCK=gcm_lane ODB=$(LANE)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
-	BLOCK=gcm_engine ODB=$(ENGINE)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(ENGINE)/check_floorplan.log | tail -8
+	BLOCK=gcm_lane ODB=$(LANE)/placed.odb $(TIMED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(LANE)/check_floorplan.log | tail -8
+	BLOCK=gcm_engine ODB=$(ENGINE)/placed.odb $(TIMED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(ENGINE)/check_floorplan.log | tail -8
 
 # CI, MODEL CHECKING AND OWN CHECKS
 include mk/ci.mk

@@ -14,14 +14,25 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-build:
-	$(MAKE) lane-final lane-views engine-final
+# The lane's layout and sign-off run beside the top's, which is placed, clocked and routed on the
+# lane's tree-stage views (engine threads 4 up to its route, then 8). The lane's verdict is kept in a
+# status file, so a miss is counted once, in the signoff-lane step.
+LANE_SIGNOFF_JOBS ?= 6
+LANE_SIGNOFF_STATUS := $(BUILD)/signoff/gcm_lane.status
 
-signoff-lane:
-	signoff run signoff/gcm_lane.toml -j $(SIGNOFF_JOBS)
+signoff-build:
+	$(MAKE) -j 4 THREADS=4 ROUTE_THREADS=8 ENGINE_ROUTE_THREADS=8 ENGINE_ECO_THREADS=8 \
+	  engine-final $(LANE_SIGNOFF_STATUS)
+
+$(LANE_SIGNOFF_STATUS): $(LANE)/final.odb $(LANE)/final.gds $(LANE_VIEWS)
+	mkdir -p $(@D)
+	$(TIMED) signoff run signoff/gcm_lane.toml -j $(LANE_SIGNOFF_JOBS); echo $$? > $@
+
+signoff-lane: $(LANE_SIGNOFF_STATUS)
+	test "$$(cat $<)" = 0
 
 signoff-engine:
-	signoff run signoff/gcm_engine.toml -j $(SIGNOFF_JOBS)
+	$(TIMED) signoff run signoff/gcm_engine.toml -j $(SIGNOFF_JOBS)
 
 signoff-checks:
 	$(MAKE) -k checks CHECK_STAGE=final

@@ -5,7 +5,11 @@ source flow/gcm_lane/setup.tcl
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 set code [string toupper $corner]
-file mkdir build/gcm_lane/views
+set views build/gcm_lane/views
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
+file mkdir $views
 
 read_db build/gcm_lane/$stage.odb
 read_kit_libs [list $corner]
@@ -26,4 +30,4 @@ if {$stage eq "final"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name gcm_lane_$code -cell_name gcm_lane build/gcm_lane/views/gcm_lane_$code.lib
+write_timing_model -library_name gcm_lane_$code -cell_name gcm_lane $views/gcm_lane_$code.lib
