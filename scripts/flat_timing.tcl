@@ -15,8 +15,7 @@ set top_netlist [input TOP_NETLIST build/signoff/gcm_engine/layout/final.v]
 set lane_netlist [input LANE_NETLIST build/signoff/gcm_lane/layout/final.v]
 set top_spef [input TOP_SPEF build/signoff/gcm_engine/parasitics/$corner.spef]
 set lane_spef [input LANE_SPEF build/signoff/gcm_lane/parasitics/$corner.spef]
-set sdc constraints/gcm_engine.$mode.sdc
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set sdc [input SDC constraints/gcm_engine.$mode.sdc]
 set cell_libs build/lib
 set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib]
 set slack_limit 0.0
@@ -38,14 +37,26 @@ foreach lib $macro_libs {
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design gcm_engine
+set lanes [lmap cell [get_cells -filter "ref_name == gcm_lane"] {get_full_name $cell}]
+if {![llength $lanes]} {
+  error "no gcm_lane instance in $top_netlist"
+}
 
 # PARASITICS
-# A lane's SPEF names its own nets, so it is read under each instance path.
+# The top's SPEF must be read before the lanes'. A lane's SPEF read under its instance path then joins
+# each port net to the top's network at the lane pin. Read the other way round, the top's networks
+# replace the lanes' on every net across a boundary, which keeps the top's wire only.
 proc read_parasitics {file args} {
   set divider [lindex [exec grep -m1 DIVIDER $file] 1]
   sta::set_path_divider $divider
   read_spef {*}$args $file
   sta::set_path_divider /
+}
+proc spef_lines {file pattern} {
+  if {[catch {exec grep -E $pattern $file} found]} {
+    return {}
+  }
+  return [split $found "\n"]
 }
 if {[input NO_PARASITICS 0]} {
   puts "note: no parasitics read, so wires have no delay"
@@ -55,13 +66,82 @@ if {[input NO_PARASITICS 0]} {
       error "no parasitics at $file"
     }
   }
+  read_parasitics $top_spef
   foreach lane $lanes {
     read_parasitics $lane_spef -path $lane
   }
-  read_parasitics $top_spef
 
-  # Every net with a load must be annotated. OpenSTA does not join a net's networks across a lane
-  # boundary, so a net that crosses it keeps the wire of one side only. Those nets are counted, not failed.
+  # LANE PINS IN THE FILES
+  # The top's SPEF names a lane pin as a connection of the net outside, often through its name map.
+  # The lane's SPEF names it as a port of the net inside.
+  set lane_keys {}
+  foreach lane $lanes {
+    dict set lane_keys $lane $lane
+    foreach line [spef_lines $top_spef "^\\*\[0-9\]+ $lane\$"] {
+      dict set lane_keys [lindex $line 0] $lane
+    }
+  }
+  set keys [join [lmap key [dict keys $lane_keys] {string map {* {\*}} $key}] |]
+  set top_side {}
+  foreach line [spef_lines $top_spef "^\\*I ($keys):"] {
+    regexp {^\*I ([^:]+):(\S+)} $line -> key port
+    dict set top_side [dict get $lane_keys $key]/$port 1
+  }
+  set lane_side {}
+  foreach line [spef_lines $lane_spef {^\*P }] {
+    regexp {^\*P (\S+)} $line -> port
+    dict set lane_side $port 1
+  }
+
+  # NETS ACROSS A LANE BOUNDARY
+  # A lane pin is on the boundary when its net has leaf pins or ports both inside the lane and outside.
+  # Such a net is keyed by its driver, the name that the annotation report below gives it.
+  set crossing {}
+  set lacking {}
+  set short {}
+  foreach lane $lanes {
+    foreach pin [get_pins $lane/*] {
+      set inside 0
+      set outside 0
+      set driver ""
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_hierarchical]} {
+          continue
+        }
+        set name [get_full_name $other]
+        if {[$other is_driver]} {
+          set driver $name
+        }
+        if {[string match $lane/* $name]} {
+          incr inside
+        } else {
+          incr outside
+        }
+      }
+      $connected finish
+      if {!$inside || !$outside} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {$driver eq ""} {
+        set driver $name
+      }
+      dict lappend crossing $driver $name
+      if {![dict exists $top_side $name]} {
+        lappend lacking "$name (top)"
+        dict set short $driver 1
+      }
+      if {![dict exists $lane_side [string range $name [string length $lane/] end]]} {
+        lappend lacking "$name (lane)"
+        dict set short $driver 1
+      }
+    }
+  }
+
+  # ANNOTATION
+  # Every driver with a load must reach all of its loads through extracted wire, across a lane boundary too.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -77,32 +157,44 @@ if {[input NO_PARASITICS 0]} {
       dict lappend loads $driver $load
     }
   }
-  set crossing 0
   set missing {}
   dict for {driver pins} $loads {
     set pins [lassign $pins kind]
-    set levels [lsort -unique [lmap pin [concat $driver $pins] {regexp -inline {^u_lane\d/} $pin}]]
-    if {$kind eq "partially unannotated" && [llength $levels] > 1} {
-      incr crossing
-    } elseif {$kind eq "partially unannotated"} {
-      lappend missing $driver
+    if {$kind eq "partially unannotated"} {
+      dict set missing $driver 1
+      continue
+    }
+
+    # An unannotated net counts only if it has a load. An unused input port has none.
+    if {[llength [get_ports -quiet $driver]]} {
+      set net [get_nets -quiet $driver]
+      set own 0
     } else {
-      # An unannotated net counts only if it has a load. An unused input port has none.
-      if {[llength [get_ports -quiet $driver]]} {
-        set net [get_nets -quiet $driver]
-        set own 0
-      } else {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-        set own 1
-      }
-      if {[llength [get_pins -quiet -of_objects $net]] > $own} {
-        lappend missing $driver
-      }
+      set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+      set own 1
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] > $own} {
+      dict set missing $driver 1
     }
   }
-  puts "parasitics: $crossing nets across a lane boundary with the wire of one side only"
-  if {[llength $missing]} {
-    error "[llength $missing] nets without parasitics, first [lindex $missing 0]"
+
+  # BOTH SIDES OF THE BOUNDARY
+  set joined 0
+  dict for {driver pins} $crossing {
+    if {![dict exists $short $driver] && ![dict exists $missing $driver]} {
+      incr joined
+    }
+  }
+  puts [format "parasitics: %d nets across a lane boundary at %d lane pins, %d with the wire of both sides" \
+    [dict size $crossing] [llength [concat {*}[dict values $crossing]]] $joined]
+  if {[llength $lacking]} {
+    puts "parasitics: [llength $lacking] lane pins lack one side's wire, first [join [lrange $lacking 0 4] {, }]"
+  }
+  if {[dict size $missing]} {
+    puts "parasitics: [dict size $missing] drivers without wire to every load, first [join [lrange [dict keys $missing] 0 4] {, }]"
+  }
+  if {[llength $lacking] || [dict size $missing]} {
+    error "parasitics incomplete at [llength $lacking] lane pins and [dict size $missing] drivers"
   }
 }
 
