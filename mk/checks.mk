@@ -6,7 +6,7 @@ CHECK_STAGE ?= final
 CHECKS := build/checks
 STA := sta -no_init -exit
 
-.PHONY: checks check-scan check-reset check-reset-stage-gcm_lane check-reset-stage-gcm_engine check-targets check-skew check-flat check-clock-ir
+.PHONY: checks check-scan check-reset check-reset-stage-gcm_lane check-reset-stage-gcm_engine check-targets check-skew check-flat check-flat-case check-clock-ir
 checks: check-scan check-reset check-targets check-skew check-flat check-clock-ir
 
 # NETLISTS FROM THE DATABASES
@@ -59,13 +59,40 @@ check-skew-%: $(LIB)/.unpacked build/gcm_lane/$(CHECK_STAGE).odb
 	  $(OPENROAD) scripts/clock_skew.tcl | tee $(CHECKS)/skew_$*.log
 
 # FLAT TIMING AND SKEW THROUGH THE HIERARCHY
-# One session for each mode and check, setup at the slow corner and hold at the fast one.
-check-flat: check-flat-func-setup check-flat-func-hold check-flat-shift-setup check-flat-shift-hold
+# One session for each mode and check, setup at the slow corner and hold at the fast one. Each session
+# holds about 3.4 GB.
+check-flat: check-flat-case check-flat-func-setup check-flat-func-hold check-flat-shift-setup check-flat-shift-hold
 
 check-flat-%: $(LIB)/.unpacked
 	mkdir -p $(CHECKS)
 	MODE=$(word 1,$(subst -, ,$*)) CHECK=$(word 2,$(subst -, ,$*)) $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_$*.log 2>&1; \
 	  status=$$?; grep -E '^(flat|parasitics|note|Error)|FLAT' $(CHECKS)/flat_$*.log; exit $$status
+
+# BOUNDARY CHECK ON A SMALL CASE
+# Two lanes of three cells, timed whole and then with one side of a boundary net left out: the lane's
+# port net din, and the top's net between the lanes. Each cut must stop the check at the lane pins it
+# leaves bare.
+FLAT_CASE := tests/cases/flat_boundary
+FLAT_CASE_OUT := $(CHECKS)/flat_case
+FLAT_CASE_RUN := MODE=func CHECK=setup TOP_NETLIST=$(FLAT_CASE)/gcm_engine.v LANE_NETLIST=$(FLAT_CASE)/gcm_lane.v \
+  SDC=$(FLAT_CASE)/gcm_engine.sdc $(STA) scripts/flat_timing.tcl
+
+check-flat-case: $(LIB)/.unpacked
+	mkdir -p $(FLAT_CASE_OUT)
+	awk '/^\*D_NET din /,/^\*END/ {next} 1' $(FLAT_CASE)/gcm_lane.spef > $(FLAT_CASE_OUT)/gcm_lane_cut.spef
+	awk '/^\*D_NET \*4 /,/^\*END/ {next} 1' $(FLAT_CASE)/gcm_engine.spef > $(FLAT_CASE_OUT)/gcm_engine_cut.spef
+
+	TOP_SPEF=$(FLAT_CASE)/gcm_engine.spef LANE_SPEF=$(FLAT_CASE)/gcm_lane.spef $(FLAT_CASE_RUN) > $(FLAT_CASE_OUT)/whole.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|Error)|FLAT' $(FLAT_CASE_OUT)/whole.log; test $$status -eq 0
+	grep -qx 'parasitics: 4 nets across a lane boundary at 6 lane pins, 4 with the wire of both sides' $(FLAT_CASE_OUT)/whole.log
+
+	TOP_SPEF=$(FLAT_CASE)/gcm_engine.spef LANE_SPEF=$(FLAT_CASE_OUT)/gcm_lane_cut.spef $(FLAT_CASE_RUN) > $(FLAT_CASE_OUT)/lane_cut.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|Error)|FLAT' $(FLAT_CASE_OUT)/lane_cut.log; test $$status -ne 0
+	grep -qx "parasitics: 2 lane pins lack one side's wire, first u_lane0/din (lane), u_lane1/din (lane)" $(FLAT_CASE_OUT)/lane_cut.log
+
+	TOP_SPEF=$(FLAT_CASE_OUT)/gcm_engine_cut.spef LANE_SPEF=$(FLAT_CASE)/gcm_lane.spef $(FLAT_CASE_RUN) > $(FLAT_CASE_OUT)/top_cut.log 2>&1; \
+	  status=$$?; grep -E '^(parasitics|Error)|FLAT' $(FLAT_CASE_OUT)/top_cut.log; test $$status -ne 0
+	grep -qx "parasitics: 2 lane pins lack one side's wire, first u_lane0/dout (top), u_lane1/din (top)" $(FLAT_CASE_OUT)/top_cut.log
 
 # DROP AT THE CLOCK CELLS AND DROP MAPS
 check-clock-ir:

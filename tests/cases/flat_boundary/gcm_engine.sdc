@@ -1,0 +1,4 @@
+create_clock -name clk -period 909 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports din]
+set_output_delay 100 -clock clk [get_ports dout]
+set_load 5 [get_ports dout]
