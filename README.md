@@ -30,7 +30,7 @@ scripts (`mk/checks.mk`).
 | Setup at SS, 1.1 GHz | 0 ps | lane -78.2 ps, engine -114.3 ps | lane-10 at f2e26b5, engine-11b at 56d5dfc |
 | Hold at FF | 0 ps | lane -0.26 ps, engine -11.5 ps | lane-10 at f2e26b5, engine-11b at 56d5dfc |
 | Skew within the lane | 80 ps | 109.0 ps at SS, 71.7 ps at FF (own check) | lane-10, 56d5dfc |
-| Skew through the hierarchy | 100 ps | `clk` 260.8 ps and `axil_clk` 108.2 ps, both at SS (own flat timing) | lane-10 and engine-11, 56d5dfc |
+| Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,481 synthesized, 38,428 routed | lane-10, f2e26b5 |
 | Top cells, lanes and macros apart | about 13,600 | 36,936 logic cells synthesized | engine-11b, 56d5dfc |
