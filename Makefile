@@ -91,7 +91,7 @@ lane: $(LANE)/placed.odb
 ROUTE_THREADS ?= 8
 LANE_RC := $(FLOW_LIB) flow/gcm_lane/setup.tcl constraints/gcm_lane.flow.sdc
 
-$(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl $(LANE_RC)
+$(LANE)/cts.odb: $(LANE)/placed.odb flow/gcm_lane/cts.tcl flow/lib/clock.tcl flow/lib/lane_clock.tcl $(LANE_RC)
 	$(OPENROAD) flow/gcm_lane/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -20 $(LANE)/cts.log; false)
 
 $(LANE)/groute.odb: $(LANE)/cts.odb flow/gcm_lane/global_route.tcl $(LANE_RC)

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
+source flow/lib/lane_clock.tcl
 source flow/lib/scan.tcl
 source flow/gcm_lane/setup.tcl
 
@@ -13,9 +14,13 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # CLOCK TREE
-# BUFx12 root and BUFx4 to BUFx12 leaves on M5, for the 80 ps skew limit of the lane. The tree is
-# legalized at once, so that the register file feeds below are chosen on the buffers' real places.
+# BUFx12 root and BUFx4 to BUFx12 leaves on M5.
 build_clock_tree {fakeregfile_64x64 {wclk rclk}}
+
+# CLOCK PIN BUFFER
+# The port's driver saw the root net's 13 fF of wire, which took 64 ps at SS and a 70 ps slew at TT
+# into the root buffer in sign-off's view. A BUFx12 at the pin leaves it one input.
+buffer_clock_pin clk BUFx12_ASAP7_75t_L
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -23,11 +28,20 @@ estimate_parasitics -placement
 # REGISTER FILE CLOCKS
 # Hung on a leaf, a register file's two clock pins (50 fF) sat at the end of a long leaf wire and were
 # clocked up to 75 ps after the flops that write it, against a 50 ps hold requirement. Each register
-# file gets a clock buffer of its own instead, fed from a net of the same tree so that its clock
-# arrives with the flops. Its write inputs then need at most a delay cell each.
+# file gets a clock buffer of its own, fed from a net of the same tree so that its clock arrives with
+# the flops.
 advance_macro_clocks {fakeregfile_64x64 {wclk rclk}} BUFx12_ASAP7_75t_L 30 0 60
 detailed_placement
 estimate_parasitics -placement
+
+# BRANCH BALANCE
+# The tree builder leaves the branches of the clock gates up to 55 ps apart, with the block bank
+# groups of the cipher last, because each spans the full width of the lane, and the compact groups
+# first. Every branch, the register files' included, is brought to the mean that 90% of the flops
+# already reach: an early one gets BUFx2 pads ahead of its gate or leaf buffer, a late one a feed from
+# an earlier net within 40 um, or else a stronger gate.
+set target [branch_quantile [clock_branches] 0.9]
+balance_clock_branches $target BUFx2_ASAP7_75t_L 20 40 4
 
 # SCAN CHAINS BY LEAF
 # The chains were stitched by location before the tree. They are stitched again by leaf buffer, so
