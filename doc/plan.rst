@@ -551,6 +551,53 @@ It is built to the same insertion delay as ``clk`` at the crossing registers, so
 
 Flops and clock gates come from LVT, and SLVT is used only by timing repair, so that it stays under 25% of instances.
 
+Lane tree
+~~~~~~~~~
+
+The lane's ``clk`` drives 873 ungated flops, 54 clock gates with 96 to 384 flops each, and the eight clock pins of the four register files.
+Every sink is found by query at the tree stage (clock gates by cell type, register files by master, the clock pin by port), so the tree follows a new placement without edits.
+
+- A BUFx12 sits at the ``clk`` pin, so the port's driver sees one input.
+  Without it the driver took the root net's 13 fF of wire, which cost about 60 ps of insertion at SS and gave a 70 ps slew at TT into the root buffer.
+- The tree builder makes the root H-tree at the centre of the sinks, with the clock gates on one branch and the ungated flops on a delayed branch beside it.
+  Leaves are BUFx4 to BUFx12 and the clock wire is estimated on M5 (19 ohm/um).
+- Each register file takes a BUFx12 of its own beside its ``wclk`` and ``rclk``, fed from the tree net whose arrival puts the macro clock at the flops' mean, so that its 50 ps hold falls on the write paths rather than on the tree.
+- The branches are then balanced.
+  A branch is one clock gate with its flops, one ungated leaf buffer, or one register-file buffer.
+  Every branch mean is brought to the arrival that 90% of the flops already reach: early branches get BUFx2 pads ahead of their gate or leaf buffer (about 20 ps each at SS), and late ones lose a pad, take an earlier feed within 40 um, or get a stronger clock gate.
+
+The tree builder alone left the gated branches 55 ps apart.
+The twenty block-bank groups of the cipher (``u_cipher.g_entry[*]``, 128 flops each) each span the full 107 um width of the lane at the top edge, so their subtrees are the deepest, while the compact groups near the clock pin are the earliest.
+An explicit trunk from the pin to the centre of the S-box array, with the tree builder below it, was tried and dropped, because it added two stages to every path and left the gated branches 77 ps apart after balance.
+
+Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-12-cts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Figure
+     - ps
+   * - Insertion, earliest early to latest late arrival
+     - 254 to 332
+   * - Late arrivals, earliest to latest flop
+     - 294 to 332
+   * - Branch means after balance
+     - 298 to 324
+   * - Widest spread inside one branch (ungated flops)
+     - 21
+   * - Derates, early against late on about 300 ps
+     - 40
+   * - Skew
+     - 78
+   * - Limit at sign-off, on extracted routes
+     - 80
+
+The balance leaves each branch within 0.6 of a pad (about 13 ps) of its target, so the branch means span about 25 ps, and the spread inside a branch adds the rest of the late range.
+The skew limit leaves no margin for routing, and the design target of 60 ps at the tree stage is not met.
+Because the derates alone take more than a tenth of the insertion, the next step is a shallower tree rather than a finer balance.
+A block-bank group spans the lane's width under one gate, so its subtree must be split or its flops kept closer, and the clock gates need a feed one level nearer the root.
+
 
 Power and IR drop
 -----------------

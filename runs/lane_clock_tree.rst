@@ -103,3 +103,129 @@ groups whose clock gates sit close to the root. We tried ``-distance_between_buf
 diameter. None improved the figure, and the last made it worse (155 ps). The SS skew is still open.
 The next step is a buffer on the long S-box branch and a delay buffer behind the earliest clock
 gates, which would bring the late spread from 55 ps to about 30 ps.
+
+Run lane-12-cts: branch balance
+-------------------------------
+
+Run lane-12-cts builds the tree on lane-10's placement with ``flow/gcm_lane/cts.tcl`` at commit
+1330f52 (``THREADS=4 openroad -exit -no_init -threads 4 flow/gcm_lane/cts.tcl``, 6 min 9 s, 1.4 GB).
+It replaces the lane-10 tree, whose database and log were kept aside for the figures below.
+
+We first sorted the lane-10 tree by branch. Inside a branch the flops were within 5 to 17 ps of
+each other, but the branch means at SS ran from 235 ps (``u_ctrl.g_slot_hash[0]``, a compact group
+near the clock pin) to 290 ps (``u_cipher.g_entry[5]``). The tree builder had fed all 54 clock gates
+at about the same arrival (115 to 183 ps), whatever the depth of the subtree below them. The twenty
+block-bank groups of the cipher span the full width of the lane at its top edge and have the
+deepest subtrees, so they came last:
+
+.. code-block:: text
+
+   u_cipher.g_entry\[5\].u_block_gate.u_icg    n  128 min 282.4 mean 289.5 max 299.0 icg_clk 133.0
+   u_ctrl.g_slot_hash\[0\].u_gate.u_icg        n  128 min 230.4 mean 235.3 max 239.2 icg_clk 131.4
+
+A second cause showed only in sign-off's functional view, which gives ``clk`` a BUFx2 driving cell.
+That cell drove the root net's 12.9 fF of wire, which put 64 ps on every arrival at SS (the latest
+flop at 363.5 ps against 299.0 ps in the flow's view) and a 70.4 ps slew at TT into the root
+buffer. Because ``scripts/clock_skew.tcl`` compares the early arrival with the late one, the 5%
+derates turn a tenth of the insertion into skew.
+
+Fixes in ``flow/gcm_lane/cts.tcl`` and the new ``flow/lib/lane_clock.tcl``:
+
+- A BUFx12 at the ``clk`` pin, so that the port's driver sees one input (``buffer_clock_pin``).
+- The register files' own clock buffers are placed before the balance and balanced with the flops.
+- ``balance_clock_branches`` brings every branch (a clock gate with its flops, an ungated leaf
+  buffer, or a register file's buffer) to the mean that 90% of the flops reach. Early branches get
+  BUFx2 pads ahead of their tap, late ones lose a pad, take an earlier feed within 40 um, or get the
+  next size of clock gate. Each pass is legalized before it is judged.
+
+.. code-block:: text
+
+   clock balance pass 1: target 299.0 ps, worst branch 31.9 ps off, 127 pads of 20.0 ps, 0 taps advanced, 2 upsized
+   clock balance pass 2: target 299.0 ps, worst branch 17.1 ps off, 6 pads of 18.9 ps, 0 taps advanced, 2 upsized
+   clock balance pass 3: target 299.0 ps, worst branch 13.6 ps off, 0 pads of 23.7 ps, 0 taps advanced, 0 upsized
+   gcm_lane clk: skew 78.0 ps at ss (limit 80 ps)
+   gcm_lane clk: skew 52.3 ps at ff (limit 80 ps)
+
+The database holds 133 pads, and the clock gates of ``u_cipher.g_entry[4]`` and ``[5]`` are now
+ICGx3. The scan restitch by leaf is unchanged, and the chains still end on ``tag_valid`` and
+``sv_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-10 tree
+     - lane-12-cts
+   * - Insertion at SS, earliest early to latest late (ps)
+     - 254.9 to 363.5
+     - 253.7 to 331.7
+   * - Insertion at FF (ps)
+     - 141.6 to 209.0
+     - 151.5 to 203.8
+   * - Skew at SS, ``scripts/clock_skew.tcl`` (ps)
+     - 108.6
+     - 78.0
+   * - Skew at FF (ps)
+     - 67.5
+     - 52.3
+   * - Slew at TT into the root buffer (ps)
+     - 70.4
+     - 10.8
+   * - Worst slew at TT on a register or macro clock pin (ps)
+     - 35.8
+     - 35.8
+   * - Hold endpoints before repair
+     - 2,523
+     - 2,692
+   * - Hold buffers
+     - 1,508
+     - 1,536
+   * - Setup WNS after the stage, SS (ps)
+     - +0.7
+     - +0.7
+   * - Hold WNS after the stage, FF (ps)
+     - +5.0
+     - +4.7
+   * - Cells
+     - 38,366
+     - 38,528
+
+Skew and insertion are read in sign-off's functional view on placement parasitics. Setup, hold and
+cells are the flow's figures from ``cts.rpt`` and the logs. The slews come from a scratch session on
+each database at TT with the same parasitics, which was not committed.
+
+In the new tree the late arrivals at SS run from 293.7 to 331.7 ps and the branch means from 298.1
+to 323.7 ps. The widest spread inside one branch is 21.3 ps among the ungated flops and 18.8 ps in
+``u_cipher.g_entry[13]``. The rest of the 78.0 ps is the derates on about 300 ps of insertion.
+
+Hold buffers did not fall. On the same tree before the scan restitch, in a session that did not
+save, the hold misses at FF were:
+
+.. code-block:: text
+
+   HOLD port->D         2196  mean slack -26.5
+   HOLD reg->SI         1498  mean slack -3.9
+   HOLD reg->macro       210  mean slack -16.7
+   HOLD port->SE          21  mean slack -17.3
+   HOLD port->SI           2  mean slack -15.5
+
+No path between two registers misses hold on its data pin. The scan links are mended by the
+restitch, so the buffers go almost all to the input ports. Those have ``-min 0`` from the mean
+clock arrival, plus 8 ps of uncertainty and the flop's own hold. Their count follows from the port
+budget, which is the same however the tree is balanced.
+
+Open and unchecked:
+
+- The design target of 60 ps at SS is missed (78.0 ps), and the 80 ps limit leaves 2 ps for routing.
+  A finer balance cannot help much, because the derates alone take about 40 ps. The insertion must
+  come down, so the block-bank groups need a subtree one level shallower and the clock gates a feed
+  nearer the root.
+- An explicit trunk of three BUFx12 from the pin to the centre of ``sbox_array`` (65.2, 69.6 um),
+  with the tree builder below it on ``-clk_nets``, gave branch means of 314 ps (ungated) to 450 ps
+  in the flow's view. After macro clocks and branch retaps they still ran from 287 to 364 ps, so it
+  was dropped. Balancing every leaf buffer as well cost about 500 pads and gained 3 ps, and feeds
+  up to 80 um away did not settle.
+- The port-skew rule was not checked on this tree, and neither skew nor slew on routed parasitics.
+- The clock pin stays where ``flow/gcm_lane/floorplan.tcl`` puts it. The tree's root lies at the
+  centre of the sinks (55.5, 42.1 um), and the pin buffer takes the port's wire, so we found no
+  reason to move the pin.
