@@ -224,7 +224,10 @@ Open and unchecked:
   with the tree builder below it on ``-clk_nets``, gave branch means of 314 ps (ungated) to 450 ps
   in the flow's view. After macro clocks and branch retaps they still ran from 287 to 364 ps, so it
   was dropped. Balancing every leaf buffer as well cost about 500 pads and gained 3 ps, and feeds
-  up to 80 um away did not settle.
+  up to 80 um away did not settle. With every clock gate an ICGx4 the balanced tree read 76.3 ps
+  at SS in the flow's view (75.5 ps with ICGx2), and with ``-macro_clustering_size 16
+  -macro_clustering_max_diameter 120`` it read 90.1 ps, so neither was kept. These trials ran
+  the tree alone in sessions of their own.
 - The port-skew rule was not checked on this tree, and neither skew nor slew on routed parasitics.
 - The clock pin stays where ``flow/gcm_lane/floorplan.tcl`` puts it. The tree's root lies at the
   centre of the sinks (55.5, 42.1 um), and the pin buffer takes the port's wire, so we found no
