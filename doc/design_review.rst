@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before any design work by working concrete cases through it.
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
+Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -113,3 +114,113 @@ Bench runs are named by their plusarg.
      - Serious
      - The dispatcher gives each segment to the lane that runs dry first, just before it does, and the cipher's output queue holds 20 keystream blocks so the AES datapath keeps working through a wait for payload.
      - ``+test=virus``
+   * - 20
+     - A clean ``make signoff`` does not fit in a session. The lane's detailed route took 4 h 17 min over twenty iterations (34,393 violations after the first), the engine's route 1 h 32 min, its ECO route 58 min and its sign-off 57 min, about twelve hours in series. 53 of the lane's last 55 violations lay between a signal and a supply net at x 54 to 81 um, y 4 to 41 um.
+     - Serious
+     - The S-box strap set, which ran the core's full height through the port fan-out below the array, is left out. The rails' stacks to M5 take two cuts in place of six. Pins stand between the M5 pairs. Global-route reserve by layer. The top is placed, clocked and routed on the lane's tree-stage views while the lane routes, and the lane's sign-off runs beside the top's layout. Stage times go to ``build/stage_times.log``.
+     - Run lane-12 (``runs/lane_route.rst``)
+   * - 21
+     - The lane abstract changes with the route. Lane-9's obstructions on M1 to M5 and the implant layers end at y = 101.405 um, lane-10's at 101.507 um, so the engine built on lane-9 fails sign-off's ``macros`` item.
+     - Moderate
+     - The abstract is derived from the outline, the pins and the M6 band rule, and is written once from the grid database. Floorplan, grid and final databases of lane-10 give the same file.
+     - ``make lane-views``, the engine's ``macros`` item
+   * - 22
+     - The top clock tree is the stock builder with corrections. It is about sixteen levels deep, the top's flops sit at 550 to 590 ps at SS, and ``axil_clk`` runs through eighteen BUFx12 in series. Skew through the hierarchy is 260.8 ps at SS against 100 ps, and port skew 51.2 ps against 45.5 ps.
+     - Serious
+     - A trunk from the ``clk`` port with matched legs to the four lane pins, a delay section to the lanes' insertion, local trees below the taps, and an ``axil_clk`` trunk matched to it (plan, Top clock structure).
+     - Engine tree stage (``runs/engine_clock_tree.rst``), own flat timing
+   * - 23
+     - The lane tree misses its skew. Skew is 109.0 ps at SS against 80 ps, with ``u_cipher.block_bank[727]`` at 364.6 ps against ``u_ctrl.g_slot_hash[0].hash_q[69]`` at 253.6 ps, and the tree stage needed 1,516 hold buffers.
+     - Serious
+     - A BUFx12 at the clock pin, register-file clocks before the balance, and every clock-gate branch, ungated leaf and register file brought to the 90% branch mean. 78.0 ps at SS on placement parasitics in run lane-12-cts. The hold buffers are set by the input ports' minimum delay, not by the tree.
+     - Runs lane-12-cts and lane-12 (``runs/lane_clock_tree.rst``), ``make check-skew``
+   * - 24
+     - The top grid misses its IR limit at the lanes. Static drop is 2.91% (VSS) and 2.69% (VDD) at virus power against 1.6%, and the drop at clock cells through both levels 4.00% against 2.0%. 12.8 of the 20.4 mV lie along the lane's M6 pin between the feed point at its middle and the nearest M7 strap.
+     - Serious
+     - The lanes get M7 straps of their own every 2.7 um with V6 at every crossing, and the lane's supply pins are cut into pieces under them (plan, Top grid over the lanes).
+     - Engine ``ir`` item, ``make check-clock-ir``
+   * - 25
+     - The engine's ECO round widened the damage. Setup repair ran before the route of the changed nets, which rerouted most of the die (697 violations) and took setup from -82.8 to -114.3 ps. Slew repair ran before hold repair and left 76 slew pins and a delay cell driving 24.9 fF against 23.04 fF.
+     - Serious
+     - The round runs threshold-voltage swaps with the wires kept, then hold with one delay cell an endpoint sized from the FF arrival, then slew and capacitance, then port buffers, each on parasitics extracted again, and stops before its route when it would touch more than 1% of the signal nets.
+     - Run lane-12 ECO (``runs/lane_eco.rst``)
+   * - 26
+     - Port registers are not at their ports. The worst engine setup path is ``s_axis_pay_tdata[22]`` to ``u_dispatch.beat_head[22]`` (-114.3 ps), the payload inputs carry two hold delay cells where one would hold, and ``u_tags.capture[502]`` sits 51.2 ps from the port registers' mean.
+     - Moderate
+     - Each port's register is found by query from the port list and placed next to its pin, the port registers get local trees of their own near the mean arrival, and input hold is sized from the FF arrival, one delay cell an input.
+     - Engine placement and tree stages (``runs/engine_clock_tree.rst``)
+   * - 27
+     - Flat timing reads incomplete parasitics. 5,630 nets across a lane boundary carried the wire of one side at most, and the 2,480 driven from inside a lane none.
+     - Serious
+     - The top's SPEF is read first and each lane copy's after it, and the script fails on any boundary pin that lacks either side. A small case with one side cut out fails.
+     - ``make check-flat``, ``make check-flat-case`` (``runs/flat_timing.rst``)
+   * - 28
+     - ``scan_out`` is unknown after reset at both levels, because every chain ends on a flop without a reset.
+     - Moderate
+     - Each chain ends on the register behind a control output (valid, ready, last, resp) nearest its scan output, which the reset clears.
+     - ``make check-reset`` on the final netlists
+   * - 29
+     - Scan ports at the top have no buffer. ``scan_in[7:0]`` and ``scan_out[7:0]`` meet the lanes' scan pins directly, and the lanes' scan outputs had 680 ps from clock to pin with a 467 ps slew.
+     - Moderate
+     - Every top port that switches meets a buffer in the ECO round's port-buffer step, and each lane ``scan_out`` has a BUFx12f driver beside its pin.
+     - Engine ``electrical`` item
+   * - 30
+     - Macro pin access. The engine's shorts lie between read-data bits on M3 and M4 at the state and key macros' pins (x 120 to 122 um, y 148 to 149 um), the lane's at its port fan-out.
+     - Moderate
+     - Access room at every macro pin edge, found by query, in the top's floorplan. The lane's fan-out is relieved by the pins between the straps.
+     - Engine ``routing`` and ``lvs`` items
+   * - 31
+     - The ``cells_limit`` row is not a misstated limit. The locked ``cells`` figures are the size check's ceilings from the first-cut plan.
+     - Minor
+     - The plan gives the measured sizes (lane 35,481 cells, top 39,765 of which 36,936 logic cells) with their cause, the requirements' figures beside them as first estimates, and the row is dropped.
+     - Plan, Levels
+   * - 32
+     - The layout pictures do not show the design. The lane's placement picture shows the grid, and the engine's routed picture shows the lanes as boxes and no macro.
+     - Minor
+     - ``make pictures`` draws for each level a placement by unit with the macros named, a clock tree, the routed layout, the bump map and the drop maps by rail.
+     - ``runs/pictures.rst``
+   * - 33
+     - The hierarchy skew budget adds nominal arrivals, but the project's checks measure with the 5% derates and no common-path removal. Lane-10 reads 198.8 to 300.4 ps derated, so the lanes alone give about 125 ps through the hierarchy at SS.
+     - Serious
+     - The measure stays. The budget is redone with the derate on every unshared part, and the lane tree must reach a derated spread near 50 ps.
+     - ``make check-skew``, own flat timing
+   * - 34
+     - The top's buffers scale about 0.57 from SS to FF and the lane's 0.62, so the top's mean lands about 13 ps early at FF against a 10 ps allowance.
+     - Moderate
+     - The SS target is centred between the corners and FF is checked inside the delay-section loop.
+     - Engine tree stage
+   * - 35
+     - One BUFx12 stage is 31 to 45 ps at SS against a 20 ps window, so the delay-section loop may not stop, and it tunes on M5 minimum-width clock wire while the trunk routes at double width on M7 (about 15 ps late after routing).
+     - Moderate
+     - The last stage is trimmed by size (3 to 10 ps steps), the loop is bounded, and the routed trunk's RC is allowed for.
+     - Engine tree stage
+   * - 36
+     - The window of the top's flops (20 ps at SS, 12 ps at FF) is asserted, not derived. Gated branches under ``-clk_nets`` are not balanced, and taps range from 453 to about 1,800 flops.
+     - Moderate
+     - The window is derived from a trial tree, and gated branches and taps are balanced explicitly.
+     - Engine tree stage
+   * - 37
+     - The grid's headline drop adds per-strap averages. The worst-node bound is 7.87 mV (1.124%), over the top's design target of 1.12%. The clock-cell bound uses the VSS lane share (0.36%) where VDD's is 0.461%, and rests on an unmeasured cut in M9 drop, without which it reaches 2.08 to 2.18%.
+     - Moderate
+     - The plan quotes the bound with each rail's own lane share and holds a reserve on M7. The grid is measured by sign-off's IR on the first routed database.
+     - Engine ``ir`` item, ``make check-clock-ir``
+   * - 38
+     - The new M6 obstructions of the lane abstract abut the supply pin pieces, so the top's V6 arrays leave 11 nm of M6 to an obstruction against 72 nm of spacing, at both ends of 6,336 arrays.
+     - Moderate
+     - Each obstruction piece ends 96 nm short of each pin piece, as in the earlier abstract.
+     - Engine ``routing`` and ``macros`` items
+   * - 39
+     - Hold from lane to top at FF has no budget. ``tag_data[104]`` leaves the lane 184.5 ps after the clock at FF, against a capture clock up to 175.8 ps, about -14.6 ps with the flop's hold time.
+     - Minor
+     - Delay cells on the top's capture registers of lane outputs are budgeted (about 500 ps of setup slack there).
+     - Engine hold at FF in sign-off
+   * - 40
+     - ``axil_clk`` is tuned against the lanes, not against the top's ``clk`` mean, so the two clocks' flops can differ by 20 ps, and the plan does not state the 20 ps relation between the clock ports.
+     - Minor
+     - ``axil_clk`` is tuned against the top's ``clk`` mean, and the plan states the relation.
+     - Engine tree stage, function-mode timing
+   * - 41
+     - Numbers that do not add up. The lane leg drives two lane pins and about 177 um of wire, about 60 ps at SS rather than 32 ps; a 5% derate on the 64 ps of unshared arm buffers exceeds the 5 ps allowed between lane pins; the lane's clock pin is at x = 75.132 of 120.96 um, not in the middle of the edge.
+     - Minor
+     - The budget takes the leg's real delay and the derate, and the text gives the pin's place.
+     - Plan, Top clock structure
