@@ -13,6 +13,12 @@ set_kit_dont_use
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
+# CLOCK GATE CLONES
+# A block-bank gate drives 128 flops across the full lane width, which took three levels of tree
+# below it. Its flops are split by x into groups under clones of the gate.
+clone_clock_gates 40
+detailed_placement
+
 # CLOCK TREE
 # BUFx12 root and BUFx4 to BUFx12 leaves on M5.
 build_clock_tree {fakeregfile_64x64 {wclk rclk}}

@@ -282,3 +282,68 @@ proc buffer_clock_pin {port cell} {
   [$buffer findITerm Y] connect $output
   puts "clock pin: $cell at the $port pin drives [llength $loads] loads"
 }
+
+# CLOCK GATE CLONES
+# Every gate moves to the centre of its flops, because synthesis leaves it beside its enable logic.
+# A gate whose flops span more than SPAN um in x has its flops split by x into that many groups of
+# equal count. The gate takes the first group and every other group gets a copy at its own centre,
+# on the same clock, enable and scan test enable, so the gated logic is unchanged.
+proc clone_clock_gates {span} {
+  set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set gates 0
+  set clones 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set width [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+    set parts [expr {max(1, int(ceil($width / double($limit))))}]
+    if {$parts > 1} {
+      incr gates
+    }
+
+    set size [expr {double([llength $sinks]) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $sinks [expr {round($part * $size)}] [expr {round(($part + 1) * $size) - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$part == 0} {
+        $gate setLocation $x $y
+        continue
+      }
+      set name [$gate getName]_clone_$part
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block [$gated getName]_clone_$part]
+      $output setSigType CLOCK
+      [$clone findITerm GCLK] connect $output
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr clones
+    }
+  }
+  puts "clock gate clones: $clones copies of $gates gates"
+}
