@@ -579,6 +579,11 @@ Lane tree
 The lane's ``clk`` drives 873 ungated flops, 54 clock gates with 96 to 384 flops each, and the eight clock pins of the four register files.
 Every sink is found by query at the tree stage (clock gates by cell type, register files by master, the clock pin by port), so the tree follows a new placement without edits.
 
+- Every clock gate is placed at the centre of its flops before the tree is built.
+- A gate whose flops span more than 40 um in x is cloned, one clone for each further 40 um.
+  Its flops are split by x into groups of equal count, and each clone sits at the centre of its group on the gate's clock, enable and scan test enable nets.
+  The twenty block-bank groups of the cipher (``u_cipher.g_entry[*]``, 128 flops each across the lane's 107 um) become three groups of about 43 flops, with two levels of tree below each gate in place of three.
+  With five other wide groups this gives 45 clones and 99 gates.
 - A BUFx12 sits at the ``clk`` pin, so the port's driver sees one input.
   Without it the driver took the root net's 13 fF of wire, which cost about 60 ps of insertion at SS and gave a 70 ps slew at TT into the root buffer.
 - The tree builder makes the root H-tree at the centre of the sinks, with the clock gates on one branch and the ungated flops on a delayed branch beside it.
@@ -588,11 +593,16 @@ Every sink is found by query at the tree stage (clock gates by cell type, regist
   A branch is one clock gate with its flops, one ungated leaf buffer, or one register-file buffer.
   Every branch mean is brought to the arrival that 90% of the flops already reach: early branches get BUFx2 pads ahead of their gate or leaf buffer (about 20 ps each at SS), and late ones lose a pad, take an earlier feed within 40 um, or get a stronger clock gate.
 
-The tree builder alone left the gated branches 55 ps apart.
-The twenty block-bank groups of the cipher (``u_cipher.g_entry[*]``, 128 flops each) each span the full 107 um width of the lane at the top edge, so their subtrees are the deepest, while the compact groups near the clock pin are the earliest.
-An explicit trunk from the pin to the centre of the S-box array, with the tree builder below it, was tried and dropped, because it added two stages to every path and left the gated branches 77 ps apart after balance.
+Each BUFx12 stage costs 35 to 40 ps at SS.
+A block-bank flop passes the pin buffer, three buffers of the gate tree, the gate and two levels below it, and the ungated flops and most other gates are delayed to the same arrival.
+We tried and dropped the following (``runs/lane_clock_tree.rst``):
 
-Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-12-cts):
+- an explicit trunk from the pin to the centre of the S-box array with the tree builder below it, which added two stages to every path and left the gated branches 77 ps apart after balance,
+- BUFx16f among the tree's buffers, which gave later arrivals and 56.3 ps at FF,
+- taking out the tree builder's delay buffers, or feeding the gates from the net one level nearer the root, after either of which the balance did not converge,
+- a clock wire estimate at the routed mix of lane-10 (30.5 ohm/um), under which the tree read 91.5 ps in the check.
+
+Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-13-cts):
 
 .. list-table::
    :header-rows: 1
@@ -601,24 +611,27 @@ Insertion and skew at SS, in sign-off's functional view on placement parasitics 
    * - Figure
      - ps
    * - Insertion, earliest early to latest late arrival
-     - 254 to 332
+     - 244 to 323
    * - Late arrivals, earliest to latest flop
-     - 294 to 332
+     - 282 to 323
    * - Branch means after balance
-     - 298 to 324
-   * - Widest spread inside one branch (ungated flops)
-     - 21
-   * - Derates, early against late on about 300 ps
-     - 40
+     - 296 to 320
+   * - Widest spread inside one branch (``u_ctrl.g_table[2]``, 260 flops)
+     - 34
+   * - Early against late arrival of the earliest flop (derates)
+     - 38
    * - Skew
-     - 78
+     - 79
+   * - Skew at FF
+     - 49
    * - Limit at sign-off, on extracted routes
      - 80
 
-The balance leaves each branch within 0.6 of a pad (about 13 ps) of its target, so the branch means span about 25 ps, and the spread inside a branch adds the rest of the late range.
-The skew limit leaves no margin for routing, and the design target of 60 ps at the tree stage is not met.
-Because the derates alone take more than a tenth of the insertion, the next step is a shallower tree rather than a finer balance.
-A block-bank group spans the lane's width under one gate, so its subtree must be split or its flops kept closer, and the clock gates need a feed one level nearer the root.
+The skew limit leaves 1 ps for routing at SS, and the design target of 60 ps at the tree stage is not met.
+The top's skew budget of 100 ps through the hierarchy, on the same derated measure, needs a lane spread near 50 ps.
+Because the derates take about 38 ps on an insertion of about 300 ps, only a shallower gate tree can close the gap, not a finer balance.
+The leaf nets of lane-10's routed clock ran mostly on M2 and M3 (35.5 ohm/um against 19.3 on M5).
+Read with that mix in a scratch session, the tree of lane-13-cts gives 82.5 ps at SS, so the clock's leaf layers in global route decide whether the limit holds on extracted routes.
 
 Top clock structure
 ~~~~~~~~~~~~~~~~~~~

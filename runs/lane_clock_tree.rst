@@ -232,3 +232,219 @@ Open and unchecked:
 - The clock pin stays where ``flow/gcm_lane/floorplan.tcl`` puts it. The tree's root lies at the
   centre of the sinks (55.5, 42.1 um), and the pin buffer takes the port's wire, so we found no
   reason to move the pin.
+
+Run lane-13-cts: block-bank gate clones
+---------------------------------------
+
+Run lane-13-cts builds the tree on lane-12's placement with ``flow/gcm_lane/cts.tcl`` at commit
+5b192d8 (``openroad -exit -no_init -threads 4 flow/gcm_lane/cts.tcl``, 6 min 12 s, 1.4 GB). For the
+baseline, the tree of lane-12-cts (flow at commit 93e0930) was run first on the same placement into a
+database of its own. It reads 95.0 ps at SS on this placement, against 78.0 ps on lane-10's.
+
+We traced the latest flops of the baseline back to the pin. Every BUFx12 stage costs 35 to 40 ps
+at SS, and a block-bank flop sits eight stages from the pin, three of them below its clock gate:
+
+.. code-block:: text
+
+   u_cipher.block_bank\[700\]$_DFF_P_                  SDFHx1  in 311.2 at  9.6 96.1
+   clkbuf_4_5__f_u_cipher.g_entry\[5\].block_clk       BUFx12  in 276.8 at 11.4 91.8
+   clkbuf_2_1_0_u_cipher.g_entry\[5\].block_clk        BUFx12  in 238.1 at 23.5 82.9
+   clkbuf_0_u_cipher.g_entry\[5\].block_clk            BUFx12  in 198.8 at 53.9 99.9
+   u_cipher.g_entry\[5\].u_block_gate.u_icg            ICGx2   in 176.6 at 54.8 98.8
+   clkbuf_leaf_7_clk                                   BUFx8   in 133.6 at 54.4 98.3
+   clkbuf_1_1__f_clk                                   BUFx12  in  82.2 at 73.8 42.4
+   clkbuf_0_clk                                        BUFx12  in  44.8 at 55.4 42.4
+   clk_pin_buffer                                      BUFx12  in   6.0 at 76.0  1.1
+
+The gated branches are the deepest part of the tree. The ungated flops are behind two delay buffers
+that the tree builder added to match them, and the balance pads most other gates up to the same
+arrival. A block-bank gate sits near the middle of the lane and reaches flops up to 50 um away on
+either side, and other gates stand beside their enable logic rather than their flops.
+
+Fix in ``flow/gcm_lane/cts.tcl`` and ``flow/lib/lane_clock.tcl`` (``clone_clock_gates``):
+
+- Before the tree, every clock gate moves to the centre of its flops.
+- A gate whose flops span more than 40 um in x gets one clone for each further 40 um. Its flops
+  are split by x into groups of equal count, and each clone is placed at the centre of its group on
+  the gate's clock, enable and scan test enable nets. The 20 block-bank gates and 5 others give 45
+  clones, 99 gates in all, and a block-bank group is now three groups of about 43 flops each with
+  two levels of tree below the gate.
+
+.. code-block:: text
+
+   clock gate clones: 45 copies of 25 gates
+   clock balance pass 4: target 297.1 ps, worst branch 13.2 ps off, 0 pads of 24.1 ps, 0 taps advanced, 0 upsized
+   [INFO RSZ-0032] Inserted 1383 hold buffers.
+   gcm_lane clk: skew 78.7 ps at ss (limit 80 ps)
+   gcm_lane clk: skew 48.7 ps at ff (limit 80 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-12-cts tree
+     - lane-13-cts
+   * - Insertion at SS, earliest early to latest late (ps)
+     - 236.2 to 331.1
+     - 243.8 to 322.5
+   * - Insertion at FF (ps)
+     - 141.6 to 199.1
+     - 146.0 to 194.7
+   * - Skew at SS, ``scripts/clock_skew.tcl`` (ps)
+     - 95.0
+     - 78.7
+   * - Skew at FF (ps)
+     - 57.4
+     - 48.7
+   * - Worst slew at TT on a register or macro clock pin (ps)
+     - 38.3
+     - 38.3
+   * - Slew at TT into the root buffer (ps)
+     - 29.2
+     - 29.8
+   * - Clock gates, clock buffers (BUFx12, BUFx8, BUFx2)
+     - 54, 1,028, 333, 127
+     - 99, 943, 313, 143
+   * - Hold endpoints before repair
+     - 2,671
+     - 2,553
+   * - Hold buffers
+     - 1,662
+     - 1,383
+   * - Setup WNS after the stage, SS (ps)
+     - +0.1
+     - +0.3
+   * - Hold WNS after the stage, FF (ps)
+     - +4.4
+     - +4.5
+   * - Cells
+     - 38,460
+     - 38,140
+   * - Run time, peak memory
+     - 6 min 11 s, 1.4 GB
+     - 6 min 12 s, 1.4 GB
+
+Both trees were built on lane-12's placement. Skew and insertion are read in sign-off's functional view on placement parasitics. Setup, hold and
+cells are the flow's figures from ``cts.rpt`` and the log. The slews and the cell counts come from
+scratch sessions on each database with the same parasitics, which were not committed. The worst
+clock pin slew is a register file's ``rclk`` in both trees. The root buffer's input slew is 29 ps
+on this placement against 10.8 ps on lane-10's, because the ``clk`` pin lies 62 um from the root.
+
+The late end moved by 8.6 ps and the early end by 7.6 ps, so the gain is in the spread and hardly
+in the insertion. At SS the late arrivals run from 282.2 to 322.5 ps (271.5 to 331.1 ps before) and
+the branch means from 295.6 to 319.8 ps (289.3 to 329.8 ps). The earliest flop now lies in
+``u_ctrl.g_table[2]``, whose 260 flops spread over 34.3 ps under one gate. The ungated flops spread
+over 22.5 ps, against 41.1 ps before.
+
+Trials
+~~~~~~
+
+Each trial ran the tree alone, up to the branch balance, in a session of its own on the same
+placement. Only the gate placement and clones were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Insertion SS (ps)
+   * - Clones, gates not moved
+     - 82.5
+     - 49.1
+     - 243.9 to 326.4
+   * - Clones, every gate at its flops' centre (kept)
+     - 78.7
+     - 48.6
+     - 243.9 to 322.6
+   * - As kept, BUFx16f added to the tree's buffers
+     - 75.7
+     - 56.3
+     - 266.5 to 342.3
+   * - As kept, the tree builder's 12 delay buffers taken out
+     - stopped
+     -
+     -
+   * - As above, 53 gates fed from the net above their leaf buffer
+     - stopped
+     -
+     -
+   * - Clones, clock wire at the routed mix
+     - 91.5
+     - 53.2
+     - 259.9 to 351.5
+
+- BUFx16f gave a larger tree (16 delay buffers and 206 pads in the first pass) with later
+  arrivals at both corners.
+- Without the delay buffers the worst branch was 78 ps early. The balance put in 583 pads and
+  still left a branch 85 ps off after two passes, so the trial was stopped.
+- Feeding 53 gates from the net above their leaf buffer put them all on the few nets of the level
+  above, spread over the lane. The balance target rose from 297.1 to 337.1 ps and a branch stayed
+  102 ps off, so that trial was stopped as well.
+
+Clock wire estimate
+~~~~~~~~~~~~~~~~~~~
+
+The tree and the skew check estimate the clock on M5 (19.3 ohm/um, 0.172 fF/um). We measured the
+routed clock of lane-10 by layer from its final database in a scratch session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Length (um)
+     - Layers
+     - ohm/um
+     - fF/um
+   * - Driving flops
+     - 19,747
+     - M2 30%, M3 46%, M4 22%
+     - 35.5
+     - 0.171
+   * - Above them
+     - 9,791
+     - M4 45%, M5 40%, M6 8%
+     - 20.5
+     - 0.179
+   * - All, by length
+     - 29,538
+     -
+     - 30.5
+     - 0.174
+
+The leaf nets of lane-10 ran mostly on M2 and M3. A tree
+built with the routed mix read 91.5 ps in the check, and its own balance target rose by 34 ps, so
+it was not kept. The check stays on M5, and it would judge that tree on wires it was not built for.
+Read with the routed mix in a scratch copy of the check, the committed trees give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Insertion SS (ps)
+   * - lane-12-cts tree
+     - 97.6
+     - 63.5
+     - 247.9 to 345.6
+   * - lane-13-cts
+     - 82.5
+     - 55.7
+     - 255.3 to 337.8
+
+Open and unchecked:
+
+- The skew of about 50 ps that the top's budget needs is far off. The earliest flop's early and
+  late arrivals at SS lie 38.4 ps apart, so that much of the 78.7 ps comes from the derates on
+  about 300 ps of insertion before any spread. A block-bank flop still passes the pin buffer, three
+  buffers of the gate tree and the gate before its own two levels.
+- ``u_ctrl.g_table[2]`` is the early end and spreads over 34.3 ps inside its own group. It spans
+  less than 40 um in x, so it was not cloned.
+- The pin buffer drives 62 um of wire to the tree's root on this placement (39 ps at SS) before
+  any branch. The pin stays where ``flow/gcm_lane/floorplan.tcl`` puts it.
+- The leaf nets route on M2 and M3. On the routed mix the tree reads 82.5 ps at SS, above the
+  80 ps limit, so the limit is likely to be missed on extracted routes unless the clock's leaf
+  layers in global route are fixed.
+- Neither skew nor slew was read on routed parasitics, and the port-skew rule was not checked.
+  The scan and reset checks were not run on the new database.
