@@ -93,7 +93,8 @@ proc branch_quantile {branches share} {
   return [lindex [lindex [lsort -real -index 0 $entries] end] 0]
 }
 
-# Puts COUNT buffers of CELL in series ahead of a tap pin, beside its cell.
+# Puts COUNT buffers of CELL in series ahead of a tap pin, beside its cell. Each output net needs a
+# name of its own, because a written netlist cannot hold a net and an instance of the same name.
 proc pad_clock_tap {tap cell count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -107,7 +108,7 @@ proc pad_clock_tap {tap cell count} {
     set buffer [odb::dbInst_create $block $master clock_pad_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_pad_$index]
+    set output [odb::dbNet_create $block clock_padded_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
