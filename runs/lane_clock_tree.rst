@@ -237,7 +237,7 @@ Run lane-13-cts: block-bank gate clones
 ---------------------------------------
 
 Run lane-13-cts builds the tree on lane-12's placement with ``flow/gcm_lane/cts.tcl`` at commit
-5b192d8 (``openroad -exit -no_init -threads 4 flow/gcm_lane/cts.tcl``, 6 min 12 s, 1.4 GB). For the
+12328f1 (``openroad -exit -no_init -threads 4 flow/gcm_lane/cts.tcl``, 6 min 39 s, 1.4 GB). For the
 baseline, the tree of lane-12-cts (flow at commit 93e0930) was run first on the same placement into a
 database of its own. It reads 95.0 ps at SS on this placement, against 78.0 ps on lane-10's.
 
@@ -322,13 +322,19 @@ Fix in ``flow/gcm_lane/cts.tcl`` and ``flow/lib/lane_clock.tcl`` (``clone_clock_
      - 38,140
    * - Run time, peak memory
      - 6 min 11 s, 1.4 GB
-     - 6 min 12 s, 1.4 GB
+     - 6 min 39 s, 1.4 GB
 
-Both trees were built on lane-12's placement. Skew and insertion are read in sign-off's functional view on placement parasitics. Setup, hold and
-cells are the flow's figures from ``cts.rpt`` and the log. The slews and the cell counts come from
-scratch sessions on each database with the same parasitics, which were not committed. The worst
-clock pin slew is a register file's ``rclk`` in both trees. The root buffer's input slew is 29 ps
+Both trees were built on lane-12's placement. Skew and insertion are read in sign-off's functional
+view on placement parasitics. Setup, hold and cells are the flow's figures from ``cts.rpt`` and the
+log. The slews and the cell counts come from scratch sessions on each database with the same
+parasitics, which were not committed. The worst clock pin slew is a register file's ``rclk`` in both trees. The root buffer's input slew is 29 ps
 on this placement against 10.8 ps on lane-10's, because the ``clk`` pin lies 62 um from the root.
+
+Writing the tree stage's netlist for the scan and reset checks showed that each BUFx2 pad of the
+balance had the same name as its output net (``clock_pad_N``), which a Verilog netlist cannot hold,
+so Icarus and Verilator stopped on the trees of lane-12-cts and lane-13-cts alike. The pads' nets
+are now named ``clock_padded_N`` (commit 12328f1). Run lane-13-cts was repeated with that change and
+gave the same figures as the run at 5b192d8.
 
 The late end moved by 8.6 ps and the early end by 7.6 ps, so the gain is in the spread and hardly
 in the insertion. At SS the late arrivals run from 282.2 to 322.5 ps (271.5 to 331.1 ps before) and
@@ -412,9 +418,8 @@ routed clock of lane-10 by layer from its final database in a scratch session:
      - 30.5
      - 0.174
 
-The leaf nets of lane-10 ran mostly on M2 and M3. A tree
-built with the routed mix read 91.5 ps in the check, and its own balance target rose by 34 ps, so
-it was not kept. The check stays on M5, and it would judge that tree on wires it was not built for.
+The leaf nets of lane-10 ran mostly on M2 and M3. A tree built with the routed mix read 91.5 ps in
+the check, and its own balance target rose by 34 ps, so it was not kept. The check stays on M5, and it would judge that tree on wires it was not built for.
 Read with the routed mix in a scratch copy of the check, the committed trees give:
 
 .. list-table::
@@ -447,4 +452,18 @@ Open and unchecked:
   80 ps limit, so the limit is likely to be missed on extracted routes unless the clock's leaf
   layers in global route are fixed.
 - Neither skew nor slew was read on routed parasitics, and the port-skew rule was not checked.
-  The scan and reset checks were not run on the new database.
+- On the netlist of lane-13-cts the reset check passes (10 control outputs, 0 unknown samples in
+  400 cycles) and the scan shift check fails:
+
+  .. code-block:: text
+
+     gcm_lane   scan_in[0] -> scan_out[0]    4353 flops  FAIL expected 4354
+     gcm_lane   scan_in[1] -> scan_out[1]       - flops  FAIL no delay reproduces the input
+
+  The check expects half of the 8,709 flops in each chain (4,354 and 4,355) and looks for lengths
+  up to the longer of the two. The flow's chains hold 4,353 and 4,356 flops once their ends are
+  moved to reset registers, in lane-12-cts as well. Chain 0 shifts correctly at its own length, and
+  chain 1 is one flop longer than any length the check tries, so both misses come from the split
+  and not from the tree. The tree of lane-12-cts, run again with the renamed pad nets in a scratch
+  copy, fails the same way. The split belongs to the scan restitch and the check, which this run
+  did not change.
