@@ -375,6 +375,14 @@ placement. Only the gate placement and clones were kept.
      - stopped
      -
      -
+   * - Clones split along the longer side over 40 um (57 clones)
+     - 93.7
+     - 54.7
+     - 251.2 to 344.9
+   * - Clones split along the longer side over 30 um (85 clones)
+     - 94.3
+     - 52.6
+     - 245.9 to 340.2
    * - Clones, clock wire at the routed mix
      - 91.5
      - 53.2
@@ -384,6 +392,8 @@ placement. Only the gate placement and clones were kept.
   arrivals at both corners.
 - Without the delay buffers the worst branch was 78 ps early. The balance put in 583 pads and
   still left a branch 85 ps off after two passes, so the trial was stopped.
+- Splitting by the longer side also cloned the payload buffers and slot hashes, which span 43 to
+  61 um in y. The balance left a branch 30 ps off after four passes and the latest flops later.
 - Feeding 53 gates from the net above their leaf buffer put them all on the few nets of the level
   above, spread over the lane. The balance target rose from 297.1 to 337.1 ps and a branch stayed
   102 ps off, so that trial was stopped as well.
