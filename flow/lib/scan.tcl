@@ -186,17 +186,40 @@ proc end_on_reset {chains outputs} {
     }
     lappend ends $best
   }
-  set result {}
-  foreach chain $chains end $ends output $outputs {
+  set bodies {}
+  set lengths {}
+  foreach chain $chains {
     set kept {}
     foreach inst $chain {
       if {[lsearch -exact $ends $inst] < 0} {
         lappend kept $inst
       }
     }
-    lappend kept $end
-    lappend result $kept
-    puts "scan: $output ends on [$end getName]"
+    lappend bodies $kept
+    lappend lengths [llength $chain]
+  }
+
+  # Each chain keeps its length, so the flops move across the boundary between neighbouring chains.
+  for {set index 0} {$index < [llength $bodies] - 1} {incr index} {
+    set body [lindex $bodies $index]
+    set next [lindex $bodies [expr {$index + 1}]]
+    set length [expr {[lindex $lengths $index] - 1}]
+    while {[llength $body] > $length} {
+      set next [linsert $next 0 [lindex $body end]]
+      set body [lrange $body 0 end-1]
+    }
+    while {[llength $body] < $length} {
+      lappend body [lindex $next 0]
+      set next [lrange $next 1 end]
+    }
+    lset bodies $index $body
+    lset bodies [expr {$index + 1}] $next
+  }
+
+  set result {}
+  foreach body $bodies end $ends output $outputs {
+    lappend result [concat $body [list $end]]
+    puts "scan: $output ends on [$end getName] after [llength $body] flops"
   }
   return $result
 }
