@@ -281,3 +281,68 @@ flops. Tried on the finished databases, it lists ``pay_data[19]`` alone on the l
 and nothing on the engine, where sign-off lists 16 ports of the flat layout (``scan_in[0]`` to
 ``scan_in[4]`` and 11 more, not yet traced). Engine-11 was built with the earlier
 step, so a rebuild of the engine's ECO round now differs from that run.
+
+Run lane-12: pins between the straps, a lighter grid
+----------------------------------------------------
+
+Run lane-10 left 53 of its last 55 violations between a signal and a supply net at x 54 to 81 um,
+y 4 to 41 um. That window is the port fan-out below the S-box array, and the lane-10 grid had two
+things there that the fan-out could not use:
+
+- The S-box strap set (an M5 pair halfway between the regular ones) was added to the core grid with
+  a strap count, and a core grid's straps run its full height. Over x 36 to 94 um the fan-out below
+  the array therefore met M5 pairs every 1.35 um, each with a via stack to every rail.
+- Each stack from the 18 nm rails to the 0.216 um straps took six V2 cuts and four V3 cuts, with a
+  198 nm M3 pad and a 196 nm M4 pad, so the six M3 tracks under each strap were lost to signals.
+- 468 of the 1,416 pins stood under or within 40 nm of an M5 strap, where a pin on M5 has no track
+  and a pin on M3 meets the stacks' pads at once.
+
+Fixes, all in run lane-12:
+
+- The S-box strap set is left out (``flow/gcm_lane/pdn.tcl``).
+- The stacks to M5 take at most two cuts a layer (``add_pdn_connect -max_columns 2``): M3 pads of
+  54 to 80 nm and M4 pads of 92 nm.
+- Pins are spread over the parts of each group's region between the M5 pairs
+  (``flow/gcm_lane/floorplan.tcl``). No pin is within 50 nm of a strap.
+- The global router keeps 25% of M2, 20% of M3 and 15% of M4 in reserve (10% on every layer before).
+
+The drop estimate on lane-10's placement (``analyze_power_grid``, 0.3 toggles a cycle, as in
+``runs/lane_ir_grid.rst``) moved little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - lane-10 (six cuts, S-box straps)
+     - 0.615%
+     - 0.659%
+   * - two cuts
+     - 0.634%
+     - 0.659%
+   * - two cuts, no S-box straps (lane-12)
+     - 0.661%
+     - 0.659%
+   * - one cut
+     - 0.763%
+     - 0.684%
+
+The router's shape count fell by about two thirds on the layers the stacks use:
+
+.. code-block:: text
+
+   lane-10  V2 shape region query size = 134544   M3 = 67984   V3 = 89696   M4 = 47016
+   lane-12  V2 shape region query size = 29350    M3 = 30062   V3 = 29350   M4 = 31518
+
+The global route of lane-12 (on the lane-12-cts tree, ``runs/lane_clock_tree.rst``) has no overflow,
+with M2 at 51.3%, M3 at 52.1% and M4 at 41.8%, and setup +0.4 ps and hold +3.6 ps after its repair
+(38,773 cells, 21 min 42 s on four threads).
+
+A first detailed route on the old tree, on six threads with the engine's trial runs beside it, ended
+its first iteration with 21,560 violations in 39 min 51 s (3 h 49 min of CPU, 13.4 GB at peak),
+against 34,393 in 30 min on twelve threads (4 h 44 min of CPU, 16.1 GB) in run lane-10. It was
+stopped there for the new lane tree. A second route, on the lane-12-cts tree, was stopped at 90% of
+its first iteration (15,726 violations at 80%, against 23,901 at 80% in lane-10), because that tree's
+padding buffers shared their names with their output nets, which the netlist simulators refuse, and
+the chain move of the scan stitching had left chains of 4,353 and 4,356 flops. Neither route was kept.

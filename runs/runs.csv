@@ -60,3 +60,10 @@ lane-11,gcm_lane,route eco,20.1,0,2.8,,1928,,,lane_eco.rst,stopped: ECO round on
 lane-10,gcm_lane,vt trial,20.1,0,2.8,,,,38428,lane_signoff.rst,trial: setup repair by threshold-voltage swaps alone on the extracted routes (126 cells; no cell moved or added; no route needed); not saved
 lane-10,gcm_lane,sign-off,-78.2,-1597,-0.3,,54,6595,38428,lane_signoff.rst,SIGNOFF OPEN with the RTL's assertions from the first reset (f2e26b5): the same figures as before
 engine-11b,gcm_engine,sign-off,-114.3,-9925,-11.5,,36,7942,50805,engine_signoff.rst,SIGNOFF OPEN: engine-11 restreamed with lane-10 (lane's vias prefixed); open macros routing ir drc lvs slack clocks electrical levels; drc 350 M4.W.3 inside the lanes; lvs 13 shorts (16 min); gatesim passes
+lane-12-cts,gcm_lane,cts,0.7,0,4.7,,,,38528,lane_clock_tree.rst,tree trial on lane-10's placement: BUFx12 at the pin and branch balance; skew 78.0 ps SS and 52.3 ps FF (108.6 and 67.5 before); 1536 hold buffers
+lane-12,gcm_lane,cts,0.1,0,4.4,,,,,lane_clock_tree.rst,the lane-12-cts tree on the new placement (pins between the M5 pairs): skew 95.0 ps SS and 57.4 ps FF; 1662 hold buffers
+lane-12,gcm_lane,global route,0.4,0.0,3.6,0,,6637,38773,lane_route.rst,grid without the S-box straps and two cuts a stack; reserve M2 25% M3 20% M4 15%; 21 min 42 s on 4 threads
+lane-12,gcm_lane,detailed route,,,,,21560,,,lane_route.rst,stopped after iteration 0 on the old tree (6 threads; 39 min 51 s; 13.4 GB); lane-10 had 34393 after iteration 0
+lane-12b,gcm_lane,detailed route,,,,,,,,lane_route.rst,stopped at 90% of iteration 0 (15726 at 80% against 23901 in lane-10): the tree's pad nets shared their cells' names and the scan chains were 4353 and 4356 long
+lane-13-cts,gcm_lane,cts,0.3,0,4.5,,,,,lane_clock_tree.rst,clock gates cloned by location (45 clones) on lane-12's placement: skew 78.7 ps SS and 48.7 ps FF against 95.0 and 57.4; 1383 hold buffers against 1662
+flat-1,gcm_engine,flat timing,-142.9,-18500,-32.0,,,,,flat_timing.rst,both sides of all 5630 boundary nets annotated (none before); clk skew 303.9 ps SS and 224.1 ps FF; on the sign-off outputs of lane-10 and engine-11b
