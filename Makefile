@@ -101,15 +101,29 @@ $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
 	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
 
 # SIGN-OFF ECO
-# The routed lane is extracted in a session of its own, because extraction drops the router's patches
-# from the database in memory. The ECO round repairs timing on those parasitics and routes the
-# changed nets again.
+# The round extracts each of its steps in a session of its own, because extraction drops the
+# router's patches from the database in memory, and reads those parasitics before the next step. The
+# flow's own extraction of the routed lane stays for other uses.
 $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_lane STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
 
-$(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
-	STAGE=route THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
+ECO_THREADS ?= 4
+$(LANE)/route_eco.odb: $(LANE)/route.odb flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
+	STAGE=route THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/gcm_lane/eco.tcl \
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
+
+# Each step of the round, and the routed result, timed one mode and corner a session as sign-off
+# does: setup and slew at SS, hold at FF.
+ECO_JUDGE_JOBS ?= 3
+$(LANE)/route_eco.spef: $(LANE)/route_eco.odb
+	ECO_EXTRACT=$< ECO_SPEF=$@ openroad -exit -no_init -threads 1 flow/gcm_lane/eco.tcl > $(LANE)/route_eco.extract.log 2>&1
+
+eco-judge-lane: $(LANE)/route_eco.spef
+	for step in route_eco_0 route_eco_1 route_eco_2 route_eco_3 route_eco_4 route_eco; do \
+	  for run in func:ss func:ff shift:ss shift:ff; do echo $$step $${run%:*} $${run#*:}; done; done | \
+	  xargs -P $(ECO_JUDGE_JOBS) -L 1 sh -c 'ECO_JUDGE=$(LANE)/$$0 MODE=$$1 CORNER=$$2 openroad -exit -no_init -threads 1 \
+	    flow/gcm_lane/eco.tcl > $(LANE)/$$0.$$1_$$2.log 2>&1 || { tail -5 $(LANE)/$$0.$$1_$$2.log; exit 255; }'
+	grep -H . $(LANE)/route_eco*.judge
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
 # The lane is finished from the routed database until its ECO round, with the access-point retries and

@@ -3,9 +3,26 @@ source flow/lib/reports.tcl
 source flow/lib/eco.tcl
 source flow/gcm_engine/setup.tcl
 
-# A timing ECO round on the routed engine, on the parasitics extracted from it: slew repair, setup and
-# hold repair, and buffers on the ports that meet logic, then a route of the changed nets alone.
+# SESSIONS OF THEIR OWN
+# The round runs this script again for each extraction, and make runs it for each judge.
+set script [info script]
+if {[info exists ::env(ECO_EXTRACT)]} {
+  eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF)
+  exit
+}
+if {[info exists ::env(ECO_JUDGE)]} {
+  set corner $::env(CORNER)
+  eco_judge_session $::env(ECO_JUDGE).odb $::env(ECO_JUDGE).spef $corner \
+    constraints/gcm_engine.$::env(MODE).sdc [dict create $corner [dict get $lane_libs $corner]] \
+    $::env(ECO_JUDGE).$::env(MODE)_$corner.judge
+  exit
+}
+
+# A timing ECO round on the routed engine, in the lane's order: Vt swaps with the wires kept, hold,
+# slew and capacitance, port buffers, then a route of the changed nets alone. Every step reads
+# parasitics extracted from the wires. ECO_ROUTE=0 stops the round once the nets to route are counted.
 set stage $::env(STAGE)
+set prefix build/gcm_engine/${stage}_eco
 read_db build/gcm_engine/$stage.odb
 read_kit_libs {ss ff} $lane_libs
 set ::clock_tree_built 1
@@ -14,35 +31,63 @@ set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
 set_thread_count $::env(THREADS)
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach corner {ss ff} {
   read_spef -corner $corner build/gcm_engine/$stage.spef
 }
-report_stage build/gcm_engine/${stage}_eco_before
+eco_figures "start, flow extraction"
 
+set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+# The global router must run before the first edit: a Vt swap without it stops in the router's
+# callbacks (signal 11 in addDirtyNet).
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 eco_record
 global_route -start_incremental
+eco_extract $script ${prefix}_0
+eco_figures start
 
-# REPAIR
-# Slew first: in run engine-10 the scan-enable nets of the load registers reached 478 ps at SS. Then
-# buffers on the ports that meet logic (the two reset inputs and the outputs driven by gates), setup,
-# and hold last, with the delay cells freed. Hold repair can put a delay cell on a port's net, so the
-# ports are buffered once more after it. On engine-10 the flow read setup 17.9 ps better than sign-off
-# (-64.9 against -82.8 ps), so setup is repaired with a margin of 20 ps.
-repair_design
-eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
-repair_timing -setup -setup_margin 20 -repair_tns 100
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set_dont_use $delay_cells
-eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
+# SETUP BY VT SWAPS
+eco_vt_swap 20
+eco_extract $script ${prefix}_1
+eco_figures "after vt swaps"
 
+# HOLD
+# The payload inputs took two delay cells in the last round where one left 59.7 ps of hold, so each
+# endpoint now takes one, sized from its own arrival at FF.
+set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells $delay_cells]
+eco_repair_hold 5 10 $delay_cells
+eco_extract $script ${prefix}_2
+eco_figures "after hold"
+eco_repair_hold 5 10 $delay_cells
+set_dont_use [get_lib_cells $delay_cells]
+eco_extract $script ${prefix}_2
+eco_figures "after hold, second pass"
+
+# SLEW AND CAPACITANCE
+# After hold, so that the delay cells' own loads are repaired too (hold21228 drove 24.9 fF against
+# 23.04 fF when slew came first).
+eco_repair_electrical ${prefix}_3.electrical.rpt
+eco_extract $script ${prefix}_3
+eco_figures "after slew and capacitance"
+
+# PORT BUFFERS
+# scan_in[7:0] and scan_out[7:0] meet the lanes' scan pins, which count as logic. Each lane drives its
+# scan_out pin from its own BUFx12f beside the pin.
+eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
 set changed [eco_legalize]
-eco_reroute $changed build/gcm_engine/${stage}_eco_drc.rpt 4
-# The routed database is kept before the checks, so that a failing check does not lose the route.
+eco_extract $script ${prefix}_4
+eco_figures "after port buffers"
+
+# ROUTE OF THE CHANGED NETS
+set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 1.0}]
+set touched [eco_touched_nets $changed $share]
+if {!$route} {
+  exit
+}
+eco_reroute $touched build/gcm_engine/${stage}_eco_drc.rpt 4
 global_connect
 write_db build/gcm_engine/${stage}_eco_unchecked.odb
 check_placement -verbose
 
-save_stage $block ${stage}_eco
+save_stage [[ord::get_db_block] getName] ${stage}_eco

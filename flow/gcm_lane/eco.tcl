@@ -3,8 +3,22 @@ source flow/lib/reports.tcl
 source flow/lib/eco.tcl
 source flow/gcm_lane/setup.tcl
 
-# A timing ECO round on a routed database, on the parasitics extracted from it.
+# SESSIONS OF THEIR OWN
+# The round runs this script again for each extraction, and make runs it for each judge.
+set script [info script]
+if {[info exists ::env(ECO_EXTRACT)]} {
+  eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF)
+  exit
+}
+if {[info exists ::env(ECO_JUDGE)]} {
+  eco_judge_session $::env(ECO_JUDGE).odb $::env(ECO_JUDGE).spef $::env(CORNER) \
+    constraints/gcm_lane.$::env(MODE).sdc {} $::env(ECO_JUDGE).$::env(MODE)_$::env(CORNER).judge
+  exit
+}
+
+# A timing ECO round on a routed database. Every step reads parasitics extracted from the wires.
 set stage $::env(STAGE)
+set prefix build/gcm_lane/${stage}_eco
 read_db build/gcm_lane/$stage.odb
 read_kit_libs {ss ff}
 set ::clock_tree_built 1
@@ -13,36 +27,54 @@ set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
 set_thread_count $::env(THREADS)
+
+# The global router must run before the first edit: a Vt swap without it stops in the router's
+# callbacks (signal 11 in addDirtyNet).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-foreach corner {ss ff} {
-  read_spef -corner $corner build/gcm_lane/$stage.spef
-}
-
-report_stage build/gcm_lane/${stage}_eco_before
-
-set block [ord::get_db_block]
 eco_record
 global_route -start_incremental
+eco_extract $script ${prefix}_0
+eco_figures start
+report_stage ${prefix}_before
 
-# REPAIR
-# Hold repair can put a delay cell on a port's net beside its flops (pay_data[19] in run lane-9), so the
-# ports that meet logic get a buffer after it. Setup is repaired with the engine round's margin of 20 ps,
-# since the flow has read setup better than sign-off on every routed database so far.
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set_dont_use $delay_cells
+# SETUP BY VT SWAPS
+# The margin of 20 ps is the engine round's, since the flow has read setup better than sign-off on
+# every routed database so far.
+eco_vt_swap 20
+eco_extract $script ${prefix}_1
+eco_figures "after vt swaps"
+
+# HOLD
+# The 5 ps margin covers the lane's hold inside the engine, which read 4 to 6 ps worse in flat timing
+# than alone. Setup at an endpoint that takes a delay cell stays above 10 ps.
+set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells $delay_cells]
+eco_repair_hold 5 10 $delay_cells
+eco_extract $script ${prefix}_2
+eco_figures "after hold"
+eco_repair_hold 5 10 $delay_cells
+set_dont_use [get_lib_cells $delay_cells]
+eco_extract $script ${prefix}_2
+eco_figures "after hold, second pass"
+
+# SLEW AND CAPACITANCE
+eco_repair_electrical ${prefix}_3.electrical.rpt
+eco_extract $script ${prefix}_3
+eco_figures "after slew and capacitance"
+
+# PORT BUFFERS
 eco_buffer_ports BUFx4_ASAP7_75t_R {clk}
-
-# The route of the changed nets gets the full route's twenty iterations. The round on lane-10, bounded
-# at five, had 4,677 violations after its first iteration and 1,928 after its third, against the 55 of the
-# full route, and was stopped.
 set changed [eco_legalize]
-eco_reroute $changed build/gcm_lane/${stage}_eco_drc.rpt 19 10
+eco_extract $script ${prefix}_4
+eco_figures "after port buffers"
+
+# ROUTE OF THE CHANGED NETS
+set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 1.0}]
+set touched [eco_touched_nets $changed $share]
+eco_reroute $touched build/gcm_lane/${stage}_eco_drc.rpt 19 10
 global_connect
 write_db build/gcm_lane/${stage}_eco_unchecked.odb
 check_placement -verbose
 
-save_stage [$block getName] ${stage}_eco
+save_stage [[ord::get_db_block] getName] ${stage}_eco

@@ -1,8 +1,3 @@
-# Steps of a timing ECO round on a routed database, shared by both levels: a record of the cells and
-# net pins before the edits, port buffers, legalization of the changed cells alone, and a route of the
-# nets whose pins changed. The sequence is global_route -start_incremental, eco_record, the edits,
-# eco_legalize, eco_reroute.
-
 proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -116,6 +111,228 @@ proc eco_buffer_ports {buffer_cell skip} {
   puts "eco: port buffers on $inputs inputs and $outputs outputs ($buffer_cell)"
 }
 
+
+# PARASITICS FROM THE WIRES
+# Each step of the round is written out and extracted again in a session of its own, because
+# extraction drops the router's patches from the database in memory; the round then reads the new
+# parasitics for every corner. Cut resistances are the platform's via figures (V9 as V8), which the
+# technology LEF leaves out and sign-off's extraction sets.
+proc eco_extract_session {database spef} {
+  global platform
+  read_db $database
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc eco_extract {script prefix {corners {ss ff}}} {
+  set database $prefix.odb
+  write_db $database
+  set start [clock seconds]
+  exec env ECO_EXTRACT=$database ECO_SPEF=$prefix.spef openroad -exit -no_init -threads 1 $script \
+    > $prefix.extract.log 2>@1
+  foreach corner $corners {
+    read_spef -corner $corner $prefix.spef
+  }
+  puts "eco: $prefix.spef extracted and read in [expr {[clock seconds] - $start}] s"
+}
+
+proc eco_figures {label} {
+  puts [format "eco: %s setup %.1f ps (ss), hold %.1f ps (ff), %d slew and %d capacitance pins" $label \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# THRESHOLD-VOLTAGE SWAPS
+# Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wires. Any change
+# that does not keep the footprint is put back, which leaves the round with no moved cell.
+proc eco_vt_swap {margin} {
+  global eco_masters
+  set db [ord::get_db]
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  set swaps 0
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_masters $name] || [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set old [$db findMaster [dict get $eco_masters $name]]
+    if {[eco_same_footprint $old [$inst getMaster]]} {
+      incr swaps
+    } else {
+      replace_cell [get_cells $name] [$old getName]
+      incr restored
+    }
+  }
+  puts "eco: $swaps threshold-voltage swaps kept, $restored other changes put back"
+}
+
+# HOLD FROM THE REAL ARRIVAL
+# Each endpoint under the margin at FF gets one delay cell at its own pin, the smallest of CELLS (in
+# rising delay) that lifts it to the margin, as long as setup at that pin stays above FLOOR. A pin that
+# a delay cell already drives alone gets that cell upsized rather than a second one, so a later pass
+# on new parasitics never stacks cells. An endpoint that one cell cannot hold is reported and left.
+proc eco_repair_hold {margin floor cells} {
+  set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1]
+  # Path ends do not survive a netlist change, so only the pin names are kept.
+  set pins [lmap end $ends {get_full_name [$end pin]}]
+  set inserted 0
+  set upsized 0
+  set short {}
+  set skipped {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend skipped "$name (port)"
+      continue
+    }
+    set before [get_property $pin slack_min]
+    if {$before >= $margin} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $floor} {
+      lappend skipped "$name (setup [format %.1f [get_property $pin slack_max]] ps)"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set inst ""
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2 &&
+        [[[$driver getInst] getMaster] getName] in $cells} {
+      set inst [$driver getInst]
+    }
+    if {$inst eq ""} {
+      lassign [$iterm getAvgXY] found x y
+      # insert_buffer appends a number to both names.
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $name] -buffer_name eco_hold \
+        -net_name eco_hold_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+      incr inserted
+    } else {
+      incr upsized
+    }
+    set chosen [[$inst getMaster] getName]
+    foreach master [lrange $cells [expr {[lsearch $cells $chosen] + 1}] end] {
+      if {[get_property $pin slack_min] >= $margin} {
+        break
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      if {[get_property $pin slack_max] < $floor} {
+        replace_cell [get_cells [$inst getName]] $chosen
+        break
+      }
+      set chosen $master
+    }
+    set after [get_property $pin slack_min]
+    puts [format "eco: hold %s %.1f to %.1f ps with %s %s" $name $before $after [$inst getName] $chosen]
+    if {$after < $margin} {
+      lappend short [format "%s %.1f" $name $after]
+    }
+  }
+  puts "eco: [llength $pins] hold endpoints under $margin ps at ff; $inserted delay cells added, $upsized upsized"
+  foreach line $short {
+    puts "eco: one delay cell leaves $line ps"
+  }
+  foreach line $skipped {
+    puts "eco: no delay cell at $line"
+  }
+}
+
+# SLEW AND CAPACITANCE
+# Each driver of a pin over its slew or capacitance limit is sized up within its own family and Vt,
+# one size a pass. repair_design is not used here: with the global router running
+# it builds its trees from global routes that its own new nets lack (RSZ-0074 on lane-10).
+proc eco_electrical_violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  lsort -unique $pins
+}
+
+proc eco_larger_cells {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells $master] 0] area]
+  set pins [lsort [lmap pin [get_lib_pins $master/*] {get_property $pin name}]]
+  set sizes {}
+  foreach cell [get_lib_cells ${family}x*_ASAP7_75t_$vt] {
+    set name [get_property $cell name]
+    if {[string match *xp* $name] || [string match *x1p* $name] ||
+        ![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name] ||
+        [lsort [lmap pin [get_lib_pins $name/*] {get_property $pin name}]] ne $pins} {
+      continue
+    }
+    set size [get_property $cell area]
+    if {$size > $area} {
+      dict set sizes $name $size
+    }
+  }
+  lsort -real -index 1 -stride 2 $sizes
+}
+
+# Every pass takes each driver still over a limit one size up and reads the violators again.
+proc eco_repair_electrical {report {passes 4}} {
+  set block [ord::get_db_block]
+  set original {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set left {}
+    set drivers {}
+    foreach name [eco_electrical_violators $report] {
+      set pin [get_pins -quiet $name]
+      set driver NULL
+      if {$pin ne ""} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+      }
+      if {$driver eq "NULL"} {
+        lappend left "$name (port or driven by a port)"
+        continue
+      }
+      dict lappend drivers [[$driver getInst] getName] $name
+    }
+    set stepped 0
+    dict for {inst pins} $drivers {
+      set master [[[$block findInst $inst] getMaster] getName]
+      set larger [eco_larger_cells $master]
+      if {![llength $larger]} {
+        lappend left "[join $pins {, }] (driver $inst, $master, no larger size)"
+        continue
+      }
+      if {![dict exists $original $inst]} {
+        dict set original $inst $master
+      }
+      replace_cell [get_cells $inst] [lindex $larger 0]
+      incr stepped
+    }
+    puts "eco: pass $pass, [dict size $drivers] drivers over a limit, $stepped sized up"
+    if {!$stepped} {
+      break
+    }
+  }
+  set remaining [eco_electrical_violators $report]
+  dict for {inst master} $original {
+    puts "eco: $inst sized from $master to [[[$block findInst $inst] getMaster] getName]"
+  }
+  puts "eco: [dict size $original] drivers sized up, [llength $remaining] pins still over a limit"
+  foreach line $left {
+    puts "eco: left $line"
+  }
+}
+
 # LEGALIZATION OF THE CHANGED CELLS
 # Cells that the round left alone are locked, so that only new and resized cells move, and afterwards
 # only the cells locked here are set free again. A cell that only changed its threshold voltage keeps its
@@ -186,12 +403,12 @@ proc eco_legalize {} {
   return $changed
 }
 
-# REROUTE
-# Wires of every net whose pins changed, or that reaches a changed cell, are removed and routed again.
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
-# touch. The wires of every net on that cell but its clock are removed too, and the route runs again,
-# up to ATTEMPTS times in all.
-proc eco_reroute {changed drc_report end_iter {attempts 5}} {
+# NETS TO ROUTE AGAIN
+# Every net whose pins changed, or that reaches a changed cell. The round stops before the route when
+# these pass SHARE percent of the signal nets: a route that large is a new route of the block, not an
+# ECO. At 1% the rule would have stopped both earlier rounds that damaged their routes (lane-11 with
+# 506 of 39,478 nets, 1.3%, and engine-11 with 2,107 of 54,671, 3.9%).
+proc eco_touched_nets {changed share} {
   global eco_pins
   set block [ord::get_db_block]
   set touched {}
@@ -203,21 +420,43 @@ proc eco_reroute {changed drc_report end_iter {attempts 5}} {
       }
     }
   }
+  set signal 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
+    incr signal
     set name [$net getName]
     if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]} {
       dict set touched $name $net
     }
   }
+  set percent [expr {100.0 * [dict size $touched] / $signal}]
+  puts [format "eco: %d of %d signal nets to route again (%.2f%%, limit %.2f%%)" [dict size $touched] $signal $percent $share]
+  if {$percent > $share} {
+    error [format "eco: the route would touch %d nets, %.2f%% of %d, over the limit of %.2f%%" \
+      [dict size $touched] $percent $signal $share]
+  }
+  return $touched
+}
+
+# REROUTE
+# Each touched net has one pin taken off and put back, so that the global router sees it as changed
+# even where the edit left its pins in place, and its wires are removed. The detailed router can stop on a pin without an access point
+# (DRT-1231) on a cell that the round did not touch. The wires of every net on that cell but its clock
+# are removed too, and the route runs again, up to ATTEMPTS times in all.
+proc eco_reroute {touched drc_report end_iter {attempts 5}} {
+  set block [ord::get_db_block]
   dict for {name net} $touched {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
 
   for {set attempt 1} {1} {incr attempt} {
@@ -248,4 +487,33 @@ proc eco_reroute {changed drc_report end_iter {attempts 5}} {
       error "eco route: $message"
     }
   }
+}
+
+# JUDGE OF A STEP
+# One corner and one mode in a session, on a written step and its extracted parasitics, as sign-off
+# times them. The figures go to OUT, one a line.
+proc eco_judge_session {database spef corner sdc block_libs out} {
+  read_kit_libs [list $corner] $block_libs
+  read_db $database
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+
+  set setup [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  set hold [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  set worst_setup [expr {[llength $setup] ? [get_full_name [[lindex $setup 0] pin]] : "-"}]
+  set worst_hold [expr {[llength $hold] ? [get_full_name [[lindex $hold 0] pin]] : "-"}]
+  set channel [open $out w]
+  puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+  puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $channel "setup_endpoints [llength $setup] $worst_setup"
+  puts $channel [format "hold_wns_ps %.2f" [sta::worst_slack -min]]
+  puts $channel "hold_endpoints [llength $hold] $worst_hold"
+  puts $channel "slew_pins [sta::max_slew_violation_count]"
+  puts $channel "capacitance_pins [sta::max_capacitance_violation_count]"
+  puts $channel "fanout_pins [sta::max_fanout_violation_count]"
+  close $channel
+  report_check_types -max_slew -max_capacitance -violators > [file rootname $out].electrical.rpt
+  puts [exec cat $out]
 }

@@ -1,5 +1,7 @@
-# Puts a buffer of its own beside each input port that reaches anything other than a flop, a buffer or
-# a macro, so that no port meets logic directly. The clock and the ports in SKIP are left alone.
+# Puts a buffer of its own beside each input port that reaches anything other than a flop or a buffer,
+# so that no port meets logic directly. A macro or block pin counts as logic, as in sign-off's port
+# check: the engine's scan_in ports meet the lanes' scan pins and need their own buffers. The clock and
+# the ports in SKIP are left alone.
 proc buffer_logic_inputs {buffer_cell skip} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -14,8 +16,8 @@ proc buffer_logic_inputs {buffer_cell skip} {
     foreach iterm [$net getITerms] {
       lappend loads $iterm
       set name [[[$iterm getInst] getMaster] getName]
-      if {![string match DFF* $name] && ![string match SDF* $name] && ![string match BUF* $name] &&
-          [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      if {(![string match DFF* $name] && ![string match SDF* $name] && ![string match BUF* $name]) ||
+          [[[$iterm getInst] getMaster] isBlock]} {
         set logic 1
       }
     }
