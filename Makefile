@@ -107,10 +107,16 @@ $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
 $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_lane STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
 
+# The round ends by writing a DEF and the list of nets to route. The route of those nets alone is a
+# session of its own on that DEF, and a last session reads the spliced DEF into the database.
 ECO_THREADS ?= 4
 $(LANE)/route_eco.odb: $(LANE)/route.odb flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
 	STAGE=route THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) flow/gcm_lane/eco.tcl \
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
+	ECO_ROUTE_DEF=$(LANE)/route_eco_route STAGE=route THREADS=$(ECO_THREADS) openroad -exit -no_init \
+	  -threads $(ECO_THREADS) flow/gcm_lane/eco.tcl > $(LANE)/route_eco_route.log 2>&1 || (tail -20 $(LANE)/route_eco_route.log; false)
+	ECO_MERGE=$(LANE)/route_eco_route STAGE=route openroad -exit -no_init -threads 1 flow/gcm_lane/eco.tcl \
+	  > $(LANE)/route_eco_merge.log 2>&1 || (tail -20 $(LANE)/route_eco_merge.log; false)
 
 # Each step of the round, and the routed result, timed one mode and corner a session as sign-off
 # does: setup and slew at SS, hold at FF.
@@ -215,8 +221,8 @@ $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
 	THREADS=$(ENGINE_ROUTE_THREADS) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
 
 # SIGN-OFF ECO
-# As for the lane: the routed engine is extracted in a session of its own, and the ECO round repairs
-# slew, setup, hold and port buffers on those parasitics and routes the changed nets again.
+# As for the lane. The engine round reads the flow's extraction of the route once, for its starting
+# figures, and extracts every step afresh.
 ENGINE_ECO_THREADS ?= 12
 $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_engine STAGE=route $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
@@ -224,6 +230,11 @@ $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
 $(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef flow/gcm_engine/eco.tcl flow/lib/eco.tcl $(ENGINE_RC)
 	STAGE=route THREADS=$(ENGINE_ECO_THREADS) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl \
 	  > $(ENGINE)/route_eco.log 2>&1 || (tail -20 $(ENGINE)/route_eco.log; false)
+	ECO_ROUTE_DEF=$(ENGINE)/route_eco_route STAGE=route THREADS=$(ENGINE_ECO_THREADS) openroad -exit -no_init \
+	  -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl > $(ENGINE)/route_eco_route.log 2>&1 \
+	  || (tail -20 $(ENGINE)/route_eco_route.log; false)
+	ECO_MERGE=$(ENGINE)/route_eco_route STAGE=route openroad -exit -no_init -threads 1 flow/gcm_engine/eco.tcl \
+	  > $(ENGINE)/route_eco_merge.log 2>&1 || (tail -20 $(ENGINE)/route_eco_merge.log; false)
 
 ENGINE_FINAL_SOURCE ?= route_eco
 $(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb flow/gcm_engine/finish.tcl $(ENGINE_RC)

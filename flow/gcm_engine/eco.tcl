@@ -4,10 +4,29 @@ source flow/lib/eco.tcl
 source flow/gcm_engine/setup.tcl
 
 # SESSIONS OF THEIR OWN
-# The round runs this script again for each extraction, and make runs it for each judge.
+# The round runs this script again for each extraction, and make runs it for the route of the
+# changed nets and for each judge.
 set script [info script]
 if {[info exists ::env(ECO_EXTRACT)]} {
   eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF)
+  exit
+}
+if {[info exists ::env(ECO_ROUTE_DEF)]} {
+  read_kit_lefs [list $lane_lef]
+  set route $::env(ECO_ROUTE_DEF)
+  read_def $route.def
+  set_thread_count $::env(THREADS)
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  eco_route_session $route ${route}_drc.rpt 4
+  exit
+}
+if {[info exists ::env(ECO_MERGE)]} {
+  read_kit_lefs [list $lane_lef]
+  read_def $::env(ECO_MERGE)_merged.def
+  # A DEF does not carry the global connections, and the fill of the finish needs them.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  eco_merge_session build/gcm_engine/$::env(STAGE)_eco.odb
   exit
 }
 if {[info exists ::env(ECO_JUDGE)]} {
@@ -20,7 +39,7 @@ if {[info exists ::env(ECO_JUDGE)]} {
 
 # A timing ECO round on the routed engine, in the lane's order: Vt swaps with the wires kept, hold,
 # slew and capacitance, port buffers, then a route of the changed nets alone. Every step reads
-# parasitics extracted from the wires. ECO_ROUTE=0 stops the round once the nets to route are counted.
+# parasitics extracted from the wires.
 set stage $::env(STAGE)
 set prefix build/gcm_engine/${stage}_eco
 read_db build/gcm_engine/$stage.odb
@@ -36,11 +55,11 @@ foreach corner {ss ff} {
 }
 eco_figures "start, flow extraction"
 
-set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
-# The global router must run before the first edit: a Vt swap without it stops in the router's
-# callbacks (signal 11 in addDirtyNet).
+# The global router must be started before the first edit, though the route comes later in a session
+# of its own: a Vt swap without it stops in the router's callbacks (signal 11 in addDirtyNet).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 eco_record
+write_def ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
 eco_figures start
@@ -82,12 +101,4 @@ eco_figures "after port buffers"
 # ROUTE OF THE CHANGED NETS
 set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 1.0}]
 set touched [eco_touched_nets $changed $share]
-if {!$route} {
-  exit
-}
-eco_reroute $touched build/gcm_engine/${stage}_eco_drc.rpt 4
-global_connect
-write_db build/gcm_engine/${stage}_eco_unchecked.odb
-check_placement -verbose
-
-save_stage [[ord::get_db_block] getName] ${stage}_eco
+eco_write_route_input $touched ${prefix}_route ${prefix}_start.def

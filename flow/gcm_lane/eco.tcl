@@ -4,10 +4,31 @@ source flow/lib/eco.tcl
 source flow/gcm_lane/setup.tcl
 
 # SESSIONS OF THEIR OWN
-# The round runs this script again for each extraction, and make runs it for each judge.
+# The round runs this script again for each extraction, and make runs it for the route of the
+# changed nets and for each judge.
 set script [info script]
 if {[info exists ::env(ECO_EXTRACT)]} {
   eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF)
+  exit
+}
+if {[info exists ::env(ECO_ROUTE_DEF)]} {
+  read_kit_lefs
+  set route $::env(ECO_ROUTE_DEF)
+  read_def $route.def
+  set_thread_count $::env(THREADS)
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  # Three iterations: with every other net held, each one still passes over the whole lane (about
+  # 8 minutes on three threads), and on lane-10 the first had 67 violations against the full route's 55.
+  eco_route_session $route ${route}_drc.rpt 2
+  exit
+}
+if {[info exists ::env(ECO_MERGE)]} {
+  read_kit_lefs
+  read_def $::env(ECO_MERGE)_merged.def
+  # A DEF does not carry the global connections, and the fill of the finish needs them.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  eco_merge_session build/gcm_lane/$::env(STAGE)_eco.odb
   exit
 }
 if {[info exists ::env(ECO_JUDGE)]} {
@@ -28,10 +49,11 @@ set_kit_rc
 set_kit_dont_use
 set_thread_count $::env(THREADS)
 
-# The global router must run before the first edit: a Vt swap without it stops in the router's
-# callbacks (signal 11 in addDirtyNet).
+# The global router must be started before the first edit, though the route comes later in a session
+# of its own: a Vt swap without it stops in the router's callbacks (signal 11 in addDirtyNet).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 eco_record
+write_def ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
 eco_figures start
@@ -72,9 +94,4 @@ eco_figures "after port buffers"
 # ROUTE OF THE CHANGED NETS
 set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 1.0}]
 set touched [eco_touched_nets $changed $share]
-eco_reroute $touched build/gcm_lane/${stage}_eco_drc.rpt 19 10
-global_connect
-write_db build/gcm_lane/${stage}_eco_unchecked.odb
-check_placement -verbose
-
-save_stage [[ord::get_db_block] getName] ${stage}_eco
+eco_write_route_input $touched ${prefix}_route ${prefix}_start.def

@@ -4,18 +4,27 @@ proc eco_net_pins {net} {
 
 # STATE BEFORE THE EDITS
 proc eco_record {} {
-  global eco_masters eco_pins
+  global eco_masters eco_pins eco_wired
   set block [ord::get_db_block]
   set eco_masters {}
   foreach inst [$block getInsts] {
     dict set eco_masters [$inst getName] [[$inst getMaster] getName]
   }
   set eco_pins {}
+  set eco_wired {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set eco_pins [$net getName] [eco_net_pins $net]
+      if {[$net getWire] ne "NULL"} {
+        dict set eco_wired [$net getName] 1
+      }
     }
   }
+}
+
+proc eco_start_wired {name} {
+  global eco_wired
+  dict exists $eco_wired $name
 }
 
 # PORT BUFFERS
@@ -115,15 +124,10 @@ proc eco_buffer_ports {buffer_cell skip} {
 # PARASITICS FROM THE WIRES
 # Each step of the round is written out and extracted again in a session of its own, because
 # extraction drops the router's patches from the database in memory; the round then reads the new
-# parasitics for every corner. Cut resistances are the platform's via figures (V9 as V8), which the
-# technology LEF leaves out and sign-off's extraction sets.
+# parasitics for every corner.
 proc eco_extract_session {database spef} {
   global platform
   read_db $database
-  set tech [ord::get_db_tech]
-  dict for {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
@@ -441,24 +445,131 @@ proc eco_touched_nets {changed share} {
 }
 
 # REROUTE
-# Each touched net has one pin taken off and put back, so that the global router sees it as changed
-# even where the edit left its pins in place, and its wires are removed. The detailed router can stop on a pin without an access point
-# (DRT-1231) on a cell that the round did not touch. The wires of every net on that cell but its clock
-# are removed too, and the route runs again, up to ATTEMPTS times in all.
-proc eco_reroute {touched drc_report end_iter {attempts 5}} {
-  set block [ord::get_db_block]
+# The detailed router on the routed block makes a first pass over the whole die that reroutes far
+# more than the touched nets: lane-11 had 4,677 violations after it, and the same pass for the 54 nets
+# of lane-12 outgrew 14 GB. So the route runs in a session of its own, read from a DEF that the round
+# writes (the level script reads it and sets the layers), where every net but the touched ones is made
+# special. The routers then keep those wires as obstacles, but the detailed router drops the wires of
+# special nets when it writes its result, so only the touched nets' wiring is taken from it and
+# spliced into the round's DEF, which the last session reads.
+# A Vt swap keeps its footprint, but the tool drops the wires of the swapped cell's nets (305 nets for
+# the 125 swaps of lane-12). Their pins and cells are as they were, so their wiring is taken back from
+# the DEF written at the start, before the route, which then keeps them as it keeps the rest.
+proc eco_write_route_input {touched prefix start_def} {
+  global eco_pins
   dict for {name net} $touched {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  set restore {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched $name] &&
+        [dict exists $eco_pins $name] && [eco_start_wired $name]} {
+      lappend restore $name
+    }
+  }
+  write_def ${prefix}_cut.def
+  foreach {file names} [list $prefix.nets [dict keys $touched] $prefix.restore $restore] {
+    set channel [open $file w]
+    puts $channel [join $names \n]
+    close $channel
+  }
+  eco_splice_def ${prefix}_cut.def $start_def $prefix.restore $prefix.def
+  puts "eco: [llength $restore] nets of swapped cells take back their wires"
+}
 
+proc eco_read_lines {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+
+# The entries of the named nets in the NETS section of a DEF, by name.
+proc eco_def_entries {file names} {
+  set entries {}
+  set inside 0
+  set name ""
+  foreach line [eco_read_lines $file] {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {$name eq "" && [regexp {^\s*- (\S+)} $line -> found] && [dict exists $names $found]} {
+      set name $found
+    }
+    if {$name ne ""} {
+      dict append entries $name "$line\n"
+      if {[string match *\; [string trimright $line]]} {
+        set name ""
+      }
+    }
+  }
+  return $entries
+}
+
+proc eco_splice_def {base routed nets_file out} {
+  set names {}
+  foreach name [eco_read_lines $nets_file] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
+  }
+  set entries [eco_def_entries $routed $names]
+  if {[dict size $entries] != [dict size $names]} {
+    error "eco: [dict size $entries] of [dict size $names] routed nets found in $routed"
+  }
+  set channel [open $out w]
+  set inside 0
+  set skip 0
+  foreach line [eco_read_lines $base] {
+    if {$skip} {
+      set skip [expr {![string match *\; [string trimright $line]]}]
+      continue
+    }
+    if {$inside && [regexp {^\s*- (\S+)} $line -> found] && [dict exists $entries $found]} {
+      puts -nonewline $channel [dict get $entries $found]
+      set skip [expr {![string match *\; [string trimright $line]]}]
+      continue
+    }
+    if {[regexp {^NETS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set inside 0
+    }
+    puts $channel $line
+  }
+  close $channel
+  puts "eco: wiring of [dict size $entries] nets spliced into $out"
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
+# touch. That cell's nets but its clock are then released and stripped of their wires too, and the
+# route runs again, up to ATTEMPTS times in all.
+proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach name [eco_read_lines $prefix.nets] {
+    if {$name ne ""} {
+      dict set free $name 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    dict set held [$net getName] 1
+  }
+  puts "eco: [dict size $free] nets to route, [dict size $held] held"
+
+  global_route -allow_congestion
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
@@ -471,39 +582,72 @@ proc eco_reroute {touched drc_report end_iter {attempts 5}} {
     }
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set removed 0
+    set released 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+      if {$net eq "NULL" || ![dict exists $held [$net getName]] ||
           [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
-      puts "eco: no access point on $pin, wires of [$net getName] removed"
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+      puts "eco: no access point on $pin, [$net getName] released"
+      $net clearSpecial
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset held [$net getName]
+      dict set free [$net getName] 1
+      incr released
     }
-    # A pin whose nets have no wires left would stop the next attempt the same way.
-    if {!$removed} {
+    # A pin whose nets are all released already would stop the next attempt the same way.
+    if {!$released} {
       error "eco route: $message"
     }
+    global_route -allow_congestion
   }
+
+  dict for {name value} $held {
+    [$block findNet $name] clearSpecial
+  }
+  set channel [open $prefix.nets w]
+  puts $channel [join [dict keys $free] \n]
+  close $channel
+  write_def ${prefix}_routed.def
+  eco_splice_def $prefix.def ${prefix}_routed.def $prefix.nets ${prefix}_merged.def
+}
+
+# The merged DEF, read by the level script, becomes the round's database. Every signal net must have
+# its wires.
+proc eco_merge_session {database} {
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "eco: [llength $bare] nets without wires after the splice, [lrange $bare 0 4] and more"
+  }
+  write_db $database
 }
 
 # JUDGE OF A STEP
 # One corner and one mode in a session, on a written step and its extracted parasitics, as sign-off
 # times them. The figures go to OUT, one a line.
 proc eco_judge_session {database spef corner sdc block_libs out} {
-  read_kit_libs [list $corner] $block_libs
   read_db $database
-  read_spef $spef
+  read_kit_libs [list $corner] $block_libs
   set ::clock_tree_built 1
   read_constraints $sdc
   set_propagated_clock [all_clocks]
+  read_spef -corner $corner $spef
 
-  set setup [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  set hold [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-  set worst_setup [expr {[llength $setup] ? [get_full_name [[lindex $setup 0] pin]] : "-"}]
-  set worst_hold [expr {[llength $hold] ? [get_full_name [[lindex $hold 0] pin]] : "-"}]
+  # Path ends do not outlive the next search, so each list is turned into pin names at once.
+  set setup [lmap end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1] {get_full_name [$end pin]}]
+  set hold [lmap end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1] {get_full_name [$end pin]}]
+  set worst_setup [expr {[llength $setup] ? [lindex $setup 0] : "-"}]
+  set worst_hold [expr {[llength $hold] ? [lindex $hold 0] : "-"}]
   set channel [open $out w]
   puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
   puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
@@ -512,7 +656,6 @@ proc eco_judge_session {database spef corner sdc block_libs out} {
   puts $channel "hold_endpoints [llength $hold] $worst_hold"
   puts $channel "slew_pins [sta::max_slew_violation_count]"
   puts $channel "capacitance_pins [sta::max_capacitance_violation_count]"
-  puts $channel "fanout_pins [sta::max_fanout_violation_count]"
   close $channel
   report_check_types -max_slew -max_capacitance -violators > [file rootname $out].electrical.rpt
   puts [exec cat $out]
