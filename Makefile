@@ -132,8 +132,8 @@ eco-judge-lane: $(LANE)/route_eco.spef
 	grep -H . $(LANE)/route_eco*.judge
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
-# The lane is finished from the routed database until its ECO round, with the access-point retries and
-# the port-buffer step as they now stand, has run to its end on the full route of run lane-10.
+# The lane is finished from the routed database until its ECO round has passed the routing checks. On
+# lane-10 (run lane-12) the round left one setup miss and was not checked for routing.
 # LANE_FINAL_SOURCE=route_eco puts the round in.
 LANE_FINAL_SOURCE ?= route
 $(LANE)/final.odb: $(LANE)/$(LANE_FINAL_SOURCE).odb flow/gcm_lane/finish.tcl $(LANE_RC)

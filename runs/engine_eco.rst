@@ -249,3 +249,84 @@ same port needs hold delay toward one branch and loses setup toward another. The
 clock tree (gated branches of one port balanced, the merge's select register with its output
 registers) and in the round (no clones, delay cells removed where hold allows it), not in more
 repair.
+
+Run engine-12: the repair steps in the new order, no route
+-----------------------------------------------------------
+
+We ran the round of ``flow/gcm_engine/eco.tcl`` on the routed database that engine-11's round started
+from, with lane-10's views, up to the count of the nets its route would touch. Nothing was routed.
+The figures below are the round's own, on the flow's constraints at SS and FF, each step on its own
+extraction (the first row on the flow's ``route.spef``, which the fresh extraction repeated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Changes
+     - Setup at SS
+     - Hold at FF
+     - Slew pins
+     - Time
+   * - Start
+     -
+     - -64.9 ps
+     - -19.8 ps
+     - 296
+     - 4 min (load and extraction)
+   * - Vt swaps
+     - 907 swaps kept, 4 put back
+     - -14.4 ps
+     - -17.8 ps
+     - 169
+     - 16 min
+   * - Hold, two passes
+     - 227 delay cells added, 154 upsized in place of a second cell (102 of them in the second pass)
+     - -14.4 ps
+     - -17.8 ps
+     - 169
+     - 5 min
+   * - Slew and capacitance
+     - 68 drivers sized up (23 INVx1 to INVx2, 21 BUFx2 to BUFx3, the rest larger)
+     - -14.4 ps
+     - -18.1 ps
+     - 26
+     - 3 min
+   * - Port buffers and legalization
+     - 8 inputs and 12 outputs buffered (``scan_in[7:0]``, ``scan_out[7:0]`` and 4 more outputs); 315
+       new or resized cells
+     - -39.1 ps
+     - -18.1 ps
+     - 13
+     - 2 min
+
+The round then stopped, as it must: its route would touch 617 of 54,442 signal nets, over the limit
+of 1%.
+
+.. code-block:: text
+
+   eco: 617 of 54442 signal nets to route again (1.13%, limit 1.00%)
+   Error: eco.tcl, 84 eco: the route would touch 617 nets, 1.13% of 54442, over the limit of 1.00%
+
+The session took 32 minutes on one thread and at most 7.0 GB with its extractions.
+
+The order works at the top as well. Swaps alone took setup from -64.9 to -14.4 ps without moving a
+cell, and slew repair came after hold, so no delay cell is left over its capacitance limit. What is
+left needs other changes than more repair:
+
+- Hold stays at -17.8 ps on 34 endpoints, each behind a delay cell from the tree stage that is already
+  the largest (``answer_data[83]/SI`` behind ``hold19929``, HB4xp67). The round adds no second cell, so
+  these need a longer delay cell or the scan hold fixed at the tree.
+- Of the 26 slew pins left after sizing, most hang on drivers that cannot grow: the lanes' own output
+  pins toward long top nets (``u_lane2`` driving ``_48744_/A``), a BUFx24 on 25 scan enables of
+  ``u_dispatch`` and the HB4xp67 cells ``hold18210`` to ``hold18216``. They need buffers on the wire,
+  which the round does not place.
+- The port buffers cost 24.7 ps of setup (-14.4 to -39.1 ps). The buffer of each ``scan_out`` port
+  sits beside the port, so the lane's own BUFx12f still drives the whole top wire to it. The worst
+  path after the step was not traced.
+- 617 nets (1.13%) are over the limit: the 907 swapped cells do not count, so the rest comes from
+  the delay cells, the sized drivers and the port buffers. At the lane's rate (305 nets stripped of
+  their wires for 125 swaps, see ``runs/lane_eco.rst``) the engine's 907 swaps would strip about 2,200
+  nets, which the route session takes back from the starting DEF. That was not measured here.
+
+None of these figures comes from the sign-off modes, and the judge sessions were not run on the
+engine's steps.

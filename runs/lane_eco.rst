@@ -66,3 +66,205 @@ Changes for the next round
 - The port-buffer step counts a macro or block pin as logic. On engine-11 it now lists the same
   16 ports as sign-off (``scan_in[7:0]`` and ``scan_out[7:0]``, which meet the lanes' scan pins with no
   buffer between), where it listed none before; that was checked in a session that did not save.
+
+Run lane-12: the incremental round on lane-10
+---------------------------------------------
+
+Run lane-12 is the ECO round of ``flow/gcm_lane/eco.tcl`` on the full route of run lane-10. Its steps
+come in a fixed order, and each one is written out, extracted again in a session of its own and read
+back at SS and FF before the next:
+
+- setup by threshold-voltage swaps alone (``repair_timing -sequence vt_swap``), every cell kept in
+  place,
+- hold, with one delay cell at each endpoint under 5 ps at FF, the smallest that lifts it to the
+  margin, and on the new parasitics a second pass that upsizes such a cell instead of adding one,
+- slew and capacitance, by sizing each driver over a limit up within its family and Vt,
+- buffers on the ports that still meet logic,
+- legalization of the new and resized cells alone, and a route of the nets they touch.
+
+The round stops before its route when the route would touch more than 1% of the signal nets. A route
+that large is a new route of the block: lane-11 touched 506 of 39,478 nets (1.3%) and engine-11 2,107
+of 54,671 (3.9%), and both damaged the routes around them. On engine-11's starting route the rule
+stopped the round at 1.13% (``runs/engine_eco.rst``).
+
+Four tool faults shaped the round:
+
+- ``repair_design`` with the global router started stopped with RSZ-0074 on a buffer of its own
+  (``load_slew175``), so slew repair sizes drivers itself.
+- A Vt swap with the global router not started crashed in its callbacks (signal 11 in
+  ``grt::GlobalRouter::addDirtyNet``), so the router is started before the first edit.
+- The detailed router on the routed lane first passes over the whole die. For the 54 nets of this
+  round that pass grew past the 14 GB limit 10% in (killed at 14.7 GB after 42 minutes on three
+  threads). The route now runs in a session of its own on a DEF written by the round, with every
+  other net made special so that neither router moves it. That router drops the wires of special
+  nets when it writes its result, so only the routed nets are spliced back into the round's DEF.
+- A Vt swap keeps the cell's footprint, but its nets lose their wires in the tool: 305 nets after the
+  125 swaps. Their wiring is spliced back from lane-10's own DEF.
+
+Steps
+~~~~~
+
+Each row is timed as sign-off does it, one mode and corner to a session on the step's extraction
+(the judge sessions of ``make eco-judge-lane``): setup and slew at SS in func, hold at FF. The shift
+figures equal the func ones at FF. Times include the step's extraction. The round took 12 minutes
+up to its route, at most 5.6 GB with the extraction beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Changes
+     - Setup at SS
+     - Hold at FF
+     - Slew pins
+     - Time
+   * - lane-10 as routed
+     -
+     - -78.2 ps, 142 endpoints
+     - -0.26 ps, 1 endpoint
+     - 12
+     - 1.5 min
+   * - Vt swaps
+     - 125 swaps kept, 1 put back (its pins differ)
+     - (+13.2 ps)
+     - (-9.16 ps, 2 endpoints)
+     - (10)
+     - 3.5 min
+   * - Hold, two passes
+     - 16 delay cells (13 HB1xp67 L, 2 HB1xp67 R, 1 HB2xp67 R), 3 of them upsized in the second pass
+     - (+14.0 ps)
+     - (+1.56 ps)
+     - (10)
+     - 4 min
+   * - Slew and capacitance
+     - 4 scan flops on long nets, SDFHx1 to SDFHx2
+     - (+14.0 ps)
+     - (+1.56 ps)
+     - (0)
+     - 2 min
+   * - Port buffers and legalization
+     - 1 buffer (``pay_data[19]``); 21 cells placed, at most 26.6 um from where they were put
+     - (+14.0 ps)
+     - (+1.56 ps)
+     - (0)
+     - 2 min
+   * - Route and splice
+     - 54 of 39,495 signal nets (0.14%), 1,115 um of new wire; 305 nets given back their wires
+     - -15.6 ps, 1 endpoint
+     - +1.5 ps
+     - 0
+     - 19 min
+
+The figures in parentheses are too good. From the swaps on, the 305 stripped nets carried no wires in
+the extraction, and those are the nets of the swapped cells on the critical paths. The last row is
+sign-off's own reading of the finished lane.
+
+The first step's extraction gives the same parasitics as the flow's extraction of ``route.odb`` (the
+files differ in their date alone) and the same worst paths as lane-10's sign-off:
+``u_payload.u_ring_high.u_macro/wdata_in[41]`` for setup and
+``u_cipher.u_round_key_store.u_sram_low.u_macro/wdata_in[19]`` for hold.
+
+The round's own session, on the flow's constraints with both modes merged, read setup 9 ps better than
+the judge after the swaps (+22.2 against +13.2 ps) and hold 3.4 ps better after the delay cells (+5.0
+against +1.56 ps). The hold margin of 5 ps therefore leaves the lane less than 2 ps at sign-off, short
+of the 4 to 6 ps that flat timing takes from it.
+
+One delay cell was enough at every endpoint. The first pass judged each cell right after inserting
+it, with no parasitics on its new net, and three read 10 to 17 ps worse once extracted
+(``u_cipher.block_bank[182]/SI`` from +17.8 to +0.5 ps). The second pass upsized those three.
+
+Route of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route session (four threads, 17 minutes, 6.8 GB) held 39,441 nets and routed 54: 38 whose pins
+changed and 16 new ones. Pin access over the whole lane took 3.5 minutes and each iteration about
+6.5, since every iteration still passes over the whole lane.
+
+.. code-block:: text
+
+   eco: 54 nets to route, 39441 held
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M2
+   Recheck              1
+
+A first try with twenty iterations was stopped in its second iteration, since each one took 8 minutes
+on three threads. The router counts no marker between held nets, so lane-10's own 54 markers are not
+in these figures.
+
+After the splice, every net but the 54 has exactly the wiring of lane-10 (the same number of wire
+entries, net by net, over all 39,441 held nets), and every signal net has wires. The lane was then
+finished from this database (``make build/gcm_lane/final.odb LANE_FINAL_SOURCE=route_eco``; 2 minutes).
+
+The route of lane-12 ran before the correction that gives the 305 stripped nets their wires ahead of
+the route, so those nets were neither held nor obstacles while the 54 were routed, and their wires
+were spliced in afterwards. Shorts between them and the new wires are possible, and no routing or drc
+check has been run on lane-12. The round as committed splices them in before the route, which has not
+been run end to end.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gcm_lane.toml --only timing,electrical --out build/signoff_eco -j 4`` on the
+finished lane-12 (fresh extraction by sign-off, every mode at SS, TT and FF; 4 minutes for the timing
+sessions):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 251 s
+   FAIL  electrical   13 of 15 items passed, 251 s
+           fail pending/slew/*/SS: nothing fails under the pending row gcm_lane:electrical:slew/*/SS: remove the row
+           fail pending/port_buffers: nothing fails under the pending row gcm_lane:electrical:port_buffers: remove the row
+   FAIL  slack        35 of 38 items passed, 252 s
+           fail pending/hold/func/FF: nothing fails under the pending row gcm_lane:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row gcm_lane:slack:hold/shift/FF: remove the row
+           fail setup/func/SS: -0.01555 ns (at least 0), u_payload.buffer_read[6]$_SDFFE_PN0P_/QN to u_payload.u_ring_high.u_macro/wdata_in[41]; 1 of 17784 endpoints miss, by 0.01555 ns in all [open: ...]
+   PASS  corners      11 of 11 items passed, 252 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - lane-10
+     - lane-12
+   * - Setup, func, SS
+     - -78.2 ps, 141 endpoints
+     - -15.6 ps, 1 endpoint
+   * - Setup, func, TT and FF
+     - +129.4 and +203.2 ps
+     - +145.4 and +213.2 ps
+   * - Hold, FF (func and shift)
+     - -0.26 ps, 1 endpoint
+     - +1.5 ps
+   * - Hold, SS and TT
+     - +14.8 and +6.2 ps
+     - +16.6 and +9.7 ps
+   * - Slew pins over 320 ps
+     - 12 at SS
+     - none
+   * - Capacitance
+     - pass
+     - pass
+   * - Port buffers
+     - ``pay_data[19]``
+     - pass
+
+The four pending rows that now fail are rows under which nothing fails any more, which is the
+round's gain on hold, slew and port buffers. The one setup miss is the ring write-data path of
+lane-10's worst endpoint, with the swapped cells' wires back in place. It carries three HB4xp67 delay
+cells from the global-route stage's hold repair (``hold4231`` to ``hold4233``, 181, 202 and 186 ps at
+SS), which the round neither removes nor sizes down.
+
+Open
+~~~~
+
+- Setup misses by 15.6 ps on one endpoint. The swap step must be judged with the swapped nets' wires
+  in place (its extraction lacked 305 of them, so it read +13.2 ps), and the delay cells on that path
+  should be sized down where hold allows.
+- The hold margin must be set on the sign-off modes, or raised by the 3.4 ps that the flow's
+  constraints read better, to leave the lane the 4 to 6 ps that flat timing takes.
+- Routing, drc and lvs were not run on lane-12.
+- The committed round (splice of the stripped nets before the route, and the merge session) has not
+  run end to end; lane-12's route was resumed from the round's step database after the killed route,
+  with the same 54 nets.

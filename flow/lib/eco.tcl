@@ -151,8 +151,9 @@ proc eco_figures {label} {
 }
 
 # THRESHOLD-VOLTAGE SWAPS
-# Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wires. Any change
-# that does not keep the footprint is put back, which leaves the round with no moved cell.
+# Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wiring stays
+# valid. Any change that does not keep the footprint is put back. The tool still strips the swapped
+# cells' nets of their wires, which eco_write_route_input gives back.
 proc eco_vt_swap {margin} {
   global eco_masters
   set db [ord::get_db]
@@ -340,7 +341,7 @@ proc eco_repair_electrical {report {passes 4}} {
 # LEGALIZATION OF THE CHANGED CELLS
 # Cells that the round left alone are locked, so that only new and resized cells move, and afterwards
 # only the cells locked here are set free again. A cell that only changed its threshold voltage keeps its
-# footprint, its pins and its wires, so it is locked too and not counted as changed: in the stopped round
+# footprint and its pins, so it is locked too and not counted as changed: in the stopped round
 # on lane-10, 120 of the 229 changed cells were such swaps, and their nets made half of the 506 that were
 # routed again. Blocks keep their own status: the engine's lanes are LOCKED, and set to PLACED, the
 # mirrored lanes failed the placement check (DPL-0033, padding) after the first round's route. Returns
