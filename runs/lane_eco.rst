@@ -207,8 +207,7 @@ Sign-off figures
 ~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/gcm_lane.toml --only timing,electrical --out build/signoff_eco -j 4`` on the
-finished lane-12 (fresh extraction by sign-off, every mode at SS, TT and FF; 4 minutes for the timing
-sessions):
+finished lane-12 (fresh extraction by sign-off, both modes at SS, TT and FF; 17.5 minutes):
 
 .. code-block:: text
 
@@ -221,6 +220,11 @@ sessions):
            fail pending/hold/shift/FF: nothing fails under the pending row gcm_lane:slack:hold/shift/FF: remove the row
            fail setup/func/SS: -0.01555 ns (at least 0), u_payload.buffer_read[6]$_SDFFE_PN0P_/QN to u_payload.u_ring_high.u_macro/wdata_in[41]; 1 of 17784 endpoints miss, by 0.01555 ns in all [open: ...]
    PASS  corners      11 of 11 items passed, 252 s
+   PASS  clocks       10 of 10 items passed, 1051 s
+   PASS  constrained  19 of 19 items passed, 1051 s
+   PASS  exceptions   3 of 3 items passed, 1050 s
+   PASS  sdc          20 of 20 items passed, 1053 s
+   SIGNOFF FAIL gcm_lane (not signed off): 6 passed; failed: slack, electrical; not run: lock, design, ...
 
 .. list-table::
    :header-rows: 1
