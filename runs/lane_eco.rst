@@ -94,7 +94,7 @@ Four tool faults shaped the round:
 - A Vt swap with the global router not started crashed in its callbacks (signal 11 in
   ``grt::GlobalRouter::addDirtyNet``), so the router is started before the first edit.
 - The detailed router on the routed lane first passes over the whole die. For the 54 nets of this
-  round that pass grew past the 14 GB limit 10% in (killed at 14.7 GB after 42 minutes on three
+  round that pass grew past the 14 GB limit 10% in (killed at 14.7 GB, 28 minutes into the route on three
   threads). The route now runs in a session of its own on a DEF written by the round, with every
   other net made special so that neither router moves it. That router drops the wires of special
   nets when it writes its result, so only the routed nets are spliced back into the round's DEF.
