@@ -103,19 +103,39 @@ $(LANE)/route.odb: $(LANE)/groute.odb flow/gcm_lane/route.tcl
 	THREADS=$(ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/route.tcl > $(LANE)/route.log 2>&1 || (tail -20 $(LANE)/route.log; false)
 
 # SIGN-OFF ECO
-# The routed lane is extracted in a session of its own, because extraction drops the router's patches
-# from the database in memory. The ECO round repairs timing on those parasitics and routes the
-# changed nets again.
+# The round extracts each of its steps in a session of its own, because extraction drops the
+# router's patches from the database in memory, and reads those parasitics before the next step. The
+# flow's own extraction of the routed lane stays for other uses.
 $(LANE)/route.spef: $(LANE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_lane STAGE=route $(TIMED) $(OPENROAD) flow/lib/extract.tcl > $(LANE)/route_extract.log 2>&1 || (tail -20 $(LANE)/route_extract.log; false)
 
-$(LANE)/route_eco.odb: $(LANE)/route.odb $(LANE)/route.spef flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
-	STAGE=route THREADS=$(ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/gcm_lane/eco.tcl \
+# The round ends by writing a DEF and the list of nets to route. The route of those nets alone is a
+# session of its own on that DEF, and a last session reads the spliced DEF into the database.
+ECO_THREADS ?= 4
+$(LANE)/route_eco.odb: $(LANE)/route.odb flow/gcm_lane/eco.tcl flow/lib/eco.tcl $(LANE_RC)
+	STAGE=route THREADS=$(ECO_THREADS) $(TIMED) openroad -exit -no_init -threads $(ECO_THREADS) flow/gcm_lane/eco.tcl \
 	  > $(LANE)/route_eco.log 2>&1 || (tail -20 $(LANE)/route_eco.log; false)
+	ECO_ROUTE_DEF=$(LANE)/route_eco_route STAGE=route THREADS=$(ECO_THREADS) $(TIMED) openroad -exit -no_init \
+	  -threads $(ECO_THREADS) flow/gcm_lane/eco.tcl > $(LANE)/route_eco_route.log 2>&1 || (tail -20 $(LANE)/route_eco_route.log; false)
+	ECO_MERGE=$(LANE)/route_eco_route STAGE=route openroad -exit -no_init -threads 1 flow/gcm_lane/eco.tcl \
+	  > $(LANE)/route_eco_merge.log 2>&1 || (tail -20 $(LANE)/route_eco_merge.log; false)
+
+# Each step of the round, and the routed result, timed one mode and corner a session as sign-off
+# does: setup and slew at SS, hold at FF.
+ECO_JUDGE_JOBS ?= 3
+$(LANE)/route_eco.spef: $(LANE)/route_eco.odb
+	ECO_EXTRACT=$< ECO_SPEF=$@ openroad -exit -no_init -threads 1 flow/gcm_lane/eco.tcl > $(LANE)/route_eco.extract.log 2>&1
+
+eco-judge-lane: $(LANE)/route_eco.spef
+	for step in route_eco_0 route_eco_1 route_eco_2 route_eco_3 route_eco_4 route_eco; do \
+	  for run in func:ss func:ff shift:ss shift:ff; do echo $$step $${run%:*} $${run#*:}; done; done | \
+	  xargs -P $(ECO_JUDGE_JOBS) -L 1 sh -c 'ECO_JUDGE=$(LANE)/$$0 MODE=$$1 CORNER=$$2 openroad -exit -no_init -threads 1 \
+	    flow/gcm_lane/eco.tcl > $(LANE)/$$0.$$1_$$2.log 2>&1 || { tail -5 $(LANE)/$$0.$$1_$$2.log; exit 255; }'
+	grep -H . $(LANE)/route_eco*.judge
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
-# The lane is finished from the routed database until its ECO round, with the access-point retries and
-# the port-buffer step as they now stand, has run to its end on the full route of run lane-10.
+# The lane is finished from the routed database until its ECO round has passed the routing checks. On
+# lane-10 (run lane-11b) the round left one setup miss and was not checked for routing.
 # LANE_FINAL_SOURCE=route_eco puts the round in.
 LANE_FINAL_SOURCE ?= route
 $(LANE)/final.odb: $(LANE)/$(LANE_FINAL_SOURCE).odb flow/gcm_lane/finish.tcl $(LANE_RC)
@@ -220,8 +240,8 @@ $(ENGINE)/route.odb: $(ENGINE)/groute.odb flow/gcm_engine/route.tcl
 	$(EARLY) THREADS=$(ENGINE_ROUTE_THREADS) $(TIMED) openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS) flow/gcm_engine/route.tcl > $(ENGINE)/route.log 2>&1 || (tail -20 $(ENGINE)/route.log; false)
 
 # SIGN-OFF ECO
-# As for the lane: the routed engine is extracted in a session of its own, and the ECO round repairs
-# slew, setup, hold and port buffers on those parasitics and routes the changed nets again.
+# As for the lane. The engine round reads the flow's extraction of the route once, for its starting
+# figures, and extracts every step afresh.
 ENGINE_ECO_THREADS ?= 12
 $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
 	BLOCK=gcm_engine STAGE=route $(TIMED) $(OPENROAD) flow/lib/extract.tcl > $(ENGINE)/route_extract.log 2>&1 || (tail -20 $(ENGINE)/route_extract.log; false)
@@ -229,6 +249,11 @@ $(ENGINE)/route.spef: $(ENGINE)/route.odb flow/lib/extract.tcl
 $(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef $(LANE_VIEWS) flow/gcm_engine/eco.tcl flow/lib/eco.tcl $(ENGINE_RC)
 	STAGE=route THREADS=$(ENGINE_ECO_THREADS) $(TIMED) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl \
 	  > $(ENGINE)/route_eco.log 2>&1 || (tail -20 $(ENGINE)/route_eco.log; false)
+	ECO_ROUTE_DEF=$(ENGINE)/route_eco_route STAGE=route THREADS=$(ENGINE_ECO_THREADS) openroad -exit -no_init \
+	  -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco.tcl > $(ENGINE)/route_eco_route.log 2>&1 \
+	  || (tail -20 $(ENGINE)/route_eco_route.log; false)
+	ECO_MERGE=$(ENGINE)/route_eco_route STAGE=route openroad -exit -no_init -threads 1 flow/gcm_engine/eco.tcl \
+	  > $(ENGINE)/route_eco_merge.log 2>&1 || (tail -20 $(ENGINE)/route_eco_merge.log; false)
 
 ENGINE_FINAL_SOURCE ?= route_eco
 $(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb $(LANE_VIEWS) flow/gcm_engine/finish.tcl $(ENGINE_RC)

@@ -67,3 +67,5 @@ lane-12,gcm_lane,detailed route,,,,,21560,,,lane_route.rst,stopped after iterati
 lane-12b,gcm_lane,detailed route,,,,,,,,lane_route.rst,stopped at 90% of iteration 0 (15726 at 80% against 23901 in lane-10): the tree's pad nets shared their cells' names and the scan chains were 4353 and 4356 long
 lane-13-cts,gcm_lane,cts,0.3,0,4.5,,,,,lane_clock_tree.rst,clock gates cloned by location (45 clones) on lane-12's placement: skew 78.7 ps SS and 48.7 ps FF against 95.0 and 57.4; 1383 hold buffers against 1662
 flat-1,gcm_engine,flat timing,-142.9,-18500,-32.0,,,,,flat_timing.rst,both sides of all 5630 boundary nets annotated (none before); clk skew 303.9 ps SS and 224.1 ps FF; on the sign-off outputs of lane-10 and engine-11b
+lane-11b,gcm_lane,route eco,-15.6,-15.6,1.5,,1,,38445,lane_eco.rst,ECO round on lane-10's route in the new order: 125 Vt swaps; 16 delay cells; 4 flops sized; 1 port buffer; 54 nets (0.14%) routed with every other net held; 305 swapped nets given back their wires; sign-off timing and electrical (--only): setup -15.6 ps on 1 endpoint; hold +1.5 ps; no slew pin; port buffers pass; routing drc lvs not run
+engine-12,gcm_engine,eco repair,-39.1,,-18.1,,,,,engine_eco.rst,repair steps only on engine-11's starting route with lane-10 views (flow constraints): 907 Vt swaps; 227 delay cells; 68 drivers sized; 20 port buffers; stopped before its route at 617 of 54442 nets (1.13%) over the 1% limit; not routed

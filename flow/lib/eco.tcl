@@ -1,26 +1,30 @@
-# Steps of a timing ECO round on a routed database, shared by both levels: a record of the cells and
-# net pins before the edits, port buffers, legalization of the changed cells alone, and a route of the
-# nets whose pins changed. The sequence is global_route -start_incremental, eco_record, the edits,
-# eco_legalize, eco_reroute.
-
 proc eco_net_pins {net} {
   lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
 # STATE BEFORE THE EDITS
 proc eco_record {} {
-  global eco_masters eco_pins
+  global eco_masters eco_pins eco_wired
   set block [ord::get_db_block]
   set eco_masters {}
   foreach inst [$block getInsts] {
     dict set eco_masters [$inst getName] [[$inst getMaster] getName]
   }
   set eco_pins {}
+  set eco_wired {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set eco_pins [$net getName] [eco_net_pins $net]
+      if {[$net getWire] ne "NULL"} {
+        dict set eco_wired [$net getName] 1
+      }
     }
   }
+}
+
+proc eco_start_wired {name} {
+  global eco_wired
+  dict exists $eco_wired $name
 }
 
 # PORT BUFFERS
@@ -116,10 +120,228 @@ proc eco_buffer_ports {buffer_cell skip} {
   puts "eco: port buffers on $inputs inputs and $outputs outputs ($buffer_cell)"
 }
 
+
+# PARASITICS FROM THE WIRES
+# Each step of the round is written out and extracted again in a session of its own, because
+# extraction drops the router's patches from the database in memory; the round then reads the new
+# parasitics for every corner.
+proc eco_extract_session {database spef} {
+  global platform
+  read_db $database
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc eco_extract {script prefix {corners {ss ff}}} {
+  set database $prefix.odb
+  write_db $database
+  set start [clock seconds]
+  exec env ECO_EXTRACT=$database ECO_SPEF=$prefix.spef openroad -exit -no_init -threads 1 $script \
+    > $prefix.extract.log 2>@1
+  foreach corner $corners {
+    read_spef -corner $corner $prefix.spef
+  }
+  puts "eco: $prefix.spef extracted and read in [expr {[clock seconds] - $start}] s"
+}
+
+proc eco_figures {label} {
+  puts [format "eco: %s setup %.1f ps (ss), hold %.1f ps (ff), %d slew and %d capacitance pins" $label \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# THRESHOLD-VOLTAGE SWAPS
+# Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wiring stays
+# valid. Any change that does not keep the footprint is put back. The tool still strips the swapped
+# cells' nets of their wires, which eco_write_route_input gives back.
+proc eco_vt_swap {margin} {
+  global eco_masters
+  set db [ord::get_db]
+  repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  set swaps 0
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_masters $name] || [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set old [$db findMaster [dict get $eco_masters $name]]
+    if {[eco_same_footprint $old [$inst getMaster]]} {
+      incr swaps
+    } else {
+      replace_cell [get_cells $name] [$old getName]
+      incr restored
+    }
+  }
+  puts "eco: $swaps threshold-voltage swaps kept, $restored other changes put back"
+}
+
+# HOLD FROM THE REAL ARRIVAL
+# Each endpoint under the margin at FF gets one delay cell at its own pin, the smallest of CELLS (in
+# rising delay) that lifts it to the margin, as long as setup at that pin stays above FLOOR. A pin that
+# a delay cell already drives alone gets that cell upsized rather than a second one, so a later pass
+# on new parasitics never stacks cells. An endpoint that one cell cannot hold is reported and left.
+proc eco_repair_hold {margin floor cells} {
+  set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1]
+  # Path ends do not survive a netlist change, so only the pin names are kept.
+  set pins [lmap end $ends {get_full_name [$end pin]}]
+  set inserted 0
+  set upsized 0
+  set short {}
+  set skipped {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend skipped "$name (port)"
+      continue
+    }
+    set before [get_property $pin slack_min]
+    if {$before >= $margin} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $floor} {
+      lappend skipped "$name (setup [format %.1f [get_property $pin slack_max]] ps)"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set inst ""
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 2 &&
+        [[[$driver getInst] getMaster] getName] in $cells} {
+      set inst [$driver getInst]
+    }
+    if {$inst eq ""} {
+      lassign [$iterm getAvgXY] found x y
+      # insert_buffer appends a number to both names.
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $name] -buffer_name eco_hold \
+        -net_name eco_hold_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+      incr inserted
+    } else {
+      incr upsized
+    }
+    set chosen [[$inst getMaster] getName]
+    foreach master [lrange $cells [expr {[lsearch $cells $chosen] + 1}] end] {
+      if {[get_property $pin slack_min] >= $margin} {
+        break
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      if {[get_property $pin slack_max] < $floor} {
+        replace_cell [get_cells [$inst getName]] $chosen
+        break
+      }
+      set chosen $master
+    }
+    set after [get_property $pin slack_min]
+    puts [format "eco: hold %s %.1f to %.1f ps with %s %s" $name $before $after [$inst getName] $chosen]
+    if {$after < $margin} {
+      lappend short [format "%s %.1f" $name $after]
+    }
+  }
+  puts "eco: [llength $pins] hold endpoints under $margin ps at ff; $inserted delay cells added, $upsized upsized"
+  foreach line $short {
+    puts "eco: one delay cell leaves $line ps"
+  }
+  foreach line $skipped {
+    puts "eco: no delay cell at $line"
+  }
+}
+
+# SLEW AND CAPACITANCE
+# Each driver of a pin over its slew or capacitance limit is sized up within its own family and Vt,
+# one size a pass. repair_design is not used here: with the global router running
+# it builds its trees from global routes that its own new nets lack (RSZ-0074 on lane-10).
+proc eco_electrical_violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  lsort -unique $pins
+}
+
+proc eco_larger_cells {master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells $master] 0] area]
+  set pins [lsort [lmap pin [get_lib_pins $master/*] {get_property $pin name}]]
+  set sizes {}
+  foreach cell [get_lib_cells ${family}x*_ASAP7_75t_$vt] {
+    set name [get_property $cell name]
+    if {[string match *xp* $name] || [string match *x1p* $name] ||
+        ![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name] ||
+        [lsort [lmap pin [get_lib_pins $name/*] {get_property $pin name}]] ne $pins} {
+      continue
+    }
+    set size [get_property $cell area]
+    if {$size > $area} {
+      dict set sizes $name $size
+    }
+  }
+  lsort -real -index 1 -stride 2 $sizes
+}
+
+# Every pass takes each driver still over a limit one size up and reads the violators again.
+proc eco_repair_electrical {report {passes 4}} {
+  set block [ord::get_db_block]
+  set original {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set left {}
+    set drivers {}
+    foreach name [eco_electrical_violators $report] {
+      set pin [get_pins -quiet $name]
+      set driver NULL
+      if {$pin ne ""} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+      }
+      if {$driver eq "NULL"} {
+        lappend left "$name (port or driven by a port)"
+        continue
+      }
+      dict lappend drivers [[$driver getInst] getName] $name
+    }
+    set stepped 0
+    dict for {inst pins} $drivers {
+      set master [[[$block findInst $inst] getMaster] getName]
+      set larger [eco_larger_cells $master]
+      if {![llength $larger]} {
+        lappend left "[join $pins {, }] (driver $inst, $master, no larger size)"
+        continue
+      }
+      if {![dict exists $original $inst]} {
+        dict set original $inst $master
+      }
+      replace_cell [get_cells $inst] [lindex $larger 0]
+      incr stepped
+    }
+    puts "eco: pass $pass, [dict size $drivers] drivers over a limit, $stepped sized up"
+    if {!$stepped} {
+      break
+    }
+  }
+  set remaining [eco_electrical_violators $report]
+  dict for {inst master} $original {
+    puts "eco: $inst sized from $master to [[[$block findInst $inst] getMaster] getName]"
+  }
+  puts "eco: [dict size $original] drivers sized up, [llength $remaining] pins still over a limit"
+  foreach line $left {
+    puts "eco: left $line"
+  }
+}
+
 # LEGALIZATION OF THE CHANGED CELLS
 # Cells that the round left alone are locked, so that only new and resized cells move, and afterwards
 # only the cells locked here are set free again. A cell that only changed its threshold voltage keeps its
-# footprint, its pins and its wires, so it is locked too and not counted as changed: in the stopped round
+# footprint and its pins, so it is locked too and not counted as changed: in the stopped round
 # on lane-10, 120 of the 229 changed cells were such swaps, and their nets made half of the 506 that were
 # routed again. Blocks keep their own status: the engine's lanes are LOCKED, and set to PLACED, the
 # mirrored lanes failed the placement check (DPL-0033, padding) after the first round's route. Returns
@@ -186,12 +408,12 @@ proc eco_legalize {} {
   return $changed
 }
 
-# REROUTE
-# Wires of every net whose pins changed, or that reaches a changed cell, are removed and routed again.
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
-# touch. The wires of every net on that cell but its clock are removed too, and the route runs again,
-# up to ATTEMPTS times in all.
-proc eco_reroute {changed drc_report end_iter {attempts 5}} {
+# NETS TO ROUTE AGAIN
+# Every net whose pins changed, or that reaches a changed cell. The round stops before the route when
+# these pass SHARE percent of the signal nets: a route that large is a new route of the block, not an
+# ECO. At 1% the rule would have stopped both earlier rounds that damaged their routes (lane-11 with
+# 506 of 39,478 nets, 1.3%, and engine-11 with 2,107 of 54,671, 3.9%).
+proc eco_touched_nets {changed share} {
   global eco_pins
   set block [ord::get_db_block]
   set touched {}
@@ -203,23 +425,152 @@ proc eco_reroute {changed drc_report end_iter {attempts 5}} {
       }
     }
   }
+  set signal 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
+    incr signal
     set name [$net getName]
     if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]} {
       dict set touched $name $net
     }
   }
+  set percent [expr {100.0 * [dict size $touched] / $signal}]
+  puts [format "eco: %d of %d signal nets to route again (%.2f%%, limit %.2f%%)" [dict size $touched] $signal $percent $share]
+  if {$percent > $share} {
+    error [format "eco: the route would touch %d nets, %.2f%% of %d, over the limit of %.2f%%" \
+      [dict size $touched] $percent $signal $share]
+  }
+  return $touched
+}
+
+# REROUTE
+# The detailed router on the routed block makes a first pass over the whole die that reroutes far
+# more than the touched nets: lane-11 had 4,677 violations after it, and the same pass for the 54 nets
+# of lane-11b outgrew 14 GB. So the route runs in a session of its own, read from a DEF that the round
+# writes (the level script reads it and sets the layers), where every net but the touched ones is made
+# special. The routers then keep those wires as obstacles, but the detailed router drops the wires of
+# special nets when it writes its result, so only the touched nets' wiring is taken from it and
+# spliced into the round's DEF, which the last session reads.
+# A Vt swap keeps its footprint, but the tool drops the wires of the swapped cell's nets (305 nets for
+# the 125 swaps of lane-12). Their pins and cells are as they were, so their wiring is taken back from
+# the DEF written at the start, before the route, which then keeps them as it keeps the rest.
+proc eco_write_route_input {touched prefix start_def} {
+  global eco_pins
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
+  set restore {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched $name] &&
+        [dict exists $eco_pins $name] && [eco_start_wired $name]} {
+      lappend restore $name
+    }
+  }
+  write_def ${prefix}_cut.def
+  foreach {file names} [list $prefix.nets [dict keys $touched] $prefix.restore $restore] {
+    set channel [open $file w]
+    puts $channel [join $names \n]
+    close $channel
+  }
+  eco_splice_def ${prefix}_cut.def $start_def $prefix.restore $prefix.def
+  puts "eco: [llength $restore] nets of swapped cells take back their wires"
+}
 
+proc eco_read_lines {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  return $lines
+}
+
+# The entries of the named nets in the NETS section of a DEF, by name.
+proc eco_def_entries {file names} {
+  set entries {}
+  set inside 0
+  set name ""
+  foreach line [eco_read_lines $file] {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {$name eq "" && [regexp {^\s*- (\S+)} $line -> found] && [dict exists $names $found]} {
+      set name $found
+    }
+    if {$name ne ""} {
+      dict append entries $name "$line\n"
+      if {[string match *\; [string trimright $line]]} {
+        set name ""
+      }
+    }
+  }
+  return $entries
+}
+
+proc eco_splice_def {base routed nets_file out} {
+  set names {}
+  foreach name [eco_read_lines $nets_file] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
+  }
+  set entries [eco_def_entries $routed $names]
+  if {[dict size $entries] != [dict size $names]} {
+    error "eco: [dict size $entries] of [dict size $names] routed nets found in $routed"
+  }
+  set channel [open $out w]
+  set inside 0
+  set skip 0
+  foreach line [eco_read_lines $base] {
+    if {$skip} {
+      set skip [expr {![string match *\; [string trimright $line]]}]
+      continue
+    }
+    if {$inside && [regexp {^\s*- (\S+)} $line -> found] && [dict exists $entries $found]} {
+      puts -nonewline $channel [dict get $entries $found]
+      set skip [expr {![string match *\; [string trimright $line]]}]
+      continue
+    }
+    if {[regexp {^NETS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set inside 0
+    }
+    puts $channel $line
+  }
+  close $channel
+  puts "eco: wiring of [dict size $entries] nets spliced into $out"
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
+# touch. That cell's nets but its clock are then released and stripped of their wires too, and the
+# route runs again, up to ATTEMPTS times in all.
+proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach name [eco_read_lines $prefix.nets] {
+    if {$name ne ""} {
+      dict set free $name 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    dict set held [$net getName] 1
+  }
+  puts "eco: [dict size $free] nets to route, [dict size $held] held"
+
+  global_route -allow_congestion
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
@@ -232,20 +583,81 @@ proc eco_reroute {changed drc_report end_iter {attempts 5}} {
     }
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set removed 0
+    set released 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+      if {$net eq "NULL" || ![dict exists $held [$net getName]] ||
           [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
-      puts "eco: no access point on $pin, wires of [$net getName] removed"
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+      puts "eco: no access point on $pin, [$net getName] released"
+      $net clearSpecial
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset held [$net getName]
+      dict set free [$net getName] 1
+      incr released
     }
-    # A pin whose nets have no wires left would stop the next attempt the same way.
-    if {!$removed} {
+    # A pin whose nets are all released already would stop the next attempt the same way.
+    if {!$released} {
       error "eco route: $message"
     }
+    global_route -allow_congestion
   }
+
+  dict for {name value} $held {
+    [$block findNet $name] clearSpecial
+  }
+  set channel [open $prefix.nets w]
+  puts $channel [join [dict keys $free] \n]
+  close $channel
+  write_def ${prefix}_routed.def
+  eco_splice_def $prefix.def ${prefix}_routed.def $prefix.nets ${prefix}_merged.def
+}
+
+# The merged DEF, read by the level script, becomes the round's database. Every signal net must have
+# its wires.
+proc eco_merge_session {database} {
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "eco: [llength $bare] nets without wires after the splice, [lrange $bare 0 4] and more"
+  }
+  write_db $database
+}
+
+# JUDGE OF A STEP
+# One corner and one mode in a session, on a written step and its extracted parasitics, as sign-off
+# times them. The figures go to OUT, one a line.
+proc eco_judge_session {database spef corner sdc block_libs out} {
+  read_db $database
+  read_kit_libs [list $corner] $block_libs
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  read_spef -corner $corner $spef
+
+  # Path ends do not outlive the next search, so each list is turned into pin names at once.
+  set setup [lmap end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1] {get_full_name [$end pin]}]
+  set hold [lmap end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1] {get_full_name [$end pin]}]
+  set worst_setup [expr {[llength $setup] ? [lindex $setup 0] : "-"}]
+  set worst_hold [expr {[llength $hold] ? [lindex $hold 0] : "-"}]
+  set channel [open $out w]
+  puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+  puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts $channel "setup_endpoints [llength $setup] $worst_setup"
+  puts $channel [format "hold_wns_ps %.2f" [sta::worst_slack -min]]
+  puts $channel "hold_endpoints [llength $hold] $worst_hold"
+  puts $channel "slew_pins [sta::max_slew_violation_count]"
+  puts $channel "capacitance_pins [sta::max_capacitance_violation_count]"
+  close $channel
+  report_check_types -max_slew -max_capacitance -violators > [file rootname $out].electrical.rpt
+  puts [exec cat $out]
 }
