@@ -59,6 +59,23 @@ if {$built ne {} && [lsort -real -index 1 $built] ne $straps} {
   error "the M6 straps of $stage.odb differ from the abstract's rule"
 }
 
+# PIN PIECES
+# A supply strap is a pin only under the top's M7 straps of its own rail (the landing rule of
+# setup.tcl), so the top lands a V6 array on every piece and sign-off feeds the lane at each of them.
+# The straps span the core, and every piece must lie within it. The rest of the strap is blocked.
+if {$m7_strap_offset < $core_left - 0.0005} {
+  error "the first M7 landing lies left of the M6 straps"
+}
+set pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+set pieces {VDD {} VSS {}}
+for {set index 0} {$m7_strap_offset + $index * $m7_strap_pitch + $pair_width <= $core_right + 0.0005} {incr index} {
+  set left [expr {$m7_strap_offset + $index * $m7_strap_pitch}]
+  foreach net {VDD VSS} {
+    dict lappend pieces $net [list [format %.3f $left] [format %.3f [expr {$left + $m7_strap_width}]]]
+    set left [expr {$left + $m7_strap_width + $m7_strap_spacing}]
+  }
+}
+
 # M6 BLOCKAGES
 # M6 is blocked in the two used bands of every period, less the straps and a spacing around them.
 # The middle third stays open to the top's buses.
@@ -83,6 +100,19 @@ foreach band $bands {
   if {$low < $high} {
     lappend m6_rects [list $low $high]
   }
+}
+set m6_rects [lmap rect $m6_rects {format "0.000 %.3f %.3f %.3f" [lindex $rect 0] $die_width [lindex $rect 1]}]
+
+# The strap between its pieces, ending the same spacing short of each piece, so the top's V6 arrays
+# keep their M6 spacing to the blockage.
+foreach strap $straps {
+  lassign $strap net low high
+  set left 0.0
+  foreach piece [dict get $pieces $net] {
+    lappend m6_rects [format "%.3f %s %.3f %s" $left $low [expr {[lindex $piece 0] - $spacing}] $high]
+    set left [expr {[lindex $piece 1] + $spacing}]
+  }
+  lappend m6_rects [format "%.3f %s %.3f %s" $left $low $die_width $high]
 }
 
 # SIGNAL PINS
@@ -123,7 +153,9 @@ foreach net {VDD VSS} use {POWER GROUND} {
   foreach strap $straps {
     lassign $strap strap_net low high
     if {$strap_net eq $net} {
-      append lef [format "        RECT %.3f %s %.3f %s ;\n" $core_left $low $core_right $high]
+      foreach piece [dict get $pieces $net] {
+        append lef "        RECT [lindex $piece 0] $low [lindex $piece 1] $high ;\n"
+      }
     }
   }
   append lef "    END\n  END $net\n"
@@ -136,11 +168,11 @@ foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5} {
 }
 append lef "    LAYER M6 ;\n"
 foreach rect $m6_rects {
-  append lef [format "      RECT 0.000 %.3f %.3f %.3f ;\n" [lindex $rect 0] $die_width [lindex $rect 1]]
+  append lef "      RECT $rect ;\n"
 }
 append lef "  END\nEND gcm_lane\n\nEND LIBRARY\n"
 
 set channel [open build/gcm_lane/views/gcm_lane.lef w]
 puts -nonewline $channel $lef
 close $channel
-puts "abstract: [llength $pins] signal pins, [llength $straps] M6 straps, [llength $m6_rects] M6 blockages"
+puts "abstract: [llength $pins] signal pins, [llength $straps] M6 straps of [llength [dict get $pieces VDD]] pieces, [llength $m6_rects] M6 blockages"

@@ -23,6 +23,14 @@ proc m6_period {die_height} {
   return [expr {$die_height / max(1, round($die_height / 10.8))}]
 }
 
+# M7 LANDING RULE
+# The top lays a VDD and a VSS strap over the lane every pitch, measured from the lane's origin, and
+# the lane's supply pins are the pieces of its M6 straps beneath them.
+set m7_strap_width 0.544
+set m7_strap_spacing 0.48
+set m7_strap_pitch 2.16
+set m7_strap_offset 1.35   ;# left edge of the first VDD strap
+
 # M5 STRAPS
 # Supply pairs across the core, offset from its left edge. The bottom edge's pins stand between them.
 set m5_strap_width 0.216
