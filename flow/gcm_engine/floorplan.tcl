@@ -62,11 +62,109 @@ foreach pair $pairs {
   set x [expr {$x + $gap}]
 }
 
+# MACRO PIN ACCESS
+# A spine macro has its 269 signal pins on one edge, on M4 at a pitch of 288 nm. On engine-11 the
+# router shorted read-data bits at that edge, where rows began 1.08 um from it. A placement blockage
+# keeps rows, cells and their rail stacks out of a strip along each pin edge, reaching past both
+# corners by the spine channel, and pdn.tcl clears the core M5 and M7 from it. The edge is found from
+# the pins, since mirroring moves it.
+set access_width 3.24
+set access_strips {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      lappend pin_edges west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      lappend pin_edges east
+    } else {
+      error "[$inst getName]: pin [[$iterm getMTerm] getName] is not on a side edge"
+    }
+  }
+  set pin_edges [lsort -unique $pin_edges]
+  if {[llength $pin_edges] != 1} {
+    error "[$inst getName]: pins on more than one edge ($pin_edges)"
+  }
+  set width [ord::microns_to_dbu $access_width]
+  set overhang [ord::microns_to_dbu $spine_channel]
+  if {$pin_edges eq "west"} {
+    set strip [list [expr {[$box xMin] - $width}] [expr {[$box yMin] - $overhang}] [$box xMin] [expr {[$box yMax] + $overhang}]]
+  } else {
+    set strip [list [$box xMax] [expr {[$box yMin] - $overhang}] [expr {[$box xMax] + $width}] [expr {[$box yMax] + $overhang}]]
+  }
+  odb::dbBlockage_create [ord::get_db_block] {*}$strip
+  lappend access_strips $strip
+  puts "pin access: [$inst getName] [$inst getOrient], pins on the $pin_edges edge, strip [lmap value $strip {ord::dbu_to_microns $value}]"
+}
+
 # ROWS AND TAPS
 # Rows stay only in the spine. The lane channels are too narrow for taps and hold no logic.
 cut_rows -halo_width_x 1.08 -halo_width_y $spine_channel -row_min_width 14
+
+# cut_rows leaves placement blockages alone, so the rows are split at the access strips here, on the
+# site grid and with the same minimum width.
+set block_db [ord::get_db_block]
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach strip $access_strips {
+    lassign $strip x1 y1 x2 y2
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$right <= $x1 || $left >= $x2} {
+        lappend kept $piece
+        continue
+      }
+      lappend kept [list $left [expr {$left + ($x1 - $left) / $site_width * $site_width}]]
+      lappend kept [list [expr {$left + ($x2 - $left + $site_width - 1) / $site_width * $site_width}] $right]
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1} {
+    continue
+  }
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    if {$right - $left >= [ord::microns_to_dbu 14]} {
+      odb::dbRow_create $block_db ${name}_[incr index] $site $left $origin_y $orient $direction \
+        [expr {($right - $left) / $site_width}] $site_width
+    }
+  }
+}
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y $spine_channel -row_min_width 14
+
+# Rows clear of the strips
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  foreach strip $access_strips {
+    lassign $strip x1 y1 x2 y2
+    if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+      error "row [$row getName] reaches into the pin access strip $strip"
+    }
+  }
+}
 
 # PINS
 # Payload, descriptors, AXI4-Lite, clocks, resets and the top's scan inputs enter on the west edge of
