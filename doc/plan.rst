@@ -445,7 +445,8 @@ Its 1,414 signal pins, 36 supply straps and 36 M6 blockages equal those of the r
 Only the M1 to M5 and implant blockages grow, from the routed extent (x 0.421 to 120.659 um, y 0 to 101.507 um) to the full outline of 120.96 x 101.52 um.
 The engine's floorplan stage reads the new file and logs the same outline, lane placement and pins as engine-11.
 
-The supply pins change together with the top grid (see the top grid over the lanes, under power and IR drop).
+With the top grid over the lanes, each supply strap is given as 55 pins of 0.544 x 0.288 um under the top's M7 straps of its rail, and the rest of the strap is blocked on M6 (see the top grid over the lanes, under power and IR drop).
+The signal pins and the band blockages of lane-10's file are unchanged by this (``diff`` of the signal pins is empty), and the file holds 990 pin pieces a rail and 2,052 M6 blockages.
 
 Engine
 ~~~~~~
@@ -459,6 +460,7 @@ Each band runs along one pair of lanes and holds the top side of their ports (ab
 At about 60% density a band needs 218 x 13 um.
 The seven 256x128 macros stand upright (84 um tall) in one row, with the connection-state macros in the middle, nearest all four lanes, the key store toward the west and the tag store toward the east.
 Each macro has its pin edge, on its long side, toward a strip of its own wrapper logic.
+A strip of 3.24 um along every pin edge, reaching 2.16 um past both corners, holds no rows, so the 269 pins' wires can leave the edge clear of cell pins and the rails' via stacks, and the spine macros' grids strip the core M5 and M7 from it (the width is derived in ``runs/engine_ir_grid.rst``).
 The spine is therefore 84 + 2 x 13 = 110 um tall.
 
 .. list-table::
@@ -884,11 +886,11 @@ The file gives currents and no node voltages, so the split between M8 and M9 is 
    * - V6
      - 0.46
      - 0.50
-     - 0.12
+     - 0.09
    * - M7
      - 0.54
      - 0.61
-     - 0.46
+     - 0.37
    * - M8, with V7
      - 3.29
      - 3.05
@@ -896,30 +898,31 @@ The file gives currents and no node voltages, so the split between M8 and M9 is 
    * - M9, with V8 and the bump
      - 3.29
      - 3.05
-     - 2.02
-   * - At the lane
+     - 1.84
+   * - At the lane, averaged over the straps
      - 20.38 (2.91%)
      - 18.85 (2.69%)
-     - 5.9 (0.84%)
+     - 5.6 (0.80%)
 
 Over the 18 straps of ``u_lane0`` the M8 and M9 term ranges from 4.07 to 9.03 mV on VSS.
 The top's own cells are not affected by the lanes' grid, and their worst drop is 0.81% (VDD at ``macro_clock_buffer_1``, engine-11b).
 
 The grid over the lanes is redesigned as follows:
 
-* The lanes' macro grid gets M7 of its own, a VDD and a VSS strap of 0.544 um with 0.48 um between them, a pair every 2.7 um from x = 1.35 um in the lane, 44 pairs. Being placed from the lane's origin, they stand at the same place in all four lanes. That is 20% of M7 a rail (5.3% today) and leaves about half of the M7 tracks over a lane free for signals.
+* The lanes' macro grid gets M7 of its own, a VDD and a VSS strap of 0.544 um with 0.48 um between them, a pair every 2.16 um in the lane with the left edge of the first VDD strap at x = 1.35 um, 55 pairs. Being placed from the lane's origin, they stand at the same place in all four lanes (the mirrored lanes are flipped in y only). That is 25% of M7 a rail (5.3% today) and leaves about a third of the M7 tracks over a lane free for signals. A pitch of 2.7 um (20% a rail) would meet the averaged figure, but its worst-node bound lay at the top's design target, so the closer pitch holds a reserve.
 * The core grid's M7 and M6 straps are taken off over the lanes. M7 there belongs to the lanes' grid, and the free third of M6 stays whole for the top's buses.
-* V6 stands at every crossing of these straps with the lane's pins of the same rail, 4 x 7 cuts at the 78 nm pitch that the deck's V6 spacing needs, 792 arrays a rail a lane.
-* V7 stands at every crossing with the M8 straps of the same rail, 26 x 7 cuts, 704 arrays a rail a lane.
+* V6 stands at every crossing of these straps with the lane's pins of the same rail, 4 x 7 cuts at the 78 nm pitch that the deck's V6 spacing needs, 990 arrays a rail a lane.
+* V7 stands at every crossing with the M8 straps of the same rail, 26 x 7 cuts, 880 arrays a rail a lane.
 * M8 and M9 stay as they are, aligned with the bump rows and columns of ``flow/gcm_engine/bumps.csv``. Their straps are at the layers' largest width (2.0 um), and the pair pitch of 6.25 um is within 0.25 um of the smallest that the 1.0 um spacing allows. V8 keeps 17 x 18 cuts at the 114 nm pitch that the GDS needs.
-* The lane abstract gives each supply strap as 44 pins of 0.544 x 0.288 um, exactly under the top's M7 straps of its rail, and blocks the rest of the strap on M6. Sign-off then feeds the lane at every crossing, as the lane's cells draw current along the whole strap.
+* The lane abstract gives each supply strap as 55 pins of 0.544 x 0.288 um, exactly under the top's M7 straps of its rail, and blocks the rest of the strap on M6. Each blockage ends 96 nm short of the pins beside it, as the band blockages do, because a V6 array (0.522 um wide) leaves its M6 edge only 11 nm inside the pin, against the 72 nm spacing of wide M6. Sign-off then feeds the lane at every crossing.
 
 The derived figures in the table follow from these:
 
-* V6: 63.0 mA over 792 arrays is 0.08 mA an array. We allow five times that near the bumps, 0.4 mA through 0.29 ohm.
-* M7: a V6 lies at most 3.1 um and on average 1.6 um from the nearest V7 of its rail, and 1.6 um of the strap is 1.15 ohm at 0.4 mA.
-* Into the lane: each pin lies under its V6. Inside the lane, a strap's 3.5 mA spread over 118.8 um between crossings 2.7 um apart drops 0.04 mV, which neither level's analysis counts.
-* M9 and M8: the new M7 straps run parallel to M9 over the lanes and raise the vertical metal a rail from 32% to 52% of a layer, so the M9 share falls by 32/52. With the same scaling the worst strap of today (9.03 mV) gives 7.3 mV, and the drop at the lane is bounded by 7.9 mV (1.13%).
+* V6: 63.0 mA over 990 arrays is 0.064 mA an array. We allow five times that near the bumps, 0.32 mA through 0.29 ohm.
+* M7: a V6 lies at most 3.1 um and on average 1.6 um from the nearest V7 of its rail, and 1.6 um of the strap is 1.15 ohm at 0.32 mA.
+* Into the lane: each pin lies under its V6. Inside the lane, a strap's 3.5 mA spread over 118.8 um between crossings 2.16 um apart drops 0.02 mV, which neither level's analysis counts.
+* M9 and M8: the new M7 straps run parallel to M9 over the lanes, with the same sheet resistance, and raise the vertical metal a rail from 32% to 57% of a layer, so the M9 share is taken to fall by 32/57. With the same scaling the worst strap of today (9.03 mV, half on each layer) gives 7.05 mV, and the drop at the worst node of a lane is bounded by 7.5 mV (1.07%).
+* The scaling of M9 is derived, not measured. Without it the worst strap keeps its 9.03 mV and the bound is 9.5 mV (1.36%), under the limit but over the design target.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +935,7 @@ The derived figures in the table follow from these:
    * - Engine ``ir`` at virus power
      - 1.6%
      - 2.91%
-     - 0.84% (bound 1.13%)
+     - 1.07% at the worst node (0.80% averaged over the straps)
    * - Lane ``ir`` at virus power (lane-10, unchanged by the top)
      - 0.8%
      - 0.557%
@@ -940,18 +943,23 @@ The derived figures in the table follow from these:
    * - Clock cells through both levels at 1.25 times virus power
      - 2.0%
      - 4.00%
-     - 1.41% (bound 1.77%)
+     - VDD 1.80%, VSS 1.70%
 
-The clock-cell figure adds 1.25 times the top's drop at the lanes to the lane's own share at its clock cells, 0.36% at 1.25 times virus power (lane-10, the 4.00% of the clock-cell check less its 3.64% from the top).
+The clock-cell figure adds 1.25 times the top's worst-node bound at the lanes to the lane's own share at its clock cells on the same rail, 0.461% on VDD and 0.360% on VSS at 1.25 times virus power (lane-10, ``scripts/clock_ir.py``).
+Without the scaling of M9 the VDD figure is 2.16%, over the limit, so that scaling must be measured, first by the placement estimate of ``flow/gcm_engine/ir.tcl`` and then by sign-off's IR check on the first routed database.
 The feed at the middle of each pin shape is read from engine-11b's current file, not from sign-off's documentation.
-The first run of this grid must show it again, as M6 segments over the lanes that carry under 0.1 mA each.
-The bound equals the top's design target of 1.12% at virus power, so the first run is judged against the target as well as the limit.
+The solver joins all pin shapes of a block to one node, feeds the block's current there and reports that node's voltage.
+With 990 pieces a rail the current then spreads over the pieces by the top grid's conductance rather than by where the lane's cells draw it, and the drop it reports at a lane is a lower bound (0.8 mV on VSS at placement in run engine-12g, ``runs/engine_ir_grid.rst``, with V6 arrays carrying 0.0003 to 1.07 mA against a mean of 0.064 mA).
+Sign-off's ir check and the clock-cell check read that node.
+A placement estimate that gives every piece a pin of its own, so that each V6 array carries 0.064 mA, reads 5.6 mV (0.80%) at the worst piece on VDD and 5.3 mV on VSS, within the bound, and 1.46% at the clock cells through both levels (run engine-12g).
+The grid is judged by these figures and the bound, not by the joined node.
+The bound lies 0.05 points under the top's design target of 1.12% at virus power, so the first run is judged against the target as well as the limit.
 
 The flow changes for this grid are:
 
-* ``flow/gcm_lane/setup.tcl`` holds the landing rule of the top's M7 (width 0.544 um, 0.48 um between the rails, pitch 2.7 um, first VDD strap at x = 1.35 um), and ``flow/gcm_lane/abstract.tcl`` writes the supply pins as the pieces of the straps under it and blocks the rest of each strap.
+* ``flow/gcm_lane/setup.tcl`` holds the landing rule of the top's M7 (width 0.544 um, 0.48 um between the rails, pitch 2.16 um, left edge of the first VDD strap at x = 1.35 um), and ``flow/gcm_lane/abstract.tcl`` writes the supply pins as the pieces of the straps under it and blocks the rest of each strap 96 nm short of them. The script stops if the first piece would begin left of the lane's straps (a centre at 1.35 um would put it at 1.078 um, 2 nm beyond the straps' end at 1.08 um).
 * ``flow/gcm_engine/pdn.tcl`` gives the ``lanes`` grid ``add_pdn_stripe -layer M7`` at that rule, offset from the lane's origin, and ``add_pdn_connect`` for M6 to M7 (``-cut_pitch 0.078``) and M7 to M8.
-* After ``pdngen`` the same script removes every core M6 strap that crosses a lane, with its vias, checks by query that every M7 shape over a lane is on the lanes' rule and that every supply pin piece of every lane has a V6 array, and only then runs ``check_power_grid``.
+* After ``pdngen`` the same script removes every core M6 strap that crosses a lane, with its vias, checks by query that every M7 shape over a lane is on the lanes' rule and that every supply pin piece of every lane has a V6 array, and only then runs ``check_power_grid``. pdngen ends each lane strap on its outermost M8 strap, which can lie up to 1.56 um outside the lane, so the query compares the straps' columns and not their ends.
 
 
 Verification
