@@ -224,13 +224,13 @@ Global route
 A scratch session read each placed database and ran ``global_route`` with the layers and the 10%
 reserve of ``flow/gcm_engine/global_route.tcl``, without its ``pin_access`` and before any clock
 tree. The routes were written with ``grt::write_segments`` and counted by gcell (0.57 um). A gcell
-edge is at full capacity when it carries 14 wires on M3 or 10 on M5, the tracks of a gcell less the
-reserve.
+edge counts as full when its M3 wires reach the M3 tracks of the gcell outside the macros and any M3
+blockage, less the reserve (14 in an open gcell). This capacity is our estimate, not the router's.
 
-The strip's width comes from engine-10's route. In the first five gcell columns beside the pin edges
-(2.85 um), 20%, 11%, 10%, 8% and 5% of the M3 gcell edges were at full capacity, against 1.4% over
-the spine, while cells began 1.08 um from the edge. The strip of 3.24 um (60 sites) covers those
-columns.
+The strip's width comes from engine-10's route. Over the first five gcell columns beside the pin
+edges (2.85 um), the share of full M3 gcell edges fell from 16% to 5% along the middle of an edge and
+from 30% to 3% at the lower corner, against 1.4% over the spine, while cells began 1.08 um from the
+edge. The strip of 3.24 um (60 sites) covers those columns.
 
 .. list-table::
    :header-rows: 1
@@ -253,24 +253,36 @@ columns.
    * - Top's route guides over the lanes, M6 and M7
      - 0.6 um and 0.1 um
      - none
-   * - M3 at full capacity within 3.24 um of a pin edge: lower corner, middle, upper corner
-     - 13%, 8%, 9%
-     - 21%, 7%, 15%
-   * - M5 at full capacity, the same zones
-     - 8%, 8%, 6%
-     - 8%, 10%, 8%
+   * - Full M3 gcell edges in the first column (0 to 0.57 um from the pin edge): lower corner,
+       middle, upper corner
+     - 30%, 16%, 24%
+     - 25%, 4%, 13%
+   * - The same in the second column (0.57 to 1.14 um)
+     - 24%, 9%, 10%
+     - 22%, 6%, 29%
 
-Over the spine, 1.4% of the used M3 gcell edges are at full capacity (1.5% in engine-12g). The
-router needs no M6 or M7 over the lanes in either run. The lanes' straps take 318,000 of M7's resources, and M6 gains 2% from
-the removed core straps.
+Over the spine, 1.4% of the used M3 gcell edges are full (1.5% in engine-12g). The router needs no
+M6 or M7 over the lanes in either run. The lanes' straps take 318,000 of M7's resources, and M6
+gains 2% from the removed core straps.
 
-The pin edges are not shown to be free of congestion. In both runs no gcell edge overflows, but M3 is
-at full capacity on five to fifteen times as many gcell edges next to a pin edge as over the spine,
-and the strip made the corners worse (13% to 21% at the lower corner), for a cause not traced here.
-What the strip gains is at the pins themselves, which the global router does not model: no
-cell pins, rail stacks or core M5 straps within 3.24 um of them. On engine-11, a core M5 pair stood at
-x = 120.12 to 120.43 um, 0.1 um in front of ``u_state.g_macro[0]``'s pins, where most of the shorts
-lay. Only a detailed route can show whether the shorts are gone.
+The pin edges are not shown to be free of congestion. In both runs no gcell edge overflows, and the
+strip relieves the middle of each edge, but at the corners M3 stays full on an eighth to a third of
+the gcell edges next to the pins, against 1.4% over the spine. Of the M3 wires within 3.24 um of a pin
+edge, 83% (85% on engine-10) belong to nets with no pin on that edge, which cross the macro row
+through the channel. What the strip gains at the pins themselves, the global router does not model:
+no cell pins, rail stacks or core M5 straps within 3.24 um of them. On engine-11, a core M5 pair
+stood at x = 120.12 to 120.43 um, 0.1 um in front of ``u_state.g_macro[0]``'s pins, where most of
+the shorts lay. Only a detailed route can show whether the shorts are gone.
+
+Trial: M3 blocked over the strips (run engine-12h)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To keep the crossing nets off the pin edges, engine-12h added an M3 obstruction over each strip
+except the 0.576 um (16 tracks) next to the edge, and ran again from the floorplan through the
+global route. The route did not overflow, but the first column was as full as on engine-10 (lower
+corner, middle, upper corner 30%, 15% and 20%), the second column filled (20%, 24%, 20%), M3 lost 5%
+of its resources, M7 use rose from 4.3% to 7.7% and the wire length grew by 0.9%. The obstruction
+was not kept, and the scripts and databases of this branch are those of engine-12g.
 
 Open
 ~~~~
