@@ -68,7 +68,14 @@ Open, as listed in `signoff/pending`:
 - Power grid: the engine's IR drop and the drop at the clock cells.
 - The engine was made with lane-9's abstract (`macros`), and the engine's `levels` check waits for the lane's pass.
 - `scan_out` is unknown after reset at both levels.
-- The locked cell counts (`cells_limit`), and five mutants that no port can show (`runs/function_mutants.rst`).
+- Five mutants that no port can show (`runs/function_mutants.rst`).
+
+Changed in the flow since those runs, and not yet carried through sign-off: the lane's pins between its M5 supply
+pairs and a lighter grid under its port fan-out (run lane-12), a lane tree with clock gates cloned by location
+(78.7 ps at SS on placement, run lane-13-cts), scan chains that end on reset registers (the reset check passes on
+lane-13's tree), an abstract that follows the outline alone, an ECO round that keeps its wires (run lane-11b), flat
+timing with both sides of every boundary net, and the top's grid with M7 straps of the lanes' own (run engine-12g).
+The lane's route of run lane-13 is under way (`runs/lane_route.rst`).
 
 The runs that led here are recorded in `runs/`.
 
@@ -85,7 +92,7 @@ assertions at the first reset. The lane of this pass was synthesized before f2e2
 |---|---|
 | `make ci THREADS=8` | the landing check: model tests, bench, coverage and mutants at both levels, the lane through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make model` | the Murphi models of segment ordering, outside CI (about seven minutes) |
-| `make signoff` | rebuilds every level to GDS, runs the full sign-off of the lane and then the engine, collects the hand-off views and runs the project's own checks |
+| `make signoff` | rebuilds every level to GDS (the top placed and routed beside the lane's route), runs the full sign-off of the lane beside the top's layout and then of the engine, collects the hand-off views and runs the project's own checks; stage times go to `build/stage_times.log` |
 | `make handoff` | collects GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes for each level in `build/handoff/`, lists them with their sizes, and fails on a missing or empty file or on a view newer than its level's sign-off run |
 
 `make handoff` takes the views of the last build and its sign-off run and does not rebuild a layout.
