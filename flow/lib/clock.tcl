@@ -324,3 +324,77 @@ proc delay_clock_port {port buffer_cell count} {
   }
   puts "clock delay: $count $buffer_cell after $port"
 }
+
+# Registers that face the data ports: the first flops behind each input, through buffers, inverters
+# and delay cells, and the flop that drives each output. Returns {port {registers cells} ...} for the
+# ports that have one, where cells are the buffers and inverters passed on the way. Ports matching a
+# pattern in SKIP are left out.
+proc port_registers {skip} {
+  set result {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      continue
+    }
+    set found {}
+    set cells {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list [$bterm getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend cells $inst
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+              lappend nets $output
+            }
+          }
+        }
+      }
+    } else {
+      set net [$bterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+          lappend found $driver
+          break
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+          break
+        }
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    if {[llength $found]} {
+      dict set result $name [list [lsort -unique $found] $cells]
+    }
+  }
+  return $result
+}
