@@ -1,6 +1,9 @@
-# The net at the root of the buffer tree that drives NET.
-proc tree_root {net} {
+# The net at the root of the buffer tree that drives NET, or the first net named in TOPS above it.
+proc tree_root {net {tops {}}} {
   while 1 {
+    if {[lsearch -exact $tops [$net getName]] >= 0} {
+      return $net
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -76,8 +79,9 @@ proc build_clock_tree {sram_pins {options {}}} {
 # ADVANCE ps ahead of the mean at the scan flops (earliest rising arrivals). A net whose driver lies
 # further away costs half a picosecond a micron, for the wire and for the load that a long branch puts
 # on the net. Only drivers within DISTANCE um are taken. The propagated clock must be set and
-# parasitics estimated. macro_pins is {master {pin ...} ...}.
-proc advance_macro_clocks {macro_pins buffer_cell buffer_delay advance distance} {
+# parasitics estimated. macro_pins is {master {pin ...} ...}. Nets named in TOPS start trees of their
+# own, so a macro stays in the tree of its tap.
+proc advance_macro_clocks {macro_pins buffer_cell buffer_delay advance distance {tops {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster $buffer_cell]
@@ -99,7 +103,7 @@ proc advance_macro_clocks {macro_pins buffer_cell buffer_delay advance distance}
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set inst [$iterm getInst]
         set arrival [get_property [get_pins [$inst getName]/Y] arrival_min_rise]
-        lappend drivers [list {*}[$inst getLocation] $arrival $net [tree_root $net]]
+        lappend drivers [list {*}[$inst getLocation] $arrival $net [tree_root $net $tops]]
       }
     }
   }
@@ -112,7 +116,7 @@ proc advance_macro_clocks {macro_pins buffer_cell buffer_delay advance distance}
     }
     set iterms [lmap term [dict get $macro_pins $master] {$inst findITerm $term}]
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set root [tree_root [[lindex $iterms 0] getNet]]
+    set root [tree_root [[lindex $iterms 0] getNet] $tops]
     set best ""
     set best_score 0.0
     foreach driver $drivers {
@@ -242,8 +246,9 @@ proc branch_arrivals {} {
 # Moves each sink pin of sinks, given as {iterm internal_ps ...}, to the buffered net of the same tree
 # within DISTANCE um whose driver arrives nearest to TARGET less the sink's own internal delay. Used for
 # clock gates, whose internal delay is their branch, and for hardened blocks, whose internal delay is
-# their insertion delay. The propagated clock must be set and parasitics estimated.
-proc retap_clock_sinks {sinks target distance} {
+# their insertion delay. A sink moves only within its own tree, whose top may be a net named in TOPS.
+# The propagated clock must be set and parasitics estimated.
+proc retap_clock_sinks {sinks target distance {tops {}}} {
   set block [ord::get_db_block]
   set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
   set drivers {}
@@ -255,7 +260,7 @@ proc retap_clock_sinks {sinks target distance} {
       if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set inst [$iterm getInst]
         set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        lappend drivers [list {*}[$inst getLocation] $arrival $net [tree_root $net]]
+        lappend drivers [list {*}[$inst getLocation] $arrival $net [tree_root $net $tops]]
       }
     }
   }
@@ -267,7 +272,7 @@ proc retap_clock_sinks {sinks target distance} {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set wanted [expr {$target - $internal}]
     set now [get_property $pin arrival_max_rise]
-    set root [tree_root [$iterm getNet]]
+    set root [tree_root [$iterm getNet] $tops]
     set best ""
     set best_error [expr {abs($now - $wanted)}]
     foreach driver $drivers {
@@ -292,37 +297,60 @@ proc retap_clock_sinks {sinks target distance} {
   puts "clock retap: $moved of [dict size $sinks] sinks moved"
 }
 
-# Puts COUNT more buffers in series between a clock port and its tree, beside the tree's first buffer.
-proc delay_clock_port {port buffer_cell count} {
+# Puts a buffer of BUFFER_CELL with its middle at X, Y (um) between the driver of NET and the given
+# sink pins, which move to the buffer's output net. Both the buffer and that net are called NAME.
+proc insert_clock_buffer {net sinks buffer_cell name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
-  set net [[$block findBTerm $port] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Takes a buffer out of a clock path. Its loads move to the net that drove it.
+proc remove_clock_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
     }
   }
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  set index 0
-  while {[$block findInst ${port}_delay_$index] ne "NULL"} {
-    incr index
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Rising clock arrival in ps at a pin at one corner, midway between the early and the late path.
+proc corner_arrival {pin corner} {
+  # Reading the arrival property brings the search up to date before the paths are walked.
+  get_property [get_pins $pin] arrival_max_rise
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
   }
-  for {set last [expr {$index + $count}]} {$index < $last} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${port}_delay_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${port}_delayed_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
+  if {![llength $times]} {
+    error "no clock arrival at $pin at $corner"
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "clock delay: $count $buffer_cell after $port"
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
 # Registers that face the data ports: the first flops behind each input, through buffers, inverters
@@ -397,4 +425,191 @@ proc port_registers {skip} {
     }
   }
   return $result
+}
+
+# DELAY SECTIONS
+# A register leg of the top's trunk ends in a delay section of buffers that drives the leg's taps
+# (instances clock_tap_SIDE_*). These procs step the section a stage at a time and size its last stage.
+# OFFSETS is a command that returns the leg's mean offset from its target as {ss ff} in ps. ESTIMATE is
+# -placement or -global_routing. On the global routes every change is routed incrementally before the
+# parasitics are estimated again, and the new or resized buffers are left for the next legalization.
+
+proc delay_end {side} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_tap_${side}* [$inst getName]]} {
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  error "no clock tap on $side"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The last buffer of the side's delay section, or nothing when the section is empty.
+proc delay_last {side} {
+  set buffer [net_driver [delay_end $side]]
+  if {$buffer ne "" && [regexp {^clock_(trim|delay)_} [$buffer getName]]} {
+    return $buffer
+  }
+  return ""
+}
+
+proc delay_change {estimate script} {
+  if {$estimate eq "-global_routing"} {
+    global_route -start_incremental
+    uplevel 1 $script
+    global_route -end_incremental -allow_congestion
+  } else {
+    uplevel 1 $script
+  }
+  estimate_parasitics $estimate
+}
+
+# Adds a stage just ahead of the taps (STEP 1) or takes the last one out (STEP -1) on every side.
+# Returns 0 where a side has no stage left to take out.
+proc delay_step {sides step buffer_cell estimate} {
+  if {$step < 0} {
+    foreach side $sides {
+      if {[delay_last $side] eq ""} {
+        return 0
+      }
+    }
+  }
+  delay_change $estimate {
+    foreach side $sides {
+      set end [delay_end $side]
+      if {$step > 0} {
+        set taps {}
+        foreach iterm [$end getITerms] {
+          if {[$iterm isInputSignal] && [string match clock_tap_* [[$iterm getInst] getName]]} {
+            lappend taps $iterm
+          }
+        }
+        lassign [[[net_driver $end] findITerm Y] getAvgXY] found x y
+        set name clock_trim_${side}_[incr ::delay_trim_index]
+        insert_clock_buffer $end $taps $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+        assign_ndr -ndr clock_trunk -net $name
+      } else {
+        remove_clock_buffer [delay_last $side]
+      }
+    }
+  }
+  return 1
+}
+set delay_trim_index 0
+
+# Steps the stage count to the two counts around the target, taken as the mean of both corners, keeps
+# the nearer, then sizes the last stage of every side alike for the smallest offset at either corner.
+# One stage is 20 to 45 ps at SS, so the count alone cannot hold a window of 20 ps.
+proc trim_delay {sides offsets buffer_cell sizes estimate} {
+  set centre {offsets {expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2}}}
+  set worst {offsets {expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}}}
+  set now [{*}$offsets]
+  puts [format "delay trim %s: %+.1f ps at SS, %+.1f ps at FF" $sides {*}$now]
+  for {set round 0} {$round < 8 && [apply $centre $now] > 0} {incr round} {
+    if {![delay_step $sides -1 $buffer_cell $estimate]} {
+      break
+    }
+    set now [{*}$offsets]
+    puts [format "delay trim %s: one stage less, %+.1f ps at SS, %+.1f ps at FF" $sides {*}$now]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    delay_step $sides 1 $buffer_cell $estimate
+    set next [{*}$offsets]
+    puts [format "delay trim %s: one stage more, %+.1f ps at SS, %+.1f ps at FF" $sides {*}$next]
+    if {[apply $centre $next] > 0} {
+      if {[apply $worst $now] < [apply $worst $next]} {
+        delay_step $sides -1 $buffer_cell $estimate
+      } else {
+        set now $next
+      }
+      break
+    }
+    set now $next
+  }
+
+  if {[delay_last [lindex $sides 0]] eq ""} {
+    return $now
+  }
+  set best ""
+  foreach size $sizes {
+    delay_change $estimate {
+      foreach side $sides {
+        [delay_last $side] swapMaster [[ord::get_db] findMaster $size]
+      }
+    }
+    set next [{*}$offsets]
+    puts [format "delay trim %s: last stage %s, %+.1f ps at SS, %+.1f ps at FF" $sides $size {*}$next]
+    if {$best eq "" || [apply $worst $next] < [lindex $best 1]} {
+      set best [list $size [apply $worst $next] $next]
+    }
+  }
+  delay_change $estimate {
+    foreach side $sides {
+      [delay_last $side] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+  }
+  return [lindex $best 2]
+}
+
+# Insertion delay range {min max} of a hardened block's clk pin in its Liberty view.
+proc view_insertion {lib} {
+  set channel [open $lib]
+  set view [read $channel]
+  close $channel
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> low] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> high]} {
+    error "no insertion delay in $lib"
+  }
+  return [list $low $high]
+}
+
+# Offset {ss ff} of the top's mean clk arrival from the lanes' mean, where a lane counts its pin's
+# arrival plus the middle of its insertion range at that corner.
+proc lane_offsets {lane_libs} {
+  set offsets {}
+  foreach corner {ss ff} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "gcm_lane"} {
+        set sum [expr {$sum + [corner_arrival [$inst getName]/clk $corner]}]
+        incr count
+      }
+    }
+    lassign [view_insertion [dict get $lane_libs $corner]] low high
+    lappend offsets [expr {[mean_clock_arrival clk $corner] - $sum / $count - ($low + $high) / 2}]
+  }
+  return $offsets
+}
+
+# Offset {ss ff} of the mean axil_clk arrival from the mean clk arrival.
+proc axil_offsets {} {
+  return [lmap corner {ss ff} {expr {[mean_clock_arrival axil_clk $corner] - [mean_clock_arrival clk $corner]}}]
+}
+
+# Marks the top's trunk, its taps and their stages (instances clock_*) and the trunk's nets dont_touch,
+# or frees them for an edit. Left free, timing repair resized them on the paths that start at a
+# register's clock, since the port budgets count from one, and every such move sent the timer through
+# the whole clock network again.
+proc hold_trunk {flag} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      $net setDoNotTouch $flag
+    }
+  }
 }
