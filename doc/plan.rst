@@ -417,7 +417,7 @@ A rectangle at 1.2:1 with its long side on the port edge is then sqrt(1.2 A) = 1
 
 The port edge faces the spine and carries all 1,510 lane pins.
 At two M5 tracks apart (96 nm) the 103 um edge would hold only about 1,070, so the pins alternate between M5 and M3, which gives room for about 2,500.
-The clock pin sits in the middle of the edge.
+The clock pin sits on the port edge at x = 75.13 um of its 120.96 um.
 
 The AES round datapath forms one S-box array in the middle of the lane.
 The staging macros sit next to the payload pins and the round-key macros next to the datapath, with GHASH and control between the datapath and the port edge.
@@ -634,8 +634,15 @@ It is built from buffers and not from wire, because ASAP7 has one set of wire pa
 Both legs share the trunk up to the arm corners.
 Beyond them only the lane leg's 88.58 um and the local trees' wires are unmatched, a few picoseconds that do not change with the corner and fall inside the 10 ps allowed for centring below.
 
-The trunk nets get a non-default rule of double width and double spacing on M6 and M7 and are routed on those two layers before any signal.
-The local trees keep the builder's rules and the lower layers.
+The trunk nets get a non-default rule of double width and double spacing on M6 and M7 and are held to those two layers in global route.
+The router cannot take them alone before the rest, because ``set_nets_to_route`` keeps its list for the whole session and an incremental route of a net outside that list stops the tool.
+They are therefore routed in the same pass as every other net, under the clock layer range, which the router applies only to clock nets that drive buffers.
+The local trees' inner nets go through that pass as signals, so they keep the lower layers.
+Under overflow the router takes the rule off the trunk nets one at a time and starts ten more iterations after each (run engine-12t), so the rule does not hold this way, and the trunk needs routing resources of its own before the rest.
+
+A gated branch carries its clock gate and a tree of its own below it.
+Each gate is moved to the net of its own tap's tree that brings its flops nearest the mean of the ungated flops, and a tap's tree spans up to 120 um, so drivers up to 150 um from the gate count.
+The taps' trees differ in size, and a gated branch fed from its tap net can still arrive after the tap's ungated flops, so each tap gets stages between its net and its ungated tree until those flops reach the latest of the taps' ungated means and of the gated branches fed from their tap nets, at most four a tap.
 
 ``axil_clk`` starts at a root beside its port and runs a trunk with the same stages and the same wire per stage as the ``clk`` path from its root to a band tap, folded into the west channel of the macro row.
 Its tap feeds a local tree over the AXI4-Lite registers at the west end of the spine, built like a band quadrant's.
@@ -645,8 +652,7 @@ Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane's insertion delay is the minimum and maximum clock tree path at its ``clk`` pin in lane-10's timing views.
-The trunk figures are planning values.
-We take a trunk stage with its short wire as 32 ps at SS, a little under the mean cell delay of engine-11's clock buffers (34.6 ps, flow extraction), and FF figures as the SS figures times 0.62, the ratio of the lane's mean insertion at FF to that at SS.
+The trunk figures are those of the tree stage of run engine-12t, on placement parasitics, which take every clock wire as M5 at its smallest width, and under the flow's constraints, which give the clock ports no driving cell (the sign-off constraints' BUFx2 adds about 9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -655,38 +661,45 @@ We take a trunk stage with its short wire as 32 ps at SS, a little under the mea
    * - Part
      - SS (ps)
      - FF (ps)
-   * - Root to the arm corners, 6 stages over 287.5 um
-     - 192
-     - 119
-   * - Lane leg to the lane pin, 1 stage over 88.6 um
-     - 32
-     - 20
+   * - Root to the lane pins, 7 stages
+     - 301.6 to 303.2
+     - 201.6 to 203.3
    * - Lane insertion, lane-10 views
      - 209.3 to 286.1
      - 126.9 to 180.7
    * - Lane flops
-     - 433 to 510, mean 472
-     - 266 to 320, mean 293
-   * - Register leg, delay section and local tree
-     - 280
-     - 174
-   * - Top flops, port registers included
-     - 472 +/- 20
-     - 293 +/- 12
+     - 511 to 589, mean 550
+     - 329 to 384, mean 356
+   * - One delay stage, BUFx12 into BUFx12
+     - 22.2
+     - 13.3
 
-The skew through the hierarchy is the spread of all flops' arrivals.
-Most of it is the lane's own spread (76.9 ps at SS and 53.8 ps at FF in lane-10's views, limit 80 ps), so the top keeps its flops inside the lanes' window:
+A trunk stage takes 43 ps at SS on average, not the 32 ps first assumed, and the lane leg, one BUFx12 driving two lane pins of 11.4 fF (lane-10's SS view) over about 177 um, is the slowest of them.
+The delay section makes up the rest of the lanes' insertion, so its stage count follows the lane views that the tree stage reads.
 
-* the four lane pins within 5 ps of each other, by matched lengths and mirrored legs,
-* the mean of the top's flops within 10 ps of the mean of the lanes' flops, at SS and at FF,
-* every top flop within 20 ps of the top's mean at SS and within 12 ps at FF.
+The project's checks measure the skew through the hierarchy with the constraints' 5% derates and no credit for the common path.
+The latest sink is then taken late and the earliest early over the whole path from the port, and with the top's flops inside the lanes' window the skew is
 
-With lane-10's views the top's flops then lie at most 30 ps from the lanes' mean at SS (22 ps at FF), inside the lanes' half-window of 38.4 ps (26.9 ps), and the skew through the hierarchy is at most 76.9 + 5 = 81.9 ps at SS and 58.8 ps at FF.
-With any lane tree that meets its 80 ps, the bound is the larger of the lane's spread and 60 ps, plus 5 ps, which is within 100 ps.
-The delay section follows the lane's insertion one stage for about 32 ps, so a shorter lane tree shortens it, and its stage count is set from the lane views that the tree stage reads.
+    0.1 (P + Lmid) + (Lmax - Lmin) + dP
 
-Port skew is judged at the port registers, 909 on ``clk`` and 450 on ``axil_clk`` in engine-11b, each within 5% of its period or 30 ps of their mean, whichever is larger.
-That is 45.5 ps for ``clk`` and 90.9 ps for ``axil_clk``, and the top's window of 40 ps meets both.
+where P is the arrival at the lane pins, Lmin, Lmax and Lmid are the lane's insertion range and its middle, and dP is the spread of the four lane pins.
+With run engine-12t and lane-10's views this is 0.1 (302 + 248) + 76.8 + 1.6 = 133 ps at SS and 0.1 (202 + 154) + 53.8 + 1.7 = 91 ps at FF.
+The 100 ps at SS therefore needs a lane tree whose own spread is at most 43 ps (68 ps with its derates) with this trunk, which lane-10's tree (76.8 ps) does not meet, whatever the top does.
+This is a requirement on the lane tree now being redesigned.
+Every 10 ps less of trunk or lane insertion at SS gives back 1 ps of it.
+
+The top keeps its flops inside the lanes' window:
+
+* The four lane pins within 5 ps of each other, by matched lengths and mirrored legs (1.6 ps at SS in run engine-12t).
+* The mean of the top's flops within 10 ps of the lanes' mean. The top's buffers speed up from SS to FF by about 0.60 (one delay stage 22.2 to 13.3 ps) and the lanes by 0.62, so a top centred at SS lands 10 to 13 ps early at FF. The delay section is trimmed to the middle of both corners instead, and one stage (22 ps at SS) is wider than the 20 ps window, so the last stage is sized between BUFx4 and BUFx12.
+* Every top flop between the lanes' earliest and latest flop, at SS and at FF. A window of +/- 20 ps about the top's mean was first assumed and is not met by the trial tree (see ``runs/engine_clock_tree.rst``): the taps' ungated flops differ by up to 73 ps before levelling, and the gated branches by up to 125 ps before balancing.
+* The mean of the ``axil_clk`` flops within 10 ps of the top's ``clk`` mean at SS and at FF. The two clock ports may arrive up to 20 ps apart at the chip (see the interface document), and whatever the two trees differ inside the engine comes on top of that on every crossing path.
+
+Port skew is judged at the port registers, 907 on ``clk`` and 450 on ``axil_clk``, each within 5% of its period or 30 ps of their mean, whichever is larger.
+That is 45.5 ps for ``clk`` and 90.9 ps for ``axil_clk``.
+
+Hold from the lanes' outputs into the top has no margin of its own at FF, because the top's capture registers are clocked later after the lane pin than the lane's own output registers, and the lane's fastest clock-to-output is short.
+Those capture registers have about 500 ps of setup slack, so hold repair puts delay cells on them.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -728,7 +741,8 @@ On engine-11 many stood far from their pins (flow database, distance from pin to
      - 63.2
      - 117.4
 
-The registers of the west edge (payload, descriptors, AXI4-Lite) and of the east edge (segments and patch records) form local trees of their own, tapped from the register legs, with their leaves set to the top's mean arrival at SS.
+Most port registers belong to banks of 64 bits or more behind a clock gate (payload, descriptors, segments and patch records), so their tree is the gate's tree and is balanced like every other gated branch.
+The few ungated ones join the tap of their band or channel by location, and the AXI4-Lite registers are all on the ``axil_clk`` tap.
 
 Input hold is sized after the tree from the real arrival at FF.
 An input's minimum delay is counted from the mean arrival of its clock, so each input gets at most one delay cell, chosen to cover its register's arrival at FF less that mean, plus the register's hold time and the 8 ps hold uncertainty, less the path it already has.
@@ -736,9 +750,10 @@ An input's minimum delay is counted from the mean arrival of its clock, so each 
 The flow changes for this structure are:
 
 * ``flow/gcm_engine/place.tcl`` moves the port registers to their pins after global placement and before the scan chains are stitched.
-* ``flow/gcm_engine/cts.tcl`` places the trunk buffers at the points above, connects the root, the legs and the taps, sorts the flops and clock gates to the taps by location, and runs ``clock_tree_synthesis -clk_nets`` with the tap nets and every gated net below them. It gives the trunk nets ``create_ndr`` and ``assign_ndr`` at double width and spacing, sets the delay section's stage count from the lane's SS view, then adds or removes one stage at a time until the top's mean lies within 10 ps of the lanes' mean at SS on placement parasitics. The same is done for ``axil_clk``, and the chain after its port is no longer built.
-* ``flow/lib/clock.tcl`` gets a procedure that places a buffer between a driver and a set of sinks, for the trunk's repeated stages, and ``flow/lib/balance.tcl`` keeps moving clock gates within their own tap's tree but no longer moves the lanes' ``clk`` pins.
-* ``flow/gcm_engine/global_route.tcl`` keeps the trunk's rule (only the local trees' rules are taken off), routes the trunk nets alone first on M6 and M7, and then the rest.
+* ``flow/gcm_engine/cts.tcl`` places the trunk buffers at the points above, connects the root, the legs and the taps, sorts the flops and clock gates to the taps by location, and runs ``clock_tree_synthesis -clk_nets`` with the tap nets and every gated net below them. It gives the trunk nets ``create_ndr`` and ``assign_ndr`` at double width and spacing, and sets the delay section's first stage count from the lane's SS view.
+* The same script balances the gated branches within their taps' trees, levels the taps' ungated trees, then steps the delay section a stage at a time to the two counts around the lanes' mean, taken midway between SS and FF, keeps the nearer and sizes the last stage (BUFx4 to BUFx12) for the smallest offset at either corner. ``axil_clk`` is trimmed in the same way against the top's ``clk`` mean, and the chain after its port is no longer built.
+* ``flow/lib/clock.tcl`` gets the procedures that place a buffer between a driver and a set of sinks, take one out, and step and size a delay section, and ``flow/lib/balance.tcl`` keeps moving clock gates within their own tap's tree but no longer moves the lanes' ``clk`` pins.
+* ``flow/gcm_engine/global_route.tcl`` keeps the trunk's rule (only the local trees' rules are taken off), routes the trunk on M6 and M7 in the same pass as the rest, levels the taps, balances the gates and trims the delay sections again on the routes, since the placement estimate takes every clock wire as M5 at its smallest width.
 * Input hold is sized in ``cts.tcl`` before the general hold repair, one delay cell an input, from the FF arrival.
 
 

@@ -74,3 +74,178 @@ the lane.
 
 Not checked here: skew through the hierarchy by flat timing, which needs both levels routed and
 extracted, and the final lane views, whose insertion delay will differ from this stage's.
+
+
+Trunk, local trees and port registers (run engine-12t)
+======================================================
+
+Run engine-12t builds the top's clock from the floorplan instead of the stock builder. A BUFx12
+trunk runs from a root at the ``clk`` port through three repeaters to the trunk centre, splits at
+the arm corners into a lane leg (one buffer to the two lane pins of that side) and a register leg (a
+delay section and three taps, for the two band quadrants and the macro row's channels). The tree
+builder makes a local tree below each tap and each clock gate (``clock_tree_synthesis -clk_nets``).
+``axil_clk`` gets the same stages with the same wire per stage, folded into the west channel of the
+macro row. Every data port's register was moved to its pin after global placement.
+
+The run starts from the floorplan of engine-11 with the outline-derived lane abstract and lane-10's
+timing views (``LANE_VIEWS=build/gcm_lane/views``), with the Makefile's command lines for
+``pdn``, ``place`` and ``place_detail`` (four threads). The figures below come from the tree-stage
+database ``build/gcm_engine/cts_clock.odb``, written by a copy of ``cts.tcl`` that stops before
+design repair, because timing repair after the tree did not finish (see below).
+
+What the first runs showed
+--------------------------
+
+* ``clock_tree_synthesis -clk_nets`` stopped with CTS-0056 on a Tcl list of net names: names with
+  escaped brackets (``u_dispatch.g_job\[0\].job_clock``) kept their list quoting. The names now go
+  in as one plain string.
+* The key macro at the west end found no net of its tap's tree within 30 um for its own clock
+  buffer. The distance is now 60 um, as in the lane.
+* Within 60 um a clock gate far from its tap found only late leaf nets, and the dispatcher's job
+  branches stayed 60 to 105 ps late (``g_job[2].u_earlier_gate`` at 685.8 ps against a target of
+  about 580 ps, SS late arrival). Fed from their tap nets they would have arrived at 535 to 557 ps.
+  Drivers up to 150 um away now count, still within the gate's own tap tree.
+* The taps' ungated flops differed by 73 ps (east lower 543.1 ps, west row 616.0 ps), because the
+  macro row's west channel holds 2,957 flops over 140 um. Each tap now gets stages between its net
+  and its ungated tree up to the latest tap (``level_taps``): 0 to 3 stages, after which the taps'
+  means (late, SS) lie between 591.0 and 608.0 ps.
+* One BUFx12 delay stage is 22.2 ps at SS and 13.3 ps at FF, so the top speeds up from SS to FF a
+  little more than the lanes (0.60 against 0.62), and the stage count alone cannot hold a 20 ps
+  window. The count is now stepped to the two counts around the middle of both corners and the last
+  stage sized:
+
+.. code-block:: text
+
+   delay trim west east: +38.1 ps at SS, +4.1 ps at FF
+   delay trim west east: one stage less, +15.9 ps at SS, -9.2 ps at FF
+   delay trim west east: one stage less, -6.6 ps at SS, -22.8 ps at FF
+   delay trim west east: one stage more, +15.5 ps at SS, -9.5 ps at FF
+   delay trim west east: last stage BUFx8_ASAP7_75t_L, +23.0 ps at SS, -6.7 ps at FF
+   delay trim west east: last stage BUFx12_ASAP7_75t_L, +15.5 ps at SS, -9.5 ps at FF
+   delay trim axil: last stage BUFx8_ASAP7_75t_L, -5.3 ps at SS, +2.1 ps at FF
+
+* Timing repair after the tree (``repair_timing -setup``) made no recorded iteration in 22 minutes,
+  with the worst endpoint at a clock gate's enable (-126.0 ps,
+  ``u_dispatch.u_spare_gate.u_icg/ENA``). A stack sample showed it in ``Search::findArrivals1`` and
+  ``Search::findRequireds`` at every move, as if each move invalidated the whole clock network. A
+  second attempt bounded at 300 iterations made none in 5 minutes. We then marked the trunk and taps
+  dont_touch (``hold_trunk``) on the guess that repair resized them, and the third attempt made no
+  iteration in the 90 s we could wait. The cause is not found, and the committed ``cts.tcl`` has not
+  run past the scan chains.
+
+The global router cannot route the trunk alone and then the rest: ``set_nets_to_route`` keeps its
+list for the session, and the incremental route of every other net then stopped the tool
+(``GlobalRouter::addDirtyNet``, signal 11, in a test on engine-11's tree). ``global_route.tcl``
+routes the trunk in the same pass as every other net under a clock layer range of M6 and M7, which
+the router applies only to clock nets that drive buffers (a test on engine-11's tree put such nets
+on M6 and M7 and leaf clock nets on M2 and M3), with the local trees' inner nets passed as signals.
+
+The global route of the tree-stage database (a copy of ``global_route.tcl`` that stops before
+repair) did not finish. The pass left overflow, and in its extra iterations the router took the
+trunk's rule off one net at a time and began ten more iterations after each, as it had done with
+the old tree's rules:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trim_west_1
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_lane_east
+
+With 35 trunk nets at about 10 minutes a round it was stopped after 24 minutes, so there are no
+figures at global route. The trunk needs its own routing resources before the rest (or a route of
+its own wires before global route) for its rule to hold.
+
+Before and after
+----------------
+
+Both databases were timed alike, one corner a session with the sign-off ``func`` constraints (whose
+BUFx2 driving cell on the clock ports puts about 9 ps ahead of the stage's own figures),
+lane-10's views and placement parasitics (engine-11's figures are those of the tree stage of
+engine-10, which engine-11 was routed from). "Hierarchy" is the skew of ``report_clock_latency
+-include_internal_latency`` over every ``clk`` sink, the lanes' internal insertion and the macros
+included, which is what ``scripts/clock_skew.tcl`` reports with the lanes' views loaded. The port
+registers are the 907 ``clk`` and 450 ``axil_clk`` registers on paths to and from the data ports.
+The tree stage of engine-12t is taken before design repair and hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - engine-11
+     - engine-12t, tree stage
+   * - Clock buffers and inverters
+     - 1,680
+     - 1,632, of which 48 trunk, tap and level buffers
+   * - Lane ``clk`` pins, SS / FF (ps)
+     - 361.9 to 424.5 / 215.9 to 251.7
+     - 310.8 to 312.0 / 205.8 to 207.1
+   * - Mean at the top's ``clk`` registers, SS / TT / FF (ps)
+     - 658.3 / 474.0 / 373.9
+     - 575.0 / 432.3 / 351.2
+   * - Top's mean less the lanes' mean, SS / TT / FF (ps)
+     - +6.6 / -8.7 / -17.2
+     - +15.7 / -0.2 / -9.3
+   * - Mean at the ``axil_clk`` registers less the ``clk`` mean, SS / TT / FF (ps)
+     - -56.5 / -30.8 / -20.1
+     - -3.1 / +0.9 / +3.0
+   * - Top's ``clk`` registers, SS (ps)
+     - 629.8 to 701.0
+     - 524.0 to 626.1
+   * - Hierarchy skew ``clk``, SS / TT / FF (ps)
+     - 207.0 / 158.9 / 145.8
+     - 193.7 / 152.1 / 129.7
+   * - Skew ``axil_clk``, SS / FF (ps)
+     - 98.1 / 62.9
+     - 101.1 / 66.5
+   * - Port registers ``clk``, largest from their mean, SS / TT / FF (ps)
+     - 31.3 / 25.9 / 25.8
+     - 36.9 / 27.6 / 22.5
+   * - Port registers ``axil_clk``, the same (ps)
+     - 15.5 / 13.9 / 13.0
+     - 18.9 / 15.9 / 14.1
+   * - ``m_axis_seg_tdata`` registers to pins, median / largest (um)
+     - 71.5 / 90.0
+     - 4.3 / 6.1
+   * - ``m_axis_seg_tuser``, the same (um)
+     - 62.4 / 116.6
+     - 4.5 / 6.5
+   * - ``desc_data``, the same (um)
+     - 10.4 / 85.7
+     - 4.1 / 9.9
+   * - Hold delay cells
+     - 2,305
+     - not run
+   * - Setup WNS at SS / hold WNS at FF (ps)
+     - -24.5 / -18.0 after repair
+     - -257.7 / -89.5 before repair
+
+``scripts/clock_skew.tcl`` as committed, which loads no lane view, reads 206.7 and 123.8 ps for
+engine-11 and 193.7 and 129.7 ps for engine-12t at SS and FF. Wall times of engine-12t: grid 185 s,
+global placement 480 s, placement repair 278 s, tree stage to the scan chains 1,068 s (peak 1.9 GB).
+
+The trunk does what it was built for: the four lane pins lie within 1.2 ps (62.6 ps before), both
+clocks meet at every corner within 3.1 ps, and the port registers sit at their pins. The skew
+through the hierarchy improves only from 207.0 to 193.7 ps at SS, for three reasons:
+
+* With the derates and no common-path credit the lanes alone give 0.1 (311 + 248) + 76.8 = 133 ps
+  (``doc/plan.rst``, insertion and skew budget), so lane-10's tree cannot meet 100 ps.
+* The top's registers spread over 102 ps at SS, mostly within the west row tap (the dispatcher's
+  job and descriptor banks in the macro row's west channel), whose tree spans 140 um.
+* The macros' own clock buffers are set 40 ps ahead of the flops for the fakeram inputs' hold, and
+  the earliest of them (503.7 ps, midway) is the earliest ``clk`` sink.
+
+The port registers' spread at SS (36.9 ps) is inside the 45.5 ps limit for ``clk`` but above the
+30 ps sought, for the same reason as the top's spread.
+
+Not done or not checked
+-----------------------
+
+* Timing repair after the tree, input hold sizing and hold repair did not run (above), so there is
+  no count of hold buffers or input delay cells and no timing after the stage.
+* The lane's tree stage was not run with the changed ``flow/lib/clock.tcl``. This build holds no
+  lane database. The procedures the lane uses changed only by an optional argument whose default
+  keeps their behaviour.
+* Nothing at global route (above): no skew, insertion or timing on the routes, and the trims and
+  levels on the routes did not run.
+* No detailed route, extraction or flat timing.
