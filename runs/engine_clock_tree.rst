@@ -151,7 +151,7 @@ the old tree's rules:
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trim_west_1
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_lane_east
 
-With 35 trunk nets at about 10 minutes a round it was stopped after 24 minutes, so there are no
+With 33 trunk nets at about 10 minutes a round it was stopped after 24 minutes, so there are no
 figures at global route. The trunk needs its own routing resources before the rest (or a route of
 its own wires before global route) for its rule to hold.
 
