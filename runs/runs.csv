@@ -69,3 +69,5 @@ lane-13-cts,gcm_lane,cts,0.3,0,4.5,,,,,lane_clock_tree.rst,clock gates cloned by
 flat-1,gcm_engine,flat timing,-142.9,-18500,-32.0,,,,,flat_timing.rst,both sides of all 5630 boundary nets annotated (none before); clk skew 303.9 ps SS and 224.1 ps FF; on the sign-off outputs of lane-10 and engine-11b
 lane-11b,gcm_lane,route eco,-15.6,-15.6,1.5,,1,,38445,lane_eco.rst,ECO round on lane-10's route in the new order: 125 Vt swaps; 16 delay cells; 4 flops sized; 1 port buffer; 54 nets (0.14%) routed with every other net held; 305 swapped nets given back their wires; sign-off timing and electrical (--only): setup -15.6 ps on 1 endpoint; hold +1.5 ps; no slew pin; port buffers pass; routing drc lvs not run
 engine-12,gcm_engine,eco repair,-39.1,,-18.1,,,,,engine_eco.rst,repair steps only on engine-11's starting route with lane-10 views (flow constraints): 907 Vt swaps; 227 delay cells; 68 drivers sized; 20 port buffers; stopped before its route at 617 of 54442 nets (1.13%) over the 1% limit; not routed
+engine-12g,gcm_engine,placed,,,,0,,,,engine_ir_grid.rst,grid with M7 straps of the lanes' own every 2.16 um and V6 at every crossing (990 pin pieces a lane and rail); access strips at the macro pin edges; drop estimate at placement 0.90% VDD and 1.56% VSS (2.74% before); global route without overflow; lane-10 views
+engine-12t,gcm_engine,cts,-257.7,,-89.5,,,,,engine_clock_tree.rst,trunk from the floorplan with local trees; lane pins 310.8 to 312.0 ps at SS; hierarchy skew 193.7 ps SS and 129.7 ps FF (207.0 and 145.8 before); axil_clk within 3.1 ps of clk; figures before repair; setup repair made no iteration in 22 min and global route was stopped after 24 min
