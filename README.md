@@ -74,7 +74,10 @@ Changed in the flow since those runs, and not yet carried through sign-off: the 
 pairs and a lighter grid under its port fan-out (run lane-12), a lane tree with clock gates cloned by location
 (78.7 ps at SS on placement, run lane-13-cts), scan chains that end on reset registers (the reset check passes on
 lane-13's tree), an abstract that follows the outline alone, an ECO round that keeps its wires (run lane-11b), flat
-timing with both sides of every boundary net, and the top's grid with M7 straps of the lanes' own (run engine-12g).
+timing with both sides of every boundary net, the top's grid with M7 straps of the lanes' own (run engine-12g, drop
+estimated at placement only), and the top's clock trunk with its port registers at their pins (run engine-12t, tree
+stage only: its timing repair made no progress and its global route was stopped, so the top's flow does not yet run
+past the tree).
 The lane's route of run lane-13 is under way (`runs/lane_route.rst`).
 
 The runs that led here are recorded in `runs/`.
