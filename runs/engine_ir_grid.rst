@@ -294,3 +294,24 @@ Open
 * The stages were run directly, not through make, and on lane-10's final views. The abstract was
   written from lane-10's final database, whereas make writes it from the lane's grid database.
 * ``runs/runs.csv`` has no row for engine-12g.
+
+Run engine-13: the grid and the port registers together
+-------------------------------------------------------
+
+Run engine-13 takes the committed floorplan, grid and placement scripts, with the grid of engine-12g and
+the port-register placement of engine-12t, through detailed placement on the tree-stage views of the
+lane of run lane-13 and its outline abstract (36 M6 straps of 55 pieces). It checks that the two changes,
+made apart, run together. Stage times from ``build/stage_times.log``:
+
+.. code-block:: text
+
+   build/gcm_engine/floorplan.odb 15.95 s 516116 kB
+   build/gcm_engine/pdn.odb 288.02 s 2374868 kB
+   build/gcm_engine/global.odb 546.25 s 1770108 kB
+   build/gcm_engine/placed.odb 434.43 s 1251396 kB
+
+Placement moved 1,193 cells to their ports' pins, the top's chains end on ``m_axis_seg_tlast`` and
+``s_axil_bresp[1]``, and the floorplan check passes (21.0% of the free core, channels 5.33 um and
+2.16 um). Setup reads +0.5 ps and hold -49.4 ps with an ideal clock, on 45,226 cells. The bump map and
+the IR sources were regenerated without change. The run was not taken to the tree, whose repair does
+not yet progress (``runs/engine_clock_tree.rst``).

@@ -71,3 +71,4 @@ lane-11b,gcm_lane,route eco,-15.6,-15.6,1.5,,1,,38445,lane_eco.rst,ECO round on 
 engine-12,gcm_engine,eco repair,-39.1,,-18.1,,,,,engine_eco.rst,repair steps only on engine-11's starting route with lane-10 views (flow constraints): 907 Vt swaps; 227 delay cells; 68 drivers sized; 20 port buffers; stopped before its route at 617 of 54442 nets (1.13%) over the 1% limit; not routed
 engine-12g,gcm_engine,placed,,,,0,,,,engine_ir_grid.rst,grid with M7 straps of the lanes' own every 2.16 um and V6 at every crossing (990 pin pieces a lane and rail); access strips at the macro pin edges; drop estimate at placement 0.90% VDD and 1.56% VSS (2.74% before); global route without overflow; lane-10 views
 engine-12t,gcm_engine,cts,-257.7,,-89.5,,,,,engine_clock_tree.rst,trunk from the floorplan with local trees; lane pins 310.8 to 312.0 ps at SS; hierarchy skew 193.7 ps SS and 129.7 ps FF (207.0 and 145.8 before); axil_clk within 3.1 ps of clk; figures before repair; setup repair made no iteration in 22 min and global route was stopped after 24 min
+engine-13,gcm_engine,placed,0.5,,-49.4,,,7213,45226,engine_ir_grid.rst,the top's grid (engine-12g) and its port registers at their pins (engine-12t) together on lane-13's tree-stage views and outline abstract; 1193 cells moved to their pins; floorplan check passes; chains end on m_axis_seg_tlast and s_axil_bresp[1]; ideal clock; not taken further because the top's tree stage does not yet progress in repair
