@@ -346,3 +346,58 @@ stopped there for the new lane tree. A second route, on the lane-12-cts tree, wa
 its first iteration (15,726 violations at 80%, against 23,901 at 80% in lane-10), because that tree's
 padding buffers shared their names with their output nets, which the netlist simulators refuse, and
 the chain move of the scan stitching had left chains of 4,353 and 4,356 flops. Neither route was kept.
+
+Run lane-13: the route on the lane-13 tree
+------------------------------------------
+
+Run lane-13 rebuilds the lane from its floorplan with the grid and pins of lane-12, the lane-13-cts tree
+(``runs/lane_clock_tree.rst``: clock gates cloned by location, 78.7 ps at SS and 48.7 ps at FF on
+placement parasitics, 1,383 hold buffers) and scan chains of 4,354 and 4,355 flops that end on
+``ct_valid`` and ``sv_valid``. The reset check passes on the tree-stage netlist (10 control outputs, no
+unknown sample). The global route has no overflow (M2 50.8%, M3 52.6%, M4 39.8%) and its repair
+reached +0.1 ps of setup and +5.0 ps of hold. The detailed route ran on eleven threads beside the top's
+trial runs and was still running at the end of the session, so no routed database was kept. Its first
+iterations, against run lane-10 on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - lane-10 violations
+     - lane-13 violations
+     - lane-13 time (min)
+     - lane-13 peak memory (GB)
+   * - 0
+     - 34,393
+     - 22,105
+     - 27.8
+     - 15.0
+   * - 1
+     - 12,312
+     - 5,355
+     - 37.4
+     - 18.0
+   * - 2
+     - 9,741
+     - 4,623
+     - 38.8
+     - 18.1
+
+After the second iteration 1,864 of the 4,623 markers involve a supply net, and the commonest are M3
+shorts (1,064), M3 spacing (728) and end-of-line keep-out on M2 (726). Binned by 20 um, the S-box array
+now holds few (25 to 51 a bin). Most lie in the port fan-out below y = 40 um between x = 40 and
+120 um (about 1,800) and on the west side above y = 60 um, beside the staging register files (about
+850):
+
+.. code-block:: text
+
+   y \ x    0    20    40    60    80   100
+   80     172   334    51   118   165    91
+   60     166   174    25    28    61    81
+   40     112   118    45   111    99    56
+   20     166   102   296   316   202    33
+    0     241   176   313   393   279    95
+
+The iterations take as long as before, because each still visits the whole lane. Whether the route
+converges in about eight iterations is not known yet. Not run on this layout: the rest of the route,
+the ECO round, the finish, views and sign-off.
