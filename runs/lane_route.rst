@@ -353,8 +353,8 @@ Run lane-13: the route on the lane-13 tree
 Run lane-13 rebuilds the lane from its floorplan with the grid and pins of lane-12, the lane-13-cts tree
 (``runs/lane_clock_tree.rst``: clock gates cloned by location, 78.7 ps at SS and 48.7 ps at FF on
 placement parasitics, 1,383 hold buffers) and scan chains of 4,354 and 4,355 flops that end on
-``ct_valid`` and ``sv_valid``. The reset check passes on the tree-stage netlist (10 control outputs, no
-unknown sample). The global route has no overflow (M2 50.8%, M3 52.6%, M4 39.8%) and its repair
+``ct_valid`` and ``sv_valid``. On the tree-stage netlist the reset check passes (10 control outputs, no
+unknown sample), and so does the scan shift through both chains (``scripts/scan_shift.py``, lane alone). The global route has no overflow (M2 50.8%, M3 52.6%, M4 39.8%) and its repair
 reached +0.1 ps of setup and +5.0 ps of hold. The detailed route ran on eleven threads beside the top's
 trial runs and was still running at the end of the session, so no routed database was kept. Its first
 iterations, against run lane-10 on twelve threads:
