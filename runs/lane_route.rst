@@ -382,8 +382,23 @@ iterations, against run lane-10 on twelve threads:
      - 4,623
      - 38.8
      - 18.1
+   * - 3
+     - 2,220
+     - 302
+     - 24.2
+     - 18.1
+   * - 4
+     - 1,140
+     - 24
+     - 9.1
+     - 18.1
+   * - 5
+     - 695
+     - 16
+     - 4.0
+     - 18.1
 
-After the second iteration 1,864 of the 4,623 markers involve a supply net, and the commonest are M3
+Iterations 3 to 5 ran with the machine to themselves. After the second iteration 1,864 of the 4,623 markers involve a supply net, and the commonest are M3
 shorts (1,064), M3 spacing (728) and end-of-line keep-out on M2 (726). Binned by 20 um, the S-box array
 now holds few (25 to 51 a bin). Most lie in the port fan-out below y = 40 um between x = 40 and
 120 um (about 1,800) and on the west side above y = 60 um, beside the staging register files (about
@@ -398,6 +413,8 @@ now holds few (25 to 51 a bin). Most lie in the port fan-out below y = 40 um bet
    20     166   102   296   316   202    33
     0     241   176   313   393   279    95
 
-The iterations take as long as before, because each still visits the whole lane. Whether the route
-converges in about eight iterations is not known yet. Not run on this layout: the rest of the route,
-the ECO round, the finish, views and sign-off.
+The first three iterations took as long as before, because each still visits the whole lane, but from
+the fourth on the count falls far faster than in lane-10: 16 violations after iteration 5, 2 h 21 min
+into the route, against 695 after iteration 5 and 55 after iteration 19 in lane-10. The route was in
+its seventh iteration when the session ended, so no routed database was saved. Not run on this
+layout: the rest of the route, the ECO round, the finish, views and sign-off.

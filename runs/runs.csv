@@ -74,4 +74,4 @@ engine-12t,gcm_engine,cts,-257.7,,-89.5,,,,,engine_clock_tree.rst,trunk from the
 engine-13,gcm_engine,placed,0.5,,-49.4,,,7213,45226,engine_ir_grid.rst,the top's grid (engine-12g) and its port registers at their pins (engine-12t) together on lane-13's tree-stage views and outline abstract; 1193 cells moved to their pins; floorplan check passes; chains end on m_axis_seg_tlast and s_axil_bresp[1]; ideal clock; not taken further because the top's tree stage does not yet progress in repair
 lane-13,gcm_lane,cts,0.3,0.0,4.5,,,6567,38140,lane_clock_tree.rst,lane rebuilt from its floorplan with the lane-13-cts tree; skew 78.7 ps SS and 48.7 ps FF on placement; chains of 4354 and 4355 ending on ct_valid and sv_valid; reset check passes on its netlist
 lane-13,gcm_lane,global route,-35.1,,5.0,0,,,38195,lane_route.rst,repair reached +0.1 ps before the last legalization; the stage report reads -35.1 ps; 1.5 min global route and 21.7 min in all on 4 threads
-lane-13,gcm_lane,detailed route,,,,,4623,,,lane_route.rst,still running at the end of the session on 11 threads: 22105 5355 4623 after iterations 0 to 2 (27.8 37.4 38.8 min; 18.1 GB peak); lane-10 had 34393 12312 9741; not kept
+lane-13,gcm_lane,detailed route,,,,,16,,,lane_route.rst,still running at the end of the session on 11 threads: 22105 5355 4623 302 24 16 after iterations 0 to 5 (27.8 37.4 38.8 24.2 9.1 4.0 min; 18.1 GB peak); lane-10 had 34393 12312 9741 2220 1140 695; not kept

@@ -78,8 +78,8 @@ timing with both sides of every boundary net, the top's grid with M7 straps of t
 estimated at placement only), and the top's clock trunk with its port registers at their pins (run engine-12t, tree
 stage only: its timing repair made no progress and its global route was stopped, so the top's flow does not yet run
 past the tree).
-The lane rebuilt with these changes (run lane-13) left 4,623 router violations after three iterations of its detailed
-route, against 9,741 in lane-10, and was not finished (`runs/lane_route.rst`).
+The lane rebuilt with these changes (run lane-13) left 16 router violations after six iterations of its detailed route
+(2 h 21 min), against 695 in lane-10, and was not finished (`runs/lane_route.rst`).
 
 The runs that led here are recorded in `runs/`.
 
