@@ -415,6 +415,6 @@ now holds few (25 to 51 a bin). Most lie in the port fan-out below y = 40 um bet
 
 The first three iterations took as long as before, because each still visits the whole lane, but from
 the fourth on the count falls far faster than in lane-10: 16 violations after iteration 5, 2 h 21 min
-into the route, against 695 after iteration 5 and 55 after iteration 19 in lane-10. The route was in
-its seventh iteration when the session ended, so no routed database was saved. Not run on this
+into the route, against 695 after iteration 5 and 55 after iteration 19 in lane-10. Iteration 6 left 16 too, and the route was in
+its eighth iteration when the session ended, so no routed database was saved. Not run on this
 layout: the rest of the route, the ECO round, the finish, views and sign-off.
