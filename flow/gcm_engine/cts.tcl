@@ -326,6 +326,9 @@ foreach inst [$block_db getInsts] {
 }
 puts "scan: $removed buffers without loads removed"
 
+# The built tree is kept, so that the repairs below can be rerun from it.
+save_stage $block cts_tree
+
 # DESIGN REPAIR
 # The new scan links and the tie cells, one of which drives over a hundred pins, are buffered.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
@@ -339,7 +342,7 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 50 -max_iterations 300
+repair_timing -setup -repair_tns 50 -max_iterations 300 -verbose
 
 # INPUT HOLD
 # An input's minimum delay counts from the mean arrival of its clock, so its hold need at FF is its
