@@ -19,7 +19,14 @@ set_thread_count $::env(THREADS)
 # Over the lanes only M7 and the free third of M6 are open, so the spine carries nearly all wiring.
 # The local trees' double-spacing rules are taken off first. Under overflow the router drops them a few
 # nets at a time and routes everything again, which took over a quarter of an hour without converging.
-# The trunk keeps its rule of double width and spacing.
+# The trunk nets keep M6 and M7 (below), and their rule of double width and spacing on the long runs:
+# from the root through the repeaters and the centre to the arm corners, and axil_clk's copy of them.
+# The delay sections are buffers stacked at one point, and each lane leg ends at the lanes' clk pins
+# in their pin fields. Under any overflow the router drops the rule one net at a time and routes
+# again each time, which on engine-12t's tree was stopped after 24 minutes. Tests on engine-14's tree
+# with three rounds: the rule on every trunk net left 415 overflows, in the gcells at the lower lanes'
+# port edges beside the clk pins and over the macro row; no rule at all left 370, over the macro row;
+# the rule on the long runs alone left none.
 set block_db [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block_db getNets] {
@@ -27,12 +34,17 @@ foreach net [$block_db getNets] {
   if {$rule eq "NULL"} {
     continue
   }
-  if {[$rule getName] eq "clock_trunk"} {
-    lappend trunk_nets $net
-  } else {
+  if {[$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    continue
+  }
+  lappend trunk_nets $net
+  set driver [net_driver $net]
+  if {$driver ne "" && [regexp {^clock_(lane|delay)_} [$driver getName]]} {
     $net setNonDefaultRule NULL
   }
 }
+puts "trunk: [llength $trunk_nets] nets, [llength [lsearch -all -not [lmap net $trunk_nets {$net getNonDefaultRule}] NULL]] with the rule"
 pin_access
 
 # TRUNK AND THE REST
