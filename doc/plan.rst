@@ -700,7 +700,10 @@ The trunk nets get a non-default rule of double width and double spacing on M6 a
 The router cannot take them alone before the rest, because ``set_nets_to_route`` keeps its list for the whole session and an incremental route of a net outside that list stops the tool.
 They are therefore routed in the same pass as every other net, under the clock layer range, which the router applies only to clock nets that drive buffers.
 The local trees' inner nets go through that pass as signals, so they keep the lower layers.
-Under overflow the router takes the rule off the trunk nets one at a time and starts ten more iterations after each (run engine-12t), so the rule does not hold this way, and the trunk needs routing resources of its own before the rest.
+Under overflow the router takes the rule off the trunk nets one at a time and starts ten more iterations after each (run engine-12t).
+The rule is therefore kept only on the long runs, from the root through the repeaters and the centre to the arm corners, and on ``axil_clk``'s copy of them.
+The delay sections are buffers stacked at one point and need no rule, and each lane leg ends at the lanes' ``clk`` pins in their pin fields, where the gcells at the port edge have almost no room.
+On engine-14's tree, tests of three rounds left 415 overflows with the rule on every trunk net (at the lower lanes' port edges beside the ``clk`` pins and over the macro row), 370 with no rule at all (over the macro row), and none with the rule on the long runs alone.
 
 A gated branch carries its clock gate and a tree of its own below it.
 Each gate is moved to the net of its own tap's tree that brings its flops nearest the mean of the ungated flops, and a tap's tree spans up to 120 um, so drivers up to 150 um from the gate count.
@@ -815,7 +818,7 @@ The flow changes for this structure are:
 * ``flow/gcm_engine/cts.tcl`` places the trunk buffers at the points above, connects the root, the legs and the taps, sorts the flops and clock gates to the taps by location, and runs ``clock_tree_synthesis -clk_nets`` with the tap nets and every gated net below them. It gives the trunk nets ``create_ndr`` and ``assign_ndr`` at double width and spacing, and sets the delay section's first stage count from the lane's SS view.
 * The same script balances the gated branches within their taps' trees, levels the taps' ungated trees, then steps the delay section a stage at a time to the two counts around the lanes' mean, taken midway between SS and FF, keeps the nearer and sizes the last stage (BUFx4 to BUFx12) for the smallest offset at either corner. ``axil_clk`` is trimmed in the same way against the top's ``clk`` mean, and the chain after its port is no longer built.
 * ``flow/lib/clock.tcl`` gets the procedures that place a buffer between a driver and a set of sinks, take one out, and step and size a delay section, and ``flow/lib/balance.tcl`` keeps moving clock gates within their own tap's tree but no longer moves the lanes' ``clk`` pins.
-* ``flow/gcm_engine/global_route.tcl`` keeps the trunk's rule (only the local trees' rules are taken off), routes the trunk on M6 and M7 in the same pass as the rest, levels the taps, balances the gates and trims the delay sections again on the routes, since the placement estimate takes every clock wire as M5 at its smallest width.
+* ``flow/gcm_engine/global_route.tcl`` keeps the trunk's rule on its long runs (the local trees', the delay sections' and the lane legs' rules are taken off), routes the trunk on M6 and M7 in the same pass as the rest, levels the taps, balances the gates and trims the delay sections again on the routes, since the placement estimate takes every clock wire as M5 at its smallest width.
 * Input hold is sized in ``cts.tcl`` before the general hold repair, one delay cell an input, from the FF arrival.
 
 
