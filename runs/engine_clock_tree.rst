@@ -249,3 +249,40 @@ Not done or not checked
 * Nothing at global route (above): no skew, insertion or timing on the routes, and the trims and
   levels on the routes did not run.
 * No detailed route, extraction or flat timing.
+
+Run engine-14: the tree stage with its repairs
+==============================================
+
+Run engine-14 rebuilds the top from synthesis with the committed scripts, on the tree-stage views and
+the outline abstract of the lane of run lane-14 (the same scripts and figures as lane-13), through
+``make THREADS=4`` (floorplan 12 s, grid 191 s, global placement 414 s, placement repair 319 s).
+``cts.tcl`` now saves the built tree as ``build/gcm_engine/cts_tree.odb`` before its repairs, so the
+repairs can be run again from it, and logs the setup repair after the tree by iteration.
+
+The setup repair after the tree, which made no recorded iteration in engine-12t, ran here: 559
+endpoints at -128.3 ps (``u_dispatch.g_pay[3].u_pay_gate.u_icg/ENA``) to +0.004 ps in 300 iterations
+and about 10 minutes, with 711 resizes, 6 buffers removed, 3 inserted and 2 clones. Why engine-12t's
+repair made no iteration is not known; its database is gone, and it ran on lane-10's views and
+without ``-verbose``. Then 405 input delay cells, 654 hold buffers, and setup again. The stage took
+1,341 s at 1.9 GB.
+
+.. code-block:: text
+
+   clock ss: lane pins 277.8 to 279.2 ps, top mean clk 552.5 ps, axil_clk 558.2 ps
+   clock ff: lane pins 179.3 to 180.7 ps, top mean clk 338.0 ps, axil_clk 347.1 ps
+   clock offsets: top from the lanes +1.8 ps at SS, -7.1 ps at FF
+   clock offsets: axil_clk from clk +5.7 ps at SS, +9.1 ps at FF
+   clock tap clock_tap_west_row: 2169 flops, 575.6 to 636.7 ps, mean 610.8 ps at SS
+   clock tap clock_tap_west_lower: 2576 flops, 541.5 to 606.2 ps, mean 575.2 ps at SS
+   cts.rpt: setup_wns_ps 0.2, hold_wns_ps 5.0, cells 48850, slvt_pct 3.7
+
+``scripts/clock_skew.tcl`` on the tree-stage database (placement parasitics, no lane view loaded)
+reads ``clk`` 167.6 ps and ``axil_clk`` 106.6 ps at SS, 111.0 and 71.0 ps at FF. Before the repair
+the worst setup path of the top's own registers ran from the east row tap (launch at 585 ps, late)
+to the west lower tap (capture at 480 ps, early, with 20.6 ps of common-path credit): about 55 ps of
+the difference are the 5% derates on 550 ps of insertion, which the lanes' insertion sets.
+
+Also seen before the repair: ``scan_in[8]`` drives 70.9 fF of wire to the first flop of its chain
+(``u_tags.capture[557]``) from the port, with 483.5 ps of slew in the flow's view. The chain order
+does not start at the port. The port-buffer step of the ECO round is the one that would buffer it;
+not yet checked on the routes.

@@ -21,12 +21,16 @@ set_thread_count $::env(THREADS)
 # nets at a time and routes everything again, which took over a quarter of an hour without converging.
 # The trunk nets keep M6 and M7 (below), and their rule of double width and spacing on the long runs:
 # from the root through the repeaters and the centre to the arm corners, and axil_clk's copy of them.
-# The delay sections are buffers stacked at one point, and each lane leg ends at the lanes' clk pins
+# The delay sections (clock_delay_* and the trims' clock_trim_*) are buffers stacked at one point,
+# and each lane leg ends at the lanes' clk pins
 # in their pin fields. Under any overflow the router drops the rule one net at a time and routes
 # again each time, which on engine-12t's tree was stopped after 24 minutes. Tests on engine-14's tree
 # with three rounds: the rule on every trunk net left 415 overflows, in the gcells at the lower lanes'
 # port edges beside the clk pins and over the macro row; no rule at all left 370, over the macro row;
 # the rule on the long runs alone left none.
+# The tree stage left the trunk dont_touch by its rule, so that is undone while every trunk net still
+# carries the rule.
+hold_trunk 0
 set block_db [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block_db getNets] {
@@ -40,7 +44,7 @@ foreach net [$block_db getNets] {
   }
   lappend trunk_nets $net
   set driver [net_driver $net]
-  if {$driver ne "" && [regexp {^clock_(lane|delay)_} [$driver getName]]} {
+  if {$driver ne "" && [regexp {^clock_(lane|delay|trim)_} [$driver getName]]} {
     $net setNonDefaultRule NULL
   }
 }

@@ -303,6 +303,9 @@ proc insert_clock_buffer {net sinks buffer_cell name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "insert_clock_buffer: an instance called $name exists"
+  }
   $buffer setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
     [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
@@ -493,9 +496,13 @@ proc delay_step {sides step buffer_cell estimate} {
           }
         }
         lassign [[[net_driver $end] findITerm Y] getAvgXY] found x y
+        # The count starts again in every session, so a name that an earlier stage took is skipped.
         set name clock_trim_${side}_[incr ::delay_trim_index]
+        while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+          set name clock_trim_${side}_[incr ::delay_trim_index]
+        }
+        # A delay section's stages stand at one point and carry no trunk rule.
         insert_clock_buffer $end $taps $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-        assign_ndr -ndr clock_trunk -net $name
       } else {
         remove_clock_buffer [delay_last $side]
       }
