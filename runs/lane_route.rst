@@ -418,3 +418,52 @@ the fourth on the count falls far faster than in lane-10: 16 violations after it
 into the route, against 695 after iteration 5 and 55 after iteration 19 in lane-10. Iteration 6 left 16 too, and the route was in
 its eighth iteration when the session ended, so no routed database was saved. Not run on this
 layout: the rest of the route, the ECO round, the finish, views and sign-off.
+
+Run lane-14: the same route to its end
+--------------------------------------
+
+Run lane-14 rebuilds the lane from synthesis with the scripts of lane-13 (``make THREADS=8`` up to the
+tree, ``THREADS=6`` for the global route, ``ROUTE_THREADS=11`` for the detailed route), on an empty
+build folder. Every figure up to the detailed route's first iterations repeats lane-13's: skew 78.7 ps
+at SS and 48.7 ps at FF on placement, 0 overflow and -35.1 ps in the global route's report, and the
+same violation counts. The top's placement, tree and global route ran beside it on four threads, and
+the top's detailed route on eight threads from iteration 3 on, so the machine was oversubscribed
+(up to 19 threads on 15 cores) for the last iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time of the iteration (min, from the router's log)
+   * - 0
+     - 22,105
+     - 23.5
+   * - 1
+     - 5,355
+     - 32.2
+   * - 2
+     - 4,623
+     - 27.5
+   * - 3
+     - 302
+     - 23.7
+   * - 4
+     - 24
+     - 7.0
+   * - 5 (guide tiles)
+     - 16
+     - 3.4
+   * - 6 (guide tiles)
+     - 16
+     - 5.4
+   * - 7 (stubborn tiles)
+     - 0
+     - 13.1
+
+The route ended after iteration 7 with no violation, 8,436 s (2 h 21 min) after the stage began, at
+18.4 GB peak (``build/stage_times.log``). The 16 that iterations 5 and 6 left lay at two points near
+the lane's top edge: the first-level clock nets of the cloned block-bank clock gates
+(``clknet_0_u_cipher.g_entry[14..19].block_clk_clone_2``, M3 to M6 at x = 80.5 um, y = 98.0 to
+98.6 um) and signal-to-supply shorts at x = 95.9 um, y = 98.3 to 98.8 um, plus two shorts in the
+port fan-out (x = 55.4 and 58.4 um, y = 11 and 21 um). The stubborn-tile pass cleared them.
