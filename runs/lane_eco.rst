@@ -272,3 +272,34 @@ Open
 - The committed round (splice of the stripped nets before the route, and the merge session) has not
   run end to end; lane-11b's route was resumed from the round's step database after the killed route,
   with the same 54 nets.
+
+Run lane-14: the committed round end to end
+-------------------------------------------
+
+The committed round ran end to end for the first time on the full route of run lane-14 (no violation
+after iteration 7), through ``make ECO_THREADS=6 build/gcm_lane/route_eco.odb`` with the top's
+detailed route on eight threads beside it. Each step is extracted again in a session of its own:
+
+.. code-block:: text
+
+   eco: start setup -65.6 ps (ss), hold 2.3 ps (ff), 29 slew and 0 capacitance pins
+   eco: 71 threshold-voltage swaps kept, 6 other changes put back
+   eco: after vt swaps setup 8.8 ps (ss), hold 2.0 ps (ff), 29 slew and 0 capacitance pins
+   eco: 17 hold endpoints under 5 ps at ff; 17 delay cells added, 0 upsized
+   eco: after hold setup 8.8 ps (ss), hold 3.4 ps (ff), 29 slew and 0 capacitance pins
+   eco: 2 hold endpoints under 5 ps at ff; 1 delay cells added, 1 upsized
+   eco: after hold, second pass setup 8.8 ps (ss), hold 5.0 ps (ff), 29 slew and 0 capacitance pins
+   eco: 1 drivers sized up, 0 pins still over a limit
+   eco: after slew and capacitance setup 8.8 ps (ss), hold 5.0 ps (ff), 0 slew and 0 capacitance pins
+   eco: port buffers on 0 inputs and 0 outputs (BUFx4_ASAP7_75t_R)
+   eco: 19 new or resized cells; 71 cells changed only their threshold voltage and stay
+   eco: 38 of 39263 signal nets to route again (0.10%, limit 1.00%)
+   eco: 181 nets of swapped cells take back their wires
+
+The route of the 38 nets, with the other 39,225 held, left 15 violations after its first iteration
+and none after its second (5 min 9 s on six threads, 4.8 GB). The splice and the merge wrote
+``build/gcm_lane/route_eco.odb``. The round took 642 s, the route 386 s and the merge about a minute.
+Most of the 18 delay cells sit on scan inputs (``SI``), whose hold at FF is judged in the shift mode,
+and three on the ring register files' write and read addresses. The figures above are the flow's own
+(``constraints/gcm_lane.flow.sdc``, placement-free extraction of each step); sign-off's follow in
+``runs/lane_signoff.rst``.
