@@ -5,6 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
+Rows 42 to 46 are faults that the rebuild of runs lane-14 and engine-14 showed.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -224,3 +225,28 @@ Bench runs are named by their plusarg.
      - Minor
      - The budget takes the leg's real delay and the derate, and the text gives the pin's place.
      - Plan, Top clock structure
+   * - 42
+     - The trunk's rule of double width and spacing, on every trunk net, kept the top's global route from ending. The lane legs end at the lanes' ``clk`` pins in their pin fields. Under any overflow the router drops the rule one net at a time and starts ten rounds after each, and the first rounds left 415 overflows at the lower lanes' port edges and over the macro row.
+     - Serious
+     - The rule stays on the long runs alone, from the root to the arm corners and on ``axil_clk``'s copy. The delay sections and the lane legs carry none. Tests of three rounds: 415 overflows with the rule everywhere, 370 with none, none this way.
+     - Engine global route (run engine-14: no overflow)
+   * - 43
+     - The top's global route stopped twice in its trims. The trunk nets stayed dont_touch once their rule came off (ODB-0372), and a new delay stage took the name ``clock_trim_axil_4``, which the tree stage had already used, because the count starts again in every session (``dbInst_create`` returned NULL).
+     - Moderate
+     - The global route undoes dont_touch while every trunk net still has its rule. A new stage skips names in use, and ``insert_clock_buffer`` stops on a name that exists.
+     - Engine global route (run engine-14)
+   * - 44
+     - The top's clock insertion, about 550 ps at SS, is set by the lanes' own (about 300 ps) and makes the 5% derates alone worth about 55 ps between any two of the top's taps. The top's skew reads 167.6 ps at SS on placement, and the payload inputs need two HB4 cells for hold at FF, which cost 262 ps of setup at SS (``s_axis_pay_tdata[63]``, -68.1 ps at global route).
+     - Serious
+     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. Open.
+     - Engine ``slack`` and ``clocks``, ``make check-flat``
+   * - 45
+     - ``scan_in[8]`` drives 70.9 fF of wire to the first flop of its chain, far from the port, with 483.5 ps of slew in the flow's view at the tree stage. The chain order does not start at the port.
+     - Minor
+     - Start each chain at the flop nearest its ``scan_in`` pin, or buffer the port in the tree stage. Open; the ECO round's port-buffer step is the present cover.
+     - Engine ``electrical``
+   * - 46
+     - Finding 7 holds in part. The worst payload input path at global route (``s_axis_pay_tdata[63]``) still carries the tree stage's input delay cell and a second one from hold repair (``input_hold18650`` and ``hold19867``, both HB4), because one cell does not cover the capture register's arrival against the mean at FF. How many inputs carry two was not counted.
+     - Moderate
+     - Follows from row 44: less insertion leaves less derate between the reference register and the capture register. Open.
+     - Engine hold and setup at the ports
