@@ -479,6 +479,9 @@ proc eco_write_route_input {touched prefix start_def} {
   }
   eco_splice_def ${prefix}_cut.def $start_def $prefix.restore $prefix.def
   puts "eco: [llength $restore] nets of swapped cells take back their wires"
+  global platform
+  puts [exec python3 scripts/eco_hold_def.py $prefix.def $prefix.nets $platform/lef/asap7_tech_1x_201209.lef \
+    ${prefix}_held.def]
 }
 
 proc eco_read_lines {file} {
@@ -560,6 +563,10 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
       dict set free $name 1
     }
   }
+  # Every other net is made special, which keeps the router off it. The router does not see a special
+  # net's regular wires, so the session reads the DEF from scripts/eco_hold_def.py, which carries their
+  # shapes as routing blockages as well: without them, on lane-14, the routed nets crossed held wires in
+  # 28 shorts that the router did not report.
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $free [$net getName]]} {
