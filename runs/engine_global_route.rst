@@ -86,3 +86,28 @@ The branch balance was made on the placement estimate, which takes every clock w
 trunk nets of that tree were routed without their spacing rules, through the congested spine. Next:
 route the clock trunks on M6 and M7 ahead of the signals, and balance the branches again on
 global-route parasitics before timing repair.
+
+Run engine-14: the global route of the trunk tree
+-------------------------------------------------
+
+``make THREADS=4 build/gcm_engine/groute.odb`` on engine-14's tree (``runs/engine_clock_tree.rst``),
+with the lane of run lane-14's tree-stage views. The first two attempts stopped in the trims on the
+routes (``doc/design_review.rst``, rows 42 and 43); the third ran through, 1,921 s at 3.6 GB, most of
+it in pin access (about 8 minutes) and the repairs. The trunk's rule sat on 15 of its 33 nets.
+
+.. code-block:: text
+
+   Total          6837243       1913361           27.98%             0 /  0 /  0
+   trunk guides: M3 138 um, M4 23 um, M5 145 um, M6 332 um, M7 777 um
+   local tree guides: M2 964 um, M3 555 um, M4 170 um, M5 146 um, M6 841 um, M7 402 um
+   clock offsets on the routes: top from the lanes +1.0 ps at SS, -4.1 ps at FF
+   clock offsets on the routes: axil_clk from clk -2.6 ps at SS, +2.1 ps at FF
+
+No overflow. The taps were levelled on the routes with 0 to 2 stages each (ungated means 537.7 to
+575.7 ps late at SS before), and the delay sections kept their count with the last stage sized.
+Setup repair took 458 endpoints to +0.027 ps and hold repair added 3 buffers (208 endpoints), but the
+stage's report, after the port buffers and the last legalization and incremental route, reads setup
+-68.1 ps (TNS -3.2 ns) and hold +4.2 ps on 49,474 cells. The worst path is the payload input
+``s_axis_pay_tdata[63]`` through two HB4 delay cells (``doc/design_review.rst``, rows 44 and 46).
+The report also lists slew misses up to 401.9 ps against 320 ps on the 99 loads of ``net16469``,
+driven by the placement repair's BUFx5 ``place16471``; they were not traced further.

@@ -247,3 +247,16 @@ A trial at the same time continued the routed lane of run lane-9 with a second c
 its database, on three threads. Its first iteration kept the routes and ended with 9,678 violations
 against 9,741, in 58 minutes, at 14 GB. It was stopped in its second iteration to leave the memory to
 the engine's route, so the lane of this pass is still the one of run lane-9.
+
+Run engine-14: detailed route stopped after two iterations
+----------------------------------------------------------
+
+``make ENGINE_ROUTE_THREADS=8 build/gcm_engine/route.odb`` from engine-14's global route, beside the
+lane's route, ECO round and sign-off (up to 20 threads on 15 cores). The router left 36,153
+violations after iteration 0 and 10,626 after iteration 1, each about an hour, at 24.5 GB. It was
+stopped there, so that the lane's sign-off and CI could finish in the session; nothing was saved.
+Binned by 40 um, the 10,626 lie mostly in the spine's centre (x 120 to 160 um, y 120 to 160 um:
+1,865; y 240 to 280 um: 1,485) and at the west edge (x 0 to 40 um, y 160 to 240 um: 1,545), on M2 to
+M4 (3,035, 3,576, 2,938), with end-of-line keep-out (4,110), spacing (2,425) and shorts (1,924) the
+commonest. The count after iteration 1 is about twice lane-14's (5,355) on an area about six times
+larger; engine-11's counts by iteration were not kept, only its 697 after iteration 4.
