@@ -75,3 +75,11 @@ engine-13,gcm_engine,placed,0.5,,-49.4,,,7213,45226,engine_ir_grid.rst,the top's
 lane-13,gcm_lane,cts,0.3,0.0,4.5,,,6567,38140,lane_clock_tree.rst,lane rebuilt from its floorplan with the lane-13-cts tree; skew 78.7 ps SS and 48.7 ps FF on placement; chains of 4354 and 4355 ending on ct_valid and sv_valid; reset check passes on its netlist
 lane-13,gcm_lane,global route,-35.1,,5.0,0,,,38195,lane_route.rst,repair reached +0.1 ps before the last legalization; the stage report reads -35.1 ps; 1.5 min global route and 21.7 min in all on 4 threads
 lane-13,gcm_lane,detailed route,,,,,16,,,lane_route.rst,still running at the end of the session on 11 threads: 22105 5355 4623 302 24 16 after iterations 0 to 5 (27.8 37.4 38.8 24.2 9.1 4.0 min; 18.1 GB peak); lane-10 had 34393 12312 9741 2220 1140 695; not kept
+lane-14,gcm_lane,cts,0.3,0.0,4.5,,,6567,38140,lane_route.rst,lane rebuilt from synthesis on an empty build folder with lane-13's scripts; the same figures as lane-13; skew 78.7 ps SS and 48.7 ps FF on placement
+lane-14,gcm_lane,global route,-35.1,-35.1,5.0,0,,6572,38195,lane_route.rst,the same figures as lane-13; 612 s on 6 threads
+lane-14,gcm_lane,detailed route,,,,,0,,,lane_route.rst,no violation after iteration 7 (22105 5355 4623 302 24 16 16 0); 8436 s on 11 threads; 18.4 GB
+lane-14,gcm_lane,eco,8.8,,5.0,,0,,,lane_eco.rst,flow figures: 71 Vt swaps and 18 delay cells and 1 driver sized; 38 nets routed again; the first route of those nets ignored the held wires (28 shorts at sign-off); again with the held wires as blockages: no violation after iteration 5
+engine-14,gcm_engine,placed,0.5,0.0,-49.4,,,7213,45226,engine_clock_tree.rst,top rebuilt from synthesis on lane-14's tree-stage views; ideal clock
+engine-14,gcm_engine,cts,0.2,0.0,5.0,,,7731,48850,engine_clock_tree.rst,trunk tree with its repairs (setup repair runs: 300 iterations); 405 input delay cells and 654 hold buffers; own skew 167.6 ps SS and 111.0 ps FF on placement
+engine-14,gcm_engine,global route,-68.1,-3167.8,4.2,0,,7799,49474,engine_global_route.rst,trunk rule on the long runs only; offsets +1.0/-4.1 ps (lanes) and -2.6/+2.1 ps (axil_clk); repair reached +0.027 ps before the last legalization
+engine-14,gcm_engine,detailed route,,,,,10626,,,engine_route.rst,stopped after iteration 1 (36153 then 10626) to leave the machine to the lane's sign-off; not saved
