@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
-Rows 42 to 46 are faults that the rebuild of runs lane-14 and engine-14 showed.
+Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -250,3 +250,13 @@ Bench runs are named by their plusarg.
      - Moderate
      - Follows from row 44: less insertion leaves less derate between the reference register and the capture register. Open.
      - Engine hold and setup at the ports
+   * - 47
+     - The ECO round's route did not see the wires it was meant to keep. The session marks every other net special, and the router ignores a special net's regular wires, so the 38 rerouted nets crossed held wires: the router reported none, and sign-off's routing and lvs found 28 shorts and spacing faults on lane-14's first ECO layout.
+     - Serious
+     - The route session's DEF carries the held nets' wires, vias and patches as routing blockages (``scripts/eco_hold_def.py``). Written as special wiring they stopped the router (signal 11). The route then left 222 violations after its first iteration and none after its sixth.
+     - Lane ``routing`` and ``lvs`` (run lane-14, second ECO layout)
+   * - 48
+     - The lane's skew on its routes reads 84.7 ps at SS with sign-off's parasitics (54.0 ps at FF) against 80 ps, on a tree that read 78.7 ps on placement. About 30 ps of it are the 5% derates on about 300 ps of insertion.
+     - Serious
+     - A shallower tree with less insertion (row 44). A trial with SLVT clock buffers lowered the balance target from 297 to 256 ps but balanced worse (81.8 ps on placement) and was not kept. Open.
+     - ``make check-skew``
