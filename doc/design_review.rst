@@ -253,7 +253,7 @@ Bench runs are named by their plusarg.
    * - 47
      - The ECO round's route did not see the wires it was meant to keep. The session marks every other net special, and the router ignores a special net's regular wires, so the 38 rerouted nets crossed held wires: the router reported none, and sign-off's routing and lvs found 28 shorts and spacing faults on lane-14's first ECO layout.
      - Serious
-     - The route session's DEF carries the held nets' wires, vias and patches as routing blockages (``scripts/eco_hold_def.py``). Written as special wiring they stopped the router (signal 11). The route then left 222 violations after its first iteration and none after its sixth.
+     - The route session's DEF carries the held nets' wires, vias and patches as routing blockages (``scripts/eco_hold_def.py``). Written as special wiring they stopped the router (signal 11). The route then left 222 violations after its iteration 0 and none after iteration 5.
      - Lane ``routing`` and ``lvs`` (run lane-14, second ECO layout)
    * - 48
      - The lane's skew on its routes reads 84.7 ps at SS with sign-off's parasitics (54.0 ps at FF) against 80 ps, on a tree that read 78.7 ps on placement. About 30 ps of it are the 5% derates on about 300 ps of insertion.

@@ -477,3 +477,15 @@ Open and unchecked:
   and not from the tree. The tree of lane-12-cts, run again with the renamed pad nets in a scratch
   copy, fails the same way. The split belongs to the scan restitch and the check, which this run
   did not change.
+
+Trial: SLVT clock buffers (not kept)
+------------------------------------
+
+On lane-14's placement, a scratch copy of the tree stage built the same tree from SLVT cells (root,
+``-buf_list``, the pin buffer, the register files' buffers and BUFx2 pads of 17 ps), to cut the
+insertion and so the derates' share of the skew. The balance target fell from 297.1 to 256.2 ps, but
+the balance left branches 27.6 ps off after four passes (13.2 ps with LVT), and
+``scripts/clock_skew.tcl`` read 81.8 ps at SS and 45.7 ps at FF, against 78.7 and 48.7 ps for the
+committed tree. Not kept; nothing of it is committed. On the routed lane-14 with sign-off's
+parasitics the committed tree reads 84.7 ps at SS and 54.0 ps at FF (``make check-skew`` figures,
+run by hand on ``build/gcm_lane/final.odb``).
