@@ -134,10 +134,9 @@ eco-judge-lane: $(LANE)/route_eco.spef
 	grep -H . $(LANE)/route_eco*.judge
 
 # The netlist, parasitics and constraints of the hand-off come out of the same session as the database.
-# The lane is finished from the routed database until its ECO round has passed the routing checks. On
-# lane-10 (run lane-11b) the round left one setup miss and was not checked for routing.
-# LANE_FINAL_SOURCE=route_eco puts the round in.
-LANE_FINAL_SOURCE ?= route
+# The lane is finished from its ECO round, whose layout passed sign-off's routing, drc and lvs checks
+# on lane-14. LANE_FINAL_SOURCE=route finishes the routed database as it is.
+LANE_FINAL_SOURCE ?= route_eco
 $(LANE)/final.odb: $(LANE)/$(LANE_FINAL_SOURCE).odb flow/gcm_lane/finish.tcl $(LANE_RC)
 	SOURCE_STAGE=$(LANE_FINAL_SOURCE) $(TIMED) $(OPENROAD) flow/gcm_lane/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -20 $(LANE)/finish.log; false)
 
