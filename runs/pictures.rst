@@ -11,7 +11,7 @@ make variables, so a rebuild names its own runs::
 
    make pictures LANE_RUN=... ENGINE_RUN=... LANE_SIGNOFF_RUN=... ENGINE_SIGNOFF_RUN=...
 
-On lane-10 and engine-11 the whole set took 1 min 53 s, each step on one thread and under 1 GB.
+On lane-10 and engine-11 the whole set took 1 min 53 s, each step on one thread and under 1 GB. The lane's five pictures were drawn again from lane-14 (``make LANE_RUN=lane-14 LANE_SIGNOFF_RUN=lane-14`` with the lane's pictures named); the engine's still show engine-11 and engine-11b with lane-10 inside.
 
 Pictures
 --------
@@ -27,17 +27,17 @@ Pictures
    * - ``gcm_lane_placed.png``
      - cells by unit, register files named, S-box region, ports by unit
      - ``build/gcm_lane/placed.odb``
-     - lane-10
+     - lane-14
      - 100 kB
    * - ``gcm_lane_clock.png``
      - clock nets by level over a faint placement, clock cells in black
      - ``build/gcm_lane/cts.odb``
-     - lane-10
+     - lane-14
      - 149 kB
    * - ``gcm_lane_final.png``
      - M2 to M7 with the register files outlined and named
      - ``build/gcm_lane/final.gds``, ``final.odb``
-     - lane-10
+     - lane-14
      - 96 kB
    * - ``gcm_engine_placed.png``
      - cells by unit, macros and lanes named, the lane's own placement inside each lane
@@ -62,7 +62,7 @@ Pictures
    * - ``ir_maps/gcm_lane_VDD.png``, ``ir_maps/gcm_lane_VSS.png``
      - drop of each rail in mV and percent, worst node named
      - ``build/signoff/gcm_lane/ir/``
-     - lane-10
+     - lane-14
      - 26 kB each
    * - ``ir_maps/gcm_engine_VDD.png``, ``ir_maps/gcm_engine_VSS.png``
      - drop of each rail in mV and percent, worst node named
@@ -93,12 +93,12 @@ node, and the locked limit is marked on the scale where it falls inside it.
      - Worst
      - At
      - Limit
-   * - gcm_lane VDD (lane-10)
-     - 3.65 mV, 0.52 %
+   * - gcm_lane VDD (lane-14)
+     - 4.31 mV, 0.62 %
      - ``u_cipher.u_round_key_store.u_sram_high.u_macro`` (115.7, 51.7)
      - 0.8 %
-   * - gcm_lane VSS (lane-10)
-     - 3.90 mV, 0.56 %
+   * - gcm_lane VSS (lane-14)
+     - 4.60 mV, 0.66 %
      - ``u_payload.u_ring_low.u_macro`` (5.3, 49.6)
      - 0.8 %
    * - gcm_engine VDD (engine-11b)

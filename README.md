@@ -9,14 +9,16 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-11b, routed, with the layout of lane-10 in the four lanes and the top's spine between them](runs/gcm_engine_final.png)
 
-**The design is not signed off.** Both levels are routed to GDS and end their full sign-off runs with SIGNOFF OPEN:
-the lane of run lane-10, and the engine of run engine-11b (engine-11 streamed again with lane-10's layout). Every
-failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+**The design is not signed off.** The lane of run lane-14 (rebuilt from synthesis with the new grid, pins, tree and
+ECO round) passes every sign-off check but setup, which misses by 26.4 ps on four ring write-data endpoints. The
+engine's last full sign-off run is that of engine-11b (engine-11 streamed again with lane-10's layout, SIGNOFF OPEN);
+the rebuilt engine (run engine-14) has reached its global route. Every failing item is listed in `signoff/pending`.
+Release 1.0 has not been made.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-10 ran at f2e26b5 and
-was recorded at 56d5dfc, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
+Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-14 ran at d073c02 and
+was recorded at cb2da49, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
 scripts (`mk/checks.mk`).
 
 | target (requirements) | limit | measured | run, commit |
@@ -27,22 +29,22 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | engine-11b, 56d5dfc |
 | Coverage, lines and branches | 90% | 99.9% and 98.6% | engine-11b, 56d5dfc |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
-| Setup at SS, 1.1 GHz | 0 ps | lane -78.2 ps, engine -114.3 ps | lane-10 at f2e26b5, engine-11b at 56d5dfc |
-| Hold at FF | 0 ps | lane -0.26 ps, engine -11.5 ps | lane-10 at f2e26b5, engine-11b at 56d5dfc |
-| Skew within the lane | 80 ps | 109.0 ps at SS, 71.7 ps at FF (own check) | lane-10, 56d5dfc |
+| Setup at SS, 1.1 GHz | 0 ps | lane -26.4 ps (4 endpoints), engine -114.3 ps | lane-14 at d073c02, engine-11b at 56d5dfc |
+| Hold at FF | 0 ps | lane +5.0 ps, engine -11.5 ps | lane-14 at d073c02, engine-11b at 56d5dfc |
+| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics) | lane-14, cb2da49 |
 | Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
-| Lane cells | about 22,000 | 35,481 synthesized, 38,428 routed | lane-10, f2e26b5 |
+| Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
 | Top cells, lanes and macros apart | about 13,600 | 36,936 logic cells synthesized | engine-11b, 56d5dfc |
 | SRAM macros | 23 | 23 (16 of 64x64, 7 of 256x128) | engine-11b, 56d5dfc |
 | Lane outline | 1.2:1 at 53%, at most 12,300 um2 | 120.96 x 101.52 um (12,280 um2), 64.2% routed in lane-9, whose placement lane-10 routes | lane-10 at f2e26b5, lane-9 at 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2%, engine 2.6% (own check) | lane-10 and engine-11, 56d5dfc |
-| Power at virus (for information) | | engine 250.0 mW, lane 44.09 mW | engine-11b, 56d5dfc, and lane-10, f2e26b5 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.557%, top 2.91% (VSS at `u_lane0`) | lane-10 at f2e26b5, engine-11b at 56d5dfc |
+| Power at virus (for information) | | engine 250.0 mW, lane 44.48 mW | engine-11b, 56d5dfc, and lane-14, d073c02 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658%, top 2.91% (VSS at `u_lane0`) | lane-14 at d073c02, engine-11b at 56d5dfc |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
-| Sign-off | SIGNOFF PASS at both levels | lane OPEN (22 passed), engine OPEN (20 passed) | lane-10 at f2e26b5, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane FAIL (23 passed; setup, and pending rows that no longer fail, since removed), engine OPEN (20 passed) | lane-14 at d073c02, engine-11b at 56d5dfc |
 
 ## Status
 
@@ -59,36 +61,25 @@ Closed:
 
 Open, as listed in `signoff/pending`:
 
-- Routing, DRC and LVS: the lane has 54 router markers and 2 shorts in its port fan-out, 2 DRC markers and 2 LVS
-  shorts. The engine has 36 router markers and 17 shorts at the macros' read-data pins, 13 LVS shorts, and 350 DRC
-  markers at the lanes' register-file grid (fixed in the lane's grid for its next build).
-- Timing: setup and hold above, 76 slew pins and one capacitance pin at the engine, 12 slew pins at the lane, port
-  buffers (the lane's `pay_data[19]`, the engine's 16 scan ports), the engine's port skew, lane skew, skew through
-  the hierarchy and flat timing.
-- Power grid: the engine's IR drop and the drop at the clock cells.
-- The engine was made with lane-9's abstract (`macros`), and the engine's `levels` check waits for the lane's pass.
-- `scan_out` is unknown after reset at both levels.
+- The lane's setup: -26.4 ps on four ring write-data endpoints, through two hold cells that the register file's
+  50 ps hold needs. The ECO round met it by the flow's extraction; sign-off's parasitics make the path 46 ps slower.
+- The lane's skew on its routes (84.7 ps at SS against 80 ps) and the skew through the hierarchy: the 5% derates on
+  about 300 ps of lane insertion and 550 ps at the top take about 30 and 55 ps of it (`doc/design_review.rst`, rows 44
+  and 48).
+- The engine has not been rebuilt to sign-off. Its rebuild (run engine-14) has its trunk tree and a global route with no
+  overflow (setup -68.1 ps in that stage's report); its detailed route was stopped after two iterations (10,626
+  violations). The last engine sign-off (engine-11b) has 36 router markers and 17 shorts, 13 LVS shorts, 350 DRC
+  markers at the lanes' register-file grid (fixed in lane-14's grid), setup, hold, slew, port buffers, port skew, IR
+  drop (2.91%) and the drop at the clock cells (4.00%).
+- Flat timing and `scan_out` after reset on final netlists (the reset check passes on the lane's tree-stage netlist).
 - Five mutants that no port can show (`runs/function_mutants.rst`).
-
-Changed in the flow since those runs, and not yet carried through sign-off: the lane's pins between its M5 supply
-pairs and a lighter grid under its port fan-out (run lane-12), a lane tree with clock gates cloned by location
-(78.7 ps at SS on placement, run lane-13-cts), scan chains that end on reset registers (the reset check passes on
-lane-13's tree), an abstract that follows the outline alone, an ECO round that keeps its wires (run lane-11b), flat
-timing with both sides of every boundary net, the top's grid with M7 straps of the lanes' own (run engine-12g, drop
-estimated at placement only), and the top's clock trunk with its port registers at their pins (run engine-12t, tree
-stage only: its timing repair made no progress and its global route was stopped, so the top's flow does not yet run
-past the tree).
-The lane rebuilt with these changes (run lane-13) left 16 router violations after six iterations of its detailed route
-(2 h 21 min), against 695 in lane-10, and was not finished (`runs/lane_route.rst`).
-
-The runs that led here are recorded in `runs/`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 4ddcde2, and a later change needs a reason from a report, a review finding or a failing
 test, named in its commit message. Since then e6b6aa3 registers each lane's `ct_beat` before the dispatcher's
 backlog count and starts the state and key answer check at the first reset, and f2e26b5 starts the lane's three
-assertions at the first reset. The lane of this pass was synthesized before f2e26b5, so `make` builds it afresh.
+assertions at the first reset. Lane-14 and engine-14 were synthesized from the RTL after f2e26b5.
 
 ## Commands
 
