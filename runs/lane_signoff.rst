@@ -187,3 +187,58 @@ A trial session on lane-10's routed database with its extracted parasitics repai
 threshold-voltage swaps alone (``repair_timing -setup -setup_margin 20 -sequence vt_swap``): 126 cells
 swapped, none moved or added, -78.2 ps to +20.1 ps at SS, hold at FF unchanged at +2.8 ps by the
 flow's reading. Such swaps need no new route. The session saved nothing.
+
+Run lane-14: the rebuilt lane with its ECO round
+------------------------------------------------
+
+Lane-14 is the lane rebuilt from synthesis on an empty build folder with the grid and pins of
+lane-12, the tree of lane-13-cts, the committed ECO round and its finish (``runs/lane_route.rst``,
+``runs/lane_eco.rst``). Two full sign-off runs with ``--record`` and ``-j 6``, both beside the top's
+layout runs:
+
+* On the first ECO layout (2,289 s): SIGNOFF FAIL, 23 passed. Routing (spacing, cut shorts and
+  corner spacing at 6 to 7 places per rule), one drc marker (M2.S.6 at 74.80, 40.94 um) and lvs
+  (28 shorts) all involved the 38 nets that the round had routed again across held wires it did not
+  see (``doc/design_review.rst``, row 47). Setup -26.4 ps; every other check as below.
+* On the second ECO layout, with the held wires as blockages (1,812 s): SIGNOFF FAIL, 23 passed.
+  Routing, drc (in its 36 of 143 sampled windows), lvs, electrical and hold pass, and those checks
+  failed only on ``signoff/pending`` rows that no longer fail, which are now removed. What fails is
+  setup in ``func`` at SS:
+
+.. code-block:: text
+
+   FAIL  slack  fail setup/func/SS: -0.02639 ns (at least 0), u_payload.buffer_read[3]$_SDFFE_PN0P_/QN
+                to u_payload.u_ring_high.u_macro/wdata_in[32]; 4 of 17829 endpoints miss, by 0.06123 ns in all
+   PASS  ir     (runs/signoff.csv: ir_drop_pct 0.658, ir_drop_mv 4.605)
+   SIGNOFF FAIL gcm_lane (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical
+
+The four misses are the ring register files' write data, behind two HB4 cells each for the register
+file's 50 ps hold. The flow's extraction read the worst of them at +19.7 ps; sign-off's parasitics
+read the same netlist 46.1 ps slower, 37.1 ps of it at the OAI22 ``_46795_`` (82.5 against 119.6 ps),
+which the 47 fF net of the buffer ``place2970`` feeds (timed in a scratch session on
+``build/gcm_lane/final.odb`` with each SPEF and ``constraints/gcm_lane.func.sdc``). The ECO round's
+setup margin of 20 ps does not cover that. Hold reads +5.0 ps at FF and the lane's power 44.48 mW.
+With the pending rows removed, a new run would fail on setup alone; that run was not made.
+
+Own checks on this layout: ``scripts/clock_skew.tcl`` with sign-off's parasitics reads 84.7 ps at SS
+(limit 80 ps) and 54.0 ps at FF. Scan shift, the reset check on the final netlist and flat timing were
+not run on it, because they need the top's final netlist too.
+
+Stage times of this rebuild (``build/stage_times.log``; the machine was shared with the top's runs,
+so they are not those of a clean ``make signoff``):
+
+.. code-block:: text
+
+   build/gcm_lane/synth/gcm_lane.v 143.56 s
+   build/gcm_lane/floorplan.odb 18.56 s        (8 threads)
+   build/gcm_lane/pdn.odb 39.37 s
+   build/gcm_lane/global.odb 263.93 s
+   build/gcm_lane/placed.odb 91.95 s
+   build/gcm_lane/cts.odb 328.78 s
+   build/gcm_lane/groute.odb 612.39 s          (6 threads)
+   build/gcm_lane/route.odb 8436.40 s          (11 threads, 18.4 GB)
+   build/gcm_lane/route_eco.odb 642.36 s       (round, 6 threads)
+   lane eco route with blockages, 10 iterations 1073.59 s   (6 threads, 19.8 GB)
+   build/gcm_lane/final.odb 157.23 s           (4 threads)
+   build/gcm_lane/views/gcm_lane_SS.lib 65.81 s
+   signoff gcm_lane 1811.99 s                  (-j 6)
