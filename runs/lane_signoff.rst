@@ -218,7 +218,15 @@ read the same netlist 46.1 ps slower, 37.1 ps of it at the OAI22 ``_46795_`` (82
 which the 47 fF net of the buffer ``place2970`` feeds (timed in a scratch session on
 ``build/gcm_lane/final.odb`` with each SPEF and ``constraints/gcm_lane.func.sdc``). The ECO round's
 setup margin of 20 ps does not cover that. Hold reads +5.0 ps at FF and the lane's power 44.48 mW.
-With the pending rows removed, a new run would fail on setup alone; that run was not made.
+A third run with those rows removed (``-j 12``, 1,211 s, ``--record``) ends:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed   (36 of 143 windows sampled)
+   PASS  lvs          7 of 7 items passed
+   OPEN  slack        35 of 36 items passed  (setup/func/SS -26.4 ps, the pending row)
+   SIGNOFF OPEN gcm_lane (not signed off): 27 passed; open: slack
 
 Own checks on this layout: ``scripts/clock_skew.tcl`` with sign-off's parasitics reads 84.7 ps at SS
 (limit 80 ps) and 54.0 ps at FF. Scan shift, the reset check on the final netlist and flat timing were

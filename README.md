@@ -10,7 +10,7 @@ One engine serves a pair of 10 GbE ports.
 ![Engine of run engine-11b, routed, with the layout of lane-10 in the four lanes and the top's spine between them](runs/gcm_engine_final.png)
 
 **The design is not signed off.** The lane of run lane-14 (rebuilt from synthesis with the new grid, pins, tree and
-ECO round) passes every sign-off check but setup, which misses by 26.4 ps on four ring write-data endpoints. The
+ECO round) ends its sign-off run with SIGNOFF OPEN: 27 checks pass, and setup misses by 26.4 ps on four ring write-data endpoints. The
 engine's last full sign-off run is that of engine-11b (engine-11 streamed again with lane-10's layout, SIGNOFF OPEN);
 the rebuilt engine (run engine-14) has reached its global route. Every failing item is listed in `signoff/pending`.
 Release 1.0 has not been made.
@@ -44,7 +44,7 @@ scripts (`mk/checks.mk`).
 | Power at virus (for information) | | engine 250.0 mW, lane 44.48 mW | engine-11b, 56d5dfc, and lane-14, d073c02 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658%, top 2.91% (VSS at `u_lane0`) | lane-14 at d073c02, engine-11b at 56d5dfc |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
-| Sign-off | SIGNOFF PASS at both levels | lane FAIL (23 passed; setup, and pending rows that no longer fail, since removed), engine OPEN (20 passed) | lane-14 at d073c02, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane OPEN (27 passed; open: slack, the setup row of `signoff/pending`), engine OPEN (20 passed) | lane-14 at d9c439b, engine-11b at 56d5dfc |
 
 ## Status
 
