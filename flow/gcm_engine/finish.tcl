@@ -28,7 +28,7 @@ write_def build/gcm_engine/final.def
 # HAND-OFF NETLIST, PARASITICS AND CONSTRAINTS
 file mkdir build/gcm_engine/views
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} build/gcm_engine/views/gcm_engine.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_kit_parasitics
 write_spef build/gcm_engine/views/gcm_engine.spef
 write_sdc -no_timestamp build/gcm_engine/views/gcm_engine.sdc
 

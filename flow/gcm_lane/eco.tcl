@@ -61,8 +61,10 @@ eco_figures start
 report_stage ${prefix}_before
 
 # SETUP BY VT SWAPS
-# The margin of 20 ps is the engine round's, since the flow has read setup better than sign-off on
-# every routed database so far.
+# The margin of 20 ps is the engine round's. Until the extraction took the cut layers' resistance
+# (extract_kit_parasitics), the flow read setup better than sign-off on every routed database; with it,
+# lane-14's final layout reads -26.4 ps as sign-off does. The margin now covers the hold cells and the
+# route of the changed nets that follow the swaps.
 eco_vt_swap 20
 eco_extract $script ${prefix}_1
 eco_figures "after vt swaps"

@@ -27,7 +27,7 @@ write_def build/gcm_lane/final.def
 # HAND-OFF NETLIST, PARASITICS AND CONSTRAINTS
 file mkdir build/gcm_lane/views
 write_verilog -remove_cells {FILLER* TAPCELL*} build/gcm_lane/views/gcm_lane.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_kit_parasitics
 write_spef build/gcm_lane/views/gcm_lane.spef
 write_sdc -no_timestamp build/gcm_lane/views/gcm_lane.sdc
 

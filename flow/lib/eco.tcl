@@ -128,7 +128,7 @@ proc eco_buffer_ports {buffer_cell skip} {
 proc eco_extract_session {database spef} {
   global platform
   read_db $database
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_kit_parasitics
   write_spef $spef
 }
 

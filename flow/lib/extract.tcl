@@ -5,5 +5,5 @@ source flow/lib/kit.tcl
 set block $::env(BLOCK)
 set stage $::env(STAGE)
 read_db build/$block/$stage.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_kit_parasitics
 write_spef build/$block/$stage.spef

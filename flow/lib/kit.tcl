@@ -50,6 +50,32 @@ proc set_kit_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 }
 
+# Parasitics from the routed wires. The technology LEF gives the cut layers no resistance, so the
+# extractor would count every via as a short; each cut layer takes the platform's figure instead
+# (setRC.tcl, in kilohms, here in ohms for each cut). Without them the flow read a ring write-data path
+# of lane-14 46 ps faster than sign-off's parasitics did.
+proc extract_kit_parasitics {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set count 0
+  set channel [open $platform/setRC.tcl]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "setRC.tcl names a cut layer $name that the technology does not have"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "$platform/setRC.tcl gives no via resistance"
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
 # Cells that neither synthesis nor repair may pick.
 proc set_kit_dont_use {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*}]
