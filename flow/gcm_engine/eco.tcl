@@ -8,7 +8,7 @@ source flow/gcm_engine/setup.tcl
 # changed nets and for each judge.
 set script [info script]
 if {[info exists ::env(ECO_EXTRACT)]} {
-  eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF)
+  eco_extract_session $::env(ECO_EXTRACT) $::env(ECO_SPEF) [list $lane_lef]
   exit
 }
 if {[info exists ::env(ECO_ROUTE_DEF)]} {
@@ -59,7 +59,7 @@ eco_figures "start, flow extraction"
 # of its own: a Vt swap without it stops in the router's callbacks (signal 11 in addDirtyNet).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 eco_record
-write_def ${prefix}_start.def
+eco_write_start ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
 eco_figures start
@@ -68,6 +68,11 @@ eco_figures start
 eco_vt_swap 20
 eco_extract $script ${prefix}_1
 eco_figures "after vt swaps"
+if {[sta::worst_slack -max -corner ss] < 10.0} {
+  eco_vt_swap 20
+  eco_extract $script ${prefix}_1
+  eco_figures "after vt swaps, second pass"
+}
 
 # HOLD
 # The payload inputs took two delay cells in the last round where one left 59.7 ps of hold, so each

@@ -54,7 +54,7 @@ set_thread_count $::env(THREADS)
 # of its own: a Vt swap without it stops in the router's callbacks (signal 11 in addDirtyNet).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 eco_record
-write_def ${prefix}_start.def
+eco_write_start ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
 eco_figures start
@@ -68,6 +68,11 @@ report_stage ${prefix}_before
 eco_vt_swap 20
 eco_extract $script ${prefix}_1
 eco_figures "after vt swaps"
+if {[sta::worst_slack -max -corner ss] < 10.0} {
+  eco_vt_swap 20
+  eco_extract $script ${prefix}_1
+  eco_figures "after vt swaps, second pass"
+}
 
 # HOLD
 # The 5 ps margin covers the lane's hold inside the engine, which read 4 to 6 ps worse in flat timing

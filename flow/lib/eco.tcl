@@ -124,24 +124,63 @@ proc eco_buffer_ports {buffer_cell skip} {
 # PARASITICS FROM THE WIRES
 # Each step of the round is written out and extracted again in a session of its own, because
 # extraction drops the router's patches from the database in memory; the round then reads the new
-# parasitics for every corner.
-proc eco_extract_session {database spef} {
-  global platform
-  read_db $database
+# parasitics for every corner. The tool strips the wires of every net whose cells it changed, put-back
+# changes included, so those nets would be extracted as bare pins. Their wiring is taken back from the
+# starting DEF for the extraction, as for the route: on lane-14 the round read +19.9 ps on a ring
+# write-data path that 181 bare nets made 46 ps too fast.
+proc eco_extract_session {source spef {extra_lefs {}}} {
+  if {[file extension $source] eq ".def"} {
+    read_kit_lefs $extra_lefs
+    read_def $source
+  } else {
+    read_db $source
+  }
   extract_kit_parasitics
   write_spef $spef
 }
 
+proc eco_write_start {def} {
+  global eco_start_def
+  write_def $def
+  set eco_start_def $def
+}
+
+# Nets that had wires at the start, lost them to the tool and still join the same pins.
+proc eco_stripped_nets {touched} {
+  global eco_pins
+  set stripped {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched $name] &&
+        [dict exists $eco_pins $name] && [eco_start_wired $name] &&
+        [dict get $eco_pins $name] eq [eco_net_pins $net]} {
+      lappend stripped $name
+    }
+  }
+  return $stripped
+}
+
 proc eco_extract {script prefix {corners {ss ff}}} {
+  global eco_start_def
   set database $prefix.odb
   write_db $database
   set start [clock seconds]
-  exec env ECO_EXTRACT=$database ECO_SPEF=$prefix.spef openroad -exit -no_init -threads 1 $script \
+  set source $database
+  set stripped [eco_stripped_nets {}]
+  if {[llength $stripped]} {
+    write_def ${prefix}_cut.def
+    set channel [open $prefix.restore w]
+    puts $channel [join $stripped \n]
+    close $channel
+    eco_splice_def ${prefix}_cut.def $eco_start_def $prefix.restore ${prefix}_wired.def
+    set source ${prefix}_wired.def
+  }
+  exec env ECO_EXTRACT=$source ECO_SPEF=$prefix.spef openroad -exit -no_init -threads 1 $script \
     > $prefix.extract.log 2>@1
   foreach corner $corners {
     read_spef -corner $corner $prefix.spef
   }
-  puts "eco: $prefix.spef extracted and read in [expr {[clock seconds] - $start}] s"
+  puts "eco: $prefix.spef extracted and read in [expr {[clock seconds] - $start}] s, [llength $stripped] stripped nets with their starting wires"
 }
 
 proc eco_figures {label} {
@@ -153,7 +192,7 @@ proc eco_figures {label} {
 # THRESHOLD-VOLTAGE SWAPS
 # Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wiring stays
 # valid. Any change that does not keep the footprint is put back. The tool still strips the swapped
-# cells' nets of their wires, which eco_write_route_input gives back.
+# cells' nets of their wires, which eco_extract and eco_write_route_input give back.
 proc eco_vt_swap {margin} {
   global eco_masters
   set db [ord::get_db]
@@ -463,14 +502,7 @@ proc eco_write_route_input {touched prefix start_def} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set restore {}
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched $name] &&
-        [dict exists $eco_pins $name] && [eco_start_wired $name]} {
-      lappend restore $name
-    }
-  }
+  set restore [eco_stripped_nets $touched]
   write_def ${prefix}_cut.def
   foreach {file names} [list $prefix.nets [dict keys $touched] $prefix.restore $restore] {
     set channel [open $file w]
