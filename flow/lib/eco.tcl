@@ -191,13 +191,22 @@ proc eco_figures {label} {
 
 # THRESHOLD-VOLTAGE SWAPS
 # Setup is repaired by swapping Vt alone, so that every cell keeps its place and its wiring stays
-# valid. Any change that does not keep the footprint is put back. The tool still strips the swapped
+# valid. Any change that does not keep the footprint is put back. Delay cells are held, because the
+# tool takes a BUFx4 for a faster HB4 and, once that is put back, leaves the path unrepaired (six
+# ring write-data paths of lane-14). The tool still strips the swapped
 # cells' nets of their wires, which eco_extract and eco_write_route_input give back.
 proc eco_vt_swap {margin} {
   global eco_masters
   set db [ord::get_db]
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
   repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  if {[llength $delay_cells]} {
+    unset_dont_touch $delay_cells
+  }
   set swaps 0
   set restored 0
   foreach inst [[ord::get_db_block] getInsts] {
