@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
-Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed.
+Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, and rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -260,3 +260,13 @@ Bench runs are named by their plusarg.
      - Serious
      - A shallower tree with less insertion (row 44). A trial with SLVT clock buffers lowered the balance target from 297 to 256 ps but balanced worse (81.8 ps on placement) and was not kept. Open.
      - ``make check-skew``
+   * - 49
+     - The flow read lane-14's final layout 38 to 46 ps faster than sign-off on the ring write-data paths. Two causes. The round's merged database is read from DEF, and that technology has no via resistance, so the finish's extraction counted every via as a short (+11.2 ps against sign-off's -26.4 ps on the same layout). Inside the round, the tool strips the wires of every net whose cells it changes, put-back changes included, and 181 such nets were extracted as bare pins (+19.9 ps on ``wdata_in[32]``).
+     - Serious
+     - Every extraction sets the cut layers' resistance from the kit's own figures (``extract_kit_parasitics``), and the round extracts each step from a DEF in which the stripped nets have their starting wires again. On lane-14's final layout the flow now reads -26.4 ps, as sign-off does.
+     - Lane ``slack`` (run lane-15)
+   * - 50
+     - The round's Vt swaps left the worst ring write-data paths as they were. The tool took each path's HB4 hold cell for a faster BUFx4, which the round puts back as a change of footprint, and it made no other move on those paths, in a second pass as well.
+     - Moderate
+     - Delay cells are held (dont_touch) while the swaps run. The swaps then reach +20.1 ps with every wire in place (77 swaps).
+     - Lane ``slack`` (run lane-15)

@@ -303,3 +303,60 @@ Most of the 18 delay cells sit on scan inputs (``SI``), whose hold at FF is judg
 and three on the ring register files' write and read addresses. The figures above are the flow's own
 (``constraints/gcm_lane.flow.sdc``, placement-free extraction of each step); sign-off's follow in
 ``runs/lane_signoff.rst``.
+
+Run lane-15: the round judged with every wire in place
+------------------------------------------------------
+
+Lane-14's sign-off missed setup by 26.4 ps on four ring write-data endpoints that the round had read at
++8.8 ps or better. We traced the gap on the final layout and on the round's step databases:
+
+- The merged database is read from DEF, and a technology read from LEF carries no via resistance. The
+  finish's extraction of lane-14's final layout read +11.2 ps; the same extraction with the kit's cut
+  resistances (``setRC.tcl``) reads -26.4 ps, as sign-off's parasitics do, to the tenth of a picosecond.
+- Inside the round, the tool strips the wires of every net whose cells it changed, put-back changes
+  included. The step after the swaps extracted 181 such nets as bare pins: ``net4345`` into
+  ``wdata_in[32]`` read 5.0 fF there and 7.8 fF on the final layout, and the path +19.9 ps.
+- The tool's swap on each of those paths was an HB4 hold cell to a BUFx4, which the round puts back
+  as a change of footprint, and it tried nothing else on them (six put back in each of two passes).
+
+The round now extracts every step from a DEF in which the stripped nets have their starting wires,
+every extraction sets the cut resistances (``extract_kit_parasitics``), and delay cells are held while
+the swaps run. Run lane-15 is the round on lane-14's route with those changes, on three threads beside
+the top's detailed route:
+
+.. code-block:: text
+
+   eco: start setup -65.6 ps (ss), hold 2.3 ps (ff), 29 slew and 0 capacitance pins
+   eco: 77 threshold-voltage swaps kept, 0 other changes put back
+   eco: build/gcm_lane/route_eco_1.spef extracted and read in 79 s, 184 stripped nets with their starting wires
+   eco: after vt swaps setup 20.1 ps (ss), hold 2.3 ps (ff), 29 slew and 0 capacitance pins
+   eco: after hold, second pass setup 20.1 ps (ss), hold 5.0 ps (ff), 29 slew and 0 capacitance pins
+   eco: after port buffers setup 20.1 ps (ss), hold 5.0 ps (ff), 0 slew and 0 capacitance pins
+   eco: 38 of 39263 signal nets to route again (0.10%, limit 1.00%)
+
+The route of the 38 nets ended with no violation. The finish's report reads setup +20.1 ps at SS on
+the new extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-14, flow
+     - lane-14, sign-off
+     - lane-15, flow
+   * - Setup at SS, worst
+     - +8.8 ps (round), +11.2 ps (finish)
+     - -26.4 ps on 4 endpoints
+     - +20.1 ps (round and finish)
+   * - Vt swaps kept
+     - 71
+     -
+     - 77
+   * - Hold at FF
+     - +5.0 ps
+     - +5.0 ps
+     - +5.0 ps
+   * - Round, route and merge
+     - 642, 1074 and about 60 s
+     -
+     - 768, 1410 (three threads) and about 60 s
