@@ -581,30 +581,35 @@ Lane tree
 The lane's ``clk`` drives 873 ungated flops, 54 clock gates with 96 to 384 flops each, and the eight clock pins of the four register files.
 Every sink is found by query at the tree stage (clock gates by cell type, register files by master, the clock pin by port), so the tree follows a new placement without edits.
 
-- Every clock gate is placed at the centre of its flops before the tree is built.
-- A gate whose flops span more than 40 um in x is cloned, one clone for each further 40 um.
-  Its flops are split by x into groups of equal count, and each clone sits at the centre of its group on the gate's clock, enable and scan test enable nets.
-  The twenty block-bank groups of the cipher (``u_cipher.g_entry[*]``, 128 flops each across the lane's 107 um) become three groups of about 43 flops, with two levels of tree below each gate in place of three.
-  With five other wide groups this gives 45 clones and 99 gates.
-- A BUFx12 sits at the ``clk`` pin, so the port's driver sees one input.
-  Without it the driver took the root net's 13 fF of wire, which cost about 60 ps of insertion at SS and gave a 70 ps slew at TT into the root buffer.
-- The tree builder makes the root H-tree at the centre of the sinks, with the clock gates on one branch and the ungated flops on a delayed branch beside it.
-  Leaves are BUFx4 to BUFx12 and the clock wire is estimated on M5 (19 ohm/um).
+- The flops of every clock gate are split into groups of at most 16, by halving along the longer side of their box, with the cut at a gap of more than 5 um in the middle half where there is one.
+  Each group gets a gate of its own at its centre, on the gate's clock, enable and scan test enable nets, 527 gates in all.
+  A gate drives its flops directly, with no tree below it, and takes the smallest of ICGx2 to ICGx5 that brings its latest flop within 45 ps of its input.
+  These sizes share one input capacitance, so the choice does not move the tree above.
+- The ungated flops are split the same way under 62 leaf buffers of BUFx4 to BUFx24, sized by the same rule.
+- The clones spread each enable and the test enable over the lane, so design repair buffers those nets before the tree.
+- The tree builder builds the port's net alone (``-clk_nets clk``), with every gate and leaf buffer as a sink.
+  Its BUFx16f leaves take up to 20 sinks within 40 um (about 55 fF, set by ``-sink_buffer_max_cap_derate 0.075``), and one BUFx16f stage above them fans out from the centre.
+  The clock wire is estimated on M5 (19 ohm/um).
+- The tree builder's root buffer is taken out, and a BUFx24 at the ``clk`` pin drives the trunk, so the port's driver sees one input.
+  Without a pin buffer the driver took the root net's 13 fF of wire, which cost about 60 ps of insertion at SS and gave a 70 ps slew at TT.
 - Each register file takes a BUFx12 of its own beside its ``wclk`` and ``rclk``, fed from the tree net whose arrival puts the macro clock at the flops' mean, so that its 50 ps hold falls on the write paths rather than on the tree.
 - The branches are then balanced.
   A branch is one clock gate with its flops, one ungated leaf buffer, or one register-file buffer.
-  Every branch mean is brought to the arrival that 90% of the flops already reach: early branches get BUFx2 pads ahead of their gate or leaf buffer (about 20 ps each at SS), and late ones lose a pad, take an earlier feed within 40 um, or get a stronger clock gate.
+  Every branch mean is brought to the arrival that 90% of the flops already reach: early branches get BUFx2 pads ahead of their gate or leaf buffer (20 to 30 ps each at SS, the count rounded down), and late ones lose a pad, take an earlier feed within 40 um, or get a stronger gate (up to ICGx8DC) or leaf buffer.
 
-Each BUFx12 stage costs 35 to 40 ps at SS.
-A block-bank flop passes the pin buffer, three buffers of the gate tree, the gate and two levels below it, and the ungated flops and most other gates are delayed to the same arrival.
+A flop passes the pin buffer, one tree buffer, a tree leaf and its gate or leaf buffer, against ten cells in lane-14's tree.
+Each stage drives a large load and costs 44 to 64 ps at SS.
+The tree builder's leaves reach their gates up to 36 ps apart, the corners of the lane last, and the balance makes this up with pads on the early branches, not with a faster late end.
 We tried and dropped the following (``runs/lane_clock_tree.rst``):
 
 - an explicit trunk from the pin to the centre of the S-box array with the tree builder below it, which added two stages to every path and left the gated branches 77 ps apart after balance,
-- BUFx16f among the tree's buffers, which gave later arrivals and 56.3 ps at FF,
-- taking out the tree builder's delay buffers, or feeding the gates from the net one level nearer the root, after either of which the balance did not converge,
-- a clock wire estimate at the routed mix of lane-10 (30.5 ohm/um), under which the tree read 91.5 ps in the check.
+- taking out the tree builder's delay buffers in lane-13's tree, or feeding its gates from the net one level nearer the root, after either of which the balance did not converge,
+- a clock wire estimate at the routed mix of lane-10 (30.5 ohm/um), under which lane-13's tree read 91.5 ps in the check,
+- groups of 32 flops, which load a gate with up to 33 fF, and the tree builder's default leaf cap, which gave 111 leaves and a level more,
+- pads ahead of the tree's early leaves (about 33 ps each), after which the branch balance padded the same flops again (91.0 ps),
+- sizing the leaves and gates step by step to the balance target, after which the balance diverged.
 
-Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-13-cts):
+Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-15-cts):
 
 .. list-table::
    :header-rows: 1
@@ -613,27 +618,27 @@ Insertion and skew at SS, in sign-off's functional view on placement parasitics 
    * - Figure
      - ps
    * - Insertion, earliest early to latest late arrival
-     - 244 to 323
+     - 181 to 247
    * - Late arrivals, earliest to latest flop
-     - 282 to 323
+     - 218 to 247
    * - Branch means after balance
-     - 296 to 320
-   * - Widest spread inside one branch (``u_ctrl.g_table[2]``, 260 flops)
-     - 34
+     - 220 to 246
+   * - Widest spread inside one branch (a group of ``u_cipher.u_round_key_store.g_key0[3]``, 16 flops)
+     - 5
    * - Early against late arrival of the earliest flop (derates)
-     - 38
+     - 37
    * - Skew
-     - 79
+     - 65.4
    * - Skew at FF
-     - 49
+     - 47.5
    * - Limit at sign-off, on extracted routes
      - 80
 
-The skew limit leaves 1 ps for routing at SS, and the design target of 60 ps at the tree stage is not met.
+The skew limit leaves 14.6 ps for routing at SS, and the design target of 60 ps at the tree stage is not met.
 The top's skew budget of 100 ps through the hierarchy, on the same derated measure, needs a lane spread near 50 ps.
-Because the derates take about 38 ps on an insertion of about 300 ps, only a shallower gate tree can close the gap, not a finer balance.
-The leaf nets of lane-10's routed clock ran mostly on M2 and M3 (35.5 ohm/um against 19.3 on M5).
-Read with that mix in a scratch session, the tree of lane-13-cts gives 82.5 ps at SS, so the clock's leaf layers in global route decide whether the limit holds on extracted routes.
+The derates take more than a tenth of the insertion, because the early and late edges also differ in slew, which grows along the long leaf wires (90 ps at a far leaf's input against 81 ps early).
+The earliest flop's early arrival is 17% below its late one, against 14% in lane-14's tree.
+The leaf nets of lane-10's routed clock ran mostly on M2 and M3 (35.5 ohm/um against 19.3 on M5), and every gate now drives its flops over such nets, so the skew and the clock-pin slew (43.6 ps at TT on placement, 60 ps allowed) must be read again on extracted routes.
 
 Top clock structure
 ~~~~~~~~~~~~~~~~~~~

@@ -489,3 +489,195 @@ the balance left branches 27.6 ps off after four passes (13.2 ps with LVT), and
 committed tree. Not kept; nothing of it is committed. On the routed lane-14 with sign-off's
 parasitics the committed tree reads 84.7 ps at SS and 54.0 ps at FF (``make check-skew`` figures,
 run by hand on ``build/gcm_lane/final.odb``).
+
+Run lane-15-cts: gates on a one-level tree
+------------------------------------------
+
+Run lane-15-cts builds the tree on lane-14's placement with ``flow/gcm_lane/cts.tcl`` as committed
+with this record (``make -o build/gcm_lane/placed.odb build/gcm_lane/cts.odb THREADS=4``, 8 min 52 s,
+1.4 GB). The lane-14 tree was first run again on the same placement and gave its figures exactly
+(1,383 hold buffers, setup +0.3 ps, hold +4.5 ps). Five trials came before the run, each a full
+tree stage on the same placement.
+
+We read the clock paths of lane-14's tree at SS in the flow's view. An ungated flop passes ten cells:
+
+.. code-block:: text
+
+     2   13.2   24.2   25.4   25.4 ^ clk_pin_buffer/Y (BUFx12_ASAP7_75t_L)
+     1    5.0   14.6   36.8   62.2 ^ delaybuf_10_clk/Y (BUFx12_ASAP7_75t_L)
+     1    4.0   13.2   28.2   90.4 ^ delaybuf_11_clk/Y (BUFx12_ASAP7_75t_L)
+     1    1.2   10.6   25.4  115.8 ^ clkbuf_regs_0_clk/Y (BUFx12_ASAP7_75t_L)
+     4   11.0   21.2   29.0  144.7 ^ clkbuf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     2    9.4   20.3   33.6  178.4 ^ clkbuf_2_0_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     2    5.6   15.1   33.3  211.7 ^ clkbuf_3_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    10   13.4   23.2   33.1  244.7 ^ clkbuf_4_3__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     1    0.8   10.8   24.6  269.4 ^ clock_pad_3/Y (BUFx2_ASAP7_75t_L)
+     9    5.4   16.7   27.8  297.2 ^ clkbuf_leaf_98_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The tree builder treats the 99 clock gates as macro sinks of one tree and the ungated flops as a
+second tree, which it puts behind two delay buffers and a root of its own to match the gates'
+subtrees. Every stage costs 25 to 37 ps, so the depth, and not the spread, sets the insertion. The
+derates then turn a tenth of it into skew.
+
+Fixes in ``flow/gcm_lane/cts.tcl`` and ``flow/lib/lane_clock.tcl``:
+
+- The flops of every clock gate are split into groups of at most 16 by halving along the longer
+  side of their box, cut at a gap of more than 5 um in the middle half where there is one
+  (``split_sinks``). A block-bank gate's flops lie mostly at both ends of the lane, and cuts by count
+  alone gave groups that reached 37 um from one cluster to the other. Each group gets its own gate at
+  its centre, 527 gates in all, and each gate drives its flops directly.
+- The 873 ungated flops are split the same way under 62 leaf buffers (``clock_leaf_buffers``).
+- The enable and test-enable nets of the clones had up to 660 ps of slew at SS, so design repair
+  buffers them before the tree (54 buffers in 29 nets).
+- The tree builder builds only the port's net (``-clk_nets clk``), so every gate and leaf buffer is
+  a sink of one tree. Its BUFx16f leaves take up to 20 sinks within 40 um. At the default cap limit
+  a leaf took two or three gates, and the tree was a level deeper.
+- The tree builder's root buffer stands at the centre of the sinks, 45 um from the pin, behind the
+  pin buffer. It is taken out, and a BUFx24 at the pin drives the trunk. This saved 13 to 22 ps.
+- Each gate and leaf buffer takes the smallest size that brings its latest flop within 45 ps of its
+  input (ICGx2 to ICGx5, which share one input capacitance, and BUFx4 to BUFx24).
+- The register-file clock buffers are placed before the sizes. Left on a leaf buffer's net, their
+  50 fF made that buffer a BUFx24, which was early once they moved to their own buffers.
+- The branch balance is kept. It rounds its pad count down, and a late branch may now take an
+  ICGx8DC or a BUFx24.
+
+The scan restitch by leaf and ``end_on_reset`` are unchanged. A path now passes the pin buffer, one
+tree buffer, a tree leaf and its gate or leaf buffer. The earliest flop at SS, in sign-off's
+functional view:
+
+.. code-block:: text
+
+   u_cipher.block_bank\[2134\]$_DFF_P_/CLK                  SDFHx1   in 218.0 at  87.5 97.2
+   u_cipher.g_entry\[16\].u_block_gate.u_icg_clone_7/CLK    ICGx5    in 173.8 at  87.5 98.0
+   clkbuf_leaf_13_clk/A                                     BUFx16f  in 122.7 at  74.4 97.5
+   clkbuf_2_3_0_clk/A                                       BUFx16f  in  59.2 at  80.2 42.1
+   clk_pin_buffer/A                                         BUFx24   in   9.9 at  75.2  1.4
+
+In a session of the tree alone before the balance (BUFx24 left out of the leaf-buffer sizes), the
+taps (gate and leaf-buffer inputs) arrived from 135 to 172 ps in the flow's view, the corner leaves
+last, and the flops from 175 to 226 ps. The balance pads the early branches towards 217 ps with 492
+BUFx2. The latest flop of the lane (246.6 ps) hangs on the same tree leaf as the earliest, behind one
+of those pads, which put 32 ps on a branch that was between 12 and 20 ps early:
+
+.. code-block:: text
+
+   u_cipher.block_bank\[519\]$_DFF_P_/CLK                   SDFHx1   in 246.6 at  53.0 98.3
+   u_cipher.g_entry\[4\].u_block_gate.u_icg_clone_6/CLK     ICGx5    in 204.1 at  69.8 98.0
+   clock_pad_421/A                                          BUFx2    in 172.3 at  69.7 99.1
+   clkbuf_leaf_13_clk/A                                     BUFx16f  in 122.7 at  74.4 97.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Late arrivals at SS (ps)
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Setup (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Clock buffers
+     - Cells
+   * - lane-14
+     - 282.2 to 322.5
+     - 78.7
+     - 48.7
+     - +0.3
+     - +4.5
+     - 1,383
+     - 1,399
+     - 38,140
+   * - 1: gates on one tree
+     - 218.4 to 248.6
+     - 68.4
+     - 47.4
+     - +0.3
+     - +3.0
+     - 1,441
+     - 555
+     - 37,780
+   * - 2: as 1, enable nets repaired, pads rounded down
+     - 218.0 to 246.9
+     - 65.7
+     - 47.5
+     - +0.4
+     - +3.7
+     - 1,418
+     - 593
+     - 37,852
+   * - 3: as 2, pads ahead of early tree leaves
+     - 212.8 to 266.3
+     - 91.0
+     - 47.4
+     - +1.5
+     - +3.2
+     - 1,407
+     - 260
+     - 37,508
+   * - 4: as 3, leaf pads for a whole pad only, last balance pass judges only
+     - 209.6 to 245.4
+     - 72.0
+     - 53.0
+     - +1.3
+     - +5.0
+     - 1,476
+     - 362
+     - 37,676
+   * - 5: leaves and gates sized step by step to the target
+     - 166.9 to 352.6
+     - 212.3
+     - 163.3
+     - +1.0
+     - -5.1
+     - 1,427
+     - 207
+     - 37,473
+   * - lane-15-cts: as 2, register-file buffers before the sizes
+     - 218.0 to 246.6
+     - 65.4
+     - 47.5
+     - +0.4
+     - +3.7
+     - 1,418
+     - 594
+     - 37,853
+
+Late arrivals and skew are read in sign-off's functional view on placement parasitics
+(``scripts/clock_skew.tcl`` for the skew). Setup, hold and cells are the flow's figures from
+``cts.rpt``, and the hold buffers come from the log. Clock buffers count the tree, the pin buffer,
+the leaf buffers, the register files' buffers, the pads and lane-14's delay buffers, but not the
+clock gates (99 in lane-14, 527 in every trial). In lane-15-cts they are 35 BUFx16f of the tree,
+62 leaf buffers, 4 register-file buffers, the pin buffer and 492 pads. Trial 2 run a second time
+gave the same figures to the last digit. Neither lane-15-cts nor
+lane-14 has a slew or capacitance violation at SS or FF (``report_check_types -max_slew
+-max_capacitance``). Trial 1 had 479 slew violations on the clones' enable and test-enable pins.
+
+- In trial 3 a pad ahead of a BUFx16f leaf took about 33 ps, and the branch balance then padded
+  the same flops again, so the latest flop sat behind three pads (266.3 ps).
+- Trial 5 first measured each size right after the swap, on parasitics estimated before it, which
+  read up to 13 ps early in a scratch session, so that run was stopped. With the estimate renewed
+  after every round of steps, the balance that followed advanced and upsized up to 91 late taps a
+  pass, which moved the leaves they joined as well, and it diverged (a branch 117 ps off after five
+  passes).
+- Sessions of the tree alone, not committed, showed the following. With the tree builder's default
+  leaf cap the 279 sinks of 32-flop groups took 111 leaves and paths of four buffers. A 32-flop
+  group loads a gate with 12 to 33 fF, and an ICGx5 took up to 82 ps to its far flops. Keeping the
+  tree builder's root buffer put 13 to 23 ps on every flop.
+
+Open and unchecked:
+
+- The insertion target of about 220 ps at SS is missed: the late arrivals end at 246.6 ps. The
+  tree's own spread at its taps (36 ps) is made up by pads on the early branches, not by a faster
+  late end, and a pad of 20 to 32 ps cannot hold a branch within the balance's 12 ps.
+- The skew of 65.4 ps at SS is 0.4 ps above the 65 ps aimed for. FF (47.5 ps) is below lane-14's.
+- The earliest flop's early arrival is 36.8 ps before its late one (17% of it, 14% in lane-14),
+  because the early and late edges also differ in slew along the long leaf wires (90.7 ps against
+  80.5 ps at the input of ``clkbuf_leaf_13_clk``). The derates take more than the tenth of the
+  insertion assumed in the plan.
+- Hold repair put in 1,418 buffers against lane-14's 1,383, and hold closes at +3.7 ps against
+  +4.5 ps. We did not sort the extra buffers by endpoint.
+- The worst slew at TT on a flop clock pin is 43.6 ps (27.3 ps in lane-14), because each gate now
+  drives its flops directly. Sign-off allows 60 ps, and the routes were not run, so neither this slew nor the
+  skew was read on extracted parasitics.
+- The scan and reset checks were not run on the netlist of this tree, and the port-skew rule was not
+  checked.

@@ -14,19 +14,40 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # CLOCK GATE CLONES
-# A block-bank gate drives 128 flops across the full lane width, which took three levels of tree
-# below it. Its flops are split by x into groups under clones of the gate.
-clone_clock_gates 40
+# Every gate drives its flops directly, with no tree below it. A group of 16 flops loads a gate with 6
+# to 20 fF at placement, which an ICGx5 drives within about 45 ps.
+clone_clock_gates 16 5
+
+# UNGATED LEAVES
+clock_leaf_buffers clk BUFx12_ASAP7_75t_L 16 5
+detailed_placement
+
+# ENABLE NETS
+# The clones spread each gate's enable and the test enable over the lane, up to 660 ps of slew at SS
+# against 320 ps. Design repair buffers them. Clock nets are left to the tree.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # CLOCK TREE
-# BUFx12 root and BUFx4 to BUFx12 leaves on M5.
-build_clock_tree {fakeregfile_64x64 {wclk rclk}}
+# Only the port's net is built, so every gate and leaf buffer is a sink of one tree and the nets below
+# them get none. The sinks are clustered under BUFx16f leaves of up to 20 sinks within 40 um (about
+# 55 fF). The tree builder's default cap limit for a leaf took two or three gates a leaf and gave a
+# tree one level deeper. The root and buffer list given here replace those of build_clock_tree,
+# because the tree builder keeps the last of a repeated option.
+build_clock_tree {fakeregfile_64x64 {wclk rclk}} {-clk_nets clk -root_buf BUFx16f_ASAP7_75t_L
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_size 20
+  -sink_clustering_max_diameter 40 -sink_buffer_max_cap_derate 0.075
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_L}
 
 # CLOCK PIN BUFFER
 # The port's driver saw the root net's 13 fF of wire, which took 64 ps at SS and a 70 ps slew at TT
-# into the root buffer in sign-off's view. A BUFx12 at the pin leaves it one input.
-buffer_clock_pin clk BUFx12_ASAP7_75t_L
+# into the root buffer in sign-off's view. The tree builder's root buffer stands at the centre of the
+# sinks, 45 um from the pin, so it is taken out and a BUFx24 at the pin drives the trunk, one stage less.
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  remove_clock_buffer [$iterm getInst]
+}
+buffer_clock_pin clk BUFx24_ASAP7_75t_L
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -40,12 +61,20 @@ advance_macro_clocks {fakeregfile_64x64 {wclk rclk}} BUFx12_ASAP7_75t_L 30 0 60
 detailed_placement
 estimate_parasitics -placement
 
+# GATE AND LEAF SIZES
+# Each gate and leaf buffer takes the smallest size that brings its latest flop within 45 ps of its
+# input. A lightly loaded gate is then no faster than it must be, which leaves the balance less to pad.
+# The register files have their own buffers by now, since their 50 fF on a leaf buffer's net made
+# that buffer a BUFx24 that was early once they left.
+size_clock_drivers {{ICGx2 ICGx3 ICGx4 ICGx5} {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}} 45
+detailed_placement
+estimate_parasitics -placement
+
 # BRANCH BALANCE
-# The tree builder leaves the branches of the clock gates up to 55 ps apart, with the block bank
-# groups of the cipher last, because each spans the full width of the lane, and the compact groups
-# first. Every branch, the register files' included, is brought to the mean that 90% of the flops
-# already reach: an early one gets BUFx2 pads ahead of its gate or leaf buffer, a late one a feed from
-# an earlier net within 40 um, or else a stronger gate.
+# The tree builder's leaves reach their gates up to 36 ps apart, the corners of the lane last, and the
+# gates differ by their loads. Every branch, the register files' included, is brought to the mean that
+# 90% of the flops already reach: an early one gets BUFx2 pads ahead of its gate or leaf buffer, a
+# late one a feed from an earlier net within 40 um, or else a stronger gate.
 set target [branch_quantile [clock_branches] 0.9]
 balance_clock_branches $target BUFx2_ASAP7_75t_L 20 40 4
 

@@ -189,10 +189,10 @@ proc advance_clock_tap {tap earlier distance slack} {
 # Gives the cell of a tap the next stronger size of its kind. Returns 0 at the largest.
 proc upsize_clock_tap {tap} {
   set inst [$tap getInst]
-  if {![regexp {^([A-Z]+x[0-9f]+)_(ASAP7_75t_[LRS]+)$} [[$inst getMaster] getName] -> size flavour]} {
+  if {![regexp {^(.+)_(ASAP7_75t_[LRS]+)$} [[$inst getMaster] getName] -> size flavour]} {
     return 0
   }
-  foreach sizes {{ICGx2 ICGx3 ICGx4 ICGx5} {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f}} {
+  foreach sizes {{ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC} {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}} {
     set index [lsearch -exact $sizes $size]
     if {$index >= 0 && $index < [llength $sizes] - 1} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_$flavour]
@@ -204,9 +204,10 @@ proc upsize_clock_tap {tap} {
 
 # BRANCH BALANCE
 # Brings every branch mean to within 0.6 STEP of TARGET ps. An early branch gets pad buffers of CELL
-# ahead of its tap. A late one loses a pad, or else takes a feed from an earlier net within DISTANCE
-# um, or else a stronger cell at its tap. STEP is the first guess of one pad's delay and is measured
-# again after each pass. Each pass is legalized before it is judged.
+# ahead of its tap, their count rounded down, because a pad's delay varies with the tap's load and a
+# pad too many made the latest branch of the lane. A late one loses a pad, or else takes a feed from
+# an earlier net within DISTANCE um, or else a stronger cell at its tap. STEP is the first guess of
+# one pad's delay and is measured again after each pass. Each pass is legalized before it is judged.
 proc balance_clock_branches {target cell step distance passes} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set branches [clock_branches]
@@ -220,7 +221,7 @@ proc balance_clock_branches {target cell step distance passes} {
       set error [expr {$mean - $target}]
       set worst [expr {max($worst, abs($error))}]
       if {$error < -0.6 * $step} {
-        set needed [expr {max(1, round(-$error / $step))}]
+        set needed [expr {max(1, int(-$error / $step))}]
         pad_clock_tap $tap $cell $needed
         dict set padded $key [list $mean $needed]
         incr pads $needed
@@ -284,52 +285,80 @@ proc buffer_clock_pin {port cell} {
   puts "clock pin: $cell at the $port pin drives [llength $loads] loads"
 }
 
-# CLOCK GATE CLONES
-# Every gate moves to the centre of its flops, because synthesis leaves it beside its enable logic.
-# A gate whose flops span more than SPAN um in x has its flops split by x into that many groups of
-# equal count. The gate takes the first group and every other group gets a copy at its own centre,
-# on the same clock, enable and scan test enable, so the gated logic is unchanged.
-proc clone_clock_gates {span} {
-  set block [ord::get_db_block]
-  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
-  set gates 0
-  set clones 0
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
+# CLOCK GROUPS
+# Splits sinks {x y item ...} into groups of at most SIZE. Each cut runs across the longer side of the
+# box and divides the sinks in proportion to the groups on either side, unless the middle half holds
+# a gap wider than GAP um, where it cuts instead. A gate's flops often lie in two clusters far apart,
+# and a cut by count alone left groups that reached from one to the other.
+proc split_sinks {sinks size gap} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set parts [expr {int(ceil($count / double($size)))}]
+  set cut [expr {round($count * double($parts / 2) / $parts)}]
+  set widest [expr {$gap * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set index [expr {$count / 4}]} {$index <= 3 * $count / 4} {incr index} {
+    set width [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+    if {$width > $widest} {
+      set widest $width
+      set cut $index
     }
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $x $y $iterm]
-      }
-    }
-    set sinks [lsort -integer -index 0 $sinks]
-    set width [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
-    set parts [expr {max(1, int(ceil($width / double($limit))))}]
-    if {$parts > 1} {
-      incr gates
-    }
+  }
+  return [concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $size $gap] \
+    [split_sinks [lrange $sinks $cut end] $size $gap]]
+}
 
-    set size [expr {double([llength $sinks]) / $parts}]
-    for {set part 0} {$part < $parts} {incr part} {
-      set group [lrange $sinks [expr {round($part * $size)}] [expr {round(($part + 1) * $size) - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 0]
-        incr sum_y [lindex $sink 1]
-      }
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Scan flop clock pins on a net, as {x y iterm ...}.
+proc flop_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  return $sinks
+}
+
+# CLOCK GATE CLONES
+# The flops of every gate are split into groups of at most SIZE (split_sinks). The gate takes the first
+# group and every other group gets a copy, each at the centre of its group, on the same clock, enable
+# and scan test enable, so the gated logic is unchanged.
+proc clone_clock_gates {size gap} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set part 0
+    foreach group [split_sinks [flop_sinks $gated] $size $gap] {
+      lassign [group_centre $group] x y
       if {$part == 0} {
         $gate setLocation $x $y
+        incr part
         continue
       }
-      set name [$gate getName]_clone_$part
-      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$part]
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
       foreach pin {CLK ENA SE} {
@@ -339,12 +368,87 @@ proc clone_clock_gates {span} {
       $output setSigType CLOCK
       [$clone findITerm GCLK] connect $output
       foreach sink $group {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $output
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $output
       }
+      incr part
       incr clones
     }
   }
-  puts "clock gate clones: $clones copies of $gates gates"
+  puts "clock gate clones: $clones copies of [llength $gates] gates, at most $size flops each"
+}
+
+# UNGATED LEAVES
+# The flops on the clock port's net are split like a gate's, and each group gets a buffer of CELL at
+# its centre, so that the ungated flops hang on the tree at the same depth as the gates.
+proc clock_leaf_buffers {port cell size gap} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set net [[$block findBTerm $port] getNet]
+  set sinks [flop_sinks $net]
+  set index 0
+  foreach group [split_sinks $sinks $size $gap] {
+    lassign [group_centre $group] x y
+    set buffer [odb::dbInst_create $block $master clock_leaf_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_leaf_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $output
+    }
+    incr index
+  }
+  puts "clock leaves: [llength $sinks] ungated flops on $index buffers"
+}
+
+# GATE AND LEAF SIZES
+# Gives every clock gate and leaf buffer the smallest size of its ladder that brings its latest flop
+# within TARGET ps of its own input, or else the largest. The sizes of a gate share one input
+# capacitance, so the tree above keeps its balance. The propagated clock must be set and parasitics
+# estimated. A swapped cell's nets keep the estimate made before the swap, which reads the net above
+# it early, so the delay is taken from the cell's own input and not from the tree's root.
+proc size_clock_drivers {ladders target} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.+)_(ASAP7_75t_[LRS]+)$} [[$inst getMaster] getName] -> size flavour]} {
+      continue
+    }
+    if {[string match ICG* $size]} {
+      lassign {CLK GCLK} input output
+    } elseif {[string match clock_leaf_* [$inst getName]]} {
+      lassign {A Y} input output
+    } else {
+      continue
+    }
+    set ladder {}
+    foreach sizes $ladders {
+      if {[lsearch -exact $sizes $size] >= 0} {
+        set ladder $sizes
+      }
+    }
+    set name [$inst getName]
+    set loads {}
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach candidate $ladder {
+      $inst swapMaster [[ord::get_db] findMaster ${candidate}_$flavour]
+      set start [get_property [get_pins $name/$input] arrival_max_rise]
+      set delay 0.0
+      foreach load $loads {
+        set delay [expr {max($delay, [get_property $load arrival_max_rise] - $start)}]
+      }
+      if {$delay <= $target} {
+        break
+      }
+    }
+    dict incr counts $candidate
+  }
+  puts "clock driver sizes for $target ps: $counts"
 }
