@@ -517,7 +517,7 @@ We read the clock paths of lane-14's tree at SS in the flow's view. An ungated f
 The tree builder treats the 99 clock gates as macro sinks of one tree and the ungated flops as a
 second tree, which it puts behind two delay buffers and a root of its own to match the gates'
 subtrees. Every stage costs 25 to 37 ps, so the depth, and not the spread, sets the insertion. The
-derates then turn a tenth of it into skew.
+derates then turn more than a tenth of it into skew.
 
 Fixes in ``flow/gcm_lane/cts.tcl`` and ``flow/lib/lane_clock.tcl``:
 
@@ -533,7 +533,8 @@ Fixes in ``flow/gcm_lane/cts.tcl`` and ``flow/lib/lane_clock.tcl``:
   a sink of one tree. Its BUFx16f leaves take up to 20 sinks within 40 um. At the default cap limit
   a leaf took two or three gates, and the tree was a level deeper.
 - The tree builder's root buffer stands at the centre of the sinks, 45 um from the pin, behind the
-  pin buffer. It is taken out, and a BUFx24 at the pin drives the trunk. This saved 13 to 22 ps.
+  pin buffer. It is taken out, and a BUFx24 at the pin drives the trunk. In a session of the tree
+  alone this took 13 to 22 ps off the latest and earliest flops.
 - Each gate and leaf buffer takes the smallest size that brings its latest flop within 45 ps of its
   input (ICGx2 to ICGx5, which share one input capacitance, and BUFx4 to BUFx24).
 - The register-file clock buffers are placed before the sizes. Left on a leaf buffer's net, their
@@ -557,7 +558,7 @@ In a session of the tree alone before the balance (BUFx24 left out of the leaf-b
 taps (gate and leaf-buffer inputs) arrived from 135 to 172 ps in the flow's view, the corner leaves
 last, and the flops from 175 to 226 ps. The balance pads the early branches towards 217 ps with 492
 BUFx2. The latest flop of the lane (246.6 ps) hangs on the same tree leaf as the earliest, behind one
-of those pads, which put 32 ps on a branch that was between 12 and 20 ps early:
+of those pads, which took 32 ps to the gate's input:
 
 .. code-block:: text
 
@@ -648,9 +649,9 @@ Late arrivals and skew are read in sign-off's functional view on placement paras
 the leaf buffers, the register files' buffers, the pads and lane-14's delay buffers, but not the
 clock gates (99 in lane-14, 527 in every trial). In lane-15-cts they are 35 BUFx16f of the tree,
 62 leaf buffers, 4 register-file buffers, the pin buffer and 492 pads. Trial 2 run a second time
-gave the same figures to the last digit. Neither lane-15-cts nor
-lane-14 has a slew or capacitance violation at SS or FF (``report_check_types -max_slew
--max_capacitance``). Trial 1 had 479 slew violations on the clones' enable and test-enable pins.
+gave the same figures to the last digit. Neither lane-15-cts nor lane-14 has a slew or capacitance
+violation at SS or FF (``report_check_types -max_slew -max_capacitance``). Trial 1 had 479 slew
+violations on the clones' enable and test-enable pins.
 
 - In trial 3 a pad ahead of a BUFx16f leaf took about 33 ps, and the branch balance then padded
   the same flops again, so the latest flop sat behind three pads (266.3 ps).
@@ -662,7 +663,7 @@ lane-14 has a slew or capacitance violation at SS or FF (``report_check_types -m
 - Sessions of the tree alone, not committed, showed the following. With the tree builder's default
   leaf cap the 279 sinks of 32-flop groups took 111 leaves and paths of four buffers. A 32-flop
   group loads a gate with 12 to 33 fF, and an ICGx5 took up to 82 ps to its far flops. Keeping the
-  tree builder's root buffer put 13 to 23 ps on every flop.
+  tree builder's root buffer put 13 to 22 ps on the latest and earliest flops.
 
 Open and unchecked:
 
@@ -677,7 +678,7 @@ Open and unchecked:
 - Hold repair put in 1,418 buffers against lane-14's 1,383, and hold closes at +3.7 ps against
   +4.5 ps. We did not sort the extra buffers by endpoint.
 - The worst slew at TT on a flop clock pin is 43.6 ps (27.3 ps in lane-14), because each gate now
-  drives its flops directly. Sign-off allows 60 ps, and the routes were not run, so neither this slew nor the
-  skew was read on extracted parasitics.
+  drives its flops directly. Sign-off allows 60 ps. The routes were not run, so neither this slew
+  nor the skew was read on extracted parasitics.
 - The scan and reset checks were not run on the netlist of this tree, and the port-skew rule was not
   checked.
