@@ -609,7 +609,7 @@ We tried and dropped the following (``runs/lane_clock_tree.rst``):
 - pads ahead of the tree's early leaves (about 33 ps each), after which the branch balance padded the same flops again (91.0 ps),
 - sizing the leaves and gates step by step to the balance target, after which the balance diverged.
 
-Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-15-cts):
+Insertion and skew at SS, in sign-off's functional view on placement parasitics (run lane-16-cts):
 
 .. list-table::
    :header-rows: 1

@@ -490,10 +490,10 @@ committed tree. Not kept; nothing of it is committed. On the routed lane-14 with
 parasitics the committed tree reads 84.7 ps at SS and 54.0 ps at FF (``make check-skew`` figures,
 run by hand on ``build/gcm_lane/final.odb``).
 
-Run lane-15-cts: gates on a one-level tree
+Run lane-16-cts: gates on a one-level tree
 ------------------------------------------
 
-Run lane-15-cts builds the tree on lane-14's placement with ``flow/gcm_lane/cts.tcl`` as committed
+Run lane-16-cts builds the tree on lane-14's placement with ``flow/gcm_lane/cts.tcl`` as committed
 with this record (``make -o build/gcm_lane/placed.odb build/gcm_lane/cts.odb THREADS=4``, 8 min 52 s,
 1.4 GB). The lane-14 tree was first run again on the same placement and gave its figures exactly
 (1,383 hold buffers, setup +0.3 ps, hold +4.5 ps). Five trials came before the run, each a full
@@ -633,7 +633,7 @@ of those pads, which took 32 ps to the gate's input:
      - 1,427
      - 207
      - 37,473
-   * - lane-15-cts: as 2, register-file buffers before the sizes
+   * - lane-16-cts: as 2, register-file buffers before the sizes
      - 218.0 to 246.6
      - 65.4
      - 47.5
@@ -647,9 +647,9 @@ Late arrivals and skew are read in sign-off's functional view on placement paras
 (``scripts/clock_skew.tcl`` for the skew). Setup, hold and cells are the flow's figures from
 ``cts.rpt``, and the hold buffers come from the log. Clock buffers count the tree, the pin buffer,
 the leaf buffers, the register files' buffers, the pads and lane-14's delay buffers, but not the
-clock gates (99 in lane-14, 527 in every trial). In lane-15-cts they are 35 BUFx16f of the tree,
+clock gates (99 in lane-14, 527 in every trial). In lane-16-cts they are 35 BUFx16f of the tree,
 62 leaf buffers, 4 register-file buffers, the pin buffer and 492 pads. Trial 2 run a second time
-gave the same figures to the last digit. Neither lane-15-cts nor lane-14 has a slew or capacitance
+gave the same figures to the last digit. Neither lane-16-cts nor lane-14 has a slew or capacitance
 violation at SS or FF (``report_check_types -max_slew -max_capacitance``). Trial 1 had 479 slew
 violations on the clones' enable and test-enable pins.
 

@@ -83,4 +83,4 @@ engine-14,gcm_engine,placed,0.5,0.0,-49.4,,,7213,45226,engine_clock_tree.rst,top
 engine-14,gcm_engine,cts,0.2,0.0,5.0,,,7731,48850,engine_clock_tree.rst,trunk tree with its repairs (setup repair runs: 300 iterations); 405 input delay cells and 654 hold buffers; own skew 167.6 ps SS and 111.0 ps FF on placement
 engine-14,gcm_engine,global route,-68.1,-3167.8,4.2,0,,7799,49474,engine_global_route.rst,trunk rule on the long runs only; offsets +1.0/-4.1 ps (lanes) and -2.6/+2.1 ps (axil_clk); repair reached +0.027 ps before the last legalization
 engine-14,gcm_engine,detailed route,,,,,10626,,,engine_route.rst,stopped after iteration 1 (36153 then 10626) to leave the machine to the lane's sign-off; not saved
-lane-15-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_clock_tree.rst,gates cloned to groups of 16 flops and driving them directly on a one-level tree from a BUFx24 pin buffer: late arrivals 218.0 to 246.6 ps at SS against 282.2 to 322.5; skew 65.4 ps SS and 47.5 ps FF on placement against 78.7 and 48.7; 1418 hold buffers against 1383; 594 clock buffers and 527 gates
+lane-16-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_clock_tree.rst,gates cloned to groups of 16 flops and driving them directly on a one-level tree from a BUFx24 pin buffer: late arrivals 218.0 to 246.6 ps at SS against 282.2 to 322.5; skew 65.4 ps SS and 47.5 ps FF on placement against 78.7 and 48.7; 1418 hold buffers against 1383; 594 clock buffers and 527 gates
