@@ -250,3 +250,62 @@ so they are not those of a clean ``make signoff``):
    build/gcm_lane/final.odb 157.23 s           (4 threads)
    build/gcm_lane/views/gcm_lane_SS.lib 65.81 s
    signoff gcm_lane 1811.99 s                  (-j 6)
+
+Run lane-15: SIGNOFF PASS
+-------------------------
+
+Lane-15 is lane-14's route taken through the corrected ECO round (``runs/lane_eco.rst``): every
+extraction with the cut layers' resistance, the stripped nets with their starting wires, and the
+delay cells held while the Vt swaps run. Its layout was built at commit a9f2c4c's scripts and its tree
+is lane-14's. The setup row was taken out of ``signoff/pending`` first. A run with ``-j 3`` (3,195 s,
+beside the top's detailed route and the tree trials) passed every check but ``record``, whose setup
+figure had changed from -0.02639 to +0.020046 ns. The run with ``--record`` (``-j 4``, 2,070 s) ends:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS gcm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-14
+     - lane-15
+   * - Setup at SS, func
+     - -26.4 ps on 4 endpoints
+     - +20.0 ps (``u_ctrl.key_slot[0]`` to ``result_hash[5]``)
+   * - Hold at FF, func
+     - +5.0 ps
+     - +5.0 ps
+   * - Static IR at virus power, VDD and VSS
+     - 0.616% and 0.658%
+     - 0.616% and 0.658%
+   * - Power at virus, TT
+     - 44.48 mW
+     - 44.48 mW
+   * - Verdict
+     - OPEN, 27 passed
+     - PASS, 28 passed
+
+Own checks on this layout: ``scripts/clock_skew.tcl`` reads 84.7 ps at SS and 54.0 ps at FF with the
+finish's parasitics, which now equal sign-off's, so the lane's skew (limit 80 ps) is still open on this
+tree. The scan shift, the reset check on the final netlist and flat timing need the top's final
+netlist and were not run. The lane is not yet released: its tree is replaced by lane-16-cts
+(``runs/lane_clock_tree.rst``), which has not been routed.
+
+Stage times of lane-15 (``build/stage_times.log``, shared machine):
+
+.. code-block:: text
+
+   build/gcm_lane/route_eco.odb 767.70 s       (round, 3 threads)
+   build/gcm_lane/route_eco.odb 1409.60 s      (route of 38 nets, 3 threads, 19.3 GB)
+   build/gcm_lane/final.odb 133.59 s
+   build/gcm_lane/views/gcm_lane_SS.lib 62.91 s
+   signoff gcm_lane (lane-15, recorded) 2070.01 s   (-j 4)

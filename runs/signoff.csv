@@ -31,10 +31,10 @@ gcm_lane,core_area_um2,11804
 gcm_lane,die_area_um2,12279.9
 gcm_lane,excepted_endpoints,0
 gcm_lane,exceptions,3
-gcm_lane,hold_slack_ns,0.004997
+gcm_lane,hold_slack_ns,0.005044
 gcm_lane,period_ns,0.909
-gcm_lane,power_mw,44.4821
-gcm_lane,setup_slack_ns,-0.02639
+gcm_lane,power_mw,44.4823
+gcm_lane,setup_slack_ns,0.020046
 gcm_lane,synth_cells,35406
 gcm_lane,timed_endpoints,36997
 gcm_lane,wire_length_um,326162
