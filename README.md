@@ -9,16 +9,16 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-11b, routed, with the layout of lane-10 in the four lanes and the top's spine between them](runs/gcm_engine_final.png)
 
-**The design is not signed off.** The lane of run lane-14 (rebuilt from synthesis with the new grid, pins, tree and
-ECO round) ends its sign-off run with SIGNOFF OPEN: 27 checks pass, and setup misses by 26.4 ps on four ring write-data endpoints. The
-engine's last full sign-off run is that of engine-11b (engine-11 streamed again with lane-10's layout, SIGNOFF OPEN);
-the rebuilt engine (run engine-14) has reached its global route. Every failing item is listed in `signoff/pending`.
-Release 1.0 has not been made.
+**The design is not signed off.** The lane of run lane-15 (lane-14's rebuild from synthesis, through the corrected
+ECO round) passes its sign-off run: SIGNOFF PASS, 28 checks. Its skew (an own check) is still over the limit, and a
+shallower tree (run lane-16-cts) is not yet routed. The engine's last full sign-off run is that of engine-11b
+(engine-11 streamed again with lane-10's layout, SIGNOFF OPEN); the rebuilt engine (run engine-14) is in its detailed
+route. Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-14 ran at d073c02 and
-was recorded at cb2da49, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
+Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-15 ran and was
+recorded at 570df15, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
 scripts (`mk/checks.mk`).
 
 | target (requirements) | limit | measured | run, commit |
@@ -29,9 +29,9 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | engine-11b, 56d5dfc |
 | Coverage, lines and branches | 90% | 99.9% and 98.6% | engine-11b, 56d5dfc |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
-| Setup at SS, 1.1 GHz | 0 ps | lane -26.4 ps (4 endpoints), engine -114.3 ps | lane-14 at d073c02, engine-11b at 56d5dfc |
-| Hold at FF | 0 ps | lane +5.0 ps, engine -11.5 ps | lane-14 at d073c02, engine-11b at 56d5dfc |
-| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics) | lane-14, cb2da49 |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.0 ps, engine -114.3 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
+| Hold at FF | 0 ps | lane +5.0 ps, engine -11.5 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
+| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics); the new tree reads 65.4 and 47.5 ps on placement | lane-15 at 570df15, lane-16-cts at 7f87b86 |
 | Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
@@ -41,10 +41,10 @@ scripts (`mk/checks.mk`).
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.2%, engine 2.6% (own check) | lane-10 and engine-11, 56d5dfc |
-| Power at virus (for information) | | engine 250.0 mW, lane 44.48 mW | engine-11b, 56d5dfc, and lane-14, d073c02 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658%, top 2.91% (VSS at `u_lane0`) | lane-14 at d073c02, engine-11b at 56d5dfc |
+| Power at virus (for information) | | engine 250.0 mW, lane 44.48 mW | engine-11b, 56d5dfc, and lane-15, 570df15 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658%, top 2.91% (VSS at `u_lane0`) | lane-15 at 570df15, engine-11b at 56d5dfc |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
-| Sign-off | SIGNOFF PASS at both levels | lane OPEN (27 passed; open: slack, the setup row of `signoff/pending`), engine OPEN (20 passed) | lane-14 at d9c439b, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (28 passed), engine OPEN (20 passed) | lane-15 at 570df15, engine-11b at 56d5dfc |
 
 ## Status
 
@@ -61,11 +61,10 @@ Closed:
 
 Open, as listed in `signoff/pending`:
 
-- The lane's setup: -26.4 ps on four ring write-data endpoints, through two hold cells that the register file's
-  50 ps hold needs. The ECO round met it by the flow's extraction; sign-off's parasitics make the path 46 ps slower.
 - The lane's skew on its routes (84.7 ps at SS against 80 ps) and the skew through the hierarchy: the 5% derates on
   about 300 ps of lane insertion and 550 ps at the top take about 30 and 55 ps of it (`doc/design_review.rst`, rows 44
-  and 48).
+  and 48). The lane's new tree (gates that drive their flops directly under a one-level tree) brings the lane's late
+  insertion from 282 to 323 ps down to 218 to 247 ps and its skew on placement to 65.4 ps at SS; it has not been routed.
 - The engine has not been rebuilt to sign-off. Its rebuild (run engine-14) has its trunk tree and a global route with no
   overflow (setup -68.1 ps in that stage's report); its detailed route was stopped after two iterations (10,626
   violations). The last engine sign-off (engine-11b) has 36 router markers and 17 shorts, 13 LVS shorts, 350 DRC
