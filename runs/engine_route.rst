@@ -260,3 +260,24 @@ Binned by 40 um, the 10,626 lie mostly in the spine's centre (x 120 to 160 um, y
 M4 (3,035, 3,576, 2,938), with end-of-line keep-out (4,110), spacing (2,425) and shorts (1,924) the
 commonest. The count after iteration 1 is about twice lane-14's (5,355) on an area about six times
 larger; engine-11's counts by iteration were not kept, only its 697 after iteration 4.
+
+Run engine-14: detailed route to the end
+----------------------------------------
+
+The route of engine-14's global route was run again, now to twenty iterations (``flow/gcm_engine/route.tcl``
+had stopped after five), with ``make ENGINE_ROUTE_THREADS=8 build/gcm_engine/route.odb`` beside the
+lane's ECO round and sign-off and the tree trials. It ended with no violation after iteration 13,
+in 11,384 s (3 h 10 min) at 26.2 GB:
+
+.. code-block:: text
+
+   36153 10626 8328 978 453 248 203 139 108 74 31 14 14 0
+
+Iterations 0 to 2 took about 65, 47 and 40 minutes, and the rest 3 to 10 minutes each. After
+iteration 8, 101 of the 108 violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the
+payload inputs' port buffers, input hold cells and port registers, which stand within a few microns
+of their pins, and the last 14 there took three more iterations. That corner and the first three
+iterations set the route's time. At eight threads the top's route alone takes longer than the lane's
+whole route, so a clean ``make signoff`` within six hours needs a shorter top route: fewer
+violations in the first iterations (the global route's layer adjustments of 0.1 give the router
+nearly full capacity on M2 to M4, where 9,549 of the 10,626 lay) and room at the west pins.

@@ -86,3 +86,4 @@ engine-14,gcm_engine,detailed route,,,,,10626,,,engine_route.rst,stopped after i
 lane-16-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_clock_tree.rst,gates cloned to groups of 16 flops and driving them directly on a one-level tree from a BUFx24 pin buffer: late arrivals 218.0 to 246.6 ps at SS against 282.2 to 322.5; skew 65.4 ps SS and 47.5 ps FF on placement against 78.7 and 48.7; 1418 hold buffers against 1383; 594 clock buffers and 527 gates
 lane-15,gcm_lane,eco,20.1,,5.0,,0,,,lane_eco.rst,lane-14's route through the round with the cut resistances and the stripped nets' wires in every extraction and the delay cells held during the swaps: 77 Vt swaps and 18 delay cells and 1 driver sized; 38 nets routed again without violation
 lane-15,gcm_lane,signoff,20.0,0.0,5.0,,0,,,lane_signoff.rst,SIGNOFF PASS (28 passed) recorded; IR 0.616% VDD and 0.658% VSS; 44.48 mW; own skew 84.7 ps SS and 54.0 ps FF (open)
+engine-14,gcm_engine,detailed route,,,,,0,,,engine_route.rst,run again to the end: no violation after iteration 13 (36153 10626 8328 978 453 248 203 139 108 74 31 14 14 0); 11384 s on 8 threads; 26.2 GB; the last violations at the west payload pins
