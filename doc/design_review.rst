@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
-Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, and rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss.
+Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss, and row 51 the top's route time.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -270,3 +270,8 @@ Bench runs are named by their plusarg.
      - Moderate
      - Delay cells are held (dont_touch) while the swaps run. The swaps then reach +20.1 ps with every wire in place (77 swaps).
      - Lane ``slack`` (run lane-15)
+   * - 51
+     - The top's detailed route takes 3 h 10 min on eight threads (engine-14: 36,153, 10,626 and 8,328 violations after its first three iterations, about 2.5 hours of it), more than the lane's whole route, so a clean rebuild cannot fit in six hours. Its last hundred violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the payload inputs' port buffers, hold cells and port registers next to their pins.
+     - Serious
+     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. Open.
+     - Stage times in ``runs/engine_route.rst``
