@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/reports.tcl
+source flow/lib/clock.tcl
 source flow/gcm_engine/setup.tcl
 
 # The finish starts from the ECO round on the routed database, or from the route itself where
@@ -18,6 +19,11 @@ set_thread_count $::env(THREADS)
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+
+# SUPPLY CONNECTIONS
+# The trunk's buffers stay dont_touch from the tree stage on, and global_connect passes over them, so
+# engine-14's 48 trunk buffers reached the final database with no supply. The hold is released first.
+hold_trunk 0
 global_connect
 
 # DATABASE AND DEF
