@@ -286,3 +286,51 @@ Also seen before the repair: ``scan_in[8]`` drives 70.9 fF of wire to the first 
 (``u_tags.capture[557]``) from the port, with 483.5 ps of slew in the flow's view. The chain order
 does not start at the port. The port-buffer step of the ECO round is the one that would buffer it;
 not yet checked on the routes.
+
+Run engine-16-gr: the top on the lane-16-cts tree, to global route
+------------------------------------------------------------------
+
+To judge the shallower lane tree at the top before a full rebuild, the lane was taken from lane-14's
+placement through the lane-16-cts tree and its global route, and the top from engine-14's placement
+through its tree and global route on the new tree-stage views, in a scratch build on three threads
+(not routed further). The lane's views give 177.8 to 237.5 ps of insertion at SS (lane-14's tree-stage
+views about 210 to 290 ps), and the top's delay section took 3 stages. The skews are
+``scripts/clock_skew.tcl`` on each stage's database with placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-14 (lane-14 tree)
+     - engine-16-gr (lane-16-cts tree)
+   * - Latest top flop at SS, tree stage (``cts.skew``)
+     - 636.7 ps
+     - 552.2 ps
+   * - Top's own skew at SS and FF, tree stage
+     - 167.6 and 111.0 ps
+     - 154.7 and 105.5 ps
+   * - Top's own skew at SS and FF, global route
+     - 162.1 and 107.6 ps
+     - 141.6 and 104.7 ps
+   * - Lanes' pins from the top's mean on the routes, SS and FF
+     - +1.0 and -4.1 ps
+     - +16.3 and -7.1 ps
+   * - Setup at SS after the tree stage
+     - +0.2 ps
+     - -125.7 ps
+   * - Setup at SS after global route (TNS)
+     - -68.1 ps (-3.17 ns)
+     - -57.9 ps (-1.62 ns)
+   * - Hold at FF after global route
+     - +4.2 ps
+     - +5.0 ps
+   * - Lane at global route: setup, skew SS and FF
+     - -35.1 ps, 78.7 and 48.7 ps (tree stage)
+     - -1.6 ps, 66.1 and 47.5 ps
+
+The top's insertion falls by about 85 ps, but its own skew only by 13 to 20 ps at SS: beyond the
+derates (about 55 ps) the top's flops still spread by about 90 ps over its taps and gated branches,
+so the top's local trees, not the lanes, now set the skew through the hierarchy. The trim on the
+routes left the lanes 16.3 ps after the top's mean at SS, against the 10 ps aimed for. The tree
+stage's setup repair left -125.7 ps, which the global route's repair brought to -57.9 ps; why it
+stopped short was not looked into.

@@ -87,3 +87,5 @@ lane-16-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_clock_tree.rst,gates cloned t
 lane-15,gcm_lane,eco,20.1,,5.0,,0,,,lane_eco.rst,lane-14's route through the round with the cut resistances and the stripped nets' wires in every extraction and the delay cells held during the swaps: 77 Vt swaps and 18 delay cells and 1 driver sized; 38 nets routed again without violation
 lane-15,gcm_lane,signoff,20.0,0.0,5.0,,0,,,lane_signoff.rst,SIGNOFF PASS (28 passed) recorded; IR 0.616% VDD and 0.658% VSS; 44.48 mW; own skew 84.7 ps SS and 54.0 ps FF (open)
 engine-14,gcm_engine,detailed route,,,,,0,,,engine_route.rst,run again to the end: no violation after iteration 13 (36153 10626 8328 978 453 248 203 139 108 74 31 14 14 0); 11384 s on 8 threads; 26.2 GB; the last violations at the west payload pins
+lane-16-gr,gcm_lane,global route,-1.6,-3.2,5.1,,,,37888,engine_clock_tree.rst,lane-14's placement with the lane-16-cts tree to global route in a scratch build; skew 66.1 ps SS and 47.5 ps FF (placement estimates); not routed
+engine-16-gr,gcm_engine,global route,-57.9,-1620.8,5.0,,,,49598,engine_clock_tree.rst,engine-14's placement with its tree and global route on lane-16-cts views in a scratch build; top's own skew 141.6 ps SS and 104.7 ps FF against 162.1 and 107.6; lanes +16.3 ps from the top's mean at SS; not routed
