@@ -298,7 +298,10 @@ proc retap_clock_sinks {sinks target distance {tops {}}} {
 }
 
 # Puts a buffer of BUFFER_CELL with its middle at X, Y (um) between the driver of NET and the given
-# sink pins, which move to the buffer's output net. Both the buffer and that net are called NAME.
+# sink pins, which move to the buffer's output net. The buffer is called NAME and its net NAME_net,
+# because a written netlist cannot hold a net and an instance of one name: engine-14's trunk had 48
+# such pairs, which stopped every sign-off check that reads the netlist and left its nets without
+# parasitics.
 proc insert_clock_buffer {net sinks buffer_cell name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -309,7 +312,7 @@ proc insert_clock_buffer {net sinks buffer_cell name x y} {
   $buffer setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
     [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $sinks {
     $iterm disconnect
