@@ -479,3 +479,46 @@ unknown from cycle 3 at both levels (405 samples each), because the last flop of
 reset. Every other watched control output is known. Flat timing reads 5,630 nets across a lane
 boundary with the wire of one side only, so its boundary figures are incomplete. The engine of this
 pass was placed and routed against lane-9's views.
+
+Run engine-14: the routed top before its ECO round
+--------------------------------------------------
+
+Engine-14's route (no violation after iteration 13, ``runs/engine_route.rst``) was finished with
+``ENGINE_FINAL_SOURCE=route``, streamed with lane-15's GDS and signed off with lane-15's views
+(``-j 8``, 3,881 s, 13.3 GB), to read the new grid, trunk, port registers and macro access strips
+before the ECO round. The verdict is SIGNOFF FAIL with 12 checks passed.
+
+.. code-block:: text
+
+   PASS  placement, bench, coverage, mutants, corners, constrained, exceptions, sdc, goals
+   PASS  routing, lvs, macros, clocks, levels      (each but for a pending row to remove)
+   ERROR rtl, structure, crossings, equiv, power, ir, gatesim
+         yosys: Cannot add cell `\clock_axil_centre' because a signal with the same name was already created
+   FAIL  grid         96 supply pins on no net: clock_root/VDD, clock_root/VSS, ...
+   FAIL  parasitics   441 of 53332 loaded nets have no or partial parasitics: clock_root, ...
+   FAIL  electrical   slew/func/SS 236 pins over; worst _48852_/Y 462.8 ps
+   OPEN  slack        setup/func/SS -92.0 ps on 387 endpoints; hold/func/FF -15.8 ps on 22
+   OPEN  drc          M6.W.3 14 markers at the west payload pins, M7.W.3 4 markers at x 106 um, y 276 um
+
+What this run shows:
+
+- Routing, LVS and macro pin access now pass on the top: no violation, short or open, where engine-11b
+  had 36 violations, 17 shorts and 13 LVS shorts at the state and key macros' read-data pins. Port
+  skew passes too (engine-11b: 51.2 ps against 45.5 ps).
+- Every check that reads the final netlist stopped at its first line. The trunk's buffers and their
+  output nets were both called NAME (``insert_clock_buffer``), and a netlist cannot hold both. The same
+  names most likely also broke the parasitics of 441 nets, the trunk's and their neighbours'; that was
+  not traced further. The nets are now called NAME_net.
+- The 48 trunk buffers had no supply. They are dont_touch from the tree stage on, and global_connect
+  passes over dont_touch instances. The finish now releases them first.
+- Because of the two faults, the top grid's drop, power and the equivalence checks were not measured
+  on engine-14. The grid of engine-12g has no sign-off drop figure yet.
+- Hold at FF is -15.8 ps on 22 endpoints before any ECO (engine-11b: -11.5 ps on 165 after its round),
+  and setup -92.0 ps, on the state macros' write data.
+
+The ECO round on the same route ran its repair steps (1,269 Vt swaps took setup from -92.0 to -48.9 ps
+by the flow's extraction with every wire in place, 8 delay cells and 26 upsized for hold, slew pins from
+236 to 25, port buffers) and chose 180 of 53,363 nets (0.34%) to route again. Its route session was
+killed by the kernel for memory at 27 GB while the sign-off above ran its DRC deck beside it, so the
+top's ECO route needs the machine to itself. A second attempt at the route alone was started late in
+the session; its outcome is in ``runs/runs.csv`` if it ended in time.
