@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
-Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss, and row 51 the top's route time.
+Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss, row 51 the top's route time, and row 52 faults of the top's first routed sign-off since its trunk.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -275,3 +275,8 @@ Bench runs are named by their plusarg.
      - Serious
      - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. Open.
      - Stage times in ``runs/engine_route.rst``
+   * - 52
+     - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
+     - Serious
+     - ``insert_clock_buffer`` names the net NAME_net, and the finish releases the trunk's dont_touch before global_connect. Not yet rebuilt.
+     - Engine ``rtl``, ``gatesim``, ``ir``, ``grid`` and ``parasitics``
