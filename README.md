@@ -12,8 +12,10 @@ One engine serves a pair of 10 GbE ports.
 **The design is not signed off.** The lane of run lane-15 (lane-14's rebuild from synthesis, through the corrected
 ECO round) passes its sign-off run: SIGNOFF PASS, 28 checks. Its skew (an own check) is still over the limit, and a
 shallower tree (run lane-16-cts) is not yet routed. The engine's last full sign-off run is that of engine-11b
-(engine-11 streamed again with lane-10's layout, SIGNOFF OPEN); the rebuilt engine (run engine-14) is in its detailed
-route. Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+(engine-11 streamed again with lane-10's layout, SIGNOFF OPEN). The rebuilt engine (run engine-14) routes with no
+violation, and its sign-off before the ECO round (SIGNOFF FAIL, 12 passed) passes routing, LVS, macro access and port
+skew, but its netlist checks and IR did not run because of a naming fault in the trunk, now fixed in the scripts.
+Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -65,11 +67,13 @@ Open, as listed in `signoff/pending`:
   about 300 ps of lane insertion and 550 ps at the top take about 30 and 55 ps of it (`doc/design_review.rst`, rows 44
   and 48). The lane's new tree (gates that drive their flops directly under a one-level tree) brings the lane's late
   insertion from 282 to 323 ps down to 218 to 247 ps and its skew on placement to 65.4 ps at SS; it has not been routed.
-- The engine has not been rebuilt to sign-off. Its rebuild (run engine-14) has its trunk tree and a global route with no
-  overflow (setup -68.1 ps in that stage's report); its detailed route was stopped after two iterations (10,626
-  violations). The last engine sign-off (engine-11b) has 36 router markers and 17 shorts, 13 LVS shorts, 350 DRC
-  markers at the lanes' register-file grid (fixed in lane-14's grid), setup, hold, slew, port buffers, port skew, IR
-  drop (2.91%) and the drop at the clock cells (4.00%).
+- The engine is not signed off. Engine-14's route (no violation after 13 iterations, 3 h 10 min on eight threads)
+  was signed off before its ECO round: routing, LVS, macro access and port skew pass; setup -92.0 ps, hold -15.8 ps
+  at FF, 236 slew pins and 18 DRC width markers remain; the netlist checks, power and IR stopped because 48 trunk
+  buffers share their names with their nets, and those buffers had no supply (`doc/design_review.rst`, row 52).
+  The ECO round's route was killed for memory beside the sign-off. The top's drop (engine-11b: 2.91%) and the drop
+  at the clock cells (4.00%) have no newer figure.
+- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51).
 - Flat timing and `scan_out` after reset on final netlists (the reset check passes on the lane's tree-stage netlist).
 - Five mutants that no port can show (`runs/function_mutants.rst`).
 
