@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 Each row is a fault shown by its failing case, with the fix now in the plan or the interface and the test or run that covers it.
 Rows 13 to 18 come from a second review of the plan, and row 19 from the first virus run.
 Rows 20 to 32 come from a review of the first full pass to GDS (runs lane-10 and engine-11), and rows 33 to 41 from a review of the redesigned top clock structure, top grid and lane abstract.
-Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss, row 51 the top's route time, and row 52 faults of the top's first routed sign-off since its trunk.
+Rows 42 to 48 are faults that the rebuild of runs lane-14 and engine-14 showed, rows 49 and 50 faults of the ECO round found on lane-14's sign-off miss, row 51 the top's route time, row 52 faults of the top's first routed sign-off since its trunk, and row 53 the top's ECO route.
 No requirement was eased.
 
 Bench runs are named by their plusarg.
@@ -280,3 +280,8 @@ Bench runs are named by their plusarg.
      - Serious
      - ``insert_clock_buffer`` names the net NAME_net, and the finish releases the trunk's dont_touch before global_connect. Not yet rebuilt.
      - Engine ``rtl``, ``gatesim``, ``ir``, ``grid`` and ``parasitics``
+   * - 53
+     - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
+     - Serious
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Open.
+     - Engine ECO round

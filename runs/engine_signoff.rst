@@ -520,5 +520,9 @@ The ECO round on the same route ran its repair steps (1,269 Vt swaps took setup 
 by the flow's extraction with every wire in place, 8 delay cells and 26 upsized for hold, slew pins from
 236 to 25, port buffers) and chose 180 of 53,363 nets (0.34%) to route again. Its route session was
 killed by the kernel for memory at 27 GB while the sign-off above ran its DRC deck beside it, so the
-top's ECO route needs the machine to itself. A second attempt at the route alone was started late in
-the session; its outcome is in ``runs/runs.csv`` if it ended in time.
+top's ECO route needs the machine to itself. A second attempt at the route alone (six threads, with only
+the top's tree trial beside it) grew to 43 GB within 16 minutes, still in its first iteration, and was
+stopped before the machine ran out. Its DEF holds the other 53,183 nets' wires as 2,959,050 blockage
+shapes (251 MB, against 87 MB for the DEF itself), which the router keeps for the whole die. The lane's
+round, with a DEF of the same kind, peaks at 19 to 20 GB. The top's round needs held shapes only near
+the 180 nets it routes, or another way of keeping the rest.

@@ -91,3 +91,4 @@ lane-16-gr,gcm_lane,global route,-1.6,-3.2,5.1,,,,37888,engine_clock_tree.rst,la
 engine-16-gr,gcm_engine,global route,-57.9,-1620.8,5.0,,,,49598,engine_clock_tree.rst,engine-14's placement with its tree and global route on lane-16-cts views in a scratch build; top's own skew 141.6 ps SS and 104.7 ps FF against 162.1 and 107.6; lanes +16.3 ps from the top's mean at SS; not routed
 engine-14,gcm_engine,signoff,-92.0,-9200.0,-15.8,,0,,,engine_signoff.rst,route before the ECO round with lane-15's views; SIGNOFF FAIL 12 passed; routing lvs macros and port skew pass; netlist checks and IR stopped by trunk buffers named like their nets; 96 trunk supply pins unconnected; 441 nets with partial parasitics
 engine-14,gcm_engine,eco,-48.9,,-15.8,,,,,engine_signoff.rst,repair steps only: 1269 Vt swaps and 8 delay cells and 26 upsized; 25 slew pins; 180 nets to route (0.34%); the route session was killed for memory (27 GB) beside the sign-off's DRC
+engine-14,gcm_engine,eco route,,,,,,,,engine_signoff.rst,the route session of the 180 nets run alone on 6 threads grew to 43 GB in 16 minutes in its first iteration (2959050 held blockage shapes) and was stopped; not routed
