@@ -365,7 +365,7 @@ dict for {port entry} [port_registers {clk axil_clk rst_n axil_rst_n scan_* test
   }
   lassign [port_point $port] x y
   set cell [sta::sta_to_db_inst [insert_buffer -net [get_nets [[$bterm getNet] getName]] \
-    -buffer_cell [lindex $delay_cells 0] -buffer_name input_hold -net_name input_hold -location [list $x $y]]]
+    -buffer_cell [lindex $delay_cells 0] -buffer_name input_hold -net_name input_hold_net -location [list $x $y]]]
   foreach master [lrange $delay_cells 1 end] {
     if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]] >= 5.0} {
       break
