@@ -276,9 +276,9 @@ Bench runs are named by their plusarg.
      - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. Open.
      - Stage times in ``runs/engine_route.rst``
    * - 52
-     - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
+     - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), as do 394 input hold cells and their nets, which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
      - Serious
-     - ``insert_clock_buffer`` names the net NAME_net, and the finish releases the trunk's dont_touch before global_connect. Not yet rebuilt.
+     - ``insert_clock_buffer`` names the net NAME_net, the input hold cells' nets are input_hold_netN, and the finish releases the trunk's dont_touch before global_connect. Not yet rebuilt.
      - Engine ``rtl``, ``gatesim``, ``ir``, ``grid`` and ``parasitics``
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.

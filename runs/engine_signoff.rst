@@ -506,9 +506,11 @@ What this run shows:
   had 36 violations, 17 shorts and 13 LVS shorts at the state and key macros' read-data pins. Port
   skew passes too (engine-11b: 51.2 ps against 45.5 ps).
 - Every check that reads the final netlist stopped at its first line. The trunk's buffers and their
-  output nets were both called NAME (``insert_clock_buffer``), and a netlist cannot hold both. The same
-  names most likely also broke the parasitics of 441 nets, the trunk's and their neighbours'; that was
-  not traced further. The nets are now called NAME_net.
+  output nets were both called NAME (``insert_clock_buffer``), and a netlist cannot hold both. The final
+  database has 442 such nets: 48 of the trunk, its levels and trims, and 394 of the input hold cells,
+  whose ``insert_buffer`` call gave the buffer and the net the same prefix. That matches the 441 nets
+  with partial parasitics. The trunk's nets are now NAME_net and the hold cells' input_hold_netN; the
+  tree stage run again on engine-16-gr's inputs gives the same figures with the trunk renamed.
 - The 48 trunk buffers had no supply. They are dont_touch from the tree stage on, and global_connect
   passes over dont_touch instances. The finish now releases them first.
 - Because of the two faults, the top grid's drop, power and the equivalence checks were not measured
