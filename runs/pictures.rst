@@ -52,8 +52,8 @@ Pictures
    * - ``gcm_engine_final.png``
      - M2 to M7 of the merged GDS, lanes included, with the macros and lanes outlined and named
      - ``build/gcm_engine/final.gds``, ``final.odb``
-     - engine-11, GDS of engine-11b
-     - 66 kB
+     - engine-14 (its route, finished without the ECO round, lanes from lane-15), drawn with ``make runs/gcm_engine_final.png ENGINE_RUN=engine-14 LANE_RUN=lane-15 ENGINE_SIGNOFF_RUN=engine-14``
+     - 51 kB
    * - ``gcm_engine_bumps.png``
      - bump sites by net over the die, the lanes and the macros
      - ``flow/gcm_engine/bumps.csv``, ``build/gcm_engine/floorplan.odb``

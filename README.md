@@ -7,7 +7,7 @@ partitions (`gcm_lane`: AES round datapath, key expander, GHASH, counter and sta
 dispatcher, connection state, key and tag stores, header builder, output merge and AXI4-Lite registers).
 One engine serves a pair of 10 GbE ports.
 
-![Engine of run engine-11b, routed, with the layout of lane-10 in the four lanes and the top's spine between them](runs/gcm_engine_final.png)
+![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
 **The design is not signed off.** The lane of run lane-15 (lane-14's rebuild from synthesis, through the corrected
 ECO round) passes its sign-off run: SIGNOFF PASS, 28 checks. Its skew (an own check) is still over the limit, and a
