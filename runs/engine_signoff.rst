@@ -510,7 +510,9 @@ What this run shows:
   database has 442 such nets: 48 of the trunk, its levels and trims, and 394 of the input hold cells,
   whose ``insert_buffer`` call gave the buffer and the net the same prefix. That matches the 441 nets
   with partial parasitics. The trunk's nets are now NAME_net and the hold cells' input_hold_netN; the
-  tree stage run again on engine-16-gr's inputs gives the same figures with the trunk renamed.
+  tree stage run again twice on engine-16-gr's inputs, with each rename, gives the same figures
+  (setup -125.7 ps, hold +3.0 ps, 48,563 cells, offsets +6.0 and -16.1 ps), and its database has no net
+  named like an instance. The global route, route and finish were not run again.
 - The 48 trunk buffers had no supply. They are dont_touch from the tree stage on, and global_connect
   passes over dont_touch instances. The finish now releases them first.
 - Because of the two faults, the top grid's drop, power and the equivalence checks were not measured
