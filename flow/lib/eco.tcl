@@ -669,10 +669,11 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
 # The held wires become about one blockage a shape: 2.96 million on engine-14, whose route session grew
 # past 43 GB before it was stopped. The router only needs those near the nets it routes, so once the
 # global route has given the free nets their guides, every blockage that lies more than MARGIN from all
-# of those guides is removed. The removed ones are returned, so that a later attempt, with more nets
-# free, can put them back and prune again for its own guides. What the router does beyond the margin is
-# not seen here; sign-off's routing, drc and lvs read the spliced result.
-proc eco_prune_held {free pruned {margin 10.0} {bucket 2.0}} {
+# of those guides on its own layer (a cut layer counts with the metals on either side) is removed. The
+# removed ones are returned, so that a later attempt, with more nets free, can put them back and prune
+# again for its own guides. What the router does beyond the margin is not seen here; sign-off's
+# routing, drc and lvs read the spliced result.
+proc eco_prune_held {free pruned {margin 3.0} {bucket 1.0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   foreach {layer x0 y0 x1 y1} $pruned {
@@ -687,9 +688,12 @@ proc eco_prune_held {free pruned {margin 10.0} {bucket 2.0}} {
     foreach guide [[$block findNet $name] getGuides] {
       incr guides
       set box [$guide getBox]
-      for {set i [expr {([$box xMin] - $grow) / $step}]} {$i <= ([$box xMax] + $grow) / $step} {incr i} {
-        for {set j [expr {([$box yMin] - $grow) / $step}]} {$j <= ([$box yMax] + $grow) / $step} {incr j} {
-          set near($i,$j) 1
+      regexp {\d+} [[$guide getLayer] getName] level
+      foreach layer [list M$level V[expr {$level - 1}] V$level] {
+        for {set i [expr {([$box xMin] - $grow) / $step}]} {$i <= ([$box xMax] + $grow) / $step} {incr i} {
+          for {set j [expr {([$box yMin] - $grow) / $step}]} {$j <= ([$box yMax] + $grow) / $step} {incr j} {
+            set near($layer,$i,$j) 1
+          }
         }
       }
     }
@@ -701,10 +705,11 @@ proc eco_prune_held {free pruned {margin 10.0} {bucket 2.0}} {
   set kept 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
     set keep 0
     for {set i [expr {[$box xMin] / $step}]} {!$keep && $i <= [$box xMax] / $step} {incr i} {
       for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
-        if {[info exists near($i,$j)]} {
+        if {[info exists near($layer,$i,$j)]} {
           set keep 1
           break
         }
@@ -714,7 +719,7 @@ proc eco_prune_held {free pruned {margin 10.0} {bucket 2.0}} {
       incr kept
       continue
     }
-    lappend removed [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend removed $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     odb::dbObstruction_destroy $obstruction
   }
   puts [format "eco: %d blockages kept within %.1f um of the %d guides of the free nets, %d removed" \
