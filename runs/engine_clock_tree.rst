@@ -334,3 +334,135 @@ so the top's local trees, not the lanes, now set the skew through the hierarchy.
 routes left the lanes 16.3 ps after the top's mean at SS, against the 10 ps aimed for. The tree
 stage's setup repair left -125.7 ps, which the global route's repair brought to -57.9 ps; why it
 stopped short was not looked into.
+
+Spread by tap and branch, engine-16-gr
+--------------------------------------
+
+``scripts/clock_spread.tcl`` follows every register and macro clock pin up to its tap and lists, per
+tap and per clock gate, the latest rising arrival at SS with placement estimates and the lane's
+tree-stage views (``ODB=build/gcm_engine/cts_tree.odb``, ``LANE_VIEWS`` defaults to
+``build/gcm_lane/views_cts``). It exits with 1 when the database or the lane view is missing or when
+no ``clock_tap_*`` instance is found (``floorplan.odb``: "no clock tap"). Its summary reproduces the
+skew of ``scripts/clock_skew.tcl``:
+
+.. code-block:: text
+
+   clk: 10583 sinks, late 468.1 to 567.7 ps, earliest early 412.9 ps, late range 99.6 ps, skew 154.7 ps
+   axil_clk: 453 sinks, late 510.5 to 550.9 ps, earliest early 451.9 ps, late range 40.4 ps, skew 99.0 ps
+
+``cts.odb`` gives the same figure for every branch to 0.1 ps, so the repairs after the tree changed
+no clock arrival. Of the 154.7 ps, 55.1 ps are the early and late derates, 14.5 ps are a macro and
+85.1 ps are the late spread of the 10,576 ``clk`` flops, whose mean is 526.6 ps. The branches that set
+the ends are these (levels count buffers from the tap to the flop, the gate not included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Branch
+     - Flops
+     - Late arrival, min / mean / max (ps)
+     - Gate clock pin (ps)
+     - Levels
+   * - ``west_lower``
+     - ``u_dispatch.g_pay[2]`` gate
+     - 128
+     - 562.4 / 565.1 / 567.7
+     - 464.2
+     - 5
+   * - ``west_lower``
+     - ``g_load[3]`` gate
+     - 384
+     - 553.2 / 558.0 / 561.9
+     - 432.5
+     - 5
+   * - ``west_row``
+     - ``u_dispatch.g_job[3]`` gate
+     - 260
+     - 541.5 / 553.8 / 562.8
+     - 407.7
+     - 4
+   * - ``west_row``
+     - ``u_state.u_read_gate``
+     - 384
+     - 542.2 / 552.5 / 561.7
+     - 401.9
+     - 4
+   * - ``west_row``
+     - free
+     - 354
+     - 493.7 / 508.5 / 537.3
+     -
+     - 4
+   * - ``west_upper``
+     - free
+     - 557
+     - 491.4 / 501.5 / 514.4
+     -
+     - 4
+   * - ``west_upper``
+     - ``u_dispatch.g_job[1]`` gate
+     - 260
+     - 482.6 / 520.4 / 529.0
+     - 383.7
+     - 3 to 4
+   * - ``west_upper``
+     - ``u_dispatch.g_job[0]`` gate
+     - 260
+     - 491.3 / 507.1 / 531.1
+     - 341.5
+     - 4
+   * - ``west_upper``
+     - macros
+     - 3
+     - 468.1 / 490.0 / 526.6
+     -
+     - 3 to 4
+   * - ``axil``
+     - free
+     - 453
+     - 510.5 / 534.2 / 550.9
+     -
+     - 4
+
+The taps' outputs lie within 16.8 ps of each other (322.6 ps at ``west_row`` to 339.4 ps at
+``west_upper``). The 33 other gated branches spread by 2.8 to 20.9 ps each, except ``g_job[2]``
+(38.2 ps). The figures below that are
+not measured were worked out from the table by moving whole branches or clipping their tails.
+
+* Gated branches late against the mean. The free flops average 509.6 ps and the gated ones 530.9 ps,
+  because the second balance aims the gates at the free mean and most gates find no earlier net
+  within their tap's tree. Six gates leave their flops 20 to 39 ps after the mean, worst
+  ``g_pay[2]``, whose gate sits at the west edge (19, 112 um) and is clocked at 464.2 ps against
+  342 to 435 ps for the others. The levelling gave no stage to ``west_row`` and ``west_upper``. With
+  every branch mean within 10 ps of the clk mean the spread falls from 85.1 to 63.2 ps.
+* Far leaf clusters inside a branch. A leaf buffer 60 to 90 um from its parent starts 20 to 30 ps
+  late and is itself slowed by the slew (``west_row`` free at x = 7 um fed from x = 76 um: 30.3 ps
+  of wire and a 48.6 ps leaf, against 3.3 and 34.6 ps on the early side). The same happens in the
+  dispatcher's job trees and in the ``axil_clk`` tree (40.4 ps). In ``g_job[1]`` one flop hangs on
+  a second-level buffer and arrives 37.8 ps before its branch mean. Tails held to 10 ps about their
+  mean take 24.0 ps off once the means are balanced (63.2 to 39.2 ps), but only 8.9 ps on their own.
+* Macro advance. The west upper macro's buffer arrives at 468.1 ps, 58.5 ps ahead of the flops'
+  mean, where the flow seeks about 40 ps. Bounding it to the earliest flop removes 14.5 ps now. Once
+  the branches are balanced, the 40 ps advance itself sets the early end of the spread.
+* Repairs after the tree: none, since the trunk is held and no clock arrival moved.
+
+Proposed changes, ranked by what they would remove from the top's clk skew at SS:
+
+#. ``balance_branches`` offers each gate the nets of the first two levels below its tap whatever
+   their distance, and a buffer of its own on the tap net where none of them is early enough, then
+   ``level_taps`` lifts the free trees to the flop-weighted mean of the gated branches instead of the
+   latest one (about 22 ps, 85.1 to 63.2 ps).
+#. After the gates, leaf buffers whose flops arrive more than 10 ps after their branch mean are moved
+   by ``retap_clock_sinks`` to an earlier net of the same branch, and the tree builder is run with
+   ``-balance_levels`` so that no flop hangs on an upper level (about 24 ps after the first change).
+#. ``advance_macro_clocks`` rejects a net that puts a macro more than 5 ps ahead of its target
+   (about 14 ps). Holding the fakeram inputs by delay cells instead of the 40 ps advance would free
+   up to 40 ps more, at the cost of hold buffers on 128-bit buses.
+
+The first two would leave about 40 ps of late spread over the flops. With the macros held at the
+40 ps advance the late spread becomes about 60 ps, and with the derates (11.8% of the macro's
+arrival here) the skew about 115 ps, so 100 ps also needs the macros' advance cut to about 20 ps.
+These are sums on the table, not runs. Not checked: the script on ``groute.odb``
+(global-route estimates), any of the changes above in a run, and the lane's own share of the skew
+through the hierarchy.
