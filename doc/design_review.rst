@@ -238,7 +238,7 @@ Bench runs are named by their plusarg.
    * - 44
      - The top's clock insertion, about 550 ps at SS, is set by the lanes' own (about 300 ps) and makes the 5% derates alone worth about 55 ps between any two of the top's taps. The top's skew reads 167.6 ps at SS on placement, and the payload inputs need two HB4 cells for hold at FF, which cost 262 ps of setup at SS (``s_axis_pay_tdata[63]``, -68.1 ps at global route).
      - Serious
-     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. Open.
+     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. On the lane-16-cts views (engine-16-gr) the top's skew is 154.7 ps at SS at the tree stage: 55.1 ps of derates, 14.5 ps from one macro clocked 58.5 ps ahead of the flops' mean, and 85.1 ps of spread among the flops (``scripts/clock_spread.tcl``). Gated branches sit 20 to 39 ps after the mean (``g_pay[2]``, ``g_load[3]``, ``g_job[3]``), and leaf clusters 60 to 90 um from their parent buffer 20 to 30 ps late. Balancing the branches, moving the late leaves and bounding the macros' lead would give about 115 ps by arithmetic, and 100 ps needs the macros' lead cut to about 20 ps as well. None of it has been run. Open.
      - Engine ``slack`` and ``clocks``, ``make check-flat``
    * - 45
      - ``scan_in[8]`` drives 70.9 fF of wire to the first flop of its chain, far from the port, with 483.5 ps of slew in the flow's view at the tree stage. The chain order does not start at the port.
@@ -273,7 +273,7 @@ Bench runs are named by their plusarg.
    * - 51
      - The top's detailed route takes 3 h 10 min on eight threads (engine-14: 36,153, 10,626 and 8,328 violations after its first three iterations, about 2.5 hours of it), more than the lane's whole route, so a clean rebuild cannot fit in six hours. Its last hundred violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the payload inputs' port buffers, hold cells and port registers next to their pins.
      - Serious
-     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. Open.
+     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. Open.
      - Stage times in ``runs/engine_route.rst``
    * - 52
      - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), as do 394 input hold cells and their nets, which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
@@ -283,5 +283,5 @@ Bench runs are named by their plusarg.
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
      - Serious
-     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Open.
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Blockages more than 3 um from the free nets' guides on their own layer are now removed (``eco_prune_held``): engine-14 kept 1,415,284 of 2,869,311, and its router still reached 24.9 GB in its first iteration. The lane's round of lane-16 kept 331,105 of 1,950,191 and its router peaked at 18.6 GB. Open.
      - Engine ECO round

@@ -530,3 +530,35 @@ stopped before the machine ran out. Its DEF holds the other 53,183 nets' wires a
 shapes (251 MB, against 87 MB for the DEF itself), which the router keeps for the whole die. The lane's
 round, with a DEF of the same kind, peaks at 19 to 20 GB. The top's round needs held shapes only near
 the 180 nets it routes, or another way of keeping the rest.
+
+Held shapes near the routed nets only
+-------------------------------------
+
+The route session now removes every blockage that lies more than a margin from the free nets'
+global-route guides on its own layer (a cut layer counts with the metals on either side), after the
+session's global route and before the detailed route (``eco_prune_held`` in ``flow/lib/eco.tcl``).
+The removed shapes are put back and pruned again if a later attempt frees more nets. Three runs of
+engine-14's route session on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pruning
+     - Blockages kept of 2,869,311
+     - Router's memory
+   * - 10 um, any layer
+     - 2,781,529
+     - 15.7 GB at 10% of the first iteration, stopped
+   * - 3 um, any layer
+     - 2,125,854
+     - 29.9 GB at 30% of the first iteration, then killed by a memory guard
+   * - 3 um, own layer
+     - 1,415,284
+     - 24.9 GB at 20% of the first iteration, stopped to keep the lane's round safe
+
+The guides of the 180 nets (3,953 boxes, some nets across the whole die) cover too much of it for a
+margin to help much. The router's memory did not follow the held shapes closely either. On the lane's
+round of lane-16 the pruning kept 331,105 of 1,950,191 shapes, and its router still peaked at 18.6 GB
+(10 to 11 GB in the first iterations, 17.5 GB at the end), against 19 to 20 GB unpruned. The top's
+ECO route is still open. A route of the changed nets on the routed database itself, with the other
+nets' wires in place, is the next thing to measure.

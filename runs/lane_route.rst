@@ -467,3 +467,50 @@ the lane's top edge: the first-level clock nets of the cloned block-bank clock g
 (``clknet_0_u_cipher.g_entry[14..19].block_clk_clone_2``, M3 to M6 at x = 80.5 um, y = 98.0 to
 98.6 um) and signal-to-supply shorts at x = 95.9 um, y = 98.3 to 98.8 um, plus two shorts in the
 port fan-out (x = 55.4 and 58.4 um, y = 11 and 21 um). The stubborn-tile pass cleared them.
+
+Run lane-16: the route on the lane-16-cts tree
+----------------------------------------------
+
+Run lane-16 takes lane-14's placement through the tree of lane-16-cts (cloned clock gates that drive
+their flops directly, one level from the pin buffer) and routes it in a scratch build, with the
+scripts of main at 0e71561: tree stage and global route on four threads (312 s and 786 s), detailed
+route on eight with nothing else routing beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time of the iteration (min, from the router's log)
+   * - 0
+     - 20,298
+     - 15.7
+   * - 1
+     - 5,548
+     - 17.8
+   * - 2
+     - 4,524
+     - 14.9
+   * - 3
+     - 409
+     - 7.4
+   * - 4
+     - 46
+     - 2.9
+   * - 5
+     - 8
+     - 1.1
+   * - 6
+     - 7
+     - 0.6
+   * - 7
+     - 7
+     - 0.4
+   * - 8 (stubborn tiles)
+     - 0
+     - 4.6
+
+The stage took 4,299 s (1 h 12 min) at 16.6 GB peak, against 8,436 s for lane-14. The iterations
+follow the same course as lane-14's, and the first four took a third to two thirds of its time.
+Lane-14 ran beside the top's route on up to 19 threads on 15 cores, so the comparison of times is not
+a clean one.
