@@ -283,5 +283,5 @@ Bench runs are named by their plusarg.
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
      - Serious
-     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Blockages more than 3 um from the free nets' guides on their own layer are now removed (``eco_prune_held``): engine-14 kept 1,415,284 of 2,869,311, and its router still reached 24.9 GB in its first iteration. The lane's round of lane-16 kept 331,105 of 1,950,191 and its router peaked at 18.6 GB. Open.
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. Open.
      - Engine ECO round

@@ -560,5 +560,11 @@ The guides of the 180 nets (3,953 boxes, some nets across the whole die) cover t
 margin to help much. The router's memory did not follow the held shapes closely either. On the lane's
 round of lane-16 the pruning kept 331,105 of 1,950,191 shapes, and its router still peaked at 18.6 GB
 (10 to 11 GB in the first iterations, 17.5 GB at the end), against 19 to 20 GB unpruned. The top's
-ECO route is still open. A route of the changed nets on the routed database itself, with the other
-nets' wires in place, is the next thing to measure.
+ECO route is still open.
+
+The pruning also broke the lane. Sign-off of lane-16 (``runs/lane_signoff.rst``) found 75 shorts and 7
+LVS shorts between the 20 rerouted nets (``net2418``, ``net3318``, ``net3319`` and others) and held
+nets whose shapes had been removed, mostly on M4 and on layers other than the guides' own. The router
+leaves its guides and their layers more than the pruning allowed for, so the pruning was taken out
+again, and the route session holds every shape as before. A route of the changed nets on the routed
+database itself, with the other nets' wires in place, is the next thing to measure for the top.

@@ -619,7 +619,6 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
   puts "eco: [dict size $free] nets to route, [dict size $held] held"
 
   global_route -allow_congestion
-  set pruned [eco_prune_held $free {}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
@@ -653,7 +652,6 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
       error "eco route: $message"
     }
     global_route -allow_congestion
-    set pruned [eco_prune_held $free $pruned]
   }
 
   dict for {name value} $held {
@@ -664,67 +662,6 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
   close $channel
   write_def ${prefix}_routed.def
   eco_splice_def $prefix.def ${prefix}_routed.def $prefix.nets ${prefix}_merged.def
-}
-
-# The held wires become about one blockage a shape: 2.96 million on engine-14, whose route session grew
-# past 43 GB before it was stopped. The router only needs those near the nets it routes, so once the
-# global route has given the free nets their guides, every blockage that lies more than MARGIN from all
-# of those guides on its own layer (a cut layer counts with the metals on either side) is removed. The
-# removed ones are returned, so that a later attempt, with more nets free, can put them back and prune
-# again for its own guides. What the router does beyond the margin is not seen here; sign-off's
-# routing, drc and lvs read the spliced result.
-proc eco_prune_held {free pruned {margin 3.0} {bucket 1.0}} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  foreach {layer x0 y0 x1 y1} $pruned {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  }
-  set units [$block getDbUnitsPerMicron]
-  set step [expr {int($bucket * $units)}]
-  set grow [expr {int($margin * $units)}]
-  array set near {}
-  set guides 0
-  dict for {name value} $free {
-    foreach guide [[$block findNet $name] getGuides] {
-      incr guides
-      set box [$guide getBox]
-      regexp {\d+} [[$guide getLayer] getName] level
-      foreach layer [list M$level V[expr {$level - 1}] V$level] {
-        for {set i [expr {([$box xMin] - $grow) / $step}]} {$i <= ([$box xMax] + $grow) / $step} {incr i} {
-          for {set j [expr {([$box yMin] - $grow) / $step}]} {$j <= ([$box yMax] + $grow) / $step} {incr j} {
-            set near($layer,$i,$j) 1
-          }
-        }
-      }
-    }
-  }
-  if {!$guides} {
-    error "eco route: the [dict size $free] nets to route have no global-route guides"
-  }
-  set removed {}
-  set kept 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [[$box getTechLayer] getName]
-    set keep 0
-    for {set i [expr {[$box xMin] / $step}]} {!$keep && $i <= [$box xMax] / $step} {incr i} {
-      for {set j [expr {[$box yMin] / $step}]} {$j <= [$box yMax] / $step} {incr j} {
-        if {[info exists near($layer,$i,$j)]} {
-          set keep 1
-          break
-        }
-      }
-    }
-    if {$keep} {
-      incr kept
-      continue
-    }
-    lappend removed $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    odb::dbObstruction_destroy $obstruction
-  }
-  puts [format "eco: %d blockages kept within %.1f um of the %d guides of the free nets, %d removed" \
-    $kept $margin $guides [expr {[llength $removed] / 5}]]
-  return $removed
 }
 
 # The merged DEF, read by the level script, becomes the round's database. Every signal net must have
