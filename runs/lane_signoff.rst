@@ -309,3 +309,53 @@ Stage times of lane-15 (``build/stage_times.log``, shared machine):
    build/gcm_lane/final.odb 133.59 s
    build/gcm_lane/views/gcm_lane_SS.lib 62.91 s
    signoff gcm_lane (lane-15, recorded) 2070.01 s   (-j 4)
+
+Run lane-16: the lane-16-cts tree, routed, through the ECO round
+----------------------------------------------------------------
+
+Lane-16 (``runs/lane_route.rst``) went through the ECO round with a trial of the route session that
+removed held shapes far from the rerouted nets' guides (``runs/engine_signoff.rst``), then the finish,
+the views and ``signoff run signoff/gcm_lane.toml -j 4 --record`` in the scratch build (scripts at
+97096e0).
+
+.. code-block:: text
+
+   eco: start setup -32.9 ps (ss), hold 3.2 ps (ff), 47 slew and 0 capacitance pins
+   eco: 231 threshold-voltage swaps kept, 0 other changes put back
+   eco: after hold, second pass setup 20.4 ps (ss), hold 2.1 ps (ff), 47 slew and 0 capacitance pins
+   eco: after slew and capacitance setup 20.4 ps (ss), hold 2.1 ps (ff), 20 slew and 0 capacitance pins
+   eco: 20 of 38948 signal nets to route again (0.05%, limit 1.00%)
+
+The 20 slew pins left by the round are the scan enables of the cloned block-bank clock gates
+(``u_cipher.g_entry[*].u_block_gate.u_icg_clone_7/SE``) on one net whose driver (``wire3318``) is
+already a BUFx24. Sign-off's electrical checks pass on the result. The route of the 20 nets ended
+with one violation after nine iterations.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 232 s
+         fail shorts: 7 shorts: job_data[27] to net3325, _01233_ to _01245_ to _09280_ to _14200_, ...
+   FAIL  slack        34 of 36 items passed, 715 s
+         fail hold/func/FF: -0.001656 ns (at least 0), job_data[9] to u_ctrl.g_table[1].entry_q[9]$_DFF_P_/D;
+           3 of 18257 endpoints miss, by 0.002276 ns in all
+   FAIL  routing      4 of 13 items passed, 1582 s
+         fail shorts: 75 shorts: _06396_ to _25622_ on M2 at 64.293 52.605 um, ...
+
+The run took 2,446 s. Every other group passed, the DRC deck and the gate-level simulation
+included, and record was not applicable on a failing run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gcm_lane (not signed off): 24 passed; failed: routing, lvs, slack; not applicable:
+     lock, frozen, antenna, rebuilt, levels, faults, record
+
+- The routing and LVS shorts lie between the 20 rerouted nets and held nets whose shapes the trial
+  had removed. The trial was taken out, and the round holds every shape again.
+- Hold at FF misses by 1.7 ps on three input paths from ``job_data``, where the round left 2.1 ps
+  by its own extraction.
+- The lane's own skew check passes on this layout with sign-off's parasitics: 74.9 ps at SS and
+  57.5 ps at FF against 80 ps (``make check-skew CHECK_STAGE=final``), where lane-15 read 84.7 and
+  54.0 ps.
+
+Lane-15 stays the signed-off lane. Lane-16 needs its round again with every shape held, and a hold
+margin at the lane's inputs that covers the 2 ps between the round's extraction and sign-off's.

@@ -92,3 +92,5 @@ engine-16-gr,gcm_engine,global route,-57.9,-1620.8,5.0,,,,49598,engine_clock_tre
 engine-14,gcm_engine,signoff,-92.0,-9200.0,-15.8,,0,,,engine_signoff.rst,route before the ECO round with lane-15's views; SIGNOFF FAIL 12 passed; routing lvs macros and port skew pass; netlist checks and IR stopped by trunk buffers named like their nets; 96 trunk supply pins unconnected; 441 nets with partial parasitics
 engine-14,gcm_engine,eco,-48.9,,-15.8,,,,,engine_signoff.rst,repair steps only: 1269 Vt swaps and 8 delay cells and 26 upsized; 25 slew pins; 180 nets to route (0.34%); the route session was killed for memory (27 GB) beside the sign-off's DRC
 engine-14,gcm_engine,eco route,,,,,,,,engine_signoff.rst,the route session of the 180 nets run alone on 6 threads grew to 43 GB in 16 minutes in its first iteration (2959050 held blockage shapes) and was stopped; not routed
+lane-16,gcm_lane,route,,,,,0,,,lane_route.rst,lane-14's placement with the lane-16-cts tree; detailed route 4299 s on eight threads (lane-14: 8436 s); 20298 violations after iteration 0 and none after 8
+lane-16,gcm_lane,signoff,20.4,,-1.7,,75,,,lane_signoff.rst,ECO round with pruned held shapes: 231 Vt swaps; sign-off routing 75 shorts and lvs 7 shorts from the pruning (taken out); hold -1.7 ps at FF on 3 input paths; own skew 74.9 ps SS and 57.5 ps FF passes; SIGNOFF FAIL 24 passed (routing lvs slack); setup figure is the round's

@@ -33,7 +33,7 @@ scripts (`mk/checks.mk`).
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
 | Setup at SS, 1.1 GHz | 0 ps | lane +20.0 ps, engine -114.3 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
 | Hold at FF | 0 ps | lane +5.0 ps, engine -11.5 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
-| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics); the new tree reads 65.4 and 47.5 ps on placement | lane-15 at 570df15, lane-16-cts at 7f87b86 |
+| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics); the new tree, routed but not signed off, reads 74.9 and 57.5 ps | lane-15 at 570df15, lane-16 at 97096e0 |
 | Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
@@ -65,8 +65,10 @@ Open, as listed in `signoff/pending`:
 
 - The lane's skew on its routes (84.7 ps at SS against 80 ps) and the skew through the hierarchy: the 5% derates on
   about 300 ps of lane insertion and 550 ps at the top take about 30 and 55 ps of it (`doc/design_review.rst`, rows 44
-  and 48). The lane's new tree (gates that drive their flops directly under a one-level tree) brings the lane's late
-  insertion from 282 to 323 ps down to 218 to 247 ps and its skew on placement to 65.4 ps at SS; it has not been routed.
+  and 48). The lane's new tree (gates that drive their flops directly under a one-level tree), routed in run lane-16
+  (1 h 12 min on eight threads), passes the skew check at 74.9 ps at SS and 57.5 ps at FF. Lane-16 is not signed off:
+  a trial of the ECO route that held only the shapes near the rerouted nets made 75 shorts and was taken out, and
+  hold misses by 1.7 ps at FF on three inputs (`runs/lane_signoff.rst`).
 - The engine is not signed off. Engine-14's route (no violation after 13 iterations, 3 h 10 min on eight threads)
   was signed off before its ECO round: routing, LVS, macro access and port skew pass; setup -92.0 ps, hold -15.8 ps
   at FF, 236 slew pins and 18 DRC width markers remain; the netlist checks, power and IR stopped because 48 trunk
