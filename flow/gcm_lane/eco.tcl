@@ -79,11 +79,15 @@ if {[sta::worst_slack -max -corner ss] < 10.0} {
 # than alone. Setup at an endpoint that takes a delay cell stays above 10 ps.
 set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
   HB4xp67_ASAP7_75t_R}
+# Paths from the inputs also take the offset of the round's port budgets (eco_reference_offset).
+set input_margin [expr {5 + [eco_reference_offset clk ff]}]
 unset_dont_use [get_lib_cells $delay_cells]
 eco_repair_hold 5 10 $delay_cells
+eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
 eco_extract $script ${prefix}_2
 eco_figures "after hold"
 eco_repair_hold 5 10 $delay_cells
+eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
 set_dont_use [get_lib_cells $delay_cells]
 eco_extract $script ${prefix}_2
 eco_figures "after hold, second pass"

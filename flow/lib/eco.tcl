@@ -225,14 +225,41 @@ proc eco_vt_swap {margin} {
   puts "eco: $swaps threshold-voltage swaps kept, $restored other changes put back"
 }
 
+# PORT BUDGETS AT ONE CORNER
+# With several corners loaded, at_mean_arrival takes the register nearest the mean at every corner at
+# once, while sign-off, one corner a session, takes the one nearest that corner's own mean. In lane-16's
+# round the reference of the port budgets sat 3.7 ps after the mean at FF, so the round read hold from
+# job_data[9] at +4.2 ps, where the judge at FF alone read -0.6 ps and sign-off -1.7 ps. Returns how
+# far after CLOCK's mean at CORNER its reference pin sits, in ps; an error without a reference pin.
+proc eco_reference_offset {clock corner} {
+  set keys [array names ::clock_arrival::chosen "$clock,*"]
+  if {![llength $keys]} {
+    error "eco_reference_offset: no port budget of $clock has a reference pin"
+  }
+  # The mean updates the timing, which the arrival at the pin needs.
+  set mean [mean_clock_arrival $clock $corner]
+  set offset 0.0
+  foreach key $keys {
+    set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set at [expr {[sta::time_sta_ui [dict get $times $clock $corner]]}]
+    set offset [expr {max($offset, $at - $mean)}]
+  }
+  puts [format "eco: port budgets of %s count from %.1f ps after its mean at %s" $clock $offset $corner]
+  return $offset
+}
+
 # HOLD FROM THE REAL ARRIVAL
 # Each endpoint under the margin at FF gets one delay cell at its own pin, the smallest of CELLS (in
 # rising delay) that lifts it to the margin, as long as setup at that pin stays above FLOOR. A pin that
 # a delay cell already drives alone gets that cell upsized rather than a second one, so a later pass
 # on new parasitics never stacks cells. An endpoint that one cell cannot hold is reported and left.
-proc eco_repair_hold {margin floor cells} {
-  set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 1000000 \
-    -endpoint_path_count 1]
+# With FROM, only paths from those pins or ports count.
+proc eco_repair_hold {margin floor cells {from {}}} {
+  set search [list -path_delay min -corner ff -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
+  if {[llength $from]} {
+    lappend search -from $from
+  }
+  set ends [find_timing_paths {*}$search]
   # Path ends do not survive a netlist change, so only the pin names are kept.
   set pins [lmap end $ends {get_full_name [$end pin]}]
   set inserted 0
