@@ -14,10 +14,11 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 if {[info exists ::env(ECO_ROUTE_DEF)]} {
   read_kit_lefs [list $lane_lef]
   set route $::env(ECO_ROUTE_DEF)
-  read_def ${route}_held.def
+  read_def ${route}.def
+  read_guides ${route}.guide
   set_thread_count $::env(THREADS)
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  eco_route_session $route ${route}_drc.rpt 4
+  eco_route_session $route ${route}_drc.rpt 9
   exit
 }
 if {[info exists ::env(ECO_MERGE)]} {

@@ -14,12 +14,10 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 if {[info exists ::env(ECO_ROUTE_DEF)]} {
   read_kit_lefs
   set route $::env(ECO_ROUTE_DEF)
-  read_def ${route}_held.def
+  read_def ${route}.def
+  read_guides ${route}.guide
   set_thread_count $::env(THREADS)
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  # Ten iterations. With every other net held, the first two each pass over the whole lane (6 minutes
-  # on six threads on lane-14); once the held wires were seen as blockages, they left 222 and 18
-  # violations against them, and the third, half a minute long, 16.
   eco_route_session $route ${route}_drc.rpt 9
   exit
 }

@@ -316,7 +316,7 @@ proc eco_repair_hold {margin floor cells {from {}}} {
       lappend short [format "%s %.1f" $name $after]
     }
   }
-  puts "eco: [llength $pins] hold endpoints under $margin ps at ff; $inserted delay cells added, $upsized upsized"
+  puts [format "eco: %d hold endpoints under %.1f ps at ff; %d delay cells added, %d upsized" [llength $pins] $margin $inserted $upsized]
   foreach line $short {
     puts "eco: one delay cell leaves $line ps"
   }
@@ -521,23 +521,23 @@ proc eco_touched_nets {changed share} {
 }
 
 # REROUTE
-# The detailed router on the routed block makes a first pass over the whole die that reroutes far
-# more than the touched nets: lane-11 had 4,677 violations after it, and the same pass for the 54 nets
-# of lane-11b outgrew 14 GB. So the route runs in a session of its own, read from a DEF that the round
-# writes (the level script reads it and sets the layers), where every net but the touched ones is made
-# special. The routers then keep those wires as obstacles, but the detailed router drops the wires of
-# special nets when it writes its result, so only the touched nets' wiring is taken from it and
-# spliced into the round's DEF, which the last session reads.
+# The route of the touched nets runs in a session of its own on the whole routed block, read from a DEF
+# that the round writes with the global router's guides. The detailed router keeps the wires it reads
+# and routes the bare nets, but it still passes over the whole die once, which costs about the time of
+# its first iteration in a full route (engine-14 with 300 bare nets: 41 minutes on eight threads, 25 GB).
+# Holding the other nets instead, as blockages in a DEF where every net but the touched ones was
+# special, needed 45 GB for lane-16's 82 nets and did not fit for the top's.
 # A Vt swap keeps its footprint, but the tool drops the wires of the swapped cell's nets (305 nets for
 # the 125 swaps of lane-12). Their pins and cells are as they were, so their wiring is taken back from
-# the DEF written at the start, before the route, which then keeps them as it keeps the rest.
+# the DEF written at the start, before the route.
 proc eco_write_route_input {touched prefix start_def} {
-  global eco_pins
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental -allow_congestion
+  write_guides $prefix.guide
   set restore [eco_stripped_nets $touched]
   write_def ${prefix}_cut.def
   foreach {file names} [list $prefix.nets [dict keys $touched] $prefix.restore $restore] {
@@ -547,9 +547,6 @@ proc eco_write_route_input {touched prefix start_def} {
   }
   eco_splice_def ${prefix}_cut.def $start_def $prefix.restore $prefix.def
   puts "eco: [llength $restore] nets of swapped cells take back their wires"
-  global platform
-  puts [exec python3 scripts/eco_hold_def.py $prefix.def $prefix.nets $platform/lef/asap7_tech_1x_201209.lef \
-    ${prefix}_held.def]
 }
 
 proc eco_read_lines {file} {
@@ -621,8 +618,19 @@ proc eco_splice_def {base routed nets_file out} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
-# touch. That cell's nets but its clock are then released and stripped of their wires too, and the
-# route runs again, up to ATTEMPTS times in all.
+# touch. That cell's nets but its clock then lose their wires too, and the route runs again, up to
+# ATTEMPTS times in all. Untouched nets whose wires the router changed are counted.
+proc eco_wire_lengths {block} {
+  set lengths {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
 proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
   set block [ord::get_db_block]
   set free {}
@@ -631,21 +639,9 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
       dict set free $name 1
     }
   }
-  # Every other net is made special, which keeps the router off it. The router does not see a special
-  # net's regular wires, so the session reads the DEF from scripts/eco_hold_def.py, which carries their
-  # shapes as routing blockages as well: without them, on lane-14, the routed nets crossed held wires in
-  # 28 shorts that the router did not report.
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
-      continue
-    }
-    $net setSpecial
-    dict set held [$net getName] 1
-  }
-  puts "eco: [dict size $free] nets to route, [dict size $held] held"
+  set before [eco_wire_lengths $block]
+  puts "eco: [dict size $free] nets to route, [dict size $before] wired"
 
-  global_route -allow_congestion
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
@@ -661,16 +657,14 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
     set released 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $held [$net getName]] ||
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $free [$net getName]] ||
           [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         continue
       }
       puts "eco: no access point on $pin, [$net getName] released"
-      $net clearSpecial
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict unset held [$net getName]
       dict set free [$net getName] 1
       incr released
     }
@@ -678,17 +672,16 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
     if {!$released} {
       error "eco route: $message"
     }
-    global_route -allow_congestion
   }
 
-  dict for {name value} $held {
-    [$block findNet $name] clearSpecial
+  set changed 0
+  dict for {name length} [eco_wire_lengths $block] {
+    if {![dict exists $free $name] && (![dict exists $before $name] || [dict get $before $name] != $length)} {
+      incr changed
+    }
   }
-  set channel [open $prefix.nets w]
-  puts $channel [join [dict keys $free] \n]
-  close $channel
-  write_def ${prefix}_routed.def
-  eco_splice_def $prefix.def ${prefix}_routed.def $prefix.nets ${prefix}_merged.def
+  puts "eco: [dict size $free] nets routed, $changed other nets changed their wires"
+  write_def ${prefix}_merged.def
 }
 
 # The merged DEF, read by the level script, becomes the round's database. Every signal net must have
