@@ -364,7 +364,73 @@ proc eco_larger_cells {master} {
   lsort -real -index 1 -stride 2 $sizes
 }
 
-# Every pass takes each driver still over a limit one size up and reads the violators again.
+# A buffer or inverter already at its largest size gets a copy of itself at the centre of the half of
+# its loads farther from it, split across their wider spread, and that half moves to the copy's own
+# net. Returns the copy, or nothing for another kind of cell. On lane-16 the test enable of the cloned
+# clock gates stayed at 0.36 ns of slew against 0.32 ns, from a BUFx24 across the S-box array.
+proc eco_split_driver {inst} {
+  set block [ord::get_db_block]
+  set inputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || $output eq "" || [$output getNet] eq "NULL"} {
+    return
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return
+  }
+  set spread {}
+  foreach axis {1 2} {
+    set values [lmap load $loads {lindex $load $axis}]
+    lappend spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  lassign [$output getAvgXY] found driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far [list $group $x $y]
+      set far_distance $distance
+    }
+  }
+  lassign $far group x y
+  set name [eco_new_name $block eco_split]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach load $group {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  puts "eco: [$inst getName] split, [llength $group] of [llength $loads] loads moved to $name"
+  return $copy
+}
+
+# Every pass takes each driver still over a limit one size up, or splits it at its largest size,
+# and reads the violators again.
 proc eco_repair_electrical {report {passes 4}} {
   set block [ord::get_db_block]
   set original {}
@@ -389,7 +455,12 @@ proc eco_repair_electrical {report {passes 4}} {
       set master [[[$block findInst $inst] getMaster] getName]
       set larger [eco_larger_cells $master]
       if {![llength $larger]} {
-        lappend left "[join $pins {, }] (driver $inst, $master, no larger size)"
+        set copy [eco_split_driver [$block findInst $inst]]
+        if {$copy eq ""} {
+          lappend left "[join $pins {, }] (driver $inst, $master, no larger size)"
+          continue
+        }
+        incr stepped
         continue
       }
       if {![dict exists $original $inst]} {
@@ -398,7 +469,7 @@ proc eco_repair_electrical {report {passes 4}} {
       replace_cell [get_cells $inst] [lindex $larger 0]
       incr stepped
     }
-    puts "eco: pass $pass, [dict size $drivers] drivers over a limit, $stepped sized up"
+    puts "eco: pass $pass, [dict size $drivers] drivers over a limit, $stepped sized up or split"
     if {!$stepped} {
       break
     }
