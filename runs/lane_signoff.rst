@@ -359,3 +359,60 @@ included, and record was not applicable on a failing run:
 
 Lane-15 stays the signed-off lane. Lane-16 needs its round again with every shape held, and a hold
 margin at the lane's inputs that covers the 2 ps between the round's extraction and sign-off's.
+
+Run lane-16b: the round again with every shape held
+---------------------------------------------------
+
+The round ran again on lane-16's route in the scratch build, with every held shape kept and with
+the port-budget offset added to the hold margin of paths from the inputs (scripts at d1c8cf0). With
+the three corners of the round loaded, ``at_mean_arrival`` took ``u_cipher.block_bank[1000]`` as the
+reference of the port budgets, 3.7 ps after the mean at FF, where sign-off at FF alone takes a
+register at the mean. The round read the worst input path of lane-16 at +4.2 ps, the judge at FF
+alone (``make eco-judge-lane``) at -0.6 ps and sign-off at -1.7 ps.
+
+.. code-block:: text
+
+   eco: port budgets of clk count from 3.4 ps after its mean at ff
+   eco: 44 hold endpoints under 8.4 ps at ff; 34 delay cells added, 9 upsized
+   eco: after port buffers setup 20.4 ps (ss), hold 5.5 ps (ff), 20 slew and 0 capacitance pins
+   eco: 82 of 38995 signal nets to route again (0.21%, limit 1.00%)
+   eco_hold_def: 1949571 blockages from the wiring of 38912 held nets
+
+The route session of the 82 nets peaked at 45.0 GB (787 s on eight threads), more than twice the
+lane's full detailed route, and left two violations after nine iterations. The judges on the
+result read setup +20.4 ps at SS and hold +2.4 ps at FF in both modes, and 38 to 40 slew pins.
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 225 s
+         fail shorts: 1 shorts: _06396_ to _07061_
+   FAIL  electrical   7 of 13 items passed, 514 s
+         fail slew/func/SS: 38 pins over; worst u_cipher.g_entry[15].u_block_gate.u_icg_clone_7/SE
+           0.3595 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 520 s
+   FAIL  routing      4 of 6 items passed, 2036 s
+         fail shorts: 1 shorts: _06396_ to _07061_ on M2 at 71.577 42.309 um
+   SIGNOFF FAIL gcm_lane (not signed off): 24 passed; failed: routing, lvs, electrical
+
++----------------------------+-------------------+--------------------+
+| Figure                     | lane-16           | lane-16b           |
++============================+===================+====================+
+| Hold at FF (sign-off)      | -1.7 ps, 3 paths  | +1.8 ps            |
++----------------------------+-------------------+--------------------+
+| Setup at SS (sign-off)     | +20.4 ps          | +20.4 ps           |
++----------------------------+-------------------+--------------------+
+| Shorts (routing)           | 75                | 1                  |
++----------------------------+-------------------+--------------------+
+| Slew pins at SS            | 0 (passed)        | 38                 |
++----------------------------+-------------------+--------------------+
+| ECO route session peak     | 19.1 GB (pruned)  | 45.0 GB            |
++----------------------------+-------------------+--------------------+
+
+- Hold passes with the offset in the input margin.
+- The one short is the route's last violation, between a rerouted net and a held wire that the
+  router saw only as a blockage.
+- The slew pins are the test enables of the cloned block-bank clock gates on the net of ``wire3318``,
+  a BUFx24 that the round could not size further. This time the net was routed again (its driver was
+  resized), and its new wire is longer. The round now splits such a driver (``eco_split_driver``).
+- The held-shape session does not fit beside the rest of a build. The route now runs on the whole
+  routed block from the round's DEF and guides (``runs/engine_signoff.rst``).
