@@ -720,24 +720,32 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
     if {!$failed} {
       break
     }
-    if {$attempt == $attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    # The router's threads can each stop on a pin of their own before it exits.
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set pin}]]
+    if {$attempt == $attempts || ![llength $pins]} {
       error "eco route: $message"
     }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     set released 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $free [$net getName]] ||
-          [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
         continue
       }
-      puts "eco: no access point on $pin, [$net getName] released"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $free [$net getName]] ||
+            [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        puts "eco: no access point on $pin, [$net getName] released"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set free [$net getName] 1
+        incr released
       }
-      dict set free [$net getName] 1
-      incr released
     }
     # A pin whose nets are all released already would stop the next attempt the same way.
     if {!$released} {
