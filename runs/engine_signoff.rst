@@ -568,3 +568,40 @@ nets whose shapes had been removed, mostly on M4 and on layers other than the gu
 leaves its guides and their layers more than the pruning allowed for, so the pruning was taken out
 again, and the route session holds every shape as before. A route of the changed nets on the routed
 database itself, with the other nets' wires in place, is the next thing to measure for the top.
+
+Route of the changed nets on the routed database
+------------------------------------------------
+
+We measured the detailed router on engine-14's routed database with its own wires in place. A test
+session (not part of the flow) put 150 HB1 delay cells at the data pins of flops spread over the
+spine, legalized only them, removed the wires of the 300 nets they touched, ran the global router's
+incremental pass (13 s) and then ``detailed_route`` on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0
+     - 1,643
+     - 30 min 53 s
+   * - 1
+     - 156
+     - 30 min 16 s
+   * - 2
+     - 73
+     - 2 min 9 s
+   * - 3
+     - 25
+     - 2 min 7 s
+   * - 4
+     - 25
+     - 1 min 39 s
+
+The session peaked at 28.9 GB and was killed in iteration 5, after 83 minutes, by the memory guard,
+when the lane's ECO route started beside it. Whether it converged, and how many untouched nets it
+changed, was not measured. The first two iterations each pass over the whole die at about the cost
+of a full route's first iteration, however few nets are bare, so a route of the top's changed nets
+takes about an hour on eight threads. It fits in memory, where the held-shape session did not, and
+the round now routes this way at both levels (``eco_route_session``).

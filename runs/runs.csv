@@ -95,3 +95,4 @@ engine-14,gcm_engine,eco route,,,,,,,,engine_signoff.rst,the route session of th
 lane-16,gcm_lane,route,,,,,0,,,lane_route.rst,lane-14's placement with the lane-16-cts tree; detailed route 4299 s on eight threads (lane-14: 8436 s); 20298 violations after iteration 0 and none after 8
 lane-16,gcm_lane,signoff,20.4,,-1.7,,75,,,lane_signoff.rst,ECO round with pruned held shapes: 231 Vt swaps; sign-off routing 75 shorts and lvs 7 shorts from the pruning (taken out); hold -1.7 ps at FF on 3 input paths; own skew 74.9 ps SS and 57.5 ps FF passes; SIGNOFF FAIL 24 passed (routing lvs slack); setup figure is the round's
 lane-16b,gcm_lane,signoff,20.4,,1.8,,1,,,lane_signoff.rst,round again with every shape held and the port-budget offset in the input hold margin; hold passes; route session 45.0 GB; 1 short left by the route; 38 slew pins on the cloned gates test enable (wire3318 BUFx24); SIGNOFF FAIL 24 passed (routing lvs electrical)
+engine-14,gcm_engine,eco route test,,,,,25,,,engine_signoff.rst,test session: 150 delay cells and 300 bare nets routed on the routed database with its wires in place; iterations 0 and 1 took 31 and 30 min on 8 threads (1643 and 156 violations) then 25 after iteration 4; 28.9 GB; killed in iteration 5 by the memory guard
