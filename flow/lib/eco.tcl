@@ -690,18 +690,8 @@ proc eco_splice_def {base routed nets_file out} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
 # touch. That cell's nets but its clock then lose their wires too, and the route runs again, up to
-# ATTEMPTS times in all. Untouched nets whose wires the router changed are counted.
-proc eco_wire_lengths {block} {
-  set lengths {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      dict set lengths [$net getName] [$wire getLength]
-    }
-  }
-  return $lengths
-}
-
+# ATTEMPTS times in all. Untouched nets whose path length the router changed are counted
+# (scripts/eco_wire_changes.py).
 proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
   set block [ord::get_db_block]
   set free {}
@@ -710,8 +700,7 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
       dict set free $name 1
     }
   }
-  set before [eco_wire_lengths $block]
-  puts "eco: [dict size $free] nets to route, [dict size $before] wired"
+  puts "eco: [dict size $free] nets to route"
 
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -753,14 +742,9 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
     }
   }
 
-  set changed 0
-  dict for {name length} [eco_wire_lengths $block] {
-    if {![dict exists $free $name] && (![dict exists $before $name] || [dict get $before $name] != $length)} {
-      incr changed
-    }
-  }
-  puts "eco: [dict size $free] nets routed, $changed other nets changed their wires"
+  puts "eco: [dict size $free] nets routed"
   write_def ${prefix}_merged.def
+  puts [exec python3 scripts/eco_wire_changes.py $prefix.def ${prefix}_merged.def $prefix.nets]
 }
 
 # The merged DEF, read by the level script, becomes the round's database. Every signal net must have
