@@ -244,46 +244,80 @@ proc branch_arrivals {} {
 }
 
 # Moves each sink pin of sinks, given as {iterm internal_ps ...}, to the buffered net of the same tree
-# within DISTANCE um whose driver arrives nearest to TARGET less the sink's own internal delay. Used for
-# clock gates, whose internal delay is their branch, and for hardened blocks, whose internal delay is
-# their insertion delay. A sink moves only within its own tree, whose top may be a net named in TOPS.
-# The propagated clock must be set and parasitics estimated.
-proc retap_clock_sinks {sinks target distance {tops {}}} {
+# whose arrival at the sink comes nearest to TARGET less the sink's own internal delay. Used for clock
+# gates, whose internal delay is their branch. A sink moves only within its own tree, whose top may be a
+# net named in TOPS. Nets whose driver lies within DISTANCE um count, the nets one buffer below the top
+# at any distance, and the top net itself within 30 um, since a long wire on it delays its whole tree.
+# A net's arrival at the sink is read from its nearest pin plus WIRE_PS a micron, because a gate 100 um
+# from its driver saw up to 46 ps of wire that the driver's arrival does not show. Returns {iterm
+# {predicted_ps wanted_ps top_ps} ...} for every sink, where top_ps is the top driver's arrival plus
+# WIRE_PS a micron to the sink. The propagated clock must be set and parasitics estimated.
+proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
   set block [ord::get_db_block]
-  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $dbu}]
   set drivers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [string match macro_clock_buffer* [$driver getName]]} {
+      continue
+    }
+    set root [tree_root $net $tops]
+    set depth 0
+    for {set above $net} {$above ne $root} {incr depth} {
+      set above [[[net_driver $above] findITerm A] getNet]
+    }
+    set output [$driver findITerm Y]
+    lassign [$output getAvgXY] found x y
+    set points [list [list $x $y [late_arrival $output]]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set inst [$iterm getInst]
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        lappend drivers [list {*}[$inst getLocation] $arrival $net [tree_root $net $tops]]
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y [late_arrival $iterm]]
       }
     }
+    lappend drivers [list {*}[$driver getLocation] $net $root $depth $points]
   }
 
   set moved 0
+  set result {}
   dict for {iterm internal} $sinks {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set wanted [expr {$target - $internal}]
     set now [get_property $pin arrival_max_rise]
-    set root [tree_root [$iterm getNet] $tops]
+    set current [$iterm getNet]
+    set root [tree_root $current $tops]
     set best ""
-    set best_error [expr {abs($now - $wanted)}]
+    set best_arrival $now
+    set top_arrival ""
     foreach driver $drivers {
-      lassign $driver driver_x driver_y arrival net driver_root
-      if {$driver_root ne $root || abs($driver_x - $x) + abs($driver_y - $y) > $limit} {
+      lassign $driver driver_x driver_y net driver_root depth points
+      if {$driver_root ne $root} {
         continue
       }
-      set error [expr {abs($arrival - $wanted)}]
-      if {$error + 5.0 < $best_error} {
+      set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$depth == 0} {
+        set top_arrival [expr {[lindex $points 0 2] + $wire_ps * $span / $dbu}]
+      }
+      if {$net eq $current || ($depth > 1 && $span > $limit) || ($depth == 0 && $span > 30 * $dbu)} {
+        continue
+      }
+      set arrival ""
+      foreach point $points {
+        lassign $point point_x point_y point_arrival
+        set reach [expr {$point_arrival + $wire_ps * (abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
+        if {$arrival eq "" || $reach < $arrival} {
+          set arrival $reach
+        }
+      }
+      if {abs($arrival - $wanted) + 3.0 < abs($best_arrival - $wanted)} {
         set best $net
-        set best_error $error
         set best_arrival $arrival
       }
     }
@@ -293,8 +327,10 @@ proc retap_clock_sinks {sinks target distance {tops {}}} {
       incr moved
       puts [format "clock retap: %s from %.1f to %.1f ps for %.1f ps" [get_full_name $pin] $now $best_arrival $wanted]
     }
+    dict set result $iterm [list $best_arrival $wanted $top_arrival]
   }
   puts "clock retap: $moved of [dict size $sinks] sinks moved"
+  return $result
 }
 
 # Puts a buffer of BUFFER_CELL with its middle at X, Y (um) between the driver of NET and the given
