@@ -2,11 +2,13 @@
 # Moves each clock gate of clk to the net whose arrival brings its flops nearest the mean of the
 # ungated flops, with parasitics estimated by ESTIMATE (-placement or -global_routing). A gate stays
 # inside the local tree of its own tap, so TOPS names the tap nets, and the trunk above them is never
-# touched. Drivers up to 150 um away count, and the nets of the tap's first buffers at any distance.
-# Where no net comes within 8 ps, the gate gets a buffer of its own (FEED_CELL) beside the tap buffer,
-# whose delay is taken as FEED_PS until feeds have been built and measured. Every move is checked on new estimates and undone where the branch came out further
-# from the mean than before. On the global routes the moved nets are routed incrementally before each
-# estimate, which needs every net routed. The lanes' clk pins stay on their legs.
+# touched. Only nets whose driver lies within 40 um count. On engine-17-cts-a, gates hung far out on
+# the tap's first-level nets loaded the ungated tree below them, which then came up to 30 ps late.
+# Where no such net comes within 8 ps, the gate gets a buffer of its own (FEED_CELL) at the tap, fed
+# from the tap net or from a first-level net there, whose delay is taken as FEED_PS until feeds have
+# been built and measured. Every move is checked on new estimates and undone where the branch came out
+# further from the mean than before. On the global routes the moved nets are routed incrementally
+# before each estimate, which needs every net routed. The lanes' clk pins stay on their legs.
 proc balance_branches {estimate tops {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 20.0}} {
   set block [ord::get_db_block]
   foreach pass {1 2 3} {
@@ -48,26 +50,41 @@ proc balance_branches {estimate tops {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 20.0
     if {$estimate eq "-global_routing"} {
       global_route -start_incremental
     }
-    set reach [retap_clock_sinks $sinks $target 150 $tops]
+    set reach [retap_clock_sinks $sinks $target 40 $tops]
 
     # OWN FEED BUFFERS
     set fed 0
     dict for {iterm figures} $reach {
-      lassign $figures arrival wanted top_arrival
+      lassign $figures arrival wanted
       set error [expr {abs($arrival - $wanted)}]
-      if {$error <= 8.0 || $top_arrival eq "" || abs($top_arrival + $feed_ps - $wanted) + 3.0 >= $error} {
+      if {$error <= 8.0} {
+        continue
+      }
+      set tap [tree_root [$iterm getNet] $tops]
+      set tap_driver [net_driver $tap]
+      lassign [[$tap_driver findITerm Y] getAvgXY] found tap_x tap_y
+      lassign [$iterm getAvgXY] found x y
+      set wire [expr {0.35 * [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]
+      set best ""
+      foreach source [feed_sources $tap] {
+        lassign $source net source_arrival
+        set reach_ps [expr {$source_arrival + $feed_ps + $wire}]
+        if {$best eq "" || abs($reach_ps - $wanted) < abs([lindex $best 1] - $wanted)} {
+          set best [list $net $reach_ps]
+        }
+      }
+      if {abs([lindex $best 1] - $wanted) + 3.0 >= $error} {
         continue
       }
       set name clock_feed_[incr ::clock_feed_index]
       while {[$block findInst $name] ne "NULL"} {
         set name clock_feed_[incr ::clock_feed_index]
       }
-      set tap [tree_root [$iterm getNet] $tops]
-      lassign [[[net_driver $tap] findITerm Y] getAvgXY] found x y
-      insert_clock_buffer $tap [list $iterm] $feed_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      insert_clock_buffer [lindex $best 0] [list $iterm] $feed_cell $name [ord::dbu_to_microns $tap_x] \
+        [ord::dbu_to_microns $tap_y]
       incr fed
-      puts [format "clock feed: %s on %s, %.1f ps for %.1f ps" [[$iterm getInst] getName] $name \
-        [expr {$top_arrival + $feed_ps}] $wanted]
+      puts [format "clock feed: %s on %s from %s, %.1f ps for %.1f ps" [[$iterm getInst] getName] $name \
+        [[lindex $best 0] getName] [lindex $best 1] $wanted]
     }
     puts "clock feed: $fed buffers added"
     if {$estimate eq "-global_routing"} {
@@ -112,6 +129,28 @@ proc balance_branches {estimate tops {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 20.0
 }
 set clock_feed_index 0
 
+# Nets that can feed a gate's own buffer at its tap: the tap net, and the nets of the buffers that
+# stand at the tap buffer, as {{net arrival_ps} ...}.
+proc feed_sources {tap} {
+  set driver [net_driver $tap]
+  set output [$driver findITerm Y]
+  lassign [$output getAvgXY] found tap_x tap_y
+  set sources [list [list $tap [late_arrival $output]]]
+  foreach iterm [$tap getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match clock_feed_* [$inst getName]]} {
+      continue
+    }
+    set load_output [$inst findITerm Y]
+    lassign [$load_output getAvgXY] found x y
+    if {abs($x - $tap_x) + abs($y - $tap_y) <= [ord::microns_to_dbu 10.0]} {
+      lappend sources [list [$load_output getNet] [late_arrival $load_output]]
+    }
+  }
+  return $sources
+}
+
 # The tap net above a clock pin, through buffers and clock gates, or nothing outside the taps' trees.
 proc tap_of {iterm tops} {
   set net [$iterm getNet]
@@ -136,15 +175,81 @@ proc late_arrival {iterm} {
 # TAP LEVELS
 # A gated branch carries its clock gate and a tree of its own, and the taps' trees differ in size, so a
 # tap's ungated flops can arrive well ahead of the gated branches. Each clk tap gets stages of
-# BUFFER_CELL between its net and its ungated tree until its ungated flops reach the mean of the gated
-# flops, at most four a tap. Aimed at the latest gated branch instead, the taps were lifted as far as
-# the worst gate, and the gates balanced to that had no earlier net left.
+# BUFFER_CELL between its net and its ungated tree while they bring its ungated flops nearer the mean
+# of the gated flops, at most four a tap. A stage that overshoots further than the tap stood before is
+# taken out again, because a stage cost 30 to 50 ps on engine-17-cts-a against STAGE_PS assumed.
+# Aimed at the latest gated branch instead, the taps were lifted as far as the worst gate.
 proc level_taps {estimate tops buffer_cell stage_ps} {
   set block [ord::get_db_block]
+  lassign [tap_means $tops] ungated level
+  set open [dict keys $ungated]
+  for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
+    set added {}
+    foreach tap $open {
+      set mean [dict get $ungated $tap]
+      if {$level - $mean < $stage_ps / 2} {
+        continue
+      }
+      set net [$block findNet $tap]
+      lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]] &&
+            ![regexp {^(macro_clock_buffer|clock_feed_)} [$inst getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set name clock_level_[incr ::tap_level_index]
+      while {[$block findInst $name] ne "NULL"} {
+        set name clock_level_[incr ::tap_level_index]
+      }
+      insert_clock_buffer $net $loads $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      dict set added $tap $name
+    }
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
+    }
+    estimate_parasitics $estimate
+    if {![dict size $added]} {
+      break
+    }
+
+    lassign [tap_means $tops] now
+    set removed 0
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
+    dict for {tap name} $added {
+      set before [dict get $ungated $tap]
+      set after [dict get $now $tap]
+      puts [format "tap level %s: ungated mean %.1f to %.1f ps against %.1f ps, round %d" $tap $before $after $level $round]
+      if {abs($after - $level) >= abs($before - $level)} {
+        remove_clock_buffer [$block findInst $name]
+        set open [lsearch -all -inline -not -exact $open $tap]
+        incr removed
+        puts "tap level $tap: stage $name taken out"
+      }
+    }
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
+    }
+    if {$removed} {
+      estimate_parasitics $estimate
+    }
+    lassign [tap_means $tops] ungated level
+  }
+}
+
+# Mean late arrival of each clk tap's ungated flops, and of every gated clk flop, as {{tap ps ...} ps}.
+proc tap_means {tops} {
   set ungated {}
   set gated_sum 0.0
   set gated_count 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
@@ -164,38 +269,9 @@ proc level_taps {estimate tops buffer_cell stage_ps} {
       incr gated_count
     }
   }
-  set level [expr {$gated_sum / max(1, $gated_count)}]
   dict for {tap arrivals} $ungated {
     dict set ungated $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
-
-  if {$estimate eq "-global_routing"} {
-    global_route -start_incremental
-  }
-  dict for {tap mean} $ungated {
-    set stages [expr {min(4, max(0, round(($level - $mean) / $stage_ps)))}]
-    puts [format "tap level %s: ungated mean %.1f ps against %.1f ps, %d stages" $tap $mean $level $stages]
-    set net [$block findNet $tap]
-    lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
-    for {set index 1} {$index <= $stages} {incr index} {
-      set loads {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]] &&
-            ![regexp {^(macro_clock_buffer|clock_feed_)} [$inst getName]]} {
-          lappend loads $iterm
-        }
-      }
-      set name clock_level_[incr ::tap_level_index]
-      while {[$block findInst $name] ne "NULL"} {
-        set name clock_level_[incr ::tap_level_index]
-      }
-      set net [insert_clock_buffer $net $loads $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    }
-  }
-  if {$estimate eq "-global_routing"} {
-    global_route -end_incremental -allow_congestion
-  }
-  estimate_parasitics $estimate
+  return [list $ungated [expr {$gated_sum / max(1, $gated_count)}]]
 }
 set tap_level_index 0

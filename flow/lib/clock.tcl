@@ -245,13 +245,13 @@ proc branch_arrivals {} {
 
 # Moves each sink pin of sinks, given as {iterm internal_ps ...}, to the buffered net of the same tree
 # whose arrival at the sink comes nearest to TARGET less the sink's own internal delay. Used for clock
-# gates, whose internal delay is their branch. A sink moves only within its own tree, whose top may be a
-# net named in TOPS. Nets whose driver lies within DISTANCE um count, the nets one buffer below the top
-# at any distance, and the top net itself within 30 um, since a long wire on it delays its whole tree.
-# A net's arrival at the sink is read from its nearest pin plus WIRE_PS a micron, because a gate 100 um
-# from its driver saw up to 46 ps of wire that the driver's arrival does not show. Returns {iterm
-# {predicted_ps wanted_ps top_ps} ...} for every sink, where top_ps is the top driver's arrival plus
-# WIRE_PS a micron to the sink. The propagated clock must be set and parasitics estimated.
+# gates, whose internal delay is their branch, and for leaf buffers. A sink moves only within its own
+# tree, whose top may be a net named in TOPS, onto a net whose driver lies within DISTANCE um, and onto
+# the top net only within 30 um, since a long wire there delays the whole tree. A net's arrival at the
+# sink is read from its nearest pin plus WIRE_PS a micron, because a gate 100 um from its driver saw up
+# to 46 ps of wire that the driver's arrival does not show. Feed buffers' nets are left to their own
+# gates. Returns {iterm {predicted_ps wanted_ps} ...} for every sink. The propagated clock must be set
+# and parasitics estimated.
 proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -263,7 +263,7 @@ proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
     }
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
-        [string match macro_clock_buffer* [$driver getName]]} {
+        [regexp {^(macro_clock_buffer|clock_feed_)} [$driver getName]]} {
       continue
     }
     set root [tree_root $net $tops]
@@ -280,7 +280,7 @@ proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
         lappend points [list $x $y [late_arrival $iterm]]
       }
     }
-    lappend drivers [list {*}[$driver getLocation] $net $root $depth $points]
+    lappend drivers [list {*}[$driver getLocation] $net $root $depth $points $driver]
   }
 
   set moved 0
@@ -295,17 +295,13 @@ proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
     set root [tree_root $current $tops]
     set best ""
     set best_arrival $now
-    set top_arrival ""
     foreach driver $drivers {
-      lassign $driver driver_x driver_y net driver_root depth points
-      if {$driver_root ne $root} {
+      lassign $driver driver_x driver_y net driver_root depth points driver_inst
+      if {$driver_root ne $root || $driver_inst eq $inst} {
         continue
       }
       set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$depth == 0} {
-        set top_arrival [expr {[lindex $points 0 2] + $wire_ps * $span / $dbu}]
-      }
-      if {$net eq $current || ($depth > 1 && $span > $limit) || ($depth == 0 && $span > 30 * $dbu)} {
+      if {$net eq $current || $span > $limit || ($depth == 0 && $span > 30 * $dbu)} {
         continue
       }
       set arrival ""
@@ -327,7 +323,7 @@ proc retap_clock_sinks {sinks target distance {tops {}} {wire_ps 0.35}} {
       incr moved
       puts [format "clock retap: %s from %.1f to %.1f ps for %.1f ps" [get_full_name $pin] $now $best_arrival $wanted]
     }
-    dict set result $iterm [list $best_arrival $wanted $top_arrival]
+    dict set result $iterm [list $best_arrival $wanted]
   }
   puts "clock retap: $moved of [dict size $sinks] sinks moved"
   return $result
