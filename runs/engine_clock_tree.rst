@@ -466,3 +466,180 @@ arrival here) the skew about 115 ps, so 100 ps also needs the macros' advance cu
 These are sums on the table, not runs. Not checked: the script on ``groute.odb``
 (global-route estimates), any of the changes above in a run, and the lane's own share of the skew
 through the hierarchy.
+
+Gate balance, feeds and leaf tails at the tree stage (runs engine-17-cts)
+-------------------------------------------------------------------------
+
+The ranked changes above were taken one at a time on engine-16-gr's placement and lane-16-cts views,
+each through ``make build/gcm_engine/cts.odb`` with the upstream databases held (``-o``), and judged
+at the tree stage only: ``scripts/clock_spread.tcl`` on ``cts_tree.odb`` (the same figures as on
+``cts.odb``, since the repairs after it move no clock pin), ``scripts/clock_skew.tcl`` on ``cts.odb``
+at SS and FF, and the hold cells counted in ``cts.odb`` by name (``hold*`` from hold repair,
+``input_hold*`` from the input sizing). Flop spread is the late range of the 10,576 ``clk`` flops,
+and the macro lead is their mean less the earliest macro clock pin. No global or detailed route was
+run.
+
+What the first run showed (engine-17-cts-a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old balance compared the driver's arrival with the arrival a gate wanted and never saw the wire
+to the gate. ``g_job[3]``'s job gate sat on the west row tap's first-level net 115 um from its
+driver, which arrived at 361.6 ps, while the gate's clock pin read 407.7 ps. In a trial session the
+same gate on the tap net read 342.9 ps at the pin (branch 14 ps early) and on the first-level net
+368.0 ps (10 ps late). A net's arrival at a gate is now read from the net's nearest pin plus 0.35 ps
+a micron, and a gate that no net brings within 8 ps gets a buffer of its own at its tap.
+
+Run a offered every gate the tap's first-level nets at any distance and levelled the taps to the
+flop-weighted mean of the gated flops. It came out worse than engine-16-gr (table). Run b stepped the
+level stages one at a time on measured means, on the guess that a stage cost far more than the 22 ps
+assumed. It gave the same tree to the last figure, and the log showed why: each stage cost 23.4 to
+24.3 ps as assumed. The lift came later, in the second balance, where gates hung on the first-level
+nets 100 um and more from the tap loaded the ungated trees below those nets:
+
+.. code-block:: text
+
+   tap level clock_tap_west_row_net: ungated mean 509.3 to 532.9 ps against 530.1 ps, round 1
+   clock_tap_west_row  free  354 flops  late 544.5 / 559.3 / 588.2 ps   (after the second balance)
+
+Run b was stopped during its repairs, since its tree equalled run a's. Several gates had also joined
+another gate's feed buffer (fanout 2 and 3 on ``clock_feed_*``).
+
+Run c restricts a gate to nets whose driver lies within 40 um (the tap net within 30 um), keeps each
+feed buffer to its own gate, and feeds a far gate from the tap net or from a first-level net at the
+tap, whichever comes nearer. Its feeds measured 22 to 28 ps plus the wire allowed for.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - engine-16-gr
+     - engine-17-cts-a
+     - engine-17-cts-c
+   * - ``clk`` skew, SS / FF (ps)
+     - 154.7 / 105.5
+     - 160.1 / 98.3
+     - 134.3 / 86.1
+   * - Flop late range (ps)
+     - 85.1 (482.6 to 567.7)
+     - 96.8 (491.4 to 588.2)
+     - 60.2 (501.4 to 561.6)
+   * - Branch means, gated and free (ps)
+     - 501.5 to 565.1
+     - 505.2 to 559.3
+     - 509.8 to 552.6
+   * - Macro lead on the flops' mean (ps)
+     - 58.5
+     - 46.2
+     - 43.3
+   * - ``axil_clk`` skew, SS / FF (ps)
+     - 99.0 / 66.5
+     - 99.0 / 66.5
+     - 99.0 / 66.5
+   * - Feed buffers, level stages
+     - 0, 6
+     - 6, 6
+     - 29, 6
+   * - Hold cells, input delay cells
+     - 1,225, 400
+     - 1,118, 405
+     - 1,066, 405
+   * - Setup / hold after the stage (ps)
+     - 
+     - +0.2 / +4.5
+     - +0.2 / +3.4
+   * - Stage time, peak memory
+     - 
+     - 1,492 s, 1.9 GB (3 threads)
+     - 1,675 s, 1.9 GB (2 threads)
+
+The hold repair's own message counts fewer cells than the database holds (``Inserted 301 hold
+buffers`` in run c), so the table gives the count by name. The remaining top of run c's spread is
+the west row's far gates and the job trees' own tails:
+
+.. code-block:: text
+
+   clock_tap_west_row    u_dispatch.g_job\[3\].u_job_gate.u_icg  260  540.3  561.6  552.6  21.3
+   clock_tap_west_upper  u_dispatch.g_job\[1\].u_job_gate.u_icg  260  501.4  547.8  539.2  46.4
+   clock_tap_axil        free                                    453  510.5  550.9  534.2  40.4
+
+``g_job[3]``'s gates lie 115 to 130 um from the west row tap, so a feed at the tap brings them no
+earlier than the tap plus the feed and about 40 ps of wire, which is still about 20 ps late.
+
+Leaf tails and macro lead: tried, not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf retap (second ranked change) was tried only in scratch sessions on engine-16-gr's tree,
+balanced again by run c's procedures, never through the make target. Each leaf buffer whose flops lay more than 10 ps from their branch mean (99
+of 1,280) was moved to the net of its branch that came nearest by the same reading as the gates. All
+moves were worked out from the arrivals before any of them, and twelve leaf buffers of the west upper
+tap went to one net, which then came late. The flop late range fell from 64.9 to 60.2 ps, but the
+latest flop rose from 543.6 to 547.5 ps, and with a macro at the early end the skew rose from 131.8
+to 135.8 ps in that session. With one moved sink a net, the second pass did not finish: two leaf
+buffers can each go onto the other's net in one pass and close a loop in the tree, which the walk up
+the tree then never leaves. That is not fixed, so neither the retap nor ``-balance_levels`` is in the
+flow, and the second change has no run.
+
+The macro bound (third change) ran as engine-17-cts-e on run c's scripts, without the leaf retap
+and beside run c rather than after it, with the make target's command line in a folder of its own
+(one thread), with the macros clocked after the branch balance and every net rejected that put a
+macro more than 5 ps ahead of its target. It made the lead worse (``cts_tree.odb``, SS):
+
+.. code-block:: text
+
+   clk: 10583 sinks, late 454.1 to 579.7 ps, earliest early 401.2 ps, late range 125.6 ps, skew 178.5 ps
+   clock_tap_west_upper   macros   3   454.1   579.7   496.8   125.6   4.3   2-5
+
+.. code-block:: text
+
+   macro clock: u_keys.u_hash.u_macro on clock_level_3_net through macro_clock_buffer_0, driver arrival 222.0 ps for a target of 226.1 ps
+   macro clock: u_keys.u_key_low.u_macro on clknet_3_0_0_clock_tap_west_upper_net_regs through macro_clock_buffer_2, driver arrival 280.7 ps for a target of 226.1 ps
+
+``advance_macro_clocks`` aims at the flops' early mean in a session with both corners loaded, so
+its arrivals are the fast corner's, and it reads them at the driver, not at the macro. After the
+balance, the nearest net on target for the hash and high key macros was a level stage at the tap,
+which is on target at FF at the driver but 80 ps ahead of the flops at SS once its long wire is
+counted. The low key macro at the west end again found only late leaf nets within 60 um, and came
+45 ps after the flops' mean. The change was therefore not kept. The lead needs a target read at the
+slow corner at the macro's pin, and a feed of its own for the west key macro, like a far gate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - engine-17-cts-c
+     - engine-17-cts-e
+   * - ``clk`` skew (ps)
+     - 134.3
+     - 178.5
+   * - Flop late range (ps)
+     - 60.2
+     - 67.7
+   * - Macros, late arrival (ps)
+     - 484.5 to 544.8
+     - 454.1 to 579.7
+   * - Macro lead on the flops' mean (ps)
+     - 43.3
+     - 80.4
+   * - ``clk`` skew at FF, ``cts.odb`` (ps)
+     - 86.1
+     - 106.0
+   * - Hold cells, input delay cells
+     - 1,066, 405
+     - 914, 405
+   * - Setup / hold after the stage (ps)
+     - +0.2 / +3.4
+     - +0.6 / +3.5
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The leaf retap and ``-balance_levels`` (above), and the macro target at the slow corner.
+* The top's skew through the hierarchy by flat timing. Run c's 134.3 ps at SS is the top's own
+  skew, 34 ps over the 100 ps limit, of which about 55 ps are the derates on 530 ps of insertion.
+* Global route, detailed route and sign-off on any of these trees. ``global_route.tcl`` calls the
+  changed ``balance_branches`` and ``level_taps`` too, and was not run with them.
+* The lane's tree stage, which shares ``flow/lib/clock.tcl``. ``retap_clock_sinks`` is used only by
+  the top, and ``advance_macro_clocks`` was left as it was.

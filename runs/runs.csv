@@ -94,3 +94,7 @@ engine-14,gcm_engine,eco,-48.9,,-15.8,,,,,engine_signoff.rst,repair steps only: 
 engine-14,gcm_engine,eco route,,,,,,,,engine_signoff.rst,the route session of the 180 nets run alone on 6 threads grew to 43 GB in 16 minutes in its first iteration (2959050 held blockage shapes) and was stopped; not routed
 lane-16,gcm_lane,route,,,,,0,,,lane_route.rst,lane-14's placement with the lane-16-cts tree; detailed route 4299 s on eight threads (lane-14: 8436 s); 20298 violations after iteration 0 and none after 8
 lane-16,gcm_lane,signoff,20.4,,-1.7,,75,,,lane_signoff.rst,ECO round with pruned held shapes: 231 Vt swaps; sign-off routing 75 shorts and lvs 7 shorts from the pruning (taken out); hold -1.7 ps at FF on 3 input paths; own skew 74.9 ps SS and 57.5 ps FF passes; SIGNOFF FAIL 24 passed (routing lvs slack); setup figure is the round's
+engine-17-cts-a,gcm_engine,cts,0.2,0.0,4.5,,,7685,48462,engine_clock_tree.rst,gates read at the pin and offered the tap's first-level nets at any distance; top clk skew 160.1 ps SS and 98.3 ps FF against 154.7 and 105.5 (engine-16-gr); far gates loaded the ungated trees; 1118 hold cells
+engine-17-cts-b,gcm_engine,cts,,,,,,,,engine_clock_tree.rst,level stages stepped on measured means: tree equal to run a (stages 23.4 to 24.3 ps as assumed); stopped during its repairs
+engine-17-cts-c,gcm_engine,cts,0.2,0.0,3.4,,,7685,48432,engine_clock_tree.rst,gates within 40 um and own feed buffers at the tap; top clk skew 134.3 ps SS and 86.1 ps FF; flop late range 60.2 ps (85.1); macro lead 43.3 ps; 1066 hold cells and 405 input delay cells
+engine-17-cts-e,gcm_engine,cts,0.6,0.0,3.5,,,7673,48284,engine_clock_tree.rst,run c with the macros clocked after the balance and their lead bounded to 5 ps: worse, top clk skew 178.5 ps SS and 106.0 ps FF and macro lead 80.4 ps; 914 hold cells; not kept
