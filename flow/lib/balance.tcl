@@ -176,9 +176,10 @@ proc late_arrival {iterm} {
 # A gated branch carries its clock gate and a tree of its own, and the taps' trees differ in size, so a
 # tap's ungated flops can arrive well ahead of the gated branches. Each clk tap gets stages of
 # BUFFER_CELL between its net and its ungated tree while they bring its ungated flops nearer the mean
-# of the gated flops, at most four a tap. A stage that overshoots further than the tap stood before is
-# taken out again, because a stage cost 30 to 50 ps on engine-17-cts-a against STAGE_PS assumed.
-# Aimed at the latest gated branch instead, the taps were lifted as far as the worst gate.
+# of the gated flops, at most four a tap, and none where that mean is less than half of STAGE_PS
+# away. Each stage is judged on new estimates, and one that leaves the tap further from that mean
+# than before is taken out again. Aimed at the latest gated branch instead, the taps were lifted as far
+# as the worst gate.
 proc level_taps {estimate tops buffer_cell stage_ps} {
   set block [ord::get_db_block]
   lassign [tap_means $tops] ungated level

@@ -245,7 +245,7 @@ proc branch_arrivals {} {
 
 # Moves each sink pin of sinks, given as {iterm internal_ps ...}, to the buffered net of the same tree
 # whose arrival at the sink comes nearest to TARGET less the sink's own internal delay. Used for clock
-# gates, whose internal delay is their branch, and for leaf buffers. A sink moves only within its own
+# gates, whose internal delay is their branch. A sink moves only within its own
 # tree, whose top may be a net named in TOPS, onto a net whose driver lies within DISTANCE um, and onto
 # the top net only within 30 um, since a long wire there delays the whole tree. A net's arrival at the
 # sink is read from its nearest pin plus WIRE_PS a micron, because a gate 100 um from its driver saw up
