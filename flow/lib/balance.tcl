@@ -1,31 +1,154 @@
 # Branch balance of a clock tree, used after the tree is built and again on the global routes.
 # Moves each clock gate of clk to the net whose arrival brings its flops nearest the mean of the
-# ungated flops, in two passes, with parasitics estimated by ESTIMATE (-placement or -global_routing).
-# A gate stays inside the local tree of its own tap, so TOPS names the tap nets, and the trunk above
-# them is never touched. A tap's tree spans up to 120 um, and within the 60 um of the lane's trees a
-# gate far from its tap found only late leaf nets, so drivers up to 150 um away count. On the global
-# routes the moved nets are routed incrementally before each estimate, which needs every net routed.
-# The lanes' clk pins stay on their legs.
-proc balance_branches {estimate tops} {
-  foreach pass {1 2} {
+# ungated flops, with parasitics estimated by ESTIMATE (-placement or -global_routing). A gate stays
+# inside the local tree of its own tap, so TOPS names the tap nets, and the trunk above them is never
+# touched. Only nets whose driver lies within 40 um count. On engine-17-cts-a, gates hung far out on
+# the tap's first-level nets loaded the ungated tree below them, which then came up to 30 ps late.
+# Where no such net comes within 8 ps, the gate gets a buffer of its own (FEED_CELL) at the tap, fed
+# from the tap net or from a first-level net there, whose delay is taken as FEED_PS until feeds have
+# been built and measured. Every move is checked on new estimates and undone where the branch came out
+# further from the mean than before. On the global routes the moved nets are routed incrementally
+# before each estimate, which needs every net routed. The lanes' clk pins stay on their legs.
+proc balance_branches {estimate tops {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 20.0}} {
+  set block [ord::get_db_block]
+  foreach pass {1 2 3} {
     set means [branch_arrivals]
     set target [dict get $means clk]
     set sinks {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    set before {}
+    foreach inst [$block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "clk"} {
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        dict set sinks [$inst findITerm CLK] [expr {[dict get $means [$inst getName]] - $arrival}]
+        set iterm [$inst findITerm CLK]
+        set arrival [late_arrival $iterm]
+        dict set sinks $iterm [expr {[dict get $means [$inst getName]] - $arrival}]
+        dict set before $iterm [list [$iterm getNet] [expr {abs([dict get $means [$inst getName]] - $target)}]]
       }
     }
+
+    # A feed buffer's delay is taken from the feeds already built, as their gates' arrival less the
+    # tap's arrival and the wire allowed for.
+    set residuals {}
+    foreach inst [$block getInsts] {
+      if {[string match clock_feed_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        set tap [[$inst findITerm A] getNet]
+        lassign [[[net_driver $tap] findITerm Y] getAvgXY] found tap_x tap_y
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set span [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+            lappend residuals [expr {[late_arrival $iterm] - [late_arrival [[net_driver $tap] findITerm Y]] - 0.35 * $span}]
+          }
+        }
+      }
+    }
+    if {[llength $residuals]} {
+      set feed_ps [expr {[tcl::mathop::+ {*}$residuals] / [llength $residuals]}]
+    }
+    puts [format "clock feed: %.1f ps a feed buffer from %d feeds" $feed_ps [llength $residuals]]
+
     if {$estimate eq "-global_routing"} {
       global_route -start_incremental
-      retap_clock_sinks $sinks $target 150 $tops
+    }
+    set reach [retap_clock_sinks $sinks $target 40 $tops]
+
+    # OWN FEED BUFFERS
+    set fed 0
+    dict for {iterm figures} $reach {
+      lassign $figures arrival wanted
+      set error [expr {abs($arrival - $wanted)}]
+      if {$error <= 8.0} {
+        continue
+      }
+      set tap [tree_root [$iterm getNet] $tops]
+      set tap_driver [net_driver $tap]
+      lassign [[$tap_driver findITerm Y] getAvgXY] found tap_x tap_y
+      lassign [$iterm getAvgXY] found x y
+      set wire [expr {0.35 * [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]
+      set best ""
+      foreach source [feed_sources $tap] {
+        lassign $source net source_arrival
+        set reach_ps [expr {$source_arrival + $feed_ps + $wire}]
+        if {$best eq "" || abs($reach_ps - $wanted) < abs([lindex $best 1] - $wanted)} {
+          set best [list $net $reach_ps]
+        }
+      }
+      if {abs([lindex $best 1] - $wanted) + 3.0 >= $error} {
+        continue
+      }
+      set name clock_feed_[incr ::clock_feed_index]
+      while {[$block findInst $name] ne "NULL"} {
+        set name clock_feed_[incr ::clock_feed_index]
+      }
+      insert_clock_buffer [lindex $best 0] [list $iterm] $feed_cell $name [ord::dbu_to_microns $tap_x] \
+        [ord::dbu_to_microns $tap_y]
+      incr fed
+      puts [format "clock feed: %s on %s from %s, %.1f ps for %.1f ps" [[$iterm getInst] getName] $name \
+        [[lindex $best 0] getName] [lindex $best 1] $wanted]
+    }
+    puts "clock feed: $fed buffers added"
+    if {$estimate eq "-global_routing"} {
       global_route -end_incremental -allow_congestion
-    } else {
-      retap_clock_sinks $sinks $target 150 $tops
+    }
+    estimate_parasitics $estimate
+
+    # MOVES UNDONE
+    # Feed buffers that lost their gate are removed only after this, so that a gate can go back to one.
+    set means [branch_arrivals]
+    set target [dict get $means clk]
+    set undone 0
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
+    dict for {iterm entry} $before {
+      lassign $entry net error
+      set name [[$iterm getInst] getName]
+      if {[$iterm getNet] ne $net && abs([dict get $means $name] - $target) > $error + 1.0} {
+        puts [format "clock retap undone: %s at %.1f ps from the mean, %.1f ps before" $name \
+          [expr {[dict get $means $name] - $target}] $error]
+        $iterm disconnect
+        $iterm connect $net
+        incr undone
+      }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match clock_feed_* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+    puts "clock retap: $undone moves undone, $removed feed buffers without a gate removed"
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
     }
     estimate_parasitics $estimate
   }
+}
+set clock_feed_index 0
+
+# Nets that can feed a gate's own buffer at its tap: the tap net, and the nets of the buffers that
+# stand at the tap buffer, as {{net arrival_ps} ...}.
+proc feed_sources {tap} {
+  set driver [net_driver $tap]
+  set output [$driver findITerm Y]
+  lassign [$output getAvgXY] found tap_x tap_y
+  set sources [list [list $tap [late_arrival $output]]]
+  foreach iterm [$tap getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match clock_feed_* [$inst getName]]} {
+      continue
+    }
+    set load_output [$inst findITerm Y]
+    lassign [$load_output getAvgXY] found x y
+    if {abs($x - $tap_x) + abs($y - $tap_y) <= [ord::microns_to_dbu 10.0]} {
+      lappend sources [list [$load_output getNet] [late_arrival $load_output]]
+    }
+  }
+  return $sources
 }
 
 # The tap net above a clock pin, through buffers and clock gates, or nothing outside the taps' trees.
@@ -51,50 +174,33 @@ proc late_arrival {iterm} {
 
 # TAP LEVELS
 # A gated branch carries its clock gate and a tree of its own, and the taps' trees differ in size, so a
-# tap's ungated flops can arrive well ahead of another tap's or of a gated branch. Each clk tap gets
-# stages of BUFFER_CELL between its net and its ungated tree until its ungated flops reach the latest of
-# the taps' ungated means and of the gated branches fed at their tap nets, at most four a tap.
+# tap's ungated flops can arrive well ahead of the gated branches. Each clk tap gets stages of
+# BUFFER_CELL between its net and its ungated tree while they bring its ungated flops nearer the mean
+# of the gated flops, at most four a tap, and none where that mean is less than half of STAGE_PS
+# away. Each stage is judged on new estimates, and one that leaves the tap further from that mean
+# than before is taken out again. Aimed at the latest gated branch instead, the taps were lifted as far
+# as the worst gate.
 proc level_taps {estimate tops buffer_cell stage_ps} {
   set block [ord::get_db_block]
-  set means [branch_arrivals]
-  set ungated {}
-  set level 0.0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [clock_source $clock_pin] ne "clk"} {
-      continue
+  lassign [tap_means $tops] ungated level
+  set open [dict keys $ungated]
+  for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
     }
-    set tap [tap_of $clock_pin $tops]
-    if {$tap eq ""} {
-      continue
-    }
-    if {[string match SDFH* $master] && [lindex [clock_branch $clock_pin] 0] eq ""} {
-      dict lappend ungated $tap [late_arrival $clock_pin]
-    } elseif {[string match ICG* $master] && [dict exists $means [$inst getName]]} {
-      set tap_arrival [late_arrival [[net_driver [$block findNet $tap]] findITerm Y]]
-      set level [expr {max($level, [dict get $means [$inst getName]] - [late_arrival $clock_pin] + $tap_arrival)}]
-    }
-  }
-  dict for {tap arrivals} $ungated {
-    dict set ungated $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set level [expr {max($level, [dict get $ungated $tap])}]
-  }
-
-  if {$estimate eq "-global_routing"} {
-    global_route -start_incremental
-  }
-  dict for {tap mean} $ungated {
-    set stages [expr {min(4, max(0, round(($level - $mean) / $stage_ps)))}]
-    puts [format "tap level %s: ungated mean %.1f ps against %.1f ps, %d stages" $tap $mean $level $stages]
-    set net [$block findNet $tap]
-    lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
-    for {set index 1} {$index <= $stages} {incr index} {
+    set added {}
+    foreach tap $open {
+      set mean [dict get $ungated $tap]
+      if {$level - $mean < $stage_ps / 2} {
+        continue
+      }
+      set net [$block findNet $tap]
+      lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
       set loads {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]] &&
-            ![string match macro_clock_buffer* [$inst getName]]} {
+            ![regexp {^(macro_clock_buffer|clock_feed_)} [$inst getName]]} {
           lappend loads $iterm
         }
       }
@@ -102,12 +208,71 @@ proc level_taps {estimate tops buffer_cell stage_ps} {
       while {[$block findInst $name] ne "NULL"} {
         set name clock_level_[incr ::tap_level_index]
       }
-      set net [insert_clock_buffer $net $loads $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_clock_buffer $net $loads $buffer_cell $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      dict set added $tap $name
+    }
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
+    }
+    estimate_parasitics $estimate
+    if {![dict size $added]} {
+      break
+    }
+
+    lassign [tap_means $tops] now
+    set removed 0
+    if {$estimate eq "-global_routing"} {
+      global_route -start_incremental
+    }
+    dict for {tap name} $added {
+      set before [dict get $ungated $tap]
+      set after [dict get $now $tap]
+      puts [format "tap level %s: ungated mean %.1f to %.1f ps against %.1f ps, round %d" $tap $before $after $level $round]
+      if {abs($after - $level) >= abs($before - $level)} {
+        remove_clock_buffer [$block findInst $name]
+        set open [lsearch -all -inline -not -exact $open $tap]
+        incr removed
+        puts "tap level $tap: stage $name taken out"
+      }
+    }
+    if {$estimate eq "-global_routing"} {
+      global_route -end_incremental -allow_congestion
+    }
+    if {$removed} {
+      estimate_parasitics $estimate
+    }
+    lassign [tap_means $tops] ungated level
+  }
+}
+
+# Mean late arrival of each clk tap's ungated flops, and of every gated clk flop, as {{tap ps ...} ps}.
+proc tap_means {tops} {
+  set ungated {}
+  set gated_sum 0.0
+  set gated_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[clock_source $clock_pin] ne "clk"} {
+      continue
+    }
+    set tap [tap_of $clock_pin $tops]
+    if {$tap eq ""} {
+      continue
+    }
+    set arrival [late_arrival $clock_pin]
+    if {[lindex [clock_branch $clock_pin] 0] eq ""} {
+      dict lappend ungated $tap $arrival
+    } else {
+      set gated_sum [expr {$gated_sum + $arrival}]
+      incr gated_count
     }
   }
-  if {$estimate eq "-global_routing"} {
-    global_route -end_incremental -allow_congestion
+  dict for {tap arrivals} $ungated {
+    dict set ungated $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
-  estimate_parasitics $estimate
+  return [list $ungated [expr {$gated_sum / max(1, $gated_count)}]]
 }
 set tap_level_index 0
