@@ -238,7 +238,7 @@ Bench runs are named by their plusarg.
    * - 44
      - The top's clock insertion, about 550 ps at SS, is set by the lanes' own (about 300 ps) and makes the 5% derates alone worth about 55 ps between any two of the top's taps. The top's skew reads 167.6 ps at SS on placement, and the payload inputs need two HB4 cells for hold at FF, which cost 262 ps of setup at SS (``s_axis_pay_tdata[63]``, -68.1 ps at global route).
      - Serious
-     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. On the lane-16-cts views (engine-16-gr) the top's skew is 154.7 ps at SS at the tree stage: 55.1 ps of derates, 14.5 ps from one macro clocked 58.5 ps ahead of the flops' mean, and 85.1 ps of spread among the flops (``scripts/clock_spread.tcl``). Gated branches sit 20 to 39 ps after the mean (``g_pay[2]``, ``g_load[3]``, ``g_job[3]``), and leaf clusters 60 to 90 um from their parent buffer 20 to 30 ps late. Balancing the branches, moving the late leaves and bounding the macros' lead would give about 115 ps by arithmetic, and 100 ps needs the macros' lead cut to about 20 ps as well. None of it has been run. Open.
+     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. On the lane-16-cts views (engine-16-gr) the top's skew is 154.7 ps at SS at the tree stage: 55.1 ps of derates, 14.5 ps from one macro clocked 58.5 ps ahead of the flops' mean, and 85.1 ps of spread among the flops (``scripts/clock_spread.tcl``). Gated branches sit 20 to 39 ps after the mean (``g_pay[2]``, ``g_load[3]``, ``g_job[3]``), and leaf clusters 60 to 90 um from their parent buffer 20 to 30 ps late. Balancing the branches, moving the late leaves and bounding the macros' lead would give about 115 ps by arithmetic, and 100 ps needs the macros' lead cut to about 20 ps as well. The gate balance now reads each gate's arrival at the gate, moves gates only onto nets within 40 um, and gives a far gate its own feed buffer at its tap: run engine-17-cts-c reads 134.3 ps at SS and 86.1 ps at FF at the tree stage (flop spread 60.2 ps, macro lead 43.3 ps). The leaf retap made a loop in the tree in a scratch session, and bounding the macros' lead by the fast corner's arrival put two macros 80 ps ahead (178.5 ps), so neither is in the flow. About 55 ps of the rest is derate on about 530 ps of insertion. Open.
      - Engine ``slack`` and ``clocks``, ``make check-flat``
    * - 45
      - ``scan_in[8]`` drives 70.9 fF of wire to the first flop of its chain, far from the port, with 483.5 ps of slew in the flow's view at the tree stage. The chain order does not start at the port.
@@ -253,7 +253,7 @@ Bench runs are named by their plusarg.
    * - 47
      - The ECO round's route did not see the wires it was meant to keep. The session marks every other net special, and the router ignores a special net's regular wires, so the 38 rerouted nets crossed held wires: the router reported none, and sign-off's routing and lvs found 28 shorts and spacing faults on lane-14's first ECO layout.
      - Serious
-     - The route session's DEF carries the held nets' wires, vias and patches as routing blockages (``scripts/eco_hold_def.py``). Written as special wiring they stopped the router (signal 11). The route then left 222 violations after its iteration 0 and none after iteration 5.
+     - The route session's DEF carries the held nets' wires, vias and patches as routing blockages (``scripts/eco_hold_def.py``). Written as special wiring they stopped the router (signal 11). The route then left 222 violations after its iteration 0 and none after iteration 5. Superseded by row 53: the round now routes on the whole routed block, where the router sees every other net's wires.
      - Lane ``routing`` and ``lvs`` (run lane-14, second ECO layout)
    * - 48
      - The lane's skew on its routes reads 84.7 ps at SS with sign-off's parasitics (54.0 ps at FF) against 80 ps, on a tree that read 78.7 ps on placement. About 30 ps of it are the 5% derates on about 300 ps of insertion.
@@ -283,5 +283,5 @@ Bench runs are named by their plusarg.
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
      - Serious
-     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. Open.
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. On lane-16b, holding every shape, the route of 82 nets peaked at 45.0 GB and left one short. The round now writes the whole routed block with the global router's guides, and the route session reads both and routes the bare nets among the others' wires. On lane-16c it routed 91 nets (83 changed, 8 released at two pins without an access point, DRT-1231) to no violation at 15.8 GB, in 43 minutes with two stopped attempts, and 13 untouched nets changed their path length. A test on engine-14 (150 delay cells, 300 bare nets) took 31 and 30 minutes for the first two iterations on eight threads at 28.9 GB, then 2 minutes each, and was killed in iteration 5 with 25 violations left. The top's ECO route therefore fits in memory but costs about an hour.
      - Engine ECO round
