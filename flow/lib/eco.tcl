@@ -743,6 +743,9 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
   }
 
   puts "eco: [dict size $free] nets routed"
+  set channel [open $prefix.nets w]
+  puts $channel [join [dict keys $free] \n]
+  close $channel
   write_def ${prefix}_merged.def
   puts [exec python3 scripts/eco_wire_changes.py $prefix.def ${prefix}_merged.def $prefix.nets]
 }
