@@ -416,3 +416,60 @@ result read setup +20.4 ps at SS and hold +2.4 ps at FF in both modes, and 38 to
   resized), and its new wire is longer. The round now splits such a driver (``eco_split_driver``).
 - The held-shape session does not fit beside the rest of a build. The route now runs on the whole
   routed block from the round's DEF and guides (``runs/engine_signoff.rst``).
+
+Run lane-16c: SIGNOFF PASS
+--------------------------
+
+The round ran a third time on lane-16's route (scripts at e193ead), with two changes: a driver at
+its largest size that still leaves pins over a limit is split (``eco_split_driver``), and the changed
+nets are routed on the whole routed block from the round's DEF and the global router's guides.
+
+.. code-block:: text
+
+   eco: wire3318 split, 30 of 60 loads moved to eco_split_0
+   eco: after slew and capacitance setup 20.4 ps (ss), hold 5.5 ps (ff), 0 slew and 0 capacitance pins
+   eco: 83 of 38996 signal nets to route again (0.21%, limit 1.00%)
+
+The router stopped twice on a scan-enable pin of an untouched flop without an access point
+(DRT-1231, ``sv_next_conn[1]`` and ``u_ghash.operand_rest[102]``), and each time the flop's nets were
+released and the route run again. The third attempt left 302, 57, 14 and then no violations. The
+session took 2,564 s on eight threads and peaked at 15.8 GB. Compared by path length between the
+route's input and output DEFs, 6 of the 38,905 other nets changed (two clock nets, ``clk`` and
+``clknet_leaf_15_clk``). The judges read setup +20.4 ps at SS, hold +2.4 ps at FF and no slew pin.
+
+``signoff run signoff/gcm_lane.toml -j 4 --record`` took 2,220 s:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 261 s
+   PASS  electrical   13 of 13 items passed, 1122 s
+   PASS  slack        36 of 36 items passed, 1123 s
+   PASS  routing      6 of 6 items passed, 1278 s
+   SIGNOFF PASS gcm_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on this layout (``make check-skew check-targets-gcm_lane check-reset-gcm_lane
+check-reset-stage-gcm_lane``) pass:
+
++----------------------------------+-------------------+-------------------+
+| Check                            | lane-15           | lane-16c          |
++==================================+===================+===================+
+| Skew at SS (limit 80 ps)         | 84.7 ps           | 74.8 ps           |
++----------------------------------+-------------------+-------------------+
+| Skew at FF (limit 80 ps)         | 54.0 ps           | 57.5 ps           |
++----------------------------------+-------------------+-------------------+
+| Setup at SS                      | +20.0 ps          | +20.4 ps          |
++----------------------------------+-------------------+-------------------+
+| Hold at FF                       | +5.0 ps           | +3.2 ps           |
++----------------------------------+-------------------+-------------------+
+| SLVT share (limit 25%)           |                   | 0.7%              |
++----------------------------------+-------------------+-------------------+
+| scan_out and control outputs     | unknown from      | known, 0 unknown  |
+| after reset (final netlist)      | cycle 3           | samples           |
++----------------------------------+-------------------+-------------------+
+| Power                            | 44.5 mW           | 45.1 mW           |
++----------------------------------+-------------------+-------------------+
+
+Lane-16c is the signed-off lane. Its hold at FF of +3.2 ps is below the 4 to 6 ps by which hold inside
+a lane read worse in flat timing than alone, so flat timing with the top can still miss there. The
+ECO route's two stopped attempts cost about 12 minutes; the round now releases every pin named in one
+attempt.

@@ -26,15 +26,15 @@ gcm_lane,bench_cycles_per_block_aes256,14
 gcm_lane,bench_handoff_cycles,6
 gcm_lane,bench_payload_gbps_aes128,55.51
 gcm_lane,bench_payload_gbps_aes256,39.34
-gcm_lane,cell_area_um2,6573.5
+gcm_lane,cell_area_um2,6501.09
 gcm_lane,core_area_um2,11804
 gcm_lane,die_area_um2,12279.9
 gcm_lane,excepted_endpoints,0
 gcm_lane,exceptions,3
-gcm_lane,hold_slack_ns,0.005044
+gcm_lane,hold_slack_ns,0.003242
 gcm_lane,period_ns,0.909
-gcm_lane,power_mw,44.4823
-gcm_lane,setup_slack_ns,0.020046
+gcm_lane,power_mw,45.1162
+gcm_lane,setup_slack_ns,0.020406
 gcm_lane,synth_cells,35406
-gcm_lane,timed_endpoints,36997
-gcm_lane,wire_length_um,326162
+gcm_lane,timed_endpoints,38281
+gcm_lane,wire_length_um,325244
