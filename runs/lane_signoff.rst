@@ -461,10 +461,10 @@ check-reset-stage-gcm_lane``) pass:
 +----------------------------------+-------------------+-------------------+
 | Hold at FF                       | +5.0 ps           | +3.2 ps           |
 +----------------------------------+-------------------+-------------------+
-| SLVT share (limit 25%)           |                   | 0.7%              |
+| SLVT share (limit 25%)           | not run           | 0.7%              |
 +----------------------------------+-------------------+-------------------+
-| scan_out and control outputs     | unknown from      | known, 0 unknown  |
-| after reset (final netlist)      | cycle 3           | samples           |
+| scan_out and control outputs     | not run           | known, 0 unknown  |
+| after reset (final netlist)      |                   | samples           |
 +----------------------------------+-------------------+-------------------+
 | Power                            | 44.5 mW           | 45.1 mW           |
 +----------------------------------+-------------------+-------------------+
