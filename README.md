@@ -9,9 +9,8 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
-**The design is not signed off.** The lane of run lane-15 (lane-14's rebuild from synthesis, through the corrected
-ECO round) passes its sign-off run: SIGNOFF PASS, 28 checks. Its skew (an own check) is still over the limit, and a
-shallower tree (run lane-16-cts) is not yet routed. The engine's last full sign-off run is that of engine-11b
+**The design is not signed off.** The lane of run lane-16c (the shallower lane tree, routed, through the ECO round)
+passes its sign-off run: SIGNOFF PASS, 27 checks, and its own skew, SLVT and reset checks pass. The engine's last full sign-off run is that of engine-11b
 (engine-11 streamed again with lane-10's layout, SIGNOFF OPEN). The rebuilt engine (run engine-14) routes with no
 violation, and its sign-off before the ECO round (SIGNOFF FAIL, 12 passed) passes routing, LVS, macro access and port
 skew, but its netlist checks and IR did not run because of a naming fault in the trunk, now fixed in the scripts.
@@ -19,8 +18,8 @@ Every failing item is listed in `signoff/pending`. Release 1.0 has not been made
 
 ## Targets and results
 
-Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-15 ran and was
-recorded at 570df15, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
+Each figure names its run (`runs/runs.csv`) and the commit that holds it. The sign-off of lane-16c ran at e193ead and
+its figures were recorded in the commit after it, and that of engine-11b at 56d5dfc (`runs/signoff.csv`). Own checks are the project's
 scripts (`mk/checks.mk`).
 
 | target (requirements) | limit | measured | run, commit |
@@ -31,9 +30,9 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | engine-11b, 56d5dfc |
 | Coverage, lines and branches | 90% | 99.9% and 98.6% | engine-11b, 56d5dfc |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.0 ps, engine -114.3 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
-| Hold at FF | 0 ps | lane +5.0 ps, engine -11.5 ps | lane-15 at 570df15, engine-11b at 56d5dfc |
-| Skew within the lane | 80 ps | 84.7 ps at SS, 54.0 ps at FF (own check, sign-off parasitics); the new tree, routed but not signed off, reads 74.9 and 57.5 ps | lane-15 at 570df15, lane-16 at 97096e0 |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -114.3 ps | lane-16c at e193ead, engine-11b at 56d5dfc |
+| Hold at FF | 0 ps | lane +3.2 ps, engine -11.5 ps | lane-16c at e193ead, engine-11b at 56d5dfc |
+| Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-16c at e193ead |
 | Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
@@ -42,11 +41,11 @@ scripts (`mk/checks.mk`).
 | Lane outline | 1.2:1 at 53%, at most 12,300 um2 | 120.96 x 101.52 um (12,280 um2), 64.2% routed in lane-9, whose placement lane-10 routes | lane-10 at f2e26b5, lane-9 at 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.2%, engine 2.6% (own check) | lane-10 and engine-11, 56d5dfc |
-| Power at virus (for information) | | engine 250.0 mW, lane 44.48 mW | engine-11b, 56d5dfc, and lane-15, 570df15 |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658%, top 2.91% (VSS at `u_lane0`) | lane-15 at 570df15, engine-11b at 56d5dfc |
+| SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-16c at e193ead, engine-11 at 56d5dfc |
+| Power at virus (for information) | | engine 250.0 mW, lane 45.12 mW | engine-11b, 56d5dfc, and lane-16c, e193ead |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 2.91% (VSS at `u_lane0`) | lane-16c at e193ead, engine-11b at 56d5dfc |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (28 passed), engine OPEN (20 passed) | lane-15 at 570df15, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed), engine OPEN (20 passed) | lane-16c at e193ead, engine-11b at 56d5dfc |
 
 ## Status
 
@@ -63,20 +62,19 @@ Closed:
 
 Open, as listed in `signoff/pending`:
 
-- The lane's skew on its routes (84.7 ps at SS against 80 ps) and the skew through the hierarchy: the 5% derates on
-  about 300 ps of lane insertion and 550 ps at the top take about 30 and 55 ps of it (`doc/design_review.rst`, rows 44
-  and 48). The lane's new tree (gates that drive their flops directly under a one-level tree), routed in run lane-16
-  (1 h 12 min on eight threads), passes the skew check at 74.9 ps at SS and 57.5 ps at FF. Lane-16 is not signed off:
-  a trial of the ECO route that held only the shapes near the rerouted nets made 75 shorts and was taken out, and
-  hold misses by 1.7 ps at FF on three inputs (`runs/lane_signoff.rst`).
+- The skew through the hierarchy: the 5% derates on about 250 ps of lane insertion and 530 ps at the top take about
+  25 and 55 ps of it (`doc/design_review.rst`, rows 44 and 48). The top's gate balance of run engine-17-cts-c reads
+  134.3 ps at SS at the tree stage (`runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
+  the 4 to 6 ps that flat timing read worse inside a lane.
 - The engine is not signed off. Engine-14's route (no violation after 13 iterations, 3 h 10 min on eight threads)
   was signed off before its ECO round: routing, LVS, macro access and port skew pass; setup -92.0 ps, hold -15.8 ps
   at FF, 236 slew pins and 18 DRC width markers remain; the netlist checks, power and IR stopped because 48 trunk
   buffers share their names with their nets, and those buffers had no supply (`doc/design_review.rst`, row 52).
-  The ECO round's route was killed for memory beside the sign-off. The top's drop (engine-11b: 2.91%) and the drop
+  The ECO round now routes the changed nets on the whole routed block; on engine-14 a test of 300 bare nets fit in
+  28.9 GB but its first two iterations took an hour (`runs/engine_signoff.rst`). The top's drop (engine-11b: 2.91%) and the drop
   at the clock cells (4.00%) have no newer figure.
 - The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51).
-- Flat timing and `scan_out` after reset on final netlists (the reset check passes on the lane's tree-stage netlist).
+- Flat timing and `scan_out` after reset on the engine's final netlist (the reset check passes on lane-16c's final netlist).
 - Five mutants that no port can show (`runs/function_mutants.rst`).
 
 ## RTL freeze
