@@ -258,8 +258,8 @@ Bench runs are named by their plusarg.
    * - 48
      - The lane's skew on its routes reads 84.7 ps at SS with sign-off's parasitics (54.0 ps at FF) against 80 ps, on a tree that read 78.7 ps on placement. About 30 ps of it are the 5% derates on about 300 ps of insertion.
      - Serious
-     - A shallower tree with less insertion (row 44). A trial with SLVT clock buffers lowered the balance target from 297 to 256 ps but balanced worse (81.8 ps on placement) and was not kept. The tree of run lane-16-cts clones every clock gate to groups of at most 16 flops that it drives directly, puts the ungated flops under leaf buffers at the same depth and builds one tree level from a BUFx24 at the pin: late insertion 218 to 247 ps at SS, skew 65.4 ps at SS and 47.5 ps at FF on placement. Open until it is routed.
-     - ``make check-skew``
+     - A shallower tree with less insertion (row 44). A trial with SLVT clock buffers lowered the balance target from 297 to 256 ps but balanced worse (81.8 ps on placement) and was not kept. The tree of run lane-16-cts clones every clock gate to groups of at most 16 flops that it drives directly, puts the ungated flops under leaf buffers at the same depth and builds one tree level from a BUFx24 at the pin: late insertion 218 to 247 ps at SS, skew 65.4 ps at SS and 47.5 ps at FF on placement. Routed and signed off as run lane-16c: 74.8 ps at SS and 57.5 ps at FF with sign-off's parasitics. Closed.
+     - ``make check-skew`` (run lane-16c)
    * - 49
      - The flow read lane-14's final layout 38 to 46 ps faster than sign-off on the ring write-data paths. Two causes. The round's merged database is read from DEF, and that technology has no via resistance, so the finish's extraction counted every via as a short (+11.2 ps against sign-off's -26.4 ps on the same layout). Inside the round, the tool strips the wires of every net whose cells it changes, put-back changes included, and 181 such nets were extracted as bare pins (+19.9 ps on ``wdata_in[32]``).
      - Serious
