@@ -7,7 +7,8 @@ Ports, registers and reset behaviour are specified in the interface document, an
 
 Every figure below names its run.
 The views are those of runs lane-10 and engine-11b (the database of run engine-11, streamed again with lane-10's layout).
-Neither level is signed off yet, so these figures describe the present build and will change with closure.
+Neither level of this build is signed off, so these figures describe it and will change with closure.
+The lane has since been signed off as run lane-16c (SIGNOFF PASS; setup +20.4 ps at SS, hold +3.2 ps at FF, skew 74.8 ps at SS), but no engine has yet been built on it, so the hand-off stays with the pair above until one is.
 The engine's GDS and database and the lane's GDS, abstract and timing views of this build match the input hashes of engine-11b's sign-off report, so they are the files that run judged.
 
 
