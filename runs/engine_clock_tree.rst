@@ -643,3 +643,36 @@ Not run or not checked
   changed ``balance_branches`` and ``level_taps`` too, and was not run with them.
 * The lane's tree stage, which shares ``flow/lib/clock.tcl``. ``retap_clock_sinks`` is used only by
   the top, and ``advance_macro_clocks`` was left as it was.
+
+Run engine-17-gr: the global route of run c's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run c's ``cts.odb`` went through ``global_route.tcl`` at bd1277b (2,208 s on three threads), which
+balances the gates and levels the taps again on the global routes with the same procedures. Read
+with ``scripts/clock_spread.tcl`` on ``groute.odb`` (placement estimates, as at the tree stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-16-gr, global route
+     - engine-17-gr, global route
+   * - ``clk`` skew at SS (ps)
+     - 141.6
+     - 128.1
+   * - Flop late arrivals (ps)
+     -
+     - 491.9 to 561.6 (range 69.7)
+   * - ``axil_clk`` skew at SS (ps)
+     -
+     - 99.3
+   * - Setup at SS / hold at FF, flow's report (ps)
+     - -57.9 / +5.0
+     - -6.0 / -38.0
+
+The widest branches are the job gates ``u_dispatch.g_job[0]`` and ``g_job[1]`` under
+``clock_tap_west_upper`` (39.8 and 46.4 ps), the free flops of ``clock_tap_west_row`` (43.7 ps) and
+the west upper macros (491.9 to 550.4 ps). The flow's hold figure is one path, ``scan_en`` to
+``pay_data[0]/SE`` through a BUFx4 that hold repair added, which the flow's SDC gives a multicycle
+from ``scan_en``; why the report still times it at the same edge was not looked into. Sign-off holds
+``scan_en`` by case analysis in both modes. No detailed route was run on this tree.
