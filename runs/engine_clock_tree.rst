@@ -673,6 +673,8 @@ with ``scripts/clock_spread.tcl`` on ``groute.odb`` (placement estimates, as at 
 The widest branches are the job gates ``u_dispatch.g_job[0]`` and ``g_job[1]`` under
 ``clock_tap_west_upper`` (39.8 and 46.4 ps), the free flops of ``clock_tap_west_row`` (43.7 ps) and
 the west upper macros (491.9 to 550.4 ps). The flow's hold figure is one path, ``scan_en`` to
-``pay_data[0]/SE`` through a BUFx4 that hold repair added, which the flow's SDC gives a multicycle
-from ``scan_en``; why the report still times it at the same edge was not looked into. Sign-off holds
-``scan_en`` by case analysis in both modes. No detailed route was run on this tree.
+``pay_data[0]/SE`` through a BUFx4 that hold repair added. The flow's multicycle pair from
+``scan_en`` (11 for setup, 10 for hold) keeps the hold check at the launch edge, so the path is timed
+as any input is, and the capture flop's clock arrives 37 ps after the port budget's reference. Hold
+repair left it (RSZ-0064). Sign-off holds ``scan_en`` by case analysis in both modes, so it does not
+time this path. No detailed route was run on this tree.

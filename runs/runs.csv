@@ -101,4 +101,4 @@ engine-17-cts-b,gcm_engine,cts,,,,,,,,engine_clock_tree.rst,level stages stepped
 engine-17-cts-c,gcm_engine,cts,0.2,0.0,3.4,,,7685,48432,engine_clock_tree.rst,gates within 40 um and own feed buffers at the tap; top clk skew 134.3 ps SS and 86.1 ps FF; flop late range 60.2 ps (85.1); macro lead 43.3 ps; 1066 hold cells and 405 input delay cells
 engine-17-cts-e,gcm_engine,cts,0.6,0.0,3.5,,,7673,48284,engine_clock_tree.rst,run c with the macros clocked after the balance and their lead bounded to 5 ps: worse, top clk skew 178.5 ps SS and 106.0 ps FF and macro lead 80.4 ps; 914 hold cells; not kept
 lane-16c,gcm_lane,signoff,20.4,,3.2,,0,6501.1,,lane_signoff.rst,round with the driver split and the route on the whole routed block (2564 s on 8 threads 15.8 GB; 2 attempts stopped by DRT-1231); SIGNOFF PASS 27 passed; own skew 74.8 ps SS 57.5 ps FF; reset X check on the final netlist passes; SLVT 0.7%
-engine-17-gr,gcm_engine,groute,-6.0,,-38.0,0,,7745,48936,engine_clock_tree.rst,global route of engine-17-cts-c on the lane-16-cts views: top clk skew 128.1 ps at SS by clock_spread (engine-16-gr 141.6); hold figure is scan_en to pay_data[0]/SE under a multicycle (not looked into); 2208 s on 3 threads
+engine-17-gr,gcm_engine,groute,-6.0,,-38.0,0,,7745,48936,engine_clock_tree.rst,global route of engine-17-cts-c on the lane-16-cts views: top clk skew 128.1 ps at SS by clock_spread (engine-16-gr 141.6); hold figure is scan_en to pay_data[0]/SE (hold checked at the launch edge by the multicycle pair; sign-off holds scan_en by case analysis); 2208 s on 3 threads
