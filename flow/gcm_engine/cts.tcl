@@ -70,7 +70,7 @@ puts [format "trunk: centre %.2f %.2f, arms at x %.2f and %.2f, band taps at y %
   $centre_x $centre_y $west_x $east_x $lower_band_y $upper_band_y]
 
 # MACRO CLOCKS HELD OFF
-# The state, key and tag macros are hung on the register tree once it is built.
+# The state, key and tag macros get buffers of their own once the register tree is built and balanced.
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
@@ -229,43 +229,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tops [lmap net $tap_nets {$net getName}]
 
-# MACRO CLOCKS
-# Each macro first goes on the leaf net of its nearest ungated clk flop, and then gets a buffer of its
-# own fed from the same tap's tree about 40 ps ahead of the flops, since every fakeram input needs 50 ps
-# of hold. Within 30 um the key macro at the west end found no net of its tap's tree.
-set leaves {}
-foreach inst [$block_db getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {[clock_source $clock_pin] eq "clk" && [lindex [clock_branch $clock_pin] 0] eq ""} {
-    lappend leaves [list {*}[pin_point $clock_pin] [$clock_pin getNet]]
-  }
-}
-foreach iterm $macro_clock_pins {
-  lassign [pin_point $iterm] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y leaf_net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-}
-estimate_parasitics -placement
-advance_macro_clocks {fakeram_256x128 {clk}} $trunk_cell 25 40 60 $tops
-estimate_parasitics -placement
-
 # BRANCH BALANCE
 # The gates are balanced within their taps' trees, the taps' ungated trees are levelled to the latest
 # tap or gated branch, and the gates are balanced again to the new mean.
 balance_branches -placement $tops
 level_taps -placement [lsearch -all -inline $tops clock_tap_*st_*] $trunk_cell 22.0
 balance_branches -placement $tops
+
+# MACRO CLOCKS
+# Every fakeram input needs 50 ps of hold, so the macros are clocked 40 ps ahead of the flops at SS.
+# They are hung on the tree once the branches are balanced, so that no later move shifts their nets.
+feed_macro_clocks fakeram_256x128 [lsearch -all -inline $tops clock_tap_*st_*] 40.0 60 \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # DELAY SECTION TRIM
 # The clk legs are trimmed to the lanes' mean and axil_clk to the top's clk mean, between the corners,

@@ -129,8 +129,8 @@ proc balance_branches {estimate tops {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 20.0
 }
 set clock_feed_index 0
 
-# Nets that can feed a gate's own buffer at its tap: the tap net, and the nets of the buffers that
-# stand at the tap buffer, as {{net arrival_ps} ...}.
+# Nets that can feed a gate's or a macro's own buffer at its tap: the tap net, and the nets of the
+# buffers that stand at the tap buffer, other feeds left out, as {{net arrival_ps} ...}.
 proc feed_sources {tap} {
   set driver [net_driver $tap]
   set output [$driver findITerm Y]
@@ -139,7 +139,7 @@ proc feed_sources {tap} {
   foreach iterm [$tap getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
-        [string match clock_feed_* [$inst getName]]} {
+        [regexp {^(clock_feed_|macro_clock_buffer)} [$inst getName]]} {
       continue
     }
     set load_output [$inst findITerm Y]
@@ -276,3 +276,177 @@ proc tap_means {tops} {
   return [list $ungated [expr {$gated_sum / max(1, $gated_count)}]]
 }
 set tap_level_index 0
+
+# MACRO CLOCKS
+# Each macro gets a buffer of its own, fed from the clk tree of the register tap nearest it, so that
+# its clock comes ADVANCE ps ahead of the flops' late mean at SS. Arrivals are read at the slow corner
+# at the macro's pin. Aimed at the fast corner's early arrival at the driver, two macros of
+# engine-17-cts-e came 80 ps ahead at SS once their long wires were counted. The buffer takes the net
+# that retap_clock_sinks finds within DISTANCE um of the macro, and a macro that no such net brings
+# within 8 ps gets a feed of its own at the tap, as a far clock gate does. The buffer then stands at
+# that net's pin nearest the macro and drives the wire itself. Hung beside their macros, two buffers of
+# engine-17-cts-f put about 45 um of wire each on the first net below the west upper tap after the
+# balance, and the tap's 557 free flops came more than 30 ps after the flops' mean. The choice is
+# made twice, the second time with each buffer's measured delay, and each buffer then takes the size
+# of SIZES that brings its macro nearest the target.
+proc feed_macro_clocks {masters taps advance distance sizes {buffer_ps 25.0} {feed_cell BUFx8_ASAP7_75t_L} {feed_ps 25.0} {wire_ps 0.35}} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "clk"} {
+      set sum [expr {$sum + [late_arrival [$inst findITerm CLK]]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / $count - $advance}]
+
+  # BUFFERS AT THE PINS
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    foreach name $taps {
+      lassign [[[net_driver [$block findNet $name]] findITerm Y] getAvgXY] found tap_x tap_y
+      set span [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$nearest eq "" || $span < [lindex $nearest 1]} {
+        set nearest [list [$block findNet $name] $span]
+      }
+    }
+    set name macro_clock_buffer_[dict size $buffers]
+    insert_clock_buffer [lindex $nearest 0] [list $pin] [lindex $sizes end] $name [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]
+    set buffer [$block findInst $name]
+    dict set buffers [$buffer findITerm A] [list $pin $buffer_ps]
+  }
+  estimate_parasitics -placement
+
+  foreach round {1 2} {
+    # The choice is read with every buffer beside its macro.
+    dict for {input entry} $buffers {
+      lassign [[lindex $entry 0] getAvgXY] found x y
+      set buffer [$input getInst]
+      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    }
+    set sinks {}
+    dict for {input entry} $buffers {
+      dict set sinks $input [lindex $entry 1]
+    }
+    set reach [retap_clock_sinks $sinks $target $distance $taps $wire_ps]
+
+    # OWN FEEDS
+    set fed 0
+    dict for {input figures} $reach {
+      lassign $figures arrival wanted
+      set error [expr {abs($arrival - $wanted)}]
+      if {$error <= 8.0} {
+        continue
+      }
+      set current [$input getNet]
+      set tap [tree_root $current $taps]
+      lassign [[[net_driver $tap] findITerm Y] getAvgXY] found tap_x tap_y
+      lassign [$input getAvgXY] found x y
+      set wire [expr {$wire_ps * [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]}]
+      set driver [net_driver $current]
+      if {[string match clock_feed_* [$driver getName]]} {
+        set delay [expr {[late_arrival $input] - [late_arrival [$driver findITerm A]]}]
+      } else {
+        set delay [expr {$feed_ps + $wire}]
+      }
+      set best ""
+      foreach source [feed_sources $tap] {
+        lassign $source net source_arrival
+        set reach_ps [expr {$source_arrival + $delay}]
+        if {$best eq "" || abs($reach_ps - $wanted) < abs([lindex $best 1] - $wanted)} {
+          set best [list $net $reach_ps]
+        }
+      }
+      if {abs([lindex $best 1] - $wanted) + 3.0 >= $error} {
+        continue
+      }
+      if {[string match clock_feed_* [$driver getName]]} {
+        set feed_input [$driver findITerm A]
+        $feed_input disconnect
+        $feed_input connect [lindex $best 0]
+        set name [$driver getName]
+      } else {
+        set name clock_feed_[incr ::clock_feed_index]
+        while {[$block findInst $name] ne "NULL"} {
+          set name clock_feed_[incr ::clock_feed_index]
+        }
+        insert_clock_buffer [lindex $best 0] [list $input] $feed_cell $name [ord::dbu_to_microns $tap_x] \
+          [ord::dbu_to_microns $tap_y]
+      }
+      incr fed
+      puts [format "macro clock: %s on %s from %s, %.1f ps for %.1f ps" [[$input getInst] getName] $name \
+        [[lindex $best 0] getName] [lindex $best 1] $wanted]
+    }
+    puts "macro clock: $fed feeds, round $round"
+
+    # BUFFERS AT THE NETS
+    # A buffer behind its own feed stays beside the macro, since the feed already drives the long wire.
+    set spans {}
+    dict for {input entry} $buffers {
+      set pin [lindex $entry 0]
+      lassign [$pin getAvgXY] found x y
+      set net [$input getNet]
+      set nearest ""
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $input} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $span < [lindex $nearest 0]} {
+          set nearest [list $span $pin_x $pin_y]
+        }
+      }
+      dict set spans $input [ord::dbu_to_microns [lindex $nearest 0]]
+      if {[string match clock_feed_* [[net_driver $net] getName]]} {
+        continue
+      }
+      set buffer [$input getInst]
+      $buffer setLocation [expr {[lindex $nearest 1] - [[$buffer getMaster] getWidth] / 2}] \
+        [expr {[lindex $nearest 2] - [[$buffer getMaster] getHeight] / 2}]
+    }
+    estimate_parasitics -placement
+
+    # The next choice adds its own wire, so the measured delay is taken without the present one.
+    dict for {input entry} $buffers {
+      lassign $entry pin
+      set delay [expr {[late_arrival $pin] - [late_arrival $input]}]
+      if {![string match clock_feed_* [[net_driver [$input getNet]] getName]]} {
+        set delay [expr {$delay - $wire_ps * [dict get $spans $input]}]
+      }
+      dict set buffers $input [list $pin $delay]
+    }
+  }
+
+  # SIZES
+  set arrivals {}
+  foreach size $sizes {
+    dict for {input entry} $buffers {
+      [$input getInst] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {input entry} $buffers {
+      dict lappend arrivals $input [late_arrival [lindex $entry 0]]
+    }
+  }
+  dict for {input entry} $buffers {
+    set best ""
+    foreach size $sizes arrival [dict get $arrivals $input] {
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $size $arrival]
+      }
+    }
+    [$input getInst] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "macro clock: %s on %s, %s, %.1f ps for %.1f ps" [[[lindex $entry 0] getInst] getName] \
+      [[$input getNet] getName] {*}$best $target]
+  }
+  estimate_parasitics -placement
+}
