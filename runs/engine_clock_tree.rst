@@ -676,3 +676,203 @@ the west upper macros (491.9 to 550.4 ps). The flow's hold figure is one path, `
 ``pay_data[0]/SE`` through a BUFx4 that hold repair added, which the flow's SDC gives a multicycle
 from ``scan_en``; why the report still times it at the same edge was not looked into. Sign-off holds
 ``scan_en`` by case analysis in both modes. No detailed route was run on this tree.
+
+Macro clocks at the slow corner and far gate feeds (runs engine-17-cts-f to h)
+-------------------------------------------------------------------------------
+
+Run c left three open items: the macros' clock lead, the leaf tails and the far ``g_job[3]`` gates.
+They were judged as before, at the tree stage only, on engine-16-gr's placement and lane-16-cts views:
+``make build/gcm_engine/cts.odb`` with the floorplan, grid, placement and netlist held (``-o``), then
+``scripts/clock_spread.tcl`` on ``cts.odb`` (SS), ``scripts/clock_skew.tcl`` on ``cts.odb`` at FF,
+and the hold cells counted by name. Run f ran on three threads. Runs g and h ran side by side on two
+threads each to fit the time left, g through make in the worktree and h with the make target's
+command line in a folder of its own.
+
+Macro clocks (run f)
+~~~~~~~~~~~~~~~~~~~~
+
+The macros are now hung on the tree after the branch balance, by ``feed_macro_clocks``. Each gets a
+buffer beside its clock pin, and the buffer's input takes the net of the nearest clk tap's tree that
+brings the macro 40 ps ahead of the flops' late mean at SS, read at the macro's pin. The net is found
+by ``retap_clock_sinks`` within 60 um, as for the gates, and the west key macro, which no such net
+reached, got a feed of its own from a level stage at the west upper tap. The choice is made twice,
+the second time with each buffer's measured delay, and each buffer is then sized on measured
+arrivals. The macros came within 16 ps of each other, but the skew rose:
+
+.. code-block:: text
+
+   clock_tap_west_upper   free      557   554.0   569.9   562.3    15.9     1.5   5-5
+   clock_tap_west_upper   macros      4   489.2   495.6   492.3     6.4     3.4   3-3
+   clock_tap_east_upper   macros      3   497.1   504.9   499.9     7.8     4.0   3-4
+   clk: 10583 sinks, late 489.2 to 569.9 ps, earliest early 431.9 ps, late range 80.7 ps, skew 138.0 ps
+
+The west upper tap's free flops, the latest branch, came 27.7 ps after the flops' mean. Two causes
+act on that tap. With the macros off its tree during the balance, its ungated mean read 14.7 ps early,
+so it took a level stage that overshot (``tap level clock_tap_west_upper_net: ungated mean 514.7 to
+539.3 ps against 529.4 ps``). In run c, whose macros hung on this tree during the balance, the tap
+took no stage. After the balance, the key high and state 0 macros' buffers took the tap's first
+net below that stage (``clock_tap_west_upper_net_regs``) from beside their macros, about 45 um away,
+so each hung a long wire on the net that clocks all 557 free flops. We did not measure how the
+27.7 ps splits between the two.
+
+Macro buffers at their source nets (run g)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run g keeps run f's choice but moves each buffer, once its net is chosen, to that net's pin nearest
+the macro, so that the buffer drives the long wire and the tree sees one more input pin. A buffer
+behind a feed of its own stays beside its macro, since the feed already drives the wire from the
+tap. In a scratch session on run c's tree, with run c's macro buffers taken out, hanging the macros
+this way moved the west upper tap's flop mean by 1.1 ps, against 2.6 ps with the buffers beside the
+macros. Run g took both west key macros onto feeds from the west upper tap's level stage. The west
+upper free flops now come 15 ps after the mean instead of 28 ps, and the latest flop is again a
+``g_job[3]`` gate's:
+
+.. code-block:: text
+
+   clock_tap_west_upper   free      557   539.9   555.8   548.2    15.9     1.5   5-5
+   clock_tap_west_row     u_dispatch.g_job\[3\].u_job_gate.u_icg   260   539.4   560.7   551.7   21.3
+   clock_tap_west_upper   macros      4   487.3   496.5   491.7     9.2    21.4   3-3
+   clock_tap_east_upper   macros      3   493.2   507.3   498.9    14.1    45.4   3-4
+   clk: 10583 sinks, late 487.3 to 560.7 ps, earliest early 431.0 ps, late range 73.4 ps, skew 129.7 ps
+
+The macros span 20 ps instead of 60 ps, and none arrives after the flops' mean any more. Hold
+repair inserted 92 fewer cells, which fits the larger lead of the formerly late macros, but the cells
+were not traced to the macros' inputs. The 40 ps lead at SS still sets the early end of the spread,
+so the skew gains only the 4.6 ps that the earliest macros moved. Run g's change is kept.
+
+Far gates at the nearest tap (run h)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before run h, a repeater partway along the far ``g_job[3]`` feeds was tried in scratch on run c's
+tree. It made those branches later, since the repeater costs more than the wire it splits. These
+scratch arrivals are read with the flow's constraints and both corners loaded, which puts them about
+10 ps below ``clock_spread.tcl``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g_job[3]`` feeds (run c's tree, scratch)
+     - Gate clock pin, job / earlier (ps)
+     - Branch mean, job / earlier (ps)
+   * - As built, feed at the west row tap
+     - 400.0 / 406.4
+     - 542.0 / 541.7
+   * - BUFx8 repeater midway
+     - 424.3 / 429.9
+     - 561.7 / 560.2
+   * - Feed buffer moved midway
+     - 400.1 / 402.4
+     - 537.4 / 532.8
+   * - Feed from the west lower tap, at that tap
+     - 395.5 / 399.9
+     - 532.4 / 530.5
+   * - Feed from the net above the west row tap
+     - 372.1 / 378.6
+     - 514.2 / 514.0
+
+The gates stand at the foot of the macro row (placed at y = 149 um, just above the row's lower
+edge), so the height rule put them on the row tap, 115 to 130 um away, while the lower band's tap
+is about 55 um away. The repeater was therefore dropped, and run h (run g plus this change) let a
+gate that needs a feed take it at the clk tap nearest it as well as at its own. The net above a
+tap would have done better in scratch, but it lies on the trunk, which the balance leaves alone.
+
+Run h came out worse. Eight gates changed taps, five of them across to the east taps, and the
+trees below them changed with them. The ``g_job[3]`` job gate, fed from the west lower tap, read
+429.0 ps at its pin against 414.0 ps predicted, and its branch became the latest:
+
+.. code-block:: text
+
+   clock_tap_west_lower   u_dispatch.g_job\[3\].u_job_gate.u_icg   260   553.7   575.0   566.0   21.3
+   clk: 10583 sinks, late 486.9 to 575.0 ps, earliest early 430.8 ps, late range 88.1 ps, skew 144.2 ps
+
+The feed's prediction reads the tap's arrival before the moves, and the flops' mean rose by
+4.5 ps with them. How much the other gates' feeds slowed the lower taps was not measured. Run h is
+not kept. A narrower rule, which moves only a gate that its own tap cannot bring within 8 ps and
+judges the move on new estimates, was not run.
+
+Leaf retap in scratch
+~~~~~~~~~~~~~~~~~~~~~
+
+The loop is fixed in a scratch copy of ``retap_clock_sinks``: a buffer no longer goes onto a net
+below itself nor onto the net of a buffer moved in the same pass, and each net takes one moved leaf
+a pass. On run c's ``cts_tree.odb`` (one thread, two passes) it finished in 70 s, but the flop late
+range rose from 60.1 to 78.0 ps. The latest flops came 40 ps later, all below one buffer of
+``g_job[1]`` whose parent had not changed:
+
+.. code-block:: text
+
+   clock retap: clkbuf_2_1_0_u_dispatch.g_job[1].job_clock/A from 452.2 to 494.8 ps for 477.3 ps
+   LATE job_data\[373\]$_DFF_P_ 564.3 (was 524.5) leaf clkbuf_leaf_22_u_dispatch.g_job\[1\].job_clock
+
+``clkbuf_2_1_0`` drives flops as well as the rest of that branch's tree, so the retap took it for a
+leaf and moved its whole subtree about 40 ps later. With leaves limited to buffers that drive only
+flops, the range went from 60.1 to 58.9 ps (latest flop 551.0 to 550.2 ps), because the latest flops
+belong to late branches, not to tails within 40 um of an earlier net. The retap was therefore not
+run through make and is not in the flow.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - engine-17-cts-c
+     - engine-17-cts-f
+     - engine-17-cts-g
+     - engine-17-cts-h
+   * - ``clk`` skew, SS / FF (ps)
+     - 134.3 / 86.1
+     - 138.0 / 82.9
+     - 129.7 / 83.6
+     - 144.2 / 89.9
+   * - Flop late range (ps)
+     - 60.2 (501.4 to 561.6)
+     - 70.1 (499.8 to 569.9)
+     - 60.9 (499.8 to 560.7)
+     - 59.6 (515.4 to 575.0)
+   * - Macros, late arrival (ps)
+     - 484.5 to 544.8
+     - 489.2 to 504.9
+     - 487.3 to 507.3
+     - 486.9 to 505.9
+   * - Macro lead on the flops' mean (ps)
+     - 43.3
+     - 45.4
+     - 45.6
+     - 50.5
+   * - ``axil_clk`` skew, SS / FF (ps)
+     - 99.0 / 66.5
+     - 99.0 / 66.5
+     - 99.0 / 66.5
+     - 99.0 / 66.5
+   * - Hold cells, input delay cells
+     - 1,066, 405
+     - 904, 405
+     - 974, 405
+     - 1,270, 405
+   * - Setup / hold after the stage (ps)
+     - +0.2 / +3.4
+     - +0.6 / +3.5
+     - +0.4 / +4.3
+     - +0.2 / +4.2
+   * - Stage time, peak memory
+     - 1,675 s, 1.9 GB (2 threads)
+     - 1,403 s, 1.9 GB (3 threads)
+     - 1,866 s, 1.9 GB (2 threads)
+     - 1,600 s, 1.9 GB (2 threads)
+
+Run c's figures are those recorded above and were not read again. The FF skew is
+``scripts/clock_skew.tcl`` on ``cts.odb`` with placement estimates.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Run g's tree beyond the tree stage: no global route, detailed route or sign-off, and not the
+  skew through the hierarchy. ``global_route.tcl`` levels the taps again, and a level stage leaves
+  the macro buffers on the nets they took, which was not checked on the global routes.
+* The split of run f's late west upper flops between its level stage and the macro buffers' wire.
+* The repeater and the other feed variants were tried only in scratch sessions on run c's tree, and
+  the leaf retap with its loop fix likewise. Neither is in the flow.
+* The 40 ps lead at SS itself. At FF it read 8 to 25 ps with run g's scheme in scratch on run c's
+  tree. It was not cut, so the macros still set the early end of the skew.

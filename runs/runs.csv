@@ -102,3 +102,6 @@ engine-17-cts-c,gcm_engine,cts,0.2,0.0,3.4,,,7685,48432,engine_clock_tree.rst,ga
 engine-17-cts-e,gcm_engine,cts,0.6,0.0,3.5,,,7673,48284,engine_clock_tree.rst,run c with the macros clocked after the balance and their lead bounded to 5 ps: worse, top clk skew 178.5 ps SS and 106.0 ps FF and macro lead 80.4 ps; 914 hold cells; not kept
 lane-16c,gcm_lane,signoff,20.4,,3.2,,0,6501.1,,lane_signoff.rst,round with the driver split and the route on the whole routed block (2564 s on 8 threads 15.8 GB; 2 attempts stopped by DRT-1231); SIGNOFF PASS 27 passed; own skew 74.8 ps SS 57.5 ps FF; reset X check on the final netlist passes; SLVT 0.7%
 engine-17-gr,gcm_engine,groute,-6.0,,-38.0,0,,7745,48936,engine_clock_tree.rst,global route of engine-17-cts-c on the lane-16-cts views: top clk skew 128.1 ps at SS by clock_spread (engine-16-gr 141.6); hold figure is scan_en to pay_data[0]/SE under a multicycle (not looked into); 2208 s on 3 threads
+engine-17-cts-f,gcm_engine,cts,0.6,0.0,3.5,,,7671,48273,engine_clock_tree.rst,macros hung after the balance and aimed 40 ps ahead of the flops' late mean at SS at the macro pin (buffers beside the macros): macros 489.2 to 504.9 ps; top clk skew 138.0 ps SS and 82.9 ps FF; west upper free flops 27.7 ps late (level stage and buffer wires on its first net); 904 hold cells; not kept
+engine-17-cts-g,gcm_engine,cts,0.4,0.0,4.3,,,7679,48342,engine_clock_tree.rst,run f with each macro buffer at its source net's nearest pin: top clk skew 129.7 ps SS and 83.6 ps FF (run c 134.3 and 86.1); flop late range 60.9 ps; macros 487.3 to 507.3 ps; macro lead 45.6 ps; 974 hold cells and 405 input delay cells; kept; 2 threads beside run h
+engine-17-cts-h,gcm_engine,cts,0.2,0.0,4.2,,,7707,48642,engine_clock_tree.rst,run g with far gates fed at the nearest clk tap: eight gates changed taps and g_job[3]'s job branch reached 575.0 ps; top clk skew 144.2 ps SS and 89.9 ps FF; 1270 hold cells; not kept; 2 threads in its own folder
