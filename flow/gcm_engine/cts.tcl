@@ -238,7 +238,7 @@ balance_branches -placement $tops
 
 # MACRO CLOCKS
 # Every fakeram input needs 50 ps of hold, so the macros are clocked 40 ps ahead of the flops at SS.
-# They are hung on the tree once the branches are balanced, so that no later move shifts their nets.
+# They are hung once the branches are balanced, so that they are aimed at the flops' final mean.
 feed_macro_clocks fakeram_256x128 [lsearch -all -inline $tops clock_tap_*st_*] 40.0 60 \
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
