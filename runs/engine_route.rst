@@ -281,3 +281,40 @@ iterations set the route's time. At eight threads the top's route alone takes lo
 whole route, so a clean ``make signoff`` within six hours needs a shorter top route: fewer
 violations in the first iterations (the global route's layer adjustments of 0.1 give the router
 nearly full capacity on M2 to M4, where 9,549 of the 10,626 lay) and room at the west pins.
+
+Engine-14's route again on ten threads
+--------------------------------------
+
+Engine-14's global route was routed again with ``flow/gcm_engine/route.tcl`` at THREADS=10 in a
+scratch folder (scripts at b718477), to see how the top's route scales with threads. The router gave
+the same counts after every iteration as on eight threads, and ended clean after iteration 13. The
+session took 8,556 s in all (detailed route 2 h 17 min) and peaked at 26.9 GB. The lane's sign-off
+and a CI run shared the machine during iterations 0 and 1, so those two are slower than the rest.
+
++------------+------------+---------------------+----------------------+
+| Iteration  | Violations | 8 threads (route.log| 10 threads           |
+|            | after it   | of engine-14)       |                      |
++============+============+=====================+======================+
+| 0          | 36,153     | 41 min 18 s         | 35 min 30 s          |
++------------+------------+---------------------+----------------------+
+| 1          | 10,626     | 49 min 1 s          | 35 min 47 s          |
++------------+------------+---------------------+----------------------+
+| 2          | 8,328      | 33 min 36 s         | 20 min 45 s          |
++------------+------------+---------------------+----------------------+
+| 3          | 978        | 18 min 2 s          | 12 min 42 s          |
++------------+------------+---------------------+----------------------+
+| 4 to 13    | 453 to 0   | 35 min              | 27 min               |
++------------+------------+---------------------+----------------------+
+| Detailed   |            | 3 h 4 min           | 2 h 17 min           |
+| route      |            |                     |                      |
++------------+------------+---------------------+----------------------+
+
+Iterations 0 and 1 pass over the whole die whatever the count. The direct ECO route test
+(``runs/engine_signoff.rst``) took 31 and 30 minutes for them with almost every net already routed.
+Guide demand on engine-16-gr, counted in 10 um bins from the global router's guides, puts M3 and M5
+at about the layers' tracks in the channels between the spine's macro pairs (x 60 to 80 and 120 to
+140 um, y 160 to 220 um). Most of iteration 0's violations lie at those channels' mouths into the
+interface bands. A region adjustment of 0.35 to 0.45 on M2 to M4 over the two mouths left overflow
+that the global router had not removed after 17 extra iterations (about 40 minutes), and was
+stopped. At ten threads beside the rest of a build, the top's route alone still takes about 2 h 20
+min.
