@@ -273,7 +273,7 @@ Bench runs are named by their plusarg.
    * - 51
      - The top's detailed route takes 3 h 10 min on eight threads (engine-14: 36,153, 10,626 and 8,328 violations after its first three iterations, about 2.5 hours of it), more than the lane's whole route, so a clean rebuild cannot fit in six hours. Its last hundred violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the payload inputs' port buffers, hold cells and port registers next to their pins.
      - Serious
-     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold most of iteration 0's violations, and a region adjustment there left overflow. Open.
+     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold 60% of the violations after iteration 1, and a region adjustment there left overflow. Open.
      - Stage times in ``runs/engine_route.rst``
    * - 52
      - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), as do 394 input hold cells and their nets, which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
