@@ -63,8 +63,9 @@ Closed:
 Open, as listed in `signoff/pending`:
 
 - The skew through the hierarchy: the 5% derates on about 250 ps of lane insertion and 530 ps at the top take about
-  25 and 55 ps of it (`doc/design_review.rst`, rows 44 and 48). The top's gate balance of run engine-17-cts-c reads
-  134.3 ps at SS at the tree stage (`runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
+  25 and 55 ps of it (`doc/design_review.rst`, rows 44 and 48). The top's gate balance reads 134.3 ps at SS at the tree
+  stage in run engine-17-cts-c and 128.1 ps on its global route (engine-17-gr), and the macro feeds of run
+  engine-17-cts-g 129.7 ps at the tree stage (`runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
 - The engine is not signed off. Engine-14's route (no violation after 13 iterations, 3 h 10 min on eight threads)
   was signed off before its ECO round: routing, LVS, macro access and port skew pass; setup -92.0 ps, hold -15.8 ps
@@ -73,7 +74,8 @@ Open, as listed in `signoff/pending`:
   The ECO round now routes the changed nets on the whole routed block; on engine-14 a test of 300 bare nets fit in
   28.9 GB but its first two iterations took an hour (`runs/engine_signoff.rst`). The top's drop (engine-11b: 2.91%) and the drop
   at the clock cells (4.00%) have no newer figure.
-- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51).
+- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). On ten threads
+  engine-14's route took 2 h 17 min (3 h 4 min on eight), and the top's ECO route about an hour more.
 - Flat timing and `scan_out` after reset on the engine's final netlist (the reset check passes on lane-16c's final netlist).
 - Five mutants that no port can show (`runs/function_mutants.rst`).
 
