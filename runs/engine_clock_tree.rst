@@ -878,3 +878,31 @@ Not run or not checked
   the leaf retap with its loop fix likewise. Neither is in the flow.
 * The 40 ps lead at SS itself. At FF it read 8 to 25 ps with run g's scheme in scratch on run c's
   tree. It was not cut, so the macros still set the early end of the skew.
+
+Run engine-17g-gr: the global route of run g's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run g's ``cts.odb`` went through ``global_route.tcl`` at add231e (1,864 s on six threads, no
+overflow). Read with ``scripts/clock_spread.tcl`` on ``groute.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-17-gr (run c)
+     - engine-17g-gr (run g)
+   * - ``clk`` skew at SS (ps)
+     - 128.1
+     - 127.4
+   * - Flop late arrivals (ps)
+     - 491.9 to 561.6
+     - 479.7 to 551.5
+   * - ``axil_clk`` skew at SS (ps)
+     - 99.3
+     - 101.1
+   * - Setup at SS / hold at FF, flow's report (ps)
+     - -6.0 / -38.0
+     - -67.9 / +5.1
+
+The macro feeds gain 0.7 ps on the routes, and ``axil_clk`` moves just over its 100 ps limit. The
+setup figure at global route is 62 ps worse than run c's, and its path was not read.

@@ -106,3 +106,4 @@ engine-17-cts-f,gcm_engine,cts,0.6,0.0,3.5,,,7671,48273,engine_clock_tree.rst,ma
 engine-17-cts-g,gcm_engine,cts,0.4,0.0,4.3,,,7679,48342,engine_clock_tree.rst,run f with each macro buffer at its source net's nearest pin: top clk skew 129.7 ps SS and 83.6 ps FF (run c 134.3 and 86.1); flop late range 60.9 ps; macros 487.3 to 507.3 ps; macro lead 45.6 ps; 974 hold cells and 405 input delay cells; kept; 2 threads beside run h
 engine-17-cts-h,gcm_engine,cts,0.2,0.0,4.2,,,7707,48642,engine_clock_tree.rst,run g with far gates fed at the nearest clk tap: eight gates changed taps and g_job[3]'s job branch reached 575.0 ps; top clk skew 144.2 ps SS and 89.9 ps FF; 1270 hold cells; not kept; 2 threads in its own folder
 engine-14r10,gcm_engine,route,,,,,0,,,engine_route.rst,engine-14 global route routed again on 10 threads: same counts per iteration (clean after 13); detailed route 2 h 17 min (8 threads 3 h 4 min); 8556 s session 26.9 GB; iterations 0 and 1 shared the machine with sign-off and CI
+engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads
