@@ -75,13 +75,21 @@ if {[sta::worst_slack -max -corner ss] < 10.0} {
   eco_figures "after vt swaps, second pass"
 }
 
+# OVERSIZED DELAY CELLS
+# Paths from the inputs take the offset of the round's port budgets (eco_reference_offset) on top of
+# the hold margin. A trimmed cell keeps 5 ps more, since its pins move.
+set input_margin [expr {5 + max([eco_reference_offset clk ff], [eco_reference_offset axil_clk ff])}]
+eco_trim_delay_cells 0.0 [expr {$input_margin + 5}] {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_R}
+eco_extract $script ${prefix}_1
+eco_figures "after delay cell trim"
+
 # HOLD
 # The payload inputs took two delay cells in the last round where one left 59.7 ps of hold, so each
 # endpoint now takes one, sized from its own arrival at FF.
 set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
   HB4xp67_ASAP7_75t_R}
-# Paths from the inputs also take the offset of the round's port budgets (eco_reference_offset).
-set input_margin [expr {5 + max([eco_reference_offset clk ff], [eco_reference_offset axil_clk ff])}]
 unset_dont_use [get_lib_cells $delay_cells]
 eco_repair_hold 5 10 $delay_cells
 eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]

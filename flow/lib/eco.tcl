@@ -325,6 +325,44 @@ proc eco_repair_hold {margin floor cells {from {}}} {
   }
 }
 
+# OVERSIZED DELAY CELLS
+# Input hold is sized at the tree stage on placement estimates, and hold repair at the global route can
+# put a second cell in front once the branches move. On engine-17's global routes s_axis_pay_tdata[29]
+# carried two HB4 cells (252 ps at SS) and missed setup by 52.6 ps, with 93.1 ps of hold to spare at
+# FF. A delay cell whose output misses setup by more than SETUP_MARGIN is taken one step down CELLS
+# (fastest first) at a time while the hold slack through it stays at HOLD_MARGIN or more.
+proc eco_trim_delay_cells {setup_margin hold_margin cells} {
+  set trimmed 0
+  set steps 0
+  foreach inst [get_cells -quiet -filter "ref_name =~ HB*"] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/Y]
+    set before [get_property $pin slack_max]
+    if {$before >= $setup_margin} {
+      continue
+    }
+    set first [get_property $inst ref_name]
+    set chosen $first
+    set index [lsearch -exact $cells $chosen]
+    while {$index > 0 && [get_property $pin slack_max] < $setup_margin} {
+      set smaller [lindex $cells [incr index -1]]
+      replace_cell $inst $smaller
+      if {[get_property $pin slack_min] < $hold_margin} {
+        replace_cell $inst $chosen
+        break
+      }
+      set chosen $smaller
+      incr steps
+    }
+    if {$chosen ne $first} {
+      incr trimmed
+      puts [format "eco: delay cell %s %s to %s, setup %.1f to %.1f ps, hold %.1f ps" $name $first $chosen \
+        $before [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  puts "eco: $trimmed delay cells taken down $steps steps"
+}
+
 # SLEW AND CAPACITANCE
 # Each driver of a pin over its slew or capacitance limit is sized up within its own family and Vt,
 # one size a pass. repair_design is not used here: with the global router running
