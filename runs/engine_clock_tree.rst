@@ -906,3 +906,51 @@ overflow). Read with ``scripts/clock_spread.tcl`` on ``groute.odb``:
 
 The macro feeds gain 0.7 ps on the routes, and ``axil_clk`` moves just over its 100 ps limit. The
 setup figure at global route is 62 ps worse than run c's, and its path was not read.
+
+Macro clock lead of 20 ps (runs engine-19a-cts and engine-19a-gr)
+------------------------------------------------------------------
+
+Run g aims each macro's clock buffer 40 ps ahead of the flops' late mean at SS, and that lead set the
+early end of the top's spread. The lead was cut to 20 ps (``feed_macro_clocks ... 20.0`` in
+``flow/gcm_engine/cts.tcl``), on the same placement and views as run g, four threads, in a folder of
+its own. The tree stage took 25 minutes and the global route 34 minutes, with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run g (lead 40 ps)
+     - engine-19a (lead 20 ps)
+   * - ``clk`` skew at SS, tree stage (ps)
+     - 129.7
+     - 120.9
+   * - Flop late arrivals, tree stage (ps)
+     - 487.3 to 560.7
+     - 499.8 to 560.7
+   * - Input hold cells / hold repair cells, tree stage
+     - 405 / 74
+     - 405 / 70
+   * - ``clk`` skew at SS, global route (ps)
+     - 127.4
+     - 119.5
+   * - ``axil_clk`` skew at SS, global route (ps)
+     - 101.1
+     - 99.3
+   * - Setup at SS / hold at FF, global route (ps)
+     - -67.9 / +5.1
+     - -52.6 / +5.1
+
+Hold repair needed no more cells at the macros' inputs, so the lead is kept at 20 ps. The earliest
+sink is now the flops of ``u_dispatch.g_job[1]``'s job gate (499.8 ps at the tree stage), not a
+macro. The worst setup path at the global route was read this time. It is
+``s_axis_pay_tdata[29]`` to ``u_dispatch.beat_head[29]``, which carries two HB4 delay cells in
+series (``hold19863`` from hold repair at the global route and ``input_hold18618`` from the tree
+stage, 252 ps at SS), while the same input has 93.1 ps of hold to spare at FF. Run g's -67.9 ps is
+the same kind of path (``desc_data[64]`` to ``u_dispatch.held_empty``). The input hold cells are sized
+at the tree stage on placement estimates, and the branches move when the global route balances them
+again. The ECO round now takes such cells down (``eco_trim_delay_cells``). Tried on engine-19a-gr in a
+scratch session with global-route estimates, it took 12 cells down by 13 steps and setup from -52.6
+to -7.0 ps, with hold at FF unchanged at +5.1 ps.
+
+Not run: the detailed route, the ECO round and sign-off of this tree, and the skew through the
+hierarchy.

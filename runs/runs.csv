@@ -107,3 +107,5 @@ engine-17-cts-g,gcm_engine,cts,0.4,0.0,4.3,,,7679,48342,engine_clock_tree.rst,ru
 engine-17-cts-h,gcm_engine,cts,0.2,0.0,4.2,,,7707,48642,engine_clock_tree.rst,run g with far gates fed at the nearest clk tap: eight gates changed taps and g_job[3]'s job branch reached 575.0 ps; top clk skew 144.2 ps SS and 89.9 ps FF; 1270 hold cells; not kept; 2 threads in its own folder
 engine-14r10,gcm_engine,route,,,,,0,,,engine_route.rst,engine-14 global route routed again on 10 threads: same counts per iteration (clean after 13); detailed route 2 h 17 min (8 threads 3 h 4 min); 8556 s session 26.9 GB; iterations 0 and 1 shared the machine with sign-off and CI
 engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads
+engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,run g's placement with the macro clock lead cut from 40 to 20 ps: top clk skew 120.9 ps at SS (run g 129.7); 405 input hold cells and 70 from repair (run g 74); 4 threads in its own folder
+engine-19a-gr,gcm_engine,groute,-52.6,-226.7,5.1,0,,7769,49175,engine_clock_tree.rst,global route of engine-19a-cts: clk skew 119.5 ps at SS (run g 127.4); axil_clk 99.3 ps; worst setup s_axis_pay_tdata[29] through two stacked HB4 delay cells; 4 threads
