@@ -318,3 +318,40 @@ interface bands. A region adjustment of 0.35 to 0.45 on M2 to M4 over the two mo
 that the global router had not removed after 17 extra iterations (about 40 minutes), and was
 stopped. At ten threads beside the rest of a build, the top's route alone still takes about 2 h 20
 min.
+
+Lower placement density (run engine-19b, not kept)
+--------------------------------------------------
+
+After iteration 1 of engine-18's route (run g's tree on engine-16's placement), 2,018 of the 11,620
+violations lay at the west payload pins (x 0 to 20 um, y 180 to 220 um) and about 5,500 in the two
+bands' centres (x 100 to 160 um). Counted in 10 um bins of ``groute.odb``, the port registers and
+their buffers filled 83 to 87% of the rows beside the west pins with up to 1,450 signal pins in 100
+um2, and the bands' centres 40 to 45% with 900 to 1,000 pins. Run engine-19b placed the spine at a
+target density of 0.36 (0.45 before) and set the port cells one cell width apart in their rows, with
+the 20 ps macro lead, four threads in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-19a (0.45)
+     - engine-19b (0.36, port cells spaced)
+   * - Cell area, west pin rows / band centres
+     - 83 to 87% / 40 to 45%
+     - 47 to 63% / 25 to 36%
+   * - Hold cells of the tree stage (input, repair)
+     - 405, 70
+     - 405, 1,225
+   * - ``clk`` skew at SS, global route (ps)
+     - 119.5
+     - 150.8
+   * - Setup at SS, global route (ps), total
+     - -52.6, -226.7
+     - -43.7, -1,565.6
+   * - Global-route overflow
+     - 0
+     - 0
+
+The gated groups spread with the cells, so the top's tree balanced far worse and hold repair took
+1,225 cells. The lower density was therefore not kept, and no detailed route was run on it. The
+spacing of the port cells alone is being tried at 0.45 (engine-19c).

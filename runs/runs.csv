@@ -109,3 +109,4 @@ engine-14r10,gcm_engine,route,,,,,0,,,engine_route.rst,engine-14 global route ro
 engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads
 engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,run g's placement with the macro clock lead cut from 40 to 20 ps: top clk skew 120.9 ps at SS (run g 129.7); 405 input hold cells and 70 from repair (run g 74); 4 threads in its own folder
 engine-19a-gr,gcm_engine,groute,-52.6,-226.7,5.1,0,,7769,49175,engine_clock_tree.rst,global route of engine-19a-cts: clk skew 119.5 ps at SS (run g 127.4); axil_clk 99.3 ps; worst setup s_axis_pay_tdata[29] through two stacked HB4 delay cells; 4 threads
+engine-19b-gr,gcm_engine,groute,-43.7,-1565.6,5.0,0,,7676,49053,engine_route.rst,placement density 0.36 and port cells spaced one width apart with the 20 ps macro lead: bands 25-36% area; tree-stage hold repair 1225 cells (19a: 70); clk skew 150.8 ps at SS; not kept; 4 threads
