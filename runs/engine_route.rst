@@ -355,3 +355,39 @@ the 20 ps macro lead, four threads in a folder of its own.
 The gated groups spread with the cells, so the top's tree balanced far worse and hold repair took
 1,225 cells. The lower density was therefore not kept, and no detailed route was run on it. The
 spacing of the port cells alone is being tried at 0.45 (engine-19c).
+
+Engine-18's route and the west pins
+-----------------------------------
+
+Engine-18 is run g's tree (``runs/engine_clock_tree.rst``, global route engine-17g-gr) routed with
+``flow/gcm_engine/route.tcl`` on ten threads, alone on the machine for iterations 0 to 3. It is the
+first top routed on the signed-off lane's views (lane-16c; the top's stages up to the route read
+lane-16-cts's). The detailed route took 3 h 8 min (session 11,504 s, 27.5 GB) and ended after
+iteration 19 with 20 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations after the last
+     - Time
+   * - 0 and 1
+     - 36,495, 11,620
+     - 60 min
+   * - 2 and 3
+     - 9,819, 1,854
+     - 32 min
+   * - 4 to 13
+     - 1,138 to 127
+     - 62 min
+   * - 14 to 19
+     - 94 to 20
+     - 34 min
+
+From iteration 9 on, every violation lay at the west pins (x 6 to 9 um, y 198 to 205 um), between
+the payload and descriptor inputs' port buffers, input hold cells and port registers. Of the top's
+west pins, 490 of 520 stood between y 170 and 210 um, although the pin region spans the spine's
+172 um, because ``place_pins`` at a minimum distance of two tracks packs them where the wire is
+shortest. Set at six tracks (engine-19c), the same pins spread over y 120 to 240 um at about 60 in
+each 10 um, against 180 before. That run's placement, tree and global route were still running at
+the time of writing.
