@@ -228,6 +228,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tops [lmap net $tap_nets {$net getName}]
+level_mixed_sinks $tops
+estimate_parasitics -placement
 
 # BRANCH BALANCE
 # The gates are balanced within their taps' trees, the taps' ungated trees are levelled to the latest
@@ -235,6 +237,11 @@ set tops [lmap net $tap_nets {$net getName}]
 balance_branches -placement $tops
 level_taps -placement [lsearch -all -inline $tops clock_tap_*st_*] $trunk_cell 22.0
 balance_branches -placement $tops
+
+# TREE SIZING
+size_clock_tree [lsearch -all -inline $tops clock_tap_*st_*] \
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # MACRO CLOCKS
 # Every fakeram input needs 50 ps of hold. The macros are clocked 20 ps ahead of the flops at SS and

@@ -450,3 +450,186 @@ proc feed_macro_clocks {masters taps advance distance sizes {buffer_ps 25.0} {fe
   }
   estimate_parasitics -placement
 }
+
+# MIXED LEVELS
+# The tree builder can leave a flop on a net that also drives buffers of its local tree, a level or
+# more above its neighbours. On engine-19a one flop of u_dispatch.g_job[1] hung so on the job tree's
+# third level and came 25 ps ahead of every other flop, which set the early end of the skew. Each such
+# flop moves to the leaf net below that net whose nearest pin lies closest to it. Nets named in TOPS,
+# and the stages, feeds and macro buffers of the trunk, are left alone.
+proc level_mixed_sinks {tops} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $tops [$net getName]] >= 0} {
+      continue
+    }
+    set flops {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend flops $iterm
+      } elseif {[string match BUF* $master] && ![regexp {^(clock_|macro_clock_buffer)} [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        set only_flops 1
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            set only_flops 0
+          }
+        }
+        if {$only_flops} {
+          lappend leaves $output
+        }
+      }
+    }
+    if {![llength $flops] || ![llength $leaves]} {
+      continue
+    }
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach leaf $leaves {
+        foreach load [$leaf getITerms] {
+          lassign [$load getAvgXY] found load_x load_y
+          set span [expr {abs($x - $load_x) + abs($y - $load_y)}]
+          if {$best eq "" || $span < [lindex $best 1]} {
+            set best [list $leaf $span]
+          }
+        }
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr moved
+      puts [format "clock level: %s from %s to %s" [[$iterm getInst] getName] [$net getName] \
+        [[lindex $best 0] getName]]
+    }
+  }
+  puts "clock level: $moved flops moved to leaf nets"
+}
+
+# The buffers and clock gates of the local trees below the nets named in TOPS, by their height above
+# the flops, as {height {cell {flop_clock_pin ...} ...} ...}. A cell's height is that of its highest
+# path. The trunk, its stages, feeds and macro buffers (instances clock_* and macro_clock_buffer*)
+# are left out.
+proc local_tree_cells {tops} {
+  set below {}
+  set heights {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set path {}
+    while {[lsearch -exact $tops [$net getName]] < 0} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input [$driver findITerm CLK]
+      } elseif {[string match BUF* $master]} {
+        set input [$driver findITerm A]
+      } else {
+        break
+      }
+      if {![regexp {^(clock_|macro_clock_buffer)} [$driver getName]]} {
+        lappend path $driver
+      }
+      set net [$input getNet]
+    }
+    if {[lsearch -exact $tops [$net getName]] < 0} {
+      continue
+    }
+    set height 0
+    foreach driver $path {
+      incr height
+      dict lappend below $driver $pin
+      if {![dict exists $heights $driver] || [dict get $heights $driver] < $height} {
+        dict set heights $driver $height
+      }
+    }
+  }
+  set result {}
+  dict for {cell pins} $below {
+    dict lappend result [dict get $heights $cell] $cell $pins
+  }
+  return $result
+}
+
+proc mean_late_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# TREE SIZING
+# The branch balance sets each branch's mean only in steps of a net, and inside a branch the tree
+# builder's clusters differ in fanout and wire, so flops of one gate spread by up to 46 ps on
+# engine-19a. Every buffer and clock gate of the local trees below TOPS takes the size that brings the
+# mean late arrival of its flops nearest the flops' overall mean, level by level from the top down,
+# so that each level corrects what the levels above it left. A level's sizes are tried for all its
+# cells at once, and a cell keeps its size unless another comes more than 1 ps nearer. Parasitics are
+# estimated from the placement, and the propagated clock must be set.
+proc size_clock_tree {tops buffer_sizes gate_sizes} {
+  set db [ord::get_db]
+  set levels [local_tree_cells $tops]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [tap_of [$inst findITerm CLK] $tops] ne ""} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  set target [mean_late_arrival $pins]
+  foreach height [lsort -integer -decreasing [dict keys $levels]] {
+    foreach kind {BUF ICG} sizes [list $buffer_sizes $gate_sizes] {
+      set group {}
+      dict for {cell flops} [dict get $levels $height] {
+        if {[string match $kind* [[$cell getMaster] getName]]} {
+          dict set group $cell [list $flops [[$cell getMaster] getName]]
+        }
+      }
+      if {![dict size $group]} {
+        continue
+      }
+      set trials {}
+      foreach size $sizes {
+        dict for {cell entry} $group {
+          $cell swapMaster [$db findMaster $size]
+        }
+        estimate_parasitics -placement
+        dict for {cell entry} $group {
+          dict lappend trials $cell [mean_late_arrival [lindex $entry 0]]
+        }
+      }
+      set changed 0
+      dict for {cell entry} $group {
+        lassign $entry flops original
+        set best [list $original 1e9]
+        foreach size $sizes mean [dict get $trials $cell] {
+          set error [expr {abs($mean - $target) + ($size eq $original ? 0.0 : 1.0)}]
+          if {$error < [lindex $best 1]} {
+            set best [list $size $error]
+          }
+        }
+        $cell swapMaster [$db findMaster [lindex $best 0]]
+        if {[lindex $best 0] ne $original} {
+          incr changed
+        }
+      }
+      estimate_parasitics -placement
+      set means [lmap {cell entry} $group {mean_late_arrival [lindex $entry 0]}]
+      puts [format "clock sizing: level %d, %d of %d %s cells resized, means %.1f to %.1f ps for %.1f ps" \
+        $height $changed [dict size $group] $kind [tcl::mathfunc::min {*}$means] \
+        [tcl::mathfunc::max {*}$means] $target]
+    }
+  }
+}
