@@ -239,8 +239,9 @@ level_taps -placement [lsearch -all -inline $tops clock_tap_*st_*] $trunk_cell 2
 balance_branches -placement $tops
 
 # TREE SIZING
-size_clock_tree [lsearch -all -inline $tops clock_tap_*st_*] \
-  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+size_clock_tree [lsearch -all -inline $tops clock_tap_*st_*] [concat $leaf_sizes BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L] \
+  $leaf_sizes \
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # MACRO CLOCKS

@@ -577,9 +577,11 @@ proc mean_late_arrival {iterms} {
 # engine-19a. Every buffer and clock gate of the local trees below TOPS takes the size that brings the
 # mean late arrival of its flops nearest the flops' overall mean, level by level from the top down,
 # so that each level corrects what the levels above it left. A level's sizes are tried for all its
-# cells at once, and a cell keeps its size unless another comes more than 1 ps nearer. Parasitics are
-# estimated from the placement, and the propagated clock must be set.
-proc size_clock_tree {tops buffer_sizes gate_sizes} {
+# cells at once, and a cell keeps its size unless another comes more than 1 ps nearer. Leaves take
+# LEAF_SIZES. Tried with every leaf at BUFx16f or BUFx24, a parent carried far more input load than
+# in the final mix, and the leaves chosen so came up to 6 ps late. Parasitics are estimated from the
+# placement, and the propagated clock must be set.
+proc size_clock_tree {tops buffer_sizes leaf_sizes gate_sizes} {
   set db [ord::get_db]
   set levels [local_tree_cells $tops]
   set pins {}
@@ -590,7 +592,7 @@ proc size_clock_tree {tops buffer_sizes gate_sizes} {
   }
   set target [mean_late_arrival $pins]
   foreach height [lsort -integer -decreasing [dict keys $levels]] {
-    foreach kind {BUF ICG} sizes [list $buffer_sizes $gate_sizes] {
+    foreach kind {BUF ICG} sizes [list [expr {$height == 1 ? $leaf_sizes : $buffer_sizes}] $gate_sizes] {
       set group {}
       dict for {cell flops} [dict get $levels $height] {
         if {[string match $kind* [[$cell getMaster] getName]]} {
