@@ -240,14 +240,14 @@ balance_branches -placement $tops
 
 # TREE SIZING
 set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-size_clock_tree [lsearch -all -inline $tops clock_tap_*st_*] [concat $leaf_sizes BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L] \
-  $leaf_sizes \
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set buffer_sizes [concat $leaf_sizes BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+size_clock_tree [lsearch -all -inline $tops clock_tap_*st_*] $buffer_sizes $leaf_sizes $gate_sizes
 
 # MACRO CLOCKS
 # Every fakeram input needs 50 ps of hold. The macros are clocked 20 ps ahead of the flops at SS and
 # hold repair gives their inputs the rest.
-# They are hung once the branches are balanced, so that they are aimed at the flops' final mean.
+# They are hung once the branches are balanced and sized, so that they are aimed at the flops' final mean.
 feed_macro_clocks fakeram_256x128 [lsearch -all -inline $tops clock_tap_*st_*] 20.0 60 \
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
