@@ -111,3 +111,4 @@ engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,r
 engine-19a-gr,gcm_engine,groute,-52.6,-226.7,5.1,0,,7769,49175,engine_clock_tree.rst,global route of engine-19a-cts: clk skew 119.5 ps at SS (run g 127.4); axil_clk 99.3 ps; worst setup s_axis_pay_tdata[29] through two stacked HB4 delay cells; 4 threads
 engine-20-cts-a,gcm_engine,cts,1.0,0.0,3.6,,,7714,48613,engine_clock_tree.rst,engine-19a with the stray flop of g_job[1]'s job tree moved to a leaf net and every local tree buffer and clock gate sized toward the flops' mean at SS: top clk skew 96.3 ps SS and 66.0 ps FF (engine-19a 120.9 and 76.3); sink late range 34.5 ps; 1242 hold cells by name (engine-19a 1171) and 405 input delay cells; kept; 2 threads in its own folder
 engine-20-cts-b,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run a with leaves sized BUFx4 to BUFx12 only: top clk skew 93.7 ps SS and 63.8 ps FF; sink late range 32.8 ps (513.3 to 546.1); 1232 hold cells by name and 405 input delay cells; kept; 3 threads in its own folder
+engine-20-cts-c,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run b's flow as committed at d9bcb5d: the same spread table as run b to the last digit (top clk skew 93.7 ps SS and 63.8 ps FF); 1232 hold cells and 405 input delay cells; 2198 s on 2 threads
