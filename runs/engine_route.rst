@@ -339,9 +339,9 @@ the 20 ps macro lead, four threads in a folder of its own.
    * - Cell area, west pin rows / band centres
      - 83 to 87% / 40 to 45%
      - 47 to 63% / 25 to 36%
-   * - Hold cells of the tree stage (input, repair)
-     - 405, 70
-     - 405, 1,225
+   * - Hold cells in ``groute.odb`` (``hold*``, input)
+     - 1,343, 405
+     - 1,505, 405
    * - ``clk`` skew at SS, global route (ps)
      - 119.5
      - 150.8
@@ -352,8 +352,8 @@ the 20 ps macro lead, four threads in a folder of its own.
      - 0
      - 0
 
-The gated groups spread with the cells, so the top's tree balanced far worse and hold repair took
-1,225 cells. The lower density was therefore not kept, and no detailed route was run on it. The
+The gated groups spread with the cells, so the top's tree balanced far worse, with 12% more hold
+cells and seven times the total negative slack. The lower density was therefore not kept, and no detailed route was run on it. The
 spacing of the port cells alone is being tried at 0.45 (engine-19c).
 
 Engine-18's route and the west pins

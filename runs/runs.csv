@@ -107,9 +107,9 @@ engine-17-cts-g,gcm_engine,cts,0.4,0.0,4.3,,,7679,48342,engine_clock_tree.rst,ru
 engine-17-cts-h,gcm_engine,cts,0.2,0.0,4.2,,,7707,48642,engine_clock_tree.rst,run g with far gates fed at the nearest clk tap: eight gates changed taps and g_job[3]'s job branch reached 575.0 ps; top clk skew 144.2 ps SS and 89.9 ps FF; 1270 hold cells; not kept; 2 threads in its own folder
 engine-14r10,gcm_engine,route,,,,,0,,,engine_route.rst,engine-14 global route routed again on 10 threads: same counts per iteration (clean after 13); detailed route 2 h 17 min (8 threads 3 h 4 min); 8556 s session 26.9 GB; iterations 0 and 1 shared the machine with sign-off and CI
 engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads
-engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,run g's placement with the macro clock lead cut from 40 to 20 ps: top clk skew 120.9 ps at SS (run g 129.7); 405 input hold cells and 70 from repair (run g 74); 4 threads in its own folder
+engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,run g's placement with the macro clock lead cut from 40 to 20 ps: top clk skew 120.9 ps at SS (run g 129.7); hold cells 1171 in cts.odb (run g 974) and 405 input hold cells; 4 threads in its own folder
 engine-19a-gr,gcm_engine,groute,-52.6,-226.7,5.1,0,,7769,49175,engine_clock_tree.rst,global route of engine-19a-cts: clk skew 119.5 ps at SS (run g 127.4); axil_clk 99.3 ps; worst setup s_axis_pay_tdata[29] through two stacked HB4 delay cells; 4 threads
-engine-19b-gr,gcm_engine,groute,-43.7,-1565.6,5.0,0,,7676,49053,engine_route.rst,placement density 0.36 and port cells spaced one width apart with the 20 ps macro lead: bands 25-36% area; tree-stage hold repair 1225 cells (19a: 70); clk skew 150.8 ps at SS; not kept; 4 threads
+engine-19b-gr,gcm_engine,groute,-43.7,-1565.6,5.0,0,,7676,49053,engine_route.rst,placement density 0.36 and port cells spaced one width apart with the 20 ps macro lead: bands 25-36% area; hold cells 1505 in groute.odb (19a: 1343); clk skew 150.8 ps at SS; not kept; 4 threads
 engine-20-cts-a,gcm_engine,cts,1.0,0.0,3.6,,,7714,48613,engine_clock_tree.rst,engine-19a with the stray flop of g_job[1]'s job tree moved to a leaf net and every local tree buffer and clock gate sized toward the flops' mean at SS: top clk skew 96.3 ps SS and 66.0 ps FF (engine-19a 120.9 and 76.3); sink late range 34.5 ps; 1242 hold cells by name (engine-19a 1171) and 405 input delay cells; kept; 2 threads in its own folder
 engine-20-cts-b,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run a with leaves sized BUFx4 to BUFx12 only: top clk skew 93.7 ps SS and 63.8 ps FF; sink late range 32.8 ps (513.3 to 546.1); 1232 hold cells by name and 405 input delay cells; kept; 3 threads in its own folder
 engine-20-cts-c,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run b's flow as committed at d9bcb5d: the same spread table as run b to the last digit (top clk skew 93.7 ps SS and 63.8 ps FF); 1232 hold cells and 405 input delay cells; 2198 s on 2 threads
