@@ -391,3 +391,43 @@ west pins, 490 of 520 stood between y 170 and 210 um, although the pin region sp
 shortest. Set at six tracks (engine-19c), the same pins spread over y 120 to 240 um at about 60 in
 each 10 um, against 180 before. That run's placement, tree and global route were still running at
 the time of writing.
+
+West pins spread (run engine-19c, on a branch)
+----------------------------------------------
+
+Run engine-19c places the pins six tracks apart (``place_pins -min_distance 6``), which spreads the
+west pins over y 120 to 240 um, and keeps the port cells one width apart in their rows, at the
+placement density of 0.45 and the 20 ps macro lead. Floorplan to global route took 81 minutes on two
+threads, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-19a
+     - engine-19c
+   * - West pins within y 170 to 210 um
+     - 490 of 520
+     - 180 of 520
+   * - Cell area of the west pin rows (10 um bins)
+     - 83 to 87%
+     - 28 to 40%
+   * - Setup at SS, global route (ps), total
+     - -52.6, -226.7
+     - -8.5, -33.2
+   * - Hold cells in ``groute.odb`` (``hold*``, input)
+     - 1,343, 405
+     - 1,561, 405
+   * - ``clk`` skew at SS, global route (ps)
+     - 119.5
+     - 164.6
+   * - Global-route overflow
+     - 0
+     - 0
+
+The router's last violations on engine-18 lay in the rows that this change empties, and setup at the
+global route improves by 44 ps, since the payload inputs no longer queue for the same rows. The top's
+tree does not yet follow. The port registers are ungated flops of the west row's tap, and spread
+along 120 um of the edge they make its free branch 92.8 ps wide (500.9 to 593.6 ps at the tree
+stage). The change therefore stays on a branch until the port registers get a clock line of their
+own along the edge. No detailed route was run on it.

@@ -113,3 +113,4 @@ engine-19b-gr,gcm_engine,groute,-43.7,-1565.6,5.0,0,,7676,49053,engine_route.rst
 engine-20-cts-a,gcm_engine,cts,1.0,0.0,3.6,,,7714,48613,engine_clock_tree.rst,engine-19a with the stray flop of g_job[1]'s job tree moved to a leaf net and every local tree buffer and clock gate sized toward the flops' mean at SS: top clk skew 96.3 ps SS and 66.0 ps FF (engine-19a 120.9 and 76.3); sink late range 34.5 ps; 1242 hold cells by name (engine-19a 1171) and 405 input delay cells; kept; 2 threads in its own folder
 engine-20-cts-b,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run a with leaves sized BUFx4 to BUFx12 only: top clk skew 93.7 ps SS and 63.8 ps FF; sink late range 32.8 ps (513.3 to 546.1); 1232 hold cells by name and 405 input delay cells; kept; 3 threads in its own folder
 engine-20-cts-c,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run b's flow as committed at d9bcb5d: the same spread table as run b to the last digit (top clk skew 93.7 ps SS and 63.8 ps FF); 1232 hold cells and 405 input delay cells; 2198 s on 2 threads
+engine-19c-gr,gcm_engine,groute,-8.5,-33.2,5.1,0,,7645,48862,engine_route.rst,pins six tracks apart and port cells spaced with the 20 ps macro lead: west pin rows 28-40% full (19a 83-87%); hold cells 1561 (19a 1343); clk skew 164.6 ps at SS from the west row's free branch (92.8 ps); kept on a branch; 2 threads
