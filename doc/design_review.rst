@@ -238,7 +238,7 @@ Bench runs are named by their plusarg.
    * - 44
      - The top's clock insertion, about 550 ps at SS, is set by the lanes' own (about 300 ps) and makes the 5% derates alone worth about 55 ps between any two of the top's taps. The top's skew reads 167.6 ps at SS on placement, and the payload inputs need two HB4 cells for hold at FF, which cost 262 ps of setup at SS (``s_axis_pay_tdata[63]``, -68.1 ps at global route).
      - Serious
-     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. On the lane-16-cts views (engine-16-gr) the top's skew is 154.7 ps at SS at the tree stage: 55.1 ps of derates, 14.5 ps from one macro clocked 58.5 ps ahead of the flops' mean, and 85.1 ps of spread among the flops (``scripts/clock_spread.tcl``). Gated branches sit 20 to 39 ps after the mean (``g_pay[2]``, ``g_load[3]``, ``g_job[3]``), and leaf clusters 60 to 90 um from their parent buffer 20 to 30 ps late. Balancing the branches, moving the late leaves and bounding the macros' lead would give about 115 ps by arithmetic, and 100 ps needs the macros' lead cut to about 20 ps as well. The gate balance now reads each gate's arrival at the gate, moves gates only onto nets within 40 um, and gives a far gate its own feed buffer at its tap: run engine-17-cts-c reads 134.3 ps at SS and 86.1 ps at FF at the tree stage (flop spread 60.2 ps, macro lead 43.3 ps). The leaf retap made a loop in the tree in a scratch session, and bounding the macros' lead by the fast corner's arrival put two macros 80 ps ahead (178.5 ps), so neither is in the flow. About 55 ps of the rest is derate on about 530 ps of insertion. Open.
+     - Lower insertion in both levels: a shallower lane tree, and a top trunk without the delay section that only copies the lanes' insertion. On the lane-16-cts views (engine-16-gr) the top's skew is 154.7 ps at SS at the tree stage: 55.1 ps of derates, 14.5 ps from one macro clocked 58.5 ps ahead of the flops' mean, and 85.1 ps of spread among the flops (``scripts/clock_spread.tcl``). Gated branches sit 20 to 39 ps after the mean (``g_pay[2]``, ``g_load[3]``, ``g_job[3]``), and leaf clusters 60 to 90 um from their parent buffer 20 to 30 ps late. Balancing the branches, moving the late leaves and bounding the macros' lead would give about 115 ps by arithmetic, and 100 ps needs the macros' lead cut to about 20 ps as well. The gate balance now reads each gate's arrival at the gate, moves gates only onto nets within 40 um, and gives a far gate its own feed buffer at its tap: run engine-17-cts-c reads 134.3 ps at SS and 86.1 ps at FF at the tree stage (flop spread 60.2 ps, macro lead 43.3 ps). The leaf retap made a loop in the tree in a scratch session, and bounding the macros' lead by the fast corner's arrival put two macros 80 ps ahead (178.5 ps), so neither is in the flow. About 55 ps of the rest is derate on about 530 ps of insertion. With the macros' lead cut from 40 to 20 ps, run g's tree reads 119.5 ps at SS on its global route (engine-19a, against 127.4 ps) for 11% more hold cells. Sizing every buffer and gate of the local trees so that each branch's mean meets the flops' mean, after moving the one flop left on an upper level to a leaf, reads 93.7 ps at SS and 63.8 ps at FF at the tree stage (engine-20-cts-b). Not yet routed, and not yet through the hierarchy. Open.
      - Engine ``slack`` and ``clocks``, ``make check-flat``
    * - 45
      - ``scan_in[8]`` drives 70.9 fF of wire to the first flop of its chain, far from the port, with 483.5 ps of slew in the flow's view at the tree stage. The chain order does not start at the port.
@@ -248,7 +248,7 @@ Bench runs are named by their plusarg.
    * - 46
      - Finding 7 holds in part. The worst payload input path at global route (``s_axis_pay_tdata[63]``) still carries the tree stage's input delay cell and a second one from hold repair (``input_hold18650`` and ``hold19867``, both HB4), because one cell does not cover the capture register's arrival against the mean at FF. How many inputs carry two was not counted.
      - Moderate
-     - Follows from row 44: less insertion leaves less derate between the reference register and the capture register. Open.
+     - Follows from row 44: less insertion leaves less derate between the reference register and the capture register. The input cells are sized at the tree stage, and the branches move when the global route balances them again. The ECO round now takes a delay cell down while its hold allows, on paths that miss setup (12 cells on engine-19a's global routes, -52.6 to -7.0 ps). On engine-18's route it found none with 10 ps of hold to give. Open.
      - Engine hold and setup at the ports
    * - 47
      - The ECO round's route did not see the wires it was meant to keep. The session marks every other net special, and the router ignores a special net's regular wires, so the 38 rerouted nets crossed held wires: the router reported none, and sign-off's routing and lvs found 28 shorts and spacing faults on lane-14's first ECO layout.
@@ -273,12 +273,12 @@ Bench runs are named by their plusarg.
    * - 51
      - The top's detailed route takes 3 h 10 min on eight threads (engine-14: 36,153, 10,626 and 8,328 violations after its first three iterations, about 2.5 hours of it), more than the lane's whole route, so a clean rebuild cannot fit in six hours. Its last hundred violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the payload inputs' port buffers, hold cells and port registers next to their pins.
      - Serious
-     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold 60% of the violations after iteration 1, and a region adjustment there left overflow. Open.
+     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold 60% of the violations after iteration 1, and a region adjustment there left overflow. Engine-18's route took 3 h 8 min on ten threads, and its last 16 iterations worked only at the west pins, where 490 of 520 pins stood within 40 um because ``place_pins`` packs them. Pins six tracks apart spread them over 120 um, empty those rows (28 to 40% full against 83 to 87%) and take setup at global route from -52.6 to -8.5 ps (engine-19c), but the port registers then spread along the edge widen the west row's free branch to 92.8 ps. A lower placement density (engine-19b) spread the gated groups and was not kept. Open.
      - Stage times in ``runs/engine_route.rst``
    * - 52
      - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), as do 394 input hold cells and their nets, which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
      - Serious
-     - ``insert_clock_buffer`` names the net NAME_net, the input hold cells' nets are input_hold_netN, and the finish releases the trunk's dont_touch before global_connect. Not yet rebuilt.
+     - ``insert_clock_buffer`` names the net NAME_net, the input hold cells' nets are input_hold_netN, and the finish releases the trunk's dont_touch before global_connect. Engine-18's sign-off before its ECO round passes rtl, equiv, structure, crossings, gatesim, grid, parasitics, power and ir. Closed.
      - Engine ``rtl``, ``gatesim``, ``ir``, ``grid`` and ``parasitics``
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.

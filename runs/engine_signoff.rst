@@ -605,3 +605,70 @@ changed, was not measured. The first two iterations each pass over the whole die
 of a full route's first iteration, however few nets are bare, so a route of the top's changed nets
 takes about an hour on eight threads. It fits in memory, where the held-shape session did not, and
 the round now routes this way at both levels (``eco_route_session``).
+
+Run engine-18, before its ECO round
+-----------------------------------
+
+Engine-18 is the first top built and routed on the signed-off lane (lane-16c's final views; its
+stages up to the route read lane-16-cts's), with run g's tree (``runs/engine_clock_tree.rst``) and
+the route of ``runs/engine_route.rst`` (20 router violations left at the west pins). Its routed
+database was finished as it is (``ENGINE_FINAL_SOURCE=route``, scripts at 4e9aa3f) in a folder of
+its own, and ``signoff run signoff/gcm_engine.toml -j 4`` was started on it beside the ECO round.
+The memory guard stopped that run after 35 minutes, when the ECO round's route and the run's own
+jobs left under 3 GB free, and after 18 checks had reported. Routing, clocks, macros, antenna and
+the constraint checks then ran on their own (``--only ... --out build/signoff/gcm_engine_part2``,
+two cores). DRC was not run.
+
+The trunk naming fault of engine-14 is gone, so every check that reads the netlist ran for the first
+time since engine-11b, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Engine-18, before the ECO round
+   * - design, size, bench, coverage, placement, corners
+     - pass
+   * - structure, equiv, rtl, crossings, gatesim
+     - pass (the netlist checks that stopped on engine-14)
+   * - grid, parasitics
+     - pass (engine-14: 96 supply pins on no net, 441 nets with partial parasitics)
+   * - power, ir
+     - pass; static drop at virus power VDD 0.53%, VSS 0.63% (limit 1.6%; engine-11b 2.69% and 2.91%)
+   * - macros
+     - pass
+   * - lvs
+     - 2 shorts at the west payload pins, where the route ended with violations
+   * - electrical
+     - 188 slew pins at SS (worst 442.1 ps at ``place13633/A``), 15 ports without a buffer
+   * - slack
+     - setup -116.3 ps at SS on 436 endpoints (``desc_data[64]`` to ``u_dispatch.held_empty``), hold
+       -1.7 ps at FF on 2 endpoints
+   * - drc, mutants, record
+     - not run
+
+The worst setup path runs from ``desc_data[64]`` through two stacked delay cells (``hold19892``, an
+HB4, and ``input_hold18529``) and a NOR2x1 that drives 14.3 fF with 222 ps of slew. Next come the
+writes into the state macros (``state_release_lane[0]`` to ``u_state.g_macro[1]`` ``wd_in[1]``,
+-75.6 ps, with the 40 ps macro lead of this tree) and the segment outputs
+(``u_dispatch.out_index[3]`` to ``m_axis_seg_tdata[43]``, -69.5 ps). The drop figures are the first
+on the grid of engine-12g at virus power, with each lane counted at its Liberty power, so they are
+estimates as the run notes.
+
+The reset check (``scripts/reset_xcheck.py`` on this final netlist with lane-16c's) fails: from cycle
+3, ``scan_out[7:0]`` (the lanes' chains) and ``scan_out[9]`` (the top's ``axil_clk`` chain) are
+unknown and ``scan_out[8]`` is known. The lane passes the same check alone, so the cause lies in how
+the top drives the lanes and the second chain, and it was not traced.
+
+The ECO round on the same route
+-------------------------------
+
+The round (``flow/gcm_engine/eco.tcl`` at a17c9cc, eight threads) read setup -108.3 ps at SS by the
+flow's extraction. The Vt swaps (1,481, then 1,635 kept) took it to -60.9 ps. The delay cell trim
+found no cell to take down, since the cells on the failing paths had less than 10 ps of hold to give.
+Hold repair added 65 delay cells and upsized 6, slew repair sized up 99 drivers, and 14 ports got a
+buffer. Before its route the round read hold +5.0 ps at FF, and its judge at SS (one corner a
+session, as sign-off) read setup -60.9 ps on 118 endpoints (``u_dispatch.out_index[3]`` to
+``m_axis_seg_tdata[43]``) with no slew or capacitance pin. The round touched 375
+of 52,996 signal nets (0.71%, limit 1%). Their route on the whole routed block left 5,784
+violations after iteration 0 (22 minutes).
