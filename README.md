@@ -10,11 +10,11 @@ One engine serves a pair of 10 GbE ports.
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
 **The design is not signed off.** The lane of run lane-16c (the shallower lane tree, routed, through the ECO round)
-passes its sign-off run: SIGNOFF PASS, 27 checks, and its own skew, SLVT and reset checks pass. The engine's last full sign-off run is that of engine-11b
-(engine-11 streamed again with lane-10's layout, SIGNOFF OPEN). The rebuilt engine (run engine-14) routes with no
-violation, and its sign-off before the ECO round (SIGNOFF FAIL, 12 passed) passes routing, LVS, macro access and port
-skew, but its netlist checks and IR did not run because of a naming fault in the trunk, now fixed in the scripts.
-Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+passes its sign-off run: SIGNOFF PASS, 27 checks, and its own skew, SLVT and reset checks pass. The engine's last full
+sign-off run is that of engine-11b (SIGNOFF OPEN). The rebuilt engine on lane-16c (run engine-18) was signed off
+before its ECO round, without DRC: every netlist check, the grid, power and IR pass, while setup, hold, slew, port
+buffers and two LVS shorts at the west pins remain. Every failing item is listed in `signoff/pending`. Release 1.0 has
+not been made.
 
 ## Targets and results
 
@@ -30,8 +30,8 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | engine-11b, 56d5dfc |
 | Coverage, lines and branches | 90% | 99.9% and 98.6% | engine-11b, 56d5dfc |
 | Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -114.3 ps | lane-16c at e193ead, engine-11b at 56d5dfc |
-| Hold at FF | 0 ps | lane +3.2 ps, engine -11.5 ps | lane-16c at e193ead, engine-11b at 56d5dfc |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -116.3 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
+| Hold at FF | 0 ps | lane +3.2 ps, engine -1.7 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-16c at e193ead |
 | Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
@@ -43,9 +43,9 @@ scripts (`mk/checks.mk`).
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-16c at e193ead, engine-11 at 56d5dfc |
 | Power at virus (for information) | | engine 250.0 mW, lane 45.12 mW | engine-11b, 56d5dfc, and lane-16c, e193ead |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 2.91% (VSS at `u_lane0`) | lane-16c at e193ead, engine-11b at 56d5dfc |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed), engine OPEN (20 passed) | lane-16c at e193ead, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed); engine-11b OPEN (20 passed); engine-18 before its ECO round, no verdict (stopped for memory, DRC not run) | lane-16c at e193ead, engine-11b at 56d5dfc, engine-18 at 4e9aa3f |
 
 ## Status
 
@@ -63,20 +63,19 @@ Closed:
 Open, as listed in `signoff/pending`:
 
 - The skew through the hierarchy: the 5% derates on about 250 ps of lane insertion and 530 ps at the top take about
-  25 and 55 ps of it (`doc/design_review.rst`, rows 44 and 48). The top's gate balance reads 134.3 ps at SS at the tree
-  stage in run engine-17-cts-c and 128.1 ps on its global route (engine-17-gr), and the macro feeds of run
-  engine-17-cts-g 129.7 ps at the tree stage (`runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
+  25 and 55 ps of it (`doc/design_review.rst`, rows 44 and 48). With the macros' lead cut to 20 ps, run g's tree reads
+  119.5 ps at SS on its global route (engine-19a), and the sized local trees read 93.7 ps at SS at the tree stage
+  (engine-20-cts-b, not yet routed; `runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
-- The engine is not signed off. Engine-14's route (no violation after 13 iterations, 3 h 10 min on eight threads)
-  was signed off before its ECO round: routing, LVS, macro access and port skew pass; setup -92.0 ps, hold -15.8 ps
-  at FF, 236 slew pins and 18 DRC width markers remain; the netlist checks, power and IR stopped because 48 trunk
-  buffers share their names with their nets, and those buffers had no supply (`doc/design_review.rst`, row 52).
-  The ECO round now routes the changed nets on the whole routed block; on engine-14 a test of 300 bare nets fit in
-  28.9 GB but its first two iterations took an hour (`runs/engine_signoff.rst`). The top's drop (engine-11b: 2.91%) and the drop
-  at the clock cells (4.00%) have no newer figure.
-- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). On ten threads
-  engine-14's route took 2 h 17 min (3 h 4 min on eight), and the top's ECO route about an hour more.
-- Flat timing and `scan_out` after reset on the engine's final netlist (the reset check passes on lane-16c's final netlist).
+- The engine is not signed off. Engine-18's route before its ECO round misses setup by 116.3 ps and hold by 1.7 ps,
+  with 188 slew pins, 15 ports without a buffer and 2 LVS shorts at the west pins (`runs/engine_signoff.rst`). Its
+  ECO round reached -60.9 ps by Vt swaps (`u_dispatch.out_index[3]` to `m_axis_seg_tdata[43]`), and the route of its
+  375 changed nets had not ended when the session closed.
+- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). Engine-18's route
+  took 3 h 8 min on ten threads, its last 16 iterations at the west pins, where the pins were packed into 40 um.
+  Spreading them (engine-19c, on a branch) empties those rows but needs a clock line for the port registers.
+- Flat timing and the drop at the clock cells were not run on a rebuilt engine. The reset check fails on engine-18's
+  final netlist (`scan_out` unknown), and passes on lane-16c's.
 - Five mutants that no port can show (`runs/function_mutants.rst`).
 
 ## RTL freeze
