@@ -99,14 +99,14 @@ engine-14,gcm_engine,eco route test,,,,,25,,,engine_signoff.rst,test session: 15
 engine-17-cts-a,gcm_engine,cts,0.2,0.0,4.5,,,7685,48462,engine_clock_tree.rst,gates read at the pin and offered the tap's first-level nets at any distance; top clk skew 160.1 ps SS and 98.3 ps FF against 154.7 and 105.5 (engine-16-gr); far gates loaded the ungated trees; 1118 hold cells
 engine-17-cts-b,gcm_engine,cts,,,,,,,,engine_clock_tree.rst,level stages stepped on measured means: tree equal to run a (stages 23.4 to 24.3 ps as assumed); stopped during its repairs
 engine-17-cts-c,gcm_engine,cts,0.2,0.0,3.4,,,7685,48432,engine_clock_tree.rst,gates within 40 um and own feed buffers at the tap; top clk skew 134.3 ps SS and 86.1 ps FF; flop late range 60.2 ps (85.1); macro lead 43.3 ps; 1066 hold cells and 405 input delay cells
-engine-17-cts-e,gcm_engine,cts,0.6,0.0,3.5,,,7673,48284,engine_clock_tree.rst,run c with the macros clocked after the balance and their lead bounded to 5 ps: worse, top clk skew 178.5 ps SS and 106.0 ps FF and macro lead 80.4 ps; 914 hold cells; not kept
+engine-17-cts-e,gcm_engine,cts,0.6,0.0,3.5,,,7673,48284,engine_clock_tree.rst,"run c with the macros clocked after the balance and their lead bounded to 5 ps: worse, top clk skew 178.5 ps SS and 106.0 ps FF and macro lead 80.4 ps; 914 hold cells; not kept"
 lane-16c,gcm_lane,signoff,20.4,,3.2,,0,6501.1,,lane_signoff.rst,round with the driver split and the route on the whole routed block (2564 s on 8 threads 15.8 GB; 2 attempts stopped by DRT-1231); SIGNOFF PASS 27 passed; own skew 74.8 ps SS 57.5 ps FF; reset X check on the final netlist passes; SLVT 0.7%
 engine-17-gr,gcm_engine,groute,-6.0,,-38.0,0,,7745,48936,engine_clock_tree.rst,global route of engine-17-cts-c on the lane-16-cts views: top clk skew 128.1 ps at SS by clock_spread (engine-16-gr 141.6); hold figure is scan_en to pay_data[0]/SE (hold checked at the launch edge by the multicycle pair; sign-off holds scan_en by case analysis); 2208 s on 3 threads
 engine-17-cts-f,gcm_engine,cts,0.6,0.0,3.5,,,7671,48273,engine_clock_tree.rst,macros hung after the balance and aimed 40 ps ahead of the flops' late mean at SS at the macro pin (buffers beside the macros): macros 489.2 to 504.9 ps; top clk skew 138.0 ps SS and 82.9 ps FF; west upper free flops 27.7 ps late (level stage and buffer wires on its first net); 904 hold cells; not kept
 engine-17-cts-g,gcm_engine,cts,0.4,0.0,4.3,,,7679,48342,engine_clock_tree.rst,run f with each macro buffer at its source net's nearest pin: top clk skew 129.7 ps SS and 83.6 ps FF (run c 134.3 and 86.1); flop late range 60.9 ps; macros 487.3 to 507.3 ps; macro lead 45.6 ps; 974 hold cells and 405 input delay cells; kept; 2 threads beside run h
 engine-17-cts-h,gcm_engine,cts,0.2,0.0,4.2,,,7707,48642,engine_clock_tree.rst,run g with far gates fed at the nearest clk tap: eight gates changed taps and g_job[3]'s job branch reached 575.0 ps; top clk skew 144.2 ps SS and 89.9 ps FF; 1270 hold cells; not kept; 2 threads in its own folder
 engine-14r10,gcm_engine,route,,,,,0,,,engine_route.rst,engine-14 global route routed again on 10 threads: same counts per iteration (clean after 13); detailed route 2 h 17 min (8 threads 3 h 4 min); 8556 s session 26.9 GB; iterations 0 and 1 shared the machine with sign-off and CI
-engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads
+engine-17g-gr,gcm_engine,groute,-67.9,,5.1,0,,,,engine_clock_tree.rst,"global route of engine-17-cts-g: top clk skew 127.4 ps at SS (run c 128.1), axil_clk 101.1 ps; setup path not read; 1864 s on 6 threads"
 engine-19a-cts,gcm_engine,cts,-0.3,-0.3,3.0,,,7699,48539,engine_clock_tree.rst,run g's placement with the macro clock lead cut from 40 to 20 ps: top clk skew 120.9 ps at SS (run g 129.7); hold cells 1171 in cts.odb (run g 974) and 405 input hold cells; 4 threads in its own folder
 engine-19a-gr,gcm_engine,groute,-52.6,-226.7,5.1,0,,7769,49175,engine_clock_tree.rst,global route of engine-19a-cts: clk skew 119.5 ps at SS (run g 127.4); axil_clk 99.3 ps; worst setup s_axis_pay_tdata[29] through two stacked HB4 delay cells; 4 threads
 engine-19b-gr,gcm_engine,groute,-43.7,-1565.6,5.0,0,,7676,49053,engine_route.rst,placement density 0.36 and port cells spaced one width apart with the 20 ps macro lead: bands 25-36% area; hold cells 1505 in groute.odb (19a: 1343); clk skew 150.8 ps at SS; not kept; 4 threads
@@ -114,3 +114,6 @@ engine-20-cts-a,gcm_engine,cts,1.0,0.0,3.6,,,7714,48613,engine_clock_tree.rst,en
 engine-20-cts-b,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run a with leaves sized BUFx4 to BUFx12 only: top clk skew 93.7 ps SS and 63.8 ps FF; sink late range 32.8 ps (513.3 to 546.1); 1232 hold cells by name and 405 input delay cells; kept; 3 threads in its own folder
 engine-20-cts-c,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run b's flow as committed at d9bcb5d: the same spread table as run b to the last digit (top clk skew 93.7 ps SS and 63.8 ps FF); 1232 hold cells and 405 input delay cells; 2198 s on 2 threads
 engine-19c-gr,gcm_engine,groute,-8.5,-33.2,5.1,0,,7645,48862,engine_route.rst,pins six tracks apart and port cells spaced with the 20 ps macro lead: west pin rows 28-40% full (19a 83-87%); hold cells 1561 (19a 1343); clk skew 164.6 ps at SS from the west row's free branch (92.8 ps); kept on a branch; 2 threads
+engine-18,gcm_engine,route,,,,,20,,,engine_route.rst,"run g's tree (engine-17g-gr) routed on 10 threads: detailed route 3 h 8 min, 27.5 GB; 36495, 11620, 9819 and 1854 violations after iterations 0 to 3; 20 left after 19, all at the west pins"
+engine-18,gcm_engine,signoff (no ECO),-116.3,-11490,-1.7,,,,,engine_signoff.rst,"route finished as it is; signoff -j 4 stopped by the memory guard after 18 checks; netlist checks, grid, parasitics, power and IR pass (VDD 0.53%, VSS 0.63%); 188 slew pins, 15 ports unbuffered, 2 LVS shorts; DRC not run"
+engine-18,gcm_engine,eco round,-60.9,-2358.0,5.0,,,,,engine_signoff.rst,"1635 Vt swaps, no delay cell trimmed, 65 hold cells, 99 drivers sized, 14 port buffers; setup by the judge at SS; 375 of 52996 nets to route (0.71%)"
