@@ -431,3 +431,9 @@ tree does not yet follow. The port registers are ungated flops of the west row's
 along 120 um of the edge they make its free branch 92.8 ps wide (500.9 to 593.6 ps at the tree
 stage). The change therefore stays on a branch until the port registers get a clock line of their
 own along the edge. No detailed route was run on it.
+
+The sized local trees of engine-20-cts-b were then built on engine-19c's placement (run
+engine-20-cts-d, four threads). They bring the west row's free branch from 92.8 to 50.6 ps and the
+top's clk skew at SS at the tree stage from 164.6 to 119.6 ps (93.7 ps on engine-19a's placement),
+with 1,403 hold cells, but the stage ends with hold at -9.9 ps at FF. The edge registers still want
+a clock line of their own.
