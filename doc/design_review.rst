@@ -283,5 +283,5 @@ Bench runs are named by their plusarg.
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
      - Serious
-     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. On lane-16b, holding every shape, the route of 82 nets peaked at 45.0 GB and left one short. The round now writes the whole routed block with the global router's guides, and the route session reads both and routes the bare nets among the others' wires. On lane-16c it routed 91 nets (83 changed, 8 released at two pins without an access point, DRT-1231) to no violation at 15.8 GB, in 43 minutes with two stopped attempts, and 6 other nets changed their path length, two of them clock nets (``clk`` and ``clknet_leaf_15_clk``). A test on engine-14 (150 delay cells, 300 bare nets) took 31 and 30 minutes for the first two iterations on eight threads at 28.9 GB, then 2 minutes each, and was killed in iteration 5 with 25 violations left. The top's ECO route therefore fits in memory but costs about an hour.
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. On lane-16b, holding every shape, the route of 82 nets peaked at 45.0 GB and left one short. The round now writes the whole routed block with the global router's guides, and the route session reads both and routes the bare nets among the others' wires. On lane-16c it routed 91 nets (83 changed, 8 released at two pins without an access point, DRT-1231) to no violation at 15.8 GB, in 43 minutes with two stopped attempts, and 6 other nets changed their path length, two of them clock nets (``clk`` and ``clknet_leaf_15_clk``). A test on engine-14 (150 delay cells, 300 bare nets) took 31 and 30 minutes for the first two iterations on eight threads at 28.9 GB, then 2 minutes each, and was killed in iteration 5 with 25 violations left. The top's ECO route therefore fits in memory but costs about an hour. On engine-18, the round's 375 nets (178 new or resized cells) stalled at about 2,300 violations after iteration 4, 1,248 of them shorts, and were stopped. Open.
      - Engine ECO round

@@ -644,6 +644,10 @@ time since engine-11b, and passed.
    * - slack
      - setup -116.3 ps at SS on 436 endpoints (``desc_data[64]`` to ``u_dispatch.held_empty``), hold
        -1.7 ps at FF on 2 endpoints
+   * - clocks, sdc, constrained, exceptions
+     - pass
+   * - routing
+     - 3 shorts at the west payload pins (x 6.9 to 9.3 um, y 198 to 204 um), on M2, M3 and M4
    * - drc, mutants, record
      - not run
 
@@ -670,5 +674,12 @@ Hold repair added 65 delay cells and upsized 6, slew repair sized up 99 drivers,
 buffer. Before its route the round read hold +5.0 ps at FF, and its judge at SS (one corner a
 session, as sign-off) read setup -60.9 ps on 118 endpoints (``u_dispatch.out_index[3]`` to
 ``m_axis_seg_tdata[43]``) with no slew or capacitance pin. The round touched 375
-of 52,996 signal nets (0.71%, limit 1%). Their route on the whole routed block left 5,784
-violations after iteration 0 (22 minutes).
+of 52,996 signal nets (0.71%, limit 1%). Their route on the whole routed block stopped once on
+DRT-1231 (``sv_ready[3]`` SE without an access point) and started again. It then left 5,784
+violations after iteration 0 (22 minutes), 2,541 after iteration 1 (25 minutes), and 2,452, 2,297
+and 2,284 after iterations 2 to 4, 1,248 of them shorts on M2 to M4. It was stopped there as not
+converging, at 23.4 GB (peak 26.3 GB). Lane-16c's round routed its 91 nets clean in the same way,
+and engine-14's test with 300 bare nets left 25 after iteration 4, so the difference lies in this
+round's edits: 178 new or resized cells legalized among wires kept from the route, many of them at
+the crowded west pins. Where the shorts lay was not read, since the stopped session wrote no report.
+The round therefore has no routed result, and the ECO figures above stand before its route.

@@ -115,6 +115,6 @@ engine-20-cts-b,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,ru
 engine-20-cts-c,gcm_engine,cts,0.5,0.0,4.7,,,7685,48601,engine_clock_tree.rst,run b's flow as committed at d9bcb5d: the same spread table as run b to the last digit (top clk skew 93.7 ps SS and 63.8 ps FF); 1232 hold cells and 405 input delay cells; 2198 s on 2 threads
 engine-19c-gr,gcm_engine,groute,-8.5,-33.2,5.1,0,,7645,48862,engine_route.rst,pins six tracks apart and port cells spaced with the 20 ps macro lead: west pin rows 28-40% full (19a 83-87%); hold cells 1561 (19a 1343); clk skew 164.6 ps at SS from the west row's free branch (92.8 ps); kept on a branch; 2 threads
 engine-18,gcm_engine,route,,,,,20,,,engine_route.rst,"run g's tree (engine-17g-gr) routed on 10 threads: detailed route 3 h 8 min, 27.5 GB; 36495, 11620, 9819 and 1854 violations after iterations 0 to 3; 20 left after 19, all at the west pins"
-engine-18,gcm_engine,signoff (no ECO),-116.3,-11490,-1.7,,,,,engine_signoff.rst,"route finished as it is; signoff -j 4 stopped by the memory guard after 18 checks; netlist checks, grid, parasitics, power and IR pass (VDD 0.53%, VSS 0.63%); 188 slew pins, 15 ports unbuffered, 2 LVS shorts; DRC not run"
-engine-18,gcm_engine,eco round,-60.9,-2358.0,5.0,,,,,engine_signoff.rst,"1635 Vt swaps, no delay cell trimmed, 65 hold cells, 99 drivers sized, 14 port buffers; setup by the judge at SS; 375 of 52996 nets to route (0.71%)"
+engine-18,gcm_engine,signoff (no ECO),-116.3,-11490,-1.7,,,,,engine_signoff.rst,"route finished as it is; signoff -j 4 stopped by the memory guard after 18 checks; netlist checks, grid, parasitics, power and IR pass (VDD 0.53%, VSS 0.63%); 188 slew pins, 15 ports unbuffered, 2 LVS and 3 routing shorts at the west pins; clocks, macros and constraint checks pass; DRC not run"
+engine-18,gcm_engine,eco round,-60.9,-2358.0,5.0,,,,,engine_signoff.rst,"1635 Vt swaps, no delay cell trimmed, 65 hold cells, 99 drivers sized, 14 port buffers; setup by the judge at SS; 375 of 52996 nets to route (0.71%); their route left 5784, 2541, 2452, 2297 and 2284 violations after iterations 0 to 4 and was stopped as not converging"
 engine-20-cts-d,gcm_engine,cts,0.1,0.0,-9.9,,,,,engine_route.rst,"engine-20-cts-b's sized trees on engine-19c's placement (pins spread): clk skew 119.6 ps at SS at the tree stage (19c 164.6, 20-cts-b on 19a's placement 93.7); west row free branch 50.6 ps; 1403 hold cells; hold -9.9 ps at FF; 4 threads"

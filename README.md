@@ -13,7 +13,7 @@ One engine serves a pair of 10 GbE ports.
 passes its sign-off run: SIGNOFF PASS, 27 checks, and its own skew, SLVT and reset checks pass. The engine's last full
 sign-off run is that of engine-11b (SIGNOFF OPEN). The rebuilt engine on lane-16c (run engine-18) was signed off
 before its ECO round, without DRC: every netlist check, the grid, power and IR pass, while setup, hold, slew, port
-buffers and two LVS shorts at the west pins remain. Every failing item is listed in `signoff/pending`. Release 1.0 has
+buffers and three shorts at the west pins remain. Every failing item is listed in `signoff/pending`. Release 1.0 has
 not been made.
 
 ## Targets and results
@@ -68,9 +68,9 @@ Open, as listed in `signoff/pending`:
   (engine-20-cts-b, not yet routed; `runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
 - The engine is not signed off. Engine-18's route before its ECO round misses setup by 116.3 ps and hold by 1.7 ps,
-  with 188 slew pins, 15 ports without a buffer and 2 LVS shorts at the west pins (`runs/engine_signoff.rst`). Its
-  ECO round reached -60.9 ps by Vt swaps (`u_dispatch.out_index[3]` to `m_axis_seg_tdata[43]`), and the route of its
-  375 changed nets had not ended when the session closed.
+  with 188 slew pins, 15 ports without a buffer and 3 routing shorts at the west pins (`runs/engine_signoff.rst`). Its
+  ECO round reached -60.9 ps by Vt swaps (`u_dispatch.out_index[3]` to `m_axis_seg_tdata[43]`), but the route of its
+  375 changed nets stalled at about 2,300 violations, mostly shorts, and was stopped.
 - The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). Engine-18's route
   took 3 h 8 min on ten threads, its last 16 iterations at the west pins, where the pins were packed into 40 um.
   Spreading them (engine-19c, on a branch) empties those rows but needs a clock line for the port registers.
