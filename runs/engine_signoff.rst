@@ -659,10 +659,16 @@ writes into the state macros (``state_release_lane[0]`` to ``u_state.g_macro[1]`
 on the grid of engine-12g at virus power, with each lane counted at its Liberty power, so they are
 estimates as the run notes.
 
-The reset check (``scripts/reset_xcheck.py`` on this final netlist with lane-16c's) fails: from cycle
-3, ``scan_out[7:0]`` (the lanes' chains) and ``scan_out[9]`` (the top's ``axil_clk`` chain) are
-unknown and ``scan_out[8]`` is known. The lane passes the same check alone, so the cause lies in how
-the top drives the lanes and the second chain, and it was not traced.
+The reset check (``scripts/reset_xcheck.py`` on this final netlist with lane-16c's) fails on one
+sample. At cycle 3, the last cycle of the 4-cycle ``rst_n``, ``scan_out[7:0]`` (the lanes' chains)
+and ``scan_out[9]`` (the top's ``axil_clk`` chain) are unknown, and from cycle 4 every bit is known.
+Traced in the netlist, each lane's ``rst_n`` comes from the top's register ``lane_rst_n`` (through
+an inverter and a buffer), so a lane's chain end is reset one ``clk`` cycle later than when the lane
+is checked alone. Either the lane reset must assert without that register, or the minimum length of
+``rst_n`` in the integration notes must grow by a cycle. ``scan_out[9]`` also shows a fault of the
+script: it judges every bit of ``scan_out`` by ``rst_n``'s length in ``clk`` cycles, while the
+second top chain is reset by ``axil_rst_n``, whose minimum is four ``axil_clk`` cycles (cycle 7).
+Neither was changed in this run.
 
 The ECO round on the same route
 -------------------------------
