@@ -291,7 +291,9 @@ The lengths are counted on the final netlists of runs lane-10 and engine-11, and
 
 A full load therefore takes 10,574 shift cycles (106 us at 100 MHz).
 The only flops outside the chains are the two clearing flops of each reset synchronizer.
-``scan_out`` is unknown after reset until the first shift, since the last flop of each chain has no reset (``signoff/pending``).
+Every chain ends on a flop with a reset. The lanes take their reset from a register at the top, so their chain ends are
+known one ``clk`` cycle after the 4-cycle minimum of ``rst_n``, and the top's ``axil_clk`` chain once ``axil_rst_n`` has
+been low for its 4 ``axil_clk`` cycles (``signoff/pending``).
 
 
 Power and IR drop
