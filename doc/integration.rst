@@ -291,9 +291,10 @@ The lengths are counted on the final netlists of runs lane-10 and engine-11, and
 
 A full load therefore takes 10,574 shift cycles (106 us at 100 MHz).
 The only flops outside the chains are the two clearing flops of each reset synchronizer.
-Every chain ends on a flop with a reset. The lanes take their reset from a register at the top, so their chain ends are
-known one ``clk`` cycle after the 4-cycle minimum of ``rst_n``, and the top's ``axil_clk`` chain once ``axil_rst_n`` has
-been low for its 4 ``axil_clk`` cycles (``signoff/pending``).
+Every chain ends on a flop with a reset, so ``scan_out`` is known by the end of its domain's minimum reset.
+Chains 0 to 8 are known within the 4 ``clk`` cycles of ``rst_n`` and chain 9 within the 4 ``axil_clk`` cycles of
+``axil_rst_n``. Engine-18's netlist still took the lanes' reset through a register at the top and left the lanes' chain
+ends unknown in the last cycle of the minimum ``rst_n`` (``signoff/pending``).
 
 
 Power and IR drop

@@ -64,7 +64,7 @@ Each domain has its own reset, asserted asynchronously.
 The wrapper ``reset_sync`` holds two flops with an asynchronous clear followed by two plain flops, so both edges of the reset reach the logic on a clock edge.
 Every other flop has a synchronous reset from the last stage, or none, since no ASAP7 scan flop has an asynchronous reset.
 Only the two clearing flops of each synchronizer stay out of the scan chains.
-A lane receives the core reset from a flop in the top and captures it in one more flop of its own.
+A lane receives the synchronized core reset directly and captures it in one flop of its own, so its scan chain ends are reset within the minimum length of ``rst_n``.
 Reset timing and minimum lengths are given in the interface document.
 
 There are two modes.

@@ -61,7 +61,6 @@ module gcm_engine
 
   logic core_srst_n;
   logic axil_srst_n;
-  logic lane_rst_n;
 
   reset_sync u_core_reset (
     .clk    (clk),
@@ -98,9 +97,8 @@ module gcm_engine
   assign s_axil_arready = s_axil_arready_held & axil_srst_n;
   assign s_axil_rvalid = s_axil_rvalid_held & axil_srst_n;
 
-  always_ff @(posedge clk) begin
-    lane_rst_n <= core_srst_n;
-  end
+  // A lane takes the synchronized core reset as it is and captures it in one flop of its own. A further
+  // flop here would reset the lanes' scan chain ends a cycle after the minimum length of rst_n.
 
   // ===========================================================================
   // LANE PORTS
@@ -536,7 +534,7 @@ module gcm_engine
 
   gcm_lane u_lane0 (
     .clk         (clk),
-    .rst_n       (lane_rst_n),
+    .rst_n       (core_srst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[1:0]),
@@ -570,7 +568,7 @@ module gcm_engine
 
   gcm_lane u_lane1 (
     .clk         (clk),
-    .rst_n       (lane_rst_n),
+    .rst_n       (core_srst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:2]),
@@ -604,7 +602,7 @@ module gcm_engine
 
   gcm_lane u_lane2 (
     .clk         (clk),
-    .rst_n       (lane_rst_n),
+    .rst_n       (core_srst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[5:4]),
@@ -638,7 +636,7 @@ module gcm_engine
 
   gcm_lane u_lane3 (
     .clk         (clk),
-    .rst_n       (lane_rst_n),
+    .rst_n       (core_srst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:6]),
