@@ -81,6 +81,37 @@ def read(paths):
     return modules
 
 
+def connection_bits(expression, width):
+    """The nets of a port connection, bit 0 first: a net, a bus, a part-select or a concatenation."""
+    expression = expression.strip()
+    parts = [expression]
+    if expression.startswith("{") and expression.endswith("}"):
+        parts = [""]
+        escaped = False
+        for char in expression[1:-1] + " ":
+            if char == "," and not escaped:
+                parts.append("")
+                continue
+            escaped = (escaped and not char.isspace()) or char == "\\"
+            parts[-1] += char
+    nets = []
+    for part in parts:
+        part = plain(part)
+        selected = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", part)
+        literal = re.fullmatch(r"(\d+)'b([01xz]+)", part)
+        if selected:
+            high, low = int(selected[2]), int(selected[3])
+            step = -1 if high >= low else 1
+            nets += [f"{selected[1]}[{index}]" for index in range(high, low + step, step)]
+        elif literal:
+            nets += [f"1'b{value}" for value in literal[2].rjust(int(literal[1]), "0")]
+        elif len(parts) == 1 and width > 1 and not part.endswith("]"):
+            nets += [f"{part}[{index}]" for index in range(width - 1, -1, -1)]
+        else:
+            nets.append(part)
+    return nets[::-1] if len(nets) == width else None
+
+
 def kind(master):
     """Cell family of a kit master, as BUF in BUFx4_ASAP7_75t_R."""
     match = re.match(r"([A-Z]+?)(?:\d+|x)", master)
