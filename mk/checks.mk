@@ -6,8 +6,8 @@ CHECK_STAGE ?= final
 CHECKS := build/checks
 STA := sta -no_init -exit
 
-.PHONY: checks check-scan check-reset check-reset-stage-gcm_lane check-reset-stage-gcm_engine check-targets check-skew check-flat check-flat-case check-clock-ir
-checks: check-scan check-reset check-targets check-skew check-flat check-clock-ir
+.PHONY: checks check-scan check-reset check-reset-stage-gcm_lane check-reset-stage-gcm_engine check-reset-case check-targets check-skew check-flat check-flat-case check-clock-ir
+checks: check-scan check-reset check-reset-case check-targets check-skew check-flat check-clock-ir
 
 # NETLISTS FROM THE DATABASES
 $(CHECKS)/%.$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/write_netlist.tcl
@@ -39,6 +39,32 @@ check-reset-stage-gcm_lane: $(LIB)/.unpacked $(CHECKS)/gcm_lane.$(CHECK_STAGE).v
 check-reset-stage-gcm_engine: $(LIB)/.unpacked $(CHECKS)/gcm_engine.$(CHECK_STAGE).v $(CHECKS)/gcm_lane.$(CHECK_STAGE).v
 	python3 scripts/reset_xcheck.py gcm_engine $(CHECKS)/gcm_engine.$(CHECK_STAGE).v $(CHECKS)/gcm_lane.$(CHECK_STAGE).v \
 	  --work $(CHECKS)/reset_$(CHECK_STAGE) | tee $(CHECKS)/reset_$(CHECK_STAGE)_gcm_engine.log
+
+# RESET CHECK ON SMALL CASES
+# A top of kit cells with one lane, two chain ends of its own on clk and one on axil_clk. In the good
+# case every reset reaches its chain end on the last edge of its minimum. The bad cases add a fourth
+# core reset stage, drop the reset of the axil_clk chain end, or end a chain on a gate.
+RESET_CASE := tests/cases/reset_xcheck
+RESET_CASE_OUT := $(CHECKS)/reset_case
+RESET_CASE_RUN = python3 scripts/reset_xcheck.py gcm_engine $(RESET_CASE)/gcm_engine_$(1).v $(RESET_CASE)/gcm_lane.v \
+  --work $(RESET_CASE_OUT)/$(1) > $(RESET_CASE_OUT)/$(1).log 2>&1; status=$$?; cat $(RESET_CASE_OUT)/$(1).log
+
+check-reset-case: $(LIB)/.unpacked
+	mkdir -p $(RESET_CASE_OUT)
+	$(call RESET_CASE_RUN,good); test $$status -eq 0
+	grep -qx 'scan_out bits by clock: clk 0 1 2 from cycle 3, axil_clk 3 from cycle 7' $(RESET_CASE_OUT)/good.log
+	grep -qx 'RESET X CHECK PASSED' $(RESET_CASE_OUT)/good.log
+
+	$(call RESET_CASE_RUN,clk_late); test $$status -ne 0
+	grep -qx 'UNKNOWN scan_out\[2\] x at cycle 3' $(RESET_CASE_OUT)/clk_late.log
+	test $$(grep -c '^UNKNOWN scan_out' $(RESET_CASE_OUT)/clk_late.log) -eq 1
+
+	$(call RESET_CASE_RUN,axil_no_reset); test $$status -ne 0
+	grep -qx 'UNKNOWN scan_out\[3\] x at cycle 7' $(RESET_CASE_OUT)/axil_no_reset.log
+	test $$(grep -c '^UNKNOWN scan_out' $(RESET_CASE_OUT)/axil_no_reset.log) -eq 1
+
+	$(call RESET_CASE_RUN,gated_end); test $$status -ne 0
+	grep -qx 'gcm_engine: cannot classify scan_out\[2\], its driver leads to no flop or tie cell' $(RESET_CASE_OUT)/gated_end.log
 
 # SLVT SHARE AND CHANNELS
 check-targets: check-targets-gcm_lane check-targets-gcm_engine
