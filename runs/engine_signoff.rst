@@ -689,3 +689,24 @@ and engine-14's test with 300 bare nets left 25 after iteration 4, so the differ
 round's edits: 178 new or resized cells legalized among wires kept from the route, many of them at
 the crowded west pins. Where the shorts lay was not read, since the stopped session wrote no report.
 The round therefore has no routed result, and the ECO figures above stand before its route.
+
+Drop at the clock cells through both levels
+-------------------------------------------
+
+``scripts/clock_ir.py`` was run on the drop analyses of lane-16c's sign-off and engine-18's (the route
+before its ECO round). Every clock buffer and clock gate of both levels now stays well inside the
+limit of 2.0% at 1.25 times virus power, against 4.00% on lane-10 and engine-11.
+
+.. code-block:: text
+
+   gcm_engine VDD: worst 0.532% at virus power
+   gcm_engine VSS: worst 0.631% at virus power
+   clock buffers and gates: 1121 in the lane, 1660 in the engine's own logic
+   where    rail  total %  lane %  cell
+   engine   VSS     0.789   0.000  clkbuf_2_0_0_clock_tap_west_row_net_regs
+   u_lane0  VDD     0.561   0.557  macro_clock_buffer_3
+   CLOCK CELL IR PASSED
+
+The lanes' worst clock cell takes 0.557% from the lane's own grid and about 0.004% from the top's at
+the lane's pins, where engine-11's grid gave 3.64%. The drop maps in ``runs/ir_maps/`` were not
+redrawn from these analyses. The figure must be taken again on the release rebuild.
