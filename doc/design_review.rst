@@ -139,7 +139,7 @@ Bench runs are named by their plusarg.
      - The top grid misses its IR limit at the lanes. Static drop is 2.91% (VSS) and 2.69% (VDD) at virus power against 1.6%, and the drop at clock cells through both levels 4.00% against 2.0%. 12.8 of the 20.4 mV lie along the lane's M6 pin between the feed point at its middle and the nearest M7 strap.
      - Serious
      - The lanes get M7 straps of their own every 2.7 um with V6 at every crossing, and the lane's supply pins are cut into pieces under them (plan, Top grid over the lanes).
-     - Engine ``ir`` item, ``make check-clock-ir``
+     - Engine ``ir`` item, ``make check-clock-ir`` (0.789% on lane-16c and engine-18, ``runs/engine_signoff.rst``)
    * - 25
      - The engine's ECO round widened the damage. Setup repair ran before the route of the changed nets, which rerouted most of the die (697 violations) and took setup from -82.8 to -114.3 ps. Slew repair ran before hold repair and left 76 slew pins and a delay cell driving 24.9 fF against 23.04 fF.
      - Serious
@@ -158,8 +158,8 @@ Bench runs are named by their plusarg.
    * - 28
      - ``scan_out`` is unknown after reset at both levels, because every chain ends on a flop without a reset.
      - Moderate
-     - Each chain ends on the register behind a control output (valid, ready, last, resp) nearest its scan output, which the reset clears.
-     - ``make check-reset`` on the final netlists
+     - Each chain ends on the register behind a control output (valid, ready, last, resp) nearest its scan output, which the reset clears. The lanes take the synchronized core reset without a further register at the top, since through one their chain ends were reset a cycle after the minimum length (engine-18). The check judges each ``scan_out`` bit by the reset of its chain's clock, traced in the netlist.
+     - ``make check-reset`` on the final netlists, ``make check-reset-case``
    * - 29
      - Scan ports at the top have no buffer. ``scan_in[7:0]`` and ``scan_out[7:0]`` meet the lanes' scan pins directly, and the lanes' scan outputs had 680 ps from clock to pin with a 467 ps slew.
      - Moderate
