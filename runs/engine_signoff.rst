@@ -685,10 +685,32 @@ DRT-1231 (``sv_ready[3]`` SE without an access point) and started again. It then
 violations after iteration 0 (22 minutes), 2,541 after iteration 1 (25 minutes), and 2,452, 2,297
 and 2,284 after iterations 2 to 4, 1,248 of them shorts on M2 to M4. It was stopped there as not
 converging, at 23.4 GB (peak 26.3 GB). Lane-16c's round routed its 91 nets clean in the same way,
-and engine-14's test with 300 bare nets left 25 after iteration 4, so the difference lies in this
-round's edits: 178 new or resized cells legalized among wires kept from the route, many of them at
-the crowded west pins. Where the shorts lay was not read, since the stopped session wrote no report.
-The round therefore has no routed result, and the ECO figures above stand before its route.
+and engine-14's test with 300 bare nets left 25 after iteration 4. The stopped session wrote no
+report, so the cause was first guessed at the crowded west pins. The round therefore has no routed
+result, and the ECO figures above stand before its route.
+
+The same route input was later routed again to the end of iteration 1, with a report (eight threads,
+its own folder). It repeated the first run's counts exactly (5,784 after iteration 0, 2,541 after
+iteration 1) and showed where they lie:
+
+.. code-block:: text
+
+   y\x     0    20    40    60    80   100   120   140   160
+    260     8    40    26    38    63    54    64    34    14
+    240     0    12     2     1    81   160   160   113    30
+    180   165    13     8     5     5     0    13     0     0
+    120     0     0     4    44    45   149   219   107     6
+    100     0     5    39    73    86    31    50    42    11
+
+Most violations lie in the spine's bands beside the lanes' pin fields (y 100 to 145 um and 240 to
+275 um), where the round's sized drivers of the lanes' inputs stand, and 165 at the west pins. In
+2,086 of the 2,541 a net of the round meets a net kept from the route, in 257 a net whose wires were
+given back after a Vt swap, and in only 23 two kept nets. Not one of the 52,619 kept nets changed its
+path length: the router keeps every wire it reads, so the round's nets had to find room in the bands
+without moving their neighbours, and could not. Of the 102 cells that the round placed or moved, 13
+stand at the west pins; the rest stand in the bands. The route session now probes with one
+iteration, frees the kept signal nets that the round's nets meet (1,017 in this report), and routes
+them all together, up to 5% of the signal nets.
 
 Drop at the clock cells through both levels
 -------------------------------------------
