@@ -237,9 +237,10 @@ level_taps -placement [lsearch -all -inline $tops clock_tap_*st_*] $trunk_cell 2
 balance_branches -placement $tops
 
 # MACRO CLOCKS
-# Every fakeram input needs 50 ps of hold, so the macros are clocked 40 ps ahead of the flops at SS.
+# Every fakeram input needs 50 ps of hold. The macros are clocked 20 ps ahead of the flops at SS and
+# hold repair gives their inputs the rest.
 # They are hung once the branches are balanced, so that they are aimed at the flops' final mean.
-feed_macro_clocks fakeram_256x128 [lsearch -all -inline $tops clock_tap_*st_*] 40.0 60 \
+feed_macro_clocks fakeram_256x128 [lsearch -all -inline $tops clock_tap_*st_*] 20.0 60 \
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # DELAY SECTION TRIM
