@@ -190,6 +190,9 @@ foreach bit {2 3 6 7 8 9} {
 set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:$spine_span
 set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:$spine_span
 puts "engine pins: [llength $west_ports] west, [llength $east_ports] east, over [format %.1f [expr {$spine_height - 2}]] um each"
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# At two tracks apart the west pins took only y 170 to 210 um of the spine's 172 um, and their port
+# registers, buffers and delay cells held the router's last violations there (engine-18). Six tracks
+# spread them over most of the edge.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 6 -min_distance_in_tracks
 
 save_stage $block floorplan

@@ -21,12 +21,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # The spine's rows are only a quarter full. At a target density of 0.62 the placer packed the bands
 # around the die's centre line, where the lanes' buses meet, and the router's first pass left tens of
 # thousands of violations there. A lower target with routability-driven inflation spreads the cells.
+# At 0.36 the gated groups spread with them, and the top's tree needed 1,225 hold cells against 70.
 global_placement -timing_driven -density 0.45 -routability_driven -pad_left 1 -pad_right 1
 
 # PORT REGISTERS
 # Each data port's register goes to its pin's height just inside the edge, with the buffers and
-# inverters between them beside it. Registers that share a row are set side by side, so that
-# legalization moves them little.
+# inverters between them beside it. Cells that share a row are set one cell width apart. Packed side
+# by side they filled 85% of the rows beside the west payload pins, where 17% of the router's
+# violations lay after its second pass.
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set die_middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -50,7 +52,7 @@ dict for {port entry} [port_registers {clk axil_clk rst_n axil_rst_n scan_*}] {
     } else {
       set x [expr {[$core xMax] - $edge_gap - $used - $width}]
     }
-    dict set taken $west,$row [expr {$used + $width}]
+    dict set taken $west,$row [expr {$used + 2 * $width}]
     $inst setLocation $x $y
     incr moved
   }
