@@ -318,3 +318,116 @@ interface bands. A region adjustment of 0.35 to 0.45 on M2 to M4 over the two mo
 that the global router had not removed after 17 extra iterations (about 40 minutes), and was
 stopped. At ten threads beside the rest of a build, the top's route alone still takes about 2 h 20
 min.
+
+Lower placement density (run engine-19b, not kept)
+--------------------------------------------------
+
+After iteration 1 of engine-18's route (run g's tree on engine-16's placement), 2,018 of the 11,620
+violations lay at the west payload pins (x 0 to 20 um, y 180 to 220 um) and about 5,500 in the two
+bands' centres (x 100 to 160 um). Counted in 10 um bins of ``groute.odb``, the port registers and
+their buffers filled 83 to 87% of the rows beside the west pins with up to 1,450 signal pins in 100
+um2, and the bands' centres 40 to 45% with 900 to 1,000 pins. Run engine-19b placed the spine at a
+target density of 0.36 (0.45 before) and set the port cells one cell width apart in their rows, with
+the 20 ps macro lead, four threads in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-19a (0.45)
+     - engine-19b (0.36, port cells spaced)
+   * - Cell area, west pin rows / band centres
+     - 83 to 87% / 40 to 45%
+     - 47 to 63% / 25 to 36%
+   * - Hold cells in ``groute.odb`` (``hold*``, input)
+     - 1,343, 405
+     - 1,505, 405
+   * - ``clk`` skew at SS, global route (ps)
+     - 119.5
+     - 150.8
+   * - Setup at SS, global route (ps), total
+     - -52.6, -226.7
+     - -43.7, -1,565.6
+   * - Global-route overflow
+     - 0
+     - 0
+
+The gated groups spread with the cells, so the top's tree balanced far worse, with 12% more hold
+cells and seven times the total negative slack. The lower density was therefore not kept, and no detailed route was run on it. The
+spacing of the port cells alone is being tried at 0.45 (engine-19c).
+
+Engine-18's route and the west pins
+-----------------------------------
+
+Engine-18 is run g's tree (``runs/engine_clock_tree.rst``, global route engine-17g-gr) routed with
+``flow/gcm_engine/route.tcl`` on ten threads, alone on the machine for iterations 0 to 3. It is the
+first top routed on the signed-off lane's views (lane-16c; the top's stages up to the route read
+lane-16-cts's). The detailed route took 3 h 8 min (session 11,504 s, 27.5 GB) and ended after
+iteration 19 with 20 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations after the last
+     - Time
+   * - 0 and 1
+     - 36,495, 11,620
+     - 60 min
+   * - 2 and 3
+     - 9,819, 1,854
+     - 32 min
+   * - 4 to 13
+     - 1,138 to 127
+     - 62 min
+   * - 14 to 19
+     - 94 to 20
+     - 34 min
+
+From iteration 9 on, every violation lay at the west pins (x 6 to 9 um, y 198 to 205 um), between
+the payload and descriptor inputs' port buffers, input hold cells and port registers. Of the top's
+west pins, 490 of 520 stood between y 170 and 210 um, although the pin region spans the spine's
+172 um, because ``place_pins`` at a minimum distance of two tracks packs them where the wire is
+shortest. Set at six tracks (engine-19c), the same pins spread over y 120 to 240 um at about 60 in
+each 10 um, against 180 before. That run's placement, tree and global route were still running at
+the time of writing.
+
+West pins spread (run engine-19c, on a branch)
+----------------------------------------------
+
+Run engine-19c places the pins six tracks apart (``place_pins -min_distance 6``), which spreads the
+west pins over y 120 to 240 um, and keeps the port cells one width apart in their rows, at the
+placement density of 0.45 and the 20 ps macro lead. Floorplan to global route took 81 minutes on two
+threads, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-19a
+     - engine-19c
+   * - West pins within y 170 to 210 um
+     - 490 of 520
+     - 180 of 520
+   * - Cell area of the west pin rows (10 um bins)
+     - 83 to 87%
+     - 28 to 40%
+   * - Setup at SS, global route (ps), total
+     - -52.6, -226.7
+     - -8.5, -33.2
+   * - Hold cells in ``groute.odb`` (``hold*``, input)
+     - 1,343, 405
+     - 1,561, 405
+   * - ``clk`` skew at SS, global route (ps)
+     - 119.5
+     - 164.6
+   * - Global-route overflow
+     - 0
+     - 0
+
+The router's last violations on engine-18 lay in the rows that this change empties, and setup at the
+global route improves by 44 ps, since the payload inputs no longer queue for the same rows. The top's
+tree does not yet follow. The port registers are ungated flops of the west row's tap, and spread
+along 120 um of the edge they make its free branch 92.8 ps wide (500.9 to 593.6 ps at the tree
+stage). The change therefore stays on a branch until the port registers get a clock line of their
+own along the edge. No detailed route was run on it.
