@@ -106,6 +106,29 @@ puts "lane insertion at SS: $lane_min to $lane_max ps, delay section of $delay_s
 # the macro row's channels. Most port registers sit behind the clock gates of their banks, so their
 # trees are those of the gates.
 set sinks [tap_sinks clk $centre_x $macro_low $macro_high]
+
+# EDGE REGISTERS
+# The ungated port registers stand in a line along each edge, beside their pins. In a band's tree they
+# were its far end and spread its arrivals by 92.8 ps (engine-19c), so each edge gets a tap of its own
+# at the middle of its registers.
+set edge_flops {}
+dict for {port entry} [port_registers {clk axil_clk rst_n axil_rst_n scan_*}] {
+  foreach inst [lindex $entry 0] {
+    dict set edge_flops [$inst getName] 1
+  }
+}
+foreach key [dict keys $sinks] {
+  set side [lindex [split $key ,] 0]
+  set kept {}
+  foreach iterm [dict get $sinks $key] {
+    if {[dict exists $edge_flops [[$iterm getInst] getName]]} {
+      dict lappend sinks $side,edge $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  dict set sinks $key $kept
+}
 lassign [port_point clk] port_x port_y
 set core_west [ord::dbu_to_microns [[$block_db getCoreArea] xMin]]
 set root_x [expr {$core_west + 1.0}]
@@ -137,12 +160,18 @@ foreach side {west east} arm_x [list $west_x $east_x] lanes [list $west_lanes $e
     set net [insert_clock_buffer $net {} $trunk_cell clock_delay_${side}_$index $arm_x $centre_y]
     lappend trunk_nets $net
   }
-  foreach region {lower row upper} {
+  foreach region {lower row upper edge} {
     if {![dict exists $sinks $side,$region]} {
       continue
     }
     set members [dict get $sinks $side,$region]
-    set point [list $arm_x [dict get $tap_y $region]]
+    if {$region eq "edge"} {
+      set point [lmap axis {0 1} {
+        expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [pin_point $iterm] $axis}]] / [llength $members]}
+      }]
+    } else {
+      set point [list $arm_x [dict get $tap_y $region]]
+    }
     lappend tap_nets [insert_clock_buffer $net $members $trunk_cell clock_tap_${side}_$region {*}$point]
     puts [format "clock tap %s %s: %d sinks, tap at %.2f %.2f" $side $region [llength $members] {*}$point]
   }
