@@ -107,28 +107,29 @@ puts "lane insertion at SS: $lane_min to $lane_max ps, delay section of $delay_s
 # trees are those of the gates.
 set sinks [tap_sinks clk $centre_x $macro_low $macro_high]
 
-# EDGE REGISTERS
-# The ungated port registers stand in a line along each edge, beside their pins. In a band's tree they
-# were its far end and spread its arrivals by 92.8 ps (engine-19c), so each edge gets a tap of its own
-# at the middle of its registers.
-set edge_flops {}
-dict for {port entry} [port_registers {clk axil_clk rst_n axil_rst_n scan_*}] {
-  foreach inst [lindex $entry 0] {
-    dict set edge_flops [$inst getName] 1
-  }
-}
+# EDGE GROUPS
+# Sinks more than 30 um outward of their arm, such as the status counters beside the west interface,
+# were the far end of their band's tree and spread its free branch by 50.6 ps (engine-20-cts-d). Each
+# such group gets a tap of its own at its centre.
 foreach key [dict keys $sinks] {
-  set side [lindex [split $key ,] 0]
-  set kept {}
+  lassign [split $key ,] side region
+  set arm_x [expr {$side eq "west" ? $west_x : $east_x}]
+  set near {}
+  set far {}
   foreach iterm [dict get $sinks $key] {
-    if {[dict exists $edge_flops [[$iterm getInst] getName]]} {
-      dict lappend sinks $side,edge $iterm
+    set outward [expr {$side eq "west" ? $arm_x - [lindex [pin_point $iterm] 0] : [lindex [pin_point $iterm] 0] - $arm_x}]
+    if {$outward > 30.0} {
+      lappend far $iterm
     } else {
-      lappend kept $iterm
+      lappend near $iterm
     }
   }
-  dict set sinks $key $kept
+  if {[llength $far] >= 16} {
+    dict set sinks $key $near
+    dict set sinks $side,${region}_edge $far
+  }
 }
+
 lassign [port_point clk] port_x port_y
 set core_west [ord::dbu_to_microns [[$block_db getCoreArea] xMin]]
 set root_x [expr {$core_west + 1.0}]
@@ -160,12 +161,12 @@ foreach side {west east} arm_x [list $west_x $east_x] lanes [list $west_lanes $e
     set net [insert_clock_buffer $net {} $trunk_cell clock_delay_${side}_$index $arm_x $centre_y]
     lappend trunk_nets $net
   }
-  foreach region {lower row upper edge} {
+  foreach region {lower row upper lower_edge row_edge upper_edge} {
     if {![dict exists $sinks $side,$region]} {
       continue
     }
     set members [dict get $sinks $side,$region]
-    if {$region eq "edge"} {
+    if {[string match *_edge $region]} {
       set point [lmap axis {0 1} {
         expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [pin_point $iterm] $axis}]] / [llength $members]}
       }]
