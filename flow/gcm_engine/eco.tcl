@@ -85,6 +85,13 @@ eco_trim_delay_cells 0.0 [expr {$input_margin + 5}] {HB1xp67_ASAP7_75t_L HB1xp67
 eco_extract $script ${prefix}_1
 eco_figures "after delay cell trim"
 
+# SIZING
+if {[sta::worst_slack -max -corner ss] < 0.0} {
+  eco_size_up 5
+  eco_extract $script ${prefix}_1
+  eco_figures "after sizing"
+}
+
 # HOLD
 # The payload inputs took two delay cells in the last round where one left 59.7 ps of hold, so each
 # endpoint now takes one, sized from its own arrival at FF.

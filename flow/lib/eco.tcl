@@ -225,6 +225,30 @@ proc eco_vt_swap {margin} {
   puts "eco: $swaps threshold-voltage swaps kept, $restored other changes put back"
 }
 
+# SIZING
+# What the swaps leave is sized up. A new size changes the footprint, so the cell is legalized and its
+# nets routed again with the round's other edits. Delay cells are held as in the swaps.
+proc eco_size_up {margin} {
+  global eco_masters
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
+  repair_timing -setup -setup_margin $margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  if {[llength $delay_cells]} {
+    unset_dont_touch $delay_cells
+  }
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+      incr sized
+    }
+  }
+  puts "eco: $sized cells differ from the start after sizing"
+}
+
 # PORT BUDGETS AT ONE CORNER
 # With several corners loaded, at_mean_arrival takes the register nearest the mean at every corner at
 # once, while sign-off, one corner a session, takes the one nearest that corner's own mean. In lane-16's
