@@ -750,26 +750,25 @@ proc eco_splice_def {base routed nets_file out} {
   puts "eco: wiring of [dict size $entries] nets spliced into $out"
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the round did not
-# touch. That cell's nets but its clock then lose their wires too, and the route runs again, up to
-# ATTEMPTS times in all. Untouched nets whose path length the router changed are counted
-# (scripts/eco_wire_changes.py).
-proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
+# ROUTE PASSES
+# Every net in the dict named by FREE_VAR loses its wires and is routed again. The router can stop on
+# a pin without an access point (DRT-1231) on a cell that the round did not touch. That cell's nets but
+# its clock then join the free nets, and the pass runs again, up to ATTEMPTS times in all.
+proc eco_route_pass {free_var drc_report end_iter attempts} {
+  upvar $free_var free
   set block [ord::get_db_block]
-  set free {}
-  foreach name [eco_read_lines $prefix.nets] {
-    if {$name ne ""} {
-      dict set free $name 1
+  dict for {name value} $free {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $free] nets to route"
-
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      break
+      return
     }
     # The router's threads can each stop on a pin of their own before it exits.
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
@@ -803,6 +802,76 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5}} {
       error "eco route: $message"
     }
   }
+}
+
+# Kept signal nets that meet a free net in a violation of REPORT, as {name net ...}. Clock nets stay.
+proc eco_conflicts {report free} {
+  set block [ord::get_db_block]
+  set found {}
+  set violations 0
+  foreach line [eco_read_lines $report] {
+    if {![regexp {srcs:(.*)} $line -> sources]} {
+      continue
+    }
+    incr violations
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    set mine 0
+    foreach name $names {
+      if {[dict exists $free $name]} {
+        set mine 1
+      }
+    }
+    if {!$mine} {
+      continue
+    }
+    foreach name $names {
+      if {[dict exists $free $name] || [dict exists $found $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set found $name $net
+    }
+  }
+  puts "eco: $violations violations in $report, [dict size $found] kept signal nets meet the free ones"
+  return $found
+}
+
+# REROUTE SESSION
+# The router keeps every wire that it reads. On engine-18 not one of the 52,619 kept nets moved, and
+# the round's 375 nets ran into them in 2,086 of 2,541 violations in the spine's bands, so the route
+# stalled. A probe of one iteration therefore finds the kept signal nets that the free ones meet, and
+# these are freed too, up to RELEASE percent of the signal nets, before the route proper.
+proc eco_route_session {prefix drc_report end_iter {attempts 5} {release 5.0}} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach name [eco_read_lines $prefix.nets] {
+    if {$name ne ""} {
+      dict set free $name 1
+    }
+  }
+  puts "eco: [dict size $free] nets to route"
+
+  eco_route_pass free ${prefix}_probe_drc.rpt 0 $attempts
+  set conflicts [eco_conflicts ${prefix}_probe_drc.rpt $free]
+  set signal 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr signal
+    }
+  }
+  set percent [expr {100.0 * ([dict size $free] + [dict size $conflicts]) / $signal}]
+  if {$percent > $release} {
+    error [format "eco route: %d nets with the kept nets they meet, %.2f%% of %d, over the limit of %.2f%%" \
+      [expr {[dict size $free] + [dict size $conflicts]}] $percent $signal $release]
+  }
+  dict for {name net} $conflicts {
+    dict set free $name 1
+  }
+  puts [format "eco: %d nets routed again, %.2f%% of the signal nets" [dict size $free] $percent]
+  eco_route_pass free $drc_report $end_iter $attempts
 
   puts "eco: [dict size $free] nets routed"
   set channel [open $prefix.nets w]
