@@ -143,3 +143,40 @@ Open items
 - The wire sums in the first table come from copies of the script, which are not committed.
 - Flat timing still fails on every figure it failed on before, and ``clk`` skew is now further from
   its 100 ps limit.
+
+Engine-18 with lane-16c
+-----------------------
+
+The script was run on engine-18's sign-off netlist and parasitics (its route before the ECO round)
+with lane-16c's, in func at SS (setup) and at FF (hold), one thread a session. Engine-18's sign-off
+was stopped before it wrote the SS SPEF, so the FF file stands in at SS, which is the same content
+(see above). Shift mode was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func)
+     - lane-10 and engine-11b
+     - lane-16c and engine-18
+   * - Setup at SS, worst (ps), total (ns)
+     - -142.9, -18.5
+     - -129.4, -12.1
+   * - Hold at FF, worst (ps), total (ns)
+     - -32.0, -3.6
+     - -11.4, -0.34
+   * - ``clk`` skew through the hierarchy, SS and FF (ps)
+     - 303.9, 224.1
+     - 172.0, 137.3
+   * - ``axil_clk`` skew at SS (ps)
+     - 108.2
+     - 103.2
+   * - Nets across a lane boundary, with both sides' wire
+     - 5,630 of 5,630
+     - 5,637 of 5,637
+
+The worst setup path is the one that sign-off reads (``desc_data[64]`` to ``u_dispatch.held_empty``,
+-116.3 ps there). The worst hold path runs from the top's ``g_load[0].u_load.ld_data[257]`` to the
+lane's input register ``u_lane0/ld_hold[257]`` (-11.4 ps), where timing against the lane's views read
+-1.7 ps at worst. The lane's input registers take their clock later than the views' mean, which is the
+weakness noted for lane-16c's hold at FF. The check still fails on every figure, and the skew is the
+top tree's (``runs/engine_clock_tree.rst``).
