@@ -437,3 +437,61 @@ engine-20-cts-d, four threads). They bring the west row's free branch from 92.8 
 top's clk skew at SS at the tree stage from 164.6 to 119.6 ps (93.7 ps on engine-19a's placement),
 with 1,403 hold cells, but the stage ends with hold at -9.9 ps at FF. The edge registers still want
 a clock line of their own.
+
+Engine-21: the west pins spread, on the current RTL
+---------------------------------------------------
+
+Engine-21 is the first top built from the RTL in which the lanes take the synchronized core reset
+directly. It carries engine-19c's floorplan and placement (pins six tracks apart, port cells one width
+apart in their rows) and one change to the tree: sinks more than 30 um outward of their arm get a
+tap of their own at their centre. On engine-19c's placement that change took the status counters
+beside the west interface out of the west row's tree. That free branch went from 50.6 to 13.3 ps
+and the new group spread 2.8 ps, but the top's skew at the tree stage moved only from 119.6 to 118.3
+ps (run engine-20-cts-e), since the late end then lay in the gated branches. Synthesis to global
+route ran on four threads in 78 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-19c (with engine-20-cts-d's tree)
+     - engine-21
+   * - Setup at SS, tree stage (ps)
+     - 0.1
+     - 0.2
+   * - Hold at FF, tree stage (ps)
+     - -9.9
+     - 5.0
+   * - ``clk`` skew at SS, tree stage (ps)
+     - 119.6
+     - 143.2
+   * - Latest top flop, tree stage
+     - ``u_regs.counter_event[3]`` 568.1 ps
+     - ``u_tags.capture`` behind ``u_tags.g_capture[0]``'s gate, 589.1 ps
+   * - Setup at SS, global route (ps), total
+     - -8.5, -33.2
+     - -32.6, -458.9
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Cells, global route
+     - 48,862
+     - 48,906
+
+The new placement moved the spread into other branches. ``u_tags.g_capture[0]``'s gate now drives
+144 flops that arrive from 545.2 to 589.1 ps, and the west row's free branch spreads 32.7 ps with no
+group far enough out to split. On engine-21's placement two further tree changes were tried and not
+kept:
+
+- Flops more than 12 ps from the mean after sizing moved to the net of their own tree nearest the
+  mean (``retap_clock_sinks``, two passes). The first pass moved 519 of 570 and the second still
+  found 531. The moves loaded their new nets, and the top's late range grew from 83.5 to 171.5 ps
+  (skew 228.7 ps, run engine-21-cts-r).
+- Leaf clusters of at most 20 um and 16 sinks with level balancing in the tree builder (run
+  engine-21-cts-c, below).
+
+Both own checks that read a netlist with scan chains were run on engine-21's placed netlist with
+lane-16c's final netlist. The reset check passes with 0 unknown samples, every ``scan_out`` bit of the
+lanes known from the last cycle of the 4-cycle ``rst_n`` and ``scan_out[9]`` judged from
+``axil_rst_n``'s last cycle, where engine-18's netlist left the lanes' bits unknown there. Scan shift
+passes on all ten chains (10,573 flops on chain 8, 451 on chain 9).
