@@ -118,3 +118,9 @@ engine-18,gcm_engine,route,,,,,20,,,engine_route.rst,"run g's tree (engine-17g-g
 engine-18,gcm_engine,signoff (no ECO),-116.3,-11490,-1.7,,,,,engine_signoff.rst,"route finished as it is; signoff -j 4 stopped by the memory guard after 18 checks; netlist checks, grid, parasitics, power and IR pass (VDD 0.53%, VSS 0.63%); 188 slew pins, 15 ports unbuffered, 2 LVS and 3 routing shorts at the west pins; clocks, macros and constraint checks pass; DRC not run"
 engine-18,gcm_engine,eco round,-60.9,-2358.0,5.0,,,,,engine_signoff.rst,"1635 Vt swaps, no delay cell trimmed, 65 hold cells, 99 drivers sized, 14 port buffers; setup by the judge at SS; 375 of 52996 nets to route (0.71%); their route left 5784, 2541, 2452, 2297 and 2284 violations after iterations 0 to 4 and was stopped as not converging"
 engine-20-cts-d,gcm_engine,cts,0.1,0.0,-9.9,,,,,engine_route.rst,"engine-20-cts-b's sized trees on engine-19c's placement (pins spread): clk skew 119.6 ps at SS at the tree stage (19c 164.6, 20-cts-b on 19a's placement 93.7); west row free branch 50.6 ps; 1403 hold cells; hold -9.9 ps at FF; 4 threads"
+engine-18-ecodiag,gcm_engine,eco route,,,,,2541,,,engine_signoff.rst,"engine-18's ECO route input routed again to iteration 1 with a report on 8 threads: 5784 and 2541 violations as before; in the spine's bands beside the lanes' pin fields, 2086 between a net of the round and a kept net; no kept net moved"
+flat-18,gcm_engine,flat timing,-129.4,-12147.8,-11.4,,,,,flat_timing.rst,"scripts/flat_timing.tcl on lane-16c and engine-18 before its ECO round, func: clk skew 172.0 ps at SS and 137.3 ps at FF, axil_clk 103.2 ps at SS; hold -11.4 ps at FF on g_load[0].u_load.ld_data[257] to u_lane0/ld_hold[257]; shift not run"
+engine-20-cts-e,gcm_engine,cts,,,,,,,,engine_route.rst,"engine-19c's placement with edge tap groups (sinks over 30 um outward of their arm): west row free branch 50.6 to 13.3 ps, the new group 2.8 ps; clk skew 118.3 ps at SS (engine-20-cts-d 119.6); 3 threads"
+engine-21-cts,gcm_engine,cts,0.2,0.0,5.0,,,7677,48331,engine_route.rst,"new synthesis with the lanes' direct reset, engine-19c's floorplan and placement rules, edge tap groups: clk skew 143.2 ps at SS (u_tags.g_capture[0] branch 545.2 to 589.1 ps); placed netlist passes the reset and scan checks; 4 threads"
+engine-21-gr,gcm_engine,groute,-32.6,-458.9,5.0,0,,7741,48906,engine_route.rst,"global route of engine-21-cts on 4 threads in 31 min"
+engine-21-cts-r,gcm_engine,cts,0.7,,4.9,,,,,engine_route.rst,"engine-21's placement with flops over 12 ps from the mean retapped in two passes: 519 and 483 moved, top late range 83.5 to 171.5 ps, skew 228.7 ps; not kept; 3 threads"
