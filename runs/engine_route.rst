@@ -487,8 +487,10 @@ kept:
   mean (``retap_clock_sinks``, two passes). The first pass moved 519 of 570 and the second still
   found 531. The moves loaded their new nets, and the top's late range grew from 83.5 to 171.5 ps
   (skew 228.7 ps, run engine-21-cts-r).
-- Leaf clusters of at most 20 um and 16 sinks with level balancing in the tree builder (run
-  engine-21-cts-c, below).
+- Leaf clusters of at most 20 um and 16 sinks with level balancing in the tree builder
+  (``-sink_clustering_max_diameter 20 -sink_clustering_size 16 -balance_levels``, run
+  engine-21-cts-c). Skew stayed at 143.1 ps, ``u_tags.g_capture[0]``'s branch still spread 43.9 ps
+  with a 34.5 um leaf wire, and hold at the tree stage fell to -34.6 ps at FF.
 
 Both own checks that read a netlist with scan chains were run on engine-21's placed netlist with
 lane-16c's final netlist. The reset check passes with 0 unknown samples, every ``scan_out`` bit of the

@@ -124,3 +124,4 @@ engine-20-cts-e,gcm_engine,cts,,,,,,,,engine_route.rst,"engine-19c's placement w
 engine-21-cts,gcm_engine,cts,0.2,0.0,5.0,,,7677,48331,engine_route.rst,"new synthesis with the lanes' direct reset, engine-19c's floorplan and placement rules, edge tap groups: clk skew 143.2 ps at SS (u_tags.g_capture[0] branch 545.2 to 589.1 ps); placed netlist passes the reset and scan checks; 4 threads"
 engine-21-gr,gcm_engine,groute,-32.6,-458.9,5.0,0,,7741,48906,engine_route.rst,"global route of engine-21-cts on 4 threads in 31 min"
 engine-21-cts-r,gcm_engine,cts,0.7,,4.9,,,,,engine_route.rst,"engine-21's placement with flops over 12 ps from the mean retapped in two passes: 519 and 483 moved, top late range 83.5 to 171.5 ps, skew 228.7 ps; not kept; 3 threads"
+engine-21-cts-c,gcm_engine,cts,0.0,,-34.6,,,,47755,engine_route.rst,"engine-21's placement with leaf clusters of at most 20 um and 16 sinks and level balancing: clk skew 143.1 ps at SS, u_tags.g_capture[0] branch still 43.9 ps; not kept; 2 threads"
