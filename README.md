@@ -33,7 +33,7 @@ scripts (`mk/checks.mk`).
 | Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -116.3 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Hold at FF | 0 ps | lane +3.2 ps, engine -1.7 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-16c at e193ead |
-| Skew through the hierarchy | 100 ps | `clk` 303.9 ps and `axil_clk` 108.2 ps, both at SS (own flat timing, both sides of every boundary net annotated) | lane-10 and engine-11b, d1c8cf0 |
+| Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
 | Top cells, lanes and macros apart | about 13,600 | 36,936 logic cells synthesized | engine-11b, 56d5dfc |
@@ -44,7 +44,7 @@ scripts (`mk/checks.mk`).
 | SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-16c at e193ead, engine-11 at 56d5dfc |
 | Power at virus (for information) | | engine 250.0 mW, lane 45.12 mW | engine-11b, 56d5dfc, and lane-16c, e193ead |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-16c at e193ead, engine-18 at 4e9aa3f |
-| Drop at clock cells through both levels, 1.25 x virus | 2.0% | 4.00% (own check) | lane-10 and engine-11, 56d5dfc |
+| Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed); engine-11b OPEN (20 passed); engine-18 before its ECO round, no verdict (stopped for memory, DRC not run) | lane-16c at e193ead, engine-11b at 56d5dfc, engine-18 at 4e9aa3f |
 
 ## Status
@@ -74,8 +74,10 @@ Open, as listed in `signoff/pending`:
 - The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). Engine-18's route
   took 3 h 8 min on ten threads, its last 16 iterations at the west pins, where the pins were packed into 40 um.
   Spreading them (engine-19c, on a branch) empties those rows but needs a clock line for the port registers.
-- Flat timing and the drop at the clock cells were not run on a rebuilt engine. The reset check fails on engine-18's
-  final netlist (`scan_out` unknown), and passes on lane-16c's.
+- Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
+  path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
+- The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
+  lanes now take the synchronized reset directly, and engine-21's placed netlist passes; no final netlist has shown it.
 - Five mutants that no port can show (`runs/function_mutants.rst`).
 
 ## RTL freeze
@@ -83,7 +85,10 @@ Open, as listed in `signoff/pending`:
 The RTL is frozen at commit 4ddcde2, and a later change needs a reason from a report, a review finding or a failing
 test, named in its commit message. Since then e6b6aa3 registers each lane's `ct_beat` before the dispatcher's
 backlog count and starts the state and key answer check at the first reset, and f2e26b5 starts the lane's three
-assertions at the first reset. Lane-14 and engine-14 were synthesized from the RTL after f2e26b5.
+assertions at the first reset. Lane-14 and engine-14 were synthesized from the RTL after f2e26b5. 8e85942 feeds the
+lanes the synchronized core reset without the top's extra register, since through it the reset check on engine-18's
+final netlist found the lanes' chain ends unknown in the last cycle of the minimum reset. Engine-21 is the first top
+built from it.
 
 ## Commands
 
