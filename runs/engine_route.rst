@@ -497,3 +497,41 @@ lane-16c's final netlist. The reset check passes with 0 unknown samples, every `
 lanes known from the last cycle of the 4-cycle ``rst_n`` and ``scan_out[9]`` judged from
 ``axil_rst_n``'s last cycle, where engine-18's netlist left the lanes' bits unknown there. Scan shift
 passes on all ten chains (10,573 flops on chain 8, 451 on chain 9).
+
+Engine-21 detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route ran on twelve threads with nothing else heavy beside it. It was clean after
+iteration 8, in 87 minutes and at 28.6 GB, where engine-18's took 3 h 8 min on ten threads and ended
+with 20 violations at the west pins after iteration 19. Antenna check: 0 net and 0 pin violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - engine-18 (10 threads)
+     - engine-21 (12 threads)
+     - engine-21 time
+   * - 0
+     - 36,495
+     - 34,855
+     - 24.5 min
+   * - 1
+     - 11,620
+     - 9,815
+     - 26.1 min
+   * - 2
+     - 9,819
+     - 7,845
+     - 16.0 min
+   * - 3
+     - 1,854
+     - 472
+     - 9.8 min
+   * - 4 to 8
+     - 1,138 to 127 (4 to 13), 94 to 20 (14 to 19)
+     - 67, 6, 5, 5, 0
+     - 7.6 min
+
+The first two iterations cost the same as before. The tail is gone because the west pins no longer
+crowd 40 um of the edge: from iteration 9 on, every one of engine-18's violations lay there.
