@@ -240,6 +240,9 @@ foreach net $trunk_nets {
 # One tree below each tap and one below each clock gate, which the tree builder does not balance
 # against each other. The tree is LVT, and dummy loads are left out because the tree builder picks
 # them from the fast corner's Liberty, whose cells it cannot match to a layout (CTS-0118).
+clone_spread_gates 30.0
+detailed_placement
+global_connect
 set gated_nets {}
 foreach inst [$block_db getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

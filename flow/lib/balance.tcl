@@ -635,3 +635,74 @@ proc size_clock_tree {tops buffer_sizes leaf_sizes gate_sizes} {
     }
   }
 }
+
+# GATE CLONES
+# A clock gate whose flops stand in two groups far apart gets a tree that serves neither well: on
+# engine-21 the tree builder put every leaf of u_tags.g_capture[0] beside the larger group and reached
+# the other, 100 um off, over leaf wires, so that branch spread 43.9 ps. Where the flops of a gate,
+# sorted along the wider axis of their spread, show a gap of more than GAP um, the gate gets a clone
+# with the same inputs at the centre of the group beyond the gap, and that group moves to the clone's
+# output. Returns the clones' output nets.
+proc clone_spread_gates {gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+    if {[llength $loads] < 8} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set split -1
+    set widest 0.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$step > $widest} {
+        set widest $step
+        set split $index
+      }
+    }
+    if {$widest <= $gap} {
+      continue
+    }
+    # The smaller group moves to the clone.
+    set low [lrange $sorted 0 [expr {$split - 1}]]
+    set high [lrange $sorted $split end]
+    set group [expr {[llength $low] < [llength $high] ? $low : $high}]
+    set name [$gate getName]_clone
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $clone setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+    $clone setPlacementStatus PLACED
+    lappend nets $net
+    puts [format "gate clone: %s takes %d of %d flops beyond a gap of %.1f um, at %.1f %.1f" $name \
+      [llength $group] [llength $loads] $widest $centre_x $centre_y]
+  }
+  return $nets
+}
