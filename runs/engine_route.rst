@@ -535,3 +535,42 @@ with 20 violations at the west pins after iteration 19. Antenna check: 0 net and
 
 The first two iterations cost the same as before. The tail is gone because the west pins no longer
 crowd 40 um of the edge: from iteration 9 on, every one of engine-18's violations lay there.
+
+Gate clones (run engine-22-cts, on engine-21's placement)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Traced through its tree, ``u_tags.g_capture[0]``'s late end was not a deep branch. Its 144 flops stand
+in two groups, 22 of them at x 105 to 124 um and the rest at x 182 to 219 um, and the tree builder
+put all sixteen leaves beside the larger group. Leaves such as ``clkbuf_4_12__f`` at x 205.6 um drove
+flops 100 um away, which arrived at 588.0 ps against 553.8 ps for their neighbours on the same leaf.
+The tree stage now clones any clock gate whose flops, sorted along the wider axis of their spread,
+show a gap of more than 30 um. The clone has the gate's inputs, stands at the centre of the smaller
+group and takes that group (``clone_spread_gates`` in ``flow/lib/balance.tcl``). On engine-21's
+placement six gates were cloned, among them both job gates of the west lanes, the head and spare
+gates and ``u_tags.g_capture[0]`` (22 of 144 flops), and one clone took a single flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree stage
+     - engine-21
+     - engine-22-cts
+   * - ``clk`` skew at SS (ps)
+     - 143.2
+     - 105.4
+   * - Top flops' late range (ps)
+     - 505.6 to 589.1 (83.5)
+     - 510.0 to 553.8 (43.8)
+   * - ``u_tags.g_capture[0]`` spread (ps)
+     - 43.9
+     - 13.1, and 8.7 in its clone
+   * - ``axil_clk`` skew at SS (ps)
+     - 106.6
+     - 106.6
+   * - Setup at SS, hold at FF (ps)
+     - 0.2, 5.0
+     - 0.4, 4.8
+
+The latest flop is now the single flop of the descriptor gate's clone (553.8 ps), then the west
+row's free branch (551.5 ps). The ``axil_clk`` tree has no gates and keeps its 47.7 ps free branch.
+This tree was not routed in this run; its global route was started on engine-21's placement.

@@ -126,3 +126,4 @@ engine-21-gr,gcm_engine,groute,-32.6,-458.9,5.0,0,,7741,48906,engine_route.rst,"
 engine-21-cts-r,gcm_engine,cts,0.7,,4.9,,,,,engine_route.rst,"engine-21's placement with flops over 12 ps from the mean retapped in two passes: 519 and 483 moved, top late range 83.5 to 171.5 ps, skew 228.7 ps; not kept; 3 threads"
 engine-21-cts-c,gcm_engine,cts,0.0,,-34.6,,,,47755,engine_route.rst,"engine-21's placement with leaf clusters of at most 20 um and 16 sinks and level balancing: clk skew 143.1 ps at SS, u_tags.g_capture[0] branch still 43.9 ps; not kept; 2 threads"
 engine-21,gcm_engine,route,,,,,0,,,engine_route.rst,"engine-21-gr routed on 12 threads: clean after iteration 8 in 87 min, 28.6 GB (engine-18: 3 h 8 min on 10 threads, 20 left after 19); 34855, 9815, 7845, 472, 67, 6, 5, 5, 0"
+engine-22-cts,gcm_engine,cts,0.4,,4.8,,,,48190,engine_route.rst,"engine-21's placement with clock gates cloned where their flops stand in groups over 30 um apart (6 gates): clk skew 143.2 to 105.4 ps at SS at the tree stage, top late range 83.5 to 43.8 ps; axil_clk 106.6 ps; kept; 3 threads"
