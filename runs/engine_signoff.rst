@@ -732,3 +732,43 @@ limit of 2.0% at 1.25 times virus power, against 4.00% on lane-10 and engine-11.
 The lanes' worst clock cell takes 0.557% from the lane's own grid and about 0.004% from the top's at
 the lane's pins, where engine-11's grid gave 3.64%. The drop maps in ``runs/ir_maps/`` were not
 redrawn from these analyses. The figure must be taken again on the release rebuild.
+
+Engine-21 before its ECO round
+------------------------------
+
+Engine-21's route (clean after iteration 8) was finished as it is and signed off with ``-j 4`` in a
+folder of its own, beside its ECO round and then its ECO route. When the ECO route's probe and the
+sign-off's routing checks met, free memory fell to 2.1 GB and the memory guard stopped the sign-off
+after 23 of its checks, so routing, antenna, DRC, mutants and the record did not report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - engine-18 before its round
+     - engine-21 before its round
+   * - Setup at SS (func)
+     - -116.3 ps, 436 endpoints
+     - -83.0 ps, 362 endpoints (``u_dispatch.out_index[1]`` to ``m_axis_seg_tdata[94]``)
+   * - Hold at FF
+     - -1.7 ps, 2 endpoints
+     - -4.8 ps, 20 endpoints (``u_regs.counter[154]`` to ``counter[190]`` SI)
+   * - Slew pins at SS
+     - 188 (worst 442.1 ps)
+     - 199 (worst 556.2 ps at ``u_dispatch.g_job[1].earlier[121]`` SE)
+   * - Ports without a buffer
+     - 15
+     - 15
+   * - LVS
+     - 2 shorts at the west pins
+     - clean (only the stale pending row fails)
+   * - Clock slew at TT
+     - passes
+     - 28 pins over 60 ps, worst 185.9 ps at ``u_tags.capture[6]`` CLK
+   * - Netlist checks, grid, parasitics, power, ir, macros, constraints
+     - pass
+     - pass
+
+The clock slew misses are the flops of ``u_tags.g_capture[0]`` that its tree reached over 100 um of
+leaf wire, which the gate clones of engine-22-cts take out. The worst slew pins sit on the scan enable
+of ``u_dispatch.g_job[1]``'s registers.
