@@ -128,8 +128,8 @@ Bench runs are named by their plusarg.
    * - 22
      - The top clock tree is the stock builder with corrections. It is about sixteen levels deep, the top's flops sit at 550 to 590 ps at SS, and ``axil_clk`` runs through eighteen BUFx12 in series. Skew through the hierarchy is 260.8 ps at SS against 100 ps, and port skew 51.2 ps against 45.5 ps.
      - Serious
-     - A trunk from the ``clk`` port with matched legs to the four lane pins, a delay section to the lanes' insertion, local trees below the taps, and an ``axil_clk`` trunk matched to it (plan, Top clock structure).
-     - Engine tree stage (``runs/engine_clock_tree.rst``), own flat timing
+     - A trunk from the ``clk`` port with matched legs to the four lane pins, a delay section to the lanes' insertion, local trees below the taps, and an ``axil_clk`` trunk matched to it (plan, Top clock structure). Groups of sinks far outward of their arm get taps of their own, and a clock gate whose flops stand in two groups more than 30 um apart is cloned, since the tree builder served the far group over leaf wires of up to 100 um (engine-21: 143.2 ps at the tree stage, engine-22-cts: 105.4 ps). Flat timing on lane-16c and engine-18 still reads 172.0 ps at SS, with ``u_keys.u_key_high``'s macro clock earliest at 403.7 ps. Open.
+     - Engine tree stage (``runs/engine_clock_tree.rst``, ``runs/engine_route.rst``), own flat timing
    * - 23
      - The lane tree misses its skew. Skew is 109.0 ps at SS against 80 ps, with ``u_cipher.block_bank[727]`` at 364.6 ps against ``u_ctrl.g_slot_hash[0].hash_q[69]`` at 253.6 ps, and the tree stage needed 1,516 hold buffers.
      - Serious
