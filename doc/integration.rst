@@ -293,8 +293,7 @@ A full load therefore takes 10,574 shift cycles (106 us at 100 MHz).
 The only flops outside the chains are the two clearing flops of each reset synchronizer.
 Every chain ends on a flop with a reset, so ``scan_out`` is known by the end of its domain's minimum reset.
 Chains 0 to 8 are known within the 4 ``clk`` cycles of ``rst_n`` and chain 9 within the 4 ``axil_clk`` cycles of
-``axil_rst_n``. Engine-18's netlist still took the lanes' reset through a register at the top and left the lanes' chain
-ends unknown in the last cycle of the minimum ``rst_n`` (``signoff/pending``).
+``axil_rst_n``.
 
 
 Power and IR drop

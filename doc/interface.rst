@@ -289,9 +289,10 @@ The engine counts beats from ``length`` alone.
 A beat whose ``tkeep`` or ``tlast`` differs from what ``length`` implies adds one to ERR_FRAMING and is otherwise processed as if it were correct.
 Bytes outside the segment's length are ignored.
 
-A payload beat is not accepted before its segment's descriptor has been accepted.
+Up to two payload beats can be accepted ahead of their segment's descriptor.
+They wait in the engine until that descriptor is dispatched.
 A descriptor with ``length`` 0 has no payload beats.
-It is dropped, adds one to ERR_DESC and is not counted in CNT_SEG_IN.
+It adds one to ERR_DESC, is not counted in CNT_SEG_IN, and is dropped with no other effect.
 
 The host must keep these rules:
 
@@ -299,6 +300,8 @@ The host must keep these rules:
 * A message slot belongs to one message, from its first or single descriptor until the message needs no more retransmission.
 * A first segment is retransmitted only after the message's patch record has been accepted.
 * A key is committed only to a connection with no segment in flight.
+
+A key committed between two segments of a message leaves that message's tag unspecified.
 
 Where a rule is broken, the outcome is given below under shared resources.
 
@@ -373,6 +376,7 @@ The GCM additional data is header bytes 20 to 51, two 16-byte blocks.
 J0 is nonce || 00 00 00 01.
 The tag is GHASH_H(A, C) XOR E(K, J0) as in NIST SP 800-38D, section 7.1, with len(A) = 256 bits and len(C) = 8 ``msg_len`` bits taken from the last or single descriptor.
 K is key bytes 0 to 15 (AES-128) or 0 to 31 (AES-256) of the connection's committed key, chosen by each descriptor's ``aes256`` bit.
+E(K, J0) takes the width of the last or single descriptor.
 H is the hash subkey committed with the key.
 The engine does not check that H equals E(K, 0^128).
 
@@ -414,7 +418,15 @@ What leaves it follows these rules:
 * Every segment is encrypted under the key that was committed for its connection when its descriptor was accepted.
 
 ``desc_ready`` stays low, and later descriptors wait, while the descriptor at the head cannot be dispatched.
-That happens when every lane already holds two jobs, when the head's connection has one segment running and another waiting for its state, and while a key commit for the head's connection is running.
+That happens in these cases:
+
+* Every lane already holds two jobs.
+* Every lane with a free job place still has more than 16 dispatched beats to encrypt.
+* Five dispatched segments still have payload to pass to their lanes.
+* The head's connection has one segment running and another waiting for its state.
+* A key commit for the head's connection is running.
+
+With the payload held back, six descriptors of distinct connections are therefore taken, five dispatched and one held.
 
 
 Registers
@@ -448,7 +460,7 @@ A CMD write acts only when ``wstrb[0]`` is 1 and otherwise answers OKAY and does
      - STATUS
      - RO
      - 0 in core reset
-     - Bit 0 is 1 when the core is out of reset. Bits 7:4 show which lanes hold a job. Bit 8 is 1 while any accepted descriptor has not yet left with its ``tlast`` or any patch record is still to be sent.
+     - Bit 0 is 1 when the core is out of reset. Bits 7:4 show which lanes hold a job. Bit 8 is 1 while any accepted descriptor has not yet left with its ``tlast`` or any patch record is still to be sent. Other bits read 0.
    * - 0x00C
      - KEY_CONN
      - RW
@@ -519,6 +531,8 @@ The counters from 0x080 to 0x0A0 live in the ``clk`` domain.
 They are 32 bits wide, stop at 0xFFFFFFFF, return to 0 on a core reset and on a clear, and read 0 while the core is in reset.
 An event in the same ``clk`` cycle as a clear is lost.
 Events in consecutive cycles all count, because the counters are kept in the domain where the events happen and only their held values cross to ``axil_clk``.
+A counter includes an event at a port within three ``clk`` cycles of it.
+ERR_FRAMING, ERR_ORDER and ERR_RETX_TAG count before their segment's ``tlast`` is accepted, and KEY_REJECT before the CMD response.
 
 A segment is in flight for the busy check from the acceptance of its descriptor until its lane has finished it.
 A lane finishes a first or middle segment when its state save is accepted, a last or single segment when its tag is accepted, and a retransmitted segment when its last ciphertext beat has left the lane.
@@ -535,7 +549,7 @@ While the commit runs, no descriptor of that connection is dispatched.
 AXI4-Lite behaviour:
 
 * The slave handles one write and one read at a time. ``awready`` and ``wready`` rise together for one cycle when both channels are valid and no write response is pending. ``arready`` rises when no read response is pending.
-* A write to a RW register takes effect in the cycle of acceptance. A read accepted in the same cycle as a write to the same register returns the value before the write.
+* A write to a RW register takes effect in the cycle of acceptance. A read accepted in the same cycle as a write to the same register returns the value after the write.
 * While the core is in reset, a write to CMD is not accepted (``awready`` and ``wready`` stay low for it). Other registers are read and written as usual.
 * Counter values cross from ``clk`` as held levels and are read coherently in one ``axil_clk`` cycle.
 
@@ -605,13 +619,13 @@ The table gives, for every place where requests can meet on one address or resou
      - Writes are served first. Per slot the effects follow the slot rules below.
    * - Output merge
      - Beats of the four lanes
-     - Lanes with a beat waiting are served one beat at a time in the order of ``tid`` 0, 1, 2, 3 and round again, starting after the lane served last, so no lane sends two beats in a row while another has a beat waiting. The last beat of a first or single segment is passed over while the queue of patch records held by ``patch_ready`` is nearly full.
+     - Lanes with a beat waiting are served one beat at a time in the order of ``tid`` 0, 1, 2, 3 and round again, starting after the lane served last, so no lane sends two beats in a row while another has a beat waiting. The last beat of a first or single segment is passed over while the queue of patch records held by ``patch_ready`` is nearly full. The turns apply to the choice into a two-beat output stage, so up to two beats chosen before a stall leave first.
    * - Counters
      - Event and clear in one ``clk`` cycle
      - The clear wins and the event is lost.
    * - Registers
      - Read and write of one register in one cycle
-     - The read returns the old value.
+     - The read returns the new value.
    * - CMD crossing
      - A reset of either domain during a command
      - See resets.
@@ -624,7 +638,7 @@ Each message slot has three flags, a held tag (valid), a pending patch, and a se
 
    * - Event
      - Effect on the slot
-   * - First or single descriptor accepted (not retransmitted)
+   * - First or single descriptor with a length above 0 accepted (not retransmitted)
      - Held tag and sent header cleared
    * - ``tlast`` of a first or single segment accepted (not retransmitted)
      - Sent header set
@@ -652,7 +666,7 @@ Each domain has its own reset.
 Inside the engine each passes through a synchronizer of four flops in its own clock domain: two flops with an asynchronous clear, followed by two plain flops.
 The last flop gives the domain's internal reset, which every other flop of the domain uses as a synchronous reset.
 Both edges of the reset therefore reach the logic on a clock edge.
-The lanes take the core's internal reset through one flop in the top and one in the lane, two ``clk`` cycles later.
+The lanes take the core's internal reset through one flop in the lane, one ``clk`` cycle after the top's flops.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +705,7 @@ In silicon a synchronizer flop can resolve late on either edge, which moves the 
 The minimum of four cycles follows from the synchronizer.
 The asserted level reaches the internal reset through the two plain flops, which takes two edges, or three when the first of them resolves late, and the domain's flops take it one edge after that.
 With four edges of assertion, every flop has therefore been reset before the input is released.
-Release then passes through all four flops, so the internal reset lasts at least six edges in all, and the lanes see the same length two cycles later.
+Release then passes through all four flops, so the internal reset lasts at least six edges in all, and the lanes see the same length one cycle later.
 One edge of internal reset is enough for every state machine, valid bit and handshake level, because all of them have a synchronous reset and pipelines are cleared through their valid bits rather than flushed.
 A register behind a clock gate that has a reset keeps its gate open while the reset is asserted.
 
@@ -728,8 +742,10 @@ A block shared by two segments is encrypted by both and counts twice.
 
 The testbench measures the rate over a saturated window, in which payload is offered without gaps, ``m_axis_seg_tready`` and ``patch_ready`` stay high, and every cycle counts, starved ones included.
 For each lane (``tid``) it takes the cycles from the ``tlast`` of the first segment that the lane completes in the window to the ``tlast`` of the last one, divided by the encryptions of the segments completed after the first.
-The figure is the worst lane, scaled by AES_COLUMNS/4, and must be at most 10 at AES-128 and 14 at AES-256.
-A lane that never starves reads exactly 10.00 or 14.00.
+The window's ends can fall up to two blocks either side of a lane's pace, so a lane that never starves reads 10(N ± 2)/N or 14(N ± 2)/N for N encryptions in the window.
+Each lane must read at most 10(N + 2)/N at AES-128 and 14(N + 2)/N at AES-256.
+The figure is the worst lane, scaled by AES_COLUMNS/4 and printed to two decimals, and must be at most 10 at AES-128 and 14 at AES-256.
+Both hold for the traffic of three runs: ``+test=virus`` (AES-256, single-segment messages of 1,024 to 1,448 bytes on 24 connections with a key load for each), ``+test=stream128`` (AES-128, messages of three and four 1,448-byte segments on 16 connections, interleaved) and ``+test=spread128`` (AES-128, messages of one to four 1,448-byte segments opened in turn on eight connections and sent one segment a connection in rotation, 24 descriptors ahead).
 Payload throughput in Gb/s, the payload bytes of the segments completed in the window over the window's length, is printed beside it for information.
 
 .. list-table::
@@ -758,10 +774,10 @@ Payload throughput in Gb/s, the payload bytes of the segments completed in the w
      - ``+test=stream128``
      - For information
 
-Single-segment messages of n blocks are limited by GHASH when 8(n + 3) cycles exceed the AES time, which at AES-128 is 10(n + 1).
-That holds for messages of at most 96 bytes (n up to 6), and at 97 to 112 bytes the two are equal.
-At AES-256 only messages of one block are limited by GHASH.
-Messages of this kind reach their own rate, not the table's.
+A single-segment message of n blocks takes 8(n + 3) + 2 cycles of its lane for GHASH when the lane holds the connection's key (34, 42, ... 90 cycles for n = 1 to 8), against 10(n + 1) cycles of AES at AES-128 and 14(n + 1) at AES-256.
+It holds its lane for the longer of the two.
+GHASH therefore limits messages of up to 112 bytes at AES-128, and at 113 to 128 bytes the two are equal.
+At AES-256 one-block messages are limited by GHASH and two-block messages are equal.
 
 The state hand-off runs from the cycle in which the owner's save is accepted on its lane's ``sv_`` port to the cycle in which the waiting lane accepts that state on ``ld_``.
 Without contention it takes at most 8 ``clk`` cycles.

@@ -344,9 +344,9 @@ Messages cut into 1,448-byte segments then give these payload rates when no lane
      - 40.0
 
 Short messages are limited by GHASH.
-A single-segment message of n blocks needs 8(n + 3) GHASH cycles (n ciphertext blocks, two blocks of additional data and the length block) against 10(n + 1) AES cycles (n blocks and J0) at AES-128.
-GHASH is the slower one for n < 7, so messages under 112 bytes run at GHASH's pace, and at 7 blocks the two are equal.
-At AES-256 the AES time is 14(n + 1) and only one-block messages are GHASH-bound.
+A single-segment message of n blocks holds its lane for 8(n + 3) + 2 GHASH cycles (n ciphertext blocks, two blocks of additional data and the length block) against 10(n + 1) AES cycles (n blocks and J0) at AES-128, when the lane holds the connection's key.
+GHASH is the slower one for n < 8, so messages of up to 112 bytes run at GHASH's pace, and at 8 blocks (113 to 128 bytes) the two are equal.
+At AES-256 the AES time is 14(n + 1), so one-block messages are GHASH-bound and at two blocks the two are equal.
 At AES_COLUMNS = 2 GHASH never limits.
 
 One in-order payload stream feeds four lanes, so a lane must take a whole segment while the others work.
@@ -364,7 +364,7 @@ The condition holds for segments of one size that the lanes take in turn.
 With sizes that vary from segment to segment (the virus run draws 1,024 to 1,448 bytes), two lanes can run dry at nearly the same time while the stream is held by a third lane's segment, and a lane then waits 50 to 220 cycles for payload.
 Counter mode lets the AES datapath work ahead of the payload, so the cipher's output queue holds 20 keystream blocks (about 250 cycles at AES-256, measured at 19 blocks in the worst virus window) and the datapath keeps issuing through such a wait.
 With the 4-block queue of the first cut the virus run read 14.12 to 14.40 cycles a block over six seeds, and with 20 blocks it reads 14.00 to 14.01.
-The figure is taken between segment completions, so a lane that issues a block every 14 cycles reads 14 x (N +/- 1)/N for N blocks in the window, which is 14.00 +/- 0.013 for about 1,100 blocks.
+The figure is taken between segment completions, so a lane that issues a block every 14 cycles reads 14(N ± 2)/N for N blocks in the window, which is 14.00 ± 0.025 for about 1,100 blocks.
 
 
 State hand-off
