@@ -118,7 +118,9 @@ The scoreboard in ``seg_dispatch`` keeps one entry for each of the 256 connectio
 A segment that is not retransmitted becomes the owner of a free connection, or its waiter when the connection has an owner but no waiter.
 If both are taken, the dispatcher holds it, and every later descriptor waits behind it.
 The state unit answers a state request only from the owner lane, only once, and for a middle or last segment only after the save that released the connection has been written.
-The owner releases the connection when its save is accepted on ``sv_`` (first and middle segments) or its tag on ``tag_`` (last and single segments).
+The owner releases the connection when its save is written to the state macros (first and middle segments) or its tag to the tag store (last and single segments).
+A release names its lane and connection and is applied to that connection's owner in the lane, not to the lane's oldest job, because a tag write waits while the patch queue is full and the lane's next job can save meanwhile.
+The state unit and the tag store can release in the same cycle, for one lane as well.
 At the release the waiter becomes the owner and the waiter place is free again.
 A first or single segment waits for the release like any other and then loads an all-zero state, so a new message never overtakes the previous one.
 Retransmitted segments take no part.

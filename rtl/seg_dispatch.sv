@@ -167,12 +167,10 @@ module seg_dispatch
   logic [3:0]             newest;          // entry last allocated, held in the job register
   logic [3:0]             granted_entry;   // entry whose state answer is pending
 
-  // Current output, load and release entry of each lane, kept in flops
+  // Current output and load entry of each lane, kept in flops
   logic [3:0]      out_index;
   logic [3:0]      load_index;
-  logic [3:0]      release_index;
   logic [3:0]      load_present;
-  logic [3:0]      release_present;
   logic [3:0][1:0] lane_count;
 
   always_comb begin
@@ -182,6 +180,10 @@ module seg_dispatch
   end
 
   // RELEASE AND PROMOTION
+  // A release marks its connection's owner entry in its lane. A lane's
+  // releases need not come in job order, since a tag write can wait for room
+  // in the patch queue while the lane's next job saves, and a save and a tag
+  // of one lane can be released in the same cycle.
   logic [3:0][1:0] release_now;
   logic [3:0][1:0] promote_now;
   logic [3:0][1:0] unreleased;
@@ -189,16 +191,17 @@ module seg_dispatch
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int entry = 0; entry < 2; entry++) begin
-        logic selected;
-        selected = release_present[lane] && release_index[lane] == 1'(entry);
-        release_now[lane][entry] = selected
-                                   && ((state_release && state_release_lane == 2'(lane))
-                                       || (tag_release && tag_release_lane == 2'(lane)));
+        logic state_match;
+        logic tag_match;
+        state_match = state_release && state_release_conn == entry_conn[lane][entry];
+        tag_match = tag_release && tag_release_conn == entry_conn[lane][entry];
         unreleased[lane][entry] = entry_valid[lane][entry] && !entry_retx[lane][entry]
                                   && !entry_released[lane][entry];
+        release_now[lane][entry] = unreleased[lane][entry] && entry_owner[lane][entry]
+                                   && ((state_match && state_release_lane == 2'(lane))
+                                       || (tag_match && tag_release_lane == 2'(lane)));
         promote_now[lane][entry] = unreleased[lane][entry] && !entry_owner[lane][entry]
-                                   && ((state_release && state_release_conn == entry_conn[lane][entry])
-                                       || (tag_release && tag_release_conn == entry_conn[lane][entry]));
+                                   && (state_match || tag_match);
       end
     end
   end
@@ -406,10 +409,8 @@ module seg_dispatch
       granted_entry <= '0;
       out_index <= '0;
       load_index <= '0;
-      release_index <= '0;
       out_present <= '0;
       load_present <= '0;
-      release_present <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_loaded <= loaded_next;
@@ -453,13 +454,6 @@ module seg_dispatch
         end else begin
           load_index[lane] <= newer;
           load_present[lane] <= valid_next[lane][newer] && !retx_next[lane][newer] && !loaded_next[lane][newer];
-        end
-        if (valid_next[lane][older] && !retx_next[lane][older] && !released_next[lane][older]) begin
-          release_index[lane] <= older;
-          release_present[lane] <= 1'b1;
-        end else begin
-          release_index[lane] <= newer;
-          release_present[lane] <= valid_next[lane][newer] && !retx_next[lane][newer] && !released_next[lane][newer];
         end
       end
     end
