@@ -174,6 +174,7 @@ module gcm_engine
   logic [7:0]               key_conn;
   logic [3:0]               lane_busy;
   logic                     segment_in_flight;
+  logic                     records_pending;
   logic                     event_segment_in;
   logic                     event_desc_error;
   logic                     event_framing_error;
@@ -229,6 +230,8 @@ module gcm_engine
     .lock_release        (lock_release),
     .lane_busy           (lane_busy),
     .segment_in_flight   (segment_in_flight),
+    .records_pending     (records_pending),
+    .output_pending      (m_axis_seg_tvalid_held),
     .event_segment_in    (event_segment_in),
     .event_desc_error    (event_desc_error),
     .event_framing_error (event_framing_error),
@@ -375,7 +378,8 @@ module gcm_engine
     .retx_tag_error    (event_retx_tag_error),
     .patch_valid       (patch_valid_held),
     .patch_ready       (patch_ready),
-    .patch_data        (patch_data)
+    .patch_data        (patch_data),
+    .records_pending   (records_pending)
   );
 
   // ===========================================================================

@@ -64,6 +64,8 @@ module seg_dispatch
   // STATUS AND EVENTS
   output logic [3:0]                lane_busy,
   output logic                      segment_in_flight,
+  input  logic                      records_pending,
+  input  logic                      output_pending,
   output logic                      event_segment_in,
   output logic                      event_desc_error,
   output logic                      event_framing_error,
@@ -845,6 +847,8 @@ module seg_dispatch
     end
   end
 
-  assign segment_in_flight = held_valid || (lane_busy != '0);
+  // A lane's entry is freed when its last beat enters the merge, so the
+  // merge's output stage and the tag store's records are counted as well.
+  assign segment_in_flight = held_valid || (lane_busy != '0) || records_pending || output_pending;
 
 endmodule

@@ -36,7 +36,8 @@ module tag_store
   // PATCH RECORDS
   output logic                   patch_valid,
   input  logic                   patch_ready,
-  output logic [PATCH_W-1:0]     patch_data
+  output logic [PATCH_W-1:0]     patch_data,
+  output logic                   records_pending
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -351,5 +352,11 @@ module tag_store
   always_ff @(posedge patch_clock) begin
     patch_data <= {read_data, 8'(SIGNATURE_OFFSET), data_record[15:8], data_record[7:0]};
   end
+
+  // RECORDS STILL TO BE SENT
+  // A reserved place stands for a header segment's last beat on its way out,
+  // whose record is queued once that beat is accepted.
+  assign records_pending = (capture_full != '0) || written_valid || (queue_count != '0) || (reserved != '0)
+                           || patch_busy || patch_valid;
 
 endmodule
