@@ -22,14 +22,15 @@ module axil_regs
   input  logic         s_axil_rready,
   output logic [31:0]  s_axil_rdata,
   output logic [1:0]   s_axil_rresp,
-  output logic [7:0]   key_conn,
-  output logic [255:0] key,
-  output logic [127:0] hash_key,
 
   // CORE DOMAIN
   input  logic         clk,
   input  logic         core_srst_n,
+  input  logic         test_mode,
   output logic         commit_start,
+  output logic [7:0]   commit_conn,
+  output logic [255:0] commit_key,
+  output logic [127:0] commit_hash,
   input  logic         commit_done,
   input  logic         commit_refused,
   input  logic [3:0]   lane_busy,
@@ -86,6 +87,9 @@ module axil_regs
   logic         command_request;
   logic         command_commit;
   logic         command_clear;
+  logic [7:0]   key_conn;
+  logic [255:0] key;
+  logic [127:0] hash_key;
   logic [31:0]  key_word [8];
   logic [31:0]  hash_word [4];
   logic [9:0]   read_address;
@@ -284,6 +288,28 @@ module axil_regs
 
   command_state_t command_state;
   logic           counter_clear;
+  logic           commit_take;
+  logic           commit_clock;
+  logic           commit_clear;
+
+  // Command copy
+  // A commit runs from a copy of KEY_CONN, KEY, HASH and the clear bit taken with its request, because an
+  // axil reset clears the registers while the core may still be locking or writing.
+  assign commit_take = (command_state == COMMAND_IDLE) & command_request & !command_ack & command_commit;
+
+  clock_gate u_commit_gate (
+    .clk     (clk),
+    .en      (commit_take),
+    .test_en (test_mode),
+    .gclk    (commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
+    commit_conn <= key_conn;
+    commit_key <= key;
+    commit_hash <= hash_key;
+    commit_clear <= command_clear;
+  end
 
   // Command handshake
   always_ff @(posedge clk) begin
@@ -313,7 +339,7 @@ module axil_regs
         COMMAND_COMMIT: begin
           if (commit_done) begin
             command_refused <= commit_refused;
-            counter_clear <= command_clear;
+            counter_clear <= commit_clear;
             command_ack <= 1'b1;
             command_state <= COMMAND_ACK;
           end

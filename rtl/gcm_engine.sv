@@ -171,7 +171,7 @@ module gcm_engine
   logic                     lock_granted;
   logic                     lock_refused;
   logic                     lock_release;
-  logic [7:0]               key_conn;
+  logic [7:0]               commit_conn;
   logic [3:0]               lane_busy;
   logic                     segment_in_flight;
   logic                     event_segment_in;
@@ -223,7 +223,7 @@ module gcm_engine
     .slot_clear          (slot_clear),
     .slot_clear_id       (slot_clear_id),
     .lock_request        (lock_request),
-    .lock_conn           (key_conn),
+    .lock_conn           (commit_conn),
     .lock_granted        (lock_granted),
     .lock_refused        (lock_refused),
     .lock_release        (lock_release),
@@ -303,8 +303,8 @@ module gcm_engine
     .answer_data    (answer_data)
   );
 
-  logic [255:0]             key;
-  logic [127:0]             hash_key;
+  logic [255:0]             commit_key;
+  logic [127:0]             commit_hash;
   logic                     commit_start;
   logic                     commit_done;
   logic                     commit_refused;
@@ -313,9 +313,9 @@ module gcm_engine
     .clk            (clk),
     .srst_n         (core_srst_n),
     .commit_start   (commit_start),
-    .key_conn       (key_conn),
-    .key            (key),
-    .hash_key       (hash_key),
+    .key_conn       (commit_conn),
+    .key            (commit_key),
+    .hash_key       (commit_hash),
     .commit_done    (commit_done),
     .commit_refused (commit_refused),
     .lock_request   (lock_request),
@@ -507,12 +507,13 @@ module gcm_engine
     .s_axil_rready        (s_axil_rready),
     .s_axil_rdata         (s_axil_rdata),
     .s_axil_rresp         (s_axil_rresp),
-    .key_conn             (key_conn),
-    .key                  (key),
-    .hash_key             (hash_key),
     .clk                  (clk),
     .core_srst_n          (core_srst_n),
+    .test_mode            (test_mode),
     .commit_start         (commit_start),
+    .commit_conn          (commit_conn),
+    .commit_key           (commit_key),
+    .commit_hash          (commit_hash),
     .commit_done          (commit_done),
     .commit_refused       (commit_refused),
     .lane_busy            (lane_busy),

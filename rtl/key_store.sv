@@ -154,8 +154,8 @@ module key_store (
   end
 
   // MACROS
-  // The write data come straight from the host-side key registers, which hold
-  // still from the command request until its acknowledge.
+  // The write data come from the core's copy of the key registers, which holds
+  // still until the next commit.
   sram_1p_256x128 u_key_low (
     .clk   (clk),
     .ce    (macro_enable),
