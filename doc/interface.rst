@@ -676,8 +676,8 @@ Committed keys stay usable after a core reset, but their contents after power-up
 A message cut by a core reset must be sent again from its first segment.
 A middle or last segment after the reset continues from whatever state word was written last.
 
-A commit cut by ``axil_rst_n`` can write either the key registers' values from before the reset or zeros, because the key registers reset to 0.
-Either way all three words of the entry are written in one cycle, and the host must commit the key again.
+A commit cut by ``axil_rst_n`` is dropped if the core has not yet taken its request, and is otherwise carried out with the KEY_CONN, KEY and HASH values from before the reset.
+No other connection's entry changes, and the host must commit the key again because the response is lost.
 A command cut by ``rst_n`` is carried out again from the start, which is harmless because a commit and a clear give the same result when repeated.
 
 Counted in rising edges of the domain's own clock, a reset input asserted for at least four edges behaves as follows (edge 1 is the first after the input falls, edge 1' the first after it rises):

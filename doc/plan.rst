@@ -59,6 +59,7 @@ The two clocks are timed together without clock groups, and the skew allowed bet
 Only levels cross between the two clocks, never single-cycle pulses, because a pulse of one clock is seen once or twice by the other.
 Counters and sticky error bits are kept in the ``clk`` domain and read as held values.
 Commands from ``axil_clk`` (key commit, counter clear) use a four-phase request and acknowledge pair, and the AXI4-Lite response waits for the acknowledge.
+The core copies KEY_CONN, KEY, HASH and the clear bit into ``clk`` flops when it takes a commit's request, so ``axil_rst_n`` alone cannot change a command that the core has started.
 
 Each domain has its own reset, asserted asynchronously.
 The wrapper ``reset_sync`` holds two flops with an asynchronous clear followed by two plain flops, so both edges of the reset reach the logic on a clock edge.
