@@ -535,7 +535,7 @@ A counter includes an event at a port within three ``clk`` cycles of it.
 ERR_FRAMING, ERR_ORDER and ERR_RETX_TAG count before their segment's ``tlast`` is accepted, and KEY_REJECT before the CMD response.
 
 A segment is in flight for the busy check from the acceptance of its descriptor until its lane has finished it.
-A lane finishes a first or middle segment when its state save is accepted, a last or single segment when its tag is accepted, and a retransmitted segment when its last ciphertext beat has left the lane.
+A lane finishes a first or middle segment when its state save is accepted, a last or single segment when its tag has been written into the tag store, and a retransmitted segment when its last ciphertext beat has left the lane.
 Retransmitted segments count like the others.
 Seen from outside, a commit is refused while any accepted descriptor of the connection still has payload beats to be accepted.
 It is accepted once the connection's last message has had its patch record accepted and every retransmitted segment of the connection has left with its ``tlast``.
