@@ -275,6 +275,7 @@ Top
 
 A descriptor goes to the lane with a free job place that has the fewest payload beats left to encrypt, and only once that lane is within 16 beats of running dry.
 The payload is one in-order stream, so a segment given to a lane that still holds most of its running job would block the stream for every other lane while the staging fills.
+A lane with no payload left to encrypt receives the job only when the job's first payload beat is routed to it, so that its keystream starts with its payload (see throughput).
 
 .. list-table:: Macros
    :header-rows: 1
@@ -361,6 +362,13 @@ The 8-beat flop buffer raises D to 72 and full rate to 96 beats (1,536 bytes), w
 Longer segments run at B/(4(B - D)) of the rate, for example 29% for 9,000-byte jumbo segments.
 
 The condition holds for segments of one size that the lanes take in turn.
+The lanes take them in turn only if they run dry one after another.
+A lane's AES datapath does not wait for payload while its keystream queue has room, so lanes whose keystreams start together stay in step.
+Two lanes in step need payload at the same time, and the second waits while the first takes its last B - D beats at the lane's rate, which takes 19 of the second lane's 20 queued keystream blocks on 1,448-byte segments.
+The dispatcher therefore gives a lane that has no payload left to encrypt its job only when the job's payload starts to move.
+After a start or a pause the lanes' keystreams then begin about 220 cycles apart on 1,448-byte segments, in the order in which their payload arrives.
+A J0 block takes a keystream block without payload, so over a long run two lanes can still drift into step, and the later one then loses a few issue slots, which moves it apart again.
+
 With sizes that vary from segment to segment (the virus run draws 1,024 to 1,448 bytes), two lanes can run dry at nearly the same time while the stream is held by a third lane's segment, and a lane then waits 50 to 220 cycles for payload.
 Counter mode lets the AES datapath work ahead of the payload, so the cipher's output queue holds 20 keystream blocks (about 250 cycles at AES-256, measured at 19 blocks in the worst virus window) and the datapath keeps issuing through such a wait.
 With the 4-block queue of the first cut the virus run read 14.12 to 14.40 cycles a block over six seeds, and with 20 blocks it reads 14.00 to 14.01.

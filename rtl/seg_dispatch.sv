@@ -256,6 +256,12 @@ module seg_dispatch
   // lane with the fewest beats left to encrypt, and only once that lane is
   // within BACKLOG_LIMIT beats of running dry. The limit leaves the lane time
   // to fetch and expand the next key.
+  //
+  // A lane with nothing left to encrypt gets its job only when the job's
+  // payload starts to move, so that its keystream starts with its payload.
+  // Lanes whose keystreams start together stay in step, as the cipher never
+  // waits, and the second of two lanes in step spends nearly its whole
+  // keystream queue waiting for the first lane's slow tail.
   localparam int BACKLOG_LIMIT = 16;
 
   logic [3:0]       lane_open;
@@ -263,6 +269,9 @@ module seg_dispatch
   logic [3:0]       ct_beat_q;    // ct_beat registered at the lane edge
   logic [3:0][3:0]  lighter;      // lighter[a][b]: lane a runs dry before lane b
   logic [3:0]       hungry;
+  logic [3:0]       idle;         // every dispatched beat returned as ciphertext
+  logic [3:0]       job_deferred; // job waits in the job register for its payload
+  logic [3:0]       routing_to;   // lane of the segment being routed
   logic [12:0]      held_beats;
   logic [1:0]       choice;
   logic             route_full;
@@ -274,7 +283,7 @@ module seg_dispatch
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_open[lane] = (lane_count[lane] != 2'd2) && !job_valid[lane];
+      lane_open[lane] = (lane_count[lane] != 2'd2) && !job_valid[lane] && !job_deferred[lane];
     end
     choice = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
@@ -303,12 +312,14 @@ module seg_dispatch
       backlog <= '0;
       lighter <= '0;
       hungry <= '0;
+      idle <= '1;
     end else begin
       ct_beat_q <= ct_beat;
       for (int lane = 0; lane < 4; lane++) begin
         backlog[lane] <= backlog[lane] + ((dispatch && choice == 2'(lane)) ? 14'(held_beats) : 14'd0)
                          - 14'(ct_beat_q[lane]);
         hungry[lane] <= (backlog[lane] <= 14'(BACKLOG_LIMIT));
+        idle[lane] <= (backlog[lane] == 14'd0);
         for (int other = 0; other < 4; other++) begin
           lighter[lane][other] <= (backlog[lane] < backlog[other]) || (backlog[lane] == backlog[other] && lane < other);
         end
@@ -572,13 +583,28 @@ module seg_dispatch
 
     assign job_load = dispatch && choice == 2'(lane);
 
+    // A deferred job goes out with the first beat of its payload. A lane is
+    // idle only after all its earlier payload was routed, so the next segment
+    // routed to it is the deferred job's.
+    logic job_release;
+
+    assign job_release = job_deferred[lane] && routing_to[lane];
+
     always_ff @(posedge clk) begin
       if (!srst_n) begin
         job_valid[lane] <= 1'b0;
-      end else if (job_load) begin
-        job_valid[lane] <= 1'b1;
-      end else if (job_ready[lane]) begin
-        job_valid[lane] <= 1'b0;
+        job_deferred[lane] <= 1'b0;
+      end else begin
+        if ((job_load && !idle[lane]) || job_release) begin
+          job_valid[lane] <= 1'b1;
+        end else if (job_ready[lane]) begin
+          job_valid[lane] <= 1'b0;
+        end
+        if (job_load && idle[lane]) begin
+          job_deferred[lane] <= 1'b1;
+        end else if (job_release) begin
+          job_deferred[lane] <= 1'b0;
+        end
       end
     end
 
@@ -769,6 +795,12 @@ module seg_dispatch
       route_valid <= 1'b1;
     end else if (beat_pop && route_end) begin
       route_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      routing_to[lane] = route_valid && target == 2'(lane);
     end
   end
 
