@@ -421,7 +421,7 @@ What leaves it follows these rules:
 That happens in these cases:
 
 * Every lane already holds two jobs.
-* Every lane with a free job place still has more than 16 dispatched beats to encrypt.
+* Every lane with a free job place still has more than 16 dispatched beats to encrypt, or still holds in the dispatcher the job that it gets only when that job's payload starts to move.
 * Five dispatched segments still have payload to pass to their lanes.
 * The head's connection has one segment running and another waiting for its state.
 * A key commit for the head's connection is running.
