@@ -426,7 +426,7 @@ That happens in these cases:
 * The head's connection has one segment running and another waiting for its state.
 * A key commit for the head's connection is running.
 
-With the payload held back, six descriptors of distinct connections are therefore taken, five dispatched and one held.
+With the payload held back, six descriptors of distinct connections are therefore taken (five dispatched and one held) when their segments have at most 16 beats, and five (four dispatched and one held) when they are longer.
 
 
 Registers
