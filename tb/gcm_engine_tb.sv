@@ -1410,7 +1410,9 @@ module gcm_engine_tb;
     // The window opens at the first completion after every lane has finished two segments, so the pipeline and
     // key caches are past their start, and closes at the last payload beat accepted. Until then the drivers offer
     // descriptors and payload without gaps, so a lane that waits for work in the window is starved and its cycles
-    // count. Each lane is measured from its first completion in the window to its last one.
+    // count. Each lane is measured from its first completion in the window to its last one. The window's ends can
+    // fall up to two blocks either side of a lane's own pace, so a lane of N encryptions may read nominal x (N + 2)/N.
+    // The slope of a lane's tlast cycles against its encryptions is printed beside it, free of that end effect.
     static task report_throughput(string suffix, int nominal);
       int per_lane [4];
       longint window_start;
@@ -1443,9 +1445,19 @@ module gcm_engine_tb;
         longint first;
         longint last;
         int blocks;
+        real lane_figure;
+        real allowed;
+        real points_x [$];
+        real points_y [$];
+        real mean_x;
+        real mean_y;
+        real spread_xy;
+        real spread_xx;
         first = -1;
         last = -1;
         blocks = 0;
+        points_x.delete();
+        points_y.delete();
         foreach (done_tid[i]) begin
           if (done_tid[i] != tid || done_cycle[i] < window_start || done_cycle[i] > window_end)
             continue;
@@ -1455,15 +1467,37 @@ module gcm_engine_tb;
             blocks += done_blocks[i];
             last = done_cycle[i];
           end
+          points_x.push_back(real'(blocks));
+          points_y.push_back(real'(done_cycle[i]));
         end
         if (last < 0 || blocks == 0) begin
           fail($sformatf("throughput: lane %0d finished fewer than two segments in the window", tid));
           return;
         end
-        $display("lane %0d: %0d cycles for %0d blocks, %0.2f cycles a block", tid, last - first, blocks,
-                 real'(last - first) / real'(blocks));
-        if (real'(last - first) / real'(blocks) > worst)
-          worst = real'(last - first) / real'(blocks);
+        lane_figure = real'(last - first) / real'(blocks);
+
+        // least-squares slope
+        mean_x = 0.0;
+        mean_y = 0.0;
+        foreach (points_x[i]) begin
+          mean_x += points_x[i] / real'(points_x.size());
+          mean_y += points_y[i] / real'(points_y.size());
+        end
+        spread_xy = 0.0;
+        spread_xx = 0.0;
+        foreach (points_x[i]) begin
+          spread_xy += (points_x[i] - mean_x) * (points_y[i] - mean_y);
+          spread_xx += (points_x[i] - mean_x) * (points_x[i] - mean_x);
+        end
+        $display("lane %0d: %0d cycles for %0d blocks, %0.4f cycles a block, fit %0.4f over %0d segments", tid,
+                 last - first, blocks, lane_figure, spread_xy / spread_xx, points_x.size());
+
+        allowed = real'(nominal) * real'(blocks + 2) / real'(blocks);
+        if (lane_figure * real'(aes_columns) / 4.0 > allowed)
+          fail($sformatf("throughput: lane %0d reads %0.4f cycles a block over %0d encryptions, above %0.4f",
+                         tid, lane_figure * real'(aes_columns) / 4.0, blocks, allowed));
+        if (lane_figure > worst)
+          worst = lane_figure;
       end
       foreach (done_tid[i])
         if (done_cycle[i] > window_start && done_cycle[i] <= window_end)
@@ -1471,8 +1505,6 @@ module gcm_engine_tb;
       $display("window cycles %0d to %0d", window_start, window_end);
       $display("FIGURE cycles_per_block_%s %0.2f", suffix, worst);
       $display("FIGURE payload_gbps_%s %0.2f", suffix, real'(payload_bits) / real'(window_end - window_start) * 1.1);
-      if (worst * real'(aes_columns) / 4.0 > real'(nominal) * 1.5)
-        fail($sformatf("throughput %0.2f cycles a block is far from the nominal %0d", worst, nominal));
     endtask
 
     // RUNS
