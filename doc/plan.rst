@@ -1082,3 +1082,11 @@ The self-checking testbench drives the top and checks every output against it, a
      - Messages of 1 to 7 blocks at both key lengths, framing and length-0 errors
    * - ``+test=random``
      - Random mix of all of the above, seed 1
+   * - ``+test=patch_hold``
+     - Eight messages of seven 1-byte segments with ``patch_ready`` held low for 3,000 cycles, then twelve trials with ``patch_ready`` high one cycle in 500, every segment and patch record to leave within a bound, seed 1
+   * - ``+test=commit_reset``
+     - A commit to connection 1 whose CMD write is accepted at edge 2, then edge 1, of an ``axil_rst_n`` reset. Connection 1 ends with its old key, the staged one or zeros, and connections 0 and 2 keep theirs
+   * - ``+test=status_busy``
+     - STATUS bit 8 while a patch record waits for ``patch_ready`` and while a segment waits at the output after its record
+   * - ``+test=rotation128``
+     - AES-128 rate on messages of one to four 1,448-byte segments, one segment of each of eight connections in rotation, seed 3

@@ -31,6 +31,9 @@ module gcm_engine_tb;
   // MERGE ORDER
   localparam int MERGE_ROUNDS = 2;        // turns checked after a held output, each lane holding beats
 
+  // PATCH BACK-PRESSURE
+  localparam int SLOW_PATCH_TRIALS = 12;
+
   // SEGMENT KINDS
   localparam logic [1:0] KIND_SINGLE = 2'd0;
   localparam logic [1:0] KIND_FIRST = 2'd1;
@@ -161,10 +164,9 @@ module gcm_engine_tb;
     bit patched = 1'b0;
     int pending_segments = 0;
     longint header_cycle = -1;
-    bit has_alternative = 1'b0;       // a race leaves two keys possible
-    byte_q alt_cipher;
-    block_t alt_tag;
-    int key_choice = -1;              // 0 first key, 1 alternative, as seen at the outputs
+    byte_q alt_cipher [$];            // a race or a cut commit leaves other entries possible
+    block_t alt_tag [$];
+    int key_choice = -1;              // 0 first key, n alternative n, as seen at the outputs
     int base = 0;                     // message offset of plain[0]
   endclass
 
@@ -172,7 +174,7 @@ module gcm_engine_tb;
     Message message;
     logic [TUSER_W-1:0] tuser;
     byte_q data;
-    byte_q alt_data;
+    byte_q alt_data [$];
     int length;
     int blocks;
     bit header_segment;
@@ -195,6 +197,8 @@ module gcm_engine_tb;
     logic [1:0] response = 2'b11;
     bit done = 1'b0;
     bit finished = 1'b0;
+    bit through_reset = 1'b0;         // valids held into an axil reset until accepted, up to edge 2
+    int reset_edge = 0;               // edge of that reset at which the write was accepted
   endclass
 
   class PayItem;
@@ -242,6 +246,7 @@ module gcm_engine_tb;
   int pay_gap_pct /*verilator public*/ = 0;
   int seg_ready_pct /*verilator public*/ = 100;
   int patch_ready_pct /*verilator public*/ = 100;
+  int patch_ready_one_in /*verilator public*/ = 0;     // high one cycle in this many, at random
   bit seg_ready_hold /*verilator public*/ = 1'b0;
   bit patch_ready_hold /*verilator public*/ = 1'b0;
 
@@ -405,7 +410,8 @@ module gcm_engine_tb;
     forever begin
       @(negedge clk);
       m_axis_seg_tready <= !seg_ready_hold && ($urandom_range(99) < seg_ready_pct);
-      patch_ready <= !patch_ready_hold && ($urandom_range(99) < patch_ready_pct);
+      patch_ready <= !patch_ready_hold && ($urandom_range(99) < patch_ready_pct)
+                     && (patch_ready_one_in == 0 || $urandom_range(patch_ready_one_in - 1) == 0);
     end
   end
 
@@ -454,9 +460,12 @@ module gcm_engine_tb;
     expected.tid = tid;
     expected.done_cycle = cycle;
     expected.message.pending_segments--;
-    if (expected.message.has_alternative) begin
+    if (expected.alt_data.size() > 0) begin
       int choice;
-      choice = (open_bytes[tid] == expected.data) ? 0 : (open_bytes[tid] == expected.alt_data) ? 1 : -1;
+      choice = (open_bytes[tid] == expected.data) ? 0 : -1;
+      foreach (expected.alt_data[k])
+        if (choice < 0 && open_bytes[tid] == expected.alt_data[k])
+          choice = k + 1;
       if (choice >= 0 && expected.message.key_choice >= 0 && choice != expected.message.key_choice)
         fail($sformatf("segment %s used another key than its message's other segments", tuser_text(expected.tuser)));
       if (choice >= 0) begin
@@ -577,8 +586,8 @@ module gcm_engine_tb;
                              patch_data[15:8], message.conn));
             if (patch_data[23:16] != 8'(SIGNATURE_OFFSET))
               fail($sformatf("patch for slot %0d has byte offset %0d", message.slot, patch_data[23:16]));
-            if (message.has_alternative && message.key_choice == 1)
-              message.tag = message.alt_tag;
+            if (message.key_choice > 0)
+              message.tag = message.alt_tag[message.key_choice - 1];
             if (message.tag_known && patch_data[151:24] !== message.tag)
               fail($sformatf("patch for slot %0d carries tag %032h, expected %032h", message.slot,
                              byte_swap(patch_data[151:24]), byte_swap(message.tag)));
@@ -601,12 +610,16 @@ module gcm_engine_tb;
     AxilRequest request;
     bit address_done;
     bit data_done;
+    int reset_edges;
     forever begin
       @(negedge axil_clk);
       axil_rst_n <= !axil_reset_level;
-      while (axil_reset_level && axil_requests.size() > 0)
+      while (axil_reset_level && axil_requests.size() > 0) begin
+        if (axil_requests[0].through_reset)
+          break;
         axil_requests.pop_front().finished = 1'b1;
-      if (axil_reset_level || axil_requests.size() == 0)
+      end
+      if (axil_requests.size() == 0)
         continue;
       request = axil_requests.pop_front();
       if (request.write) begin
@@ -623,10 +636,14 @@ module gcm_engine_tb;
       end
       address_done = 1'b0;
       data_done = !request.write;
+      reset_edges = 0;
       forever begin
         @(posedge axil_clk);
-        if (!axil_rst_n)
-          break;
+        if (!axil_rst_n) begin
+          reset_edges++;
+          if (!request.through_reset || reset_edges > 2 || (address_done && data_done))
+            break;
+        end
         if (request.write && s_axil_bvalid) begin
           if (!address_done || !data_done)
             fail($sformatf("write response at 0x%03h before its address and data were taken", request.address));
@@ -646,6 +663,8 @@ module gcm_engine_tb;
           address_done = 1'b1;
         if (s_axil_wvalid && s_axil_wready)
           data_done = 1'b1;
+        if (address_done && data_done && request.reset_edge == 0)
+          request.reset_edge = reset_edges;
         @(negedge axil_clk);
         axil_rst_n <= !axil_reset_level;
         if (address_done) begin
@@ -996,12 +1015,14 @@ module gcm_engine_tb;
       seal_message(message);
     endfunction
 
-    static function void add_alternative(Message message, logic [255:0] key);
+    static function void add_alternative(Message message, logic [255:0] key, block_t hash_key);
       byte_q header;
+      byte_q cipher;
+      block_t tag;
       header = transform_header(message.nonce, 32'(message.plain.size()), message.session_id, '0);
-      gcm_seal(key, message.aes256, message.nonce, header_aad(header), message.plain, message.alt_cipher,
-               message.alt_tag);
-      message.has_alternative = 1'b1;
+      gcm_seal_hash(key, message.aes256, hash_key, message.nonce, header_aad(header), message.plain, cipher, tag);
+      message.alt_cipher.push_back(cipher);
+      message.alt_tag.push_back(tag);
     endfunction
 
     static function int blocks_of(logic [1:0] kind, bit retx, int offset, int length);
@@ -1098,12 +1119,13 @@ module gcm_engine_tb;
         fail($sformatf("bench: segment on connection %0d, which has no committed key", message.conn));
       if (retx && message.key !== conn_key[message.conn])
         fail($sformatf("bench: retransmission on connection %0d under a key other than its message's", message.conn));
-      expected.alt_data = expected.data;
+      foreach (message.alt_cipher[k]) begin
+        expected.alt_data.push_back(expected.data);
+        for (int i = 0; i < length; i++)
+          expected.alt_data[k].push_back(message.alt_cipher[k][offset + i]);
+      end
       for (int i = 0; i < length; i++)
         expected.data.push_back(message.cipher[offset - message.base + i]);
-      if (message.has_alternative)
-        for (int i = 0; i < length; i++)
-          expected.alt_data.push_back(message.alt_cipher[offset + i]);
       expected_q.push_back(expected);
       message.pending_segments++;
       if (!retx && (kind == KIND_LAST || kind == KIND_SINGLE)) begin
@@ -1158,14 +1180,14 @@ module gcm_engine_tb;
         @(posedge clk);
     endtask
 
-    static task drain(int limit = 60000);
+    static task drain(int limit = 60000, string label = "drain");
       longint start;
       start = cycle;
       while (expected_q.size() > 0 || patch_wait.size() > 0 || desc_q.size() > 0 || pay_q.size() > 0 ||
              desc_current != null || pay_current != null) begin
         @(posedge clk);
         if (cycle - start > limit) begin
-          fail($sformatf("drain: %0d segments and %0d patches still outstanding after %0d cycles",
+          fail($sformatf("%s: %0d segments and %0d patches still outstanding after %0d cycles", label,
                          expected_q.size(), patch_wait.size(), limit));
           show_outstanding();
           return;
@@ -1910,7 +1932,7 @@ module gcm_engine_tb;
       new_key = key_for(conn_aes256[conn]);
       hash_key = aes_encrypt(new_key, conn_aes256[conn], '0);
       message = new_message(conn, 64);
-      add_alternative(message, new_key);
+      add_alternative(message, new_key, hash_key);
       axil_lock();
       for (int word = 0; word < 8; word++)
         axil_write(REG_KEY0 + 12'(4*word), new_key[32*word +: 32], 4'hf, response, done);
@@ -2503,6 +2525,245 @@ module gcm_engine_tb;
       close_run();
     endtask
 
+    // AES-128 keys on connections 0 and up
+    static task keys_from_zero(int count);
+      for (int conn = 0; conn < count; conn++)
+        load_key(conn, key_for(1'b0), 1'b0);
+    endtask
+
+    // Messages of seven 1-byte segments on connections 0 to 7
+    static task open_byte_messages(output Message messages [8]);
+      next_slot = 0;
+      for (int conn = 0; conn < 8; conn++) begin
+        messages[conn] = new_message(conn, 7);
+        void'(queue_segment(messages[conn], 0, 1));
+      end
+      while (expected_q.size() > 0 || desc_q.size() > 0 || desc_current != null)
+        @(posedge clk);
+    endtask
+
+    static task send_byte_segments(Message messages [8]);
+      for (int conn = 0; conn < 8; conn++)
+        for (int offset = 1; offset < 7; offset++)
+          void'(queue_segment(messages[conn], offset, 1));
+    endtask
+
+    static task run_patch_hold();
+      Message messages [8];
+      longint start;
+      max_cycles = 120000;
+      keys_from_zero(8);
+
+      // patch_ready low for 3,000 cycles
+      open_byte_messages(messages);
+      patch_ready_hold = 1'b1;
+      start = cycle;
+      send_byte_segments(messages);
+      while (cycle - start < 3000)
+        @(posedge clk);
+      patch_ready_hold = 1'b0;
+      drain(8000, "after patch_ready was held low for 3000 cycles");
+
+      // A hang is cleared by a core reset so that the slow consumer is still tried.
+      if (errors > 0) begin
+        core_reset(4);
+        keys_from_zero(8);
+      end
+
+      // slow patch consumer
+      patch_ready_one_in = 500;
+      for (int trial = 0; trial < SLOW_PATCH_TRIALS; trial++) begin
+        open_byte_messages(messages);
+        send_byte_segments(messages);
+        drain(15000, $sformatf("trial %0d with patch_ready high one cycle in 500", trial));
+        if (expected_q.size() > 0 || patch_wait.size() > 0)
+          finish_run();
+      end
+      patch_ready_one_in = 0;
+      close_run();
+    endtask
+
+    // A commit to connection 1 whose CMD write is accepted at edge 1 or 2 of an axil reset. Connection 1 may end
+    // with its old entry, the staged one or zeros, and no other connection may change.
+    static task cut_commit(int accept_edge);
+      logic [255:0] key_a;
+      logic [255:0] key_b;
+      logic [255:0] key_c;
+      AxilRequest request;
+      Message named;
+      Message other;
+      Message victim;
+      key_a = key_for(1'b0);
+      key_b = key_for(1'b0);
+      key_c = key_for(1'b0);
+      load_key(0, key_a, 1'b0);
+      load_key(1, key_b, 1'b0);
+      load_key(2, key_for(1'b1), 1'b1);
+
+      // CMD write held into the reset
+      request = new();
+      request.write = 1'b1;
+      request.address = REG_CMD;
+      request.data = 32'h1;
+      request.strobes = 4'hf;
+      request.through_reset = 1'b1;
+      axil_lock();
+      stage_key(1, key_c, 1'b0);
+
+      // The master offers a queued request at the next falling edge of axil_clk. Queued ahead of the reset level,
+      // the write is offered a cycle before the reset falls and is accepted at edge 1. Queued after it, the write
+      // and the reset start together and it is accepted at edge 2.
+      @(negedge axil_clk);
+      #0.01;
+      if (accept_edge == 1) begin
+        axil_requests.push_back(request);
+        axil_reset_begin();
+      end else begin
+        axil_reset_begin();
+        axil_requests.push_back(request);
+      end
+      repeat (3)
+        @(negedge axil_clk);
+      axil_reset_end();
+      while (!request.finished)
+        @(posedge axil_clk);
+      axil_unlock();
+      if (request.reset_edge != accept_edge)
+        fail($sformatf("bench: CMD write meant for edge %0d of the axil reset was accepted at edge %0d", accept_edge,
+                       request.reset_edge));
+      repeat (100)
+        @(posedge clk);
+
+      // connection 1 and a bystander
+      named = new_message(1, 100);
+      add_alternative(named, key_c, aes_encrypt(key_c, 1'b0, '0));
+      add_alternative(named, '0, '0);
+      queue_message(named, 100);
+      other = new_message(2, 100);
+      queue_message(other, 100);
+      drain();
+      case (named.key_choice)
+        0: $display("commit cut at edge %0d: connection 1 kept its old key", accept_edge);
+        1: $display("commit cut at edge %0d: connection 1 took the staged key", accept_edge);
+        2: $display("commit cut at edge %0d: connection 1 took zeros", accept_edge);
+        default: ;
+      endcase
+
+      // connection 1 committed again, connection 0 still on key A
+      load_key(1, key_for(1'b0), 1'b0);
+      victim = new_message(0, 100);
+      add_alternative(victim, '0, '0);
+      queue_message(victim, 100);
+      queue_message(new_message(1, 100), 100);
+      drain();
+      if (victim.key_choice == 1)
+        fail($sformatf("commit to connection 1 cut at edge %0d: connection 0 encrypts under the all-zero key with H = 0",
+                       accept_edge));
+    endtask
+
+    static task run_commit_reset();
+      max_cycles = 40000;
+      cut_commit(2);
+      cut_commit(1);
+      close_run();
+    endtask
+
+    static task expect_status_busy(string moment);
+      logic [31:0] data;
+      reg_read(REG_STATUS, data);
+      if (data[8] !== 1'b1 || data[0] !== 1'b1)
+        fail($sformatf("STATUS reads 0x%08h while %s, expected bit 8 set", data, moment));
+    endtask
+
+    static task run_status_busy();
+      Message message;
+      max_cycles = 40000;
+      load_key(0, key_for(1'b0), 1'b0);
+      load_key(1, key_for(1'b0), 1'b0);
+
+      // record held by patch_ready after its segment left
+      seg_ready_hold = 1'b1;
+      patch_ready_hold = 1'b1;
+      message = new_message(0, 3000);
+      queue_message(message, 3000);
+      while (!m_axis_seg_tvalid)
+        @(posedge clk);
+      repeat (100)
+        @(posedge clk);
+      seg_ready_hold = 1'b0;
+      while (message.pending_segments > 0 || !patch_valid)
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      expect_status_busy("a patch record waits for patch_ready");
+      if (!patch_valid || message.patched)
+        fail("bench: the patch record left during the STATUS read");
+      patch_ready_hold = 1'b0;
+      wait_message_done(message);
+      check_idle();
+
+      // segment held at the output after its record left
+      message = new_message(1, 60);
+      void'(queue_segment(message, 0, 50));
+      drain();
+      seg_ready_hold = 1'b1;
+      void'(queue_segment(message, 50, 10));
+      while (!message.patched)
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      expect_status_busy("a segment waits at the output after its patch record");
+      if (message.pending_segments == 0)
+        fail("bench: the held segment left during the STATUS read");
+      seg_ready_hold = 1'b0;
+      drain();
+      check_idle();
+      close_run();
+    endtask
+
+    // Messages of one to four 1,448-byte segments, opened in turn on connections 0 and up and sent one segment
+    // of each connection in rotation
+    static task rotation_traffic(int connections, int segments);
+      Message messages [$];
+      int left [$];
+      int offsets [$];
+      int sent;
+      keys_from_zero(connections);
+      for (int conn = 0; conn < connections; conn++) begin
+        messages.push_back(null);
+        left.push_back(0);
+        offsets.push_back(0);
+      end
+      done_tid.delete();
+      done_cycle.delete();
+      done_blocks.delete();
+      done_bytes.delete();
+      sent = 0;
+      while (sent < segments) begin
+        for (int conn = 0; conn < connections && sent < segments; conn++) begin
+          if (left[conn] == 0) begin
+            left[conn] = $urandom_range(4, 1);
+            messages[conn] = new_message(conn, 1448 * left[conn]);
+            offsets[conn] = 0;
+          end
+          void'(queue_segment(messages[conn], offsets[conn], 1448));
+          offsets[conn] += 1448;
+          left[conn]--;
+          sent++;
+          while (desc_q.size() >= 24)
+            @(posedge clk);
+        end
+      end
+      drain();
+    endtask
+
+    static task run_rotation128();
+      max_cycles = 150000;
+      rotation_traffic(8, 240);
+      report_throughput("rotation128", 10);
+      close_run();
+    endtask
+
   endclass
 
   // MAIN
@@ -2530,6 +2791,10 @@ module gcm_engine_tb;
       "regs": Bench::run_regs();
       "short": Bench::run_short();
       "random": Bench::run_random();
+      "patch_hold": Bench::run_patch_hold();
+      "commit_reset": Bench::run_commit_reset();
+      "status_busy": Bench::run_status_busy();
+      "rotation128": Bench::run_rotation128();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

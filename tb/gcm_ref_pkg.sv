@@ -198,10 +198,16 @@ package gcm_ref_pkg;
   function automatic void gcm_seal(input logic [255:0] key, input bit aes256, input logic [95:0] nonce,
                                    input byte_q aad, input byte_q plain, output byte_q cipher, output block_t tag);
     /*verilator no_inline_task*/
+    gcm_seal_hash(key, aes256, aes_encrypt(key, aes256, '0), nonce, aad, plain, cipher, tag);
+  endfunction
+
+  // The engine takes H as written, so an entry of key and H that do not belong together is sealed here.
+  function automatic void gcm_seal_hash(input logic [255:0] key, input bit aes256, input block_t hash_key,
+                                        input logic [95:0] nonce, input byte_q aad, input byte_q plain,
+                                        output byte_q cipher, output block_t tag);
+    /*verilator no_inline_task*/
     round_keys_t round_keys;
-    block_t hash_key;
     round_keys = expand_key(key, aes256);
-    hash_key = aes_encrypt_rk(round_keys, aes256, '0);
     cipher = ctr_crypt(round_keys, aes256, nonce, plain, 0);
     tag = ghash(hash_key, aad, cipher) ^ aes_encrypt_rk(round_keys, aes256, counter_block(nonce, 32'd1));
   endfunction
