@@ -59,6 +59,7 @@ The two clocks are timed together without clock groups, and the skew allowed bet
 Only levels cross between the two clocks, never single-cycle pulses, because a pulse of one clock is seen once or twice by the other.
 Counters and sticky error bits are kept in the ``clk`` domain and read as held values.
 Commands from ``axil_clk`` (key commit, counter clear) use a four-phase request and acknowledge pair, and the AXI4-Lite response waits for the acknowledge.
+The core copies KEY_CONN, KEY, HASH and the clear bit into ``clk`` flops when it takes a commit's request, so ``axil_rst_n`` alone cannot change a command that the core has started.
 
 Each domain has its own reset, asserted asynchronously.
 The wrapper ``reset_sync`` holds two flops with an asynchronous clear followed by two plain flops, so both edges of the reset reach the logic on a clock edge.
@@ -118,7 +119,9 @@ The scoreboard in ``seg_dispatch`` keeps one entry for each of the 256 connectio
 A segment that is not retransmitted becomes the owner of a free connection, or its waiter when the connection has an owner but no waiter.
 If both are taken, the dispatcher holds it, and every later descriptor waits behind it.
 The state unit answers a state request only from the owner lane, only once, and for a middle or last segment only after the save that released the connection has been written.
-The owner releases the connection when its save is accepted on ``sv_`` (first and middle segments) or its tag on ``tag_`` (last and single segments).
+The owner releases the connection when its save is written to the state macros (first and middle segments) or its tag to the tag store (last and single segments).
+A release names its lane and connection and is applied to that connection's owner in the lane, not to the lane's oldest job, because a tag write waits while the patch queue is full and the lane's next job can save meanwhile.
+The state unit and the tag store can release in the same cycle, for one lane as well.
 At the release the waiter becomes the owner and the waiter place is free again.
 A first or single segment waits for the release like any other and then loads an all-zero state, so a new message never overtakes the previous one.
 Retransmitted segments take no part.
@@ -275,6 +278,7 @@ Top
 
 A descriptor goes to the lane with a free job place that has the fewest payload beats left to encrypt, and only once that lane is within 16 beats of running dry.
 The payload is one in-order stream, so a segment given to a lane that still holds most of its running job would block the stream for every other lane while the staging fills.
+A lane with no payload left to encrypt receives the job only when the job's first payload beat is routed to it, so that its keystream starts with its payload (see throughput).
 
 .. list-table:: Macros
    :header-rows: 1
@@ -344,9 +348,9 @@ Messages cut into 1,448-byte segments then give these payload rates when no lane
      - 40.0
 
 Short messages are limited by GHASH.
-A single-segment message of n blocks needs 8(n + 3) GHASH cycles (n ciphertext blocks, two blocks of additional data and the length block) against 10(n + 1) AES cycles (n blocks and J0) at AES-128.
-GHASH is the slower one for n < 7, so messages under 112 bytes run at GHASH's pace, and at 7 blocks the two are equal.
-At AES-256 the AES time is 14(n + 1) and only one-block messages are GHASH-bound.
+A single-segment message of n blocks holds its lane for 8(n + 3) + 2 GHASH cycles (n ciphertext blocks, two blocks of additional data and the length block) against 10(n + 1) AES cycles (n blocks and J0) at AES-128, when the lane holds the connection's key.
+GHASH is the slower one for n < 8, so messages of up to 112 bytes run at GHASH's pace, and at 8 blocks (113 to 128 bytes) the two are equal.
+At AES-256 the AES time is 14(n + 1), so one-block messages are GHASH-bound and at two blocks the two are equal.
 At AES_COLUMNS = 2 GHASH never limits.
 
 One in-order payload stream feeds four lanes, so a lane must take a whole segment while the others work.
@@ -361,10 +365,17 @@ The 8-beat flop buffer raises D to 72 and full rate to 96 beats (1,536 bytes), w
 Longer segments run at B/(4(B - D)) of the rate, for example 29% for 9,000-byte jumbo segments.
 
 The condition holds for segments of one size that the lanes take in turn.
+The lanes take them in turn only if they run dry one after another.
+A lane's AES datapath does not wait for payload while its keystream queue has room, so lanes whose keystreams start together stay in step.
+Two lanes in step need payload at the same time, and the second waits while the first takes its last B - D beats at the lane's rate, which takes 19 of the second lane's 20 queued keystream blocks on 1,448-byte segments.
+The dispatcher therefore gives a lane that has no payload left to encrypt its job only when the job's payload starts to move.
+After a start or a pause the lanes' keystreams then begin about 220 cycles apart on 1,448-byte segments, in the order in which their payload arrives.
+A J0 block takes a keystream block without payload, so over a long run two lanes can still drift into step, and the later one then loses a few issue slots, which moves it apart again.
+
 With sizes that vary from segment to segment (the virus run draws 1,024 to 1,448 bytes), two lanes can run dry at nearly the same time while the stream is held by a third lane's segment, and a lane then waits 50 to 220 cycles for payload.
 Counter mode lets the AES datapath work ahead of the payload, so the cipher's output queue holds 20 keystream blocks (about 250 cycles at AES-256, measured at 19 blocks in the worst virus window) and the datapath keeps issuing through such a wait.
 With the 4-block queue of the first cut the virus run read 14.12 to 14.40 cycles a block over six seeds, and with 20 blocks it reads 14.00 to 14.01.
-The figure is taken between segment completions, so a lane that issues a block every 14 cycles reads 14 x (N +/- 1)/N for N blocks in the window, which is 14.00 +/- 0.013 for about 1,100 blocks.
+The figure is taken between segment completions, so a lane that issues a block every 14 cycles reads 14(N ± 2)/N for N blocks in the window, which is 14.00 ± 0.025 for about 1,100 blocks.
 
 
 State hand-off

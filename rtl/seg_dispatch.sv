@@ -64,6 +64,8 @@ module seg_dispatch
   // STATUS AND EVENTS
   output logic [3:0]                lane_busy,
   output logic                      segment_in_flight,
+  input  logic                      records_pending,
+  input  logic                      output_pending,
   output logic                      event_segment_in,
   output logic                      event_desc_error,
   output logic                      event_framing_error,
@@ -167,12 +169,10 @@ module seg_dispatch
   logic [3:0]             newest;          // entry last allocated, held in the job register
   logic [3:0]             granted_entry;   // entry whose state answer is pending
 
-  // Current output, load and release entry of each lane, kept in flops
+  // Current output and load entry of each lane, kept in flops
   logic [3:0]      out_index;
   logic [3:0]      load_index;
-  logic [3:0]      release_index;
   logic [3:0]      load_present;
-  logic [3:0]      release_present;
   logic [3:0][1:0] lane_count;
 
   always_comb begin
@@ -182,6 +182,10 @@ module seg_dispatch
   end
 
   // RELEASE AND PROMOTION
+  // A release marks its connection's owner entry in its lane. A lane's
+  // releases need not come in job order, since a tag write can wait for room
+  // in the patch queue while the lane's next job saves, and a save and a tag
+  // of one lane can be released in the same cycle.
   logic [3:0][1:0] release_now;
   logic [3:0][1:0] promote_now;
   logic [3:0][1:0] unreleased;
@@ -189,16 +193,17 @@ module seg_dispatch
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int entry = 0; entry < 2; entry++) begin
-        logic selected;
-        selected = release_present[lane] && release_index[lane] == 1'(entry);
-        release_now[lane][entry] = selected
-                                   && ((state_release && state_release_lane == 2'(lane))
-                                       || (tag_release && tag_release_lane == 2'(lane)));
+        logic state_match;
+        logic tag_match;
+        state_match = state_release && state_release_conn == entry_conn[lane][entry];
+        tag_match = tag_release && tag_release_conn == entry_conn[lane][entry];
         unreleased[lane][entry] = entry_valid[lane][entry] && !entry_retx[lane][entry]
                                   && !entry_released[lane][entry];
+        release_now[lane][entry] = unreleased[lane][entry] && entry_owner[lane][entry]
+                                   && ((state_match && state_release_lane == 2'(lane))
+                                       || (tag_match && tag_release_lane == 2'(lane)));
         promote_now[lane][entry] = unreleased[lane][entry] && !entry_owner[lane][entry]
-                                   && ((state_release && state_release_conn == entry_conn[lane][entry])
-                                       || (tag_release && tag_release_conn == entry_conn[lane][entry]));
+                                   && (state_match || tag_match);
       end
     end
   end
@@ -256,6 +261,12 @@ module seg_dispatch
   // lane with the fewest beats left to encrypt, and only once that lane is
   // within BACKLOG_LIMIT beats of running dry. The limit leaves the lane time
   // to fetch and expand the next key.
+  //
+  // A lane with nothing left to encrypt gets its job only when the job's
+  // payload starts to move, so that its keystream starts with its payload.
+  // Lanes whose keystreams start together stay in step, as the cipher never
+  // waits, and the second of two lanes in step spends nearly its whole
+  // keystream queue waiting for the first lane's slow tail.
   localparam int BACKLOG_LIMIT = 16;
 
   logic [3:0]       lane_open;
@@ -263,6 +274,9 @@ module seg_dispatch
   logic [3:0]       ct_beat_q;    // ct_beat registered at the lane edge
   logic [3:0][3:0]  lighter;      // lighter[a][b]: lane a runs dry before lane b
   logic [3:0]       hungry;
+  logic [3:0]       idle;         // every dispatched beat returned as ciphertext
+  logic [3:0]       job_deferred; // job waits in the job register for its payload
+  logic [3:0]       routing_to;   // lane of the segment being routed
   logic [12:0]      held_beats;
   logic [1:0]       choice;
   logic             route_full;
@@ -274,7 +288,7 @@ module seg_dispatch
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_open[lane] = (lane_count[lane] != 2'd2) && !job_valid[lane];
+      lane_open[lane] = (lane_count[lane] != 2'd2) && !job_valid[lane] && !job_deferred[lane];
     end
     choice = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
@@ -303,12 +317,14 @@ module seg_dispatch
       backlog <= '0;
       lighter <= '0;
       hungry <= '0;
+      idle <= '1;
     end else begin
       ct_beat_q <= ct_beat;
       for (int lane = 0; lane < 4; lane++) begin
         backlog[lane] <= backlog[lane] + ((dispatch && choice == 2'(lane)) ? 14'(held_beats) : 14'd0)
                          - 14'(ct_beat_q[lane]);
         hungry[lane] <= (backlog[lane] <= 14'(BACKLOG_LIMIT));
+        idle[lane] <= (backlog[lane] == 14'd0);
         for (int other = 0; other < 4; other++) begin
           lighter[lane][other] <= (backlog[lane] < backlog[other]) || (backlog[lane] == backlog[other] && lane < other);
         end
@@ -406,10 +422,8 @@ module seg_dispatch
       granted_entry <= '0;
       out_index <= '0;
       load_index <= '0;
-      release_index <= '0;
       out_present <= '0;
       load_present <= '0;
-      release_present <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_loaded <= loaded_next;
@@ -453,13 +467,6 @@ module seg_dispatch
         end else begin
           load_index[lane] <= newer;
           load_present[lane] <= valid_next[lane][newer] && !retx_next[lane][newer] && !loaded_next[lane][newer];
-        end
-        if (valid_next[lane][older] && !retx_next[lane][older] && !released_next[lane][older]) begin
-          release_index[lane] <= older;
-          release_present[lane] <= 1'b1;
-        end else begin
-          release_index[lane] <= newer;
-          release_present[lane] <= valid_next[lane][newer] && !retx_next[lane][newer] && !released_next[lane][newer];
         end
       end
     end
@@ -572,13 +579,28 @@ module seg_dispatch
 
     assign job_load = dispatch && choice == 2'(lane);
 
+    // A deferred job goes out with the first beat of its payload. A lane is
+    // idle only after all its earlier payload was routed, so the next segment
+    // routed to it is the deferred job's.
+    logic job_release;
+
+    assign job_release = job_deferred[lane] && routing_to[lane];
+
     always_ff @(posedge clk) begin
       if (!srst_n) begin
         job_valid[lane] <= 1'b0;
-      end else if (job_load) begin
-        job_valid[lane] <= 1'b1;
-      end else if (job_ready[lane]) begin
-        job_valid[lane] <= 1'b0;
+        job_deferred[lane] <= 1'b0;
+      end else begin
+        if ((job_load && !idle[lane]) || job_release) begin
+          job_valid[lane] <= 1'b1;
+        end else if (job_ready[lane]) begin
+          job_valid[lane] <= 1'b0;
+        end
+        if (job_load && idle[lane]) begin
+          job_deferred[lane] <= 1'b1;
+        end else if (job_release) begin
+          job_deferred[lane] <= 1'b0;
+        end
       end
     end
 
@@ -772,6 +794,12 @@ module seg_dispatch
     end
   end
 
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      routing_to[lane] = route_valid && target == 2'(lane);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       target <= queued_lane[queue_head];
@@ -851,6 +879,8 @@ module seg_dispatch
     end
   end
 
-  assign segment_in_flight = held_valid || (lane_busy != '0);
+  // A lane's entry is freed when its last beat enters the merge, so the
+  // merge's output stage and the tag store's records are counted as well.
+  assign segment_in_flight = held_valid || (lane_busy != '0) || records_pending || output_pending;
 
 endmodule
