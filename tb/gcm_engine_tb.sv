@@ -1434,13 +1434,16 @@ module gcm_engine_tb;
     // descriptors and payload without gaps, so a lane that waits for work in the window is starved and its cycles
     // count. Each lane is measured from its first completion in the window to its last one. The window's ends can
     // fall up to two blocks either side of a lane's own pace, so a lane of N encryptions may read nominal x (N + 2)/N.
-    // The slope of a lane's tlast cycles against its encryptions is printed beside it, free of that end effect.
-    static task report_throughput(string suffix, int nominal);
+    // Its cycles over N + 2 are therefore held to the nominal rate, and the worst lane's gives the figure. Cycles
+    // over N and the slope of a lane's tlast cycles against its encryptions are printed beside it.
+    static task measure_throughput(input int nominal, output bit measured, output real worst, output real gbps);
       int per_lane [4];
       longint window_start;
       longint window_end;
-      real worst;
       longint payload_bits;
+      measured = 1'b0;
+      worst = 0.0;
+      gbps = 0.0;
       window_start = -1;
       window_end = last_pay_accept;
       for (int tid = 0; tid < 4; tid++)
@@ -1461,13 +1464,13 @@ module gcm_engine_tb;
         fail("throughput: no saturated window, a lane finished fewer than two segments");
         return;
       end
-      worst = 0.0;
       payload_bits = 0;
       for (int tid = 0; tid < 4; tid++) begin
         longint first;
         longint last;
         int blocks;
         real lane_figure;
+        real lane_share;
         real allowed;
         real points_x [$];
         real points_y [$];
@@ -1497,6 +1500,7 @@ module gcm_engine_tb;
           return;
         end
         lane_figure = real'(last - first) / real'(blocks);
+        lane_share = real'(last - first) / real'(blocks + 2);
 
         // least-squares slope
         mean_x = 0.0;
@@ -1511,22 +1515,38 @@ module gcm_engine_tb;
           spread_xy += (points_x[i] - mean_x) * (points_y[i] - mean_y);
           spread_xx += (points_x[i] - mean_x) * (points_x[i] - mean_x);
         end
-        $display("lane %0d: %0d cycles for %0d blocks, %0.4f cycles a block, fit %0.4f over %0d segments", tid,
-                 last - first, blocks, lane_figure, spread_xy / spread_xx, points_x.size());
+        $display("lane %0d: %0d cycles for %0d blocks, %0.4f a block, %0.4f over N + 2, fit %0.4f over %0d segments",
+                 tid, last - first, blocks, lane_figure, lane_share, spread_xy / spread_xx, points_x.size());
 
         allowed = real'(nominal) * real'(blocks + 2) / real'(blocks);
-        if (lane_figure * real'(aes_columns) / 4.0 > allowed)
+        if (lane_share * real'(aes_columns) / 4.0 > real'(nominal))
           fail($sformatf("throughput: lane %0d reads %0.4f cycles a block over %0d encryptions, above %0.4f",
                          tid, lane_figure * real'(aes_columns) / 4.0, blocks, allowed));
-        if (lane_figure > worst)
-          worst = lane_figure;
+        if (lane_share > worst)
+          worst = lane_share;
       end
       foreach (done_tid[i])
         if (done_cycle[i] > window_start && done_cycle[i] <= window_end)
           payload_bits += 64'(done_bytes[i]) * 8;
       $display("window cycles %0d to %0d", window_start, window_end);
-      $display("FIGURE cycles_per_block_%s %0.2f", suffix, worst);
-      $display("FIGURE payload_gbps_%s %0.2f", suffix, real'(payload_bits) / real'(window_end - window_start) * 1.1);
+      gbps = real'(payload_bits) / real'(window_end - window_start) * 1.1;
+      measured = 1'b1;
+    endtask
+
+    // The figure is rounded up, so that it reads over the goal whenever a lane is over its allowance.
+    static function real figure_of(real worst);
+      return $ceil(worst * 10000.0) / 10000.0;
+    endfunction
+
+    static task report_throughput(string suffix, int nominal);
+      bit measured;
+      real worst;
+      real gbps;
+      measure_throughput(nominal, measured, worst, gbps);
+      if (!measured)
+        return;
+      $display("FIGURE cycles_per_block_%s %0.4f", suffix, figure_of(worst));
+      $display("FIGURE payload_gbps_%s %0.2f", suffix, gbps);
     endtask
 
     // RUNS
