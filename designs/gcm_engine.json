@@ -77,11 +77,7 @@
       "+test=reset_len",
       "+test=regs",
       "+test=short",
-      "+test=random +seed=1",
-      "+test=patch_hold +seed=1",
-      "+test=commit_reset",
-      "+test=status_busy",
-      "+test=rotation128 +seed=3"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -746,7 +746,9 @@ The window's ends can fall up to two blocks either side of a lane's pace, so a l
 Each lane must read at most 10(N + 2)/N at AES-128 and 14(N + 2)/N at AES-256.
 The figure is the largest of the lanes' cycles divided by N + 2, rounded up to four decimals.
 Scaled by AES_COLUMNS/4 it must be at most 10 at AES-128 and 14 at AES-256, which holds exactly when every lane meets its bound.
-Both hold for the traffic of three runs: ``+test=virus`` (AES-256, single-segment messages of 1,024 to 1,448 bytes on 24 connections with a key load for each), ``+test=stream128`` (AES-128, messages of three and four 1,448-byte segments on 16 connections, interleaved) and ``+test=spread128`` (AES-128, messages of one to four 1,448-byte segments opened in turn on eight connections and sent one segment a connection in rotation, 24 descriptors ahead).
+Both hold for the traffic of two runs: ``+test=virus`` (AES-256, single-segment messages of 1,024 to 1,448 bytes on 24 connections with a key load for each) and ``+test=stream128``.
+The latter measures two windows at AES-128, one on messages of three and four 1,448-byte segments on 16 connections, interleaved, and one on messages of one to four 1,448-byte segments opened in turn on eight connections and sent one segment a connection in rotation, 24 descriptors ahead.
+Its figure is the worse of the two.
 Payload throughput in Gb/s, the payload bytes of the segments completed in the window over the window's length, is printed beside it for information.
 
 .. list-table::

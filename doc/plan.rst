@@ -1072,7 +1072,7 @@ The self-checking testbench drives the top and checks every output against it, a
    * - ``+test=virus``
      - Power workload and AES-256 throughput, all lanes, random payload, a key load for every message, at least eight connections
    * - ``+test=stream128``
-     - AES-128 throughput with 1,448-byte segments of multi-segment messages on at least eight connections
+     - AES-128 throughput with 1,448-byte segments of multi-segment messages on at least eight connections, interleaved, then messages of one to four segments on eight connections, one segment of each in rotation
    * - ``+test=handoff``
      - Uncontended state hand-offs, HANDOFF_MAX
    * - ``+test=order``
@@ -1080,24 +1080,16 @@ The self-checking testbench drives the top and checks every output against it, a
    * - ``+test=retx``
      - Retransmissions during messages, out-of-order retransmissions on two lanes, first-segment retransmissions with and without a held tag
    * - ``+test=patch``
-     - Patch records held behind their header under back-pressure, slot rules
+     - Patch records held behind their header under back-pressure, slot rules, seven-segment messages on eight connections with ``patch_ready`` held low for 3,000 cycles and then high one cycle in 500
    * - ``+test=keys``
      - Key rewrites between messages, commits to busy connections (retransmissions included), invalidates
    * - ``+test=resets``
-     - Each reset alone in mid-traffic and in each cycle of the command handshake, an access in the first cycle after each reset
+     - Each reset alone in mid-traffic and in each cycle of the command handshake, an access in the first cycle after each reset, a key commit accepted at edge 1 or 2 of an ``axil_rst_n`` reset
    * - ``+test=reset_len``
      - Both resets at their minimum length, alone and together, from a random start state
    * - ``+test=regs``
-     - Register map, reset values, responses, counters against back-to-back events
+     - Register map, reset values, responses, counters against back-to-back events, STATUS bit 8 while a patch record or the end of a segment is still to be sent
    * - ``+test=short``
      - Messages of 1 to 7 blocks at both key lengths, framing and length-0 errors
    * - ``+test=random``
      - Random mix of all of the above, seed 1
-   * - ``+test=patch_hold``
-     - Eight messages of seven 1-byte segments with ``patch_ready`` held low for 3,000 cycles, then twelve trials with ``patch_ready`` high one cycle in 500, every segment and patch record to leave within a bound, seed 1
-   * - ``+test=commit_reset``
-     - A commit to connection 1 whose CMD write is accepted at edge 2, then edge 1, of an ``axil_rst_n`` reset. Connection 1 ends with its old key, the staged one or zeros, and connections 0 and 2 keep theirs
-   * - ``+test=status_busy``
-     - STATUS bit 8 while a patch record waits for ``patch_ready`` and while a segment waits at the output after its record
-   * - ``+test=rotation128``
-     - AES-128 rate on messages of one to four 1,448-byte segments, one segment of each of eight connections in rotation, seed 3

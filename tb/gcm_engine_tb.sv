@@ -34,6 +34,9 @@ module gcm_engine_tb;
   // PATCH BACK-PRESSURE
   localparam int SLOW_PATCH_TRIALS = 12;
 
+  // ROTATION TRAFFIC
+  localparam int ROTATION_SEED = 3;       // seed of its message lengths
+
   // SEGMENT KINDS
   localparam logic [1:0] KIND_SINGLE = 2'd0;
   localparam logic [1:0] KIND_FIRST = 2'd1;
@@ -1596,10 +1599,14 @@ module gcm_engine_tb;
       fail($sformatf("key commit for connection %0d refused 40 times", message.conn));
     endtask
 
+    // Payload Gb/s is taken from the interleaved traffic alone, and cycles a block from the worse of the two windows.
     static task run_stream128();
       int connections;
+      bit measured [2];
+      real worst [2];
+      real gbps [2];
       connections = 16;
-      max_cycles = 100000;
+      max_cycles = 200000;
       setup_keys(0, connections, 0);
       for (int round = 0; round < 4; round++)
         for (int i = 0; i < connections; i++) begin
@@ -1609,8 +1616,55 @@ module gcm_engine_tb;
         end
       interleave_connections(connections);
       drain();
-      report_throughput("aes128", 10);
+      measure_throughput(10, measured[0], worst[0], gbps[0]);
+
+      // one segment of each connection in rotation
+      rotation_traffic(8, 240);
+      measure_throughput(10, measured[1], worst[1], gbps[1]);
+      if (measured[0] && measured[1]) begin
+        $display("FIGURE cycles_per_block_aes128 %0.4f", figure_of(worst[0] > worst[1] ? worst[0] : worst[1]));
+        $display("FIGURE payload_gbps_aes128 %0.2f", gbps[0]);
+      end
       close_run();
+    endtask
+
+    // Messages of one to four 1,448-byte segments, opened in turn on connections 0 and up and sent one segment
+    // of each connection in rotation. The message lengths come from a generator of their own, so the traffic
+    // stays the same whatever ran before it.
+    static task rotation_traffic(int connections, int segments);
+      Message messages [$];
+      int left [$];
+      int offsets [$];
+      int sent;
+      int draws;
+      draws = ROTATION_SEED;
+      keys_from_zero(connections);
+      for (int conn = 0; conn < connections; conn++) begin
+        messages.push_back(null);
+        left.push_back(0);
+        offsets.push_back(0);
+      end
+      done_tid.delete();
+      done_cycle.delete();
+      done_blocks.delete();
+      done_bytes.delete();
+      sent = 0;
+      while (sent < segments) begin
+        for (int conn = 0; conn < connections && sent < segments; conn++) begin
+          if (left[conn] == 0) begin
+            left[conn] = $dist_uniform(draws, 1, 4);
+            messages[conn] = new_message(conn, 1448 * left[conn]);
+            offsets[conn] = 0;
+          end
+          void'(queue_segment(messages[conn], offsets[conn], 1448));
+          offsets[conn] += 1448;
+          left[conn]--;
+          sent++;
+          while (desc_q.size() >= 24)
+            @(posedge clk);
+        end
+      end
+      drain();
     endtask
 
     // Reorders the queued descriptors and payload so that consecutive segments come from different connections.
@@ -1893,7 +1947,7 @@ module gcm_engine_tb;
     static task run_patch();
       Message message;
       Expected segment;
-      max_cycles = 60000;
+      max_cycles = 180000;
       setup_keys(0, 8, 2);
 
       // tag ready while the header segment is held
@@ -1936,7 +1990,67 @@ module gcm_engine_tb;
       drain();
       repeat (200)
         @(posedge clk);
+
+      // seven-segment messages behind held and slow patch_ready
+      patch_hold();
       close_run();
+    endtask
+
+    // AES-128 keys on connections 0 and up
+    static task keys_from_zero(int count);
+      for (int conn = 0; conn < count; conn++)
+        load_key(conn, key_for(1'b0), 1'b0);
+    endtask
+
+    // Messages of seven 1-byte segments on connections 0 to 7
+    static task open_byte_messages(output Message messages [8]);
+      next_slot = 0;
+      for (int conn = 0; conn < 8; conn++) begin
+        messages[conn] = new_message(conn, 7);
+        void'(queue_segment(messages[conn], 0, 1));
+      end
+      while (expected_q.size() > 0 || desc_q.size() > 0 || desc_current != null)
+        @(posedge clk);
+    endtask
+
+    static task send_byte_segments(Message messages [8]);
+      for (int conn = 0; conn < 8; conn++)
+        for (int offset = 1; offset < 7; offset++)
+          void'(queue_segment(messages[conn], offset, 1));
+    endtask
+
+    // Eight messages of seven 1-byte segments, with patch_ready held low and then slow
+    static task patch_hold();
+      Message messages [8];
+      longint start;
+      keys_from_zero(8);
+
+      // patch_ready low for 3,000 cycles
+      open_byte_messages(messages);
+      patch_ready_hold = 1'b1;
+      start = cycle;
+      send_byte_segments(messages);
+      while (cycle - start < 3000)
+        @(posedge clk);
+      patch_ready_hold = 1'b0;
+      drain(8000, "after patch_ready was held low for 3000 cycles");
+
+      // A hang is cleared by a core reset so that the slow consumer is still tried.
+      if (errors > 0) begin
+        core_reset(4);
+        keys_from_zero(8);
+      end
+
+      // slow patch consumer
+      patch_ready_one_in = 500;
+      for (int trial = 0; trial < SLOW_PATCH_TRIALS; trial++) begin
+        open_byte_messages(messages);
+        send_byte_segments(messages);
+        drain(15000, $sformatf("trial %0d with patch_ready high one cycle in 500", trial));
+        if (expected_q.size() > 0 || patch_wait.size() > 0)
+          finish_run();
+      end
+      patch_ready_one_in = 0;
     endtask
 
     // A commit and a descriptor of the same connection offered close together. Either order is allowed: a
@@ -2174,7 +2288,88 @@ module gcm_engine_tb;
       check_counters();
       load_key(conn_of(2), key_for(1'b1), 1'b1);
       checked_traffic(0, 8, 8, 300);
+
+      // key commit cut by an axil reset at edge 2, then edge 1
+      cut_commit(2);
+      cut_commit(1);
       close_run();
+    endtask
+
+    // A commit to connection 1 whose CMD write is accepted at edge 1 or 2 of an axil reset. Connection 1 may end
+    // with its old entry or the staged one, and no other connection may change.
+    static task cut_commit(int accept_edge);
+      logic [255:0] key_a;
+      logic [255:0] key_b;
+      logic [255:0] key_c;
+      AxilRequest request;
+      Message named;
+      Message other;
+      Message victim;
+      key_a = key_for(1'b0);
+      key_b = key_for(1'b0);
+      key_c = key_for(1'b0);
+      load_key(0, key_a, 1'b0);
+      load_key(1, key_b, 1'b0);
+      load_key(2, key_for(1'b1), 1'b1);
+
+      // CMD write held into the reset
+      request = new();
+      request.write = 1'b1;
+      request.address = REG_CMD;
+      request.data = 32'h1;
+      request.strobes = 4'hf;
+      request.through_reset = 1'b1;
+      axil_lock();
+      stage_key(1, key_c, 1'b0);
+
+      // The master offers a queued request at the next falling edge of axil_clk. Queued ahead of the reset level,
+      // the write is offered a cycle before the reset falls and is accepted at edge 1. Queued after it, the write
+      // and the reset start together and it is accepted at edge 2.
+      @(negedge axil_clk);
+      #0.01;
+      if (accept_edge == 1) begin
+        axil_requests.push_back(request);
+        axil_reset_begin();
+      end else begin
+        axil_reset_begin();
+        axil_requests.push_back(request);
+      end
+      repeat (3)
+        @(negedge axil_clk);
+      axil_reset_end();
+      while (!request.finished)
+        @(posedge axil_clk);
+      axil_unlock();
+      if (request.reset_edge != accept_edge)
+        fail($sformatf("bench: CMD write meant for edge %0d of the axil reset was accepted at edge %0d", accept_edge,
+                       request.reset_edge));
+      repeat (100)
+        @(posedge clk);
+
+      // connection 1 and a bystander
+      named = new_message(1, 100);
+      add_alternative(named, key_c, aes_encrypt(key_c, 1'b0, '0));
+      queue_message(named, 100);
+      other = new_message(2, 100);
+      queue_message(other, 100);
+      drain();
+      case (named.key_choice)
+        0: $display("commit cut at edge %0d: connection 1 kept its old key", accept_edge);
+        1: $display("commit cut at edge %0d: connection 1 took the staged key", accept_edge);
+        default: fail($sformatf("commit cut at edge %0d: connection 1 took neither its old key nor the staged one",
+                                accept_edge));
+      endcase
+
+      // connection 1 committed again, connection 0 still on key A
+      load_key(1, key_for(1'b0), 1'b0);
+      victim = new_message(0, 100);
+      add_alternative(victim, '0, '0);
+      queue_message(victim, 100);
+      queue_message(new_message(1, 100), 100);
+      drain();
+      if (victim.key_choice == 1)
+        fail($sformatf("commit to connection 1 cut at edge %0d: connection 0 encrypts under the all-zero key with H = 0",
+                       accept_edge));
     endtask
 
     static task setup_keys_after_reset(int first, int count);
@@ -2449,7 +2644,62 @@ module gcm_engine_tb;
       if (data[8] !== 1'b1 || data[7:4] == 4'h0 || data[0] !== 1'b1)
         fail($sformatf("STATUS reads 0x%08h with a segment held", data));
       seg_ready_hold = 1'b0;
+      drain();
+
+      // STATUS with a patch record or a segment's end still to be sent
+      status_busy();
       close_run();
+    endtask
+
+    static task expect_status_busy(string moment);
+      logic [31:0] data;
+      reg_read(REG_STATUS, data);
+      if (data[8] !== 1'b1 || data[0] !== 1'b1)
+        fail($sformatf("STATUS reads 0x%08h while %s, expected bit 8 set", data, moment));
+    endtask
+
+    static task status_busy();
+      Message message;
+      load_key(0, key_for(1'b0), 1'b0);
+      load_key(1, key_for(1'b0), 1'b0);
+
+      // record held by patch_ready after its segment left
+      seg_ready_hold = 1'b1;
+      patch_ready_hold = 1'b1;
+      message = new_message(0, 3000);
+      queue_message(message, 3000);
+      while (!m_axis_seg_tvalid)
+        @(posedge clk);
+      repeat (100)
+        @(posedge clk);
+      seg_ready_hold = 1'b0;
+      while (message.pending_segments > 0 || !patch_valid)
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      expect_status_busy("a patch record waits for patch_ready");
+      if (!patch_valid || message.patched)
+        fail("bench: the patch record left during the STATUS read");
+      patch_ready_hold = 1'b0;
+      wait_message_done(message);
+      check_idle();
+
+      // segment held at the output after its record left
+      message = new_message(1, 60);
+      void'(queue_segment(message, 0, 50));
+      drain();
+      seg_ready_hold = 1'b1;
+      void'(queue_segment(message, 50, 10));
+      while (!message.patched)
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      expect_status_busy("a segment waits at the output after its patch record");
+      if (message.pending_segments == 0)
+        fail("bench: the held segment left during the STATUS read");
+      seg_ready_hold = 1'b0;
+      drain();
+      check_idle();
     endtask
 
     // Lane after the given one, in turn among the lanes seen after a held output
@@ -2545,245 +2795,6 @@ module gcm_engine_tb;
       close_run();
     endtask
 
-    // AES-128 keys on connections 0 and up
-    static task keys_from_zero(int count);
-      for (int conn = 0; conn < count; conn++)
-        load_key(conn, key_for(1'b0), 1'b0);
-    endtask
-
-    // Messages of seven 1-byte segments on connections 0 to 7
-    static task open_byte_messages(output Message messages [8]);
-      next_slot = 0;
-      for (int conn = 0; conn < 8; conn++) begin
-        messages[conn] = new_message(conn, 7);
-        void'(queue_segment(messages[conn], 0, 1));
-      end
-      while (expected_q.size() > 0 || desc_q.size() > 0 || desc_current != null)
-        @(posedge clk);
-    endtask
-
-    static task send_byte_segments(Message messages [8]);
-      for (int conn = 0; conn < 8; conn++)
-        for (int offset = 1; offset < 7; offset++)
-          void'(queue_segment(messages[conn], offset, 1));
-    endtask
-
-    static task run_patch_hold();
-      Message messages [8];
-      longint start;
-      max_cycles = 120000;
-      keys_from_zero(8);
-
-      // patch_ready low for 3,000 cycles
-      open_byte_messages(messages);
-      patch_ready_hold = 1'b1;
-      start = cycle;
-      send_byte_segments(messages);
-      while (cycle - start < 3000)
-        @(posedge clk);
-      patch_ready_hold = 1'b0;
-      drain(8000, "after patch_ready was held low for 3000 cycles");
-
-      // A hang is cleared by a core reset so that the slow consumer is still tried.
-      if (errors > 0) begin
-        core_reset(4);
-        keys_from_zero(8);
-      end
-
-      // slow patch consumer
-      patch_ready_one_in = 500;
-      for (int trial = 0; trial < SLOW_PATCH_TRIALS; trial++) begin
-        open_byte_messages(messages);
-        send_byte_segments(messages);
-        drain(15000, $sformatf("trial %0d with patch_ready high one cycle in 500", trial));
-        if (expected_q.size() > 0 || patch_wait.size() > 0)
-          finish_run();
-      end
-      patch_ready_one_in = 0;
-      close_run();
-    endtask
-
-    // A commit to connection 1 whose CMD write is accepted at edge 1 or 2 of an axil reset. Connection 1 may end
-    // with its old entry, the staged one or zeros, and no other connection may change.
-    static task cut_commit(int accept_edge);
-      logic [255:0] key_a;
-      logic [255:0] key_b;
-      logic [255:0] key_c;
-      AxilRequest request;
-      Message named;
-      Message other;
-      Message victim;
-      key_a = key_for(1'b0);
-      key_b = key_for(1'b0);
-      key_c = key_for(1'b0);
-      load_key(0, key_a, 1'b0);
-      load_key(1, key_b, 1'b0);
-      load_key(2, key_for(1'b1), 1'b1);
-
-      // CMD write held into the reset
-      request = new();
-      request.write = 1'b1;
-      request.address = REG_CMD;
-      request.data = 32'h1;
-      request.strobes = 4'hf;
-      request.through_reset = 1'b1;
-      axil_lock();
-      stage_key(1, key_c, 1'b0);
-
-      // The master offers a queued request at the next falling edge of axil_clk. Queued ahead of the reset level,
-      // the write is offered a cycle before the reset falls and is accepted at edge 1. Queued after it, the write
-      // and the reset start together and it is accepted at edge 2.
-      @(negedge axil_clk);
-      #0.01;
-      if (accept_edge == 1) begin
-        axil_requests.push_back(request);
-        axil_reset_begin();
-      end else begin
-        axil_reset_begin();
-        axil_requests.push_back(request);
-      end
-      repeat (3)
-        @(negedge axil_clk);
-      axil_reset_end();
-      while (!request.finished)
-        @(posedge axil_clk);
-      axil_unlock();
-      if (request.reset_edge != accept_edge)
-        fail($sformatf("bench: CMD write meant for edge %0d of the axil reset was accepted at edge %0d", accept_edge,
-                       request.reset_edge));
-      repeat (100)
-        @(posedge clk);
-
-      // connection 1 and a bystander
-      named = new_message(1, 100);
-      add_alternative(named, key_c, aes_encrypt(key_c, 1'b0, '0));
-      add_alternative(named, '0, '0);
-      queue_message(named, 100);
-      other = new_message(2, 100);
-      queue_message(other, 100);
-      drain();
-      case (named.key_choice)
-        0: $display("commit cut at edge %0d: connection 1 kept its old key", accept_edge);
-        1: $display("commit cut at edge %0d: connection 1 took the staged key", accept_edge);
-        2: $display("commit cut at edge %0d: connection 1 took zeros", accept_edge);
-        default: ;
-      endcase
-
-      // connection 1 committed again, connection 0 still on key A
-      load_key(1, key_for(1'b0), 1'b0);
-      victim = new_message(0, 100);
-      add_alternative(victim, '0, '0);
-      queue_message(victim, 100);
-      queue_message(new_message(1, 100), 100);
-      drain();
-      if (victim.key_choice == 1)
-        fail($sformatf("commit to connection 1 cut at edge %0d: connection 0 encrypts under the all-zero key with H = 0",
-                       accept_edge));
-    endtask
-
-    static task run_commit_reset();
-      max_cycles = 40000;
-      cut_commit(2);
-      cut_commit(1);
-      close_run();
-    endtask
-
-    static task expect_status_busy(string moment);
-      logic [31:0] data;
-      reg_read(REG_STATUS, data);
-      if (data[8] !== 1'b1 || data[0] !== 1'b1)
-        fail($sformatf("STATUS reads 0x%08h while %s, expected bit 8 set", data, moment));
-    endtask
-
-    static task run_status_busy();
-      Message message;
-      max_cycles = 40000;
-      load_key(0, key_for(1'b0), 1'b0);
-      load_key(1, key_for(1'b0), 1'b0);
-
-      // record held by patch_ready after its segment left
-      seg_ready_hold = 1'b1;
-      patch_ready_hold = 1'b1;
-      message = new_message(0, 3000);
-      queue_message(message, 3000);
-      while (!m_axis_seg_tvalid)
-        @(posedge clk);
-      repeat (100)
-        @(posedge clk);
-      seg_ready_hold = 1'b0;
-      while (message.pending_segments > 0 || !patch_valid)
-        @(posedge clk);
-      repeat (20)
-        @(posedge clk);
-      expect_status_busy("a patch record waits for patch_ready");
-      if (!patch_valid || message.patched)
-        fail("bench: the patch record left during the STATUS read");
-      patch_ready_hold = 1'b0;
-      wait_message_done(message);
-      check_idle();
-
-      // segment held at the output after its record left
-      message = new_message(1, 60);
-      void'(queue_segment(message, 0, 50));
-      drain();
-      seg_ready_hold = 1'b1;
-      void'(queue_segment(message, 50, 10));
-      while (!message.patched)
-        @(posedge clk);
-      repeat (20)
-        @(posedge clk);
-      expect_status_busy("a segment waits at the output after its patch record");
-      if (message.pending_segments == 0)
-        fail("bench: the held segment left during the STATUS read");
-      seg_ready_hold = 1'b0;
-      drain();
-      check_idle();
-      close_run();
-    endtask
-
-    // Messages of one to four 1,448-byte segments, opened in turn on connections 0 and up and sent one segment
-    // of each connection in rotation
-    static task rotation_traffic(int connections, int segments);
-      Message messages [$];
-      int left [$];
-      int offsets [$];
-      int sent;
-      keys_from_zero(connections);
-      for (int conn = 0; conn < connections; conn++) begin
-        messages.push_back(null);
-        left.push_back(0);
-        offsets.push_back(0);
-      end
-      done_tid.delete();
-      done_cycle.delete();
-      done_blocks.delete();
-      done_bytes.delete();
-      sent = 0;
-      while (sent < segments) begin
-        for (int conn = 0; conn < connections && sent < segments; conn++) begin
-          if (left[conn] == 0) begin
-            left[conn] = $urandom_range(4, 1);
-            messages[conn] = new_message(conn, 1448 * left[conn]);
-            offsets[conn] = 0;
-          end
-          void'(queue_segment(messages[conn], offsets[conn], 1448));
-          offsets[conn] += 1448;
-          left[conn]--;
-          sent++;
-          while (desc_q.size() >= 24)
-            @(posedge clk);
-        end
-      end
-      drain();
-    endtask
-
-    static task run_rotation128();
-      max_cycles = 150000;
-      rotation_traffic(8, 240);
-      report_throughput("rotation128", 10);
-      close_run();
-    endtask
-
   endclass
 
   // MAIN
@@ -2811,10 +2822,6 @@ module gcm_engine_tb;
       "regs": Bench::run_regs();
       "short": Bench::run_short();
       "random": Bench::run_random();
-      "patch_hold": Bench::run_patch_hold();
-      "commit_reset": Bench::run_commit_reset();
-      "status_busy": Bench::run_status_busy();
-      "rotation128": Bench::run_rotation128();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
