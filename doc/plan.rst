@@ -1080,7 +1080,7 @@ The self-checking testbench drives the top and checks every output against it, a
    * - ``+test=retx``
      - Retransmissions during messages, out-of-order retransmissions on two lanes, first-segment retransmissions with and without a held tag
    * - ``+test=patch``
-     - Patch records held behind their header under back-pressure, slot rules, seven-segment messages on eight connections with ``patch_ready`` held low for 3,000 cycles and then high one cycle in 500
+     - Patch records held behind their header under back-pressure, slot rules, seven-segment messages on eight connections with ``patch_ready`` held low for 3,000 cycles and then high one cycle in 500, single segments whose last beats wait behind a full patch queue
    * - ``+test=keys``
      - Key rewrites between messages, commits to busy connections (retransmissions included), invalidates
    * - ``+test=resets``

@@ -1993,7 +1993,37 @@ module gcm_engine_tb;
 
       // seven-segment messages behind held and slow patch_ready
       patch_hold();
+
+      // single segments behind a full patch queue
+      headers_behind_records();
       close_run();
+    endtask
+
+    // Records held by patch_ready fill the engine's patch queue, and the last beats of later single segments wait
+    // at the output until patch_ready returns. Six more segments, whose tags are ready before their last beats can
+    // leave, join them, and every record must still come out once.
+    static task headers_behind_records();
+      patch_ready_hold = 1'b1;
+      for (int i = 0; i < 6; i++)
+        queue_message(new_message(conn_of(i), 16), 16);
+      while (desc_q.size() > 0 || desc_current != null)
+        @(posedge clk);
+      repeat (300)
+        @(posedge clk);
+
+      // tags ahead of their headers
+      seg_ready_hold = 1'b1;
+      for (int i = 0; i < 6; i++)
+        queue_message(new_message(conn_of(i), 16), 16);
+      while (desc_q.size() > 0 || desc_current != null)
+        @(posedge clk);
+      repeat (400)
+        @(posedge clk);
+      seg_ready_hold = 1'b0;
+      repeat (400)
+        @(posedge clk);
+      patch_ready_hold = 1'b0;
+      drain();
     endtask
 
     // AES-128 keys on connections 0 and up
