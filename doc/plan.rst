@@ -1072,7 +1072,7 @@ The self-checking testbench drives the top and checks every output against it, a
    * - ``+test=virus``
      - Power workload and AES-256 throughput, all lanes, random payload, a key load for every message, at least eight connections
    * - ``+test=stream128``
-     - AES-128 throughput with 1,448-byte segments of multi-segment messages on at least eight connections
+     - AES-128 throughput with 1,448-byte segments of multi-segment messages on at least eight connections, interleaved, then messages of one to four segments on eight connections, one segment of each in rotation
    * - ``+test=handoff``
      - Uncontended state hand-offs, HANDOFF_MAX
    * - ``+test=order``
@@ -1080,15 +1080,15 @@ The self-checking testbench drives the top and checks every output against it, a
    * - ``+test=retx``
      - Retransmissions during messages, out-of-order retransmissions on two lanes, first-segment retransmissions with and without a held tag
    * - ``+test=patch``
-     - Patch records held behind their header under back-pressure, slot rules
+     - Patch records held behind their header under back-pressure, slot rules, seven-segment messages on eight connections with ``patch_ready`` held low for 3,000 cycles and then high one cycle in 500, single segments whose last beats wait behind a full patch queue
    * - ``+test=keys``
      - Key rewrites between messages, commits to busy connections (retransmissions included), invalidates
    * - ``+test=resets``
-     - Each reset alone in mid-traffic and in each cycle of the command handshake, an access in the first cycle after each reset
+     - Each reset alone in mid-traffic and in each cycle of the command handshake, an access in the first cycle after each reset, a key commit accepted at edge 1 or 2 of an ``axil_rst_n`` reset
    * - ``+test=reset_len``
      - Both resets at their minimum length, alone and together, from a random start state
    * - ``+test=regs``
-     - Register map, reset values, responses, counters against back-to-back events
+     - Register map, reset values, responses, counters against back-to-back events, STATUS bit 8 while a patch record or the end of a segment is still to be sent
    * - ``+test=short``
      - Messages of 1 to 7 blocks at both key lengths, framing and length-0 errors
    * - ``+test=random``
