@@ -18,7 +18,7 @@ if {[info exists ::env(ECO_ROUTE_DEF)]} {
   read_guides ${route}.guide
   set_thread_count $::env(THREADS)
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  eco_route_session $route ${route}_drc.rpt 9
+  eco_route_session $route ${route}_drc.rpt 9 5 5.0 9
   exit
 }
 if {[info exists ::env(ECO_MERGE)]} {

@@ -842,9 +842,12 @@ proc eco_conflicts {report free} {
 # REROUTE SESSION
 # The router keeps every wire that it reads. On engine-18 not one of the 52,619 kept nets moved, and
 # the round's 375 nets ran into them in 2,086 of 2,541 violations in the spine's bands, so the route
-# stalled. A probe of one iteration therefore finds the kept signal nets that the free ones meet, and
-# these are freed too, up to RELEASE percent of the signal nets, before the route proper.
-proc eco_route_session {prefix drc_report end_iter {attempts 5} {release 5.0}} {
+# stalled. A first pass of PROBE_ITER iterations therefore finds the kept signal nets that the free ones
+# meet, and these are freed too, up to RELEASE percent of the signal nets, for the route proper. A
+# first pass that ends clean is the result. On the lane, freeing after a one-iteration probe left the
+# same 302 violations along a scan enable net of 57 loads, where routing among the kept wires
+# had been clean (lane-16c), so the lane's first pass is a full route.
+proc eco_route_session {prefix drc_report end_iter {attempts 5} {release 5.0} {probe_iter 0}} {
   set block [ord::get_db_block]
   set free {}
   foreach name [eco_read_lines $prefix.nets] {
@@ -854,7 +857,14 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5} {release 5.0}} {
   }
   puts "eco: [dict size $free] nets to route"
 
-  eco_route_pass free ${prefix}_probe_drc.rpt 0 $attempts
+  eco_route_pass free ${prefix}_probe_drc.rpt $probe_iter $attempts
+  set violations [llength [lsearch -all [eco_read_lines ${prefix}_probe_drc.rpt] {*violation type*}]]
+  if {$violations == 0} {
+    file copy -force ${prefix}_probe_drc.rpt $drc_report
+    puts "eco: [dict size $free] nets routed, clean after the first pass"
+    eco_route_finish $prefix $free
+    return
+  }
   set conflicts [eco_conflicts ${prefix}_probe_drc.rpt $free]
   set signal 0
   foreach net [$block getNets] {
@@ -874,6 +884,12 @@ proc eco_route_session {prefix drc_report end_iter {attempts 5} {release 5.0}} {
   eco_route_pass free $drc_report $end_iter $attempts
 
   puts "eco: [dict size $free] nets routed"
+  eco_route_finish $prefix $free
+}
+
+# The free nets' list is written back for the merge, with the merged DEF and the wire changes of the
+# other nets.
+proc eco_route_finish {prefix free} {
   set channel [open $prefix.nets w]
   puts $channel [join [dict keys $free] \n]
   close $channel
