@@ -24,12 +24,12 @@ scripts (`mk/checks.mk`).
 
 | target (requirements) | limit | measured | run, commit |
 |---|---|---|---|
-| AES-128, cycles per block per lane | at most 10 | 10.00 | engine-11b, 56d5dfc |
-| AES-256, cycles per block per lane | at most 14 | 14.00 | engine-11b, 56d5dfc |
-| Payload rate per engine, AES-128 / AES-256 (for information) | 56 / 40 Gb/s of blocks | 55.51 / 39.34 Gb/s of payload | engine-11b, 56d5dfc |
-| State hand-off without contention | at most 8 cycles | 6 | engine-11b, 56d5dfc |
-| Coverage, lines and branches | 90% | 99.9% and 98.6% | engine-11b, 56d5dfc |
-| Mutants caught, all and control | 85% and 70% | 93% (28 of 30) and 100% (20 of 20) | engine-11b, 56d5dfc |
+| AES-128, cycles per block per lane (window cycles over N + 2 encryptions) | at most 10 | 9.9973 | function run, 1f5772d |
+| AES-256, cycles per block per lane (window cycles over N + 2 encryptions) | at most 14 | 13.9854 | function run, 1f5772d |
+| Payload rate per engine, AES-128 / AES-256 (for information) | 56 / 40 Gb/s of blocks | 55.66 / 39.40 Gb/s of payload | function run, 1f5772d |
+| State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
+| Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
+| Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
 | Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -116.3 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Hold at FF | 0 ps | lane +3.2 ps, engine -1.7 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-16c at e193ead |
@@ -87,8 +87,14 @@ test, named in its commit message. Since then e6b6aa3 registers each lane's `ct_
 backlog count and starts the state and key answer check at the first reset, and f2e26b5 starts the lane's three
 assertions at the first reset. Lane-14 and engine-14 were synthesized from the RTL after f2e26b5. 8e85942 feeds the
 lanes the synchronized core reset without the top's extra register, since through it the reset check on engine-18's
-final netlist found the lanes' chain ends unknown in the last cycle of the minimum reset. Engine-21 is the first top
-built from it.
+final netlist found the lanes' chain ends unknown in the last cycle of the minimum reset. Four defects seen at the
+ports were mended in the top after that, each with a bench case that fails before the mend (`runs/function_defects.rst`):
+ebd8ec5 applies each release to its connection's owner job in the lane, 8c13aba counts the tag store's records and
+the merge's output stage in STATUS bit 8, e253873 runs a key command from a copy of KEY_CONN, KEY and HASH taken with
+its request, and d16aa24 gives an idle lane its job when the job's payload starts to move. No lane file changed.
+Lane-17 and engine-23 are the layouts of this RTL, laid out anew, since no routed database of the earlier runs was
+kept. The ECO rounds are stages of each level's flow (`flow/*/eco.tcl`) and run in every rebuild, so no earlier
+patch or script stands outside the build.
 
 ## Commands
 
