@@ -86,8 +86,11 @@ eco_extract $script ${prefix}_1
 eco_figures "after delay cell trim"
 
 # SIZING
+# Sized cells are legalized before the extraction, because a wider cell left in place covered a kept
+# net's wire point (ODB-0390 on engine-23's 240 resized cells).
 if {[sta::worst_slack -max -corner ss] < 0.0} {
   eco_size_up 5
+  eco_legalize
   eco_extract $script ${prefix}_1
   eco_figures "after sizing"
 }
