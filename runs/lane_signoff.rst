@@ -473,3 +473,49 @@ Lane-16c is the signed-off lane. Its hold at FF of +3.2 ps is below the 4 to 6 p
 a lane read worse in flat timing than alone, so flat timing with the top can still miss there. The
 ECO route's two stopped attempts cost about 12 minutes; the round now releases every pin named in one
 attempt.
+
+
+Lane-17, the lane laid out again
+--------------------------------
+
+No routed database of lane-16c was kept, so the lane was laid out again from its unchanged RTL with the
+same scripts, as the first half of a rebuild for the mended top. Placement, tree and route gave the same
+figures as lane-16c: setup +0.4 ps after the tree, -1.6 ps at global route, and a route clean after
+iteration 8 in 34 minutes on eight threads (16.6 GB).
+
+The ECO round again went from -32.9 to +20.4 ps at SS by Vt swaps, with 60 new or resized cells and 83
+nets to route. Its route session, which since engine-21 probes with one iteration and then frees the kept
+nets that the round's nets meet, did not converge on the lane:
+
+.. code-block:: text
+
+   eco: 302 violations in build/gcm_lane/route_eco_route_probe_drc.rpt, 114 kept signal nets meet the free ones
+   eco: 205 nets routed again, 0.53% of the signal nets
+   [INFO DRT-0199]   Number of violations = 302.
+
+The second pass fell from 1,339 to 302 by iteration 4 and held there for six iterations, and its report
+equalled the probe's. 101 of the violations lie along ``net3319``, a scan enable net of 57 loads at x 19 to
+25 um. After iteration 0 such a count is normal, and lane-16c's route among the kept wires had gone on to
+clean. The lane's first pass is now a full route, and kept nets are freed only after a pass that ends with
+violations. With that the first pass read 302, 57, 14 and 0, and the session took 29 minutes at 14.5 GB:
+
+.. code-block:: text
+
+   eco: 91 nets routed, clean after the first pass
+   eco: 6 of 38905 other nets changed their path length, _07061_ clk clknet_leaf_15_clk net124 net2449
+
+``signoff run signoff/gcm_lane.toml -j 6`` (``make build/signoff/gcm_lane.status``) took 944 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 189 s
+   PASS  lvs          7 of 7 items passed, 198 s
+   PASS  routing      6 of 6 items passed, 427 s
+   PASS  drc          3 of 3 items passed, 833 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... setup_slack_ns=0.020406 hold_slack_ns=0.003242 ... power_mw=45.112 ...
+   SIGNOFF PASS gcm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bench figures of that run are those of the mended top's testbench (``cycles_per_block_aes128``
+9.9973). The project's own lane checks pass on it: skew 74.8 ps at SS and 57.5 ps at FF, SLVT 0.7%, and no
+unknown control output after reset on the synthesized and the final netlists.

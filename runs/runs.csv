@@ -127,3 +127,10 @@ engine-21-cts-r,gcm_engine,cts,0.7,,4.9,,,,,engine_route.rst,"engine-21's placem
 engine-21-cts-c,gcm_engine,cts,0.0,,-34.6,,,,47755,engine_route.rst,"engine-21's placement with leaf clusters of at most 20 um and 16 sinks and level balancing: clk skew 143.1 ps at SS, u_tags.g_capture[0] branch still 43.9 ps; not kept; 2 threads"
 engine-21,gcm_engine,route,,,,,0,,,engine_route.rst,"engine-21-gr routed on 12 threads: clean after iteration 8 in 87 min, 28.6 GB (engine-18: 3 h 8 min on 10 threads, 20 left after 19); 34855, 9815, 7845, 472, 67, 6, 5, 5, 0"
 engine-22-cts,gcm_engine,cts,0.4,,4.8,,,,48190,engine_route.rst,"engine-21's placement with clock gates cloned where their flops stand in groups over 30 um apart (6 gates): clk skew 143.2 to 105.4 ps at SS at the tree stage, top late range 83.5 to 43.8 ps; axil_clk 106.6 ps; kept; 3 threads"
+lane-17-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_signoff.rst,"the lane of the mended RTL laid out anew (lane files unchanged since lane-16c); 4 threads"
+lane-17-gr,gcm_lane,groute,-1.6,-3.2,5.1,0,,,37888,lane_signoff.rst,"global route on 4 threads in 6 min"
+lane-17,gcm_lane,route,,,,,0,,,lane_signoff.rst,"routed on 8 threads in 34 min, 16.6 GB; 20298, 5548, 4524, 409, 46, 8, 7, 7, 0"
+lane-17-eco,gcm_lane,route_eco,20.4,0.0,3.2,,0,6501,,lane_signoff.rst,"ECO round: -32.9 to +20.4 ps by Vt swaps, 60 new or resized cells, 83 nets; the one-iteration probe with 114 kept nets freed ended on 302 violations, a full first pass among the kept wires was clean after iteration 3; SIGNOFF PASS (29 checks)"
+engine-23-cts,gcm_engine,cts,-12.1,-18.3,4.6,,,,48942,engine_route.rst,"the top of the mended RTL on lane-17's tree-stage views; worst path tag_release_conn to u_state.issued_zero through the release compare; 4 threads"
+engine-23-gr,gcm_engine,groute,-29.9,-480.2,5.0,0,,,49612,engine_route.rst,"global route on 4 threads in 20 min"
+engine-23,gcm_engine,route,,,,,0,,,engine_route.rst,"routed on 12 threads: clean after iteration 7 in 54 min, 27.1 GB; 34565, 8698, 6751, 394, 58, 12, 12, 0"
