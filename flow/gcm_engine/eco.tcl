@@ -118,6 +118,15 @@ eco_repair_electrical ${prefix}_3.electrical.rpt
 eco_extract $script ${prefix}_3
 eco_figures "after slew and capacitance"
 
+# Drivers sized up for slew speed up hold paths behind them: engine-23's round went from +5.0 to
+# -23.2 ps at FF in this step.
+unset_dont_use [get_lib_cells $delay_cells]
+eco_repair_hold 5 10 $delay_cells
+eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
+set_dont_use [get_lib_cells $delay_cells]
+eco_extract $script ${prefix}_3
+eco_figures "after hold behind the slew repair"
+
 # PORT BUFFERS
 # scan_in[7:0] and scan_out[7:0] meet the lanes' scan pins, which count as logic. Each lane drives its
 # scan_out pin from its own BUFx12f beside the pin.
