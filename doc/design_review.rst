@@ -273,7 +273,7 @@ Bench runs are named by their plusarg.
    * - 51
      - The top's detailed route takes 3 h 10 min on eight threads (engine-14: 36,153, 10,626 and 8,328 violations after its first three iterations, about 2.5 hours of it), more than the lane's whole route, so a clean rebuild cannot fit in six hours. Its last hundred violations lay at the west edge (x 3 to 10 um, y 199 to 213 um) among the payload inputs' port buffers, hold cells and port registers next to their pins.
      - Serious
-     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold 60% of the violations after iteration 1, and a region adjustment there left overflow. Engine-18's route took 3 h 8 min on ten threads, and its last 16 iterations worked only at the west pins, where 490 of 520 pins stood within 40 um because ``place_pins`` packs them. Pins six tracks apart spread them over 120 um, empty those rows (28 to 40% full against 83 to 87%) and take setup at global route from -52.6 to -8.5 ps (engine-19c), but the port registers then spread along the edge widen the west row's free branch to 92.8 ps. A lower placement density (engine-19b) spread the gated groups and was not kept. With the pins spread, engine-21's route was clean after iteration 8 in 87 minutes on twelve threads (28.6 GB). The rest of a clean rebuild was not timed. Open until one ``make signoff`` is timed.
+     - Global-route adjustments that leave the detailed router room on M2 to M4 (now 0.1 on every layer), judged on the first iteration's count, and room for the wires at the west pins. After engine-14's second iteration, 6,399 of its 10,626 violations (60%) lay at x 100 to 175 um in the spine's two bands along the lanes' pin rows (y 100 to 150 and 225 to 275 um), and 1,497 (14%) at the west pins (x 0 to 25 um, y 175 to 225 um). The lane's route of lane-16 took 1 h 12 min on eight threads. On ten threads engine-14's route gave the same counts and took 2 h 17 min, and its first two iterations pass over the whole die whatever the count. Guide demand puts M3 and M5 at about their tracks in the channels between the macro pairs, whose mouths hold 60% of the violations after iteration 1, and a region adjustment there left overflow. Engine-18's route took 3 h 8 min on ten threads, and its last 16 iterations worked only at the west pins, where 490 of 520 pins stood within 40 um because ``place_pins`` packs them. Pins six tracks apart spread them over 120 um, empty those rows (28 to 40% full against 83 to 87%) and take setup at global route from -52.6 to -8.5 ps (engine-19c), but the port registers then spread along the edge widen the west row's free branch to 92.8 ps. A lower placement density (engine-19b) spread the gated groups and was not kept. With the pins spread, engine-21's route was clean after iteration 8 in 87 minutes on twelve threads (28.6 GB), and engine-23's after iteration 7 in 54 minutes (27.1 GB). Engine-23's stages from synthesis to route took 1 h 50 min of stage time on a rebuild from an empty build folder, beside lane-17 (34 minutes of route). Open until one ``make signoff`` is timed.
      - Stage times in ``runs/engine_route.rst``
    * - 52
      - Engine-14's trunk buffers and their output nets share their names (``clock_root``, ``clock_axil_centre`` and 46 more), as do 394 input hold cells and their nets, which a written netlist cannot hold: every sign-off check that reads the netlist stopped, and 441 nets had partial parasitics. The same 48 buffers had no supply, because global_connect passes over dont_touch instances.
@@ -283,5 +283,5 @@ Bench runs are named by their plusarg.
    * - 53
      - The top's ECO route does not fit the machine. With every other net held as blockages (row 47), its DEF carries 2,959,050 shapes, and the route of 180 nets grew to 43 GB in its first iteration (engine-14), where the lane's peaks at 19 to 20 GB. Beside a sign-off run it was killed by the kernel at 27 GB.
      - Serious
-     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. On lane-16b, holding every shape, the route of 82 nets peaked at 45.0 GB and left one short. The round now writes the whole routed block with the global router's guides, and the route session reads both and routes the bare nets among the others' wires. On lane-16c it routed 91 nets (83 changed, 8 released at two pins without an access point, DRT-1231) to no violation at 15.8 GB, in 43 minutes with two stopped attempts, and 6 other nets changed their path length, two of them clock nets (``clk`` and ``clknet_leaf_15_clk``). A test on engine-14 (150 delay cells, 300 bare nets) took 31 and 30 minutes for the first two iterations on eight threads at 28.9 GB, then 2 minutes each, and was killed in iteration 5 with 25 violations left. The top's ECO route therefore fits in memory but costs about an hour. On engine-18, the round's 375 nets stalled at about 2,300 violations after iteration 4, 1,248 of them shorts, and were stopped. Routed again with a report, 2,086 of its 2,541 violations after iteration 1 paired a net of the round with a kept net in the spine's bands, and no kept net moved: the router keeps every wire it reads. The route session now probes with one iteration, frees the kept signal nets that the round's nets meet, up to 5% of the signal nets, and routes them together (engine-21: 523 nets, 1,308 freed). Open.
+     - Hold as blockages only the shapes near the nets to route, or keep the held nets by another means. Removing blockages more than 3 um from the free nets' guides on their own layer was tried: engine-14 kept 1,415,284 of 2,869,311 and its router still reached 24.9 GB in its first iteration, and on lane-16 the 20 rerouted nets made 75 shorts with held nets whose shapes had been removed (sign-off routing and lvs). The pruning was taken out. On lane-16b, holding every shape, the route of 82 nets peaked at 45.0 GB and left one short. The round now writes the whole routed block with the global router's guides, and the route session reads both and routes the bare nets among the others' wires. On lane-16c it routed 91 nets (83 changed, 8 released at two pins without an access point, DRT-1231) to no violation at 15.8 GB, in 43 minutes with two stopped attempts, and 6 other nets changed their path length, two of them clock nets (``clk`` and ``clknet_leaf_15_clk``). A test on engine-14 (150 delay cells, 300 bare nets) took 31 and 30 minutes for the first two iterations on eight threads at 28.9 GB, then 2 minutes each, and was killed in iteration 5 with 25 violations left. The top's ECO route therefore fits in memory but costs about an hour. On engine-18, the round's 375 nets stalled at about 2,300 violations after iteration 4, 1,248 of them shorts, and were stopped. Routed again with a report, 2,086 of its 2,541 violations after iteration 1 paired a net of the round with a kept net in the spine's bands, and no kept net moved: the router keeps every wire it reads. The route session now probes with one iteration, frees the kept signal nets that the round's nets meet, up to 5% of the signal nets, and routes them together (engine-21: 523 nets, 1,308 freed). On the lane that probe left 302 violations along a scan enable net after freeing 114 nets (lane-17), so the lane's first pass is a full route among the kept wires, which was clean after iteration 3, and nets are freed only after a pass that ends with violations. Open for the top.
      - Engine ECO round
