@@ -32,7 +32,7 @@ scripts (`mk/checks.mk`).
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
 | Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -116.3 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Hold at FF | 0 ps | lane +3.2 ps, engine -1.7 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
-| Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-16c at e193ead |
+| Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-17 at 5a97ebe |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
@@ -41,8 +41,8 @@ scripts (`mk/checks.mk`).
 | Lane outline | 1.2:1 at 53%, at most 12,300 um2 | 120.96 x 101.52 um (12,280 um2), 64.2% routed in lane-9, whose placement lane-10 routes | lane-10 at f2e26b5, lane-9 at 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-16c at e193ead, engine-11 at 56d5dfc |
-| Power at virus (for information) | | engine 250.0 mW, lane 45.12 mW | engine-11b, 56d5dfc, and lane-16c, e193ead |
+| SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-17 at 5a97ebe, engine-11 at 56d5dfc |
+| Power at virus (for information) | | engine 250.0 mW, lane 45.11 mW | engine-11b, 56d5dfc, and lane-17, 5a97ebe |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-16c at e193ead, engine-18 at 4e9aa3f |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed); engine-11b OPEN (20 passed); engine-18 before its ECO round, no verdict (stopped for memory, DRC not run) | lane-16c at e193ead, engine-11b at 56d5dfc, engine-18 at 4e9aa3f |
