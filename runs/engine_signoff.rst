@@ -772,3 +772,35 @@ after 23 of its checks, so routing, antenna, DRC, mutants and the record did not
 The clock slew misses are the flops of ``u_tags.g_capture[0]`` that its tree reached over 100 um of
 leaf wire, which the gate clones of engine-22-cts take out. The worst slew pins sit on the scan enable
 of ``u_dispatch.g_job[1]``'s registers.
+
+
+Engine-23, the mended RTL laid out anew
+---------------------------------------
+
+Engine-23 is the top of the RTL with the four mends of ``runs/function_defects.rst``, built from an
+empty build folder on lane-17's views. The release compare of the dispatcher's first mend now leads the
+tree-stage paths (``tag_release_conn[6]`` to ``u_state.issued_zero``, -12.1 ps at SS), and the global route
+read -29.9 ps at SS with no overflow, against -32.6 ps on engine-21. The route was clean after iteration
+7 in 54 minutes on twelve threads (``runs/engine_route.rst``).
+
+The ECO round stopped twice before it finished, and each stop mended the round's script:
+
+* The new sizing step left 240 resized cells where they stood, and the extraction after it failed with
+  ``[ERROR ODB-0390] order_wires failed: net net18113, shorts to another term``: a wider cell covered a
+  kept net's wire point. Sized cells are now legalized before the extraction, as new cells were already.
+* The slew and capacitance step upsized 60 drivers and took hold at FF from +5.0 to -23.2 ps
+  (``pay_data[203]`` SI), with no hold pass after it. A hold pass now follows that step. It added one delay
+  cell and read -11.7 ps on the extraction after it.
+
+.. code-block:: text
+
+   eco: start setup -115.7 ps (ss), hold -2.7 ps (ff), 199 slew and 0 capacitance pins
+   eco: after vt swaps setup -46.1 ps (ss), hold -2.7 ps (ff), 170 slew and 0 capacitance pins
+   eco: after sizing setup -31.5 ps (ss), hold -2.7 ps (ff), 170 slew and 0 capacitance pins
+   eco: after hold, second pass setup -31.4 ps (ss), hold 5.0 ps (ff), 170 slew and 0 capacitance pins
+   eco: after slew and capacitance setup -31.4 ps (ss), hold -23.2 ps (ff), 0 slew and 0 capacitance pins
+   eco: after hold behind the slew repair setup -31.4 ps (ss), hold -11.7 ps (ff), 0 slew and 0 capacitance pins
+   eco: after port buffers setup -31.4 ps (ss), hold -11.7 ps (ff), 0 slew and 0 capacitance pins
+   eco: 445 of 53544 signal nets to route again (0.83%, limit 1.00%)
+
+The remaining hold miss was not taken further in this round.
