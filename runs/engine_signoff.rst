@@ -804,3 +804,18 @@ The ECO round stopped twice before it finished, and each stop mended the round's
    eco: 445 of 53544 signal nets to route again (0.83%, limit 1.00%)
 
 The remaining hold miss was not taken further in this round.
+
+The round's route session probed with one iteration (3,434 violations), freed the 1,112 kept signal nets
+that the round's nets met, and routed 1,557 nets (2.91% of the signal nets) again. Its first iteration read
+16,029 violations, and the session was stopped there, without a result, to end the session's runs. No
+sign-off run was made on engine-23: its figures above are the route's and the ECO round's own judge.
+
+.. code-block:: text
+
+   eco: 3434 violations in build/gcm_engine/route_eco_route_probe_drc.rpt, 1112 kept signal nets meet the free ones
+   eco: 1557 nets routed again, 2.91% of the signal nets
+   [INFO DRT-0199]   Number of violations = 16029.
+
+Freeing three times the round's own nets at the top, where on the lane a full first pass among the kept
+wires routed clean, suggests that the top too should try the full first pass before it frees nets. That
+was not run.
