@@ -9,12 +9,13 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
-**The design is not signed off.** The lane of run lane-16c (the shallower lane tree, routed, through the ECO round)
-passes its sign-off run: SIGNOFF PASS, 27 checks, and its own skew, SLVT and reset checks pass. The engine's last full
-sign-off run is that of engine-11b (SIGNOFF OPEN). The rebuilt engine on lane-16c (run engine-18) was signed off
-before its ECO round, without DRC: every netlist check, the grid, power and IR pass, while setup, hold, slew, port
-buffers and three shorts at the west pins remain. Every failing item is listed in `signoff/pending`. Release 1.0 has
-not been made.
+**The design is not signed off.** The RTL now holds the mends of four defects seen at the ports, and both levels
+were laid out again from it. The lane of run lane-17 (its RTL unchanged, routed, through the ECO round) passes its
+sign-off run: SIGNOFF PASS, 29 checks, and its own skew, SLVT and reset checks pass. The engine of run engine-23 on
+lane-17 routed clean, and its ECO round reached -31.4 ps of setup at SS and -11.7 ps of hold at FF by its own judge,
+but the route of that round was stopped unfinished and engine-23 has no sign-off run. The engine's last full sign-off
+run is that of engine-11b (SIGNOFF OPEN). Every failing item is listed in `signoff/pending`. Release 1.0 has not been
+made.
 
 ## Targets and results
 
@@ -30,8 +31,8 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
 | Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps, engine -116.3 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
-| Hold at FF | 0 ps | lane +3.2 ps, engine -1.7 ps (before its ECO round) | lane-16c at e193ead, engine-18 at 4e9aa3f |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps; engine -115.7 ps on its route, -31.4 ps after its ECO round by the round's own judge (route of the round not finished) | lane-17 at 5a97ebe, engine-23 at 46e9cf5 |
+| Hold at FF | 0 ps | lane +3.2 ps; engine -2.7 ps on its route, -11.7 ps after its ECO round by the round's own judge | lane-17 at 5a97ebe, engine-23 at 46e9cf5 |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-17 at 5a97ebe |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
@@ -43,9 +44,9 @@ scripts (`mk/checks.mk`).
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-17 at 5a97ebe, engine-11 at 56d5dfc |
 | Power at virus (for information) | | engine 250.0 mW, lane 45.11 mW | engine-11b, 56d5dfc, and lane-17, 5a97ebe |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-16c at e193ead, engine-18 at 4e9aa3f |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-17 at 5a97ebe, engine-18 at 4e9aa3f |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (27 passed); engine-11b OPEN (20 passed); engine-18 before its ECO round, no verdict (stopped for memory, DRC not run) | lane-16c at e193ead, engine-11b at 56d5dfc, engine-18 at 4e9aa3f |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-11b OPEN (20 passed); engine-23 not run | lane-17 at 5a97ebe, engine-11b at 56d5dfc |
 
 ## Status
 
@@ -67,18 +68,20 @@ Open, as listed in `signoff/pending`:
   119.5 ps at SS on its global route (engine-19a), and the sized local trees read 93.7 ps at SS at the tree stage
   (engine-20-cts-b, not yet routed; `runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
-- The engine is not signed off. Engine-18's route before its ECO round misses setup by 116.3 ps and hold by 1.7 ps,
-  with 188 slew pins, 15 ports without a buffer and 3 routing shorts at the west pins (`runs/engine_signoff.rst`). Its
-  ECO round reached -60.9 ps by Vt swaps (`u_dispatch.out_index[3]` to `m_axis_seg_tdata[43]`), but the route of its
-  375 changed nets stalled at about 2,300 violations, mostly shorts, and was stopped.
-- The top's route time: a clean `make signoff` within six hours needs a shorter top route (row 51). Engine-18's route
-  took 3 h 8 min on ten threads, its last 16 iterations at the west pins, where the pins were packed into 40 um.
-  Spreading them (engine-19c, on a branch) empties those rows but needs a clock line for the port registers.
+- The engine is not signed off. Engine-23, the mended RTL on lane-17, routed clean in 54 minutes and misses setup by
+  115.7 ps and hold by 2.7 ps on its route, with 199 slew pins and 15 ports without a buffer. Its ECO round reached
+  -31.4 ps and -11.7 ps by its own judge (`runs/engine_signoff.rst`), but its route session freed 1,112 kept nets
+  after a one-iteration probe, read 16,029 violations after its first iteration and was stopped. On the lane the same
+  probe left 302 violations, and a full first pass among the kept wires routed clean, which the top has not tried.
+  The dispatcher's release compare, added by the first mend, leads the top's paths after the tree.
+- The top's route time: with the pins spread and the edge taps, engine-21 routed in 87 minutes and engine-23 in 54
+  minutes on twelve threads, but no `make signoff` has yet run to its end (row 51).
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
   path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
 - The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
   lanes now take the synchronized reset directly, and engine-21's placed netlist passes; no final netlist has shown it.
-- Five mutants that no port can show (`runs/function_mutants.rst`).
+- One surviving mutant of 30, the key expander's reset value of `rcon_q`, which every key load sets again before use
+  (`runs/function_defects.rst`).
 
 ## RTL freeze
 
