@@ -131,7 +131,7 @@ lane-17-cts,gcm_lane,cts,0.4,0.0,3.7,,,,37853,lane_signoff.rst,"the lane of the 
 lane-17-gr,gcm_lane,groute,-1.6,-3.2,5.1,0,,,37888,lane_signoff.rst,"global route on 4 threads in 6 min"
 lane-17,gcm_lane,route,,,,,0,,,lane_signoff.rst,"routed on 8 threads in 34 min, 16.6 GB; 20298, 5548, 4524, 409, 46, 8, 7, 7, 0"
 lane-17-eco,gcm_lane,route_eco,20.4,0.0,3.2,,0,6501,,lane_signoff.rst,"ECO round: -32.9 to +20.4 ps by Vt swaps, 60 new or resized cells, 83 nets; the one-iteration probe with 114 kept nets freed ended on 302 violations, a full first pass among the kept wires was clean after iteration 3; SIGNOFF PASS (29 checks)"
-engine-23-cts,gcm_engine,cts,-12.1,-18.3,4.6,,,,48942,engine_route.rst,"the top of the mended RTL on lane-17's tree-stage views; worst path tag_release_conn to u_state.issued_zero through the release compare; 4 threads"
-engine-23-gr,gcm_engine,groute,-29.9,-480.2,5.0,0,,,49612,engine_route.rst,"global route on 4 threads in 20 min"
-engine-23,gcm_engine,route,,,,,0,,,engine_route.rst,"routed on 12 threads: clean after iteration 7 in 54 min, 27.1 GB; 34565, 8698, 6751, 394, 58, 12, 12, 0"
+engine-23-cts,gcm_engine,cts,-12.1,-18.3,4.6,,,,48942,engine_signoff.rst,"the top of the mended RTL on lane-17's tree-stage views; worst path tag_release_conn to u_state.issued_zero through the release compare; 4 threads"
+engine-23-gr,gcm_engine,groute,-29.9,-480.2,5.0,0,,,49612,engine_signoff.rst,"global route on 4 threads in 20 min"
+engine-23,gcm_engine,route,,,,,0,,,engine_signoff.rst,"routed on 12 threads: clean after iteration 7 in 54 min, 27.1 GB; 34565, 8698, 6751, 394, 58, 12, 12, 0"
 engine-23-eco,gcm_engine,route_eco,-31.4,,-11.7,,,,,engine_signoff.rst,"ECO round on engine-23's route by its own judge: -115.7 to -31.4 ps at SS, hold -11.7 ps at FF, 0 slew pins, 445 nets (0.83%); its route (probe 3434, 1557 nets after freeing, 16029 after iteration 0) was stopped unfinished"
