@@ -807,15 +807,51 @@ The remaining hold miss was not taken further in this round.
 
 The round's route session probed with one iteration (3,434 violations), freed the 1,112 kept signal nets
 that the round's nets met, and routed 1,557 nets (2.91% of the signal nets) again. Its first iteration read
-16,029 violations, and the session was stopped there, without a result, to end the session's runs. No
-sign-off run was made on engine-23: its figures above are the route's and the ECO round's own judge.
+16,029 violations. The next attempt stopped on ``[ERROR DRT-1231] Pin u_lane2/ld_data[292] does not have
+access point``, on which the session released every net of that pin's instance, the lane macro
+``u_lane2`` (1,314 nets). The attempt after that routed 2,871 nets in nine iterations (31,162, 17,510,
+16,904, 16,105, 16,039, then 16,029 four times) in 32 minutes at a peak of 26.8 GB, and ended with 16,029
+violations in the session's own report. The session ended without an error, so the merge, the finish,
+the GDS and the views ran on it, and the full sign-off ran on that final layout (``-j 8``, 2,144 s,
+14.8 GB).
 
 .. code-block:: text
 
    eco: 3434 violations in build/gcm_engine/route_eco_route_probe_drc.rpt, 1112 kept signal nets meet the free ones
    eco: 1557 nets routed again, 2.91% of the signal nets
    [INFO DRT-0199]   Number of violations = 16029.
+   [ERROR DRT-1231] Pin u_lane2/ld_data[292] does not have access point
+   eco: 2871 nets routed
 
-Freeing three times the round's own nets at the top, where on the lane a full first pass among the kept
-wires routed clean, suggests that the top too should try the full first pass before it frees nets. That
-was not run.
+Engine-23's sign-off: SIGNOFF FAIL, 25 checks passed, 4 N/A, 2 failed (slack, electrical) and 3 open
+(drc, clocks, record). Routing reads no violation, short or open on the 53,544 signal nets, LVS passes,
+and the router's figure is 0, although the route session's own report held 16,029 violations; the
+difference was not traced. Function, netlist, grid, IR (VDD 1.26%, VSS 1.36% against 1.6%), power
+(254 mW at virus, TT) and port skew (23.2 ps at SS against 45.5 ps) pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Cause
+   * - slack
+     - setup -33.6 ps at SS on 20 of 26,920 endpoints (-0.21 ns in all), ``u_dispatch.newest[3]`` to
+       ``m_axis_seg_tdata[116]``; hold passes at every corner (+4.9 ps at FF), so the pending hold row
+       no longer applies
+     - the path crosses the spine twice: a BUFx10 drives 109 um to a NAND2 and an OA21 drives 74 um to the
+       output register, all SLVT already
+   * - electrical
+     - slew: 2 pins at 321 and 322 ps against 320 ps; port_buffers: ``scan_out[8]``
+     - the round read both pins under the limit; ``scan_out[8]`` is the QN of ``m_axis_seg_tlast``'s
+       register, which also feeds two gates, and the round judged outputs by their driver alone
+   * - clocks
+     - slew 92.7 ps at TT against 60 ps on 37 register clock pins (``state_release``)
+     - seven leaf buffers 50 to 100 um from their registers, at the spine's west edge
+   * - drc
+     - M6.W.3 54 markers, M7.W.3 6, in the sampled windows
+     - the tree stage's trunk rule doubles the width on M6 and M7, which their width table forbids (1,
+       5, 9 and more times the minimum): every marker lies on a ``clock_trunk`` net
+   * - record
+     - core area, setup, cells and endpoints differ from the recorded figures
+     - the recorded figures are engine-11b's

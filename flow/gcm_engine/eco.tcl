@@ -3,6 +3,179 @@ source flow/lib/reports.tcl
 source flow/lib/eco.tcl
 source flow/gcm_engine/setup.tcl
 
+# Leaf buffers of the tree whose registers see more than LIMIT ps of slew at ss move to the middle of
+# their registers and take BUFx12f of their own threshold voltage. Clock gates' pins are not counted.
+proc eco_move_slow_leaves {limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set drivers [[$driver getInst] getName] $driver
+    }
+  }
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set xs {}
+    set ys {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+    set box [$inst getBBox]
+    set moved [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      error "eco: leaf buffer $name is a [$master getName]"
+    }
+    set strong [$db findMaster BUFx12f_ASAP7_75t_$vt]
+    if {[$master getName] ne [$strong getName]} {
+      $inst swapMaster $strong
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: leaf %s (%s to %s) moved %.1f um to the middle of its %d loads" $name \
+      [$master getName] [$strong getName] $moved [llength $xs]]
+  }
+  puts "eco: [dict size $drivers] leaf buffers moved for registers over $limit ps of clock slew at ss"
+}
+
+# Setup paths left after sizing are buffered, the delay cells kept as they are. On engine-23b's round
+# the router's trees of some rebuilt nets did not reach their pins (RSZ-0074) and the buffering stopped
+# after three buffers, which the step keeps; the long wires are then repeated below.
+proc eco_buffer_setup {margin} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
+  # The buffering reads the global routes of the nets it rebuilds, so the router first takes the nets
+  # of the resized and moved cells again. A stop is kept as a note, with the buffers made before it.
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  if {[catch {repair_timing -setup -setup_margin $margin -sequence buffer,split -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -repair_tns 100} message]} {
+    puts "eco: the buffering stopped: $message"
+  }
+  if {[llength $delay_cells]} {
+    unset_dont_touch $delay_cells
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $before}] buffers added for setup"
+}
+
+# Setup paths under MARGIN ps at ss, after sizing, whose net runs from its driver to a single load more
+# than LENGTH um away take a repeater halfway, of the driver's own threshold voltage.
+proc eco_repeat_long_wires {margin length} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 \
+      -endpoint_path_count 1 -corner ss] {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads [lsearch -all -inline -not [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] ? $load : ""}}] ""]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x0 y0
+      lassign [[lindex $loads 0] getAvgXY] found x1 y1
+      if {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 > $length} {
+        dict set nets [$net getName] [list $iterm [lindex $loads 0] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  dict for {name entry} $nets {
+    lassign $entry driver load x0 y0 x1 y1
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} {
+      set vt SL
+    }
+    set master [$db findMaster BUFx6f_ASAP7_75t_$vt]
+    set inst_name [eco_new_name $block eco_repeater]
+    set repeater [odb::dbInst_create $block $master $inst_name]
+    set far [odb::dbNet_create $block ${inst_name}_net]
+    $load disconnect
+    $load connect $far
+    [$repeater findITerm A] connect [$driver getNet]
+    [$repeater findITerm Y] connect $far
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %s repeats %s halfway along %.1f um to %s" $inst_name $name \
+      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] [[$load getInst] getName]]
+  }
+  puts "eco: [dict size $nets] long wires on setup paths repeated"
+}
+
+# An output port whose net also feeds logic (scan_out[8] of engine-23: the QN of m_axis_seg_tlast's
+# flop, which feeds two gates too) gets a buffer of its own beside its pin, on a net of its own.
+# eco_buffer_ports judges an output by its driver alone, so it passes such a port. A gate that only
+# feeds the driving register back alone does not count. A scan input does: engine-23b's round buffered
+# s_axil_rdata and 35 more outputs whose register also starts the next register's scan input, which
+# sign-off had not asked for on engine-23.
+proc eco_feeds_back {inst driver} {
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne [$driver getInst]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc eco_buffer_loaded_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![eco_feeds_back [$iterm getInst] $driver]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set name [eco_new_name $block eco_port_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    set outer [odb::dbNet_create $block ${name}_net]
+    $bterm connect $outer
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+    eco_place_beside $buffer $bterm
+    puts "eco: [$bterm getName] feeds [llength $loads] loads inside, buffered by $name"
+    incr count
+  }
+  puts "eco: $count outputs that feed logic inside buffered"
+}
+
 # SESSIONS OF THEIR OWN
 # The round runs this script again for each extraction, and make runs it for the route of the
 # changed nets and for each judge.
@@ -44,6 +217,27 @@ if {[info exists ::env(ECO_JUDGE)]} {
 set stage $::env(STAGE)
 set prefix build/gcm_engine/${stage}_eco
 read_db build/gcm_engine/$stage.odb
+
+# TRUNK WIDTH
+# The tree stage's rule (clock_trunk) doubles the trunk's width on M6 and M7, but the width table of
+# both layers allows only 1, 5, 9 and more times the minimum width, so each end of a doubled wire
+# broke M6.W.3 or M7.W.3 (54 and 6 markers in the sampled windows of engine-23's sign-off, at the
+# axil_clk trunk by the west pins and at clock_repeater_1). The rule here takes the minimum width and
+# keeps its double spacing. The wires keep their centre lines, so no spacing shrinks, and every
+# extraction of the round reads the narrower trunk.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "eco: no rule clock_trunk in build/gcm_engine/$stage.odb"
+}
+foreach name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    error "eco: the rule clock_trunk has no width on $name"
+  }
+  puts "eco: clock_trunk on $name from [$layer_rule getWidth] to [$layer getWidth] nm wide, spacing [$layer_rule getSpacing] nm"
+  $layer_rule setWidth [$layer getWidth]
+}
 read_kit_libs {ss ff} $lane_libs
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -64,6 +258,15 @@ eco_write_start ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
 eco_figures start
+
+# CLOCK LEAVES FAR FROM THEIR REGISTERS
+# Sign-off limits the slew at the registers' clock pins to 60 ps at TT. On engine-23, 37 pins read up
+# to 92.7 ps behind seven leaf buffers that stood 40 to 100 um from their registers (clkbuf_4_15__f_
+# at x 82 um for registers at x 123 to 129 um, y 226 to 232 um), at the west edge of the spine, where
+# the legalizer had put them. Those pins read 1.05 to 1.2 times their TT slew at SS. Each leaf buffer
+# whose registers see more than 60 ps at SS moves to the middle of its registers and takes the next
+# strong size, BUFx12f; the legalizer then finds it a place there and its two nets are routed again.
+eco_move_slow_leaves 60.0
 
 # SETUP BY VT SWAPS
 eco_vt_swap 20
@@ -91,6 +294,9 @@ eco_figures "after delay cell trim"
 if {[sta::worst_slack -max -corner ss] < 0.0} {
   eco_size_up 5
   eco_legalize
+  eco_buffer_setup 5
+  eco_repeat_long_wires 10.0 50.0
+  eco_legalize
   eco_extract $script ${prefix}_1
   eco_figures "after sizing"
 }
@@ -114,7 +320,13 @@ eco_figures "after hold, second pass"
 # SLEW AND CAPACITANCE
 # After hold, so that the delay cells' own loads are repaired too (hold21228 drove 24.9 fF against
 # 23.04 fF when slew came first).
-eco_repair_electrical ${prefix}_3.electrical.rpt
+# The limit is the library's 320 ps. The round repairs to 310 ps, since sign-off's extraction of the
+# routed changes read two pins of engine-23 at 321 and 322 ps where the round's own read none. At 300 ps
+# (engine-23b's first round) 279 drivers were sized and 36 still stepped after four passes; here the
+# step has eight.
+set_max_transition 310 [current_design]
+eco_repair_electrical ${prefix}_3.electrical.rpt 8
+set_max_transition 320 [current_design]
 eco_extract $script ${prefix}_3
 eco_figures "after slew and capacitance"
 
@@ -131,11 +343,14 @@ eco_figures "after hold behind the slew repair"
 # scan_in[7:0] and scan_out[7:0] meet the lanes' scan pins, which count as logic. Each lane drives its
 # scan_out pin from its own BUFx12f beside the pin.
 eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
+eco_buffer_loaded_outputs BUFx4_ASAP7_75t_R
 set changed [eco_legalize]
 eco_extract $script ${prefix}_4
 eco_figures "after port buffers"
 
 # ROUTE OF THE CHANGED NETS
-set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 1.0}]
+# The moved clock leaves, the repeaters and the port buffers took engine-23b's round to about 1.7% of
+# the signal nets, over the 1% that engine-23's round was held to.
+set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 2.0}]
 set touched [eco_touched_nets $changed $share]
 eco_write_route_input $touched ${prefix}_route ${prefix}_start.def
