@@ -254,7 +254,12 @@ $(ENGINE)/route_eco.odb: $(ENGINE)/route.odb $(ENGINE)/route.spef $(LANE_VIEWS) 
 	ECO_MERGE=$(ENGINE)/route_eco_route STAGE=route openroad -exit -no_init -threads 1 flow/gcm_engine/eco.tcl \
 	  > $(ENGINE)/route_eco_merge.log 2>&1 || (tail -20 $(ENGINE)/route_eco_merge.log; false)
 
-ENGINE_FINAL_SOURCE ?= route_eco
+# Cells that the round left off their sites are legalized and their nets routed again in place.
+$(ENGINE)/route_legal.odb: $(ENGINE)/route_eco.odb flow/gcm_engine/eco_legal.tcl $(ENGINE_RC)
+	THREADS=$(ENGINE_ECO_THREADS) $(TIMED) openroad -exit -no_init -threads $(ENGINE_ECO_THREADS) flow/gcm_engine/eco_legal.tcl > $(ENGINE)/route_legal.log 2>&1 \
+	  || (tail -20 $(ENGINE)/route_legal.log; false)
+
+ENGINE_FINAL_SOURCE ?= route_legal
 $(ENGINE)/final.odb: $(ENGINE)/$(ENGINE_FINAL_SOURCE).odb $(LANE_VIEWS) flow/gcm_engine/finish.tcl $(ENGINE_RC)
 	SOURCE_STAGE=$(ENGINE_FINAL_SOURCE) $(TIMED) $(OPENROAD) flow/gcm_engine/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; false)
 

@@ -855,3 +855,46 @@ difference was not traced. Function, netlist, grid, IR (VDD 1.26%, VSS 1.36% aga
    * - record
      - core area, setup, cells and endpoints differ from the recorded figures
      - the recorded figures are engine-11b's
+
+Engine-23b: engine-23's route with the round mended by its sign-off
+-------------------------------------------------------------------
+
+Engine-23b runs the ECO round again on engine-23's route (the same ``route.odb``), with a step for each
+cause of engine-23's sign-off misses (``flow/gcm_engine/eco.tcl``):
+
+* The trunk rule ``clock_trunk`` takes the minimum width on M6 and M7 and keeps its double spacing. The
+  wires keep their centre lines; the round's first extraction read setup -115.8 ps where the flow's
+  extraction of the doubled trunk read -115.7 ps.
+* Seven leaf buffers whose registers saw more than 60 ps of clock slew at SS move to the middle of their
+  registers (50 to 99 um) and become BUFx12f; their nets are routed again.
+* After sizing, setup paths are rebuffered by ``repair_timing``, and nets of a setup path under 10 ps that
+  run more than 50 um to a single load get a BUFx6f repeater halfway. The rebuffering stopped after three
+  buffers on ``[ERROR RSZ-0074] Failed to build tree from global routes`` (net18115), although the router
+  took the resized cells' nets again first; 41 wires were repeated.
+* The slew repair aims at 310 ps, in eight passes.
+* Outputs whose net feeds more than the port get a buffer beside their pin (37 outputs: ``scan_out[8]``
+  and 36 registered outputs whose register also drives the next scan input).
+* The round may route 2% of the signal nets again.
+
+The first attempt aimed the slew repair at 300 ps in four passes: it sized 279 drivers and still left
+8 pins over 320 ps, so it was stopped before its route and run again as above. An attempt before that
+stopped on the RSZ-0074 of the rebuffering, which now ends the step with a note.
+
+.. code-block:: text
+
+   eco: start setup -115.8 ps (ss), hold -2.7 ps (ff), 199 slew and 0 capacitance pins
+   eco: 7 leaf buffers moved for registers over 60.0 ps of clock slew at ss
+   eco: after vt swaps setup -33.3 ps (ss), hold -27.3 ps (ff), 170 slew and 0 capacitance pins
+   eco: 41 long wires on setup paths repeated
+   eco: after sizing setup 6.3 ps (ss), hold -27.3 ps (ff), 170 slew and 0 capacitance pins
+   eco: after hold, second pass setup 6.6 ps (ss), hold -6.0 ps (ff), 170 slew and 0 capacitance pins
+   eco: 227 drivers sized up, 16 pins still over a limit
+   eco: after slew and capacitance setup 6.6 ps (ss), hold -23.3 ps (ff), 0 slew and 0 capacitance pins
+   eco: after hold behind the slew repair setup 6.6 ps (ss), hold -11.8 ps (ff), 0 slew and 0 capacitance pins
+   eco: after port buffers setup 6.6 ps (ss), hold -11.8 ps (ff), 0 slew and 0 capacitance pins
+   eco: 824 of 53633 signal nets to route again (1.54%, limit 2.00%)
+
+The hold figure after the Vt swaps (-27.3 ps, from -2.7 ps) came with the moved clock leaves, and the
+hold passes took it back. The last hold miss is again ``pay_data[203]`` SI, at -11.8 ps by the round's
+extraction, which reads the new delay cell's nets without wires; on engine-23 the round read -11.7 ps
+there and sign-off +4.9 ps.

@@ -191,7 +191,10 @@ if {[info exists ::env(ECO_ROUTE_DEF)]} {
   read_guides ${route}.guide
   set_thread_count $::env(THREADS)
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  eco_route_session $route ${route}_drc.rpt 9
+  # A full first pass among the kept wires, as on the lane: engine-23b's one-iteration probe met 2,053
+  # kept nets (7,265 violations), 5.36% of the signal nets with the round's own. Nets that still meet
+  # after it are freed up to 8%.
+  eco_route_session $route ${route}_drc.rpt 9 5 8.0 9
   exit
 }
 if {[info exists ::env(ECO_MERGE)]} {

@@ -1,0 +1,74 @@
+source flow/lib/kit.tcl
+source flow/gcm_engine/setup.tcl
+
+# CELLS OFF THEIR SITES AFTER THE ECO ROUND
+# The round moves each slow clock leaf to the middle of its registers and swaps it to BUFx12f, and the
+# legalizer then takes the cells whose master changed. On engine-23b the swap did not take (the seven
+# leaves kept BUFx6f and BUFx10, the cause not traced), so the legalizer held them as unchanged and they
+# reached the finish off their sites (DPL-0006). This stage legalizes every cell that stands off a site
+# of its row, with all others held, and routes the nets of the moved cells again among the wires of the
+# routed database. It changes nothing where every cell stands on a site.
+read_db build/gcm_engine/route_eco.odb
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict lappend rows $y [list $x [[$row getSite] getWidth]]
+}
+set off {}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set aligned 0
+  if {[dict exists $rows $y]} {
+    foreach entry [dict get $rows $y] {
+      lassign $entry origin width
+      if {($x - $origin) % $width == 0} {
+        set aligned 1
+      }
+    }
+  }
+  if {$aligned} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  } else {
+    lappend off $inst
+  }
+}
+puts "eco: [llength $off] cells off their sites: [lmap inst $off {$inst getName}]"
+if {[llength $off]} {
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $off {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again: [dict keys $nets]"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc build/gcm_engine/route_legal_drc.rpt -droute_end_iter 9 -verbose 1
+} else {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+}
+write_db build/gcm_engine/route_legal.odb
