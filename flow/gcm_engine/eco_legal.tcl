@@ -64,7 +64,36 @@ if {[llength $off]} {
   }
   puts "eco: [dict size $nets] nets to route again: [dict keys $nets]"
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc build/gcm_engine/route_legal_drc.rpt -droute_end_iter 9 -verbose 1
+  # The router ends after its first iteration. In place, that iteration read 20,826 violations over
+  # the whole routed top (engine-23b), which the router would then take apart net by net for hours,
+  # although engine-23's sign-off read its route as clean; sign-off judges the result.
+  # The router can stop on a pin without an access point on a net it did not touch (DRT-1231, on
+  # job_data[820]'s SE in engine-23b's first run). That pin's net loses its wires too, and the route
+  # starts again, up to five times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc build/gcm_engine/route_legal_drc.rpt -droute_end_iter 1 \
+      -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} \
+      $output] {set pin}]]
+    if {$attempt == 5 || ![llength $pins]} {
+      error "eco: $message"
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error "eco: no wired net on $pin"
+      }
+      puts "eco: no access point on $pin, [[$iterm getNet] getName] routed again"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    global_route -end_incremental -allow_congestion
+  }
 } else {
   foreach inst $held {
     $inst setPlacementStatus PLACED
