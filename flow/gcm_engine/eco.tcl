@@ -5,7 +5,12 @@ source flow/gcm_engine/setup.tcl
 
 # Leaf buffers of the tree whose registers see more than LIMIT ps of slew at ss move to the middle of
 # their registers and take BUFx12f of their own threshold voltage. Clock gates' pins are not counted.
+# The new master is recorded as the leaf's own, so that the threshold-voltage step, which puts back
+# every other change of size, keeps it, and the leaves are legalized at once with every other cell
+# held. Their nets are routed again with the round's changed cells (eco_moved_leaves).
 proc eco_move_slow_leaves {limit} {
+  global eco_masters eco_moved_leaves
+  set eco_moved_leaves {}
   set db [ord::get_db]
   set block [ord::get_db_block]
   set drivers {}
@@ -39,13 +44,29 @@ proc eco_move_slow_leaves {limit} {
       error "eco: leaf buffer $name is a [$master getName]"
     }
     set strong [$db findMaster BUFx12f_ASAP7_75t_$vt]
-    if {[$master getName] ne [$strong getName]} {
-      $inst swapMaster $strong
+    set old_name [$master getName]
+    if {$old_name ne [$strong getName] && ![$inst swapMaster $strong]} {
+      error "eco: leaf $name keeps $old_name, the swap to [$strong getName] failed"
     }
+    dict set eco_masters $name [$strong getName]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    lappend eco_moved_leaves $inst
     puts [format "eco: leaf %s (%s to %s) moved %.1f um to the middle of its %d loads" $name \
-      [$master getName] [$strong getName] $moved [llength $xs]]
+      $old_name [[$inst getMaster] getName] $moved [llength $xs]]
+  }
+  if {[llength $eco_moved_leaves]} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_moved_leaves $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
   }
   puts "eco: [dict size $drivers] leaf buffers moved for registers over $limit ps of clock slew at ss"
 }
@@ -347,7 +368,7 @@ eco_figures "after hold behind the slew repair"
 # scan_out pin from its own BUFx12f beside the pin.
 eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
 eco_buffer_loaded_outputs BUFx4_ASAP7_75t_R
-set changed [eco_legalize]
+set changed [concat [eco_legalize] $eco_moved_leaves]
 eco_extract $script ${prefix}_4
 eco_figures "after port buffers"
 

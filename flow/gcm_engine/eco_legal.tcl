@@ -2,12 +2,10 @@ source flow/lib/kit.tcl
 source flow/gcm_engine/setup.tcl
 
 # CELLS OFF THEIR SITES AFTER THE ECO ROUND
-# The round moves each slow clock leaf to the middle of its registers and swaps it to BUFx12f, and the
-# legalizer then takes the cells whose master changed. On engine-23b the swap did not take (the seven
-# leaves kept BUFx6f and BUFx10, the cause not traced), so the legalizer held them as unchanged and they
-# reached the finish off their sites (DPL-0006). This stage legalizes every cell that stands off a site
-# of its row, with all others held, and routes the nets of the moved cells again among the wires of the
-# routed database. It changes nothing where every cell stands on a site.
+# The round legalizes every cell it moves or changes. This stage is a guard behind it: it legalizes any
+# cell that still stands off a site of its row, with all others held, and routes the nets of the moved
+# cells again among the wires of the routed database. It changes nothing where every cell stands on a
+# site, and then only writes the database again.
 read_db build/gcm_engine/route_eco.odb
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
