@@ -519,3 +519,24 @@ violations. With that the first pass read 302, 57, 14 and 0, and the session too
 The bench figures of that run are those of the mended top's testbench (``cycles_per_block_aes128``
 9.9973). The project's own lane checks pass on it: skew 74.8 ps at SS and 57.5 ps at FF, SLVT 0.7%, and no
 unknown control output after reset on the synthesized and the final netlists.
+
+Lane-18: lane-17 rebuilt from a clean build
+-------------------------------------------
+
+Lane-18 is the lane built again from the committed files at 1f3ce02 into an empty ``build/``, with the
+thread counts of lane-17 (4 up to global route, 8 for the route, 4 for the ECO round). Every figure that
+its stages print equals lane-17's: 0.4 ps of setup and 3.7 ps of hold after the tree, -1.6 and 5.1 ps at
+global route, a route clean after the same nine iterations, the round at +20.4 ps with 83 nets routed
+again, and its route session clean after the first pass (91 nets). The route took 65 minutes, beside the
+engine's tree and global route. ``signoff run signoff/gcm_lane.toml -j 4`` took 2,771 s beside the
+engine's route:
+
+.. code-block:: text
+
+   verdict PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns 0.020406, hold_slack_ns 0.003242, power_mw 45.112
+
+The project's own lane checks on its final database (``make CHECK_STAGE=final check-skew
+check-targets-gcm_lane check-reset-stage-gcm_lane check-reset-gcm_lane``) pass: skew 74.8 ps at SS and
+57.5 ps at FF, SLVT 266 of 37,946 instances (0.7%), and no unknown control output after reset on the
+synthesized and the final netlists.

@@ -9,13 +9,15 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
-**The design is not signed off.** The RTL now holds the mends of four defects seen at the ports, and both levels
-were laid out again from it. The lane of run lane-17 (its RTL unchanged, routed, through the ECO round) passes its
-sign-off run: SIGNOFF PASS, 29 checks, and its own skew, SLVT and reset checks pass. The engine of run engine-23 on
-lane-17 routed clean, and its ECO round reached -31.4 ps of setup at SS and -11.7 ps of hold at FF by its own judge,
-but the route of that round was stopped unfinished and engine-23 has no sign-off run. The engine's last full sign-off
-run is that of engine-11b (SIGNOFF OPEN). Every failing item is listed in `signoff/pending`. Release 1.0 has not been
-made.
+**The design is not signed off.** The RTL holds the mends of four defects seen at the ports, and both levels
+were laid out again from it, last from a clean build at 1f3ce02. The lane of run lane-18 (lane-17 rebuilt, with the
+same figures) passes its sign-off run: SIGNOFF PASS, 29 checks, and its own skew, SLVT and reset checks pass. The
+engine's last sign-off run, on engine-23 (the mended RTL on lane-17, through its first ECO round), failed: setup
+-33.6 ps at SS on 20 endpoints, two slew pins at 321 and 322 ps, `scan_out[8]` without a buffer, clock slew of 92.7 ps
+at TT behind seven far leaf buffers, and 60 width markers on the clock trunk's rule. Engine-24 rebuilds it with an ECO
+round that mends each of those causes; by the round's own judge it reached +6.6 ps of setup at SS and -11.8 ps of
+hold at FF, and its route, finish and sign-off are not part of this commit. Every failing item is listed in
+`signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -31,22 +33,22 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
 | Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps; engine -115.7 ps on its route, -31.4 ps after its ECO round by the round's own judge (route of the round not finished) | lane-17 at 5a97ebe, engine-23 at 46e9cf5 |
-| Hold at FF | 0 ps | lane +3.2 ps; engine -2.7 ps on its route, -11.7 ps after its ECO round by the round's own judge | lane-17 at 5a97ebe, engine-23 at 46e9cf5 |
-| Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-17 at 5a97ebe |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -33.6 ps at sign-off after engine-23's round, +6.6 ps after engine-24's round by the round's own judge (its route not finished) | lane-18 at 1f3ce02, engine-23 at 46e9cf5, engine-24 at 1f3ce02 |
+| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine +4.9 ps at sign-off after engine-23's round, -11.8 ps after engine-24's round by the round's own judge, which read -11.7 ps where engine-23's sign-off read +4.9 ps | lane-18 at 1f3ce02, engine-23 at 46e9cf5, engine-24 at 1f3ce02 |
+| Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-18 at 1f3ce02 |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
-| Skew at the engine's port registers | 45.5 ps | 51.2 ps at SS | engine-11b, 56d5dfc |
+| Skew at the engine's port registers | 45.5 ps | 23.2 ps at SS (sign-off) | engine-23 at 46e9cf5 |
 | Lane cells | about 22,000 | 35,406 synthesized, 38,195 at global route | lane-14, d073c02 |
 | Top cells, lanes and macros apart | about 13,600 | 36,936 logic cells synthesized | engine-11b, 56d5dfc |
 | SRAM macros | 23 | 23 (16 of 64x64, 7 of 256x128) | engine-11b, 56d5dfc |
 | Lane outline | 1.2:1 at 53%, at most 12,300 um2 | 120.96 x 101.52 um (12,280 um2), 64.2% routed in lane-9, whose placement lane-10 routes | lane-10 at f2e26b5, lane-9 at 9c856c0 |
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
-| SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-17 at 5a97ebe, engine-11 at 56d5dfc |
-| Power at virus (for information) | | engine 250.0 mW, lane 45.11 mW | engine-11b, 56d5dfc, and lane-17, 5a97ebe |
-| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 0.63% (VSS) | lane-17 at 5a97ebe, engine-18 at 4e9aa3f |
+| SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-18 at 1f3ce02, engine-11 at 56d5dfc |
+| Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-18 at 1f3ce02 |
+| Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 1.36% (VSS; VDD 1.26%) (sign-off) | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-11b OPEN (20 passed); engine-23 not run | lane-17 at 5a97ebe, engine-11b at 56d5dfc |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-23 FAIL (25 passed, 2 failed, 3 open); engine-24 not run | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
 
 ## Status
 
@@ -68,14 +70,20 @@ Open, as listed in `signoff/pending`:
   119.5 ps at SS on its global route (engine-19a), and the sized local trees read 93.7 ps at SS at the tree stage
   (engine-20-cts-b, not yet routed; `runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
-- The engine is not signed off. Engine-23, the mended RTL on lane-17, routed clean in 54 minutes and misses setup by
-  115.7 ps and hold by 2.7 ps on its route, with 199 slew pins and 15 ports without a buffer. Its ECO round reached
-  -31.4 ps and -11.7 ps by its own judge (`runs/engine_signoff.rst`), but its route session freed 1,112 kept nets
-  after a one-iteration probe, read 16,029 violations after its first iteration and was stopped. On the lane the same
-  probe left 302 violations, and a full first pass among the kept wires routed clean, which the top has not tried.
-  The dispatcher's release compare, added by the first mend, leads the top's paths after the tree.
-- The top's route time: with the pins spread and the edge taps, engine-21 routed in 87 minutes and engine-23 in 54
-  minutes on twelve threads, but no `make signoff` has yet run to its end (row 51).
+- The engine is not signed off. Engine-23's sign-off failed on setup (-33.6 ps at SS on 20 endpoints, long wires
+  across the spine), two slew pins, `scan_out[8]`, clock slew (92.7 ps at TT) and the trunk rule's width, which the
+  width table of M6 and M7 forbids (`runs/engine_signoff.rst`). Engine-24's round mends each cause: Vt swaps,
+  sizing and 41 repeaters on long setup wires, slew repaired to 310 ps, every output that also feeds logic inside
+  buffered, the seven far leaf buffers moved to their registers as BUFx12f, and the trunk rule narrowed to the
+  minimum width on the routed wires. The tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice the
+  width, which only the round narrows. 36 of the 37 buffered outputs are registered outputs whose register also
+  feeds the next scan input; the round buffers them, though the limit asks only for `scan_out[8]`.
+- The round's route session: its router reads thousands of violations among the kept wires (16,029 in engine-23's
+  own report, 7,271 in engine-23b's), where sign-off's routing check read none on engine-23's result; the
+  difference was not traced. The router stops on DRT-1231 at `u_lane2/ld_data[292]` in every engine session so far,
+  and the session then routes every net of that lane again. The top's full route takes 54 minutes on twelve threads
+  alone and about two hours beside the lane's runs, and the round's route session over an hour, so `make signoff`
+  takes about six hours.
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
   path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
 - The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
@@ -95,9 +103,10 @@ ports were mended in the top after that, each with a bench case that fails befor
 ebd8ec5 applies each release to its connection's owner job in the lane, 8c13aba counts the tag store's records and
 the merge's output stage in STATUS bit 8, e253873 runs a key command from a copy of KEY_CONN, KEY and HASH taken with
 its request, and d16aa24 gives an idle lane its job when the job's payload starts to move. No lane file changed.
-Lane-17 and engine-23 are the layouts of this RTL, laid out anew, since no routed database of the earlier runs was
-kept. The ECO rounds are stages of each level's flow (`flow/*/eco.tcl`) and run in every rebuild, so no earlier
-patch or script stands outside the build.
+Lane-18 and engine-24 are the layouts of this RTL, rebuilt from a clean build at 1f3ce02; up to the engine's ECO
+round they print the figures of lane-17 and engine-23. The ECO rounds are stages of each level's flow
+(`flow/*/eco.tcl`, with `flow/gcm_engine/eco_legal.tcl` as a guard for cells left off their sites) and run in every
+rebuild, so no earlier patch or script stands outside the build.
 
 ## Commands
 
