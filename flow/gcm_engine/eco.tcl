@@ -184,12 +184,19 @@ proc eco_buffer_loaded_outputs {buffer_cell} {
     if {![llength $loads]} {
       continue
     }
+    # The port keeps its net, whose name the netlist writer gives the port: the driver and the inside
+    # loads move to a new net behind the buffer, as in eco_buffer_ports. Moving the port to a new net
+    # instead left the old net with the port's name, which a written netlist joins to the port, so the
+    # buffer closed a loop and its output fought the driver (19 outputs of engine-24's final netlist).
     set name [eco_new_name $block eco_port_buffer]
     set buffer [odb::dbInst_create $block $master $name]
-    set outer [odb::dbNet_create $block ${name}_net]
-    $bterm connect $outer
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     eco_place_beside $buffer $bterm
     puts "eco: [$bterm getName] feeds [llength $loads] loads inside, buffered by $name"
     incr count

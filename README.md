@@ -12,12 +12,11 @@ One engine serves a pair of 10 GbE ports.
 **The design is not signed off.** The RTL holds the mends of four defects seen at the ports, and both levels
 were laid out again from it, last from a clean build at 1f3ce02. The lane of run lane-18 (lane-17 rebuilt, with the
 same figures) passes its sign-off run: SIGNOFF PASS, 29 checks, and its own skew, SLVT and reset checks pass. The
-engine's last sign-off run, on engine-23 (the mended RTL on lane-17, through its first ECO round), failed: setup
--33.6 ps at SS on 20 endpoints, two slew pins at 321 and 322 ps, `scan_out[8]` without a buffer, clock slew of 92.7 ps
-at TT behind seven far leaf buffers, and 60 width markers on the clock trunk's rule. Engine-24 rebuilds it with an ECO
-round that mends each of those causes; by the round's own judge it reached +6.6 ps of setup at SS and -11.8 ps of
-hold at FF, and its route, finish and sign-off are not part of this commit. Every failing item is listed in
-`signoff/pending`. Release 1.0 has not been made.
+engine of run engine-24 (engine-23 rebuilt on lane-18, through its ECO round) fails its sign-off run: the round's
+output buffers closed 19 loops on outputs that also feed logic inside, so equivalence, the final-netlist bench,
+power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and one pin's slew by 0.6 ps. Its
+clock slew, LVS and grid pass. The buffer step is mended in the flow, and no layout has run with it yet
+(`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -33,8 +32,8 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
 | Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -33.6 ps at sign-off after engine-23's round, +6.6 ps after engine-24's round by the round's own judge (its route not finished) | lane-18 at 1f3ce02, engine-23 at 46e9cf5, engine-24 at 1f3ce02 |
-| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine +4.9 ps at sign-off after engine-23's round, -11.8 ps after engine-24's round by the round's own judge, which read -11.7 ps where engine-23's sign-off read +4.9 ps | lane-18 at 1f3ce02, engine-23 at 46e9cf5, engine-24 at 1f3ce02 |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -50.7 ps at sign-off, where its ECO round's own judge read +6.6 ps | lane-18 and engine-24 at 1f3ce02 |
+| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine -1.5 ps at sign-off, where its ECO round's own judge read -11.8 ps | lane-18 and engine-24 at 1f3ce02 |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-18 at 1f3ce02 |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 23.2 ps at SS (sign-off) | engine-23 at 46e9cf5 |
@@ -48,7 +47,7 @@ scripts (`mk/checks.mk`).
 | Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-18 at 1f3ce02 |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 1.36% (VSS; VDD 1.26%) (sign-off) | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-23 FAIL (25 passed, 2 failed, 3 open); engine-24 not run | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-24 FAIL (structure, equivalence, gate-level bench, power, IR, slack, slew) | lane-18 and engine-24 at 1f3ce02 |
 
 ## Status
 
@@ -70,13 +69,14 @@ Open, as listed in `signoff/pending`:
   119.5 ps at SS on its global route (engine-19a), and the sized local trees read 93.7 ps at SS at the tree stage
   (engine-20-cts-b, not yet routed; `runs/engine_clock_tree.rst`). The lane's hold at FF (+3.2 ps) leaves less than
   the 4 to 6 ps that flat timing read worse inside a lane.
-- The engine is not signed off. Engine-23's sign-off failed on setup (-33.6 ps at SS on 20 endpoints, long wires
-  across the spine), two slew pins, `scan_out[8]`, clock slew (92.7 ps at TT) and the trunk rule's width, which the
-  width table of M6 and M7 forbids (`runs/engine_signoff.rst`). Engine-24's round mends each cause: Vt swaps,
-  sizing and 41 repeaters on long setup wires, slew repaired to 310 ps, every output that also feeds logic inside
-  buffered, the seven far leaf buffers moved to their registers as BUFx12f, and the trunk rule narrowed to the
-  minimum width on the routed wires. The tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice the
-  width, which only the round narrows. 36 of the 37 buffered outputs are registered outputs whose register also
+- The engine is not signed off. Engine-24's ECO round buffered every output that also feeds logic inside by moving
+  the port to a new net; the old net kept the port's name, which the written netlist joins to the port, and 19
+  outputs (`desc_ready`, `m_axis_seg_tvalid`, `patch_valid`, 16 bits of `s_axil_rdata`) became loops with two
+  drivers. The step now moves the driver side instead, as the input buffers do; no layout has run with it. Setup
+  misses by 50.7 ps on the spine path `u_dispatch.newest[3]` to `m_axis_seg_tdata[104]`, hold by 1.5 ps into
+  `u_dispatch.held_empty` SI, and one slew pin by 0.6 ps. The seven far clock leaves, moved to their registers as
+  BUFx12f, now pass the clock slew limit. The tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice
+  the width, which only the round narrows. 36 of the 37 buffered outputs are registered outputs whose register also
   feeds the next scan input; the round buffers them, though the limit asks only for `scan_out[8]`.
 - The round's route session: its router reads thousands of violations among the kept wires (16,029 in engine-23's
   own report, 7,271 in engine-23b's), where sign-off's routing check read none on engine-23's result; the
