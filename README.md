@@ -82,7 +82,7 @@ Open, as listed in `signoff/pending`:
   own report, 7,271 in engine-23b's), where sign-off's routing check read none on engine-23's result; the
   difference was not traced. The router stops on DRT-1231 at `u_lane2/ld_data[292]` in every engine session so far,
   and the session then routes every net of that lane again (1,286 nets in engine-24, whose first pass then
-  held at 7,258 violations, and whose second pass routes 4,024 nets, 7.50% of the signal nets). The top's full route takes 54 minutes on twelve threads
+  held at 7,258 violations, and whose second pass, on 4,024 nets, 7.50% of the signal nets, held there too). The top's full route takes 54 minutes on twelve threads
   alone and about two hours beside the lane's runs, and the round's route session over an hour, so `make signoff`
   takes about six hours.
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
