@@ -15,7 +15,7 @@ same figures) passes its sign-off run: SIGNOFF PASS, 29 checks, and its own skew
 engine of run engine-24 (engine-23 rebuilt on lane-18, through its ECO round) fails its sign-off run: the round's
 output buffers closed 19 loops on outputs that also feed logic inside, so equivalence, the final-netlist bench,
 power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and one pin's slew by 0.6 ps. Its
-clock slew, LVS and grid pass. The buffer step is mended in the flow, and no layout has run with it yet
+clock slew, routing, drc, LVS and grid pass. The buffer step is mended in the flow, and no layout has run with it yet
 (`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
