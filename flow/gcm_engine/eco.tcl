@@ -204,6 +204,147 @@ proc eco_buffer_loaded_outputs {buffer_cell} {
   puts "eco: $count outputs that feed logic inside buffered"
 }
 
+# PARASITICS OF NETS WITHOUT WIRES
+# The round's extraction reads only wires. A net that a step made or rejoined has none until the route
+# of the changed nets, so the round read it as pins alone. On engine-24 the repeaters' nets, the moved
+# clock leaves' nets and the delay cells' nets read so: the judge of the round's last database put
+# m_axis_seg_tdata[104] at +80.7 ps where sign-off read -50.7 ps, and its last repeater drove 0.5 fF
+# where sign-off read 9.5 fF. Each such net now takes estimated parasitics from its pins' spread: a
+# length of the half perimeter of their box, 8% longer for each pin past three (at most twice), with
+# the capacitance per um of the extracted two-pin signal nets over 20 um at the start and the kit's
+# resistance per um of signal wire, as a pi model at the driver and an Elmore delay to each load.
+proc eco_net_length {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set bpins [$bterm getBPins]
+    if {[llength $bpins]} {
+      set box [[lindex $bpins 0] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set count [llength $xs]
+  if {$count < 2} {
+    return [list 0.0 $count]
+  }
+  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  set factor [expr {$count <= 3 ? 1.0 : min(2.0, 1.0 + 0.08 * ($count - 3))}]
+  return [list [expr {$half_perimeter * $factor}] $count]
+}
+
+# fF per um, from the parasitics read.
+proc eco_wire_cap_per_um {} {
+  set scene [sta::find_scene ss]
+  set cap 0.0
+  set length 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [eco_net_length $net] net_length count
+    if {$count != 2 || $net_length < 20.0} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      continue
+    }
+    # Farads.
+    set cap [expr {$cap + [$sta_net wire_capacitance $scene max]}]
+    set length [expr {$length + $net_length}]
+  }
+  if {$length <= 0.0 || $cap <= 0.0} {
+    error "eco: no extracted two-pin nets to take a wire capacitance from"
+  }
+  set per_um [expr {$cap * 1e15 / $length}]
+  puts [format "eco: %.4f fF of wire per um over %.0f um of extracted two-pin nets" $per_um $length]
+  return $per_um
+}
+
+proc eco_estimate_unwired_nets {} {
+  global eco_cap_per_um eco_res_per_um eco_moved_leaves
+  set restored {}
+  foreach name [eco_stripped_nets {}] {
+    dict set restored $name 1
+  }
+  # A moved leaf keeps its nets and their pins, so their wires come back at each extraction, but they
+  # end where the leaf stood: engine-24's leaf clkbuf_4_5__f, moved 56 um, took the input net that the
+  # round read at 7.9 fF to 23.1 fF at sign-off, and the registers behind it 39 ps later. Those nets
+  # are estimated too.
+  set forced {}
+  if {[info exists eco_moved_leaves]} {
+    foreach inst $eco_moved_leaves {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set forced [$net getName] 1
+        }
+      }
+    }
+  }
+  set count 0
+  set unnamed 0
+  set total 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {([$net getWire] ne "NULL" || [dict exists $restored [$net getName]]) &&
+        ![dict exists $forced [$net getName]]} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      incr unnamed
+      continue
+    }
+    lassign [eco_net_length $net] length pins
+    set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if {$pins < 2 || $length <= 0.0 || [llength $drivers] != 1} {
+      continue
+    }
+    # A uniform line as a pi model: a sixth of its capacitance at the driver, 12/25 of its resistance,
+    # the rest beyond. Each load sees the Elmore delay of the wire along its distance from the driver.
+    set wire_cap [expr {$length * $eco_cap_per_um}]
+    set wire_res [expr {$length * $eco_res_per_um}]
+    set driver [get_full_name [lindex $drivers 0]]
+    sta::set_pi_model $driver [expr {$wire_cap / 6}] [expr {$wire_res * 12 / 25}] [expr {$wire_cap * 5 / 6}]
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x0 y0
+    foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x1 y1
+      set distance [expr {min($length, (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0)}]
+      # kohm times fF gives ps.
+      set elmore [expr {$distance * $eco_res_per_um * $wire_cap / 2}]
+      if {$elmore > 0.0} {
+        sta::set_elmore $driver [get_full_name $load] $elmore
+      }
+    }
+    incr count
+    set total [expr {$total + $length}]
+  }
+  puts [format "eco: %d nets without wires take estimated parasitics, %.0f um in all" $count $total]
+  if {$unnamed} {
+    error "eco: $unnamed nets without wires not found by name in the timing graph"
+  }
+}
+
+proc eco_judge {label} {
+  eco_estimate_unwired_nets
+  eco_figures $label
+}
+
 # SESSIONS OF THEIR OWN
 # The round runs this script again for each extraction, and make runs it for the route of the
 # changed nets and for each judge.
@@ -288,7 +429,10 @@ eco_record
 eco_write_start ${prefix}_start.def
 global_route -start_incremental
 eco_extract $script ${prefix}_0
-eco_figures start
+set eco_cap_per_um [eco_wire_cap_per_um]
+# kohm per um: set_wire_rc -signal of the kit's setRC.tcl.
+set eco_res_per_um 0.0323151
+eco_judge start
 
 # CLOCK LEAVES FAR FROM THEIR REGISTERS
 # Sign-off limits the slew at the registers' clock pins to 60 ps at TT. On engine-23, 37 pins read up
@@ -302,11 +446,11 @@ eco_move_slow_leaves 60.0
 # SETUP BY VT SWAPS
 eco_vt_swap 20
 eco_extract $script ${prefix}_1
-eco_figures "after vt swaps"
+eco_judge "after vt swaps"
 if {[sta::worst_slack -max -corner ss] < 10.0} {
   eco_vt_swap 20
   eco_extract $script ${prefix}_1
-  eco_figures "after vt swaps, second pass"
+  eco_judge "after vt swaps, second pass"
 }
 
 # OVERSIZED DELAY CELLS
@@ -317,7 +461,7 @@ eco_trim_delay_cells 0.0 [expr {$input_margin + 5}] {HB1xp67_ASAP7_75t_L HB1xp67
   HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
   HB4xp67_ASAP7_75t_R}
 eco_extract $script ${prefix}_1
-eco_figures "after delay cell trim"
+eco_judge "after delay cell trim"
 
 # SIZING
 # Sized cells are legalized before the extraction, because a wider cell left in place covered a kept
@@ -329,24 +473,37 @@ if {[sta::worst_slack -max -corner ss] < 0.0} {
   eco_repeat_long_wires 10.0 50.0
   eco_legalize
   eco_extract $script ${prefix}_1
-  eco_figures "after sizing"
+  eco_judge "after sizing"
+}
+# The first pass sizes on the parasitics of the start; its repeaters' and buffers' nets only take
+# estimated parasitics at the extraction after it. The second pass sizes and repeats on those, to
+# 20 ps: with the estimates, the judge of engine-24's last database still read the spine path to
+# m_axis_seg_tdata[104] 36 ps better than sign-off, from the routes of the changed nets.
+if {[sta::worst_slack -max -corner ss] < 20.0} {
+  eco_size_up 20
+  eco_legalize
+  eco_repeat_long_wires 20.0 50.0
+  eco_legalize
+  eco_extract $script ${prefix}_1
+  eco_judge "after sizing, second pass"
 }
 
 # HOLD
 # The payload inputs took two delay cells in the last round where one left 59.7 ps of hold, so each
-# endpoint now takes one, sized from its own arrival at FF.
+# endpoint now takes one, sized from its own arrival at FF. Registers keep 8 ps: engine-24's sign-off
+# read key_returned to u_dispatch.held_empty SI at -1.5 ps, which its round had read over 5 ps.
 set delay_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
   HB4xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $delay_cells]
-eco_repair_hold 5 10 $delay_cells
+eco_repair_hold 8 10 $delay_cells
 eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
 eco_extract $script ${prefix}_2
-eco_figures "after hold"
-eco_repair_hold 5 10 $delay_cells
+eco_judge "after hold"
+eco_repair_hold 8 10 $delay_cells
 eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
 set_dont_use [get_lib_cells $delay_cells]
 eco_extract $script ${prefix}_2
-eco_figures "after hold, second pass"
+eco_judge "after hold, second pass"
 
 # SLEW AND CAPACITANCE
 # After hold, so that the delay cells' own loads are repaired too (hold21228 drove 24.9 fF against
@@ -359,16 +516,16 @@ set_max_transition 310 [current_design]
 eco_repair_electrical ${prefix}_3.electrical.rpt 8
 set_max_transition 320 [current_design]
 eco_extract $script ${prefix}_3
-eco_figures "after slew and capacitance"
+eco_judge "after slew and capacitance"
 
 # Drivers sized up for slew speed up hold paths behind them: engine-23's round went from +5.0 to
 # -23.2 ps at FF in this step.
 unset_dont_use [get_lib_cells $delay_cells]
-eco_repair_hold 5 10 $delay_cells
+eco_repair_hold 8 10 $delay_cells
 eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
 set_dont_use [get_lib_cells $delay_cells]
 eco_extract $script ${prefix}_3
-eco_figures "after hold behind the slew repair"
+eco_judge "after hold behind the slew repair"
 
 # PORT BUFFERS
 # scan_in[7:0] and scan_out[7:0] meet the lanes' scan pins, which count as logic. Each lane drives its
@@ -377,11 +534,12 @@ eco_buffer_ports BUFx4_ASAP7_75t_R {clk axil_clk}
 eco_buffer_loaded_outputs BUFx4_ASAP7_75t_R
 set changed [concat [eco_legalize] $eco_moved_leaves]
 eco_extract $script ${prefix}_4
-eco_figures "after port buffers"
+eco_judge "after port buffers"
 
 # ROUTE OF THE CHANGED NETS
 # The moved clock leaves, the repeaters and the port buffers took engine-23b's round to about 1.7% of
 # the signal nets, over the 1% that engine-23's round was held to.
-set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 2.0}]
+# Sizing on estimated parasitics adds more: the limit is 3%.
+set share [expr {[info exists ::env(ECO_NET_SHARE)] ? $::env(ECO_NET_SHARE) : 3.0}]
 set touched [eco_touched_nets $changed $share]
 eco_write_route_input $touched ${prefix}_route ${prefix}_start.def
