@@ -527,6 +527,25 @@ set_dont_use [get_lib_cells $delay_cells]
 eco_extract $script ${prefix}_3
 eco_judge "after hold behind the slew repair"
 
+# SETUP BEHIND HOLD AND SLEW
+# The nets of the delay cells and of the sized drivers take their estimated parasitics only at the
+# extraction after each step: in this round's first try the spine paths read +5.1 ps after sizing and
+# -15.9 ps after hold, with no delay cell on them. Sizing and repeaters again, to 20 ps, then hold.
+if {[sta::worst_slack -max -corner ss] < 20.0} {
+  eco_size_up 20
+  eco_legalize
+  eco_repeat_long_wires 20.0 50.0
+  eco_legalize
+  eco_extract $script ${prefix}_3
+  eco_judge "after sizing behind hold and slew"
+  unset_dont_use [get_lib_cells $delay_cells]
+  eco_repair_hold 8 10 $delay_cells
+  eco_repair_hold $input_margin 10 $delay_cells [all_inputs -no_clocks]
+  set_dont_use [get_lib_cells $delay_cells]
+  eco_extract $script ${prefix}_3
+  eco_judge "after hold, last pass"
+}
+
 # PORT BUFFERS
 # scan_in[7:0] and scan_out[7:0] meet the lanes' scan pins, which count as logic. Each lane drives its
 # scan_out pin from its own BUFx12f beside the pin.
