@@ -15,8 +15,8 @@ same figures) passes its sign-off run: SIGNOFF PASS, 29 checks, and its own skew
 engine of run engine-24 (engine-23 rebuilt on lane-18, through its ECO round) fails its sign-off run: the round's
 output buffers closed 19 loops on outputs that also feed logic inside, so equivalence, the final-netlist bench,
 power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and one pin's slew by 0.6 ps. Its
-clock slew, routing, drc, LVS and grid pass. The buffer step is mended in the flow, and no layout has run with it yet
-(`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+clock slew, routing, drc, LVS and grid pass. The buffer step is mended in the flow, and the round now gives the nets
+that have no wires during the round estimated parasitics; no layout has run with either yet (`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -74,7 +74,12 @@ Open, as listed in `signoff/pending`:
   outputs (`desc_ready`, `m_axis_seg_tvalid`, `patch_valid`, 16 bits of `s_axil_rdata`) became loops with two
   drivers. The step now moves the driver side instead, as the input buffers do; no layout has run with it. Setup
   misses by 50.7 ps on the spine path `u_dispatch.newest[3]` to `m_axis_seg_tdata[104]`, hold by 1.5 ps into
-  `u_dispatch.held_empty` SI, and one slew pin by 0.6 ps. The seven far clock leaves, moved to their registers as
+  `u_dispatch.held_empty` SI, and one slew pin by 0.6 ps. The round had read that path at +80.7 ps, because its
+  extraction reads only wires: its repeaters' nets read as pins alone, and the moved leaves' nets kept wires that
+  ended where the leaves had stood. The round now gives those nets a pi model and Elmore delays from their pins'
+  spread; on engine-24's last round database that reads the path at +15.2 ps and the worst setup at -21.0 ps, still
+  36 ps better than sign-off on that path. It then sizes and repeats again to 20 ps after hold and slew, and keeps
+  8 ps of hold at the registers. The seven far clock leaves, moved to their registers as
   BUFx12f, now pass the clock slew limit. The tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice
   the width, which only the round narrows. 36 of the 37 buffered outputs are registered outputs whose register also
   feeds the next scan input; the round buffers them, though the limit asks only for `scan_out[8]`.
