@@ -753,7 +753,25 @@ proc eco_splice_def {base routed nets_file out} {
 # ROUTE PASSES
 # Every net in the dict named by FREE_VAR loses its wires and is routed again. The router can stop on
 # a pin without an access point (DRT-1231) on a cell that the round did not touch. That cell's nets but
-# its clock then join the free nets, and the pass runs again, up to ATTEMPTS times in all.
+# its clock then join the free nets, and the pass runs again, up to ATTEMPTS times in all. On a block
+# (a lane in the top) only the nets of its pins within a radius of the named pin join, the radius
+# doubling from 2 um at each attempt until one joins: engine-24's and engine-25's sessions stopped on
+# u_lane2/ld_data[292], and releasing all 1,286 nets of the lane took engine-25's session over its
+# release limit.
+proc eco_pins_near {inst pin radius} {
+  set near {}
+  set box [$pin getBBox]
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getBBox]
+    set dx [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))}]
+    set dy [expr {max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+    if {max($dx, $dy) <= $radius} {
+      lappend near $iterm
+    }
+  }
+  return $near
+}
+
 proc eco_route_pass {free_var drc_report end_iter attempts} {
   upvar $free_var free
   set block [ord::get_db_block]
@@ -763,6 +781,7 @@ proc eco_route_pass {free_var drc_report end_iter attempts} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set radius [expr {2 * [$block getDbUnitsPerMicron]}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1} message]
@@ -783,7 +802,33 @@ proc eco_route_pass {free_var drc_report end_iter attempts} {
       if {$inst eq "NULL"} {
         continue
       }
-      foreach iterm [$inst getITerms] {
+      set iterms [$inst getITerms]
+      if {[[$inst getMaster] isBlock]} {
+        set named [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$named eq "NULL"} {
+          error "eco route: no pin $pin"
+        }
+        # The radius grows until a pin near the named one has a net that is not free yet.
+        while {1} {
+          set iterms [eco_pins_near $inst $named $radius]
+          set fresh 0
+          foreach iterm $iterms {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $free [$net getName]]} {
+              set fresh 1
+            }
+          }
+          set box [$inst getBBox]
+          if {$fresh || $radius > [$box getDX] + [$box getDY]} {
+            break
+          }
+          set radius [expr {2 * $radius}]
+        }
+        puts [format "eco: pins of %s within %.1f um of %s" [$inst getName] \
+          [expr {$radius / double([$block getDbUnitsPerMicron])}] $pin]
+        set radius [expr {2 * $radius}]
+      }
+      foreach iterm $iterms {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [dict exists $free [$net getName]] ||
             [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
