@@ -540,3 +540,20 @@ The project's own lane checks on its final database (``make CHECK_STAGE=final ch
 check-targets-gcm_lane check-reset-stage-gcm_lane check-reset-gcm_lane``) pass: skew 74.8 ps at SS and
 57.5 ps at FF, SLVT 266 of 37,946 instances (0.7%), and no unknown control output after reset on the
 synthesized and the final netlists.
+
+Lane-19: lane-18 rebuilt on a new machine
+-----------------------------------------
+
+Lane-19 is the lane built again from the committed files at ff6ae8a into an empty ``build/`` on a machine
+that held no earlier build, with lane-18's thread counts. Its stages print lane-18's figures: 0.4 and
+3.7 ps after the tree, -1.6 and 5.1 ps at global route, the round at +20.4 ps with 83 nets routed again,
+and a route session that released the nets of ``u_ghash.operand_rest[102]`` on DRT-1231 and was clean
+after the first pass (91 nets). The route took 82 minutes, beside the engine's placement and tree.
+``signoff run signoff/gcm_lane.toml -j 4`` took 2,912 s beside the engine's route:
+
+.. code-block:: text
+
+   verdict PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns 0.020406, hold_slack_ns 0.003242, power_mw 45.112
+
+The lane's own checks were not run again on this build.

@@ -140,3 +140,4 @@ lane-18,gcm_lane,route_eco,20.4,0.0,3.2,,0,,,lane_signoff.rst,"lane-17 rebuilt f
 engine-24-eco,gcm_engine,route_eco,6.6,,-11.8,,,,,engine_signoff.rst,"engine-23 rebuilt from a clean build at 1f3ce02 on lane-18, its stages repeating engine-23's figures; ECO round by its own judge: -115.8 to +6.6 ps at SS, hold -11.8 ps at FF, 0 slew pins, 7 leaves moved and legalized, 834 nets (1.56%); route session: first pass held at 7258 violations after DRT-1231 released 1286 nets of u_lane2, second pass on 4024 nets (7.50%) not ended at the time of record"
 engine-24-signoff,gcm_engine,signoff,-50.7,-321.8,-1.5,,,,,engine_signoff.rst,"SIGNOFF FAIL: 19 output loops from the round's output buffers (structure, equiv, rtl, gatesim, power, ir), setup on 25 endpoints, hold on 1, 1 slew pin at 320.6 ps; clocks, lvs, grid, placement pass; -j 14"
 engine-25-eco,gcm_engine,route_eco,-7.6,,-8.2,,,,,engine_signoff.rst,"engine-24's route through the ECO round of 5a7d9e8, with estimated parasitics for nets without wires and the mended output-buffer step: -115.8 to -7.6 ps at SS by its own judge, hold -8.2 ps at FF, 1 slew pin, 1068 nets (1.99%) in 2400 s; route session: DRT-1231 at u_lane2/ld_data[292] released 1286 nets, first pass held at 7880 violations, 2102 kept nets met the free ones, 4456 nets (8.30%) over the 8% limit, stopped with no database"
+lane-19,gcm_lane,route_eco,20.4,0.0,3.2,,0,,,lane_signoff.rst,"lane-18 rebuilt from a clean build at ff6ae8a on a machine with no earlier build, same thread counts: every stage figure equals lane-18's; SIGNOFF PASS (29 checks), -j 4 in 2912 s"
