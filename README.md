@@ -9,14 +9,17 @@ One engine serves a pair of 10 GbE ports.
 
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
-**The design is not signed off.** The RTL holds the mends of four defects seen at the ports, and both levels
-were laid out again from it, last from a clean build at 1f3ce02. The lane of run lane-18 (lane-17 rebuilt, with the
-same figures) passes its sign-off run: SIGNOFF PASS, 29 checks, and its own skew, SLVT and reset checks pass. The
-engine of run engine-24 (engine-23 rebuilt on lane-18, through its ECO round) fails its sign-off run: the round's
-output buffers closed 19 loops on outputs that also feed logic inside, so equivalence, the final-netlist bench,
-power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and one pin's slew by 0.6 ps. Its
-clock slew, routing, drc, LVS and grid pass. The buffer step is mended in the flow, and the round now gives the nets
-that have no wires during the round estimated parasitics; no layout has run with either yet (`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+**The design is not signed off.** The RTL holds the mends of four defects seen at the ports. The lane of run
+lane-19, a clean build at ff6ae8a (lane-18 at 1f3ce02 gave the same figures), passes its sign-off run: SIGNOFF
+PASS, 29 checks. The last engine layout taken through sign-off is engine-24, a clean build at 1f3ce02, and it
+fails: the ECO round's output buffers closed 19 loops on outputs that also feed logic inside, so equivalence,
+the final-netlist bench, power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and
+one pin's slew by 0.6 ps. Its clock slew, routing, drc, LVS and grid pass. Engine-25 took engine-24's route
+through the round with the mended buffer step and estimated parasitics for nets without wires: its own judge
+read -7.6 ps of setup and -8.2 ps of hold, and its route session stopped at its release limit, so it has no
+finish and no sign-off. Engine-26, the engine of ff6ae8a built with lane-19, was routed and taken into its ECO
+round; its route session, finish and sign-off have not run to the end (`runs/engine_signoff.rst`). Every
+failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -32,8 +35,8 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
 | Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -50.7 ps at sign-off, where its ECO round's own judge read +6.6 ps | lane-18 and engine-24 at 1f3ce02 |
-| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine -1.5 ps at sign-off, where its ECO round's own judge read -11.8 ps | lane-18 and engine-24 at 1f3ce02 |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -50.7 ps at sign-off, where its ECO round's own judge read +6.6 ps | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
+| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine -1.5 ps at sign-off, where its ECO round's own judge read -11.8 ps | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-18 at 1f3ce02 |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 23.2 ps at SS (sign-off) | engine-23 at 46e9cf5 |
@@ -44,10 +47,10 @@ scripts (`mk/checks.mk`).
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-18 at 1f3ce02, engine-11 at 56d5dfc |
-| Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-18 at 1f3ce02 |
+| Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-19 at ff6ae8a |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 1.36% (VSS; VDD 1.26%) (sign-off) | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-24 FAIL (structure, equivalence, gate-level bench, power, IR, slack, slew) | lane-18 and engine-24 at 1f3ce02 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-24 FAIL (structure, equivalence, gate-level bench, power, IR, slack, slew) | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
 
 ## Status
 
@@ -72,24 +75,31 @@ Open, as listed in `signoff/pending`:
 - The engine is not signed off. Engine-24's ECO round buffered every output that also feeds logic inside by moving
   the port to a new net; the old net kept the port's name, which the written netlist joins to the port, and 19
   outputs (`desc_ready`, `m_axis_seg_tvalid`, `patch_valid`, 16 bits of `s_axil_rdata`) became loops with two
-  drivers. The step now moves the driver side instead, as the input buffers do; no layout has run with it. Setup
-  misses by 50.7 ps on the spine path `u_dispatch.newest[3]` to `m_axis_seg_tdata[104]`, hold by 1.5 ps into
-  `u_dispatch.held_empty` SI, and one slew pin by 0.6 ps. The round had read that path at +80.7 ps, because its
-  extraction reads only wires: its repeaters' nets read as pins alone, and the moved leaves' nets kept wires that
-  ended where the leaves had stood. The round now gives those nets a pi model and Elmore delays from their pins'
-  spread; on engine-24's last round database that reads the path at +15.2 ps and the worst setup at -21.0 ps, still
-  36 ps better than sign-off on that path. It then sizes and repeats again to 20 ps after hold and slew, and keeps
-  8 ps of hold at the registers. The seven far clock leaves, moved to their registers as
-  BUFx12f, now pass the clock slew limit. The tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice
-  the width, which only the round narrows. 36 of the 37 buffered outputs are registered outputs whose register also
-  feeds the next scan input; the round buffers them, though the limit asks only for `scan_out[8]`.
+  drivers. The step now moves the driver side instead, as the input buffers do; engine-25's and engine-26's rounds
+  ran with it, and no layout with it has reached sign-off. Setup at sign-off misses by 50.7 ps on the spine path
+  `u_dispatch.newest[3]` to `m_axis_seg_tdata[104]`, hold by 1.5 ps into `u_dispatch.held_empty` SI, and one slew
+  pin by 0.6 ps. The round had read that path at +80.7 ps, because its extraction reads only wires: its repeaters'
+  nets read as pins alone, and the moved leaves' nets kept wires that ended where the leaves had stood. The round
+  now gives those nets a pi model and Elmore delays from their pins' spread, sizes and repeats again to 20 ps after
+  hold and slew, and keeps 8 ps of hold at the registers. With that, engine-25's round ended at -7.6 ps of setup
+  on the spine paths into `m_axis_seg_tdata` and -8.2 ps of hold by its own judge, short of its aim; on engine-24
+  its judge read that path 36 ps better than sign-off did, so setup is expected to miss at sign-off until the
+  spine path itself is shortened. The seven far clock leaves, moved to their registers as BUFx12f, pass the clock
+  slew limit; the leaf `clkbuf_4_5__f_`, moved 56 um, launches the dispatcher's registers on that path later. The
+  tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice the width, which only the round narrows.
+  36 of the 37 buffered outputs are registered outputs whose register also feeds the next scan input; the round
+  buffers them, though the limit asks only for `scan_out[8]`.
 - The round's route session: its router reads thousands of violations among the kept wires (16,029 in engine-23's
-  own report, 7,271 in engine-23b's), where sign-off's routing check read none on engine-23's result; the
-  difference was not traced. The router stops on DRT-1231 at `u_lane2/ld_data[292]` in every engine session so far,
-  and the session then routes every net of that lane again (1,286 nets in engine-24, whose first pass then
-  held at 7,258 violations, and whose second pass, on 4,024 nets, 7.50% of the signal nets, held there too). The top's full route takes 54 minutes on twelve threads
-  alone and about two hours beside the lane's runs, and the round's route session over an hour, so `make signoff`
-  takes about six hours.
+  own report, 7,258 in engine-24's, 7,880 in engine-25's first pass), where sign-off's routing check read none on
+  engine-23's and engine-24's results; the difference was not traced. The router stops on DRT-1231 at
+  `u_lane2/ld_data[292]` in every engine session so far. The session used to release every net of that lane for
+  it (1,286 nets), which took engine-25's session to 4,456 nets with the kept nets they met, 8.30% of the signal
+  nets, over its 8% limit, and it stopped with no database. Since ff6ae8a only the lane's nets within 2 um of the
+  pin are released, the radius doubling at each attempt; engine-26's session is the first to run with it and has
+  not ended. The top's route took 132 minutes on twelve threads beside the lane's round and sign-off in engine-26
+  (54 minutes alone in engine-23), the round about 40 minutes, and the route session up to two and a half hours,
+  so `make signoff` takes about nine hours by the stage times of engine-24 to engine-26, more than one working
+  session.
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
   path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
 - The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
@@ -109,8 +119,8 @@ ports were mended in the top after that, each with a bench case that fails befor
 ebd8ec5 applies each release to its connection's owner job in the lane, 8c13aba counts the tag store's records and
 the merge's output stage in STATUS bit 8, e253873 runs a key command from a copy of KEY_CONN, KEY and HASH taken with
 its request, and d16aa24 gives an idle lane its job when the job's payload starts to move. No lane file changed.
-Lane-18 and engine-24 are the layouts of this RTL, rebuilt from a clean build at 1f3ce02; up to the engine's ECO
-round they print the figures of lane-17 and engine-23. The ECO rounds are stages of each level's flow
+Lane-18 and engine-24 (clean build at 1f3ce02) and lane-19 and engine-26 (clean build at ff6ae8a) are layouts of
+this RTL; up to the engine's ECO round they print the figures of lane-17 and engine-23. The ECO rounds are stages of each level's flow
 (`flow/*/eco.tcl`, with `flow/gcm_engine/eco_legal.tcl` as a guard for cells left off their sites) and run in every
 rebuild, so no earlier patch or script stands outside the build.
 
