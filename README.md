@@ -95,8 +95,8 @@ Open, as listed in `signoff/pending`:
   `u_lane2/ld_data[292]` in every engine session so far. The session used to release every net of that lane for
   it (1,286 nets), which took engine-25's session to 4,456 nets with the kept nets they met, 8.30% of the signal
   nets, over its 8% limit, and it stopped with no database. Since ff6ae8a only the lane's nets within 2 um of the
-  pin are released, the radius doubling at each attempt; engine-26's session is the first to run with it and has
-  not ended. The top's route took 132 minutes on twelve threads beside the lane's round and sign-off in engine-26
+  pin are released, the radius doubling at each attempt; engine-26's session released 57 nets for it and had not
+  ended when it was last recorded. The top's route took 132 minutes on twelve threads beside the lane's round and sign-off in engine-26
   (54 minutes alone in engine-23), the round about 40 minutes, and the route session up to two and a half hours,
   so `make signoff` takes about nine hours by the stage times of engine-24 to engine-26, more than one working
   session.
