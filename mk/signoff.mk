@@ -15,13 +15,16 @@ signoff:
 	test $$failed -eq 0
 
 # The lane's layout and sign-off run beside the top's, which is placed, clocked and routed on the
-# lane's tree-stage views (engine threads 4 up to its route, then 8). The lane's verdict is kept in a
-# status file, so a miss is counted once, in the signoff-lane step.
-LANE_SIGNOFF_JOBS ?= 6
+# lane's tree-stage views. The thread counts are those of the recorded runs (4 up to global route, 8 for
+# the lane's route, 12 for the top's route and round), since a stage repeats its figures only at the same
+# count. Three jobs at a time and three sign-off jobs for the lane keep the top's route and the lane's
+# sign-off, which overlap, within the machine's 15 cores. The lane's verdict is kept in a status file,
+# so a miss is counted once, in the signoff-lane step.
+LANE_SIGNOFF_JOBS ?= 3
 LANE_SIGNOFF_STATUS := $(BUILD)/signoff/gcm_lane.status
 
 signoff-build:
-	$(MAKE) -j 4 THREADS=4 ROUTE_THREADS=8 ENGINE_ROUTE_THREADS=8 ENGINE_ECO_THREADS=8 \
+	$(MAKE) -j 3 THREADS=4 ROUTE_THREADS=8 ECO_THREADS=4 ENGINE_ROUTE_THREADS=12 ENGINE_ECO_THREADS=12 \
 	  engine-final $(LANE_SIGNOFF_STATUS)
 
 $(LANE_SIGNOFF_STATUS): $(LANE)/final.odb $(LANE)/final.gds $(LANE_VIEWS)
