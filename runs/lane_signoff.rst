@@ -557,3 +557,28 @@ after the first pass (91 nets). The route took 82 minutes, beside the engine's p
    setup_slack_ns 0.020406, hold_slack_ns 0.003242, power_mw 45.112
 
 The lane's own checks were not run again on this build.
+
+Lane-20: lane-19 rebuilt on another new machine
+-----------------------------------------------
+
+Lane-20 is the lane built again from the committed files at 8a15f8a (whose lane files are those of
+ff6ae8a) into an empty ``build/`` on a machine that held no earlier build, with lane-19's thread counts,
+under ``make -j 3`` beside engine-27. Its stages print lane-19's figures: the round from -32.9 ps to
++20.4 ps with 83 nets routed again, and a route session that stopped once on DRT-1231 at two pins,
+``u_ghash.operand_rest[102]`` SE and ``sv_next_conn[1]`` SE, released their eight nets and was clean after
+the first pass (91 nets). Stage times (``build/stage_times.log``): tree 371 s, global route 768 s, route
+4,531 s beside the engine's tree and global route (lane-17 alone: 34 minutes), round 728 s, route session
+4,144 s beside the engine's route. ``signoff run signoff/gcm_lane.toml -j 3`` took 2,830 s beside the
+engine's route:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns 0.020406, hold_slack_ns 0.003242, power_mw 45.112
+
+The lane's own checks were not run again on this build. ``drt::check_drc`` was tried on lane-20's
+routed database, beside the engine's global route, as a check of the router's own count: it marked 568 shapes (361
+end-of-line keep-outs, 80 spacings, 57 end-of-line spacings, 48 corner spacings, 22 widths) where the
+router had ended at none, in 425 s at a peak of 41 GB. It is not used: sign-off's routing and drc checks
+pass this lane, and that memory would not fit beside the engine's route. The same check on a DEF of
+the database was stopped unfinished.

@@ -143,3 +143,4 @@ engine-25-eco,gcm_engine,route_eco,-7.6,,-8.2,,,,,engine_signoff.rst,"engine-24'
 lane-19,gcm_lane,route_eco,20.4,0.0,3.2,,0,,,lane_signoff.rst,"lane-18 rebuilt from a clean build at ff6ae8a on a machine with no earlier build, same thread counts: every stage figure equals lane-18's; SIGNOFF PASS (29 checks), -j 4 in 2912 s"
 engine-26,gcm_engine,route,,,,,0,,,engine_signoff.rst,"engine-24 rebuilt from a clean build at ff6ae8a on lane-19 on a machine with no earlier build, same thread counts: tree -12.1/+4.6 ps, global route -29.9/+5.0 ps, route clean after 8 iterations in 7910 s beside lane-19's round and sign-off, 26.9 GB (34565, 8698, 6751, 394, 58, 12, 12, 0)"
 engine-26-eco,gcm_engine,route_eco,-7.6,,-8.2,,,,,engine_signoff.rst,"ECO round in 2159 s repeating engine-25's figures (1068 nets, 1.99%); route session: first pass 7880 violations after iteration 0, DRT-1231 at u_lane2/ld_data[292] released the 57 nets within 2 um (engine-25: 1286); the second attempt had not ended at the time of record; no finish or sign-off"
+lane-20,gcm_lane,route_eco,20.4,0.0,3.2,,0,,,lane_signoff.rst,"lane-19 rebuilt from a clean build at 8a15f8a on a machine with no earlier build, same thread counts, make -j 3: every stage figure equals lane-19's; SIGNOFF PASS (29 checks), -j 3 in 2830 s beside the engine's route"
