@@ -38,11 +38,31 @@ proc read_kit_libs {corners {block_libs {}}} {
 }
 
 # Wire parasitics for estimates before extraction. The clock is estimated on M5, which it mostly
-# uses, in place of the platform's 51 ohm/um average.
-proc set_kit_rc {} {
+# uses, in place of the platform's 51 ohm/um average. SIGNAL_SCALE multiplies the resistance and the
+# capacitance of the signal wire and of the routing layers M2 to M7, after the clock's figure is taken:
+# placement estimates of clock nets keep the M5 figure, while estimates from global routes read the
+# layers for clock nets too.
+proc set_kit_rc {{signal_scale 1.0}} {
   global platform
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {$signal_scale != 1.0} {
+    set channel [open $platform/setRC.tcl]
+    set count 0
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[2-7])\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+        set_layer_rc -layer $layer -resistance [expr {$r * $signal_scale}] -capacitance [expr {$c * $signal_scale}]
+        incr count
+      } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
+        set_wire_rc -signal -resistance [expr {$r * $signal_scale}] -capacitance [expr {$c * $signal_scale}]
+        incr count
+      }
+    }
+    close $channel
+    if {$count != 7} {
+      error "$platform/setRC.tcl gives $count of the 7 signal figures (M2 to M7 and the signal wire) that the scale needs"
+    }
+  }
 
   # The platform leaves M8 and M9 without resistance, which stops the drop analysis. These are the
   # extraction rules' figures.
