@@ -126,8 +126,12 @@ puts [format "clock offsets on the routes: top from the lanes %+.1f ps at SS, %+
 puts [format "clock offsets on the routes: axil_clk from clk %+.1f ps at SS, %+.1f ps at FF" {*}[axil_offsets]]
 
 # REPAIR ON ROUTED PARASITICS
+# The branch balance above reads the platform's figures; the repair reads the signal wires scaled
+# (signal_rc_scale in setup.tcl), which moves the top's clock arrivals about 20 ps later on its estimate
+# alike at the top's registers and at the lanes' clock pins.
 # After nets changed inside an incremental route, repair stops on EST-0104 (inconsistent parasitics
 # state) until the parasitics are estimated once from placement and then from the routes again.
+set_kit_rc $signal_rc_scale
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design

@@ -6,7 +6,7 @@ source flow/gcm_engine/setup.tcl
 read_db build/gcm_engine/pdn.odb
 read_kit_libs {ss ff} $lane_libs
 read_constraints $flow_sdc
-set_kit_rc
+set_kit_rc $signal_rc_scale
 set_kit_dont_use
 set_thread_count $::env(THREADS)
 

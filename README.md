@@ -10,16 +10,17 @@ One engine serves a pair of 10 GbE ports.
 ![Engine of run engine-14, routed (M2 to M7 of its GDS, with the lanes and macros outlined)](runs/gcm_engine_final.png)
 
 **The design is not signed off.** The RTL holds the mends of four defects seen at the ports. The lane of run
-lane-19, a clean build at ff6ae8a (lane-18 at 1f3ce02 gave the same figures), passes its sign-off run: SIGNOFF
-PASS, 29 checks. The last engine layout taken through sign-off is engine-24, a clean build at 1f3ce02, and it
-fails: the ECO round's output buffers closed 19 loops on outputs that also feed logic inside, so equivalence,
-the final-netlist bench, power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps at FF, and
-one pin's slew by 0.6 ps. Its clock slew, routing, drc, LVS and grid pass. Engine-25 took engine-24's route
-through the round with the mended buffer step and estimated parasitics for nets without wires: its own judge
-read -7.6 ps of setup and -8.2 ps of hold, and its route session stopped at its release limit, so it has no
-finish and no sign-off. Engine-26, the engine of ff6ae8a built with lane-19, was routed and taken into its ECO
-round; its route session, finish and sign-off have not run to the end (`runs/engine_signoff.rst`). Every
-failing item is listed in `signoff/pending`. Release 1.0 has not been made.
+lane-20, a clean build at 8a15f8a (lane-18 at 1f3ce02 and lane-19 at ff6ae8a gave the same figures), passes its
+sign-off run: SIGNOFF PASS, 29 checks. The last engine layout taken through sign-off is engine-24, a clean build at
+1f3ce02, and it fails: the ECO round's output buffers closed 19 loops on outputs that also feed logic inside, so
+equivalence, the final-netlist bench, power and IR fail with them; setup misses by 50.7 ps at SS, hold by 1.5 ps
+at FF, and one pin's slew by 0.6 ps. Its clock slew, routing, drc, LVS and grid pass. Engine-25 (engine-24's
+route) and engine-26 (a clean build at ff6ae8a) went through the round with the mended buffer step: its own
+judge read -7.6 ps of setup and -8.2 ps of hold, and neither route session reached a finished layout. Engine-27, built again at 8a15f8a, was
+routed and measured instead of rounded: its route reads -10.05 ns of total setup slack at SS where its global
+route read -0.50 ns, because the platform's wire figures read the top's signal wires about 12% light. The top's
+placement, tree-stage and global-route repairs now read them at 1.12 times, which no routed layout has run yet
+(`runs/engine_signoff.rst`). Every failing item is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -35,8 +36,8 @@ scripts (`mk/checks.mk`).
 | State hand-off without contention | at most 8 cycles | 6 | function run, 1f5772d |
 | Coverage, lines and branches | 90% | 99.87% and 98.80% | function run, 1f5772d |
 | Mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | function run, 1f5772d |
-| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -50.7 ps at sign-off, where its ECO round's own judge read +6.6 ps | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
-| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine -1.5 ps at sign-off, where its ECO round's own judge read -11.8 ps | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
+| Setup at SS, 1.1 GHz | 0 ps | lane +20.4 ps (sign-off); engine -50.7 ps at sign-off, where its ECO round's own judge read +6.6 ps | lane-20 at 8a15f8a, engine-24 at 1f3ce02 |
+| Hold at FF | 0 ps | lane +3.2 ps (sign-off); engine -1.5 ps at sign-off, where its ECO round's own judge read -11.8 ps | lane-20 at 8a15f8a, engine-24 at 1f3ce02 |
 | Skew within the lane | 80 ps | 74.8 ps at SS, 57.5 ps at FF (own check, sign-off parasitics) | lane-18 at 1f3ce02 |
 | Skew through the hierarchy | 100 ps | `clk` 172.0 ps at SS and 137.3 ps at FF, `axil_clk` 103.2 ps at SS (own flat timing, both sides of every boundary net annotated) | lane-16c and engine-18 before its ECO round, 1a0a66e |
 | Skew at the engine's port registers | 45.5 ps | 23.2 ps at SS (sign-off) | engine-23 at 46e9cf5 |
@@ -47,10 +48,10 @@ scripts (`mk/checks.mk`).
 | Channels | at most 12 um | 5.33 um between lanes, 2.16 um to the spine (own check) | engine-11, c5dc6a7 |
 | Lane M6 tracks kept for the top | a third | 33.3% | lane-6, b11d716 |
 | SLVT share | at most 25% | lane 0.7%, engine 2.6% (own check) | lane-18 at 1f3ce02, engine-11 at 56d5dfc |
-| Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-19 at ff6ae8a |
+| Power at virus (for information) | | engine 254 mW, lane 45.11 mW (sign-off, TT) | engine-23 at 46e9cf5, lane-20 at 8a15f8a |
 | Static IR at virus power, lane / top | 0.8% / 1.6% | lane 0.658% (VSS), top 1.36% (VSS; VDD 1.26%) (sign-off) | lane-18 at 1f3ce02, engine-23 at 46e9cf5 |
 | Drop at clock cells through both levels, 1.25 x virus | 2.0% | 0.789% (own check) | lane-16c and engine-18 before its ECO round, c64dc26 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-24 FAIL (structure, equivalence, gate-level bench, power, IR, slack, slew) | lane-19 at ff6ae8a, engine-24 at 1f3ce02 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (29 passed); engine-24 FAIL (structure, equivalence, gate-level bench, power, IR, slack, slew) | lane-20 at 8a15f8a, engine-24 at 1f3ce02 |
 
 ## Status
 
@@ -89,17 +90,32 @@ Open, as listed in `signoff/pending`:
   tree stage (`flow/gcm_engine/cts.tcl`) still draws the trunk at twice the width, which only the round narrows.
   36 of the 37 buffered outputs are registered outputs whose register also feeds the next scan input; the round
   buffers them, though the limit asks only for `scan_out[8]`.
-- The round's route session: its router reads thousands of violations among the kept wires (16,029 in engine-23's
-  own report, 7,258 in engine-24's, 7,880 in engine-25's first pass), where sign-off's routing check read none on
-  engine-23's and engine-24's results; the difference was not traced. The router stops on DRT-1231 at
-  `u_lane2/ld_data[292]` in every engine session so far. The session used to release every net of that lane for
-  it (1,286 nets), which took engine-25's session to 4,456 nets with the kept nets they met, 8.30% of the signal
-  nets, over its 8% limit, and it stopped with no database. Since ff6ae8a only the lane's nets within 2 um of the
-  pin are released, the radius doubling at each attempt; engine-26's session released 57 nets for it and had not
-  ended when it was last recorded. The top's route took 132 minutes on twelve threads beside the lane's round and sign-off in engine-26
-  (54 minutes alone in engine-23), the round about 40 minutes, and the route session up to two and a half hours,
-  so `make signoff` takes about nine hours by the stage times of engine-24 to engine-26, more than one working
-  session.
+- The round's route session: its router reads thousands of violations after its first iteration (16,029 in
+  engine-23's own report, 7,258 in engine-24's, 7,880 in engine-25's first pass), where sign-off's routing check
+  read none on engine-23's and engine-24's results. Engine-27's clean route, written as a DEF with a guide file
+  and read as the session reads them, with no net freed, read none after iteration 0, so they come from the
+  round's edits and the nets it frees; each attempt of the session costs such a pass over the whole die (23
+  minutes on twelve threads). The router stops on DRT-1231 at `u_lane2/ld_data[292]` in every engine session so
+  far. The session used to release every net of that lane for it (1,286 nets), which took engine-25's session to
+  4,456 nets with the kept nets they met, 8.30% of the signal nets, over its 8% limit, and it stopped with no
+  database. Since ff6ae8a only the lane's nets within 2 um of the pin are released, the radius doubling at each
+  attempt; engine-26's session released 57 nets for it and had not ended when it was last recorded. Engine-27's
+  stages took 13 minutes to place, 45 for the tree, 36 for the global route and 112 for the route beside lane-20's
+  route session and sign-off (54 minutes alone in engine-23); with the round (about 40 minutes), a route session
+  of up to two and a half hours, the finish and the sign-off, `make signoff` takes about nine hours, more than
+  one working session.
+- Setup before the round: engine-27's route reads -115.7 ps and -10.05 ns of total setup slack at SS, where its
+  global route read -30.5 ps and -0.50 ns (`runs/engine_signoff.rst`). The platform's wire figures read the top's
+  signal wires light: on the worst paths the routed wire delays were 24% longer, and nets of 5 fF or more 11 to
+  13% more capacitive. At 1.12 times the platform's resistance and capacitance of the signal layers, the global
+  route's and the tree stage's estimates read the routed slack within 2 ps (median of the 400 worst endpoints),
+  and the clock, which the estimates read within 2.2 ps unscaled, keeps the platform's figures. The top's
+  placement, tree-stage and global-route repairs read the scaled figures since the commit after engine-27's
+  record; the placement and tree stages have not run with them, and no layout has been routed with them. On
+  engine-27's tree the global-route stage so repaired read
+  -53.3 ps and -4.51 ns by the scaled estimates (engine-27-gr-rc), where engine-27's own read -59.9 ps and
+  -9.54 ns scaled, so the worst paths, the state macros' write data and the spine paths into
+  `m_axis_seg_tdata`, still need more than the repairs at global route.
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
   path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
 - The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
@@ -119,8 +135,8 @@ ports were mended in the top after that, each with a bench case that fails befor
 ebd8ec5 applies each release to its connection's owner job in the lane, 8c13aba counts the tag store's records and
 the merge's output stage in STATUS bit 8, e253873 runs a key command from a copy of KEY_CONN, KEY and HASH taken with
 its request, and d16aa24 gives an idle lane its job when the job's payload starts to move. No lane file changed.
-Lane-18 and engine-24 (clean build at 1f3ce02) and lane-19 and engine-26 (clean build at ff6ae8a) are layouts of
-this RTL; up to the engine's ECO round they print the figures of lane-17 and engine-23. The ECO rounds are stages of each level's flow
+Lane-18 and engine-24 (clean build at 1f3ce02), lane-19 and engine-26 (clean build at ff6ae8a) and lane-20 and
+engine-27 (clean build at 8a15f8a) are layouts of this RTL; up to the engine's ECO round they print the figures of lane-17 and engine-23. The ECO rounds are stages of each level's flow
 (`flow/*/eco.tcl`, with `flow/gcm_engine/eco_legal.tcl` as a guard for cells left off their sites) and run in every
 rebuild, so no earlier patch or script stands outside the build.
 
