@@ -112,10 +112,10 @@ Open, as listed in `signoff/pending`:
   and the clock, which the estimates read within 2.2 ps unscaled, keeps the platform's figures. The top's
   placement, tree-stage and global-route repairs read the scaled figures since the commit after engine-27's
   record; the placement and tree stages have not run with them, and no layout has been routed with them. On
-  engine-27's tree the global-route stage so repaired read
-  -53.3 ps and -4.51 ns by the scaled estimates (engine-27-gr-rc), where engine-27's own read -59.9 ps and
-  -9.54 ns scaled, so the worst paths, the state macros' write data and the spine paths into
-  `m_axis_seg_tdata`, still need more than the repairs at global route.
+  engine-27's tree the global-route stage so repaired read -53.3 ps and -4.51 ns by the scaled estimates (engine-27-gr-rc), where engine-27's own read -59.9 ps and
+  -9.54 ns scaled; its worst endpoints, the state store's `issued_offset` registers (-53.3 ps), the output
+  registers of `m_axis_seg_tdata` (111 of the 300 failing endpoints listed) and the dispatcher's `beat_head`, still need
+  more than the repairs at global route.
 - Flat timing fails on lane-16c with engine-18 before its ECO round: setup -129.4 ps at SS, hold -11.4 ps at FF on a
   path into a lane's input register (`runs/flat_timing.rst`). The drop at the clock cells passes there (0.789%).
 - The reset check failed on engine-18's final netlist (the lanes' `scan_out` unknown in the last reset cycle). The
