@@ -147,3 +147,4 @@ lane-20,gcm_lane,route_eco,20.4,0.0,3.2,,0,,,lane_signoff.rst,"lane-19 rebuilt f
 engine-27,gcm_engine,route,,,,,0,,,engine_signoff.rst,"engine-26 rebuilt from a clean build at 8a15f8a on lane-20 on a machine with no earlier build, same thread counts, make -j 3: tree -12.1/+4.6 ps, global route -29.9/+5.0 ps, route clean after 8 iterations in 6721 s, 26.3 GB; round stopped at its start for measurements; no finish or sign-off"
 engine-27-est,gcm_engine,route,-115.7,-10051.5,,,,,,engine_signoff.rst,"engine-27's route with the flow's extraction against its global route's estimates (-30.5 ps, -0.50 ns), lane tree-stage views, func SS: 400 worst endpoints median -29.8 ps routed; wire delays +24%; at 1.12 x the signal RC the estimates read -1.3 ps (global route) and +1.5 ps (placement); the routed DEF with no net freed read 0 violations after iteration 0 (1638 s)"
 engine-27-gr-rc,gcm_engine,groute,-53.3,-4510.4,5.0,,,7807,49653,engine_signoff.rst,"engine-27's tree through the global-route stage with repairs at 1.12 x the signal RC: 637 violating endpoints (engine-27: 180), -81.0 to -54.5 ps by the scaled estimates; 5.6% SLVT; 3159 s on 4 threads; not routed"
+engine-27-pl-rc,gcm_engine,place,-20.5,-286.6,-13.8,,,7496,46725,engine_signoff.rst,"engine-27's grid through the placement stages with repairs at 1.12 x the signal RC: ideal clocks, 1019 violating endpoints found (engine-27: 902); 508 + 339 s on 4 threads; tree and later stages not run"

@@ -111,7 +111,8 @@ Open, as listed in `signoff/pending`:
   route's and the tree stage's estimates read the routed slack within 2 ps (median of the 400 worst endpoints),
   and the clock, which the estimates read within 2.2 ps unscaled, keeps the platform's figures. The top's
   placement, tree-stage and global-route repairs read the scaled figures since the commit after engine-27's
-  record; the placement and tree stages have not run with them, and no layout has been routed with them. On
+  record. The placement stages ran with them on engine-27's grid (engine-27-pl-rc: -20.5 ps and -0.29 ns with
+  ideal clocks, 3.6% more cells); the tree stage has not, and no layout has been routed with them. On
   engine-27's tree the global-route stage so repaired read -53.3 ps and -4.51 ns by the scaled estimates (engine-27-gr-rc), where engine-27's own read -59.9 ps and
   -9.54 ns scaled; its worst endpoints, the state store's `issued_offset` registers (-53.3 ps), the output
   registers of `m_axis_seg_tdata` (111 of the 300 failing endpoints listed) and the dispatcher's `beat_head`, still need
